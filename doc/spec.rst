@@ -1,0 +1,785 @@
+RXB fabric specification
+========================
+
+The RXB fabric is the recirculation and processor handoff fabric of one
+pipeline of the switch. It takes 512-bit contexts from the parser on two
+arrival ports, dispatches each one to one of eight match-action processors in
+the cycles in which that processor's schedule slot equals the context's phase,
+takes it back on the processor's return link, and then either dispatches it
+again (recirculation) or sends it to the traffic manager on one of two egress
+ports. A flow-order table keeps the contexts of one flow bucket in arrival
+order.
+
+The block is one flat hardened level, ``rxb``, written in SystemVerilog and
+implemented on ASAP7. It is closed at end of life at 900 MHz and holds about
+48,000 placed cells and 16 SRAM macros. It is not partitioned, because both
+single-cycle loops (allocation and table forwarding) would otherwise cross a
+partition boundary, and because a flat run of this size reaches GDS in
+minutes. What is seen at the ports and registers is specified in *RXB fabric
+interface*. This document gives the design behind it, with its floorplan,
+clocking and budgets.
+
+Normal operation
+----------------
+
+A context arrives as four beats on an arrival port. The arrival lane registers
+each beat, pairs beats into 256-bit words and writes each word into its
+context buffer. Beat 0 carries the flow hash, the phase and the done flag, and
+the lane stores these with the context's bucket in per-slot flip-flops as soon
+as beat 0 is registered. Once the last word is written the context is
+published to the lane's head queue, and the allocator loads it into the
+lane's window of ``LOOKAHEAD`` entries.
+
+When an arrival entry enters its window it sends a lookup of its bucket to the
+flow-order table. The entry becomes eligible when the answer shows no context
+of its bucket in flight. The allocator then grants it to a dispatch link whose
+processor has its slot open for the entry's phase, holds a dispatch credit and
+has a return slot to spare. The grant increments the bucket's in-flight count.
+The lane reads the context from its buffer, and the four beats pass through
+the lane's source register, the crossbar and the dispatch port register.
+Beat 0 leaves on ``dsp_data`` five cycles after the grant, together with a
+``ret_credit`` pulse that hands the processor the return slot reserved for
+this context.
+
+The processor returns the context on its return link, with a new phase and
+with the done flag set if the context is finished. The return lane takes the
+reserved slot and publishes the context as soon as beat 0 is registered, so a
+returned context can be granted before its last beat has arrived. A context
+that is not done is dispatched again in the same way, to any processor whose
+slot is open for its new phase. This is recirculation. A context that is done
+is granted to an egress port with room for four beats. It leaves the egress
+port under AXI4-Stream flow control, and when its last beat is accepted the
+egress port recomputes its bucket and decrements the count, which lets the
+next context of the bucket go.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 56 18
+
+   * - Unit
+     - Copies
+     - Contents
+     - Cells (estimate)
+   * - ``rxb_arr_lane``
+     - 2
+     - receive register, framing, beat pairing, bucket hash, 64-slot buffer on
+       two 64x256 macros, per-slot bucket, phase and done, free list, head
+       queue in age order, source register
+     - 4,000 each
+   * - ``rxb_ret_lane``
+     - 8
+     - receive register, framing, beat pairing, 32-slot buffer on one 64x256
+       macro, per-slot phase and done, per-word written flags, free list,
+       reservation count, head queue in age order, source register
+     - 2,600 each
+   * - ``rxb_alloc``
+     - 1
+     - cycle counter, ten windows of ``LOOKAHEAD`` entries, schedule slots,
+       credit, return-slot and egress-room counters, busy state, matching,
+       grant registers, table operation registers, lookup tracking
+     - 4,500
+   * - ``rxb_flow_table``
+     - 1
+     - four 128x64 banks, per-bank operation queues, read-modify-write with
+       forwarding, lookup answers, reset and clear sweep
+     - 1,500
+   * - ``rxb_xbar``
+     - 1
+     - ten 128-bit AND-OR multiplexers, each with its destination register
+     - 7,500
+   * - ``rxb_dsp_port``
+     - 8
+     - dispatch output register and ``ret_credit``
+     - 150 each
+   * - ``rxb_egr_port``
+     - 2
+     - 8-beat skid buffer, AXI4-Stream output register, bucket
+       recomputation and decrement
+     - 2,000 each
+   * - ``rxb_regs``
+     - 1
+     - APB registers on ``pclk``, core state machine, crossings in both
+       directions, counter snapshot
+     - 1,800
+   * - ``rxb_counters``
+     - 1
+     - six 32-bit event counters and the two sticky error bits
+     - 800
+
+The units add up to about 50,000 cells at ``LOOKAHEAD`` = 2. Repeaters on the
+long buses under the 120 ps transition limit (about 3,000 cells) and hold
+buffers at the macro inputs (up to 3,700 cells) come on top, so the placed
+count can reach about 57,000.
+
+Every macro, clock gate and synchronizer sits behind a wrapper:
+``rxb_sram_64x256`` (fakeram7_64x256), ``rxb_rf_128x64``
+(fakeregfile_128x64, both clocks on the core clock), ``rxb_clock_gate`` (the
+kit's ICG cell, with ``scan_en`` as its test enable), ``rxb_sync`` (two
+flip-flops per bit, each stage feeding only the next) and ``rxb_reset_sync``
+(two flip-flops giving the active-high synchronous reset of a domain).
+
+Every unit is clocked by ``core_clk`` except the APB side of ``rxb_regs``.
+Registers use synchronous resets only, because the kit's scan flip-flops have
+no asynchronous reset. Only control state is reset. Data, slot numbers and
+fields are qualified by their valid bits. Register banks with a common enable
+(staging registers, metadata, skid buffers) are clocked through
+``rxb_clock_gate``.
+
+Parity and grants
+~~~~~~~~~~~~~~~~~
+
+The allocator holds the free-running cycle count ``cycle[4:0]``, which is 0 in
+the first cycle after a core reset ends, and sends ``parity`` (``cycle[0]``)
+to every lane. Each 64x256 macro is single-port, so it is written only in
+even cycles and read only in odd cycles. A word is 256 bits, so one buffer
+still takes one beat per cycle in and gives one beat per cycle out. The
+allocator grants only in even cycles, and its grant outputs are registers, so
+a lane sees a grant decided in cycle ``g`` during cycle ``g+1`` and reads
+word 0 in that odd cycle and word 1 in cycle ``g+3``. The source register then
+holds beats 0 to 3 in cycles ``g+3`` to ``g+6``, the crossbar destination
+register one cycle later, and the dispatch port register one cycle after that.
+A source is granted at most once every four cycles, so a second grant of one
+source continues its beats without a gap.
+
+Arrival lane
+~~~~~~~~~~~~
+
+The lane frames the AXI4-Stream beats by the rules of *RXB fabric interface*,
+section Arrival ports. Its beat count restarts after every beat with
+``tlast``, a context whose ``tlast`` comes early is discarded whole, and a
+fourth beat without ``tlast`` is followed by discarding up to the next
+``tlast``. Each of these pulses ``proto_err`` once. A free slot is taken at
+beat 0, and ``tready`` is offered at a context boundary only when one exists.
+Beats 0 and 1 form word 0, and beats 2 and 3 word 1. Slot bit 5 selects the
+macro, and the address is the other five slot bits and the word bit. The
+bucket is computed from beat 0 with the hash seed of the running
+configuration.
+
+The context is published, and ``arrived`` pulses, only once word 1 has been
+written. A discarded context is never published, and its slot returns to the
+free list. The head queue shows the oldest published context that the
+allocator has not taken, and it can be taken every cycle. After a grant the
+slot returns to the free list once word 1 has been read. ``empty`` is 1 when
+no slot is allocated, including a context still being received. ``tready`` is
+gated with the inverted reset after its register, so it is 0 from the first
+cycle of a reset.
+
+Return lane
+~~~~~~~~~~~
+
+The lane counts reservations. Every ``ret_credit`` pulse to its processor adds
+one, and beat 0 of a return uses one and takes a free slot. A return that
+finds no reservation is dropped whole. The lane frames a return by counting
+four beats from beat 0, whatever ``ret_last`` says, and pulses ``proto_err``
+once for a context with a gap, a misplaced or missing ``ret_last``, or no
+reservation. Beats that arrive after a gap are still written to their words.
+
+A return is published in the cycle after beat 0 is on ``ret_data``, so its
+head is valid one cycle later. Word 0 is written in the first even cycle in
+which beats 0 and 1 are both held, which is always before its read. A slot is
+freed only when both words have been written and both have been read, and
+``slot_freed`` pulses once for it. The second condition matters after a gap,
+because a beat that arrives late must never be written into a slot that has
+already been given to another context.
+
+Allocator
+~~~~~~~~~
+
+The allocator holds, for each of the ten buffers, the oldest ``LOOKAHEAD``
+contexts in age order. It loads at most one entry per source per cycle from
+the lane's head queue. Arrival entries hold slot, bucket, phase, done and
+their lookup state. Return entries hold slot, phase and done. Requests are
+evaluated every cycle and granted in even cycles.
+
+An entry that is not done requests dispatch link ``p`` when all of these
+hold:
+
+* ``slot[p]`` equals the entry's phase.
+* ``outstanding[p]`` is below ``CREDIT_LIMIT[p]``.
+* Link ``p`` is not busy.
+* ``avail[p]``, the free unreserved slots of return lane ``p``, is at least 1
+  for a return entry and at least ``RET_RESERVE`` + 1 for an arrival entry.
+
+An entry that is done requests an egress port that is not busy and has room
+for four beats. An arrival entry may request only while arrival grants are
+enabled, its lookup answer is known, its tracked count is 0 and no older entry
+of its own window has the same bucket. An arrival entry of port 1 is also
+masked while the window of port 0 holds an entry of the same bucket. That
+priority is computed from the window contents, never from the same cycle's
+grants, so two entries of one bucket are never granted together.
+
+Matching gives at most one grant per source and per destination in a cycle,
+with rotating priority. The order among requesters of one resource is free.
+A granted source and its destination are busy for four cycles. Request,
+match, window pop, the counter updates and the next cycle's request form one
+cycle, so the windows, busy state and every counter below live inside the
+allocator, which is placed as one compact group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - Counter
+     - Reset value
+     - Updates
+   * - ``outstanding[p]``
+     - 0
+     - +1 per dispatch grant to ``p``, -1 per ``dsp_credit[p]`` pulse
+       (registered at the input). A pulse at 0 is a protocol error and is
+       ignored.
+   * - ``avail[p]``
+     - ``RET_SLOTS`` (32)
+     - -1 per dispatch grant to ``p``, +1 per ``slot_freed`` of lane ``p``
+   * - ``room[e]``
+     - ``SKID_BEATS`` (8)
+     - -4 per grant to egress port ``e``, +1 per ``beat_out`` of port ``e``
+   * - in flight
+     - 0
+     - +1 per arrival grant (the context's first transfer), -1 per egress
+       decrement. ``quiet`` is 1 at 0.
+
+A grant takes the return slot at once, although the lane counts the
+reservation only when ``ret_credit`` leaves five cycles later, so ``avail``
+never shows a slot that the lane might still give away.
+
+Flow-order table
+~~~~~~~~~~~~~~~~
+
+The table holds a 4-bit in-flight count for each of the 8,192 buckets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bucket bits
+     - Selects
+   * - 1:0
+     - bank (one of four 128x64 banks)
+   * - 8:2
+     - word (one of 128)
+   * - 12:9
+     - count within the word (bits ``4c+3:4c``), written under the bit mask
+
+The allocator sends the table three kinds of operation, each from a register,
+one cycle after the event: decrements from the egress ports, increments for
+the arrival grants of the previous cycle, and lookups of entries that have
+just entered a window, tagged with the arrival port and slot. Every cycle's
+operations enter the in-order queue of their bank in one order: decrements
+(egress port 0, then 1), increments (arrival port 0, then 1), then lookups.
+Each bank performs one operation per cycle. The read is issued from a
+registered address, the data returns in the next cycle, and the new count is
+written under its mask at the end of that cycle. An operation on the same
+count issued in that next cycle takes the forwarded count instead of the stale
+read. A lookup answer (``ans_valid``, ``ans_tag``, ``ans_count``) is
+registered and holds the count after every earlier operation.
+
+An entry whose lookup is issued in cycle ``t`` watches every increment and
+decrement of its bucket issued after cycle ``t`` and adds them to the answer
+when it arrives, then keeps tracking. Operations of cycle ``t`` itself are
+already in the answer. The busy bit is therefore exact when the answer
+arrives and afterwards, and the allocator never reads a macro inside its loop.
+The watch takes the registered operations, one cycle after a grant. This is
+safe only because grants are two cycles apart, so the younger entry of a
+bucket sees the increment before its next chance of a grant.
+
+An increment of a nonzero count or a decrement of a zero count pulses
+``order_err`` and leaves the count at its bound. Decrements and increments are
+never held back. Lookups of a bank are issued only while its registered
+``bank_room`` is 1, which means that the queue has room for a whole cycle of
+operations beyond every operation already issued or in the operation
+registers. Increments and decrements alone never outrun a bank, because every
+arrival source and every egress port is busy for four cycles after a grant,
+so they bring at most four operations to one bank in any four cycles.
+
+After a core reset the table writes 0 to all 128 words of the four banks at
+once, which takes 128 cycles, and holds ``sweep_busy`` meanwhile. A table
+clear runs the same sweep. It starts only when the core is quiet and the
+queues are empty, and ``table_cleared`` pulses when it ends. At that pulse
+every arrival window entry is marked known with count 0, including entries
+whose lookups were in flight or never issued, because the table is all zero
+and nothing is in flight.
+
+Crossbar, dispatch ports and egress ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crossbar has ten sources (arrival lanes first, then return lanes) and ten
+destinations (dispatch links first, then egress ports). Each destination
+registers, every cycle, the beat of the one source whose one-hot destination
+selects it. The multiplexer of each destination is placed next to that
+destination, so the band carries each source bus once. Only ``dst_valid`` and
+``dst_last`` are reset.
+
+The dispatch port registers the beat once more and drives ``dsp_data``,
+``dsp_valid`` and ``dsp_last``. It sends ``ret_credit`` with the first valid
+beat after a last beat or after reset. Both valid outputs are gated with the
+inverted reset after their registers.
+
+The egress port takes beats from its destination register without flow
+control, because the allocator grants only into free room. A beat goes
+straight into the output register when the skid buffer is empty and the output
+register is empty or is being accepted, and otherwise into the 8-beat skid
+buffer. ``beat_out`` pulses for every beat that enters the output register,
+from the crossbar or from the skid buffer, and gives one beat of room back to
+the allocator. Beat 0 of a context is on ``tdata`` five cycles after the
+grant when the port is not stalled. The egress port recomputes the bucket from
+beat 0 with the running hash seed, and when the last beat is accepted it
+pulses ``dec_valid`` with the bucket and ``done`` for the counters.
+``tvalid`` is gated with the inverted reset after its register.
+
+Registers and counters
+~~~~~~~~~~~~~~~~~~~~~~
+
+The APB side of ``rxb_regs`` holds the registers of *RXB fabric interface*,
+section Registers. The core side holds the state machine of section Enable,
+drain and table clear and the copies of the configuration, which it loads on
+entering running. The core enables follow from its state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Core signal
+     - Value
+   * - ``arr_accept``
+     - running, the sweep has ended and no clear is in progress
+   * - ``arr_grant_en``
+     - running or draining, and no clear is in progress
+   * - ``lookup_en``
+     - no clear is in progress
+   * - ``core_ready``
+     - out of reset and the first sweep has ended
+   * - ``drained``
+     - stopped, quiet and both arrival lanes empty
+
+A table clear sets ``clearing`` on the command, pulses ``clear_start`` once
+the core is quiet and the table is idle, and ends at ``table_cleared``.
+``rxb_counters`` adds the event pulses of each cycle to the six counters and
+sets the sticky error bits. A set wins over an ``error_clear`` in the same
+cycle.
+
+Recirculation pipeline
+----------------------
+
+A returned context reaches its next processor in 8 cycles, first beat in to
+first beat out, when its slot is open and nothing contends, and in 9 cycles
+when the grant has to wait one cycle for an even cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Step
+   * - 0
+     - beat 0 on ``ret_data``, sampled by the lane's input register
+   * - 1
+     - slot taken from the free list, phase and done written, slot pushed to
+       the head queue
+   * - 2
+     - head valid, window entry loaded at the end of the cycle, word 0
+       written if the cycle is even
+   * - 3
+     - request and grant if the cycle is even, word 0 written otherwise
+   * - 4
+     - grant register at the lane, read of word 0
+   * - 5
+     - read data, beat 0 selected into the source register
+   * - 6
+     - source register, crossbar multiplexer
+   * - 7
+     - destination register
+   * - 8
+     - beat 0 on ``dsp_data`` with ``ret_credit``
+
+The table shows a beat 0 that arrives in an odd cycle. When beat 0 arrives in
+an even cycle, cycle 3 is odd, the grant is made in cycle 4 and every later
+step moves one cycle, so beat 0 leaves in cycle 9. Word 1 is written in
+cycle 4 or 5 and read in cycle ``g+3``, which is 6 or 7. Reads therefore trail
+writes at every word.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Count
+     - Use
+   * - arrival buffers
+     - fakeram7_64x256, single port
+     - 33.25 x 46.8
+     - 4
+     - two per arrival port, 32 contexts each
+   * - return buffers
+     - fakeram7_64x256, single port
+     - 33.25 x 46.8
+     - 8
+     - one per return link, 32 contexts
+   * - table banks
+     - fakeregfile_128x64, one read and one write port
+     - 8.36 x 33.6
+     - 4
+     - one per bank, 2,048 counts each
+
+The pins of both macros are on their left edge on M4, and the macros block
+M1 to M4. The kit gives these macros typical-corner timing only and no usable
+simulation model. The project therefore writes its own models of both, with
+the Liberty pin names. The 64x256 model writes on a clock edge with
+``ce_in`` and ``we_in`` and otherwise loads the addressed word into
+``rd_out``, which holds until the next read. The 128x64 model loads
+``rdata_out`` on ``rclk`` with ``ren_in`` (old data on a write to the same
+address) and writes under the mask on ``wclk`` with ``wen_in``. Read data
+appears 218 ps after the clock edge in the timing view, and the macro
+instances are derated by 10% at every corner because they have only a typical
+view. Every figure that rests on the macros' timing is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period, func
+     - Period, shift
+     - Uncertainty, setup and hold
+   * - core clock
+     - ``core_clk``
+     - 1.111 ns
+     - 10 ns
+     - 33 ps, 10 ps
+   * - APB clock
+     - ``pclk``
+     - 10 ns
+     - 10 ns
+     - 33 ps, 10 ps
+
+The two clocks are asynchronous. Every crossing goes through ``rxb_sync``.
+ENABLE crosses into the core as a level on its own synchronizer. The
+configuration crosses as a held bus that the core samples only while the
+synchronized ENABLE is 1 and it is stopped, which the APB side guarantees by
+refusing configuration writes unless ENABLE is 0 and DRAINED is 1. Commands
+and counter snapshots use four-phase level handshakes. The snapshot is six
+32-bit registers in the core domain, captured in one cycle at the request and
+read on the APB side only while the synchronized acknowledge is 1. STATUS
+bits cross back as levels. Every crossing path is bounded by a maximum delay
+of one core period without clock latency and has no hold check. The reset
+synchronizers, the state machine and what each reset does at the ports are
+specified in *RXB fabric interface*, sections Resets and Enable, drain and
+table clear.
+
+Two further cases follow from those rules. A processor that never returns a
+context keeps QUIET at 0, so a drain or a table clear waits until a core
+reset. A core reset that cuts an arrival context off leaves the parser to
+send the rest of it, which the lane discards as a runt, so PROTOCOL_ERRORS
+reads 1 after such a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Use
+   * - ``func``
+     - functional operation at 900 MHz, ``scan_mode`` and ``scan_en`` at 0
+   * - ``shift``
+     - scan shift at 100 MHz on both clocks, ``scan_mode`` and ``scan_en`` at 1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Conditions
+     - Checks
+   * - ``SS``
+     - 0.63 V, 100 C, fresh
+     - setup, hold
+   * - ``SS_EOL``
+     - as ``SS``, every cell delay 4% slower
+     - setup (binding), hold (aged)
+   * - ``TT``
+     - typical
+     - clock slew, power
+   * - ``FF``
+     - fast, fresh
+     - hold
+
+The ``SS_EOL`` Liberty is derived from the kit's SS files by a project script
+at build time. A derate of 5%, early and late, is applied on top of every
+corner in the constraints.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is on a scan chain. There are 24 chains of at most 1,000
+flip-flops, 23 on ``core_clk`` and chain 23 on ``pclk``, so no chain mixes
+clocks. The stages of a synchronizer are stitched one after the other, so
+each stage still feeds only the next, and no chain ends on a first stage.
+Flip-flops are swapped to scan flip-flops after the floorplan and stitched by
+location after the first global placement. ``scan_en`` is the test enable of
+every clock gate, so the gated registers shift. The clock gates sit at the
+last level of the clock tree.
+
+Floorplan
+---------
+
+The die is the bounding box of an L, twice as wide as it is high, about
+390 x 195 um. The notch covers the top right 40% of the width and 45% of the
+height (156 x 87.75 um). It holds no cell, macro, power grid or wire on any
+layer, and the LEF abstract declares the L outline so that the traffic
+manager's input stage can be placed in it. The bottom band spans the full
+width and 55% of the height (107.25 um), and the left arm spans 60% of the
+width (234 um) above it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Group
+     - Placement
+   * - return buffers
+     - a row along the bottom edge in processor order, flush with the edge,
+       in four mirrored pairs whose pins face a shared channel of 31 um. The
+       backs of neighbouring pairs abut and the end macros are flush with the
+       left and right edges, so no short row is left anywhere in the row.
+   * - return lanes
+     - in the channel of their pair, each next to its own macro
+   * - dispatch ports
+     - above the row, each above its processor's macro
+   * - crossbar
+     - a horizontal band above the dispatch ports across the full width,
+       each destination multiplexer beside its destination
+   * - allocator
+     - in the band just west of the inner corner of the L
+   * - table banks
+     - a row under the left arm between the band and the arrival macros,
+       west of the allocator, mirrored so that their pins face east, 14 um
+       apart, each bank's logic in the gap at its pins
+   * - arrival buffers
+     - along the top edge of the left arm, flush with it, as two mirrored
+       pairs (one per port) whose pins face a shared channel of 31 um that
+       holds that port's lane, the pairs back to back and the eastern pair
+       flush with the notch's vertical edge
+   * - arrival receive registers
+     - in the 39 um strip between the western pair and the left edge
+   * - egress ports
+     - under the notch's horizontal edge
+   * - registers and counters
+     - at the left edge, below the arrival ports
+
+Macros are either abutted back to back, flush with an edge, or at least 14 um
+from other macros, so that every row gets well taps. No macro stands in the
+band under the notch, which must carry the ten source buses (1,280 wires).
+Above the return row the band has about 60 um of height, that is about 2,200
+horizontal tracks on M4 and M6, and the buses take about 58% of them. No
+other bus runs along the band.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 12 28
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+   * - bottom
+     - processor links, processor 0 at the left
+     - 2,096
+     - M3, M5, M7
+   * - left, upper part (above about y = 110 um)
+     - arrival ports
+     - 262
+     - M4, M6
+   * - left, about y = 50 um
+     - ``core_clk``
+     - 1
+     - M6
+   * - left, lower part
+     - APB, ``pclk``, both resets, scan ports
+     - 134
+     - M4, M6
+   * - notch, horizontal edge
+     - egress ports
+     - 262
+     - M5, M7
+
+Each processor owns 48.75 um of the bottom edge. The return macros cover 266
+of the edge's 390 um and block M1 to M4, so pins over a macro are on M5 and M7 only.
+The return link pins of processor ``p`` (``ret_*`` and ``dsp_credit``, 131
+pins) sit over the part of the shared channel next to its lane, and its
+dispatch link pins (``dsp_*`` and ``ret_credit``, 131 pins) sit over its own
+macro and run straight up to the dispatch port above the row. The average
+pitch along the bottom edge is 186 nm, against 48 nm tracks on M5 and 64 nm
+on M7. The pin order within each edge is written by the project's pin script.
+
+Power grid
+~~~~~~~~~~
+
+Signals route on M2 to M7. M8 (horizontal) and M9 (vertical) carry the power
+mesh, which is fed at the block's M9 pins over the L only. Below them power
+uses the M1 and M2 follow-pin rails, sparse vertical straps on M5 and via
+stacks. The M4 supply pins of each macro are joined by a macro grid on M5.
+The static drop is at most 2% on each rail, measured from the block's M9
+pins, with 4 mW for each 64x256 macro and 2 mW for each 128x64 macro at full
+load (56 mW for the 16 macros).
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters on M6 at the left edge, low in the bottom band (about
+y = 50 um), so that the farthest register is about 425 um of trunk away. The
+project builds the trunk nets, from the root through the last buffer level
+before the leaves, with a double-width rule on M6 and M7 only. Leaf nets use
+M2 to M5, and the macro clock pins hang on the register tree. Skew is at most
+80 ps and insertion delay at most 350 ps, which a repeated trunk at SS meets
+only with the wide rule and with the clock gates at the last level. The
+registers on port paths are balanced to within 30 ps of the mean clock
+arrival, because the port budgets count from that mean. Input-port registers
+are clocked no later than the mean, because every input's minimum delay is 0
+and a late register would need hold buffers on up to 1,360 input bits.
+Maximum transition is 70 ps on clock nets. A project script reports each
+clock net's routed length by layer and fails on any trunk wire below M6.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Budget
+     - Value
+     - Derivation
+   * - period
+     - 1,111 ps
+     - 900 MHz
+   * - after setup uncertainty
+     - 1,078 ps
+     - 1,111 - 33
+   * - fresh SS delay, near paths
+     - about 985 ps
+     - 1,078 / (1.04 x 1.05), the 4% ageing and the 5% late derate
+   * - derate on unshared latency
+     - about 31 ps
+     - 300 ps x 1.04 x (1.05 - 0.95), late launch against early capture
+   * - fresh SS delay, far paths
+     - about 886 ps
+     - (1,078 - 31 - 80 ps skew) / 1.092
+   * - inside, processor links
+     - 666 ps
+     - 1,111 - 445
+   * - inside, arrival ports
+     - 556 ps
+     - 1,111 - 555
+   * - inside, egress ports
+     - 611 ps
+     - 1,111 - 500
+   * - inside, APB
+     - 5 ns
+     - 10 ns - 5 ns
+
+The crossbar and allocator paths are planned against the far-path figure.
+Every signal port is registered next to its pin, so a port path is one
+register, the pin buffer and the wire between them, and even the arrival
+budget, less the uncertainty and 30 ps of register offset, leaves about
+450 ps of fresh delay for it. The reset is a far path to every controlled
+register and to the gates on the ready and valid outputs, and is buffered as
+a tree. Maximum transition is 120 ps on data nets. SLVT cells are at most 25%
+of the cells. The paths to watch are the two single-cycle loops and the
+crossbar band.
+
+Main sizes
+----------
+
+**Outline.** The L's area is ``W x H - 0.4 W x 0.45 H = 0.82 W H``, that is
+``1.64 H^2`` at ``W = 2 H``. The macros take
+``12 x 33.25 x 46.8 + 4 x 8.36 x 33.6 = 18,673 + 1,124``, about 19,800 um2.
+With about 8,200 um2 of standard cells (about 18,400 scan flip-flops and
+30,000 other cells) the total is about 28,000 um2, which at 46% needs an L of
+about 60,900 um2, that is about 385 x 193 um. The width is rounded to the
+return row below, which gives about 390 x 195 um (62,400 um2, 45%). The
+outline is set from the measured area at RTL freeze.
+
+**Channels.** Eight return macros and four channels fill the bottom edge:
+``8 x 33.25 + 4 x 31 = 390 um``. A channel of 31 x 46.8 um (1,451 um2) holds
+two return lanes of about 381 um2 each at 53%. With 14 um gaps between pairs
+instead of abutted backs, the channels would be about 20 um wide and 93%
+full.
+
+**Skid depth.** An egress port runs at full rate only if it is granted every
+four cycles. A grant takes four beats of room. Its first beat enters the
+output register four cycles after the grant, and the allocator sees the
+room one cycle later, so at the next grant none of the previous grant's beats
+has given its room back. The port therefore needs 4 + 4 = 8 beats, and every
+further cycle between a grant and the release of a beat costs one more beat.
+A port that released room only as a beat left a skid buffer that every beat
+passes through would need 9 beats, and with 8 it carries two contexts in ten
+cycles, 0.4 contexts per cycle for both ports. That is under the 0.45 that a
+dispatch rate of 0.9 at a recirculated share of 0.5 sends to egress.
+
+**Return-slot reserve.** ``RET_RESERVE`` = 1. An arrival entry needs
+``RET_RESERVE`` + 1 free unreserved slots in the lane of its processor, so no
+arrival dispatch leaves a lane with fewer than ``RET_RESERVE`` free slots.
+Only a recirculation can take the last ones, and it gives back its own slot
+in its source lane once read. The free slots are therefore never taken below
+``RET_RESERVE`` by arrivals, and a returned context can always move on or
+leave. The message model checks this for deadlock at the smallest size at
+which requests collide.
+
+**Scan chains.** The lanes, the skid buffers, the crossbar and the port
+registers hold most of the flip-flops (about 4,300 in the arrival lanes,
+7,200 in the return lanes, 2,400 in the egress ports, 1,300 in the crossbar
+and 1,050 in the dispatch ports), and the core has about 18,400 in all. That
+needs at least 19 chains of 1,000. The core has 23, about 800 flip-flops each,
+which leaves room for a larger ``LOOKAHEAD`` and for flip-flops that synthesis
+adds. The APB domain has about 300 flip-flops on one chain.
+
+**LOOKAHEAD.** The number of window entries per buffer is 1 to 4, planned
+as 2. After the first synthesis it is set, among the values whose workload run
+reaches a dispatch rate of 0.9, to the one whose placed cell count is nearest
+48,000. If the count is still off 48,000 at that value, the planned size is
+corrected here, and no logic is added or removed to reach it. The chosen
+value is set after the first synthesis.
+
+Verification
+------------
+
+The specification and a reference model come before the RTL. The flow-order
+and credit protocol is model-checked in Murphi before the allocator and the
+table are written, and ``make model`` runs the models. The message model
+covers arrival, dispatch with its return-slot reservation, return,
+recirculation, egress and credits, at two arrival ports, two processors,
+return lanes of two slots and a window of two, and checks order within a
+flow, the counts, the credits and deadlock. The table model covers the table
+pipeline cycle by cycle (lookup, increment, decrement, forwarding and the
+watch of later updates) and checks that every busy bit equals the count.
+
+The self-checking testbench is written from this specification and from
+*RXB fabric interface*. Its workload run measures the throughput and gives
+the activity for power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - Figure
+     - Meaning
+     - Goal
+   * - ``bench_dispatch_rate``
+     - contexts dispatched per core cycle over the measured window
+     - at least 0.9
+   * - ``bench_recirculated_share``
+     - recirculated dispatches over all dispatches
+     - 0.45 to 0.55
+   * - ``bench_uncontended_recirc_cycles``
+     - cycles from beat 0 on ``ret_data`` to beat 0 on ``dsp_data`` with the
+       slot open and no contention
+     - at most 9
