@@ -1,0 +1,200 @@
+Design review
+=============
+
+The plan of the RXB fabric was read by independent readers who had only the
+requirements and the plan. They worked concrete cases through it step by step
+and reported only faults that they could show. The table keeps each failing
+case with its severity, the fix now in *RXB fabric specification* or *RXB
+fabric interface* (or the reason for none), and the test, model or flow run
+that covers it. A cell that reads open has no covering run yet. Later changes
+to the architecture get the same review and add rows here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 34 20
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Two back-to-back contexts of one flow. The second issues its lookup,
+       the first is granted a cycle later and its increment is ordered after
+       the lookup, so the answer reads 0 and the second is granted while the
+       first is in flight. A decrement after the lookup leaves an entry busy
+       for ever.
+     - high
+     - An entry applies every increment and decrement of its bucket ordered
+       after its lookup, from the cycle the lookup is issued.
+     - table model; open (directed run with lookups racing updates)
+   * - A processor changes the flow hash. Egress decrements another bucket,
+       the real bucket stays at 1, and its arrival port stalls once its
+       window holds only contexts of that bucket.
+     - high
+     - Processors must return the hash unchanged. The wrong decrement is an
+       ordering error with a sticky bit, and a table clear recovers the
+       bucket.
+     - open
+   * - A core reset alone leaves the core waiting for an enable edge that
+       never comes. An APB reset alone hides the next configuration update
+       behind a toggle that was already 0.
+     - high
+     - ENABLE crosses as a level. The core loads the configuration whenever
+       the synchronized ENABLE is 1 and it is stopped, and drains whenever it
+       is 0.
+     - open
+   * - Credit counters reloaded at every enable let a processor at its limit
+       receive a second full load. No drained status reaches the APB side, so
+       the seed rule cannot be enforced.
+     - medium
+     - Credits are counted as contexts outstanding against the limit.
+       DRAINED crosses to the APB side, and configuration writes are refused
+       unless ENABLE is 0 and DRAINED is 1.
+     - open
+   * - Return lanes full of contexts that wait for credits which arrivals
+       have taken, while processors cannot return for lack of a return slot.
+     - high
+     - Each dispatch reserves a return slot and sends ``ret_credit`` with it.
+       Arrivals leave ``RET_RESERVE`` free slots in every lane for
+       recirculated contexts.
+     - message model; open (stress run with slow processors)
+   * - Return row with 14 um gaps between pairs leaves channels of about
+       20 um that two lanes fill to 93%.
+     - high
+     - The backs of neighbouring pairs abut, giving four channels of 31 um
+       (53% full), with the dispatch ports above the row.
+     - open (density map of the first placement)
+   * - A 4-beat egress skid buffer, with room checked for four beats and the
+       first beat leaving five cycles after the grant, limits two ports to
+       0.2 contexts per cycle.
+     - high
+     - 8-beat skid buffer and an output register on each egress port.
+     - open (workload run)
+   * - Table banks in the crossbar band under the notch cut its track supply
+       below the 1,280 bus wires.
+     - medium
+     - The banks stand under the left arm, west of the allocator, between the
+       band and the arrival macros.
+     - open (congestion map of the first routed run)
+   * - A clock root at mid-height puts 472 um of trunk before the farthest
+       registers (about 380 ps at SS), and unshared latency and skew cut the
+       far-path budget from 985 to about 886 ps.
+     - medium
+     - Root low on the left edge (about 425 um of trunk), double-width trunk
+       rule, clock gates at the last level, far paths planned at 886 ps.
+     - open (insertion and skew of the first clock tree at every corner)
+   * - The cell estimate omits bus repeaters (about 3,000) and macro hold
+       buffers (up to 3,700), so choosing ``LOOKAHEAD`` by cell count alone
+       can pick 1, which misses the dispatch rate of 0.9.
+     - medium
+     - ``LOOKAHEAD`` is chosen nearest 48,000 cells among the values that
+       reach 0.9, and the planned size is corrected, never padded or cut.
+     - open (first synthesis and placement at each value tried)
+   * - A flow that arrives on both ports is reordered when the younger
+       context's slot opens first.
+     - high
+     - Every flow arrives on one port. Two entries of one bucket are never
+       granted in one cycle, port 0 first, by a priority computed from the
+       window contents.
+     - open (one bucket on both ports in one cycle)
+   * - Arrival beats 2 and 3 delayed by ``tvalid`` low. Word 1 is read
+       before it is written and the previous context's beats are sent.
+     - high
+     - An arrival context is eligible only once its last word is written.
+       Return links carry four consecutive beats, and a gap is a protocol
+       error.
+     - open (random arrival gaps, return gap)
+   * - A changed flow hash leaves bucket 5 at 1 while context B of bucket 5
+       waits in an arrival buffer. If the table clear needs empty arrival
+       buffers, B blocks it for ever. If it does not, the seed could change
+       under B.
+     - high
+     - A table clear is allowed with arrival contexts buffered. A new hash
+       seed is accepted only once DRAINED is 1, which includes empty arrival
+       buffers.
+     - open
+   * - A core reset alone after beats 0 and 1 of context A. The parser is not
+       reset and sends A2 and A3, which the lane would frame with the first
+       two beats of B, two beats off for ever. Egress has the matching case.
+     - high
+     - The beat count restarts after every ``tlast``, and a context whose
+       ``tlast`` comes early is discarded and counted, so PROTOCOL_ERRORS
+       reads 1 after such a reset. The traffic manager's egress side is reset
+       with the core and discards a partial context.
+     - open (core reset in mid-context on an arrival port)
+   * - An APB reset alone starts a drain, and software sets ENABLE before
+       context A has left. The core would load the default seed at once, and
+       egress would decrement the wrong bucket for A.
+     - high
+     - The core returns to stopped, and can load the configuration again,
+       only once it is quiet and the arrival buffers are empty. An earlier
+       ENABLE waits.
+     - open (ENABLE set during the drain after an APB reset)
+   * - With ``SKID_BEATS`` = 8, an egress port that gives room back only as a
+       beat leaves a skid buffer that every beat passes through is granted at
+       cycles 0, 4, 10, 14, 20 and so on, 80% of the port, so two ports carry
+       0.4 contexts per cycle against the 0.45 that the workload sends to
+       egress.
+     - high
+     - A beat bypasses an empty skid buffer into the output register, and
+       ``beat_out`` pulses for every beat that enters the output register,
+       so the room returns four cycles after the grant.
+     - open (workload run with egress occupancy)
+   * - The watch of later updates takes the registered increment, one cycle
+       after the grant. A younger entry of the same bucket granted in that
+       cycle would be granted with the older one still in flight.
+     - high
+     - Held by the plan, because grants are made only in even cycles, so the
+       next grant comes after the watch has seen the increment. The
+       specification states the dependency.
+     - table model
+   * - A return with a gap is granted from beat 0 and its slot is freed after
+       the read. The beats that arrive late are then written into the slot
+       after another return has taken it.
+     - high
+     - A return slot is freed only when both words have been written and
+       read.
+     - open (return gap followed by back-to-back returns on the same link)
+   * - Lookups throttled by a registered ``bank_room`` that counts only the
+       queue. Two cycles of lookups are already issued when it falls, and up
+       to two decrements and two increments, which cannot be refused, can
+       reach one bank in the same cycle, so the queue overflows.
+     - high
+     - ``bank_room`` counts every operation already issued or registered.
+       Increments and decrements bring at most four operations to a bank in
+       any four cycles, because sources and egress ports are busy for four
+       cycles after a grant.
+     - open (one bank at full load)
+   * - 2,096 processor-link pins along the 390 um bottom edge, where the
+       return macros cover 266 um flush with the edge and block M1 to M4. A
+       pin on M3 over a macro cannot reach its register.
+     - medium
+     - Bottom pins over a macro use M5 and M7 only. Each processor's return
+       pins sit over the channel next to its lane, and its dispatch pins over
+       its own macro.
+     - open (pin placement of the first floorplan)
+   * - Four arrival macros in a row along the top edge, all with their pins on
+       the left edge. Three of them face the back of a neighbour.
+     - medium
+     - Two mirrored pairs, one per port, with the port's lane in the shared
+       31 um channel at their pins.
+     - open (first floorplan)
+   * - Port budgets count from the mean clock arrival, but a tree balanced
+       only to 80 ps of skew can clock a port register far from that mean.
+       With a minimum input delay of 0, every input register clocked after
+       the mean needs hold buffers, on up to 1,360 input bits.
+     - medium
+     - Port registers are balanced to within 30 ps of the mean, and input
+       registers are clocked no later than it.
+     - open (clock tree run, port skew and input hold at FF and SS_EOL)
+   * - The 2% static drop is the whole budget between the supply and the
+       cells. A block that uses all of it leaves none for the chip's grid.
+     - low
+     - The block's 2% is measured from its M9 pins, and the chip must keep
+       its own drop to those pins within its own share.
+     - open (static IR run)
+   * - A processor that never returns a context keeps QUIET at 0, so a drain
+       or a table clear never ends.
+     - low
+     - None. The processors are reset with the core, and a core reset
+       recovers. The specification states the case.
+     - open
