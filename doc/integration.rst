@@ -1,0 +1,135 @@
+Integration notes
+=================
+
+The RXB fabric is delivered as one hard block, ``rxb``, with an L-shaped
+outline. It sits between the parser, the eight match-action processors and
+the traffic manager of one pipeline, and there is one instance in each of the
+eight pipelines. Its function, ports and registers are specified in *RXB
+fabric interface*, and its design in *RXB fabric specification*.
+
+Neighbours
+----------
+
+The block relies on these rules, which the chip must keep:
+
+* Every context of one flow arrives on the same arrival port.
+* Processors return the flow hash unchanged.
+* Dispatch and return links carry the four beats of a context on consecutive
+  cycles.
+* A processor starts a return only with a return credit, received as a
+  ``ret_credit`` pulse with each dispatch.
+* The processors and the egress side of the traffic manager are reset by
+  ``core_rst_n`` with the block.
+
+Every signal port is registered next to its pin. The chip's side of each
+path must fit in the delay below, counted from the mean clock arrival at the
+block's registers. The minimum delay of every input is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside delay
+   * - ``dsp_*``, ``ret_*`` (processor links)
+     - 445 ps
+   * - ``arr*`` (arrival ports)
+     - 555 ps
+   * - ``egr*`` (egress ports)
+     - 500 ps
+   * - ``apb_*``
+     - 5 ns
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs at 900 MHz and ``pclk`` at 100 MHz, asynchronous to each
+other. In scan shift both run at 100 MHz. The block's clock insertion delay
+from its clock pin is at most 350 ps. The chip's clock tree must reach that
+pin early by this amount, so that the block's registers are balanced with the
+neighbours' registers.
+``core_rst_n`` and ``presetn`` are asynchronous, active low, and synchronized
+inside the block. A reset of either domain alone is allowed at any time, with
+the effects given in *RXB fabric interface*, section Resets.
+
+Outline and notch
+-----------------
+
+The bounding box is twice as wide as it is high, about 390 x 195 um until the
+outline is fixed at RTL freeze. The notch is the top right 40% of the width
+and 45% of the height. It is not part of the block, holds nothing of it on
+any layer, and is left for the traffic manager's input stage. The LEF
+abstract declares the L outline, so the chip's placer sees the notch as free.
+The egress pins lie along the notch's horizontal edge, next to that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - bottom
+     - processor links, processor 0 at the left (M3, M5 and M7)
+   * - left
+     - arrival ports in the upper part, ``core_clk`` low in the bottom band,
+       APB, ``pclk``, resets and scan ports in the lower part (M4 and M6)
+   * - notch, horizontal edge
+     - egress ports (M5 and M7)
+
+Signals use M1 to M7 inside the block. M8 and M9 carry the block's power
+mesh, so the chip routes no signal over the block.
+
+Power
+-----
+
+The block is fed at its M9 power pins, which lie over the L only. Its static
+drop is at most 2% on each rail, measured from those pins, with the macros at
+full load (4 mW for each of twelve 64x256 macros, 2 mW for each of four
+128x64 macros). The drops of the levels add, so the chip's grid must deliver
+the supply to the block's M9 pins within the chip's own share of the budget,
+and the sum must stay within the chip's limit.
+
+Scan
+----
+
+The block has full scan with 24 chains of at most 1,000 flip-flops,
+``scan_in[23:0]`` to ``scan_out[23:0]``. Chains 0 to 22 are on ``core_clk``
+and chain 23 on ``pclk``. In scan shift, ``scan_mode`` and ``scan_en`` are 1
+and both clocks run at 100 MHz. In functional mode both are 0. The chain
+order is reported with the netlist.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - routed layout with the macros merged
+   * - LEF
+     - abstract with the L outline, pins and blockages
+   * - Liberty
+     - timing abstract at ``SS_EOL``, ``SS``, ``TT`` and ``FF``
+   * - netlist
+     - routed netlist with the scan chains
+   * - SPEF
+     - extracted parasitics
+   * - SDC
+     - constraints of the modes ``func`` and ``shift``
+   * - clock-layer report
+     - routed clock length of every clock net by layer, with no trunk wire
+       below M6
+   * - timing reports
+     - setup at ``SS_EOL`` (aged) and ``SS`` (fresh), hold at ``FF`` (fresh)
+       and ``SS_EOL`` (aged)
+
+Not yet delivered
+-----------------
+
+* RTL of the units and the self-checking testbench
+* model-checking results
+* synthesis, with the value of ``LOOKAHEAD`` and the placed cell count
+* the outline fixed at RTL freeze
+* floorplan, pin order and power grid
+* placement, clock tree, routing and sign-off
+* every hand-off view listed above
