@@ -1,0 +1,106 @@
+# clocks
+create_clock -name core_clk -period 1111 [get_ports core_clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# test mode off
+# scan_en is 0 in functional operation. a layout flow that sets scan_free to 1
+# leaves it free, so that its hold repair also covers the shift paths.
+if {![info exists ::scan_free] || !$::scan_free} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# transition limits
+set_max_transition 120 [current_design]
+set_max_transition -data_path 120 [all_clocks]
+set_max_transition -clock_path 70 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the macros have a typical view only, so they get twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeregfile_128x64}]
+
+# port budgets from the mean clock arrival
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set apb [at_mean_arrival pclk]
+
+# processor links
+set processor_in [get_ports {dsp_credit* ret_data* ret_valid* ret_last*}]
+set processor_out [get_ports {dsp_data* dsp_valid* dsp_last* ret_credit*}]
+set_input_delay {*}$core -max 445 $processor_in
+set_input_delay {*}$core -min 0 $processor_in
+set_output_delay {*}$core -max 445 $processor_out
+set_output_delay {*}$core -min 0 $processor_out
+
+# arrival ports
+set arrival_in [get_ports -filter "direction == input" arr*]
+set arrival_out [get_ports -filter "direction == output" arr*]
+set_input_delay {*}$core -max 555 $arrival_in
+set_input_delay {*}$core -min 0 $arrival_in
+set_output_delay {*}$core -max 555 $arrival_out
+set_output_delay {*}$core -min 0 $arrival_out
+
+# egress ports
+set egress_in [get_ports -filter "direction == input" egr*]
+set egress_out [get_ports -filter "direction == output" egr*]
+set_input_delay {*}$core -max 500 $egress_in
+set_input_delay {*}$core -min 0 $egress_in
+set_output_delay {*}$core -max 500 $egress_out
+set_output_delay {*}$core -min 0 $egress_out
+
+# apb
+set apb_in [get_ports -filter "direction == input" apb_*]
+set apb_out [get_ports -filter "direction == output" apb_*]
+set_input_delay {*}$apb -max 5000 $apb_in
+set_input_delay {*}$apb -min 0 $apb_in
+set_output_delay {*}$apb -max 5000 $apb_out
+set_output_delay {*}$apb -min 0 $apb_out
+
+# test ports
+# chains 0 to 22 shift on core_clk and chain 23 on pclk. nothing shifts in
+# this mode, so the tester is given half the core period.
+set core_test_in [get_ports {scan_mode scan_en scan_in[22:0]}]
+set core_test_out [get_ports {scan_out[22:0]}]
+set_input_delay {*}$core -max 555 $core_test_in
+set_input_delay {*}$core -min 0 $core_test_in
+set_output_delay {*}$core -max 555 $core_test_out
+set_output_delay {*}$core -min 0 $core_test_out
+set_input_delay {*}$apb -max 555 [get_ports {scan_in[23]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[23]}]
+set_output_delay {*}$apb -max 555 [get_ports {scan_out[23]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[23]}]
+
+# resets
+set_input_delay {*}$core 0 [get_ports core_rst_n]
+set_input_delay {*}$apb 0 [get_ports presetn]
+
+# each reset is asynchronous and enters a two-flop synchronizer of its own
+# domain. one period of that clock bounds it, so a release reaches the first
+# stage within a cycle, and hold is not checked.
+set_max_delay -ignore_clock_latency 1111 -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]
+set_false_path -hold -from [get_ports presetn]
+
+# crossings
+# the clocks are asynchronous. every path between them ends on a synchronizer
+# or on a held bus that a synchronized bit qualifies. one core period bounds
+# them, so a bus has settled before the qualifier that follows it is seen.
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks pclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks core_clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pclk]
