@@ -1,0 +1,48 @@
+SYNTH_DIR ?= build/synth
+EOL_LIB_DIR ?= build/lib/SS_EOL
+KIT_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_THREADS ?= 4
+
+DESIGN_JSON ?= design.json
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+MACRO_LIBS = $(KIT_LIB_DIR)/fakeram7_64x256.lib $(KIT_LIB_DIR)/fakeregfile_128x64.lib
+CELL_LIBS = $(sort $(wildcard $(EOL_LIB_DIR)/*_LVT_*.lib)) $(sort $(wildcard $(EOL_LIB_DIR)/*_RVT_*.lib)) \
+            $(sort $(wildcard $(EOL_LIB_DIR)/*_SLVT_*.lib))
+
+.PHONY: eol-lib synth eqcheck
+
+# end-of-life liberty
+eol-lib: $(EOL_LIB_DIR)/derived.txt
+
+$(EOL_LIB_DIR)/derived.txt: scripts/derive_eol_lib.py
+	python3 scripts/derive_eol_lib.py --out $(EOL_LIB_DIR) > $@.tmp
+	mv $@.tmp $@
+
+# synthesis
+synth: $(SYNTH_DIR)/rxb.v
+
+$(SYNTH_DIR)/rxb.v: $(EOL_LIB_DIR)/derived.txt tools/synth.tcl constraints/func.sdc $(DESIGN_JSON) $(RTL_FILES)
+	rm -rf $(SYNTH_DIR)/stages
+	mkdir -p $(SYNTH_DIR)
+	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(EOL_LIB_DIR) $(RTL_FILES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log
+	python3 scripts/count_vt.py $@ | tee $(SYNTH_DIR)/vt.txt
+
+# equivalence of the netlist with the rtl
+# the checker refuses links and inputs in its own folder, so it runs in the
+# real build folder with every input one level below it
+EQ_DIR = $(SYNTH_DIR)/eq
+
+$(EQ_DIR)/ref.v: $(EOL_LIB_DIR)/derived.txt $(DESIGN_JSON) $(RTL_FILES)
+	mkdir -p $(EQ_DIR)
+	gatesyn ref --top rxb $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --threads $(SYNTH_THREADS) \
+	  --findings $(EQ_DIR)/findings.txt -o $@ $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
+
+$(EQ_DIR)/job.yaml: tools/eqcheck.yaml.in $(EOL_LIB_DIR)/derived.txt
+	mkdir -p $(EQ_DIR)
+	sed -e "s|@LIBS@|$(foreach lib,$(CELL_LIBS),'$(realpath $(lib))', )$(foreach lib,$(MACRO_LIBS),'$(realpath $(lib))', )|" \
+	    -e "s|, \]|]|" -e "s|@DIR@|$(notdir $(realpath $(SYNTH_DIR)))|g" -e "s|@THREADS@|$(SYNTH_THREADS)|" $< > $@
+
+eqcheck: $(SYNTH_DIR)/rxb.v $(EQ_DIR)/ref.v $(EQ_DIR)/job.yaml
+	cd $(realpath $(SYNTH_DIR)/..) && eqcheck --config $(notdir $(realpath $(SYNTH_DIR)))/eq/job.yaml
