@@ -18,7 +18,7 @@ read_lef -library $kit/lef/fakeram7_64x256.lef $kit/lef/fakeregfile_128x64.lef
 # weak xp cells crowd the routing. DFFHQx4 and the other plain flops without
 # a scan twin are barred, as are latches and scan flops, which layout inserts.
 # flops come from the first flavour only.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* ASYNC_DFF* SDF* DHL* DLL*
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL*
   DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
@@ -30,7 +30,7 @@ set_design_rules -same_polarity
 
 # constraints
 read_sdc -read_dir /opt/signoff constraints/func.sdc
-set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
+set_dont_touch [get_cells -hierarchical -filter "ref_name == rxb_clock_gate" *]
 
 # synthesis
 synthesize -stages $out_dir/stages
