@@ -1,0 +1,79 @@
+include flow/config.mk
+include $(sort $(wildcard tools/*.mk))
+
+FLOW = $(RESULTS_DIR)
+PLACED_DEF = $(FLOW)/6_place.def
+
+.PHONY: model synth floorplan place check-floorplan early eqcheck test picture clean FORCE
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := place
+
+model:
+	bash model/murphi/run.sh
+
+# content stamps
+# a stamp is rewritten only when the content of its inputs changes, so a fresh
+# checkout with new file dates redoes nothing
+define content_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+COMMON_INPUTS = flow/config.mk flow/load.tcl tools/laypnr.mk $(LIB_FILES)
+
+$(FLOW)/1_floorplan.hash: $(SYNTH_NETLIST_FILES) $(EOL_LIB_DIR)/derived.txt FORCE
+	$(call content_stamp,$(COMMON_INPUTS) $(SYNTH_NETLIST_FILES) $(SDC_FILE) flow/floorplan.py flow/init.tcl)
+$(FLOW)/2_grid.hash: $(FLOW)/1_floorplan.hash FORCE
+	$(call content_stamp,$(COMMON_INPUTS) $< flow/grid.tcl flow/pdn.tcl flow/supply.tcl)
+$(FLOW)/3_scan_swap.hash: $(FLOW)/2_grid.hash FORCE
+	$(call content_stamp,$(COMMON_INPUTS) $< flow/scan_swap.tcl flow/supply.tcl)
+$(FLOW)/4_global_place.hash: $(FLOW)/3_scan_swap.hash FORCE
+	$(call content_stamp,$(COMMON_INPUTS) $< flow/global_place.tcl $(SDC_FILE))
+$(FLOW)/5_scan_stitch.hash: $(FLOW)/4_global_place.hash FORCE
+	$(call content_stamp,$(COMMON_INPUTS) $< flow/scan_stitch.tcl)
+$(FLOW)/6_place.hash: $(FLOW)/5_scan_stitch.hash FORCE
+	$(call content_stamp,$(COMMON_INPUTS) $< flow/place.tcl $(SDC_FILE))
+
+# stages
+$(FLOW)/1_floorplan.odb: $(FLOW)/1_floorplan.hash
+	python3 flow/floorplan.py --width $(DIE_WIDTH) --out $(FLOORPLAN_TCL) \
+	  --lef $(TECH_LEF) $(ADDITIONAL_LEFS)
+	$(call pnr_stage,1_floorplan,flow/init.tcl)
+$(FLOW)/2_grid.odb: $(FLOW)/2_grid.hash $(FLOW)/1_floorplan.odb
+	$(call pnr_stage,2_grid,flow/grid.tcl)
+$(FLOW)/3_scan_swap.odb: $(FLOW)/3_scan_swap.hash $(FLOW)/2_grid.odb
+	$(call pnr_stage,3_scan_swap,flow/scan_swap.tcl)
+$(FLOW)/4_global_place.odb: $(FLOW)/4_global_place.hash $(FLOW)/3_scan_swap.odb
+	$(call pnr_stage,4_global_place,flow/global_place.tcl)
+$(FLOW)/5_scan_stitch.odb: $(FLOW)/5_scan_stitch.hash $(FLOW)/4_global_place.odb
+	$(call pnr_stage,5_scan_stitch,flow/scan_stitch.tcl)
+$(FLOW)/6_place.odb: $(FLOW)/6_place.hash $(FLOW)/5_scan_stitch.odb
+	$(call pnr_stage,6_place,flow/place.tcl)
+
+floorplan: $(FLOW)/2_grid.odb
+
+place: $(FLOW)/6_place.odb
+
+# checks of the placed design
+check-floorplan: $(FLOW)/6_place.odb
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+early: $(FLOW)/6_place.odb
+	signoff run signoff/rxb.toml --early $(PLACED_DEF)
+
+test: place
+	signoff run signoff/rxb.toml --only lock,design,bench
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+# picture for the documents
+picture: doc/layout.png
+
+doc/layout.png: $(FLOW)/6_place.odb scripts/picture.py scripts/check_floorplan.py
+	python3 scripts/picture.py --def $(PLACED_DEF) --out $@ --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+clean:
+	rm -rf build/*

@@ -1,0 +1,41 @@
+export DESIGN_NAME = rxb
+export PLATFORM = asap7
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export RESULTS_DIR = build/flow
+export NUM_CORES = 4
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= build/synth/rxb.v
+export SDC_FILE = constraints/func.sdc
+
+# libraries
+# setup binds at end of life, so placement times the derived SS_EOL views
+export TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF = $(foreach flavour,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export EOL_LIB_DIR ?= build/lib/SS_EOL
+export LIB_FILES = $(EOL_LIB_DIR)/*.lib \
+                   $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN*
+
+# floorplan
+export DIE_WIDTH ?= 390
+export PLACE_SITE = asap7sc7p5t
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+export FLOORPLAN_TCL = $(RESULTS_DIR)/floorplan.tcl
+
+# power grid
+export PDN_TCL = flow/pdn.tcl
+
+# scan
+export SCAN_CHAINS_CORE = 23
+export SCAN_CHAINS_APB = 1
+export SCAN_MAX_FLOPS = 1000
+
+# placement
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0

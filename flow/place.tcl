@@ -1,0 +1,29 @@
+source flow/load.tcl
+read_db [stage_db 5_scan_stitch]
+read_constraints
+
+# the chains' new nets pull their flops together again
+set options [list -incremental -density $::env(PLACE_DENSITY)]
+if {$::env(GPL_TIMING_DRIVEN)} {
+  lappend options -timing_driven
+}
+global_placement {*}$options
+detailed_placement
+check_placement -verbose
+
+# checks
+set setup_report $::env(RESULTS_DIR)/6_place.check_setup.txt
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -generated_clocks > $setup_report
+if {[file size $setup_report] > 0} {
+  error "constraints leave gaps, see $setup_report"
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+report_design_area
+if {[check_routability -report_file $::env(RESULTS_DIR)/6_place.congestion.rpt] == 0} {
+  puts "placement: global routing estimate shows overflow"
+}
+
+save_stage 6_place
+write_verilog $::env(RESULTS_DIR)/6_place.v
