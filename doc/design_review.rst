@@ -168,15 +168,14 @@ to the architecture get the same review and add rows here.
        return macros cover 266 um flush with the edge and block M1 to M4. A
        pin on M3 over a macro cannot reach its register.
      - medium
-     - Bottom pins over a macro use M5 and M7 only. Each processor's return
-       pins sit over the channel next to its lane, and its dispatch pins over
-       its own macro.
+     - Bottom pins are on M5. Each processor's return pins sit over the
+       channel next to its lane, and its dispatch pins over its own macro.
      - open (pin placement of the first floorplan)
    * - Four arrival macros in a row along the top edge, all with their pins on
        the left edge. Three of them face the back of a neighbour.
      - medium
-     - Two mirrored pairs, one per port, with the port's lane in the shared
-       31 um channel at their pins.
+     - The macros stand 20 um apart with their pins facing west, so each
+       faces a gap that holds its lane's logic.
      - open (first floorplan)
    * - Port budgets count from the mean clock arrival, but a tree balanced
        only to 80 ps of skew can clock a port register far from that mean.

@@ -561,12 +561,14 @@ width (234 um) above it.
        west of the allocator, mirrored so that their pins face east, 14 um
        apart, each bank's logic in the gap at its pins
    * - arrival buffers
-     - along the top edge of the left arm, flush with it, as two mirrored
-       pairs (one per port) whose pins face a shared channel of 31 um that
-       holds that port's lane, the pairs back to back and the eastern pair
-       flush with the notch's vertical edge
-   * - arrival receive registers
-     - in the 39 um strip between the western pair and the left edge
+     - a row along the top edge of the left arm, flush with it, macros 0 and
+       1 for port 0 and macros 2 and 3 for port 1, the eastern macro flush
+       with the notch's vertical edge. The macros stand 20 um apart with
+       their pins facing west, so every macro's pins face a gap that holds
+       its lane's logic and none faces the back of a neighbour.
+   * - arrival lanes
+     - in the gaps of their macros and in the 41 um strip between the row
+       and the left edge, which also holds the receive registers
    * - egress ports
      - under the notch's horizontal edge
    * - registers and counters
@@ -593,32 +595,33 @@ Pins
    * - bottom
      - processor links, processor 0 at the left
      - 2,096
-     - M3, M5, M7
-   * - left, upper part (above about y = 110 um)
-     - arrival ports
+     - M5
+   * - left, beside the left arm
+     - arrival ports, port 0 at the top
      - 262
-     - M4, M6
+     - M4
    * - left, about y = 50 um
-     - ``core_clk``
-     - 1
+     - ``core_clk``, ``core_rst_n``, ``pclk``, ``presetn``
+     - 4
      - M6
-   * - left, lower part
-     - APB, ``pclk``, both resets, scan ports
-     - 134
-     - M4, M6
+   * - left, below the clock
+     - APB and scan ports
+     - 131
+     - M6
    * - notch, horizontal edge
-     - egress ports
+     - egress ports, port 0 to the west
      - 262
-     - M5, M7
+     - M5
 
 Each processor owns 48.75 um of the bottom edge. The return macros cover 266
-of the edge's 390 um and block M1 to M4, so pins over a macro are on M5 and M7 only.
-The return link pins of processor ``p`` (``ret_*`` and ``dsp_credit``, 131
-pins) sit over the part of the shared channel next to its lane, and its
-dispatch link pins (``dsp_*`` and ``ret_credit``, 131 pins) sit over its own
-macro and run straight up to the dispatch port above the row. The average
-pitch along the bottom edge is 186 nm, against 48 nm tracks on M5 and 64 nm
-on M7. The pin order within each edge is written by the project's pin script.
+of the edge's 390 um and block M1 to M4, so the bottom pins are on M5, which
+runs over the macros. The return link pins of processor ``p`` (its 131 ``ret_*`` bits) sit over
+the half of the shared channel next to its lane, and its dispatch link pins
+(its 131 ``dsp_*`` bits) sit over its own macro and run straight up to the
+dispatch port above the row. The return pins have a pitch of about 110 nm and
+the dispatch pins about 250 nm, against 48 nm tracks on M5, and M7 remains free for the routes over
+the macros. The APB and scan pins lie on M6 beside return buffer 0, which
+blocks only M1 to M4.
 
 Power grid
 ~~~~~~~~~~
