@@ -67,12 +67,12 @@ The egress pins lie along the notch's horizontal edge, next to that stage.
    * - Edge
      - Ports
    * - bottom
-     - processor links, processor 0 at the left (M3, M5 and M7)
+     - processor links, processor 0 at the left (M5)
    * - left
-     - arrival ports in the upper part, ``core_clk`` low in the bottom band,
-       APB, ``pclk``, resets and scan ports in the lower part (M4 and M6)
+     - arrival ports beside the left arm, port 0 at the top (M4), clocks and
+       resets at about y = 50 um, APB and scan ports below them (M6)
    * - notch, horizontal edge
-     - egress ports (M5 and M7)
+     - egress ports, port 0 to the west (M5)
 
 Signals use M1 to M7 inside the block. M8 and M9 carry the block's power
 mesh, so the chip routes no signal over the block.
