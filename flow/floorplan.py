@@ -32,6 +32,8 @@ TAP_DISTANCE = 25.0
 
 PIN_DEPTH = 0.5
 PIN_WIDTH = 0.024
+# egress pins keep M5's wide-metal spacing from the notch's obstruction
+PIN_SPACING = 0.072
 PIN_MARGIN = 1.0
 
 
@@ -206,7 +208,7 @@ def pin_lines(plan, tracks):
         start = plan.notch_x + port * half + PIN_MARGIN
         for name, px in spread(stream_pins(f"egr{port}"), start, start + half - 2 * PIN_MARGIN,
                                m5["pitch"], m5["offset"]):
-            lines.append(("M5", name, px, plan.notch_y))
+            lines.append(("M5", name, px, plan.notch_y - PIN_SPACING))
 
     # left edge, top down: arrival ports beside their lanes
     arrival_top = plan.height - PIN_MARGIN
@@ -346,8 +348,8 @@ def emit(plan, tracks, out):
     w("  }\n")
     w("  error \"no port $name\"\n")
     w("}\n\n")
-    w("# every pin is fixed. the egress pins hang under the notch floor, which\n")
-    w("# lies inside the die box, so they get their size and place in full\n")
+    w("# every pin is fixed. the egress pins hang just under the notch floor,\n")
+    w("# which lies inside the die box, so they get their size and place in full\n")
     w("foreach {layer name x y} {\n")
     for layer, name, x, y in pin_lines(plan, tracks):
         w(f"  {layer} {name} {fmt(x)} {fmt(y)}\n")

@@ -147,14 +147,22 @@ proc output_net {flop} {
   return $net
 }
 
-# the scan output was tied low, so its tie cell goes with the old net
+# the scan output was tied low. its tie cell goes with the old net, and a
+# net that other pins still share gives up the port's name, which the
+# netlist would otherwise read as the port
 proc drive_port {name net} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]
   set old [$bterm getNet]
   $bterm disconnect
   $bterm connect $net
-  if {$old eq "NULL" || [llength [$old getBTerms]] > 0} {
+  if {$old eq "NULL"} {
+    return
+  }
+  if {[string map {\\ {}} [$old getName]] eq $name} {
+    $old rename [string map {[ _ ] {} \\ {}} $name]_tie
+  }
+  if {[llength [$old getBTerms]] > 0} {
     return
   }
   set loads 0
