@@ -29,7 +29,7 @@ proc clock_port {flop} {
     set master [[$inst getMaster] getName]
     if {[regexp {^ICG} $master]} {
       set net [[$inst findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
       break
@@ -51,7 +51,7 @@ proc feeding_flop {iterm} {
     if {[regexp {^SDF} $master]} {
       return $inst
     }
-    if {![regexp {^(BUF|INV|HB)} $master]} {
+    if {![regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
       return NULL
     }
     set net [[$inst findITerm A] getNet]

@@ -415,7 +415,27 @@ def check_macros(design, macros, notch, failures):
     return found
 
 
-def driver_of(design, lefs, net, skip=None):
+def channel_density(design, lefs, returns):
+    shares = []
+    for pair in range(PROCESSORS // 2):
+        if 2 * pair + 1 not in returns or 2 * pair not in returns:
+            break
+        left, right = returns[2 * pair][0], returns[2 * pair + 1][0]
+        channel = (left[2], left[1], right[0], left[3])
+        area = 0.0
+        for master, place in design["components"].values():
+            if place is None or master.startswith("fake") or master not in lefs:
+                continue
+            box = box_of(place, lefs[master]["size"])
+            width = min(box[2], channel[2]) - max(box[0], channel[0])
+            height = min(box[3], channel[3]) - max(box[1], channel[1])
+            if width > 0 and height > 0:
+                area += width * height
+        shares.append(area / ((channel[2] - channel[0]) * (channel[3] - channel[1])))
+    return shares
+
+
+def driver_of(design, lefs, net):
     for comp, pin in design["nets"].get(net, []):
         if comp == "PIN":
             port = design["pins"].get(pin)
@@ -460,7 +480,7 @@ def check_chains(design, lefs, config, failures):
             master = design["components"][comp][0]
             if master.startswith("SDF"):
                 return comp
-            if not re.match(r"BUF|INV|HB", master):
+            if not re.match(r"BUF|INV|HB|CKINV|CKBUF", master):
                 return None
             net = pin_net.get((comp, "A"))
         return None
@@ -493,7 +513,7 @@ def check_chains(design, lefs, config, failures):
                 master = design["components"][comp][0]
                 if pin == "SI" and master.startswith("SDF"):
                     loads.append(comp)
-                elif pin == "A" and re.match(r"BUF|INV|HB", master):
+                elif pin == "A" and re.match(r"BUF|INV|HB|CKINV|CKBUF", master):
                     queue.append(pin_net.get((comp, "Y")))
         return loads, ends
 
@@ -562,12 +582,15 @@ def main():
     share, l_area, area = check_utilisation(design, lefs, notch, failures)
     layers = check_layers(design, config, failures)
     check_pins(design, notch, layers, failures)
-    check_macros(design, lefs, notch, failures)
+    found = check_macros(design, lefs, notch, failures)
     lengths = check_chains(design, lefs, config, failures)
+    channels = channel_density(design, lefs, found["return"])
 
     print(f"die {design['die'][2]:.2f} x {design['die'][3]:.2f} um, notch from ({notch[0]:.2f}, {notch[1]:.2f})")
     print(f"utilisation over the L: {share:.1%} ({area:.0f} of {l_area:.0f} um2)")
     print(f"scan chains: {len(lengths)}, {min(lengths, default=0)} to {max(lengths, default=0)} flops")
+    for pair, share in enumerate(channels):
+        print(f"return channel {pair}: cells fill {share:.0%} of it")
     for item in failures.items:
         print(f"FAIL {item}")
     failed = len(failures.items)

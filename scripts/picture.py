@@ -11,7 +11,7 @@ import klayout.lay as lay
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_floorplan import box_of, read_def, read_lefs  # noqa: E402
 
-TILE = 2.0
+TILE = 4.0
 DENSITY_CLASSES = [0.2, 0.4, 0.6, 0.8, 10.0]
 DENSITY_COLOURS = [0x1b2a49, 0x2e6f95, 0x4fb286, 0xe3c567, 0xd1495b]
 MACRO_COLOUR = 0x9aa5b1
