@@ -39,5 +39,5 @@ report_cell_usage -flat > $out_dir/cells.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
 report_checks -path_count 20 -format end > $out_dir/ends.txt
 report_checks -path_count 5 > $out_dir/paths.txt
-report_check_types -violators > $out_dir/checks.txt
+report_check_types > $out_dir/checks.txt
 write_netlist $out_dir/rxb.v
