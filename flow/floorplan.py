@@ -322,15 +322,15 @@ def emit(plan, tracks, out):
 
     w(f"# return buffers along the bottom in processor order, {plan.channel():.2f} um channels\n")
     w("# each pair is mirrored so that its pins face the shared channel\n")
-    w(f"set return_buffers [macros {RAM} {{^g_proc\\\\?\\[\\d+\\\\?\\]\\.u_ret_lane\\.}}]\n")
+    w(f"set return_buffers [macros {RAM} {{^g_proc\\\\?\\[\\d+\\\\?\\][./]u_ret_lane[./]}}]\n")
     w(f"place_row $return_buffers {{\n{places(plan.return_row())}\n}}\n\n")
 
     w("# arrival buffers along the top of the left arm, pins west toward the lanes\n")
-    w(f"set arrival_buffers [macros {RAM} {{^g_arr\\\\?\\[\\d+\\\\?\\]\\.u_arr_lane\\.}}]\n")
+    w(f"set arrival_buffers [macros {RAM} {{^g_arr\\\\?\\[\\d+\\\\?\\][./]u_arr_lane[./]}}]\n")
     w(f"place_row $arrival_buffers {{\n{places(plan.arrival_row())}\n}}\n\n")
 
     w("# flow-table banks hang under the arrival buffers, pins east toward the allocator\n")
-    w(f"set table_banks [macros {REGFILE} {{^u_flow_table\\.}}]\n")
+    w(f"set table_banks [macros {REGFILE} {{^u_flow_table[./]}}]\n")
     w(f"place_row $table_banks {{\n{places(plan.bank_row())}\n}}\n\n")
 
     w("# pins\n")

@@ -21,6 +21,9 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 report_design_area
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
 if {[check_routability -report_file $::env(RESULTS_DIR)/6_place.congestion.rpt] == 0} {
   puts "placement: global routing estimate shows overflow"
 }

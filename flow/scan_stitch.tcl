@@ -69,7 +69,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend flops $inst
-  if {[regexp {^(.*\mu_[^.]*sync[^.]*)\.} [$inst getName] -> owner]} {
+  if {[regexp {^(.*\mu_[^./]*sync[^./]*)[./]} [$inst getName] -> owner]} {
     dict set synchronizer $inst $owner
   }
 }

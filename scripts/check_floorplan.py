@@ -359,12 +359,12 @@ def check_macros(design, macros, notch, failures):
         absolute = place[1] + (height - centre if place[2] in ("FS", "S") else centre)
         failures.check(abs((absolute - M4_OFFSET) / M4_PITCH - round((absolute - M4_OFFSET) / M4_PITCH)) < 0.01,
                        f"macro {name} has its M4 pins off track")
-        match = re.match(r"g_proc\[(\d+)\]\.u_ret_lane\.", name)
+        match = re.match(r"g_proc\[(\d+)\][./]u_ret_lane[./]", name)
         if master == RAM and match:
             found["return"][int(match.group(1))] = (box, place[2])
         elif master == RAM and name.startswith("g_arr["):
             found["arrival"].append((name, box, place[2]))
-        elif master == REGFILE and name.startswith("u_flow_table."):
+        elif master == REGFILE and re.match(r"u_flow_table[./]", name):
             found["bank"].append((name, box, place[2]))
         else:
             failures.check(False, f"macro {name} belongs to no group of the plan")
@@ -487,10 +487,10 @@ def check_chains(design, lefs, config, failures):
 
     first_stages = set()
     for flop in flops:
-        owner = re.match(r"(.*\bu_[^.]*sync[^.]*)\.", flop)
+        owner = re.match(r"(.*\bu_[^./]*sync[^./]*)[./]", flop)
         if owner:
             previous = feeding_flop(flop)
-            if previous and previous.startswith(owner.group(1) + "."):
+            if previous and re.match(re.escape(owner.group(1)) + r"[./]", previous):
                 first_stages.add(previous)
 
     core = int(config.get("SCAN_CHAINS_CORE", 0))
