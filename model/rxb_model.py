@@ -273,6 +273,14 @@ def case_flow_order():
         f = c.new_flow()
         c.add(port, f, seed, ctl=0x08, done=1 if k % 3 == 0 else 0, barrier=60)
         c.add(port, f, seed, idle=(k // 2) % 9, barrier=60)
+    # every bucket in table bank 0
+    for p in (0, 1):
+        pool = []
+        while len(pool) < 64:
+            f = c.new_flow()
+            if bucket(f, seed) & 3 == 0:
+                pool.append(f)
+        stream(c, p, pool, 150, seed, [0x00, 0x10], done_share=0.1, barrier=61)
     return c
 
 
@@ -301,8 +309,10 @@ def case_errors():
                 c.add(p, c.rng.choice(pools[p]), seed, nbeats=5 + (k % 3) + p)
             else:
                 c.add(p, c.rng.choice(pools[p]), seed, ctl=c.rng.choice([0x00, 0x10]))
-    # a return with a gap
+    # a return with a gap, among returns that follow it back to back
     c.add(1, c.new_flow(), seed, ctl=0x20 | CTL_GAP, barrier=1)
+    for p in (0, 1):
+        stream(c, p, pools[p], 12, seed, [0x10, 0x20], barrier=1)
     # a processor changes the flow hash, then a context of the same flow waits
     changed = c.new_flow()
     c.add(0, changed, seed, ctl=0x18 | CTL_CORRUPT, barrier=2)
