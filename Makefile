@@ -12,11 +12,15 @@ model:
 	bash model/murphi/run.sh
 
 # content stamps
-# a stamp is rewritten only when the content of its inputs changes, so a fresh
-# checkout with new file dates redoes nothing
+# a stamp is rewritten only when the content of its inputs or a setting
+# changes, so a fresh checkout with new file dates redoes nothing
+SETTINGS = $(foreach name,DESIGN_NAME SYNTH_NETLIST_FILES SDC_FILE DIE_WIDTH PDN_TCL SCAN_CHAINS_CORE \
+  SCAN_CHAINS_APB SCAN_MAX_FLOPS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_TIMING_DRIVEN \
+  GPL_ROUTABILITY_DRIVEN DONT_USE_CELLS NUM_CORES,$(name)=$($(name)))
+
 define content_stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) | sha256sum > $@.new
+	@{ sha256sum $(1); echo '$(SETTINGS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -57,7 +61,7 @@ place: $(FLOW)/6_place.odb
 
 # checks of the placed design
 check-floorplan: $(FLOW)/6_place.odb
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOW)/1_floorplan.def --config flow/config.mk \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 early: $(FLOW)/6_place.odb

@@ -246,20 +246,25 @@ def check_notch(design, macros, notch, failures):
     failures.check(not grid, f"{len(grid)} grid shapes in the notch, such as {grid[:2]}")
 
 
-def check_utilisation(design, macros, notch, failures):
-    x0, y0, x1, y1 = design["die"]
-    l_area = (x1 - x0) * (y1 - y0) - (notch[2] - notch[0]) * (notch[3] - notch[1])
+def cell_area(design, macros, failures):
     area = 0.0
     for master, place in design["components"].values():
-        if master not in macros:
-            failures.check(False, f"no LEF for {master}")
+        if not failures.check(master in macros, f"no LEF for {master}"):
             continue
         width, height = macros[master]["size"]
         area += width * height
-    share = area / l_area
-    failures.check(abs(share - UTILISATION) <= UTILISATION_TOLERANCE,
-                   f"utilisation over the L is {share:.1%}, outside {UTILISATION:.0%} +- {UTILISATION_TOLERANCE:.0%}")
-    return share, l_area, area
+    return area
+
+
+def check_utilisation(floorplan, placed, macros, notch, failures):
+    x0, y0, x1, y1 = placed["die"]
+    l_area = (x1 - x0) * (y1 - y0) - (notch[2] - notch[0]) * (notch[3] - notch[1])
+    failures.check(floorplan["die"] == placed["die"], "floorplan and placed design have different dies")
+    planned = cell_area(floorplan, macros, failures) / l_area
+    failures.check(abs(planned - UTILISATION) <= UTILISATION_TOLERANCE,
+                   f"utilisation over the L is {planned:.1%} at the floorplan, "
+                   f"outside {UTILISATION:.0%} +- {UTILISATION_TOLERANCE:.0%}")
+    return planned, cell_area(placed, macros, failures) / l_area, l_area
 
 
 def port_group(name):
@@ -562,7 +567,8 @@ def check_layers(design, config, failures):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--def", dest="def_file", required=True, help="placed design")
+    parser.add_argument("--floorplan-def", required=True, help="synthesized netlist on the floorplan, with taps")
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
@@ -576,10 +582,10 @@ def main():
     if notch is None:
         for item in failures.items:
             print(f"FAIL {item}")
-        print(f"0 passed, {failures.checked} failed")
+        print("floorplan check: FAIL, no notch to check against")
         return 1
     check_notch(design, lefs, notch, failures)
-    share, l_area, area = check_utilisation(design, lefs, notch, failures)
+    planned, placed, l_area = check_utilisation(read_def(args.floorplan_def), design, lefs, notch, failures)
     layers = check_layers(design, config, failures)
     check_pins(design, notch, layers, failures)
     found = check_macros(design, lefs, notch, failures)
@@ -587,14 +593,14 @@ def main():
     channels = channel_density(design, lefs, found["return"])
 
     print(f"die {design['die'][2]:.2f} x {design['die'][3]:.2f} um, notch from ({notch[0]:.2f}, {notch[1]:.2f})")
-    print(f"utilisation over the L: {share:.1%} ({area:.0f} of {l_area:.0f} um2)")
+    print(f"utilisation over the L of {l_area:.0f} um2: {planned:.1%} at the floorplan, {placed:.1%} placed")
     print(f"scan chains: {len(lengths)}, {min(lengths, default=0)} to {max(lengths, default=0)} flops")
     for pair, share in enumerate(channels):
         print(f"return channel {pair}: cells fill {share:.0%} of it")
     for item in failures.items:
         print(f"FAIL {item}")
     failed = len(failures.items)
-    print(f"floorplan check: {failures.checked - failed} passed, {failed} failed")
+    print(f"floorplan check: {'FAIL' if failed else 'PASS'}, {failed} findings")
     return 1 if failed else 0
 
 
