@@ -55,8 +55,11 @@ row under the notch.
      - 8,717 um2
      - 0.46 x 61,986 um2 less the macros, taps included
 
-The provisional width of 390 um comes from about 28,000 um2 of cells and
-macros at 46% of the L. Once the area of the frozen netlist is measured, the
+The utilisation target counts the synthesized netlist, the macros and the
+taps as they stand on the floorplan. Scan flip-flops and the buffers and
+sizes of timing-driven placement come on top and are reported with the
+placed design. The provisional width of 390 um comes from about 28,000 um2 of
+cells and macros at 46% of the L. Once the area of the frozen netlist is measured, the
 width follows from ``floorplan.py --area A``, which solves
 0.46 x 0.82 x W x W/2 = A for W, and is entered as ``DIE_WIDTH``.
 
@@ -288,6 +291,52 @@ The flow stops on a constraint query that matches nothing, on a gap that
 unclocked registers), on an illegal cell or macro (``check_placement``) and
 on a supply that ``check_power_grid`` finds cut off.
 
+Placed design
+-------------
+
+The first placement of the synthesized netlist gave these figures. Timing is
+at the ``SS_EOL`` views with ideal clocks and wires estimated from the
+placement, and rests on the macros' typical-only views, so it is an
+estimate. The run read a copy of ``constraints/func.sdc`` with its two bus
+ranges (``scan_in[22:0]``, ``scan_out[22:0]``) written out bit by bit, because
+the flow refuses a range that OpenROAD's timer matches to nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 56
+
+   * - Figure
+     - Value
+   * - netlist
+     - 56,851 cells, 18,813 flip-flops, 16 macros, 28,662 um2
+   * - utilisation over the L
+     - 47.4% on the floorplan, 53.1% placed
+   * - placed area
+     - 32,914 um2, of which 2,117 um2 are buffers and sizes from
+       timing-driven placement and about 1,370 um2 the scan flip-flops
+   * - worst and total negative setup slack
+     - -14.4 ps and -27 ps
+   * - routing estimate
+     - routable; 1% of the die asks for more than detailed routing fills
+       with ease, at most 121% at (157.3, 144.8) um, in the gap under arrival
+       buffer 2 that holds bank 1's logic
+   * - return channels
+     - 45%, 50%, 51% and 44% filled with cells
+   * - scan chains
+     - 22 of 811 flops and one of 804 on ``core_clk``, 167 on ``pclk``
+   * - taps
+     - 7,099
+   * - run time, four threads
+     - about 40 s for the six stages, 14 s of it in the first global
+       placement and 16 s in the last stage
+
+Cells gather in the crossbar band and in the left arm around the table
+banks. The strip at the left edge beside the arrival buffers and the band's
+east end under the notch are sparse, since only the arrival receive
+registers and the egress ports live there. No 4 um tile is over 80% full.
+The target density of 0.6 was kept after trials at 0.5 (worst slack -54 ps)
+and 0.7 (-214 ps), with the same routing estimate. Runs repeat exactly.
+
 Floorplan check
 ---------------
 
@@ -306,7 +355,9 @@ DEF and ``flow/config.mk``, and fails on any of these:
    * - notch
      - no cell, macro, row, pin or grid shape inside it
    * - utilisation
-     - cells, taps and macros over the L at 46% +- 2 points
+     - the synthesized cells, taps and macros on the floorplan
+       (``1_floorplan.def``) over the L at 46% +- 2 points; the placed figure
+       is reported
    * - pins
      - each group on its edge, processor spans in order along the bottom,
        APB below the clocks below the arrival ports, ``core_clk`` on M6
@@ -333,11 +384,11 @@ return buffer 3 moved 5 um to the east and one scan flop moved into the notch
 (``build/flow/bad/moved_macro_cell_in_notch.def``, made with ``sed`` from
 ``build/flow/6_place.def``) gives::
 
-    FAIL 1 cells or macros in the notch, such as ['_096296_']
+    FAIL 1 cells or macros in the notch, such as ['g_arr[0].u_arr_lane.beat_stage[0]$_DFF_P_']
     FAIL macros g_proc[3].u_ret_lane.u_buffer.u_macro and g_proc[4].u_ret_lane.u_buffer.u_macro overlap
     FAIL macros g_proc[3].u_ret_lane.u_buffer.u_macro and g_proc[4].u_ret_lane.u_buffer.u_macro are -5.00 um apart
     FAIL channel 1 is 35.70 um wide, outside (28.0, 34.0)
     FAIL pairs 1 and 2 do not abut (-5.000 um)
+    floorplan check: FAIL, 5 findings
 
-and exits with 1. That run was made on a stand-in netlist, whose utilisation
-failed as well.
+and exits with 1. The unchanged DEF passes.
