@@ -277,7 +277,7 @@ and every later stage then follows.
      - scan flip-flops
    * - 4_global_place
      - ``flow/global_place.tcl``
-     - timing-driven global placement at a target density of 0.6
+     - timing-driven global placement at a target density of 0.55
    * - 5_scan_stitch
      - ``flow/scan_stitch.tcl``
      - 24 chains
@@ -297,9 +297,7 @@ Placed design
 The first placement of the synthesized netlist gave these figures. Timing is
 at the ``SS_EOL`` views with ideal clocks and wires estimated from the
 placement, and rests on the macros' typical-only views, so it is an
-estimate. The run read a copy of ``constraints/func.sdc`` with its two bus
-ranges (``scan_in[22:0]``, ``scan_out[22:0]``) written out bit by bit, because
-the flow refuses a range that OpenROAD's timer matches to nothing.
+estimate.
 
 .. list-table::
    :header-rows: 1
@@ -309,33 +307,69 @@ the flow refuses a range that OpenROAD's timer matches to nothing.
      - Value
    * - netlist
      - 56,851 cells, 18,813 flip-flops, 16 macros, 28,662 um2
+   * - placed cells
+     - 62,977 and 18,813 scan flip-flops, 7,099 taps; 4.1% SLVT
    * - utilisation over the L
-     - 47.4% on the floorplan, 53.1% placed
+     - 47.4% on the floorplan, 52.9% placed
    * - placed area
-     - 32,914 um2, of which 2,117 um2 are buffers and sizes from
-       timing-driven placement and about 1,370 um2 the scan flip-flops
+     - 32,799 um2: 19,797 of macros, 6,864 of flip-flops, 5,931 of other
+       cells and 207 of taps. Timing-driven placement added 2,086 um2 of
+       buffers and sizes, mostly for the 120 ps slew limit.
    * - worst and total negative setup slack
-     - -14.4 ps and -27 ps
+     - +13.5 ps and 0 ps
    * - routing estimate
      - routable; 1% of the die asks for more than detailed routing fills
-       with ease, at most 121% at (157.3, 144.8) um, in the gap under arrival
+       with ease, at most 121% at (157.3, 145.9) um, in the gap under arrival
        buffer 2 that holds bank 1's logic
    * - return channels
-     - 45%, 50%, 51% and 44% filled with cells
+     - 44%, 47%, 47% and 43% filled with cells
    * - scan chains
      - 22 of 811 flops and one of 804 on ``core_clk``, 167 on ``pclk``
-   * - taps
-     - 7,099
    * - run time, four threads
-     - about 40 s for the six stages, 14 s of it in the first global
-       placement and 16 s in the last stage
+     - about 45 s for the six stages, 19 s of it in the first global
+       placement and 19 s in the last stage
 
-Cells gather in the crossbar band and in the left arm around the table
-banks. The strip at the left edge beside the arrival buffers and the band's
-east end under the notch are sparse, since only the arrival receive
-registers and the egress ports live there. No 4 um tile is over 80% full.
-The target density of 0.6 was kept after trials at 0.5 (worst slack -54 ps)
-and 0.7 (-214 ps), with the same routing estimate. Runs repeat exactly.
+Cells spread evenly over the band and the left arm at 40% to 60% in most
+4 um tiles, and none is over 80%. The strip at the left edge beside the
+arrival buffers and the band's east end under the notch are sparse, since
+only the arrival receive registers and the egress ports live there. The
+flip-flops are held to LVT, as synthesis gave them; left free, placement
+moved nearly all of them to RVT.
+
+The target density was chosen from five runs, which differ by more than the
+setting explains, so the choice is within the noise of one draw except at
+0.7:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Density
+     - Worst slack
+     - Total negative slack
+     - Die over 100%
+   * - 0.50
+     - -42.6 ps
+     - -148 ps
+     - 1%
+   * - 0.55
+     - +13.5 ps
+     - 0
+     - 1%
+   * - 0.60
+     - -45.4 ps
+     - -159 ps
+     - 2%
+   * - 0.65
+     - +11.3 ps
+     - 0
+     - 2%
+   * - 0.70
+     - -177.4 ps
+     - -375 ps
+     - 2%
+
+Runs repeat exactly: the same inputs give the same DEF.
 
 Floorplan check
 ---------------
@@ -384,7 +418,7 @@ return buffer 3 moved 5 um to the east and one scan flop moved into the notch
 (``build/flow/bad/moved_macro_cell_in_notch.def``, made with ``sed`` from
 ``build/flow/6_place.def``) gives::
 
-    FAIL 1 cells or macros in the notch, such as ['g_arr[0].u_arr_lane.beat_stage[0]$_DFF_P_']
+    FAIL 1 cells or macros in the notch, such as ['g_arr[0].u_arr_lane.arrived$_DFF_P_']
     FAIL macros g_proc[3].u_ret_lane.u_buffer.u_macro and g_proc[4].u_ret_lane.u_buffer.u_macro overlap
     FAIL macros g_proc[3].u_ret_lane.u_buffer.u_macro and g_proc[4].u_ret_lane.u_buffer.u_macro are -5.00 um apart
     FAIL channel 1 is 35.70 um wide, outside (28.0, 34.0)

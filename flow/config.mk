@@ -17,7 +17,9 @@ export EOL_LIB_DIR ?= build/lib/SS_EOL
 export LIB_FILES = $(EOL_LIB_DIR)/*.lib \
                    $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export SET_RC_TCL = $(PLATFORM_DIR)/setRC.tcl
-export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN*
+# flip-flops stay LVT, as synthesis gave them
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* \
+                        DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
 
 # floorplan
 export DIE_WIDTH ?= 390
@@ -36,6 +38,6 @@ export SCAN_MAX_FLOPS = 1000
 # placement
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0

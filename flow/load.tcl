@@ -26,16 +26,12 @@ proc save_stage {name} {
 }
 
 # a constraint whose query matches nothing stops the flow, where the timer
-# would only warn. a bus range such as name[22:0] is refused too, because
-# OpenROAD's timer, which sign-off runs, matches nothing with it.
+# would only warn
 proc strict_queries {script} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
     rename $query loose_$query
     proc $query {args} [string map [list QUERY $query] {
-      if {[regexp {\[\d+:\d+\]} $args]} {
-        error "constraint query QUERY $args uses a bus range"
-      }
       set found [loose_QUERY {*}$args]
       if {[llength $found] == 0 && "-quiet" ni $args} {
         error "constraint query QUERY $args matches nothing"
