@@ -81,7 +81,7 @@ reason = "the enable level and the request handshakes of the APB registers, each
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.core_status", "u_regs.core_ready", "u_regs.error_clear_ack", "u_regs.snapshot_ack", "u_regs.clear_state"]
+from = ["u_regs.core_status", "u_regs.core_ready", "u_regs.error_clear_ack", "u_regs.snapshot_ack", "u_regs.table_clear_ack"]
 reason = "status levels and handshake acknowledges of the core, each on a two-flop synchronizer into the APB domain"
 
 [[crossing]]
