@@ -56,15 +56,17 @@ module rxb
   logic apb_rst;
 
   rxb_reset_sync u_core_reset_sync (
-    .clk     (core_clk),
-    .rst_n_in(core_rst_n),
-    .rst     (core_rst)
+    .clk      (core_clk),
+    .rst_n_in (core_rst_n),
+    .test_mode(scan_mode),
+    .rst      (core_rst)
   );
 
   rxb_reset_sync u_apb_reset_sync (
-    .clk     (pclk),
-    .rst_n_in(presetn),
-    .rst     (apb_rst)
+    .clk      (pclk),
+    .rst_n_in (presetn),
+    .test_mode(scan_mode),
+    .rst      (apb_rst)
   );
 
   // core control and configuration
