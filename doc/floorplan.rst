@@ -371,6 +371,12 @@ setting explains, so the choice is within the noise of one draw except at
 
 Runs repeat exactly: the same inputs give the same DEF.
 
+The early sign-off run on the placed DEF (``make early``, 222 s) passes its
+lock, placement (taps, all 81,790 cells on a row within reach of a tap),
+constrained and exceptions checks. Its sdc check fails, because no port
+budget in the specification's limits covers ``scan_in`` and ``scan_out`` in
+mode ``func``, where the constraints give them 555 ps.
+
 Floorplan check
 ---------------
 
