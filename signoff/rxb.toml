@@ -25,6 +25,15 @@ sdc = ["constraints/shift.sdc"]
 name = "SS_EOL"
 lib = ["build/lib/SS_EOL/*.lib"]
 
+# scan ports in functional mode: they reach only the first and last flop of
+# each chain, whose scan input is unselected there, so they get the
+# arrival ports' budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
 # the tester's budget in scan shift, half the 10 ns period
 [[timing.port]]
 name = "dsp_*"
@@ -66,7 +75,7 @@ output_ns = [0.0, 5.0]
 scheme = "other"
 from = ["core_rst_n", "presetn"]
 modes = ["shift"]
-reason = "in scan shift the reset synchronizers load their scan inputs, so no reset value is taken"
+reason = "in test mode each reset bypasses its synchronizer and comes from the pin, which the tester holds during shift"
 
 [[crossing]]
 scheme = "reset"
