@@ -55,8 +55,10 @@ to the architecture get the same review and add rows here.
      - high
      - Each dispatch reserves a return slot and sends ``ret_credit`` with it.
        Arrivals leave ``RET_RESERVE`` free slots in every lane for
-       recirculated contexts.
-     - message model; open (stress run with slow processors)
+       recirculated contexts, and ``RET_RESERVE`` = 1 from the model, which
+       deadlocks at 0.
+     - message model, reserve configuration; open (stress run with slow
+       processors)
    * - Return row with 14 um gaps between pairs leaves channels of about
        20 um that two lanes fill to 93%.
      - high
@@ -95,7 +97,8 @@ to the architecture get the same review and add rows here.
      - Every flow arrives on one port. Two entries of one bucket are never
        granted in one cycle, port 0 first, by a priority computed from the
        window contents.
-     - open (one bucket on both ports in one cycle)
+     - message model, order configuration; open (one bucket on both ports
+       in one cycle)
    * - Arrival beats 2 and 3 delayed by ``tvalid`` low. Word 1 is read
        before it is written and the previous context's beats are sent.
      - high
@@ -146,7 +149,7 @@ to the architecture get the same review and add rows here.
      - Held by the plan, because grants are made only in even cycles, so the
        next grant comes after the watch has seen the increment. The
        specification states the dependency.
-     - table model
+     - open (the table model leaves out the operation registers)
    * - A return with a gap is granted from beat 0 and its slot is freed after
        the read. The beats that arrive late are then written into the slot
        after another return has taken it.
@@ -154,16 +157,14 @@ to the architecture get the same review and add rows here.
      - A return slot is freed only when both words have been written and
        read.
      - open (return gap followed by back-to-back returns on the same link)
-   * - Lookups throttled by a registered ``bank_room`` that counts only the
-       queue. Two cycles of lookups are already issued when it falls, and up
-       to two decrements and two increments, which cannot be refused, can
-       reach one bank in the same cycle, so the queue overflows.
+   * - A bank queue of four that admits lookups at four free entries. Two
+       increments and two lookups fill the empty queue, and two decrements,
+       which cannot be refused, overflow it in the next cycle.
      - high
-     - ``bank_room`` counts every operation already issued or registered.
-       Increments and decrements bring at most four operations to a bank in
-       any four cycles, because sources and egress ports are busy for four
-       cycles after a grant.
-     - open (one bank at full load)
+     - Queues of six, lookups only into a queue that is empty after the
+       dequeue and only in odd cycles. The room is the lookups of a cycle
+       plus the number of update sources.
+     - table model; RTL assertion on the queue level
    * - 2,096 processor-link pins along the 390 um bottom edge, where the
        return macros cover 266 um flush with the edge and block M1 to M4. A
        pin on M3 over a macro cannot reach its register.

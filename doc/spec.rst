@@ -209,7 +209,9 @@ enabled, its lookup answer is known, its tracked count is 0 and no older entry
 of its own window has the same bucket. An arrival entry of port 1 is also
 masked while the window of port 0 holds an entry of the same bucket. That
 priority is computed from the window contents, never from the same cycle's
-grants, so two entries of one bucket are never granted together.
+grants, so two entries of one bucket are never granted together. The message
+model holds the port 1 entry only while the port 0 entry is eligible, which
+allows every grant that this rule allows.
 
 Matching gives at most one grant per source and per destination in a cycle,
 with rotating priority. The order among requesters of one resource is free.
@@ -286,12 +288,15 @@ bucket sees the increment before its next chance of a grant.
 
 An increment of a nonzero count or a decrement of a zero count pulses
 ``order_err`` and leaves the count at its bound. Decrements and increments are
-never held back. Lookups of a bank are issued only while its registered
-``bank_room`` is 1, which means that the queue has room for a whole cycle of
-operations beyond every operation already issued or in the operation
-registers. Increments and decrements alone never outrun a bank, because every
-arrival source and every egress port is busy for four cycles after a grant,
-so they bring at most four operations to one bank in any four cycles.
+never held back. Each bank's queue holds six operations. Lookups are issued
+only in odd cycles, and only to a bank whose registered ``bank_room`` is 1,
+which the bank sets when at most one operation is left in its queue at the
+end of a cycle, so that the queue is empty once that one is dequeued.
+Increments therefore reach the table in odd cycles and lookups in even
+cycles, and the registered ``bank_room`` always includes the lookups of the
+previous issue.
+Answers leave a bank in queue order, so an answer belongs to the oldest
+pending lookup of its port, and its tag identifies the entry.
 
 After a core reset the table writes 0 to all 128 words of the four banks at
 once, which takes 128 cycles, and holds ``sweep_busy`` meanwhile. A table
@@ -731,11 +736,29 @@ dispatch rate of 0.9 at a recirculated share of 0.5 sends to egress.
 **Return-slot reserve.** ``RET_RESERVE`` = 1. An arrival entry needs
 ``RET_RESERVE`` + 1 free unreserved slots in the lane of its processor, so no
 arrival dispatch leaves a lane with fewer than ``RET_RESERVE`` free slots.
-Only a recirculation can take the last ones, and it gives back its own slot
-in its source lane once read. The free slots are therefore never taken below
-``RET_RESERVE`` by arrivals, and a returned context can always move on or
-leave. The message model checks this for deadlock at the smallest size at
-which requests collide.
+Only a recirculation can take the last ones, and it takes one slot while
+giving back its own, whose slot counts as used until its last word is read.
+Egress only gives slots back. The free unreserved slots summed over all lanes
+therefore never fall below ``RET_RESERVE``, so some lane always has one, and a
+returned context can go to that lane's processor once the processor's
+outstanding count falls, which it does because every context it holds has a
+reserved slot to return into. The argument depends neither on the number of
+lanes nor on their size. The message model finds a deadlock with a reserve of
+0 and none with a reserve of 1. A larger reserve only holds arrivals back, and
+the reserve must stay below the lane size.
+
+**Table queue depth.** A bank receives at most two decrements, two increments
+and two lookups in one cycle, six operations, and each of the four update
+sources acts at most once in four cycles. Lookups enter only a queue that is
+empty after the dequeue, so after their cycle the queue holds at most six.
+In each later cycle the bank removes one operation and at most one further
+update can arrive from each source that has not acted, so the occupancy never
+rises above that. The room must be counted as the lookups of a cycle plus the
+number of update sources. The table model finds an overflow with a queue of
+four admitting lookups at four free entries, and none with the rule of six.
+It enqueues each operation in the cycle of its event, so the operation
+registers and the odd-cycle issue are covered by the RTL's assertion that no
+queue exceeds six, which every testbench run checks.
 
 **Scan chains.** The lanes, the skid buffers, the crossbar and the port
 registers hold most of the flip-flops (about 4,300 in the arrival lanes,
@@ -757,13 +780,46 @@ Verification
 
 The specification and a reference model come before the RTL. The flow-order
 and credit protocol is model-checked in Murphi before the allocator and the
-table are written, and ``make model`` runs the models. The message model
-covers arrival, dispatch with its return-slot reservation, return,
-recirculation, egress and credits, at two arrival ports, two processors,
-return lanes of two slots and a window of two, and checks order within a
-flow, the counts, the credits and deadlock. The table model covers the table
-pipeline cycle by cycle (lookup, increment, decrement, forwarding and the
-watch of later updates) and checks that every busy bit equals the count.
+table are relied on, and ``make model`` runs the models. *Model checking of
+the flow-order and credit protocol* gives the models, their configurations
+and their counterexamples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Model
+     - Checks
+     - Result
+   * - message model, order configuration (two ports, two buckets, two
+       processors, lanes of two slots)
+     - order within a flow, counts equal to the contexts in flight, credits,
+       return slots, deadlock
+     - no violation, no deadlock
+   * - message model, reserve configuration (one port, four buckets)
+     - the same, with enough buckets to fill every lane
+     - no violation, no deadlock at a reserve of 1, a deadlock at 0
+   * - table model (one bank, one word of two counts, two ports)
+     - busy bits equal to the counts at every cycle, no ordering error, no
+       queue overflow, the idle word equal to the counts
+     - no violation at a depth of 6, an overflow with a queue of four
+
+The models fixed these points of the design, which are stated in the
+sections above: the reserve and its slot counting, the port 0 priority, the
+cycles at which a count is set and cleared, the order of the operations of
+one cycle, forwarding between consecutive operations on one count with masked
+writes, the watch of every update after the lookup, answers in queue order,
+and the queue depth with its lookup rule.
+
+The models leave out beats, buffer slots beyond the windows, link busy time,
+the crossbar, the flow hash, the clear sweep, the other banks and counts, the
+registers between the allocator and the table, and the grant spacing that
+the watch relies on. The message model keeps the credit limits fixed and
+allows an enable only once every outstanding count is 0. In the design a
+limit can be written while a processor's ``dsp_credit`` still lags its
+return, because DRAINED does not include the outstanding counts. The count is
+kept across the reload, so the new limit still bounds the contexts held, and
+this case is left to the testbench. Starvation and fairness are not checked.
 
 The self-checking testbench is written from this specification and from
 *RXB fabric interface*. Its workload run measures the throughput and gives
