@@ -108,7 +108,8 @@ The model is run in two configurations:
      - 1
      -
 
-The order configuration is the size of the plan. It covers both ports, two
+The order configuration has the size that the specification gives for the
+message model. It covers both ports, two
 flows per bucket and the port 0 priority. At this size the counts alone
 allow at most two contexts in flight, one per bucket, and the four return
 slots can never all be taken, so the reserve cannot be tested there. The
