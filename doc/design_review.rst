@@ -25,7 +25,7 @@ to the architecture get the same review and add rows here.
      - high
      - An entry applies every increment and decrement of its bucket ordered
        after its lookup, from the cycle the lookup is issued.
-     - table model; open (directed run with lookups racing updates)
+     - table model; ``+test=flow_order``
    * - A processor changes the flow hash. Egress decrements another bucket,
        the real bucket stays at 1, and its arrival port stalls once its
        window holds only contexts of that bucket.
@@ -33,7 +33,7 @@ to the architecture get the same review and add rows here.
      - Processors must return the hash unchanged. The wrong decrement is an
        ordering error with a sticky bit, and a table clear recovers the
        bucket.
-     - open
+     - ``+test=errors``
    * - A core reset alone leaves the core waiting for an enable edge that
        never comes. An APB reset alone hides the next configuration update
        behind a toggle that was already 0.
@@ -41,7 +41,7 @@ to the architecture get the same review and add rows here.
      - ENABLE crosses as a level. The core loads the configuration whenever
        the synchronized ENABLE is 1 and it is stopped, and drains whenever it
        is 0.
-     - open
+     - ``+test=core_reset``, ``+test=apb_reset``
    * - Credit counters reloaded at every enable let a processor at its limit
        receive a second full load. No drained status reaches the APB side, so
        the seed rule cannot be enforced.
@@ -49,7 +49,7 @@ to the architecture get the same review and add rows here.
      - Credits are counted as contexts outstanding against the limit.
        DRAINED crosses to the APB side, and configuration writes are refused
        unless ENABLE is 0 and DRAINED is 1.
-     - open
+     - ``+test=reconfig``
    * - Return lanes full of contexts that wait for credits which arrivals
        have taken, while processors cannot return for lack of a return slot.
      - high
@@ -57,20 +57,19 @@ to the architecture get the same review and add rows here.
        Arrivals leave ``RET_RESERVE`` free slots in every lane for
        recirculated contexts, and ``RET_RESERVE`` = 1 from the model, which
        deadlocks at 0.
-     - message model, reserve configuration; open (stress run with slow
-       processors)
+     - message model, reserve configuration; ``+test=deadlock``
    * - Return row with 14 um gaps between pairs leaves channels of about
        20 um that two lanes fill to 93%.
      - high
      - The backs of neighbouring pairs abut, giving four channels of 31 um
        (53% full), with the dispatch ports above the row.
-     - open (density map of the first placement)
+     - floorplan check of the first placement (channel width and fill)
    * - A 4-beat egress skid buffer, with room checked for four beats and the
        first beat leaving five cycles after the grant, limits two ports to
        0.2 contexts per cycle.
      - high
      - 8-beat skid buffer and an output register on each egress port.
-     - open (workload run)
+     - ``+test=workload`` (egress busy figures)
    * - Table banks in the crossbar band under the notch cut its track supply
        below the 1,280 bus wires.
      - medium
@@ -90,22 +89,22 @@ to the architecture get the same review and add rows here.
      - medium
      - ``LOOKAHEAD`` is chosen nearest 48,000 cells among the values that
        reach 0.9, and the planned size is corrected, never padded or cut.
-     - open (first synthesis and placement at each value tried)
+     - ``+test=workload``; open (synthesis and placement at each value
+       of ``LOOKAHEAD``)
    * - A flow that arrives on both ports is reordered when the younger
        context's slot opens first.
      - high
      - Every flow arrives on one port. Two entries of one bucket are never
        granted in one cycle, port 0 first, by a priority computed from the
        window contents.
-     - message model, order configuration; open (one bucket on both ports
-       in one cycle)
+     - message model, order configuration; ``+test=flow_order``
    * - Arrival beats 2 and 3 delayed by ``tvalid`` low. Word 1 is read
        before it is written and the previous context's beats are sent.
      - high
      - An arrival context is eligible only once its last word is written.
        Return links carry four consecutive beats, and a gap is a protocol
        error.
-     - open (random arrival gaps, return gap)
+     - ``+test=backpressure``, ``+test=errors``
    * - A changed flow hash leaves bucket 5 at 1 while context B of bucket 5
        waits in an arrival buffer. If the table clear needs empty arrival
        buffers, B blocks it for ever. If it does not, the seed could change
@@ -114,7 +113,7 @@ to the architecture get the same review and add rows here.
      - A table clear is allowed with arrival contexts buffered. A new hash
        seed is accepted only once DRAINED is 1, which includes empty arrival
        buffers.
-     - open
+     - ``+test=errors``
    * - A core reset alone after beats 0 and 1 of context A. The parser is not
        reset and sends A2 and A3, which the lane would frame with the first
        two beats of B, two beats off for ever. Egress has the matching case.
@@ -123,7 +122,7 @@ to the architecture get the same review and add rows here.
        ``tlast`` comes early is discarded and counted, so PROTOCOL_ERRORS
        reads 1 after such a reset. The traffic manager's egress side is reset
        with the core and discards a partial context.
-     - open (core reset in mid-context on an arrival port)
+     - ``+test=core_reset``, ``+test=errors`` (runts)
    * - An APB reset alone starts a drain, and software sets ENABLE before
        context A has left. The core would load the default seed at once, and
        egress would decrement the wrong bucket for A.
@@ -131,7 +130,7 @@ to the architecture get the same review and add rows here.
      - The core returns to stopped, and can load the configuration again,
        only once it is quiet and the arrival buffers are empty. An earlier
        ENABLE waits.
-     - open (ENABLE set during the drain after an APB reset)
+     - ``+test=apb_reset``
    * - With ``SKID_BEATS`` = 8, an egress port that gives room back only as a
        beat leaves a skid buffer that every beat passes through is granted at
        cycles 0, 4, 10, 14, 20 and so on, 80% of the port, so two ports carry
@@ -141,7 +140,7 @@ to the architecture get the same review and add rows here.
      - A beat bypasses an empty skid buffer into the output register, and
        ``beat_out`` pulses for every beat that enters the output register,
        so the room returns four cycles after the grant.
-     - open (workload run with egress occupancy)
+     - ``+test=workload`` (egress busy figures)
    * - The watch of later updates takes the registered increment, one cycle
        after the grant. A younger entry of the same bucket granted in that
        cycle would be granted with the older one still in flight.
@@ -149,14 +148,15 @@ to the architecture get the same review and add rows here.
      - Held by the plan, because grants are made only in even cycles, so the
        next grant comes after the watch has seen the increment. The
        specification states the dependency.
-     - open (the table model leaves out the operation registers)
+     - ``+test=flow_order`` (the table model leaves out the operation
+       registers)
    * - A return with a gap is granted from beat 0 and its slot is freed after
        the read. The beats that arrive late are then written into the slot
        after another return has taken it.
      - high
      - A return slot is freed only when both words have been written and
        read.
-     - open (return gap followed by back-to-back returns on the same link)
+     - ``+test=errors``
    * - A bank queue of four that admits lookups at four free entries. Two
        increments and two lookups fill the empty queue, and two decrements,
        which cannot be refused, overflow it in the next cycle.
@@ -164,20 +164,23 @@ to the architecture get the same review and add rows here.
      - Queues of six, lookups only into a queue that is empty after the
        dequeue and only in odd cycles. The room is the lookups of a cycle
        plus the number of update sources.
-     - table model; RTL assertion on the queue level
+     - table model; ``+test=flow_order`` (one bank at full load) with the
+       RTL's assertion on the queue level
    * - 2,096 processor-link pins along the 390 um bottom edge, where the
        return macros cover 266 um flush with the edge and block M1 to M4. A
        pin on M3 over a macro cannot reach its register.
      - medium
      - Bottom pins are on M5. Each processor's return pins sit over the
        channel next to its lane, and its dispatch pins over its own macro.
-     - open (pin placement of the first floorplan)
+     - floorplan check of the first placement (pin edges, layers and
+       processor order)
    * - Four arrival macros in a row along the top edge, all with their pins on
        the left edge. Three of them face the back of a neighbour.
      - medium
      - The macros stand 20 um apart with their pins facing west, so each
        faces a gap that holds its lane's logic.
-     - open (first floorplan)
+     - floorplan check of the first placement (macro rows, orientation and
+       spacing)
    * - Port budgets count from the mean clock arrival, but a tree balanced
        only to 80 ps of skew can clock a port register far from that mean.
        With a minimum input delay of 0, every input register clocked after
@@ -197,4 +200,4 @@ to the architecture get the same review and add rows here.
      - low
      - None. The processors are reset with the core, and a core reset
        recovers. The specification states the case.
-     - open
+     - ``+test=core_reset``

@@ -821,9 +821,43 @@ return, because DRAINED does not include the outstanding counts. The count is
 kept across the reload, so the new limit still bounds the contexts held, and
 this case is left to the testbench. Starvation and fairness are not checked.
 
-The self-checking testbench is written from this specification and from
-*RXB fabric interface*. Its workload run measures the throughput and gives
-the activity for power.
+The self-checking testbench and its reference model are written from *RXB
+fabric interface*, as *Verification* describes. Its monitor checks every run
+against the interface, and the runs below drive the cases of this
+specification and of *Design review*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Cases
+   * - ``+test=workload``
+     - sustained traffic for the throughput figures, the egress occupancy
+       and the activity for power
+   * - ``+test=recirc_latency``
+     - the recirculation pipeline at both grant parities
+   * - ``+test=core_reset``
+     - a core reset in mid-traffic and in mid-context, with a processor that
+       never returns
+   * - ``+test=apb_reset``
+     - an APB reset in mid-traffic and ENABLE set during the drain that
+       follows
+   * - ``+test=backpressure``
+     - egress backpressure and arrival beats with gaps
+   * - ``+test=flow_order``
+     - the lookup watch, one bucket on both ports, one bank at full load and
+       counts that share a word
+   * - ``+test=reconfig``
+     - configuration and commands while enabled, draining and stopped, a
+       processor at its credit limit across a reload
+   * - ``+test=errors``
+     - every protocol error, a return gap followed by back-to-back returns,
+       and the recovery of a bucket left busy by a changed flow hash
+   * - ``+test=deadlock``
+     - full return lanes with slow processors under the watchdog
+   * - ``+test=registers``
+     - the register map and accesses during a core reset
 
 .. list-table::
    :header-rows: 1
