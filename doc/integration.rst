@@ -126,10 +126,7 @@ Hand-off views
 Not yet delivered
 -----------------
 
-* RTL of the units and the self-checking testbench
-* model-checking results
-* synthesis, with the value of ``LOOKAHEAD`` and the placed cell count
+* the value of ``LOOKAHEAD`` and the placed cell count at that value
 * the outline fixed at RTL freeze
-* floorplan, pin order and power grid
-* placement, clock tree, routing and sign-off
+* clock tree, routing, static IR drop and sign-off
 * every hand-off view listed above
