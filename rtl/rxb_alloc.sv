@@ -49,10 +49,11 @@ module rxb_alloc
   output logic                                  credit_proto_err
 );
 
-  localparam int FILL_W = $clog2(LOOKAHEAD + 1);
   localparam int AVAIL_W = $clog2(RET_SLOTS + 1);
   localparam int ROOM_W = $clog2(SKID_BEATS + 1);
   localparam int FLIGHT_W = 10;
+  localparam int HEAD = LOOKAHEAD;
+  localparam logic [NUM_SRC-1:0] ARR_SOURCES = {{(NUM_SRC - NUM_ARR){1'b0}}, {NUM_ARR{1'b1}}};
 
   // lookup state of an arrival entry
   localparam logic [1:0] UNISSUED = 2'd0;
@@ -71,6 +72,17 @@ module rxb_alloc
     return pick;
   endfunction
 
+  function automatic logic [NUM_SRC-1:0] last_source(logic [NUM_SRC-1:0] bits);
+    logic [NUM_SRC-1:0] pick;
+    logic               seen;
+    seen = 1'b0;
+    for (int i = NUM_SRC - 1; i >= 0; i--) begin
+      pick[i] = bits[i] & !seen;
+      seen = seen | bits[i];
+    end
+    return pick;
+  endfunction
+
   function automatic logic [NUM_DST-1:0] first_dest(logic [NUM_DST-1:0] bits);
     logic [NUM_DST-1:0] pick;
     logic               seen;
@@ -82,12 +94,23 @@ module rxb_alloc
     return pick;
   endfunction
 
-  // ones above the set bit of a one-hot vector
+  // sources past a one-hot pick, in either direction
   function automatic logic [NUM_SRC-1:0] above_source(logic [NUM_SRC-1:0] one_hot);
     logic [NUM_SRC-1:0] region;
     logic               seen;
     seen = 1'b0;
     for (int i = 0; i < NUM_SRC; i++) begin
+      region[i] = seen;
+      seen = seen | one_hot[i];
+    end
+    return region;
+  endfunction
+
+  function automatic logic [NUM_SRC-1:0] below_source(logic [NUM_SRC-1:0] one_hot);
+    logic [NUM_SRC-1:0] region;
+    logic               seen;
+    seen = 1'b0;
+    for (int i = NUM_SRC - 1; i >= 0; i--) begin
       region[i] = seen;
       seen = seen | one_hot[i];
     end
@@ -103,6 +126,57 @@ module rxb_alloc
       seen = seen | one_hot[i];
     end
     return region;
+  endfunction
+
+  // lookup state of one entry after this cycle, as {state, busy, seen}
+  // Increments are watched from the operation registers and decrements one cycle earlier from egress, so in the
+  // table's order a decrement seen in a cycle comes after the increment seen with it. The cycle after a lookup is
+  // issued still carries increments ordered ahead of it, which are skipped. Until the answer comes, the last
+  // watched update is kept in busy and flagged in seen.
+  function automatic logic [3:0] track(logic [1:0] state, logic busy, logic seen, logic issue, logic dec_hit,
+                                       logic inc_hit, logic answer, logic answer_busy, logic cleared);
+    logic [1:0] state_next;
+    logic       busy_next;
+    logic       seen_next;
+    state_next = state;
+    busy_next = busy;
+    seen_next = seen;
+    case (state)
+      UNISSUED: begin
+        if (issue) begin
+          state_next = ISSUED;
+        end
+        seen_next = 1'b0;
+      end
+      ISSUED: begin
+        state_next = PENDING;
+        busy_next = 1'b0;
+        seen_next = dec_hit;
+      end
+      PENDING: begin
+        if (dec_hit | inc_hit) begin
+          busy_next = !dec_hit;
+          seen_next = 1'b1;
+        end
+        if (answer) begin
+          state_next = KNOWN;
+          if (!(dec_hit | inc_hit) && !seen) begin
+            busy_next = answer_busy;
+          end
+        end
+      end
+      default: begin
+        if (dec_hit | inc_hit) begin
+          busy_next = !dec_hit;
+        end
+      end
+    endcase
+    if (cleared) begin
+      state_next = KNOWN;
+      busy_next = 1'b0;
+      seen_next = 1'b0;
+    end
+    return {state_next, busy_next, seen_next};
   endfunction
 
   // schedule
@@ -124,19 +198,13 @@ module rxb_alloc
 
   // input registers
   logic [NUM_PROC-1:0] credit_in;
-  logic [NUM_PROC-1:0] freed_in;
-  logic [NUM_EGR-1:0]  beat_in;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_in <= '0;
-      freed_in <= '0;
-      beat_in <= '0;
       op_dec_valid <= '0;
     end else begin
       credit_in <= dsp_credit;
-      freed_in <= ret_slot_freed;
-      beat_in <= egr_beat_out;
       op_dec_valid <= egr_dec_valid;
     end
   end
@@ -145,15 +213,19 @@ module rxb_alloc
     op_dec_bucket <= egr_dec_bucket;
   end
 
-  // resource counters
+  // resource counters, with both outcomes of the grant prepared
   logic [NUM_PROC-1:0][LIMIT_W-1:0] outstanding;
   logic [NUM_PROC-1:0][LIMIT_W-1:0] outstanding_less;
+  logic [NUM_PROC-1:0][LIMIT_W-1:0] outstanding_more;
   logic [NUM_PROC-1:0]              credit_take;
   logic [NUM_PROC-1:0][AVAIL_W-1:0] avail;
   logic [NUM_PROC-1:0][AVAIL_W-1:0] avail_more;
+  logic [NUM_PROC-1:0][AVAIL_W-1:0] avail_less;
   logic [NUM_EGR-1:0][ROOM_W-1:0]   room;
   logic [NUM_EGR-1:0][ROOM_W-1:0]   room_more;
+  logic [NUM_EGR-1:0][ROOM_W-1:0]   room_less;
   logic [FLIGHT_W-1:0]              in_flight;
+  logic [2:0][FLIGHT_W-1:0]         in_flight_next;
   logic [NUM_SRC-1:0]               src_busy;
   logic [NUM_DST-1:0]               dst_busy;
 
@@ -162,92 +234,143 @@ module rxb_alloc
   logic [NUM_PROC-1:0]              avail_ret_ok;
   logic [NUM_PROC-1:0]              avail_arr_ok;
   logic [NUM_EGR-1:0]               room_ok;
-  logic [NUM_PROC-1:0][2:0]         slot_next;
+  logic [NUM_PROC-1:0][7:0]         slot_open;
 
   always_comb begin
     for (int p = 0; p < NUM_PROC; p++) begin
+      logic [2:0] slot;
       credit_take[p] = credit_in[p] & (outstanding[p] != '0);
       outstanding_less[p] = outstanding[p] - LIMIT_W'(credit_take[p]);
-      avail_more[p] = avail[p] + AVAIL_W'(freed_in[p]);
+      outstanding_more[p] = outstanding[p] + LIMIT_W'(!credit_take[p]);
+      avail_more[p] = avail[p] + AVAIL_W'(ret_slot_freed[p]);
+      avail_less[p] = avail[p] - AVAIL_W'(!ret_slot_freed[p]);
       credit_ok[p] = outstanding_less[p] < credit_limit[p];
-      avail_ret_ok[p] = avail_more[p] >= AVAIL_W'(1);
-      avail_arr_ok[p] = avail_more[p] >= AVAIL_W'(RET_RESERVE + 1);
-      slot_next[p] = cycle_next[4:2] + phase_offset[p];
+      avail_ret_ok[p] = ret_slot_freed[p] | (avail[p] >= AVAIL_W'(1));
+      avail_arr_ok[p] = ret_slot_freed[p] ? avail[p] >= AVAIL_W'(RET_RESERVE) : avail[p] >= AVAIL_W'(RET_RESERVE + 1);
+      slot = cycle_next[4:2] + phase_offset[p];
+      slot_open[p] = 8'(1) << slot;
     end
     for (int e = 0; e < NUM_EGR; e++) begin
-      room_more[e] = room[e] + ROOM_W'(beat_in[e]);
-      room_ok[e] = room_more[e] >= ROOM_W'(4);
+      room_more[e] = room[e] + ROOM_W'(egr_beat_out[e]);
+      room_less[e] = room_more[e] - ROOM_W'(4);
+      room_ok[e] = egr_beat_out[e] ? room[e] >= ROOM_W'(3) : room[e] >= ROOM_W'(4);
     end
+    in_flight_next[0] = in_flight - FLIGHT_W'(op_dec_valid[0]) - FLIGHT_W'(op_dec_valid[1]);
+    in_flight_next[1] = in_flight_next[0] + FLIGHT_W'(1);
+    in_flight_next[2] = in_flight_next[0] + FLIGHT_W'(2);
   end
 
   // windows
-  logic [NUM_SRC-1:0][FILL_W-1:0]   fill;
-  logic [ARR_SLOT_W-1:0]            entry_slot [NUM_SRC][LOOKAHEAD];
-  logic [2:0]                       entry_phase [NUM_SRC][LOOKAHEAD];
-  logic                             entry_done [NUM_SRC][LOOKAHEAD];
-  logic [BUCKET_W-1:0]              entry_bucket [NUM_ARR][LOOKAHEAD];
-  logic [1:0]                       entry_state [NUM_ARR][LOOKAHEAD];
-  logic                             entry_busy [NUM_ARR][LOOKAHEAD];
-  logic                             entry_seen [NUM_ARR][LOOKAHEAD];
+  logic [NUM_SRC-1:0][LOOKAHEAD-1:0] held;
+  logic [ARR_SLOT_W-1:0]             entry_slot [NUM_SRC][LOOKAHEAD];
+  logic [2:0]                        entry_phase [NUM_SRC][LOOKAHEAD];
+  logic                              entry_done [NUM_SRC][LOOKAHEAD];
+  logic [BUCKET_W-1:0]               entry_bucket [NUM_ARR][LOOKAHEAD];
+  logic [1:0]                        entry_state [NUM_ARR][LOOKAHEAD];
+  logic                              entry_busy [NUM_ARR][LOOKAHEAD];
+  logic                              entry_seen [NUM_ARR][LOOKAHEAD];
+
+  // arrival heads staged beside the windows and looked up there before they enter
+  // The lanes are far away, so their head fields only load this stage and never reach the comparisons. A return
+  // head goes straight to its window, which the recirculation latency needs.
+  logic [NUM_ARR-1:0]                 stage_valid;
+  logic [NUM_ARR-1:0][ARR_SLOT_W-1:0] stage_slot;
+  logic [NUM_ARR-1:0][2:0]            stage_phase;
+  logic [NUM_ARR-1:0]                 stage_done;
+  logic [NUM_ARR-1:0][BUCKET_W-1:0]   stage_bucket;
+  logic [NUM_ARR-1:0][1:0]            stage_state;
+  logic [NUM_ARR-1:0]                 stage_busy;
+  logic [NUM_ARR-1:0]                 stage_seen;
+
+  // next context of each source
+  logic [NUM_SRC-1:0]                 next_valid;
+  logic [NUM_SRC-1:0][ARR_SLOT_W-1:0] next_slot;
+  logic [NUM_SRC-1:0][2:0]            next_phase;
+  logic [NUM_SRC-1:0]                 next_done;
+  logic [NUM_SRC-1:0]                 next_take;
+  logic [NUM_SRC-1:0][LOOKAHEAD-1:0]  landing;
 
   always_comb begin
     for (int s = 0; s < NUM_SRC; s++) begin
-      head_take[s] = head_valid[s] & (fill[s] != FILL_W'(LOOKAHEAD));
-    end
-  end
-
-  // window positions before grants: entries in place, the taken head behind them
-  logic                             place_valid [NUM_SRC][LOOKAHEAD+1];
-  logic                             place_entry [NUM_SRC][LOOKAHEAD+1];
-  logic [ARR_SLOT_W-1:0]            place_slot [NUM_SRC][LOOKAHEAD+1];
-  logic [2:0]                       place_phase [NUM_SRC][LOOKAHEAD+1];
-  logic                             place_done [NUM_SRC][LOOKAHEAD+1];
-  logic [BUCKET_W-1:0]              place_bucket [NUM_ARR][LOOKAHEAD+1];
-
-  always_comb begin
-    for (int s = 0; s < NUM_SRC; s++) begin
-      for (int k = 0; k <= LOOKAHEAD; k++) begin
-        place_entry[s][k] = (k < LOOKAHEAD) && (FILL_W'(k) < fill[s]);
-        place_valid[s][k] = place_entry[s][k] | (head_take[s] & (fill[s] == FILL_W'(k)));
-        if (place_entry[s][k]) begin
-          place_slot[s][k] = entry_slot[s][k % LOOKAHEAD];
-          place_phase[s][k] = entry_phase[s][k % LOOKAHEAD];
-          place_done[s][k] = entry_done[s][k % LOOKAHEAD];
-        end else begin
-          place_slot[s][k] = head_slot[s];
-          place_phase[s][k] = head_phase[s];
-          place_done[s][k] = head_done[s];
-        end
+      logic below;
+      if (s < NUM_ARR) begin
+        next_valid[s] = stage_valid[s % NUM_ARR];
+        next_slot[s] = stage_slot[s % NUM_ARR];
+        next_phase[s] = stage_phase[s % NUM_ARR];
+        next_done[s] = stage_done[s % NUM_ARR];
+      end else begin
+        next_valid[s] = head_valid[s];
+        next_slot[s] = head_slot[s];
+        next_phase[s] = head_phase[s];
+        next_done[s] = head_done[s];
       end
-    end
-    for (int a = 0; a < NUM_ARR; a++) begin
-      for (int k = 0; k <= LOOKAHEAD; k++) begin
-        if (place_entry[a][k]) begin
-          place_bucket[a][k] = entry_bucket[a][k % LOOKAHEAD];
-        end else begin
-          place_bucket[a][k] = head_bucket[a];
-        end
+      next_take[s] = next_valid[s] & !held[s][LOOKAHEAD-1];
+      if (s < NUM_ARR) begin
+        head_take[s] = head_valid[s] & (!stage_valid[s % NUM_ARR] | next_take[s]);
+      end else begin
+        head_take[s] = next_take[s];
+      end
+      below = 1'b1;
+      for (int k = 0; k < LOOKAHEAD; k++) begin
+        landing[s][k] = next_take[s] & !held[s][k] & below;
+        below = held[s][k];
       end
     end
   end
 
-  // lookups, in odd cycles only, oldest unissued entry of a bank with room
-  logic [LOOKAHEAD:0] lookup_pick [NUM_ARR];
+  // lookups, in odd cycles only, oldest unissued entry of a bank with room, the staged one last
+  logic [HEAD:0]          lookup_pick [NUM_ARR];
+  logic [HEAD:0]          track_valid [NUM_ARR];
+  logic [BUCKET_W-1:0]    track_bucket [NUM_ARR][HEAD+1];
+  logic [ARR_SLOT_W-1:0]  track_slot [NUM_ARR][HEAD+1];
+  logic [3:0]             tracked [NUM_ARR][HEAD+1];
 
   always_comb begin
     for (int a = 0; a < NUM_ARR; a++) begin
-      logic [LOOKAHEAD:0] wanted;
-      logic               seen;
+      logic seen;
       seen = 1'b0;
-      for (int k = 0; k <= LOOKAHEAD; k++) begin
-        if (place_entry[a][k]) begin
-          wanted[k] = entry_state[a][k % LOOKAHEAD] == UNISSUED;
+      for (int q = 0; q <= HEAD; q++) begin
+        logic [1:0]  state;
+        logic        busy;
+        logic        seen_update;
+        logic        wanted;
+        logic        dec_hit;
+        logic        inc_hit;
+        logic [1:0]  bank;
+
+        if (q < HEAD) begin
+          track_valid[a][q] = held[a][q % LOOKAHEAD];
+          track_bucket[a][q] = entry_bucket[a][q % LOOKAHEAD];
+          track_slot[a][q] = entry_slot[a][q % LOOKAHEAD];
+          state = entry_state[a][q % LOOKAHEAD];
+          busy = entry_busy[a][q % LOOKAHEAD];
+          seen_update = entry_seen[a][q % LOOKAHEAD];
         end else begin
-          wanted[k] = place_valid[a][k];
+          track_valid[a][q] = stage_valid[a];
+          track_bucket[a][q] = stage_bucket[a];
+          track_slot[a][q] = stage_slot[a];
+          state = stage_state[a];
+          busy = stage_busy[a];
+          seen_update = stage_seen[a];
         end
-        wanted[k] = wanted[k] & bank_room[place_bucket[a][k][1:0]] & lookup_en & parity;
-        lookup_pick[a][k] = wanted[k] & !seen;
-        seen = seen | wanted[k];
+        bank = track_bucket[a][q][1:0];
+
+        wanted = track_valid[a][q] & (state == UNISSUED) & bank_room[bank] & lookup_en & parity;
+        lookup_pick[a][q] = wanted & !seen;
+        seen = seen | wanted;
+
+        dec_hit = 1'b0;
+        for (int e = 0; e < NUM_EGR; e++) begin
+          dec_hit = dec_hit | (egr_dec_valid[e] & (egr_dec_bucket[e] == track_bucket[a][q]));
+        end
+        inc_hit = 1'b0;
+        for (int i = 0; i < NUM_ARR; i++) begin
+          inc_hit = inc_hit | (op_inc_valid[i] & (op_inc_bucket[i] == track_bucket[a][q]));
+        end
+
+        tracked[a][q] = track(state, busy, seen_update, lookup_pick[a][q], dec_hit, inc_hit,
+                              ans_valid[bank] & (ans_tag[bank] == {a[0], track_slot[a][q]}),
+                              ans_count[bank] != 4'd0, table_cleared);
       end
     end
   end
@@ -255,104 +378,130 @@ module rxb_alloc
   always_ff @(posedge clk) begin
     if (rst) begin
       op_lkp_valid <= '0;
+      stage_valid <= '0;
+      stage_state <= '0;
+      stage_busy <= '0;
+      stage_seen <= '0;
     end else begin
       for (int a = 0; a < NUM_ARR; a++) begin
         op_lkp_valid[a] <= |lookup_pick[a];
+        if (head_take[a]) begin
+          stage_valid[a] <= 1'b1;
+          {stage_state[a], stage_busy[a], stage_seen[a]} <= {UNISSUED, 2'b00};
+        end else begin
+          stage_valid[a] <= stage_valid[a] & !next_take[a];
+          {stage_state[a], stage_busy[a], stage_seen[a]} <= tracked[a][HEAD];
+        end
       end
     end
+  end
+
+  for (genvar a = 0; a < NUM_ARR; a++) begin : g_stage
+    logic stage_clk;
+
+    rxb_clock_gate u_stage_gate (
+      .clk    (clk),
+      .en     (head_take[a]),
+      .test_en(test_en),
+      .gclk   (stage_clk)
+    );
+
+    logic [ARR_SLOT_W-1:0] slot;
+    logic [2:0]            phase;
+    logic                  done;
+    logic [BUCKET_W-1:0]   bucket;
+
+    always_ff @(posedge stage_clk) begin
+      slot <= head_slot[SRC_ARR0+a];
+      phase <= head_phase[SRC_ARR0+a];
+      done <= head_done[SRC_ARR0+a];
+      bucket <= head_bucket[a];
+    end
+
+    assign stage_slot[a] = slot;
+    assign stage_phase[a] = phase;
+    assign stage_done[a] = done;
+    assign stage_bucket[a] = bucket;
   end
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < NUM_ARR; a++) begin
       op_lkp_bucket[a] <= '0;
       op_lkp_tag[a] <= '0;
-      for (int k = 0; k <= LOOKAHEAD; k++) begin
-        if (lookup_pick[a][k]) begin
-          op_lkp_bucket[a] <= place_bucket[a][k];
-          op_lkp_tag[a] <= {a[0], place_slot[a][k]};
+      for (int q = 0; q <= HEAD; q++) begin
+        if (lookup_pick[a][q]) begin
+          op_lkp_bucket[a] <= track_bucket[a][q];
+          op_lkp_tag[a] <= {a[0], track_slot[a][q]};
         end
       end
     end
   end
 
-  // lookup state before grants
-  // An entry ignores the operations of the cycle after its lookup is issued, because the table orders them
-  // ahead of the lookup.
-  logic [1:0]                       place_state [NUM_ARR][LOOKAHEAD+1];
-  logic                             place_busy [NUM_ARR][LOOKAHEAD+1];
-  logic                             place_seen [NUM_ARR][LOOKAHEAD+1];
+  // window before grants: entries in place, a taken head behind them
+  logic                   place_valid [NUM_SRC][LOOKAHEAD+1];
+  logic [ARR_SLOT_W-1:0]  place_slot [NUM_SRC][LOOKAHEAD+1];
+  logic [2:0]             place_phase [NUM_SRC][LOOKAHEAD+1];
+  logic                   place_done [NUM_SRC][LOOKAHEAD+1];
+  logic [BUCKET_W-1:0]    place_bucket [NUM_ARR][LOOKAHEAD+1];
+  logic [3:0]             place_track [NUM_ARR][LOOKAHEAD+1];
+
+  always_comb begin
+    for (int s = 0; s < NUM_SRC; s++) begin
+      for (int k = 0; k <= LOOKAHEAD; k++) begin
+        if (k < LOOKAHEAD && held[s][k % LOOKAHEAD]) begin
+          place_valid[s][k] = 1'b1;
+          place_slot[s][k] = entry_slot[s][k % LOOKAHEAD];
+          place_phase[s][k] = entry_phase[s][k % LOOKAHEAD];
+          place_done[s][k] = entry_done[s][k % LOOKAHEAD];
+        end else begin
+          place_valid[s][k] = k < LOOKAHEAD && landing[s][k % LOOKAHEAD];
+          place_slot[s][k] = next_slot[s];
+          place_phase[s][k] = next_phase[s];
+          place_done[s][k] = next_done[s];
+        end
+      end
+    end
+    for (int a = 0; a < NUM_ARR; a++) begin
+      for (int k = 0; k <= LOOKAHEAD; k++) begin
+        if (k < LOOKAHEAD && held[a][k % LOOKAHEAD]) begin
+          place_bucket[a][k] = entry_bucket[a][k % LOOKAHEAD];
+          place_track[a][k] = tracked[a][k];
+        end else begin
+          place_bucket[a][k] = stage_bucket[a];
+          place_track[a][k] = tracked[a][HEAD];
+        end
+      end
+    end
+  end
+
+  // same-bucket conflicts, compared between registers and selected afterwards
+  logic [LOOKAHEAD-1:0] older_same [NUM_ARR];
+  logic [LOOKAHEAD-1:0] port0_same;
 
   always_comb begin
     for (int a = 0; a < NUM_ARR; a++) begin
-      for (int k = 0; k <= LOOKAHEAD; k++) begin
-        logic [1:0]          state;
-        logic                busy;
-        logic                seen;
-        logic [BUCKET_W-1:0] bucket;
-        logic [1:0]          bank;
-        logic                dec_hit;
-        logic                inc_hit;
-        logic                answer;
-
-        state = entry_state[a][k % LOOKAHEAD];
-        busy = entry_busy[a][k % LOOKAHEAD];
-        seen = entry_seen[a][k % LOOKAHEAD];
-        bucket = place_bucket[a][k];
-        bank = bucket[1:0];
-
-        dec_hit = 1'b0;
-        for (int e = 0; e < NUM_EGR; e++) begin
-          dec_hit = dec_hit | (op_dec_valid[e] & (op_dec_bucket[e] == bucket));
+      for (int k = 0; k < LOOKAHEAD; k++) begin
+        older_same[a][k] = 1'b0;
+        for (int j = 0; j < k; j++) begin
+          if (held[a][k]) begin
+            older_same[a][k] = older_same[a][k] | (entry_bucket[a][j] == entry_bucket[a][k]);
+          end else begin
+            older_same[a][k] = older_same[a][k] | (entry_bucket[a][j] == stage_bucket[a]);
+          end
         end
-        inc_hit = 1'b0;
-        for (int i = 0; i < NUM_ARR; i++) begin
-          inc_hit = inc_hit | (op_inc_valid[i] & (op_inc_bucket[i] == bucket));
-        end
-        answer = ans_valid[bank] & (ans_tag[bank] == {a[0], place_slot[a][k]});
-
-        place_state[a][k] = state;
-        place_busy[a][k] = busy;
-        place_seen[a][k] = seen;
-        if (!place_entry[a][k]) begin
-          place_state[a][k] = lookup_pick[a][k] ? ISSUED : UNISSUED;
-          place_busy[a][k] = 1'b0;
-          place_seen[a][k] = 1'b0;
-        end else begin
-          case (state)
-            UNISSUED: begin
-              if (lookup_pick[a][k]) begin
-                place_state[a][k] = ISSUED;
-              end
-              place_seen[a][k] = 1'b0;
-            end
-            ISSUED: begin
-              place_state[a][k] = PENDING;
-              place_seen[a][k] = 1'b0;
-            end
-            PENDING: begin
-              if (dec_hit | inc_hit) begin
-                place_busy[a][k] = inc_hit;
-                place_seen[a][k] = 1'b1;
-              end
-              if (answer) begin
-                place_state[a][k] = KNOWN;
-                if (!(dec_hit | inc_hit) && !seen) begin
-                  place_busy[a][k] = ans_count[bank] != 4'd0;
-                end
-              end
-            end
-            default: begin
-              if (dec_hit | inc_hit) begin
-                place_busy[a][k] = inc_hit;
-              end
-            end
-          endcase
-        end
-        if (table_cleared) begin
-          place_state[a][k] = KNOWN;
-          place_busy[a][k] = 1'b0;
-          place_seen[a][k] = 1'b0;
-        end
+      end
+    end
+    for (int k = 0; k < LOOKAHEAD; k++) begin
+      port0_same[k] = 1'b0;
+      for (int j = 0; j < LOOKAHEAD; j++) begin
+        logic same;
+        case ({held[0][j], held[1][k]})
+          2'b11: same = entry_bucket[0][j] == entry_bucket[1][k];
+          2'b10: same = entry_bucket[0][j] == stage_bucket[1];
+          2'b01: same = stage_bucket[0] == entry_bucket[1][k];
+          default: same = stage_bucket[0] == stage_bucket[1];
+        endcase
+        port0_same[k] = port0_same[k] | (place_valid[0][j] & same);
       end
     end
   end
@@ -366,29 +515,25 @@ module rxb_alloc
         logic able;
         able = place_valid[s][k] & !src_busy[s] & grant_next;
         if (s < NUM_ARR) begin
-          able = able & (place_state[s % NUM_ARR][k] == KNOWN) & !place_busy[s % NUM_ARR][k];
-          for (int j = 0; j < k; j++) begin
-            able = able & !(place_valid[s][j] & (place_bucket[s % NUM_ARR][j] == place_bucket[s % NUM_ARR][k]));
-          end
+          able = able & (place_track[s % NUM_ARR][k][3:2] == KNOWN) & !place_track[s % NUM_ARR][k][1];
+          able = able & !older_same[s % NUM_ARR][k];
           if (s == SRC_ARR0 + 1) begin
-            for (int j = 0; j < LOOKAHEAD; j++) begin
-              able = able & !(place_valid[SRC_ARR0][j] & (place_bucket[0][j] == place_bucket[1][k]));
-            end
+            able = able & !port0_same[k];
           end
         end
         for (int p = 0; p < NUM_PROC; p++) begin
-          want[s][k][DST_DSP0+p] = able & !place_done[s][k] & (place_phase[s][k] == slot_next[p]) & credit_ok[p]
+          want[s][k][DST_DSP0+p] = able & !place_done[s][k] & slot_open[p][place_phase[s][k]] & credit_ok[p]
                                    & (s < NUM_ARR ? avail_arr_ok[p] : avail_ret_ok[p]) & !dst_busy[DST_DSP0+p];
         end
         for (int e = 0; e < NUM_EGR; e++) begin
-          want[s][k][DST_EGR0+e] = able & place_done[s][k] & room_ok[e] & !dst_busy[DST_EGR0+e];
+          want[s][k][DST_EGR0+e] = able & place_done[s][k] & !dst_busy[DST_EGR0+e];
         end
       end
     end
   end
 
   logic [NUM_SRC-1:0][NUM_DST-1:0] request;
-  logic [LOOKAHEAD-1:0]            request_entry [NUM_SRC][NUM_DST];
+  logic [LOOKAHEAD-1:0]            request_upto [NUM_SRC][NUM_DST];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -400,6 +545,12 @@ module rxb_alloc
           any = 1'b0;
           for (int k = 0; k < LOOKAHEAD; k++) begin
             any = any | want[s][k][d];
+          end
+          if (d >= DST_EGR0) begin
+            any = any & room_ok[(d - DST_EGR0) % NUM_EGR];
+          end
+          if (s < NUM_ARR) begin
+            any = any & arr_grant_en;
           end
           request[s][d] <= any;
         end
@@ -413,40 +564,55 @@ module rxb_alloc
         logic seen;
         seen = 1'b0;
         for (int k = 0; k < LOOKAHEAD; k++) begin
-          request_entry[s][d][k] <= want[s][k][d] & !seen;
           seen = seen | want[s][k][d];
+          request_upto[s][d][k] <= seen;
         end
       end
     end
   end
 
   // match: each destination offers to one source, each source accepts one offer
-  logic [NUM_SRC-1:0][NUM_DST-1:0] live;
+  // Arrival lanes carry the throughput, so a destination offers to them first, except after it has just served
+  // one. The second egress port scans downward, so that the two ports seldom chase one source. The arrival grant
+  // enable masks the requests a cycle ahead and the grants in the cycle itself, so that it acts at once without
+  // sitting at the head of the match, and a masked arrival lane never takes an offer from a return lane.
   logic [NUM_DST-1:0][NUM_SRC-1:0] offer;
   logic [NUM_SRC-1:0][NUM_DST-1:0] accept;
   logic [NUM_DST-1:0][NUM_SRC-1:0] dst_region;
   logic [NUM_SRC-1:0][NUM_DST-1:0] src_region;
+  logic [NUM_DST-1:0]              arrival_first;
   logic [NUM_SRC-1:0]              src_won;
   logic [NUM_DST-1:0]              dst_won;
 
   always_comb begin
-    for (int s = 0; s < NUM_SRC; s++) begin
-      live[s] = request[s] & {NUM_DST{s >= NUM_ARR || arr_grant_en}};
-    end
     for (int d = 0; d < NUM_DST; d++) begin
       logic [NUM_SRC-1:0] asking;
+      logic [NUM_SRC-1:0] arriving;
+      logic [NUM_SRC-1:0] any_pick;
+      logic [NUM_SRC-1:0] arrival_pick;
       for (int s = 0; s < NUM_SRC; s++) begin
-        asking[s] = live[s][d];
+        asking[s] = request[s][d];
       end
-      offer[d] = |(asking & dst_region[d]) ? first_source(asking & dst_region[d]) : first_source(asking);
+      arriving = asking & ARR_SOURCES;
+      if (d == DST_EGR0 + 1) begin
+        any_pick = |(asking & dst_region[d]) ? last_source(asking & dst_region[d]) : last_source(asking);
+        arrival_pick = |(arriving & dst_region[d]) ? last_source(arriving & dst_region[d]) : last_source(arriving);
+      end else begin
+        any_pick = |(asking & dst_region[d]) ? first_source(asking & dst_region[d]) : first_source(asking);
+        arrival_pick = |(arriving & dst_region[d]) ? first_source(arriving & dst_region[d]) : first_source(arriving);
+      end
+      offer[d] = (arrival_first[d] & |arriving) ? arrival_pick : any_pick;
     end
     for (int s = 0; s < NUM_SRC; s++) begin
       logic [NUM_DST-1:0] offered;
+      logic               enabled;
       for (int d = 0; d < NUM_DST; d++) begin
         offered[d] = offer[d][s];
       end
-      accept[s] = |(offered & src_region[s]) ? first_dest(offered & src_region[s]) : first_dest(offered);
-      src_won[s] = |offered;
+      enabled = s >= NUM_ARR || arr_grant_en;
+      accept[s] = (|(offered & src_region[s]) ? first_dest(offered & src_region[s]) : first_dest(offered))
+                  & {NUM_DST{enabled}};
+      src_won[s] = |offered & enabled;
     end
     for (int d = 0; d < NUM_DST; d++) begin
       dst_won[d] = 1'b0;
@@ -456,67 +622,78 @@ module rxb_alloc
     end
   end
 
-  // rotating priority moves past an accepted pair only
+  // rotating priority moves past an accepted pair only, updated from the grant registers in the odd cycle
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int d = 0; d < NUM_DST; d++) begin
-        dst_region[d] <= above_source(NUM_SRC'(1) << ((3 * d) % NUM_SRC)) | (NUM_SRC'(1) << ((3 * d) % NUM_SRC));
+        dst_region[d] <= '1;
       end
-      for (int s = 0; s < NUM_SRC; s++) begin
-        src_region[s] <= '1;
-      end
+      src_region <= '1;
+      arrival_first <= '1;
     end else begin
       for (int d = 0; d < NUM_DST; d++) begin
-        if (dst_won[d]) begin
-          dst_region[d] <= above_source(offer[d]);
+        logic [NUM_SRC-1:0] winner;
+        for (int s = 0; s < NUM_SRC; s++) begin
+          winner[s] = gnt_valid[s] & gnt_dest[s][d];
+        end
+        if (|winner) begin
+          dst_region[d] <= (d == DST_EGR0 + 1) ? below_source(winner) : above_source(winner);
+          arrival_first[d] <= !(|(winner & ARR_SOURCES));
         end
       end
       for (int s = 0; s < NUM_SRC; s++) begin
-        if (src_won[s]) begin
-          src_region[s] <= above_dest(accept[s]);
+        if (gnt_valid[s]) begin
+          src_region[s] <= above_dest(gnt_dest[s]);
         end
       end
     end
   end
 
-  // popped entries
-  logic [LOOKAHEAD-1:0] pop [NUM_SRC];
-  logic [LOOKAHEAD-1:0] shift [NUM_SRC];
+  // window shift, and the slot and bucket that each request would take
+  logic [LOOKAHEAD-1:0]  shift [NUM_SRC];
+  logic [ARR_SLOT_W-1:0] slot_for [NUM_SRC][NUM_DST];
+  logic [BUCKET_W-1:0]   bucket_for [NUM_ARR][NUM_DST];
 
   always_comb begin
     for (int s = 0; s < NUM_SRC; s++) begin
-      logic seen;
       for (int k = 0; k < LOOKAHEAD; k++) begin
-        pop[s][k] = 1'b0;
+        shift[s][k] = 1'b0;
         for (int d = 0; d < NUM_DST; d++) begin
-          pop[s][k] = pop[s][k] | (accept[s][d] & request_entry[s][d][k]);
+          shift[s][k] = shift[s][k] | (accept[s][d] & request_upto[s][d][k]);
         end
       end
-      seen = 1'b0;
-      for (int k = 0; k < LOOKAHEAD; k++) begin
-        seen = seen | pop[s][k];
-        shift[s][k] = seen;
+      for (int d = 0; d < NUM_DST; d++) begin
+        slot_for[s][d] = '0;
+        for (int k = 0; k < LOOKAHEAD; k++) begin
+          if (request_upto[s][d][k] && !(k > 0 && request_upto[s][d][(k + LOOKAHEAD - 1) % LOOKAHEAD])) begin
+            slot_for[s][d] = slot_for[s][d] | entry_slot[s][k];
+          end
+        end
+      end
+    end
+    for (int a = 0; a < NUM_ARR; a++) begin
+      for (int d = 0; d < NUM_DST; d++) begin
+        bucket_for[a][d] = '0;
+        for (int k = 0; k < LOOKAHEAD; k++) begin
+          if (request_upto[a][d][k] && !(k > 0 && request_upto[a][d][(k + LOOKAHEAD - 1) % LOOKAHEAD])) begin
+            bucket_for[a][d] = bucket_for[a][d] | entry_bucket[a][k];
+          end
+        end
       end
     end
   end
 
   // window update
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fill <= '0;
-    end else begin
-      for (int s = 0; s < NUM_SRC; s++) begin
-        fill[s] <= fill[s] + FILL_W'(head_take[s]) - FILL_W'(src_won[s]);
-      end
-    end
-  end
-
   for (genvar s = 0; s < NUM_SRC; s++) begin : g_window
     for (genvar k = 0; k < LOOKAHEAD; k++) begin : g_entry
-      logic entry_load;
-      logic entry_clk;
+      logic                  entry_load;
+      logic                  entry_clk;
+      logic                  valid;
+      logic [ARR_SLOT_W-1:0] slot;
+      logic [2:0]            phase;
+      logic                  done;
 
-      assign entry_load = shift[s][k] | (head_take[s] & (fill[s] == FILL_W'(k)));
+      assign entry_load = (shift[s][k] & place_valid[s][k+1]) | (!shift[s][k] & landing[s][k]);
 
       rxb_clock_gate u_entry_gate (
         .clk    (clk),
@@ -525,9 +702,15 @@ module rxb_alloc
         .gclk   (entry_clk)
       );
 
-      logic [ARR_SLOT_W-1:0] slot;
-      logic [2:0]            phase;
-      logic                  done;
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          valid <= 1'b0;
+        end else if (shift[s][k]) begin
+          valid <= place_valid[s][k+1];
+        end else begin
+          valid <= place_valid[s][k];
+        end
+      end
 
       always_ff @(posedge entry_clk) begin
         if (shift[s][k]) begin
@@ -541,6 +724,7 @@ module rxb_alloc
         end
       end
 
+      assign held[s][k] = valid;
       assign entry_slot[s][k] = slot;
       assign entry_phase[s][k] = phase;
       assign entry_done[s][k] = done;
@@ -561,17 +745,11 @@ module rxb_alloc
 
         always_ff @(posedge clk) begin
           if (rst) begin
-            state <= UNISSUED;
-            busy <= 1'b0;
-            seen <= 1'b0;
+            {state, busy, seen} <= {UNISSUED, 2'b00};
           end else if (shift[s][k]) begin
-            state <= place_state[s][k+1];
-            busy <= place_busy[s][k+1];
-            seen <= place_seen[s][k+1];
+            {state, busy, seen} <= place_track[s][k+1];
           end else begin
-            state <= place_state[s][k];
-            busy <= place_busy[s][k];
-            seen <= place_seen[s][k];
+            {state, busy, seen} <= place_track[s][k];
           end
         end
 
@@ -614,16 +792,16 @@ module rxb_alloc
     for (int s = 0; s < NUM_SRC; s++) begin
       logic [ARR_SLOT_W-1:0] slot;
       slot = '0;
-      for (int k = 0; k < LOOKAHEAD; k++) begin
-        slot = slot | ({ARR_SLOT_W{pop[s][k]}} & entry_slot[s][k]);
+      for (int d = 0; d < NUM_DST; d++) begin
+        slot = slot | ({ARR_SLOT_W{accept[s][d]}} & slot_for[s][d]);
       end
       gnt_slot[s] <= slot;
     end
     for (int a = 0; a < NUM_ARR; a++) begin
       logic [BUCKET_W-1:0] bucket;
       bucket = '0;
-      for (int k = 0; k < LOOKAHEAD; k++) begin
-        bucket = bucket | ({BUCKET_W{pop[SRC_ARR0+a][k]}} & entry_bucket[a][k]);
+      for (int d = 0; d < NUM_DST; d++) begin
+        bucket = bucket | ({BUCKET_W{accept[SRC_ARR0+a][d]}} & bucket_for[a][d]);
       end
       op_inc_bucket[a] <= bucket;
     end
@@ -639,14 +817,17 @@ module rxb_alloc
       credit_proto_err <= 1'b0;
     end else begin
       for (int p = 0; p < NUM_PROC; p++) begin
-        outstanding[p] <= outstanding_less[p] + LIMIT_W'(dst_won[DST_DSP0+p]);
-        avail[p] <= avail_more[p] - AVAIL_W'(dst_won[DST_DSP0+p]);
+        outstanding[p] <= dst_won[DST_DSP0+p] ? outstanding_more[p] : outstanding_less[p];
+        avail[p] <= dst_won[DST_DSP0+p] ? avail_less[p] : avail_more[p];
       end
       for (int e = 0; e < NUM_EGR; e++) begin
-        room[e] <= room_more[e] - (dst_won[DST_EGR0+e] ? ROOM_W'(4) : ROOM_W'(0));
+        room[e] <= dst_won[DST_EGR0+e] ? room_less[e] : room_more[e];
       end
-      in_flight <= in_flight + FLIGHT_W'(src_won[SRC_ARR0]) + FLIGHT_W'(src_won[SRC_ARR0+1])
-                   - FLIGHT_W'(op_dec_valid[0]) - FLIGHT_W'(op_dec_valid[1]);
+      case ({src_won[SRC_ARR0+1], src_won[SRC_ARR0]})
+        2'b00: in_flight <= in_flight_next[0];
+        2'b11: in_flight <= in_flight_next[2];
+        default: in_flight <= in_flight_next[1];
+      endcase
       credit_proto_err <= |(credit_in & ~credit_take);
     end
   end
