@@ -25,7 +25,7 @@ module rxb_flow_table
   output logic                              order_err
 );
 
-  localparam int OPS = 2 * NUM_EGR + 2 * NUM_ARR;
+  localparam int OPS = NUM_EGR + NUM_ARR;
   localparam int INDEX_W = BUCKET_W - 2;
   localparam int OP_W = 2 + INDEX_W + TAG_W;
   localparam int WORDS = 128;
@@ -33,13 +33,13 @@ module rxb_flow_table
 
   // Queue depth and lookup threshold follow from the issue rules: increments come in odd cycles, lookups (issued
   // by the allocator in odd cycles only) in even cycles, and every arrival source and egress port brings at most
-  // one operation in four cycles. With room only at an occupancy of 0 or 1, a bank never holds more than 6.
+  // one operation in four cycles. With room only at an occupancy of 0 or 1, a bank never holds more than six.
   localparam int DEPTH = 6;
   localparam int ROOM_LEFT = 1;
-  localparam int LEVEL_W = $clog2(DEPTH + 1);
-  localparam int SUM_W = $clog2(DEPTH + OPS + 1);
 
   // operations of the cycle in queue order
+  // Increments arrive in odd cycles and lookups in even ones, so an arrival port's increment and lookup share one
+  // position and the queue takes at most four operations a cycle.
   logic [OPS-1:0]               op_valid;
   logic [OPS-1:0][1:0]          op_bank;
   logic [OPS-1:0][OP_W-1:0]     op_entry;
@@ -51,14 +51,18 @@ module rxb_flow_table
       op_entry[e] = {2'b00, op_dec_bucket[e][BUCKET_W-1:2], {TAG_W{1'b0}}};
     end
     for (int a = 0; a < NUM_ARR; a++) begin
-      op_valid[NUM_EGR+a] = op_inc_valid[a];
-      op_bank[NUM_EGR+a] = op_inc_bucket[a][1:0];
-      op_entry[NUM_EGR+a] = {2'b01, op_inc_bucket[a][BUCKET_W-1:2], {TAG_W{1'b0}}};
-      op_valid[NUM_EGR+NUM_ARR+a] = op_lkp_valid[a];
-      op_bank[NUM_EGR+NUM_ARR+a] = op_lkp_bucket[a][1:0];
-      op_entry[NUM_EGR+NUM_ARR+a] = {2'b10, op_lkp_bucket[a][BUCKET_W-1:2], op_lkp_tag[a]};
+      op_valid[NUM_EGR+a] = op_inc_valid[a] | op_lkp_valid[a];
+      if (op_inc_valid[a]) begin
+        op_bank[NUM_EGR+a] = op_inc_bucket[a][1:0];
+        op_entry[NUM_EGR+a] = {2'b01, op_inc_bucket[a][BUCKET_W-1:2], {TAG_W{1'b0}}};
+      end else begin
+        op_bank[NUM_EGR+a] = op_lkp_bucket[a][1:0];
+        op_entry[NUM_EGR+a] = {2'b10, op_lkp_bucket[a][BUCKET_W-1:2], op_lkp_tag[a]};
+      end
     end
   end
+
+  assert property (@(posedge clk) disable iff (rst) !((|op_inc_valid) && (|op_lkp_valid)));
 
   // sweep control
   logic               sweeping;
@@ -110,46 +114,78 @@ module rxb_flow_table
 
   // banks
   for (genvar b = 0; b < TABLE_BANKS; b++) begin : g_bank
-    logic [OPS-1:0]          in_valid;
-    logic [OPS-1:0][SUM_W-1:0] in_pos;
-    logic [SUM_W-1:0]        in_count;
-    logic [LEVEL_W-1:0]      count;
-    logic [SUM_W-1:0]        base;
-    logic [SUM_W-1:0]        count_next;
-    logic                    issue;
-    logic [OP_W-1:0]         queue [DEPTH];
-    logic [OP_W-1:0]         queue_next [DEPTH];
-    logic                    queue_load;
-    logic                    queue_clk;
+    logic [OPS-1:0]            in_valid;
+    logic [OPS-1:0][OPS-1:0]   in_rank;
+    logic [OPS:0]              in_total;
+    logic [DEPTH:0]            level;
+    logic [DEPTH:0]            kept;
+    logic [DEPTH:0]            free;
+    logic [DEPTH+OPS:0]        level_next;
+    logic                      issue;
+    logic [OP_W-1:0]           queue [DEPTH];
+    logic [OP_W-1:0]           queue_next [DEPTH];
+    logic                      queue_load;
+    logic                      queue_clk;
 
-    // arrivals of this bank, packed behind what stays
+    // arrivals of this bank, ranked in queue order
     always_comb begin
-      logic [SUM_W-1:0] seen;
-      seen = '0;
+      logic [OPS:0] seen;
+      seen = (OPS+1)'(1);
       for (int j = 0; j < OPS; j++) begin
         in_valid[j] = op_valid[j] & (op_bank[j] == b[1:0]);
-        in_pos[j] = base + seen;
-        seen = seen + SUM_W'(in_valid[j]);
+        in_rank[j] = seen[OPS-1:0] & {OPS{in_valid[j]}};
+        if (in_valid[j]) begin
+          seen = seen << 1;
+        end
       end
-      in_count = seen;
+      in_total = seen;
     end
 
-    assign issue = (count != '0) & !sweeping;
-    assign base = SUM_W'(count) - SUM_W'(issue);
-    assign count_next = base + in_count;
+    // Occupancy is one-hot, so the slot of each rank is plain wiring from it and no adder sits in the way.
+    assign issue = !level[0] & !sweeping;
+    assign kept = issue ? (level >> 1) : level;
     assign queue_load = issue | (|in_valid);
 
     always_comb begin
+      logic below;
+      below = 1'b0;
+      for (int i = 0; i <= DEPTH; i++) begin
+        below = below | kept[i];
+        free[i] = below;
+      end
+    end
+
+    always_comb begin
+      for (int m = 0; m <= DEPTH + OPS; m++) begin
+        level_next[m] = 1'b0;
+        for (int n = 0; n <= OPS; n++) begin
+          if (m - n >= 0 && m - n <= DEPTH) begin
+            level_next[m] = level_next[m] | (kept[m-n] & in_total[n]);
+          end
+        end
+      end
+    end
+
+    always_comb begin
       for (int i = 0; i < DEPTH; i++) begin
-        if (issue && i < DEPTH - 1) begin
+        logic [OP_W-1:0] arriving;
+        arriving = '0;
+        for (int j = 0; j < OPS; j++) begin
+          logic here;
+          here = 1'b0;
+          for (int r = 0; r < OPS; r++) begin
+            if (i - r >= 0) begin
+              here = here | (in_rank[j][r] & kept[i-r]);
+            end
+          end
+          arriving = arriving | ({OP_W{here}} & op_entry[j]);
+        end
+        if (free[i]) begin
+          queue_next[i] = arriving;
+        end else if (issue && i < DEPTH - 1) begin
           queue_next[i] = queue[i+1];
         end else begin
           queue_next[i] = queue[i];
-        end
-        for (int j = 0; j < OPS; j++) begin
-          if (in_valid[j] && in_pos[j] == SUM_W'(i)) begin
-            queue_next[i] = op_entry[j];
-          end
         end
       end
     end
@@ -169,15 +205,15 @@ module rxb_flow_table
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        count <= '0;
+        level <= (DEPTH+1)'(1);
         bank_room[b] <= 1'b0;
       end else begin
-        count <= LEVEL_W'(count_next);
-        bank_room[b] <= (count_next <= SUM_W'(ROOM_LEFT)) & !sweeping_next;
+        level <= level_next[DEPTH:0];
+        bank_room[b] <= (|level_next[ROOM_LEFT:0]) & !sweeping_next;
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst) count_next <= SUM_W'(DEPTH));
+    assert property (@(posedge clk) disable iff (rst) level_next[DEPTH+OPS:DEPTH+1] == '0);
 
     // read stage
     logic [INDEX_W-1:0] head_index;
@@ -222,8 +258,8 @@ module rxb_flow_table
       end
     end
 
-    assign bank_empty[b] = (count == '0) & !exec_valid;
-    assign bank_empty_next[b] = (count_next == '0) & !issue;
+    assign bank_empty[b] = level[0] & !exec_valid;
+    assign bank_empty_next[b] = level_next[0] & !issue;
 
     // macro
     logic [63:0]        rdata;
