@@ -35,6 +35,7 @@ module rxb_flow_table
   // by the allocator in odd cycles only) in even cycles, and every arrival source and egress port brings at most
   // one operation in four cycles. With room only at an occupancy of 0 or 1, a bank never holds more than six.
   localparam int DEPTH = 6;
+  localparam int RING = DEPTH - 1;
   localparam int ROOM_LEFT = 1;
 
   // operations of the cycle in queue order
@@ -117,15 +118,6 @@ module rxb_flow_table
     logic [OPS-1:0]            in_valid;
     logic [OPS-1:0][OPS-1:0]   in_rank;
     logic [OPS:0]              in_total;
-    logic [DEPTH:0]            level;
-    logic [DEPTH:0]            kept;
-    logic [DEPTH:0]            free;
-    logic [DEPTH+OPS:0]        level_next;
-    logic                      issue;
-    logic [OP_W-1:0]           queue [DEPTH];
-    logic [OP_W-1:0]           queue_next [DEPTH];
-    logic                      queue_load;
-    logic                      queue_clk;
 
     // arrivals of this bank, ranked in queue order
     always_comb begin
@@ -141,79 +133,143 @@ module rxb_flow_table
       in_total = seen;
     end
 
-    // Occupancy is one-hot, so the slot of each rank is plain wiring from it and no adder sits in the way.
-    assign issue = !level[0] & !sweeping;
-    assign kept = issue ? (level >> 1) : level;
-    assign queue_load = issue | (|in_valid);
+    // queue: a head register that addresses the bank, and a ring behind it
+    // Pointers and the ring level are one-hot and every decision on them comes from registers, so the arriving
+    // operations only meet plain wiring on their way into the ring.
+    logic                      head_valid;
+    logic [OP_W-1:0]           head;
+    logic [OP_W-1:0]           ring [RING];
+    logic [RING-1:0]           read_ptr;
+    logic [RING-1:0]           write_ptr;
+    logic [RING:0]             ring_level;
+    logic [RING:0]             ring_kept;
+    logic [RING+OPS:0]         ring_level_next;
+    logic [OPS:0]              ring_count;
+    logic [RING-1:0]           write_ptr_next;
+    logic [RING-1:0]           ring_write;
+    logic [OP_W-1:0]           ring_data [RING];
+    logic [OP_W-1:0]           ring_head;
+    logic [OP_W-1:0]           first_in;
+    logic                      issue;
+    logic                      head_free;
+    logic                      from_ring;
+    logic                      bypass_open;
+    logic                      bypass;
+    logic                      head_valid_next;
+    logic                      head_load;
+    logic                      head_clk;
 
-    always_comb begin
-      logic below;
-      below = 1'b0;
-      for (int i = 0; i <= DEPTH; i++) begin
-        below = below | kept[i];
-        free[i] = below;
-      end
-    end
+    assign issue = head_valid & !sweeping;
+    assign head_free = !head_valid | issue;
+    assign from_ring = head_free & !ring_level[0];
+    assign bypass_open = head_free & ring_level[0];
+    assign bypass = bypass_open & (|in_valid);
+    assign head_valid_next = !head_free | from_ring | bypass;
+    assign head_load = from_ring | bypass;
+    assign ring_kept = from_ring ? (ring_level >> 1) : ring_level;
+    assign ring_count = bypass ? (in_total >> 1) : in_total;
 
+    // ring slot of each rank, one place earlier when rank 0 goes straight to the head
     always_comb begin
-      for (int m = 0; m <= DEPTH + OPS; m++) begin
-        level_next[m] = 1'b0;
-        for (int n = 0; n <= OPS; n++) begin
-          if (m - n >= 0 && m - n <= DEPTH) begin
-            level_next[m] = level_next[m] | (kept[m-n] & in_total[n]);
-          end
-        end
-      end
-    end
-
-    always_comb begin
-      for (int i = 0; i < DEPTH; i++) begin
-        logic [OP_W-1:0] arriving;
-        arriving = '0;
+      for (int i = 0; i < RING; i++) begin
+        logic [OP_W-1:0] data;
+        logic            write;
+        data = '0;
+        write = 1'b0;
         for (int j = 0; j < OPS; j++) begin
           logic here;
           here = 1'b0;
           for (int r = 0; r < OPS; r++) begin
-            if (i - r >= 0) begin
-              here = here | (in_rank[j][r] & kept[i-r]);
+            if (bypass_open) begin
+              here = here | (in_rank[j][r] & (r >= 1) & write_ptr[(i - r + 1 + OPS * RING) % RING]);
+            end else begin
+              here = here | (in_rank[j][r] & write_ptr[(i - r + OPS * RING) % RING]);
             end
           end
-          arriving = arriving | ({OP_W{here}} & op_entry[j]);
+          data = data | ({OP_W{here}} & op_entry[j]);
+          write = write | here;
         end
-        if (free[i]) begin
-          queue_next[i] = arriving;
-        end else if (issue && i < DEPTH - 1) begin
-          queue_next[i] = queue[i+1];
-        end else begin
-          queue_next[i] = queue[i];
+        ring_data[i] = data;
+        ring_write[i] = write;
+      end
+    end
+
+    always_comb begin
+      ring_head = '0;
+      for (int i = 0; i < RING; i++) begin
+        ring_head = ring_head | ({OP_W{read_ptr[i]}} & ring[i]);
+      end
+      first_in = '0;
+      for (int j = 0; j < OPS; j++) begin
+        first_in = first_in | ({OP_W{in_rank[j][0]}} & op_entry[j]);
+      end
+    end
+
+    always_comb begin
+      for (int m = 0; m <= RING + OPS; m++) begin
+        ring_level_next[m] = 1'b0;
+        for (int n = 0; n <= OPS; n++) begin
+          if (m - n >= 0 && m - n <= RING) begin
+            ring_level_next[m] = ring_level_next[m] | (ring_kept[m-n] & ring_count[n]);
+          end
+        end
+      end
+      for (int i = 0; i < RING; i++) begin
+        write_ptr_next[i] = 1'b0;
+        for (int n = 0; n <= OPS; n++) begin
+          write_ptr_next[i] = write_ptr_next[i] | (ring_count[n] & write_ptr[(i - n + OPS * RING) % RING]);
         end
       end
     end
 
-    rxb_clock_gate u_queue_gate (
+    for (genvar i = 0; i < RING; i++) begin : g_ring
+      logic            slot_clk;
+      logic [OP_W-1:0] stored;
+
+      rxb_clock_gate u_slot_gate (
+        .clk    (clk),
+        .en     (ring_write[i]),
+        .test_en(test_en),
+        .gclk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        stored <= ring_data[i];
+      end
+
+      assign ring[i] = stored;
+    end
+
+    rxb_clock_gate u_head_gate (
       .clk    (clk),
-      .en     (queue_load),
+      .en     (head_load),
       .test_en(test_en),
-      .gclk   (queue_clk)
+      .gclk   (head_clk)
     );
 
-    always_ff @(posedge queue_clk) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        queue[i] <= queue_next[i];
-      end
+    always_ff @(posedge head_clk) begin
+      head <= from_ring ? ring_head : first_in;
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        level <= (DEPTH+1)'(1);
+        head_valid <= 1'b0;
+        read_ptr <= RING'(1);
+        write_ptr <= RING'(1);
+        ring_level <= (RING+1)'(1);
         bank_room[b] <= 1'b0;
       end else begin
-        level <= level_next[DEPTH:0];
-        bank_room[b] <= (|level_next[ROOM_LEFT:0]) & !sweeping_next;
+        head_valid <= head_valid_next;
+        if (from_ring) begin
+          read_ptr <= {read_ptr[RING-2:0], read_ptr[RING-1]};
+        end
+        write_ptr <= write_ptr_next;
+        ring_level <= ring_level_next[RING:0];
+        bank_room[b] <= (|ring_level_next[ROOM_LEFT-1:0]) & !sweeping_next;
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst) level_next[DEPTH+OPS:DEPTH+1] == '0);
+    assert property (@(posedge clk) disable iff (rst) ring_level_next[RING+OPS:RING+1] == '0);
 
     // read stage
     logic [INDEX_W-1:0] head_index;
@@ -221,7 +277,7 @@ module rxb_flow_table
     logic               head_lkp;
     logic [TAG_W-1:0]   head_tag;
 
-    assign {head_lkp, head_inc, head_index, head_tag} = queue[0];
+    assign {head_lkp, head_inc, head_index, head_tag} = head;
 
     // execute stage
     logic               exec_valid;
@@ -258,8 +314,8 @@ module rxb_flow_table
       end
     end
 
-    assign bank_empty[b] = level[0] & !exec_valid;
-    assign bank_empty_next[b] = level_next[0] & !issue;
+    assign bank_empty[b] = !head_valid & ring_level[0] & !exec_valid;
+    assign bank_empty_next[b] = !head_valid_next & ring_level_next[0] & !issue;
 
     // macro
     logic [63:0]        rdata;
