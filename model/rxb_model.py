@@ -272,7 +272,7 @@ def case_flow_order():
         port = k % 2
         f = c.new_flow()
         c.add(port, f, seed, ctl=0x08, done=1 if k % 3 == 0 else 0, barrier=60)
-        c.add(port, f, seed, idle=(k // 2) % 9, barrier=60)
+        c.add(port, f, seed, done=k % 2, idle=(k // 2) % 9, barrier=60)
     # every bucket in table bank 0
     for p in (0, 1):
         pool = []
@@ -281,6 +281,19 @@ def case_flow_order():
             if bucket(f, seed) & 3 == 0:
                 pool.append(f)
         stream(c, p, pool, 150, seed, [0x00, 0x10], done_share=0.1, barrier=61)
+    # two counts of one table word incremented in consecutive cycles
+    for k in range(16):
+        f0 = c.new_flow()
+        while True:
+            f1 = f0 ^ (c.rng.randrange(1, 16) << 9) ^ (c.rng.getrandbits(19) << 13)
+            x0, x1 = f0 ^ seed, f1 ^ seed
+            if bucket(f1, seed) ^ bucket(f0, seed) in [j << 9 for j in range(1, 16)] \
+                    and f1 not in c.used_flows and f1 ^ 1 not in c.used_flows:
+                c.used_flows.add(f1)
+                break
+        for flow, port in ((f0, 0), (f1, 1)):
+            c.add(port, flow, seed, ctl=0x38, done=k % 2, barrier=62 + k)
+            c.add(port, flow, seed, ctl=0x00, barrier=62 + k)
     return c
 
 
@@ -328,8 +341,9 @@ def case_deadlock():
     c = Case("deadlock", 9)
     seed = 0x0DEAD10C
     ctls = [0x40, 0x60, 0x80, 0xA0, 0xC0]
+    # flows are many, so that the buckets let enough contexts into flight to fill the return lanes
     for p in (0, 1):
-        stream(c, p, flow_pool(c, 128), 240, seed, ctls)
+        stream(c, p, flow_pool(c, 2048), 240, seed, ctls)
     return c
 
 

@@ -31,6 +31,10 @@ module rxb_tb;
 
   localparam logic [23:0] DEFAULT_OFFSETS = 24'hFAC688;
 
+  // return lane size and the slots that arrival dispatches leave free
+  localparam int RET_SLOTS = 32;
+  localparam int RET_RESERVE = 1;
+
   // contexts states
   localparam int ST_NONE = 0;
   localparam int ST_BUFFERED = 1;
@@ -195,6 +199,11 @@ module rxb_tb;
 
   // link state
   int          outstanding[PROCS];
+  int          lane_used[PROCS];
+  int          lane_used_max;
+  int          lane_of[MAX_CONTEXTS];
+  int          lane_check_link[$];
+  int          lane_check_context[$];
   int          return_credits[PROCS];
   int          dsp_beat[PROCS];
   ctx_t        dsp_context[PROCS];
@@ -227,22 +236,33 @@ module rxb_tb;
 
   // figures
   bit          measuring;
+  realtime     window_start_ns;
+  realtime     window_end_ns;
   longint      window_cycles;
   longint      window_dispatches;
   longint      window_recirculations;
   longint      window_egress_beats[2];
+  longint      window_arrival_ready[2];
+  longint      window_buffered;
+  longint      window_waiting;
+  int          returned_waiting;
   bit          measure_latency;
   int          latency_max;
   int          latency_count;
   bit          allow_unsent;
 
   function automatic void fail(string message);
+    if (errors >= 20) return;
     errors++;
     $display("BENCH ERROR cycle %0d: %s", now, message);
     if (errors >= 20) begin
       $display("BENCH FAIL %s: %0d errors", test_name, errors);
       $finish;
     end
+  endfunction
+
+  function automatic void note(string message);
+    $display("cycle %0d: %s", now, message);
   endfunction
 
   function automatic bit same(ctx_t a, ctx_t b, logic [3:0] skip);
@@ -272,6 +292,12 @@ module rxb_tb;
 
   function automatic int pending_contexts();
     return buffered_total - out_total - cancelled_total;
+  endfunction
+
+  function automatic int held_at_processors();
+    int n = 0;
+    for (int id = 0; id < context_count; id++) if (at_processor[id]) n++;
+    return n;
   endfunction
 
   function automatic void start_session();
@@ -364,6 +390,7 @@ module rxb_tb;
     bucket_at[id] = b;
     t_buffered[id] = now;
     buffered_total++;
+    if (measuring) window_buffered++;
   endfunction
 
   function automatic void on_first_transfer(int id, string where);
@@ -407,6 +434,12 @@ module rxb_tb;
       fail($sformatf("link %0d: %0d contexts outstanding, limit %0d", p, outstanding[p], limit));
     end
 
+    // a dispatch reserves a slot in return lane p, checked once the cycle's other dispatches have freed theirs
+    if (visits[id] > 0) lane_used[lane_of[id]]--;
+    lane_used[p]++;
+    lane_check_link.push_back(p);
+    lane_check_context.push_back(id);
+
     if (visits[id] == 0) on_first_transfer(id, $sformatf("dispatch on link %0d", p));
     else begin
       c_recirculated++;
@@ -416,10 +449,12 @@ module rxb_tb;
         int expect_lat = ((int'(cycle_count) - lat + 3) & 1) == 0 ? 8 : 9;
         latency_count++;
         if (lat > latency_max) latency_max = lat;
-        $display("recirculation of context %0d: %0d cycles from return to dispatch (specification %0d)", id, lat, expect_lat);
+        if (errors == 0) $display("recirculation of context %0d: %0d cycles from return to dispatch (specification %0d)", id, lat, expect_lat);
       end
     end
+    if (visits[id] > 0) returned_waiting--;
     visits[id]++;
+    lane_of[id] = p;
     at_processor[id] = 1;
     c_dispatched++;
     if (measuring) window_dispatches++;
@@ -441,6 +476,14 @@ module rxb_tb;
       return;
     end
     at_processor[id] = 0;
+    returned_waiting++;
+    if (lane_of[id] != p) fail($sformatf("context %0d dispatched to %0d returned on link %0d", id, lane_of[id], p));
+
+    // a finished context leaves its lane at an egress grant that is not seen, so its slot is given back here
+    if (c[0][3]) begin
+      lane_used[p]--;
+      lane_of[id] = -1;
+    end
     current[id] = c;
     undefined_beats[id] |= late;
     t_returned[id] = ret_start[p];
@@ -486,6 +529,8 @@ module rxb_tb;
     end
     last_seq[flow] = seq;
 
+    if (visits[id] > 0) returned_waiting--;
+
     // a changed flow hash decrements a bucket whose count is 0
     if (expected_info[id][INFO_FLOW_CHANGED]) c_order++;
     if (bucket_owner[bucket_at[id]] == id) bucket_owner[bucket_at[id]] = -1;
@@ -509,7 +554,9 @@ module rxb_tb;
       in_flight[id] = 0;
     end
     foreach (bucket_owner[b]) bucket_owner[b] = -1;
+    returned_waiting = 0;
     for (int p = 0; p < PROCS; p++) begin
+      lane_used[p] = 0;
       outstanding[p] = 0;
       return_credits[p] = 0;
       dsp_beat[p] = 0;
@@ -598,7 +645,10 @@ module rxb_tb;
       // arrivals
       for (int a = 0; a < 2; a++) begin
         if (a_ready[a] === 1'bx) fail($sformatf("arr%0d_tready unknown", a));
-        if (arrivals_blocked && a_ready[a] === 1'b1) fail($sformatf("arr%0d_tready 1 while the core is not running", a));
+        if (arrivals_blocked && a_ready[a] === 1'b1) begin
+          fail($sformatf("arr%0d_tready 1 while the core is not running or still draining (%0d contexts held, %0d at processors)",
+                         a, pending_contexts(), held_at_processors()));
+        end
         if (a_valid[a] && a_ready[a] === 1'b1) begin
           if (frame_discard[a]) begin
             if (a_last[a]) frame_discard[a] = 0;
@@ -711,6 +761,7 @@ module rxb_tb;
           if (id < context_count && state[id] == ST_BUFFERED && visits[id] == 0 && !in_flight[id]) begin
             on_first_transfer(id, $sformatf("egress %0d", e));
           end
+
         end
         if (e_valid[e] === 1'b1 && e_ready[e]) begin
           if (e_last[e] !== (egr_beat[e] == 3)) fail($sformatf("egress %0d: tlast %b on beat %0d", e, e_last[e], egr_beat[e]));
@@ -726,7 +777,22 @@ module rxb_tb;
       end
     end
 
-    if (measuring) window_cycles++;
+    // return lane reserve, as seen at the grant five cycles ago
+    while (lane_check_link.size() > 0) begin
+      automatic int p = lane_check_link.pop_front();
+      automatic int id = lane_check_context.pop_front();
+      if (lane_used[p] > lane_used_max) lane_used_max = lane_used[p];
+      if (lane_used[p] > RET_SLOTS) fail($sformatf("return lane %0d: %0d slots in use", p, lane_used[p]));
+      if (visits[id] == 1 && lane_used[p] > RET_SLOTS - RET_RESERVE) begin
+        fail($sformatf("arrival dispatch of context %0d left return lane %0d with %0d free slots", id, p, RET_SLOTS - lane_used[p]));
+      end
+    end
+
+    if (measuring) begin
+      window_cycles++;
+      window_waiting += longint'(returned_waiting);
+      for (int a = 0; a < 2; a++) if (a_ready[a] === 1'b1) window_arrival_ready[a]++;
+    end
     if (block_until_empty && pending_contexts() == 0) begin
       block_until_empty = 0;
       arrivals_blocked = 0;
@@ -739,7 +805,8 @@ module rxb_tb;
       $finish;
     end
     if (checks_on && !watchdog_paused && pending_contexts() > 0 && now - last_progress > 20000) begin
-      fail($sformatf("watchdog: no progress for 20000 cycles with %0d contexts held", pending_contexts()));
+      fail($sformatf("watchdog: no progress for 20000 cycles with %0d contexts held (%0d at processors, %0d returned and waiting)",
+                     pending_contexts(), held_at_processors(), returned_waiting));
       $display("BENCH FAIL %s", test_name);
       $finish;
     end
@@ -753,8 +820,8 @@ module rxb_tb;
       for (int p = 0; p < PROCS; p++) processor[p].step(now, dsp_valid[p] === 1'b1, dsp_data[p], ret_credit[p] === 1'b1);
       for (int e = 0; e < 2; e++) egress[e].step(egr_beat[e]);
     end
-    arrival[0].step(arr0_tready === 1'b1 && !core_in_reset);
-    arrival[1].step(arr1_tready === 1'b1 && !core_in_reset);
+    arrival[0].step(arr0_tready === 1'b1);
+    arrival[1].step(arr1_tready === 1'b1);
 
     arr0_tdata <= arrival[0].tdata;
     arr0_tvalid <= arrival[0].tvalid;
@@ -863,7 +930,8 @@ module rxb_tb;
       read_status(status);
       if (status[bit_index] === value) break;
       if ($realtime - start > timeout_us * 1000.0) begin
-        fail($sformatf("STATUS bit %0d did not become %0d (STATUS %08h)", bit_index, value, status));
+        fail($sformatf("STATUS bit %0d did not become %0d (STATUS %08h, %0d contexts held, %0d at processors, port beats %0d %0d)",
+                       bit_index, value, status, pending_contexts(), held_at_processors(), frame_count[0], frame_count[1]));
         break;
       end
     end
@@ -1039,12 +1107,21 @@ module rxb_tb;
     longint count_before;
     logic [31:0] value;
 
-    all_limits(limits, 16);
+    int limit = 16;
+    int latency_min = 12;
+    int latency_max = 36;
+
+    // other settings for exploration, the committed run uses the defaults
+    void'($value$plusargs("credit_limit=%d", limit));
+    void'($value$plusargs("latency_min=%d", latency_min));
+    void'($value$plusargs("latency_max=%d", latency_max));
+    all_limits(limits, limit);
     configure(32'h0, DEFAULT_OFFSETS, limits);
-    set_processors(4, 12, 36, 3);
+    set_processors(4, latency_min, latency_max, 3);
     set_egress(97);
     enable_core();
     core_cycles(1000);
+    window_start_ns = $realtime;
     measuring = 1;
     core_cycles(2500);
 
@@ -1056,14 +1133,19 @@ module rxb_tb;
     end
     core_cycles(2500 - int'(window_cycles - 2500));
     measuring = 0;
+    window_end_ns = $realtime;
     wait_all_out();
     check_counters();
     $display("window of %0d cycles: %0d dispatches, %0d recirculated, egress beats %0d and %0d",
              window_cycles, window_dispatches, window_recirculations, window_egress_beats[0], window_egress_beats[1]);
+    $display("window: arrival ports ready in %0d and %0d cycles, %0d contexts buffered, mean %0.1f returned contexts waiting",
+             window_arrival_ready[0], window_arrival_ready[1], window_buffered, real'(window_waiting) / real'(window_cycles));
     $display("FIGURE dispatch_rate %0.4f", real'(window_dispatches) / real'(window_cycles));
     $display("FIGURE recirculated_share %0.4f", real'(window_recirculations) / real'(window_dispatches));
     $display("FIGURE egress0_busy %0.4f", real'(window_egress_beats[0]) / real'(window_cycles));
     $display("FIGURE egress1_busy %0.4f", real'(window_egress_beats[1]) / real'(window_cycles));
+    $display("FIGURE window_start_ns %0.1f", window_start_ns);
+    $display("FIGURE window_end_ns %0.1f", window_end_ns);
   endtask
 
   task automatic run_recirc_latency();
@@ -1135,11 +1217,16 @@ module rxb_tb;
     set_processors(4, 10, 40, 2);
     set_egress(95);
     enable_core();
+    set_barrier(1);
     core_cycles(600);
 
-    // reset alone: drain and hold
+    // reset alone while contexts are held and port 1 has part of a context
     for (int p = 0; p < 4; p++) processor[p].hold_return = 1;
     core_cycles(100);
+    for (int k = 0; k < 2000 && !arrival[1].mid_context(); k++) core_cycles(1);
+    if (!arrival[1].mid_context()) fail("arrival port 1 never between beats");
+    arrival[1].gap_percent = 100;
+    note($sformatf("APB reset with %0d beats of a context on port 1, then drain and hold", arrival[1].beat));
     apb_reset(3);
     apb_access(0, A_CTRL, 32'h0);
     if (apb_err || apb_rdata !== 32'h0 || apb_waits > 6) begin
@@ -1155,23 +1242,47 @@ module rxb_tb;
     core_cycles(1000);
     check_counters();
 
-    // enable again under a new configuration
+    // enable again under a new configuration, and port 1 finishes its context
+    note("enable under a new configuration");
     all_limits(limits, 6);
     configure(32'h0, rotated_offsets(2), limits);
     enable_core();
+    arrival[1].gap_percent = 0;
+    set_barrier(2);
+    wait_all_out();
+    check_counters();
+  endtask
+
+  task automatic run_apb_reset_enable();
+    int limits[PROCS];
+
+    all_limits(limits, 10);
+    configure(32'h0, rotated_offsets(5), limits);
+    set_processors(4, 10, 40, 2);
+    set_egress(95);
+    enable_core();
     set_barrier(1);
-    core_cycles(700);
+    core_cycles(900);
 
     // reset alone with the enable written at once, while contexts are in flight
     for (int p = 4; p < PROCS; p++) processor[p].hold_return = 1;
     core_cycles(100);
+    note("APB reset, then ENABLE at once while contexts are in flight");
     apb_reset(2);
-    arrivals_blocked = 1;
-    block_until_empty = 1;
-    apb_access(1, A_CTRL, 32'h1);
+
+    // the drain starts once the cleared ENABLE has crossed, while the write below waits
+    fork
+      apb_access(1, A_CTRL, 32'h1);
+      begin
+        core_cycles(12);
+        arrivals_blocked = 1;
+        block_until_empty = 1;
+      end
+    join
     if (apb_err || apb_waits > 6) fail($sformatf("CTRL write just after an APB reset: pslverr %0d waits %0d", apb_err, apb_waits));
     apb_write(A_HASH_SEED, 32'h5, 1);
     core_cycles(300);
+    note("processors 4 to 7 return");
     for (int p = 4; p < PROCS; p++) processor[p].hold_return = 0;
     wait_status(S_RUNNING, 1);
     set_barrier(2);
@@ -1265,6 +1376,13 @@ module rxb_tb;
 
     // one table bank at full load
     set_barrier(61);
+    wait_barrier_done(61);
+
+    // two counts of one table word, one from each port in the same cycle
+    for (int level = 62; level <= 77; level++) begin
+      set_barrier(level);
+      wait_barrier_done(level);
+    end
     wait_all_out();
     check_counters();
   endtask
@@ -1292,9 +1410,11 @@ module rxb_tb;
     apb_expect(A_CMD, 32'h0);
 
     // every context of the first configuration in, then disable while some are held
+    note("first configuration running");
     while (arrival[0].index < count_with_barrier(0, 0) || arrival[1].index < count_with_barrier(1, 0)) core_cycles(8);
     for (int p = 0; p < PROCS; p++) processor[p].hold_return = 1;
     core_cycles(50);
+    note("disable with contexts held at every processor");
     disable_core();
     apb_write(A_HASH_SEED, 32'h7E57AB1E, 1);
     apb_write(A_CMD, 32'h1, 0);
@@ -1302,6 +1422,7 @@ module rxb_tb;
     apb_expect(A_STATUS, 32'h00000011, 32'h1B);
     apb_write(A_CMD, 32'h1, 1);
     apb_write(A_CMD, 32'h2, 1);
+    note("processors return");
     for (int p = 0; p < PROCS; p++) processor[p].hold_return = 0;
     wait_status(S_CMD_BUSY, 0);
     wait_status(S_DRAINED, 1);
@@ -1311,9 +1432,11 @@ module rxb_tb;
     limits = '{8, 8, 0, 8, 8, 3, 8, 8};
     for (int p = 0; p < PROCS; p++) paired[3*p +: 3] = 3'(2 * (p / 2));
     configure(32'h7E57AB1E, paired, limits);
+    note("second configuration");
     enable_core();
     set_barrier(1);
     core_cycles(1500);
+    note("processor 5 returns its credits");
     processor[5].credit_gap = 60;
     processor[5].hold_credit = 0;
     wait_all_out();
@@ -1404,14 +1527,31 @@ module rxb_tb;
     end
     set_egress(75);
     enable_core();
-    while (!(arrival[0].idle() && arrival[1].idle() && pending_contexts() == 0)) begin
-      for (int p = 0; p < 4; p++) processor[p].hold_return = 1;
-      core_cycles(250);
-      for (int p = 0; p < 4; p++) processor[p].hold_return = 0;
-      core_cycles(250);
+    for (int round = 0; !(arrival[0].idle() && arrival[1].idle() && pending_contexts() == 0); round++) begin
+      // fill the return lanes: returns held, take-outs fast
+      for (int p = 0; p < PROCS; p++) begin
+        processor[p].hold_return = 1;
+        processor[p].service = 1;
+      end
+      core_cycles(600);
+
+      // returns come back into full lanes while no processor takes a context
+      for (int p = 0; p < PROCS; p++) begin
+        processor[p].hold_return = 0;
+        processor[p].hold_take = 1;
+      end
+      core_cycles(300);
+
+      // slow processors
+      for (int p = 0; p < PROCS; p++) begin
+        processor[p].hold_take = 0;
+        processor[p].service = 6 + p % 5;
+      end
+      core_cycles(600);
     end
     wait_all_out();
     check_counters();
+    $display("return lanes held at most %0d of %0d slots", lane_used_max, RET_SLOTS);
   endtask
 
   task automatic run_registers();
@@ -1483,10 +1623,13 @@ module rxb_tb;
       at_processor[id] = 0;
       in_flight[id] = 0;
       t_returned[id] = 0;
+      lane_of[id] = -1;
       undefined_beats[id] = '0;
     end
     foreach (bucket_owner[b]) bucket_owner[b] = -1;
+    lane_used_max = 0;
     for (int p = 0; p < PROCS; p++) begin
+      lane_used[p] = 0;
       outstanding[p] = 0;
       return_credits[p] = 0;
       dsp_beat[p] = 0;
@@ -1500,7 +1643,14 @@ module rxb_tb;
       frame_count[e] = 0;
       frame_discard[e] = 0;
       window_egress_beats[e] = 0;
+      window_arrival_ready[e] = 0;
     end
+    window_cycles = 0;
+    window_dispatches = 0;
+    window_recirculations = 0;
+    window_buffered = 0;
+    window_waiting = 0;
+    returned_waiting = 0;
     reg_enable = 0;
     reg_seed = 0;
     reg_offsets = DEFAULT_OFFSETS;
@@ -1532,7 +1682,7 @@ module rxb_tb;
     c_protocol = 0;
     c_order = 0;
 
-    load_case(test_name);
+    load_case(test_name == "apb_reset_enable" ? "apb_reset" : test_name);
     checks_on = 1;
     power_up();
 
@@ -1541,6 +1691,7 @@ module rxb_tb;
       "recirc_latency": run_recirc_latency();
       "core_reset":     run_core_reset();
       "apb_reset":      run_apb_reset();
+      "apb_reset_enable": run_apb_reset_enable();
       "backpressure":   run_backpressure();
       "flow_order":     run_flow_order();
       "reconfig":       run_reconfig();
