@@ -1,0 +1,381 @@
+Verification
+============
+
+The RXB fabric is verified by a self-checking testbench (top module
+``rxb_tb`` in ``tb/rxb_tb.sv``) and a transaction-level reference model
+(``model/rxb_model.py``), both written from *RXB fabric interface* without
+reference to the RTL. The bench drives every port of ``rxb`` from models of
+the parser, the eight processors and the traffic manager, and one monitor
+checks every context, link and register access against the interface. The
+model gives the content that each context must have when it leaves, and its
+position within its flow.
+
+Reference model
+---------------
+
+The processors in the bench change a context by a fixed function of its
+content, so the final content of every context is known before the run. The
+model and the bench's processor models implement the same function, and the
+bench compares every context that leaves egress with the model's result.
+
+On each visit the visit count in bits 71:64 of beat 0 rises by one, and the
+rest of the saved instruction pointer, bits 31:4 of beat 0 and beats 1 to 3
+are scrambled from a seed made of the flow hash, the context number and the
+visit count. The same seed sets the new phase and the done flag. Done is set
+with a chance of one half per visit, or another chance chosen by the control
+byte in bits 63:56, once the minimum number of visits in that byte is
+reached, and always at the 40th visit. The flow hash, the control byte and
+the context number (bits 55:32) are never changed, except by the processor
+that must change a flow hash in the error run. Because the done flag and the
+phase depend on none of the scrambled bits, a return with a gap leaves only
+the late beats undefined, and the bench masks exactly those.
+
+``python3 model/rxb_model.py --generate`` writes the arrival and expected
+files of every run into ``tests/cases/`` (their format is given in the
+README there). ``python3 model/rxb_model.py --check`` checks fixed answers of
+the bucket fold and of the transformation, regenerates every file and
+compares it with the committed one, and replays every arrival file through
+the model against its expected file. It fails on a corrupted expected file
+and on a changed transformation.
+
+Testbench
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Model
+     - Behaviour
+   * - parser
+     - One per arrival port, never reset. Sends the contexts of its file in
+       order, holding each beat until ``tready``, with idle cycles, gaps
+       before a beat, runts and long contexts as the file says, random gaps
+       when the run asks for them, and barriers that let a run release groups
+       of contexts.
+   * - processor
+     - One per link, reset with ``core_rst_n``. Receives dispatches into its
+       input storage, takes one out every few cycles and pulses
+       ``dsp_credit`` for it, holds it for a latency drawn per context, and
+       returns it, one return per ``ret_credit`` received, with the flow hash
+       unchanged. A run can hold its take-outs, its credits or its returns,
+       and can make it send a return with a gap, without ``ret_last``,
+       without a credit, or a credit pulse with nothing outstanding.
+   * - traffic manager
+     - One per egress port, reset with ``core_rst_n``. Drives ``tready`` at
+       random with a set share, and can hold the last beat of a context.
+
+The monitor samples every port at each rising edge of ``core_clk`` in one
+block, so that the events of one cycle are taken in a fixed order. Its
+checks hold in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Check
+     - Rule in *RXB fabric interface*
+   * - Every buffered context leaves egress exactly once, with the content
+       that the processors gave it and that the model predicts, with done
+       set, after the number of visits that the model predicts. A context
+       cancelled by a core reset never leaves.
+     - Context format, Egress ports, Resets
+   * - A context leaves after every older context of its flow.
+     - Egress ports, Flow order
+   * - No two contexts of one bucket are in flight, from the first dispatch
+       or egress beat seen to the last beat accepted on egress.
+     - Flow order
+   * - Two contexts of one bucket buffered on both ports in the same cycle
+       are granted port 0 first.
+     - Flow order, table of outcomes
+   * - Every dispatch has its beat 0 in a cycle with ``cycle[0]`` = 1 and a
+       phase equal to ``slot[p]`` of the grant cycle five cycles earlier,
+       with the cycle count taken from the reset rule and the phase offsets
+       of the configuration that the context arrived under.
+     - Schedule
+   * - Dispatches less ``dsp_credit`` pulses never exceed the credit limit
+       of the configuration in force, and a limit of 0 stops dispatches.
+     - Dispatch links, Registers
+   * - Four consecutive beats on a dispatch link, ``dsp_last`` on beat 3
+       only, ``ret_credit`` with beat 0 only. Finished contexts are never
+       dispatched.
+     - Dispatch links
+   * - ``tdata`` and ``tlast`` of egress stay stable while ``tvalid`` is 1
+       and ``tready`` is 0, and ``tlast`` is on beat 3 only.
+     - Egress ports
+   * - The framing of each arrival port is modelled beat by beat, so a runt
+       is expected to be discarded and a long context to be kept with its
+       first four beats, each counted once as a protocol error.
+     - Arrival ports
+   * - Ready and valid outputs are 0 from the third edge of a core reset
+       until 120 cycles after its end, ``tready`` is 0 while the core is
+       stopped or draining, and no ready or valid output is unknown.
+     - Resets, Arrival ports, Enable, drain and table clear
+   * - An arrival dispatch leaves at least one free slot in the return lane
+       of its processor (32 slots, a reserve of 1), counted conservatively
+       from the dispatches seen.
+     - *RXB fabric specification*, Allocator
+   * - Every counter equals the events seen since the last core reset, with
+       the protocol and ordering errors that the injected faults must cause.
+       Counter reads wait at most 12 APB cycles and every other access none.
+     - Registers
+   * - A run that stops making progress for 20,000 cycles with contexts
+       held, or runs past its cycle limit, fails.
+     - watchdog
+
+Runs
+----
+
+Each run is selected with ``+test=NAME`` and seeded with ``+seed=N``. The
+seed moves the random gaps, ready shares and processor latencies, and the
+contexts come from the run's files.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Run
+     - Drives and checks
+     - Covers
+   * - workload
+     - Both arrival ports at full rate with 3,400 contexts, processors with
+       latencies of 12 to 57 cycles, recirculation with a chance of one half
+       per visit, egress ready 97% of cycles, credit limits of 16. The
+       window is 5,000 cycles after 1,000 cycles of warm-up. Prints
+       ``dispatch_rate``, ``recirculated_share``, ``egress0_busy`` and
+       ``egress1_busy``, and reads DISPATCHED while it counts.
+     - Schedule, Flow order; review rows on the egress skid buffer and on
+       the choice of ``LOOKAHEAD``
+   * - recirc_latency
+     - 24 contexts one at a time, each visiting three times, so 48
+       recirculations with no contention. Prints
+       ``uncontended_recirc_cycles``, the longest time from beat 0 on
+       ``ret_data`` to beat 0 on ``dsp_data``, and each case beside the 8 or
+       9 cycles that the interface gives for its grant parity.
+     - Return links
+   * - core_reset
+     - Traffic with a non-default configuration, then a core reset of about
+       140 cycles while arrival port 0 is between beats and processor 3
+       never returns. During the reset a counter read, an ERROR_CLEAR and a
+       seed write must fail. In the first APB cycle after it a counter read
+       must fail at once and STATUS read 0, and the parser's held beat must
+       not be taken. Traffic then resumes with no write, and the cut context
+       is one protocol error.
+     - Resets, Arrival ports; review rows on a reset of one domain alone and
+       on a core reset in mid-context
+   * - apb_reset
+     - An APB reset in mid-traffic with contexts held at processors 0 to 3
+       and port 1 stopped after part of a context. A CTRL read in the first
+       APB cycle after the reset waits and returns 0, the registers read
+       their reset values and ARRIVED survives. The core must drain and hold
+       with DRAINED 1, every counter must survive, and after a new
+       configuration and enable port 1 finishes its context.
+     - Resets, Enable, drain and table clear; review row on a reset of one
+       domain alone
+   * - apb_reset_enable
+     - An APB reset in mid-traffic with contexts held at processors 4 to 7,
+       followed at once by ENABLE. No arrival may be taken until every older
+       context has left, recirculations during the drain keep the old phase
+       offsets, and arrivals after it take the default configuration.
+     - Resets; review row on ENABLE during the drain after an APB reset
+   * - backpressure
+     - Egress ready 60% and then 85% of cycles, random gaps before 30% of the
+       arrival beats, some contexts done at arrival.
+     - Arrival ports, Egress ports; review row on arrival beats with gaps
+   * - flow_order
+     - One flow back to back against mixed flows, 24 pairs of one bucket
+       buffered on both ports in one cycle, 34 races in which the last
+       arrival beat of a context and the last egress beat of the older
+       context of its flow are released 8 cycles apart either way, 48 pairs of
+       one flow with 0 to 8 idle cycles between them and the younger done at
+       arrival, 300 contexts whose buckets all fall in table bank 0, and 16
+       pairs whose buckets differ only in bits 12:9, one on each port in one
+       cycle.
+     - Flow order; review rows on the lookup watch and on one bucket on both
+       ports; model checking cases 4 to 8
+   * - reconfig
+     - A first configuration with limits 1 to 8 while processor 5 keeps its
+       credits, so it stays at its limit. Configuration writes and
+       TABLE_CLEAR are refused while enabled, ERROR_CLEAR and a write of 0 to
+       CMD are accepted. After a disable with contexts held, a seed write is
+       refused while draining, TABLE_CLEAR is accepted and a second one and
+       ERROR_CLEAR are refused while CMD_BUSY is 1. The second configuration
+       has a new seed, paired phase offsets, a limit of 3 at processor 5
+       (still holding 8) and a limit of 0 at processor 2.
+     - Registers, Enable, drain and table clear, Dispatch links; review row
+       on credit counters reloaded at enable
+   * - errors
+     - Runts of one, two and three beats and long contexts on both ports, a
+       return without ``ret_last``, a credit pulse with nothing outstanding,
+       a return without a credit (dropped), a return with a gap followed by
+       returns back to back on its link, and a processor that changes a flow
+       hash. The stalled bucket must keep its waiting context buffered for
+       3,000 cycles while the other port runs, until ENABLE is cleared and a
+       TABLE_CLEAR is run, after which the context leaves, DRAINED rises and
+       traffic is restored. ERROR_CLEAR clears both error bits and leaves
+       the counters.
+     - Arrival ports, Return links, Flow order, Registers; review rows on a
+       changed flow hash, on the recovery with contexts buffered and on a
+       return gap followed by back-to-back returns
+   * - deadlock
+     - Processors with latencies of 40 to 230 cycles, credit limits of 2 to
+       4 and contexts of 5 to 13 visits, in rounds of three phases: returns
+       held with fast take-outs, so that dispatches fill the return lanes;
+       returns released while no processor takes a context, so that the
+       lanes fill with returned contexts that wait; and slow processors (one
+       take-out every 6 to 10 cycles). Prints the most return-lane slots in
+       use, under the watchdog.
+     - review row on recirculation deadlock; model checking cases 1 to 3
+   * - registers
+     - Unlisted addresses, writes to read-only registers, ``apb_paddr[1:0]``
+       ignored, field widths, counters at 0, traffic with credit limits 3 to
+       10, and a core reset while the core is stopped with accesses inside
+       it (a configuration write refused because DRAINED reads 0, a CTRL
+       write accepted).
+     - Registers, Resets
+
+How to run
+----------
+
+From the project's root, with Verilator (four build jobs at most):
+
+.. code-block:: sh
+
+   python3 model/rxb_model.py --check
+   verilator --binary --timing -j 4 -Wno-fatal --top-module rxb_tb \
+       -Mdir build/tb/obj -f FILES.f
+   build/tb/obj/Vrxb_tb +test=workload +seed=1 +period_ns=1.111
+
+``FILES.f`` lists the RTL files in the order of ``design.json``, then
+``tb/models/fakeram7_64x256.sv``, ``tb/models/fakeregfile_128x64.sv``,
+``tb/models/ICGx1_ASAP7_75t_R.sv``, ``tb/rxb_tb_pkg.sv``,
+``tb/rxb_tb_models.sv`` and ``tb/rxb_tb.sv``. The sign-off runs every run of
+``design.json`` with ``signoff run signoff/rxb.toml --only design,bench``.
+The same file list runs in the four-state simulator, whose command is kept
+with the tools.
+
+Cases from model checking
+-------------------------
+
+Each directed case that *Model checking of the flow-order and credit
+protocol* asks of the testbench is in one of the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 34
+
+   * - Case
+     - Run
+     - How it is seen
+   * - Return lanes full of returned contexts that are not done, with
+       arrivals waiting
+     - deadlock
+     - lane count at every dispatch, progress under the watchdog (31 of 32
+       slots reached)
+   * - An arrival and a recirculation for a lane with one free slot
+     - deadlock
+     - no arrival dispatch leaves a lane without a free slot
+   * - More buckets in flight than free return slots, slow processors
+     - deadlock
+     - watchdog, every context out
+   * - Two increments, two lookups and two decrements at one bank in two
+       cycles
+     - flow_order
+     - 300 contexts with every bucket in bank 0, no ordering error, order
+       and one context per bucket in flight
+   * - Port 0 granted while the same bucket's port 1 entry waits for its
+       answer
+     - flow_order
+     - the 24 same-bucket pairs, port 1 never in flight with port 0
+   * - Increment and decrement of one count in consecutive cycles
+     - flow_order
+     - contexts done at arrival behind each other, ORDER_ERRORS stays 0
+   * - Two counts of one word incremented in consecutive cycles
+     - flow_order
+     - 16 pairs whose buckets differ in bits 12:9 only, each followed by a
+       second context of its flow that must wait
+   * - Two contexts of one flow, the younger done at arrival
+     - flow_order
+     - 24 pairs with the younger done, order at egress
+
+Results
+-------
+
+The results below come from ``signoff run signoff/rxb.toml --only
+design,bench -j 4`` on commit ``071fd33`` (RTL as of ``9893bb5``), which
+built the bench in Verilator and ran all eleven runs in 53 s including the
+build (about 10 s of runs). The design check passed, and the bench check
+failed in one run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 62
+
+   * - Run
+     - Result
+     - Figures and notes
+   * - workload
+     - pass
+     - ``dispatch_rate`` 0.8242, ``recirculated_share`` 0.5017,
+       ``egress0_busy`` 0.8388, ``egress1_busy`` 0.8046, window 2,424.7 to
+       7,983.6 ns. The arrival ports were ready in 81% and 85% of the
+       window's cycles, so the dispatch rate misses its goal of 0.9 inside
+       the fabric, not at the ports.
+   * - recirc_latency
+     - pass
+     - ``uncontended_recirc_cycles`` 9. 27 recirculations took 8 cycles
+       and 21 took 9, each as the interface gives for its grant parity.
+   * - core_reset
+     - pass
+     -
+   * - apb_reset
+     - fail
+     - The APB reset came with two beats of a context taken on port 1.
+       DRAINED never rose (STATUS stayed 0x05 with no context held), so the
+       drain did not end and configuration writes were refused.
+   * - apb_reset_enable
+     - pass
+     - With another seed the same stall occurs when a port holds part of a
+       context at the start of the drain, and RUNNING never returns.
+   * - backpressure, flow_order, reconfig, errors, deadlock, registers
+     - pass
+     - deadlock filled the return lanes to 31 of 32 slots.
+
+The same file list in the four-state simulator gives the same results for
+every run. It also reports the assertion at line 66 of the flow-order table
+as failed at the first clock edge (556 ps), before the reset synchronizer
+has a known output, so the simulator's exit status is 1 even in the runs
+that pass.
+
+Earlier RTL showed two more failures that later RTL no longer shows. A
+TABLE_CLEAR accepted during a drain with contexts at the processors stopped
+every grant, recirculations included, so the three returned contexts never
+moved and the clear never ended (reconfig). With all other RTL of that time,
+a flow-table change that counted about 1,400 ordering errors in the sweep
+after power-up and then never dispatched was seen once in a build taken
+while the table was being edited.
+
+Limits of the bench
+-------------------
+
+* The priority of port 0 is checked only for pairs that are buffered in the
+  same cycle, because the window contents are not visible at the ports.
+* The reserve check counts a lane slot from the dispatch that reserves it
+  to the beat 0 of the next dispatch of the context that used it, and gives
+  the slot of a finished context back at its return. It can therefore miss
+  an arrival dispatch that fills a lane while a finished context waits for
+  egress in it.
+* The queue of a table bank, its lookup room and its forwarding are judged
+  only by their effects (order, one context per bucket, no ordering error).
+* The six counters are compared when the fabric is quiet, and DISPATCHED is
+  bounded while it counts. That one snapshot holds all six is not checked,
+  nor is the wrap at 2^32.
+* STATUS is polled, so its lag of up to three APB cycles is not measured.
+* A return gap is made only before beat 3, and ``ret_last`` is only left out,
+  never sent early.
+* The zero window after a core reset is checked for 120 cycles, less than
+  the 128 of the sweep, to allow for the count of the release.
+* Long arrival contexts are not combined with a core reset, because the
+  framing after such a cut is not defined by the context number.
+* A refused CMD write is taken to complete with ``apb_pslverr`` = 1.
+* Scan and the ``shift`` mode are not exercised.
