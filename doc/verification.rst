@@ -335,8 +335,8 @@ failed in one run.
        drain did not end and configuration writes were refused.
    * - apb_reset_enable
      - pass
-     - With another seed the same stall occurs when a port holds part of a
-       context at the start of the drain, and RUNNING never returns.
+     - With ``+seed=3`` port 1 holds three beats of a context when the drain
+       starts, the same stall follows and RUNNING never returns.
    * - backpressure, flow_order, reconfig, errors, deadlock, registers
      - pass
      - deadlock filled the return lanes to 31 of 32 slots.
@@ -347,13 +347,10 @@ as failed at the first clock edge (556 ps), before the reset synchronizer
 has a known output, so the simulator's exit status is 1 even in the runs
 that pass.
 
-Earlier RTL showed two more failures that later RTL no longer shows. A
-TABLE_CLEAR accepted during a drain with contexts at the processors stopped
-every grant, recirculations included, so the three returned contexts never
-moved and the clear never ended (reconfig). With all other RTL of that time,
-a flow-table change that counted about 1,400 ordering errors in the sweep
-after power-up and then never dispatched was seen once in a build taken
-while the table was being edited.
+Earlier RTL showed one more failure, which the RTL of ``9893bb5`` no longer
+shows. A TABLE_CLEAR accepted during a drain with contexts at the processors
+stopped every grant, recirculations included, so three returned contexts
+never moved and the clear never ended (reconfig).
 
 Limits of the bench
 -------------------
