@@ -9,7 +9,7 @@ MACRO_LIBS = $(KIT_LIB_DIR)/fakeram7_64x256.lib $(KIT_LIB_DIR)/fakeregfile_128x6
 CELL_LIBS = $(sort $(wildcard $(EOL_LIB_DIR)/*_LVT_*.lib)) $(sort $(wildcard $(EOL_LIB_DIR)/*_RVT_*.lib)) \
             $(sort $(wildcard $(EOL_LIB_DIR)/*_SLVT_*.lib))
 
-.PHONY: eol-lib synth eqcheck
+.PHONY: eol-lib synth eqcheck equiv-place
 
 # end-of-life liberty
 eol-lib: $(EOL_LIB_DIR)/derived.txt
@@ -39,10 +39,43 @@ $(EQ_DIR)/ref.v: $(EOL_LIB_DIR)/derived.txt $(DESIGN_JSON) $(RTL_FILES)
 	gatesyn ref --top rxb $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --threads $(SYNTH_THREADS) \
 	  --findings $(EQ_DIR)/findings.txt -o $@ $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 
+EQ_LIBS = $(foreach lib,$(CELL_LIBS) $(MACRO_LIBS),'$(realpath $(lib))', )
+
 $(EQ_DIR)/job.yaml: tools/eqcheck.yaml.in $(EOL_LIB_DIR)/derived.txt
 	mkdir -p $(EQ_DIR)
-	sed -e "s|@LIBS@|$(foreach lib,$(CELL_LIBS),'$(realpath $(lib))', )$(foreach lib,$(MACRO_LIBS),'$(realpath $(lib))', )|" \
+	sed -e "s|@LIBS@|$(EQ_LIBS)|" \
 	    -e "s|, \]|]|" -e "s|@DIR@|$(notdir $(realpath $(SYNTH_DIR)))|g" -e "s|@THREADS@|$(SYNTH_THREADS)|" $< > $@
 
 eqcheck: $(SYNTH_DIR)/rxb.v $(EQ_DIR)/ref.v $(EQ_DIR)/job.yaml
 	cd $(realpath $(SYNTH_DIR)/..) && eqcheck --config $(notdir $(realpath $(SYNTH_DIR)))/eq/job.yaml
+
+# equivalence of the placed netlist with the rtl
+# scan_en is held at 0. the chains drive the scan outputs, which the rtl
+# ties low, so they are taken off the reference and off a copy of the netlist.
+# the job runs in the real folder above the flow results.
+PLACE_NETLIST ?= $(RESULTS_DIR)/6_place.v
+PLACE_EQ_DIR ?= $(RESULTS_DIR)/eq
+PLACE_EQ_BUDGET ?= 1200
+
+$(PLACE_EQ_DIR)/ref.v: $(EOL_LIB_DIR)/derived.txt $(DESIGN_JSON) $(RTL_FILES)
+	mkdir -p $(@D)
+	gatesyn ref --top rxb $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) --threads $(SYNTH_THREADS) --remove-port scan_out \
+	  --findings $(@D)/findings.txt -o $@ $(RTL_FILES) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }
+
+$(PLACE_EQ_DIR)/rxb.v: $(PLACE_NETLIST) scripts/remove_ports.py
+	mkdir -p $(@D)
+	python3 scripts/remove_ports.py $< --top rxb --port scan_out --out $@
+
+$(PLACE_EQ_DIR)/job.yaml: tools/eqcheck_place.yaml.in $(EOL_LIB_DIR)/derived.txt FORCE
+	mkdir -p $(@D)
+	root=$$(realpath $(RESULTS_DIR)/..); \
+	sed -e "s|@LIBS@|$(EQ_LIBS)|" -e "s|, \]|]|" \
+	    -e "s|@EQ@|$$(realpath --relative-to=$$root $(@D))|g" \
+	    -e "s|@STAGES@|$$(realpath --relative-to=$$root $(SYNTH_DIR)/stages)|" \
+	    -e "s|@THREADS@|$(SYNTH_THREADS)|" -e "s|@BUDGET@|$(PLACE_EQ_BUDGET)|" $< > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# the timeout only stops a checker that overruns its own budget
+equiv-place: $(PLACE_EQ_DIR)/ref.v $(PLACE_EQ_DIR)/rxb.v $(PLACE_EQ_DIR)/job.yaml
+	cd $(realpath $(RESULTS_DIR)/..) && timeout $$(( $(PLACE_EQ_BUDGET) + 120 )) \
+	  eqcheck --config $$(realpath --relative-to=. $(realpath $(PLACE_EQ_DIR)))/job.yaml
