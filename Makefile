@@ -4,7 +4,7 @@ include $(sort $(wildcard tools/*.mk))
 FLOW = $(RESULTS_DIR)
 PLACED_DEF = $(FLOW)/6_place.def
 
-.PHONY: model synth floorplan place check-floorplan early eqcheck test picture clean FORCE
+.PHONY: model synth floorplan place check-floorplan early test picture clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
@@ -59,6 +59,9 @@ floorplan: $(FLOW)/2_grid.odb
 
 place: $(FLOW)/6_place.odb
 
+# the last stage writes its netlist beside the database
+$(FLOW)/6_place.v: $(FLOW)/6_place.odb ;
+
 # checks of the placed design
 check-floorplan: $(FLOW)/6_place.odb
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOW)/1_floorplan.def --config flow/config.mk \
@@ -69,7 +72,7 @@ early: $(FLOW)/6_place.odb
 
 test: place
 	signoff run signoff/rxb.toml --only lock,design,bench
-	$(MAKE) eqcheck
+	$(MAKE) equiv-place
 	$(MAKE) early
 	$(MAKE) check-floorplan
 
