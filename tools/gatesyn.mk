@@ -15,6 +15,7 @@ CELL_LIBS = $(sort $(wildcard $(EOL_LIB_DIR)/*_LVT_*.lib)) $(sort $(wildcard $(E
 eol-lib: $(EOL_LIB_DIR)/derived.txt
 
 $(EOL_LIB_DIR)/derived.txt: scripts/derive_eol_lib.py
+	mkdir -p $(EOL_LIB_DIR)
 	python3 scripts/derive_eol_lib.py --out $(EOL_LIB_DIR) > $@.tmp
 	mv $@.tmp $@
 
