@@ -211,10 +211,26 @@ module rxb_arr_lane
     end
   end
 
-  // A beat accepted but not yet decoded holds no slot, so it keeps the lane from reading empty.
-  assign empty = free_count[ARR_SLOT_W] & !in_valid & !ready;
+  // context being received
+  logic open_context;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      open_context <= 1'b0;
+    end else if (take) begin
+      open_context <= 1'b1;
+    end else if (publish | discard) begin
+      open_context <= 1'b0;
+    end
+  end
+
+  // a context still being received is not buffered, so its slot does not keep the lane from reading empty once
+  // ready is low. A beat accepted but not yet decoded, or a word waiting for its write, still does.
+  assign empty = ((free_count + (ARR_SLOT_W+1)'(open_context)) == (ARR_SLOT_W+1)'(ARR_SLOTS)) & !in_valid & !ready
+                 & !hold_valid;
 
   // context fields
+  logic [31:0]         cur_hash;
   logic [BUCKET_W-1:0] cur_bucket;
   logic [2:0]          cur_phase;
   logic                cur_done;
@@ -229,7 +245,7 @@ module rxb_arr_lane
 
   always_ff @(posedge cur_clk) begin
     cur_slot <= pick_slot;
-    cur_bucket <= bucket_of(in_data[127:96], hash_seed);
+    cur_hash <= in_data[127:96];
     cur_phase <= in_data[2:0];
     cur_done <= in_data[3];
   end
@@ -386,6 +402,9 @@ module rxb_arr_lane
   logic                  head_load;
   logic                  head_clk;
 
+  // the bucket is taken when the context is published, because a context cut short by a drain may finish only
+  // after the core has loaded a new hash seed.
+  assign cur_bucket = bucket_of(cur_hash, hash_seed);
   assign push_entry = {cur_slot, cur_bucket, cur_phase, cur_done};
   assign queue_filled = queue_count != '0;
   assign queue_pop = head_take & queue_filled;
