@@ -14,6 +14,9 @@ if {![info exists ::scan_free] || !$::scan_free} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# scan_mode is 0 whenever the block runs, and selects the synchronized resets
+set_case_analysis 0 [get_ports scan_mode]
+
 # drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
