@@ -507,27 +507,57 @@ module rxb_alloc
   end
 
   // requests for the next even cycle
+  logic [NUM_DST-1:0] fit [NUM_SRC][LOOKAHEAD];
   logic [NUM_DST-1:0] want [NUM_SRC][LOOKAHEAD];
+  logic [LOOKAHEAD-1:0] able [NUM_SRC];
 
   always_comb begin
     for (int s = 0; s < NUM_SRC; s++) begin
       for (int k = 0; k < LOOKAHEAD; k++) begin
-        logic able;
-        able = place_valid[s][k] & !src_busy[s] & grant_next;
+        logic base;
+        logic ready;
+        base = place_valid[s][k] & !src_busy[s] & grant_next;
+        ready = 1'b1;
         if (s < NUM_ARR) begin
-          able = able & (place_track[s % NUM_ARR][k][3:2] == KNOWN) & !place_track[s % NUM_ARR][k][1];
-          able = able & !older_same[s % NUM_ARR][k];
+          ready = (place_track[s % NUM_ARR][k][3:2] == KNOWN) & !place_track[s % NUM_ARR][k][1];
+          ready = ready & !older_same[s % NUM_ARR][k];
           if (s == SRC_ARR0 + 1) begin
-            able = able & !port0_same[k];
+            ready = ready & !port0_same[k];
           end
         end
         for (int p = 0; p < NUM_PROC; p++) begin
-          want[s][k][DST_DSP0+p] = able & !place_done[s][k] & slot_open[p][place_phase[s][k]] & credit_ok[p]
-                                   & (s < NUM_ARR ? avail_arr_ok[p] : avail_ret_ok[p]) & !dst_busy[DST_DSP0+p];
+          fit[s][k][DST_DSP0+p] = base & !place_done[s][k] & slot_open[p][place_phase[s][k]] & credit_ok[p]
+                                  & (s < NUM_ARR ? avail_arr_ok[p] : avail_ret_ok[p]) & !dst_busy[DST_DSP0+p];
         end
         for (int e = 0; e < NUM_EGR; e++) begin
-          want[s][k][DST_EGR0+e] = able & place_done[s][k] & !dst_busy[DST_EGR0+e];
+          fit[s][k][DST_EGR0+e] = base & place_done[s][k] & !dst_busy[DST_EGR0+e];
         end
+        able[s][k] = ready & base;
+        want[s][k] = fit[s][k] & {NUM_DST{ready}};
+      end
+    end
+  end
+
+  // destination that each source favours
+  // A source that asks for several destinations would draw offers from all of them and waste all but one, so
+  // each source names the destinations of its oldest entry that can go somewhere, and one egress port of them.
+  logic [NUM_SRC-1:0][NUM_DST-1:0] favour_next;
+
+  always_comb begin
+    for (int s = 0; s < NUM_SRC; s++) begin
+      logic seen;
+      seen = 1'b0;
+      favour_next[s] = '0;
+      for (int k = 0; k < LOOKAHEAD; k++) begin
+        logic [NUM_DST-1:0] chosen;
+        logic               first;
+        chosen = fit[s][k];
+        if (chosen[DST_EGR0 + s % 2]) begin
+          chosen[DST_EGR0 + 1 - s % 2] = 1'b0;
+        end
+        first = able[s][k] & (|fit[s][k]) & !seen;
+        seen = seen | (able[s][k] & (|fit[s][k]));
+        favour_next[s] = favour_next[s] | (chosen & {NUM_DST{first}});
       end
     end
   end
@@ -558,6 +588,18 @@ module rxb_alloc
     end
   end
 
+  logic [NUM_SRC-1:0][NUM_DST-1:0] favour;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      favour <= '0;
+    end else begin
+      for (int s = 0; s < NUM_SRC; s++) begin
+        favour[s] <= favour_next[s] & {room_ok, {NUM_PROC{1'b1}}} & {NUM_DST{s >= NUM_ARR || arr_grant_en}};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int s = 0; s < NUM_SRC; s++) begin
       for (int d = 0; d < NUM_DST; d++) begin
@@ -572,10 +614,14 @@ module rxb_alloc
   end
 
   // match: each destination offers to one source, each source accepts one offer
-  // Arrival lanes carry the throughput, so a destination offers to them first, except after it has just served
-  // one. The second egress port scans downward, so that the two ports seldom chase one source. The arrival grant
-  // enable masks the requests a cycle ahead and the grants in the cycle itself, so that it acts at once without
-  // sitting at the head of the match, and a masked arrival lane never takes an offer from a return lane.
+  // Arrival lanes carry the throughput, so a destination offers first to an arrival lane that favours it, then to
+  // any source that favours it, then to any that asks. An egress port passes the arrival lanes over once after
+  // serving one, or arrivals that are done at arrival could hold it for good. A dispatch link needs no such turn,
+  // because arrival dispatches stop once the return lanes fill. The second egress port scans downward, so that
+  // the two ports seldom chase one source.
+  // The arrival grant enable masks the requests a cycle ahead and the grants in the cycle itself, so that it acts
+  // at once without sitting at the head of the match, and a masked arrival lane never takes an offer from a
+  // return lane.
   logic [NUM_DST-1:0][NUM_SRC-1:0] offer;
   logic [NUM_SRC-1:0][NUM_DST-1:0] accept;
   logic [NUM_DST-1:0][NUM_SRC-1:0] dst_region;
@@ -584,24 +630,31 @@ module rxb_alloc
   logic [NUM_SRC-1:0]              src_won;
   logic [NUM_DST-1:0]              dst_won;
 
+  function automatic logic [NUM_SRC-1:0] rotate_pick(logic [NUM_SRC-1:0] bits, logic [NUM_SRC-1:0] region,
+                                                    logic downward);
+    if (downward) begin
+      return |(bits & region) ? last_source(bits & region) : last_source(bits);
+    end
+    return |(bits & region) ? first_source(bits & region) : first_source(bits);
+  endfunction
+
   always_comb begin
     for (int d = 0; d < NUM_DST; d++) begin
       logic [NUM_SRC-1:0] asking;
-      logic [NUM_SRC-1:0] arriving;
-      logic [NUM_SRC-1:0] any_pick;
-      logic [NUM_SRC-1:0] arrival_pick;
+      logic [NUM_SRC-1:0] favoured;
+      logic               downward;
       for (int s = 0; s < NUM_SRC; s++) begin
         asking[s] = request[s][d];
+        favoured[s] = favour[s][d];
       end
-      arriving = asking & ARR_SOURCES;
-      if (d == DST_EGR0 + 1) begin
-        any_pick = |(asking & dst_region[d]) ? last_source(asking & dst_region[d]) : last_source(asking);
-        arrival_pick = |(arriving & dst_region[d]) ? last_source(arriving & dst_region[d]) : last_source(arriving);
+      downward = d == DST_EGR0 + 1;
+      if ((d < DST_EGR0 || arrival_first[d]) && |(favoured & ARR_SOURCES)) begin
+        offer[d] = rotate_pick(favoured & ARR_SOURCES, dst_region[d], downward);
+      end else if (|favoured) begin
+        offer[d] = rotate_pick(favoured, dst_region[d], downward);
       end else begin
-        any_pick = |(asking & dst_region[d]) ? first_source(asking & dst_region[d]) : first_source(asking);
-        arrival_pick = |(arriving & dst_region[d]) ? first_source(arriving & dst_region[d]) : first_source(arriving);
+        offer[d] = rotate_pick(asking, dst_region[d], downward);
       end
-      offer[d] = (arrival_first[d] & |arriving) ? arrival_pick : any_pick;
     end
     for (int s = 0; s < NUM_SRC; s++) begin
       logic [NUM_DST-1:0] offered;
@@ -610,8 +663,12 @@ module rxb_alloc
         offered[d] = offer[d][s];
       end
       enabled = s >= NUM_ARR || arr_grant_en;
-      accept[s] = (|(offered & src_region[s]) ? first_dest(offered & src_region[s]) : first_dest(offered))
-                  & {NUM_DST{enabled}};
+      if (|(offered & favour[s])) begin
+        accept[s] = first_dest(offered & favour[s]) & {NUM_DST{enabled}};
+      end else begin
+        accept[s] = (|(offered & src_region[s]) ? first_dest(offered & src_region[s]) : first_dest(offered))
+                    & {NUM_DST{enabled}};
+      end
       src_won[s] = |offered & enabled;
     end
     for (int d = 0; d < NUM_DST; d++) begin
