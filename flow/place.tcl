@@ -8,6 +8,12 @@ if {$::env(GPL_TIMING_DRIVEN)} {
   lappend options -timing_driven
 }
 global_placement {*}$options
+
+# slew and load repair
+# the crossbar's source buses leave placement with 240 to 280 ps edges on long
+# wires, over the 120 ps limit, and those edges set its worst paths
+estimate_parasitics -placement
+repair_design
 detailed_placement
 check_placement -verbose
 
@@ -24,6 +30,8 @@ report_design_area
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $::env(RESULTS_DIR)/6_place.ends.rpt
+report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1 > $::env(RESULTS_DIR)/6_place.paths.rpt
 if {[check_routability -report_file $::env(RESULTS_DIR)/6_place.congestion.rpt] == 0} {
   puts "placement: global routing estimate shows overflow"
 }
