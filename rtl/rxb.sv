@@ -1,7 +1,7 @@
 module rxb
   import rxb_pkg::*;
 #(
-  parameter int LOOKAHEAD = 2
+  parameter int LOOKAHEAD = 4
 ) (
   input  logic                               core_clk,
   input  logic                               core_rst_n,
