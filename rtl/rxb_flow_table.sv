@@ -331,6 +331,8 @@ module rxb_flow_table
     assign exec_write = exec_valid & !exec_lkp;
     assign field = exec_index[INDEX_W-1:WORD_W];
     assign stored = exec_forward ? written : rdata[4*field +: 4];
+    // An increment writes 1 and a decrement 0 whatever the count held, so a count that an ordering error hit
+    // stays at its bound and the allocator can follow it with one bit.
     assign updated = {3'b000, exec_inc};
 
     assign wen = exec_write | sweeping;
