@@ -1221,11 +1221,11 @@ module rxb_tb;
     core_cycles(600);
 
     // reset alone while contexts are held and port 1 has part of a context
-    for (int p = 0; p < 4; p++) processor[p].hold_return = 1;
-    core_cycles(100);
     for (int k = 0; k < 2000 && !arrival[1].mid_context(); k++) core_cycles(1);
     if (!arrival[1].mid_context()) fail("arrival port 1 never between beats");
     arrival[1].gap_percent = 100;
+    for (int p = 0; p < 4; p++) processor[p].hold_return = 1;
+    core_cycles(100);
     note($sformatf("APB reset with %0d beats of a context on port 1, then drain and hold", arrival[1].beat));
     apb_reset(3);
     apb_access(0, A_CTRL, 32'h0);
