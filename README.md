@@ -26,7 +26,7 @@ typical-only views, so they are estimates (see `runs/README.rst`).
 | SLVT share | at most 25% | 1.95% of cells (synthesis) | met |
 | cell count | about 48,000 (planned) | 64,794 after synthesis | planned size to be corrected |
 | equivalence, placed netlist to RTL | proved | proved | met |
-| mutants | 26 of 30 caught | 22 of 30 (before e92d6ed) | open |
+| mutants | 26 of 30 caught | 22 of 30 (run on 8930e8e; control bar passed) | open |
 | routing, clock tree, sign-off, IR, DRC, LVS | SIGNOFF PASS | not run | open |
 
 ## Closed and open
@@ -50,3 +50,8 @@ with OpenROAD, Yosys, Verilator and the ORFS asap7 platform. The test
 command, which CI runs, is:
 
     make test
+
+Note that `doc/floorplan.rst` and the outline figures in `doc/spec.rst`
+still describe the first placement at the 390 um outline (56,851 cells);
+the current outline and counts are the ones in this table and in
+`runs/README.rst`.
