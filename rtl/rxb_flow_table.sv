@@ -63,7 +63,23 @@ module rxb_flow_table
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst) !((|op_inc_valid) && (|op_lkp_valid)));
+`ifndef SYNTHESIS
+  // checks from the first known reset on
+  // The reset leaves a synchronizer and is x until its flops have sampled the pin, and the state behind it is x
+  // until a reset has been applied, so the checks wait for both.
+  logic reset_seen = 1'b0;
+  logic checks_off;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_off = (rst !== 1'b0) | !reset_seen;
+
+  assert property (@(posedge clk) disable iff (checks_off) !((|op_inc_valid) && (|op_lkp_valid)));
+`endif
 
   // sweep control
   logic               sweeping;
@@ -269,7 +285,9 @@ module rxb_flow_table
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst) ring_level_next[RING+OPS:RING+1] == '0);
+`ifndef SYNTHESIS
+    assert property (@(posedge clk) disable iff (checks_off) ring_level_next[RING+OPS:RING+1] == '0);
+`endif
 
     // read stage
     logic [INDEX_W-1:0] head_index;
