@@ -1,4 +1,4 @@
-.PHONY: scan-shift scan-shift-bad
+.PHONY: scan-shift scan-shift-bad clock-layers clock-layers-cases
 
 # scan shift through every chain of a netlist
 NETLIST ?= $(RESULTS_DIR)/6_place.v
@@ -14,3 +14,19 @@ scan-shift:
 scan-shift-bad:
 	python3 scripts/scan_shift.py $(SCAN_ARGS) --out $(SCAN_DIR)/tie-se --fault tie-se --expect-failure
 	python3 scripts/scan_shift.py $(SCAN_ARGS) --out $(SCAN_DIR)/swap-si --fault swap-si --expect-failure
+
+# routed length of every clock net by layer, from a routed DEF
+CLOCK_LAYERS_ARGS = --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+clock-layers:
+	$(if $(DEF),,$(error clock-layers needs DEF, the routed DEF))
+	python3 scripts/clock_layers.py --def $(DEF) $(CLOCK_LAYERS_ARGS) --out build/reports/clock_layers.txt
+
+# a small routed case that passes, and its copy with 3 um of trunk on M4,
+# which must fail on that wire
+clock-layers-cases:
+	python3 scripts/clock_layers.py --def tests/cases/clock_layers.def $(CLOCK_LAYERS_ARGS) --clock clk \
+	  --out build/reports/clock_layers_cases/good.txt
+	! python3 scripts/clock_layers.py --def tests/cases/clock_layers_trunk_m4.def $(CLOCK_LAYERS_ARGS) --clock clk \
+	  --out build/reports/clock_layers_cases/trunk_m4.txt
+	grep -q "^clk trunk net clk_trunk: 3.000 um on M4" build/reports/clock_layers_cases/trunk_m4.txt
