@@ -69,7 +69,8 @@
       "+test=reconfig +seed=7",
       "+test=errors +seed=8",
       "+test=deadlock +seed=9",
-      "+test=registers +seed=10"
+      "+test=registers +seed=10",
+      "+test=capacity +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -350,14 +350,44 @@ def case_deadlock():
 def case_registers():
     c = Case("registers", 10)
     seed = 0x600DCAFE
+    pools = []
     for p in (0, 1):
-        stream(c, p, flow_pool(c, 16), 40, seed, [0x00, 0x10], done_share=0.2)
+        pools.append(flow_pool(c, 16))
+        stream(c, p, pools[p], 40, seed, [0x00, 0x10], done_share=0.2)
+    # traffic before the resets in test mode
+    for p in (0, 1):
+        stream(c, p, pools[p], 20, seed, [0x00, 0x10], done_share=0.2, barrier=1)
+    return c
+
+
+def distinct_buckets(case, n, hash_seed):
+    flows = []
+    taken = set()
+    while len(flows) < n:
+        f = case.new_flow()
+        b = bucket(f, hash_seed)
+        if b not in taken:
+            taken.add(b)
+            flows.append(f)
+    return flows
+
+
+def case_capacity():
+    c = Case("capacity", 12)
+    seed = 0
+    flows = distinct_buckets(c, 3600, seed)
+    # a few visits each, so that every processor returns one context with a long gap
+    for k in range(64):
+        c.add(k % 2, flows[k], seed, ctl=0x30, barrier=1)
+    # one context per bucket and many visits: the buffers and lanes fill, then RECIRCULATED passes 2^16
+    for k in range(64, 3600):
+        c.add(k % 2, flows[k], seed, ctl=0xFC, barrier=2)
     return c
 
 
 CASES = [case_workload, case_recirc_latency, case_core_reset, case_apb_reset,
          case_backpressure, case_flow_order, case_reconfig, case_errors,
-         case_deadlock, case_registers]
+         case_deadlock, case_registers, case_capacity]
 
 
 def generate_all():

@@ -114,6 +114,9 @@ package rxb_tb_models;
     bit          inject_bad_last;
     bit          inject_spurious_credit;
     bit          inject_uncredited_return;
+    int          long_gap;
+    int          long_gap_beat;
+    int          long_gaps_sent;
     rng_t        rng;
 
     ctx_t        input_storage[$];
@@ -129,7 +132,8 @@ package rxb_tb_models;
     bit          tx_busy;
     ctx_t        tx_context;
     int          tx_beat;
-    bit          tx_gap;
+    int          tx_gap;
+    int          tx_gap_beat;
     bit          tx_bad_last;
     ctx_t        last_returned;
     int          returned;
@@ -151,6 +155,9 @@ package rxb_tb_models;
       inject_bad_last = 0;
       inject_spurious_credit = 0;
       inject_uncredited_return = 0;
+      long_gap = 0;
+      long_gap_beat = 3;
+      long_gaps_sent = 0;
       reset();
     endfunction
 
@@ -168,6 +175,7 @@ package rxb_tb_models;
       tx_context = '0;
       tx_beat = 0;
       tx_gap = 0;
+      tx_gap_beat = 3;
       tx_bad_last = 0;
       last_returned = '0;
       returned = 0;
@@ -242,7 +250,14 @@ package rxb_tb_models;
             return_credits--;
             tx_busy = 1;
             tx_beat = 0;
-            tx_gap = tx_context[0][56] && tx_context[0][71:64] == 8'd1;
+            tx_gap = (tx_context[0][56] && tx_context[0][71:64] == 8'd1) ? 1 : 0;
+            tx_gap_beat = 3;
+            if (long_gap > 0) begin
+              tx_gap = long_gap;
+              tx_gap_beat = long_gap_beat;
+              long_gap = 0;
+              long_gaps_sent++;
+            end
             tx_bad_last = inject_bad_last;
             inject_bad_last = 0;
           end
@@ -251,8 +266,8 @@ package rxb_tb_models;
 
       // drive a return beat
       if (tx_busy) begin
-        if (tx_gap && tx_beat == 3) begin
-          tx_gap = 0;
+        if (tx_gap > 0 && tx_beat == tx_gap_beat) begin
+          tx_gap--;
         end else begin
           rdata = tx_context[tx_beat];
           rvalid = 1;
