@@ -11,3 +11,6 @@ define pnr_stage
 	$(PNR) $(2) > $(RESULTS_DIR)/$(1).log 2>&1 || { tail -40 $(RESULTS_DIR)/$(1).log; exit 1; }; \
 	echo "stage $(1): $$(( $$(date +%s) - start )) s" | tee -a $(RESULTS_DIR)/times.txt
 endef
+
+# commands of the router's own, for the flow scripts
+export PNR_HOOKS = tools/laypnr_hooks.tcl
