@@ -110,3 +110,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched by location after the first global placement"
+
+# the run state is a two-bit code with three states: the reset and every
+# transition write STOPPED, RUNNING or DRAINING, so the fourth code never occurs
+[[coverage.exclude]]
+module = "rxb_regs"
+text = ["default: begin"]
+reason = "run_state never holds the fourth code of its two bits, because the reset and every transition write one of its three states"
