@@ -1,4 +1,4 @@
-.PHONY: scan-shift scan-shift-bad clock-layers clock-layers-cases
+.PHONY: scan-shift scan-shift-bad clock-layers clock-layers-cases clock-tree
 
 # scan shift through every chain of a netlist
 NETLIST ?= $(RESULTS_DIR)/6_place.v
@@ -30,3 +30,30 @@ clock-layers-cases:
 	! python3 scripts/clock_layers.py --def tests/cases/clock_layers_trunk_m4.def $(CLOCK_LAYERS_ARGS) --clock clk \
 	  --out build/reports/clock_layers_cases/trunk_m4.txt
 	grep -q "^clk trunk net clk_trunk: 3.000 um on M4" build/reports/clock_layers_cases/trunk_m4.txt
+
+# skew and insertion at every corner, one session a corner, the sessions side
+# by side on one thread each
+CLOCK_TREE_DESIGN ?= $(RESULTS_DIR)/7_cts.def
+CLOCK_TREE_CORNERS ?= SS SS_EOL TT FF
+CLOCK_TREE_DIR = build/reports/clock_tree
+CLOCK_TREE_REPORT = build/reports/clock_tree.txt
+SKEW_LIMIT ?= 80
+INSERTION_LIMIT ?= 350
+CLOCK_TREE_ENV = CLOCK_TREE_DESIGN=$(CLOCK_TREE_DESIGN) CLOCK_TREE_SPEF=$(SPEF) CLOCK_TREE_SDC=constraints/func.sdc \
+  CLOCK_TREE_DIR=$(CLOCK_TREE_DIR) CLOCK_TREE_REPORT=$(CLOCK_TREE_REPORT) CLOCK_TREE_SKEW=$(SKEW_LIMIT) CLOCK_TREE_INSERTION=$(INSERTION_LIMIT)
+
+clock-tree:
+	rm -rf $(CLOCK_TREE_DIR)
+	mkdir -p $(CLOCK_TREE_DIR)
+	@pids=""; \
+	for corner in $(CLOCK_TREE_CORNERS); do \
+	  $(CLOCK_TREE_ENV) CLOCK_TREE_CORNER=$$corner openroad -no_init -no_splash -threads 1 -exit scripts/clock_tree.tcl \
+	    > $(CLOCK_TREE_DIR)/$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(CLOCK_TREE_CORNERS); do \
+	  grep -h '^clock_tree:' $(CLOCK_TREE_DIR)/$$corner.log || tail -20 $(CLOCK_TREE_DIR)/$$corner.log; \
+	done; \
+	$(CLOCK_TREE_ENV) CLOCK_TREE_STEP=summary CLOCK_TREE_CORNERS="$(CLOCK_TREE_CORNERS)" tclsh scripts/clock_tree.tcl || status=1; \
+	exit $$status
