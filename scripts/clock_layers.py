@@ -391,6 +391,9 @@ def main():
 
     started = time.time()
     try:
+        for path in [args.def_file] + args.lef:
+            if not Path(path).is_file():
+                raise DefError(f"{path} does not exist")
         lef = Lef(args.lef)
         design = Design(args.def_file, lef)
         trunk_min = lef.level(args.trunk_min)

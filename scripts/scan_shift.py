@@ -575,6 +575,9 @@ def run(args):
     out.mkdir(parents=True, exist_ok=True)
     started = time.time()
 
+    for path in [args.netlist, args.kit_models] + args.model:
+        if not Path(path).exists():
+            raise NetlistError(f"{path} does not exist")
     models = [Path(path) for path in args.model]
     cell_dir = out / "cells"
     cell_models = copy_models(args.kit_models, models, cell_dir, args.flavour)
