@@ -142,7 +142,8 @@ if {$corner eq "SS_EOL"} {
     }
   }
 }
-# the macros have a typical view only
+# the macros have a typical view only, and come after the cells, since the
+# first file sets the time unit
 foreach macro {fakeram7_64x256 fakeregfile_128x64} {
   lappend libs $platform/lib/NLDM/$macro.lib
 }
