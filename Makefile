@@ -3,8 +3,12 @@ include $(sort $(wildcard tools/*.mk))
 
 FLOW = $(RESULTS_DIR)
 PLACED_DEF = $(FLOW)/6_place.def
+FINAL_DEF = $(FLOW)/10_final.def
+FINAL_NETLIST = $(FLOW)/10_final.v
 
-.PHONY: model synth floorplan place check-floorplan early test picture clean FORCE
+include checks.mk
+
+.PHONY: model synth floorplan place cts route final gds signoff signoff-run vt-final check-final check-floorplan early test picture clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
@@ -16,7 +20,7 @@ model:
 # changes, so a fresh checkout with new file dates redoes nothing
 SETTINGS = $(foreach name,DESIGN_NAME SYNTH_NETLIST_FILES SDC_FILE DIE_WIDTH PDN_TCL SCAN_CHAINS_CORE \
   SCAN_CHAINS_APB SCAN_MAX_FLOPS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_TIMING_DRIVEN \
-  GPL_ROUTABILITY_DRIVEN DONT_USE_CELLS NUM_CORES,$(name)=$($(name)))
+  GPL_ROUTABILITY_DRIVEN DONT_USE_CELLS NUM_CORES HOLD_SLACK_MARGIN ROUTING_LAYER_ADJUSTMENT FILL_CELLS,$(name)=$($(name)))
 
 define content_stamp
 	@mkdir -p $(@D)
@@ -39,6 +43,15 @@ $(FLOW)/5_scan_stitch.hash: $(FLOW)/4_global_place.hash FORCE
 $(FLOW)/6_place.hash: $(FLOW)/5_scan_stitch.hash FORCE
 	$(call content_stamp,$(COMMON_INPUTS) $< flow/place.tcl $(SDC_FILE))
 
+$(FLOW)/7_cts.hash: $(FLOW)/6_place.hash FORCE
+	$(call content_stamp,$(COMMON_INPUTS) $< flow/cts.tcl flow/supply.tcl $(SDC_FILE) $(PNR_HOOKS) $(FAST_LIB_FILES))
+$(FLOW)/8_global_route.hash: $(FLOW)/7_cts.hash FORCE
+	$(call content_stamp,$(COMMON_INPUTS) $< flow/global_route.tcl $(SDC_FILE))
+$(FLOW)/9_route.hash: $(FLOW)/8_global_route.hash FORCE
+	$(call content_stamp,$(COMMON_INPUTS) $< flow/detail_route.tcl)
+$(FLOW)/10_final.hash: $(FLOW)/9_route.hash FORCE
+	$(call content_stamp,$(COMMON_INPUTS) $< flow/finish.tcl flow/supply.tcl $(SDC_FILE))
+
 # stages
 $(FLOW)/1_floorplan.odb: $(FLOW)/1_floorplan.hash
 	python3 flow/floorplan.py --width $(DIE_WIDTH) --out $(FLOORPLAN_TCL) \
@@ -55,9 +68,36 @@ $(FLOW)/5_scan_stitch.odb: $(FLOW)/5_scan_stitch.hash $(FLOW)/4_global_place.odb
 $(FLOW)/6_place.odb: $(FLOW)/6_place.hash $(FLOW)/5_scan_stitch.odb
 	$(call pnr_stage,6_place,flow/place.tcl)
 
+$(FLOW)/7_cts.odb: $(FLOW)/7_cts.hash $(FLOW)/6_place.odb
+	$(call pnr_stage,7_cts,flow/cts.tcl)
+$(FLOW)/8_global_route.odb: $(FLOW)/8_global_route.hash $(FLOW)/7_cts.odb
+	$(call pnr_stage,8_global_route,flow/global_route.tcl)
+$(FLOW)/9_route.odb: $(FLOW)/9_route.hash $(FLOW)/8_global_route.odb
+	$(call pnr_stage,9_route,flow/detail_route.tcl)
+$(FLOW)/10_final.odb: $(FLOW)/10_final.hash $(FLOW)/9_route.odb
+	$(call pnr_stage,10_final,flow/finish.tcl)
+
 floorplan: $(FLOW)/2_grid.odb
 
 place: $(FLOW)/6_place.odb
+
+cts: $(FLOW)/7_cts.odb
+
+route: $(FLOW)/9_route.odb
+
+final: $(FLOW)/10_final.odb
+
+# layout stream
+# the macros are abstracts with no layout of their own
+GDS = $(FLOW)/rxb.gds
+$(GDS): $(FLOW)/10_final.odb scripts/stream_gds.py
+	python3 scripts/stream_gds.py --def $(FLOW)/10_final.def --top $(DESIGN_NAME) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	  --gds $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
+	  --allow-empty 'fake(ram|regfile).*' --out $@.tmp
+	mv $@.tmp $@
+
+gds: $(GDS)
 
 # the last stage writes its netlist beside the database
 $(FLOW)/6_place.v: $(FLOW)/6_place.odb ;
@@ -75,6 +115,22 @@ test: place
 	$(MAKE) equiv-place
 	$(MAKE) early
 	$(MAKE) check-floorplan
+
+# sign-off of the routed layout, with the project's own checks beside it
+# each check runs even when another fails, and any failure fails the target
+signoff: $(GDS)
+	$(MAKE) -k signoff-run fourstate scan-shift clock-layers clock-tree vt-final check-final \
+	  NETLIST=$(FINAL_NETLIST) DEF=$(FINAL_DEF) CLOCK_TREE_DESIGN=$(FINAL_DEF) SPEF=$(FLOW)/10_final.spef
+
+signoff-run:
+	signoff run signoff/rxb.toml
+
+vt-final:
+	python3 scripts/count_vt.py $(FINAL_NETLIST) | tee build/reports/vt_final.txt
+
+check-final:
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(FLOW)/1_floorplan.def --config flow/config.mk \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # picture for the documents
 picture: doc/layout.png

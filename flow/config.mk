@@ -41,3 +41,14 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# clock tree and routing
+# the fast corner joins the slow one from the clock tree on, for hold
+export FAST_LIB_FILES = $(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_*VT_FF_nldm_211120.lib.gz) \
+                        $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_*VT_FF_nldm_220122.lib.gz \
+                        $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_FF_nldm_220123.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export HOLD_SLACK_MARGIN = 5
+export ROUTING_LAYER_ADJUSTMENT = 0.3
+export FILL_CELLS = FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules

@@ -28,6 +28,11 @@ MACRO_SPACING = 14.0
 ARRIVAL_GAP = 20.0
 ALLOCATOR_WIDTH = 45.0
 MACRO_HALO = 1.0
+# M5 tracks, a quarter pitch from the origin, and the register files' pin strip
+M5_PITCH = 0.048
+M5_OFFSET = M5_PITCH / 4
+REGFILE_PIN_STRIP = 0.048
+PIN_TRACK_INSET = 0.006
 TAP_DISTANCE = 25.0
 
 PIN_DEPTH = 0.5
@@ -136,8 +141,16 @@ class Floorplan:
     def bank_row(self):
         reg_w, reg_h = self.regfile
         top = self.arrival_row()[0][2]
+        # the banks' pins lie in a strip at their east edge, between the ends
+        # of their own M4 supply stripes. the router left spacing faults where
+        # the nearest M5 track crossed that strip at its outer side, so every
+        # bank is set on one phase of the M5 tracks, with a track near the
+        # strip's middle
+        pitch = math.ceil((reg_w + MACRO_SPACING) / M5_PITCH - 1e-9) * M5_PITCH
         east = self.notch_x - ALLOCATOR_WIDTH
-        return [(index, east - reg_w - (3 - index) * (reg_w + MACRO_SPACING), top - reg_h, "MY")
+        strip = east - REGFILE_PIN_STRIP
+        east -= (strip + PIN_TRACK_INSET - M5_OFFSET) % M5_PITCH
+        return [(index, round(east - reg_w - (3 - index) * pitch, 3), top - reg_h, "MY")
                 for index in range(4)]
 
 
@@ -332,6 +345,9 @@ def emit(plan, tracks, out):
     w("# flow-table banks hang under the arrival buffers, pins east toward the allocator\n")
     w(f"set table_banks [macros {REGFILE} {{^u_flow_table[./]}}]\n")
     w(f"place_row $table_banks {{\n{places(plan.bank_row())}\n}}\n\n")
+
+    # the banks' pins sit between their supply stripes on M4, and cells right
+    # beside them left the router no clean way out of the easternmost bank
 
     w("# pins\n")
     w("# a netlist may flatten each processor bundle into one bus of 128 bits a processor\n")

@@ -6,14 +6,29 @@ foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
   read_lef $lef
 }
 # cell views first, since the first file sets the time unit
-foreach pattern $::env(LIB_FILES) {
-  set files [lsort [glob -nocomplain $pattern]]
-  if {$files eq ""} {
-    error "no timing views match $pattern"
+# stages from the clock tree on also load the fast corner, for hold
+proc read_views {patterns args} {
+  foreach pattern $patterns {
+    set files [lsort [glob -nocomplain $pattern]]
+    if {$files eq ""} {
+      error "no timing views match $pattern"
+    }
+    foreach lib $files {
+      read_liberty {*}$args $lib
+    }
   }
-  foreach lib $files {
-    read_liberty $lib
-  }
+}
+if {[info exists ::two_corners] && $::two_corners} {
+  define_corners slow fast
+  read_views $::env(LIB_FILES) -corner slow
+  read_views $::env(FAST_LIB_FILES) -corner fast
+} else {
+  read_views $::env(LIB_FILES)
+}
+
+# tool hooks
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
 }
 
 proc stage_db {name} {

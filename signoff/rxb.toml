@@ -11,6 +11,8 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [files]
 synth = "build/synth/rxb.v"
+def = "build/flow/10_final.def"
+gds = "build/flow/rxb.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,294 @@
+set ::two_corners 1
+source flow/load.tcl
+read_db [stage_db 6_place]
+read_constraints
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDefUnits]
+
+# trunk cells
+set root_cell BUFx16f_ASAP7_75t_SL
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set tap_cell BUFx12f_ASAP7_75t_SL
+set trunk_depth(core_clk) 1
+set trunk_depth(pclk) 0
+
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+proc centroid {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    lassign $sink term x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $sinks]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# split a group of sinks in two halves of equal count across its longer side
+proc bisect {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
+}
+
+proc place_buffer {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  $inst setLocation [expr {round($x - $width / 2)}] [expr {round($y - $height / 2)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# build one trunk level by level: each node drives the two halves of its sinks
+# from a buffer at their centroid, down to the taps, whose nets the tree builder
+# takes over
+proc build_trunk {clock sinks depth input_net} {
+  global trunk_cell tap_cell
+  set level 0
+  set nodes [list [list $input_net $sinks]]
+  while {$level <= $depth} {
+    set next {}
+    set index 0
+    foreach node $nodes {
+      lassign $node driver_net group
+      if {$level == $depth} {
+        set name ${clock}_tap_$index
+        set master $tap_cell
+      } else {
+        set name ${clock}_trunk_${level}_$index
+        set master $trunk_cell
+      }
+      lassign [centroid $group] x y
+      set buffer [place_buffer $master $name $x $y]
+      [$buffer findITerm A] connect $driver_net
+      set net [new_net $name]
+      [$buffer findITerm Y] connect $net
+      if {$level == $depth} {
+        foreach sink $group {
+          set term [lindex $sink 0]
+          $term disconnect
+          $term connect $net
+        }
+        lappend ::tap_nets $name
+      } else {
+        foreach half [bisect $group] {
+          lappend next [list $net $half]
+        }
+      }
+      incr index
+    }
+    set nodes $next
+    incr level
+  }
+}
+
+# sinks by clock
+# macro clock pins stay among the registers' sinks, so that the leaf clusters
+# take them in and they are clocked with their flops
+set tap_nets {}
+foreach clock {core_clk pclk} {
+  set port [$block findBTerm $clock]
+  set net [$port getNet]
+  set sinks {}
+  foreach term [$net getITerms] {
+    lassign [pin_location $term] x y
+    lappend sinks [list $term $x $y]
+  }
+
+  # root beside the port
+  set pin_box [$port getBBox]
+  set root [place_buffer $root_cell ${clock}_root [expr {[$pin_box xMax] + 2 * $dbu}] [$pin_box yMin]]
+  [$root findITerm A] connect $net
+  set root_net [new_net ${clock}_root]
+  [$root findITerm Y] connect $root_net
+  build_trunk $clock $sinks $trunk_depth($clock) $root_net
+  puts "clock $clock: [llength $sinks] sinks on [expr {1 << $trunk_depth($clock)}] taps"
+}
+
+# clock gates at the last level
+# a gate over more registers, or a wider spread, than one leaf cluster is
+# copied, one copy for each cluster of its registers, so that no buffer level
+# comes behind a gate
+set gate_limit 24
+set gate_span [expr {30 * $dbu}]
+proc span {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc split_group {sinks limit} {
+  if {[llength $sinks] <= 1 || ([llength $sinks] <= $limit && [span $sinks] <= $::gate_span)} {
+    return [list $sinks]
+  }
+  set groups {}
+  foreach half [bisect $sinks] {
+    lappend groups {*}[split_group $half $limit]
+  }
+  return $groups
+}
+
+set gate_copies 0
+foreach gate [$block getInsts] {
+  set master [$gate getMaster]
+  if {![string match ICG* [$master getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach term [$gated_net getITerms] {
+    if {[$term getInst] ne $gate} {
+      lassign [pin_location $term] x y
+      lappend sinks [list $term $x $y]
+    }
+  }
+  set groups [split_group $sinks $gate_limit]
+  lassign [centroid [lindex $groups 0]] x y
+  set width [$master getWidth]
+  set height [$master getHeight]
+  $gate setLocation [expr {round($x - $width / 2)}] [expr {round($y - $height / 2)}]
+  foreach group [lrange $groups 1 end] {
+    set name [$gate getName]_copy_$gate_copies
+    lassign [centroid $group] x y
+    set copy [place_buffer [$master getName] $name $x $y]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [new_net $name]
+    [$copy findITerm GCLK] connect $net
+    foreach sink $group {
+      set term [lindex $sink 0]
+      $term disconnect
+      $term connect $net
+    }
+    incr gate_copies
+  }
+}
+puts "clock gates copied: $gate_copies"
+
+# each gate sized for its cluster
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set loads [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}]
+  if {$loads <= 8} {
+    set size x2
+  } elseif {$loads <= 16} {
+    set size x3
+  } else {
+    set size x4
+  }
+  $gate swapMaster [$db findMaster ICG${size}_ASAP7_75t_L]
+}
+source flow/supply.tcl
+
+detailed_placement
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# leaf trees below the taps
+# leaf nets are estimated on M5, the middle of their layers, where the
+# platform's clock wire value is far above any of them
+clock_tree_synthesis -clk_nets $tap_nets \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -max_skew 40 -max_slew 60 -apply_ndr full
+
+# clock network
+proc is_sink {term} {
+  set master [[$term getInst] getMaster]
+  return [expr {[$master isBlock] || [regexp {^(DFF|SDF)} [$master getName]]}]
+}
+
+proc clock_nets {} {
+  set nets {}
+  set queue [lmap clock {core_clk pclk} {[[ord::get_db_block] findBTerm $clock] getNet}]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal] || [is_sink $term]} {
+        continue
+      }
+      foreach output [[$term getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc is_leaf {net} {
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal] && [is_sink $term]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# trunk and leaf layers
+# trunk nets reach no register or macro clock pin, and take M6 and M7 at
+# double width and spacing; leaf nets stay on M2 to M5
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+set trunk_nets {}
+set leaf_nets {}
+foreach net [clock_nets] {
+  if {[is_leaf $net]} {
+    lappend leaf_nets [$net getName]
+  } else {
+    lappend trunk_nets [$net getName]
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
+clock_net_layers $trunk_nets M6-M7
+clock_net_layers $leaf_nets M2-M5
+puts "clock nets: [llength $trunk_nets] trunk, [llength $leaf_nets] leaf"
+
+write_db $::env(RESULTS_DIR)/7_cts_tree.odb
+
+# repair against the tree
+# port budgets follow the tree, so the constraints are read again
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1 > $::env(RESULTS_DIR)/7_cts.paths.rpt
+
+save_stage 7_cts

@@ -1,0 +1,23 @@
+set ::two_corners 1
+set ::clock_tree_built 1
+source flow/load.tcl
+read_db [stage_db 9_route]
+read_constraints
+
+# fillers
+filler_placement $::env(FILL_CELLS)
+source flow/supply.tcl
+check_placement -verbose
+
+# extracted timing
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1 > $::env(RESULTS_DIR)/10_final.paths.rpt
+report_check_types -max_slew -max_capacitance -violators > $::env(RESULTS_DIR)/10_final.limits.rpt
+
+save_stage 10_final
+write_verilog $::env(RESULTS_DIR)/10_final.v
+write_spef $::env(RESULTS_DIR)/10_final.spef
