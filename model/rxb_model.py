@@ -214,6 +214,9 @@ def case_core_reset():
     ctls = [0x00, 0x00, 0x10, 0x24]
     for p in (0, 1):
         stream(c, p, flow_pool(c, 96), 700, seed, ctls, done_share=0.1)
+    # short resets while return lane 7 reads
+    for p in (0, 1):
+        stream(c, p, flow_pool(c, 256), 500, seed, [0x80, 0xA0], barrier=1)
     return c
 
 

@@ -1258,9 +1258,28 @@ module rxb_tb;
     egressed_before = out_total;
     wait_status(S_CORE_READY, 1);
     wait_status(S_RUNNING, 1);
-    wait_all_out();
+    wait_barrier_done(0);
     check_counters();
     if (out_total - egressed_before < 200) fail($sformatf("only %0d contexts left after the reset", out_total - egressed_before));
+
+    // resets of three cycles while return lane 7 reads, the only lane that holds returned contexts
+    note("short core resets");
+    for (int p = 0; p < PROCS - 1; p++) processor[p].hold_return = 1;
+    arrival[0].gap_percent = 50;
+    arrival[1].gap_percent = 50;
+    set_barrier(1);
+    for (int k = 0; k < 12; k++) begin
+      core_cycles(100 + 13 * k);
+      if (arrival[0].idle() && arrival[1].idle()) fail("short core resets: no arrivals left");
+      @(negedge core_clk) core_rst_n = 1'b0;
+      core_cycles(2);
+      @(negedge core_clk) core_rst_n = 1'b1;
+      core_cycles(160);
+      wait_status(S_RUNNING, 1);
+    end
+    for (int p = 0; p < PROCS; p++) processor[p].hold_return = 0;
+    wait_all_out();
+    check_counters();
   endtask
 
   task automatic run_apb_reset();
@@ -1727,6 +1746,7 @@ module rxb_tb;
     end
     if (arr0_tready !== 1'b0 || arr1_tready !== 1'b0) fail("tready 1 with both arrival buffers full");
     apb_expect(A_STATUS, 32'h00000003, 32'h1F);
+    if (errors > 0) return;
 
     // release: recirculation runs until RECIRCULATED has passed 2^16
     note("processors take contexts again");
