@@ -3,8 +3,8 @@ include $(sort $(wildcard tools/*.mk))
 
 FLOW = $(RESULTS_DIR)
 PLACED_DEF = $(FLOW)/6_place.def
-FINAL_DEF = $(FLOW)/10_final.def
-FINAL_NETLIST = $(FLOW)/10_final.v
+FINAL_DEF = $(FLOW)/11_final.def
+FINAL_NETLIST = $(FLOW)/11_final.v
 
 include checks.mk
 
@@ -20,7 +20,7 @@ model:
 # changes, so a fresh checkout with new file dates redoes nothing
 SETTINGS = $(foreach name,DESIGN_NAME SYNTH_NETLIST_FILES SDC_FILE DIE_WIDTH PDN_TCL SCAN_CHAINS_CORE \
   SCAN_CHAINS_APB SCAN_MAX_FLOPS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_TIMING_DRIVEN \
-  GPL_ROUTABILITY_DRIVEN DONT_USE_CELLS NUM_CORES HOLD_SLACK_MARGIN ROUTING_LAYER_ADJUSTMENT FILL_CELLS,$(name)=$($(name)))
+  GPL_ROUTABILITY_DRIVEN DONT_USE_CELLS NUM_CORES HOLD_SLACK_MARGIN ROUTING_LAYER_ADJUSTMENT RCX_RULES FILL_CELLS,$(name)=$($(name)))
 
 define content_stamp
 	@mkdir -p $(@D)
@@ -49,7 +49,9 @@ $(FLOW)/8_global_route.hash: $(FLOW)/7_cts.hash FORCE
 	$(call content_stamp,$(COMMON_INPUTS) $< flow/global_route.tcl $(SDC_FILE))
 $(FLOW)/9_route.hash: $(FLOW)/8_global_route.hash FORCE
 	$(call content_stamp,$(COMMON_INPUTS) $< flow/detail_route.tcl)
-$(FLOW)/10_final.hash: $(FLOW)/9_route.hash FORCE
+$(FLOW)/10_eco.hash: $(FLOW)/9_route.hash FORCE
+	$(call content_stamp,$(COMMON_INPUTS) $< flow/eco.tcl flow/supply.tcl $(SDC_FILE))
+$(FLOW)/11_final.hash: $(FLOW)/10_eco.hash FORCE
 	$(call content_stamp,$(COMMON_INPUTS) $< flow/finish.tcl flow/supply.tcl $(SDC_FILE))
 
 # stages
@@ -74,8 +76,10 @@ $(FLOW)/8_global_route.odb: $(FLOW)/8_global_route.hash $(FLOW)/7_cts.odb
 	$(call pnr_stage,8_global_route,flow/global_route.tcl)
 $(FLOW)/9_route.odb: $(FLOW)/9_route.hash $(FLOW)/8_global_route.odb
 	$(call pnr_stage,9_route,flow/detail_route.tcl)
-$(FLOW)/10_final.odb: $(FLOW)/10_final.hash $(FLOW)/9_route.odb
-	$(call pnr_stage,10_final,flow/finish.tcl)
+$(FLOW)/10_eco.odb: $(FLOW)/10_eco.hash $(FLOW)/9_route.odb
+	$(call pnr_stage,10_eco,flow/eco.tcl)
+$(FLOW)/11_final.odb: $(FLOW)/11_final.hash $(FLOW)/10_eco.odb
+	$(call pnr_stage,11_final,flow/finish.tcl)
 
 floorplan: $(FLOW)/2_grid.odb
 
@@ -85,13 +89,13 @@ cts: $(FLOW)/7_cts.odb
 
 route: $(FLOW)/9_route.odb
 
-final: $(FLOW)/10_final.odb
+final: $(FLOW)/11_final.odb
 
 # layout stream
 # the macros are abstracts with no layout of their own
 GDS = $(FLOW)/rxb.gds
-$(GDS): $(FLOW)/10_final.odb scripts/stream_gds.py
-	python3 scripts/stream_gds.py --def $(FLOW)/10_final.def --top $(DESIGN_NAME) \
+$(GDS): $(FLOW)/11_final.odb scripts/stream_gds.py
+	python3 scripts/stream_gds.py --def $(FLOW)/11_final.def --top $(DESIGN_NAME) \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --gds $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
 	  --allow-empty 'fake(ram|regfile).*' --out $@.tmp
@@ -120,7 +124,7 @@ test: place
 # each check runs even when another fails, and any failure fails the target
 signoff: $(GDS)
 	$(MAKE) -k signoff-run fourstate scan-shift clock-layers clock-tree vt-final check-final \
-	  NETLIST=$(FINAL_NETLIST) DEF=$(FINAL_DEF) CLOCK_TREE_DESIGN=$(FINAL_DEF) SPEF=$(FLOW)/10_final.spef
+	  NETLIST=$(FINAL_NETLIST) DEF=$(FINAL_DEF) CLOCK_TREE_DESIGN=$(FINAL_DEF) SPEF=$(FLOW)/11_final.spef
 
 signoff-run:
 	signoff run signoff/rxb.toml

@@ -216,7 +216,7 @@ estimate_parasitics -placement
 # platform's clock wire value is far above any of them
 clock_tree_synthesis -clk_nets $tap_nets \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-  -max_skew 40 -max_slew 60 -apply_ndr full
+  -max_skew 40 -max_slew 60 -apply_ndr none
 
 # clock network
 proc is_sink {term} {
@@ -254,17 +254,22 @@ proc is_leaf {net} {
 }
 
 # trunk and leaf layers
-# trunk nets reach no register or macro clock pin, and take M6 and M7 at
-# double width and spacing; leaf nets stay on M2 to M5
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+# trunk nets reach no register or macro clock pin and take M6 and M7; leaf
+# nets stay on M2 to M5. the kit's width table has no double width on M6 and
+# M7 (the router then keeps the least width), so the long nets of the built
+# trunk get the first wide width, 0.16 um, with its wide spacing
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 set trunk_nets {}
 set leaf_nets {}
 foreach net [clock_nets] {
+  set name [$net getName]
   if {[is_leaf $net]} {
-    lappend leaf_nets [$net getName]
+    lappend leaf_nets $name
   } else {
-    lappend trunk_nets [$net getName]
-    assign_ndr -ndr clock_trunk -net [$net getName]
+    lappend trunk_nets $name
+  }
+  if {[regexp {^(core_clk|pclk)(_root|_trunk_|_tap_)} $name]} {
+    assign_ndr -ndr clock_trunk -net $name
   }
 }
 clock_net_layers $trunk_nets M6-M7

@@ -1,7 +1,7 @@
 set ::two_corners 1
 set ::clock_tree_built 1
 source flow/load.tcl
-read_db [stage_db 9_route]
+read_db [stage_db 10_eco]
 read_constraints
 
 # fillers
@@ -15,9 +15,9 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1 > $::env(RESULTS_DIR)/10_final.paths.rpt
-report_check_types -max_slew -max_capacitance -violators > $::env(RESULTS_DIR)/10_final.limits.rpt
+report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1 > $::env(RESULTS_DIR)/11_final.paths.rpt
+report_check_types -max_slew -max_capacitance -violators > $::env(RESULTS_DIR)/11_final.limits.rpt
 
-save_stage 10_final
-write_verilog $::env(RESULTS_DIR)/10_final.v
-write_spef $::env(RESULTS_DIR)/10_final.spef
+save_stage 11_final
+write_verilog $::env(RESULTS_DIR)/11_final.v
+write_spef $::env(RESULTS_DIR)/11_final.spef

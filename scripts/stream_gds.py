@@ -52,7 +52,9 @@ def main():
     out.dbu = layout.dbu
     out_top = out.create_cell(args.top)
     out_top.copy_tree(top)
-    out.write(args.out)
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    out.write(args.out, save)
     print(f"stream_gds: {args.out}, {len(top.called_cells())} cells")
 
 

@@ -11,7 +11,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [files]
 synth = "build/synth/rxb.v"
-def = "build/flow/10_final.def"
+def = "build/flow/11_final.def"
 gds = "build/flow/rxb.gds"
 
 [[mode]]
