@@ -163,6 +163,35 @@ set_propagated_clock [all_clocks]
 if {$spef ne "none"} {
   read_spef $spef
   set parasitics $spef
+
+  # a clock net that the SPEF misses would read as a wire without delay
+  set clock_nets [dict create]
+  foreach net [sta::find_all_clk_nets] {
+    dict set clock_nets [string map {\\ {}} [$net getName]] 1
+  }
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set annotation [sta::redirect_string_end]
+  set missing [dict create]
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "clock_tree: cannot find the unannotated driver $name"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && $net ne "NULL" && [dict exists $clock_nets [string map {\\ {}} [get_full_name $net]]]} {
+      dict set missing [get_full_name $net] 1
+    }
+  }
+  if {[dict size $missing] > 0} {
+    error "clock_tree: [dict size $missing] of [dict size $clock_nets] clock nets without parasitics in $spef,\
+      first [lindex [dict keys $missing] 0]"
+  }
+  puts "clock_tree: $corner: every clock net of [dict size $clock_nets] has parasitics"
 } else {
   # clock wires are estimated on M5, the middle of the leaf layers, because
   # the leaves hold most of the clock wire and the platform's clock value
