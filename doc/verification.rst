@@ -59,7 +59,8 @@ Testbench
        ``dsp_credit`` for it, holds it for a latency drawn per context, and
        returns it, one return per ``ret_credit`` received, with the flow hash
        unchanged. A run can hold its take-outs, its credits or its returns,
-       and can make it send a return with a gap, without ``ret_last``,
+       and can make it send a return with a gap (one cycle before beat 3, or
+       any number of cycles before beat 1, 2 or 3), without ``ret_last``,
        without a credit, or a credit pulse with nothing outstanding.
    * - traffic manager
      - One per egress port, reset with ``core_rst_n``. Drives ``tready`` at
@@ -160,7 +161,10 @@ contexts come from the run's files.
        seed write must fail. In the first APB cycle after it a counter read
        must fail at once and STATUS read 0, and the parser's held beat must
        not be taken. Traffic then resumes with no write, and the cut context
-       is one protocol error.
+       is one protocol error. Then twelve core resets of two cycles in
+       traffic in which only processor 7 returns contexts, so that return
+       lane 7 is often reading when a reset starts. The core must restart on
+       its own after each, and every port must stay quiet through each sweep.
      - Resets, Arrival ports; review rows on a reset of one domain alone and
        on a core reset in mid-context
    * - apb_reset
@@ -231,8 +235,30 @@ contexts come from the run's files.
        ignored, field widths, counters at 0, traffic with credit limits 3 to
        10, and a core reset while the core is stopped with accesses inside
        it (a configuration write refused because DRAINED reads 0, a CTRL
-       write accepted).
-     - Registers, Resets
+       write accepted). After more traffic, ``scan_mode`` is set to 1 with
+       ``scan_en`` at 0 while the core is stopped, and each reset is pulsed
+       once. In test mode a reset comes straight from its pin, so the core
+       reset must clear the counters and the core must become ready again,
+       and the APB reset must return every register to its reset value while
+       accesses before and after it complete without wait states.
+     - Registers, Resets; resets in test mode
+   * - capacity
+     - Credit limits of 40, so that only the return lanes bound dispatches.
+       First every processor sends one return with a gap of 40 cycles before
+       beat 2, which the fabric dispatches before its word 1 is written.
+       Then the processors take nothing out: arrival dispatches must stop
+       with exactly 31 slots of every return lane reserved, and each arrival
+       port must stop with exactly 64 contexts in its buffer and ``tready``
+       at 0 with the next context waiting. Then 3,536 contexts, each in a
+       bucket of its own and with 15 to 40 visits, recirculate, so that RECIRCULATED and
+       DISPATCHED pass 2^16 before the counters are compared.
+     - Arrival ports, Allocator (reserve), Return links, Registers
+   * - return_gap
+     - Kept out of ``design.json`` because the RTL fails it. Every processor
+       sends one return with a gap of 40 cycles before beat ``+gap_beat=N``
+       (1, 2 or 3, default 3). Only the beats after the gap may differ from
+       the content returned.
+     - Return links
 
 How to run
 ----------
@@ -302,10 +328,11 @@ Results
 -------
 
 The results below come from ``signoff run signoff/rxb.toml --only
-design,bench -j 4`` on commit ``071fd33`` (RTL as of ``9893bb5``), which
-built the bench in Verilator and ran all eleven runs in 53 s including the
-build (about 10 s of runs). The design check passed, and the bench check
-failed in one run.
+design,bench -j 4`` on commit ``6c36c55`` (RTL as of ``66d067d``). The
+design and bench checks passed (14 and 16 items), and every one of the
+twelve runs ended with BENCH PASS. The runs took 9.5 s together in the
+sign-off's build, of which the capacity run took 4.1 s, and 12.9 s one after
+another in a build of the bench as given in How to run (``time``).
 
 .. list-table::
    :header-rows: 1
@@ -316,41 +343,154 @@ failed in one run.
      - Figures and notes
    * - workload
      - pass
-     - ``dispatch_rate`` 0.8242, ``recirculated_share`` 0.5017,
-       ``egress0_busy`` 0.8388, ``egress1_busy`` 0.8046, window 2,424.7 to
-       7,983.6 ns. The arrival ports were ready in 81% and 85% of the
-       window's cycles, so the dispatch rate misses its goal of 0.9 inside
-       the fabric, not at the ports.
+     - ``dispatch_rate`` 0.9316, ``recirculated_share`` 0.5001,
+       ``egress0_busy`` 0.9296, ``egress1_busy`` 0.9342, window 2,424.7 to
+       7,983.6 ns.
    * - recirc_latency
      - pass
-     - ``uncontended_recirc_cycles`` 9. 27 recirculations took 8 cycles
-       and 21 took 9, each as the interface gives for its grant parity.
+     - ``uncontended_recirc_cycles`` 9.
    * - core_reset
      - pass
-     -
-   * - apb_reset
+     - 1,475 contexts out and 896 cancelled by the thirteen resets.
+   * - capacity
+     - pass
+     - 76,776 dispatches, RECIRCULATED above 2^16. Both buffers held 64
+       contexts and every return lane 31 reserved slots when dispatches
+       stopped.
+   * - apb_reset, apb_reset_enable, backpressure, flow_order, reconfig,
+       errors, deadlock, registers
+     - pass
+     - deadlock filled a return lane to 32 slots by the bench's count.
+   * - return_gap (not in ``design.json``)
      - fail
-     - The APB reset came with two beats of a context taken on port 1.
-       DRAINED never rose (STATUS stayed 0x05 with no context held), so the
-       drain did not end and configuration writes were refused.
-   * - apb_reset_enable
-     - pass
-     - With ``+seed=3`` port 1 holds three beats of a context when the drain
-       starts, the same stall follows and RUNNING never returns.
-   * - backpressure, flow_order, reconfig, errors, deadlock, registers
-     - pass
-     - deadlock filled the return lanes to 31 of 32 slots.
+     - See below.
 
-The same file list in the four-state simulator gives the same results for
-every run. It also reports the assertion at line 66 of the flow-order table
-as failed at the first clock edge (556 ps), before the reset synchronizer
-has a known output, so the simulator's exit status is 1 even in the runs
-that pass.
+The return_gap run fails on the RTL with a gap before beat 1 or beat 3, and
+passes with a gap before beat 2. A return lane writes a word only when both
+of its beats are held, and it lets the allocator grant a return as soon as
+beat 0 is taken. When the gap outlasts the grant, the word that the late beat
+belongs to is read before it is written, so the beat that arrived before the
+gap is lost as well. *RXB fabric interface*, section Return links, allows
+only the late beats to be undefined.
 
-Earlier RTL showed one more failure, which the RTL of ``9893bb5`` no longer
-shows. A TABLE_CLEAR accepted during a drain with contexts at the processors
-stopped every grant, recirculations included, so three returned contexts
-never moved and the clear never ended (reconfig).
+* ``+test=return_gap +seed=12 +gap_beat=3``: beat 2 of contexts 0, 1, 2, 3,
+  7, 13 and 14 leaves on a dispatch link as zeros, the first being context 1
+  on link 1 at cycle 1,223, and the final contents differ from the model's
+  (15 errors).
+* ``+test=return_gap +seed=12 +gap_beat=1``: the dispatches on links 1 and 2
+  from cycle 1,220 on carry beats 0 and 1 as zeros, so the flow hash, the
+  phase and the context number are lost, and the first one has phase 0 in
+  slot 2 (20 errors, the run stops).
+
+The specification, section Return lane, states that word 0 is always written
+before its read, which a gap before beat 1 breaks. The capacity run uses a
+gap before beat 2, where both beats of word 1 are late, so it checks the
+deferred free of the slot without depending on this fault.
+
+Earlier RTL showed two failures that the RTL of ``66d067d`` no longer shows.
+After an APB reset with part of a context taken on port 1, DRAINED never rose,
+so the drain did not end (apb_reset, commit ``071fd33``). A TABLE_CLEAR
+accepted during a drain with contexts at the processors stopped every grant,
+so the clear never ended (reconfig). The four-state simulator was not run for
+these results.
+
+Mutants
+-------
+
+``signoff run signoff/rxb.toml --only mutants -j 4`` on commit ``6c36c55``
+caught 26 of the 30 mutants drawn over all modules (bar 26) and 20 of the 20
+drawn in control logic (bar 14). One more mutant was proved equivalent and
+replaced. On commit ``e21ffff``, whose bench is that of ``8930e8e``, the same
+command caught 22 of 30 and 19 of 20. The runs below caught the mutants
+that had survived there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 42
+
+   * - Mutant
+     - Caught by
+     - How
+   * - ``boundary`` inverted in the ready of arrival lane 1
+     - capacity
+     - the lane takes a 65th context into a full buffer
+   * - deferred free never set in return lane 3
+     - capacity
+     - the slot read before its last write is never freed, so arrival
+       dispatches stop at 30 reserved slots
+   * - bit 16 of the RECIRCULATED adder stuck at 0
+     - capacity
+     - RECIRCULATED reads 0x1DD8 instead of 0x11DD8
+   * - pin input of the APB reset bypass stuck at 0
+     - registers
+     - in test mode the APB side stays in reset and an access never
+       completes
+   * - lost reset of the read stages of return lane 7 (control)
+     - core_reset
+     - after a short reset the lane sends the rest of a context and
+       ``dsp_valid`` rises during the sweep
+
+Four mutants of the draw over all modules survive. No run changes an output
+with any of them, and each is unreachable or has no effect at the ports, for
+the reasons below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Survivor
+     - Reason
+   * - 1: entry 49 of the head queue of arrival lane 1 loaded whenever the
+       write pointer is at 49
+     - The entry holds a context at that moment only with 63 entries queued.
+       Four window entries, the staged entry and the head also hold slots,
+       so the queue never holds more than 58 entries (the largest count in
+       any run was 58, seen in a scratch copy).
+   * - 14: write clock of table bank 2 inverted
+     - The write then lands at the falling edge of the execute cycle instead
+       of the next rising edge. Only a read at that edge can tell, and it
+       either takes the forwarded count (same count) or uses another field
+       of the word, which the masked write leaves alone.
+   * - 17: return lane 7 always favouring dispatch link 1, in the pick of
+       link 1 among favouring return lanes
+     - That pick is used only when some source favours link 1 and no arrival
+       lane does, and it takes the lowest favouring source. Lane 7 is the
+       highest source, so the added bit can win only when lane 7 is the one
+       source that favours the link, which it then does (a comparison of both
+       picks in a scratch copy found no difference in any run).
+   * - 30: bit 1 of the tag of a decrement set when it enters empty bank 2
+     - The tag is returned only with a lookup answer, and ``ans_valid`` is 0
+       for decrements and increments.
+
+Coverage
+--------
+
+``signoff run signoff/rxb.toml --only coverage -j 4`` on commit ``6c36c55``
+reached 100% of the lines (1,127 of 1,127) and of the branches (364 of 364)
+over all twelve runs, with one exclusion in ``signoff/rxb.toml``. Without it
+the figures are 1,127 of 1,129 lines and 364 of 365 branches. On commit
+``e21ffff`` the same command gave 99.65% and 98.90%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 44
+
+   * - Item
+     - Reached by
+     - Case
+   * - test-mode arm of the reset synchronizers
+     - registers
+     - resets pulsed with ``scan_mode`` at 1
+   * - deferred free in the return lane
+     - capacity
+     - a read of word 1 before its last write
+   * - counter read that waits for the previous acknowledge to fall
+     - every run
+     - the six counters are read back to back
+   * - ``default`` arm of the run state (``rxb_regs``)
+     - excluded
+     - The state has three codes in two bits, and the reset and every
+       transition write one of them.
 
 Limits of the bench
 -------------------
@@ -366,13 +506,17 @@ Limits of the bench
   only by their effects (order, one context per bucket, no ordering error).
 * The six counters are compared when the fabric is quiet, and DISPATCHED is
   bounded while it counts. That one snapshot holds all six is not checked,
-  nor is the wrap at 2^32.
+  nor is the wrap at 2^32. Only RECIRCULATED and DISPATCHED pass 2^16.
 * STATUS is polled, so its lag of up to three APB cycles is not measured.
-* A return gap is made only before beat 3, and ``ret_last`` is only left out,
-  never sent early.
+* A return gap of one cycle is made before beat 3 (errors) and one of 40
+  cycles before beat 2 (capacity), and ``ret_last`` is only left out, never
+  sent early. Longer gaps before beats 1 and 3 are in return_gap only.
 * The zero window after a core reset is checked for 120 cycles, less than
   the 128 of the sweep, to allow for the count of the release.
 * Long arrival contexts are not combined with a core reset, because the
   framing after such a cut is not defined by the context number.
 * A refused CMD write is taken to complete with ``apb_pslverr`` = 1.
-* Scan and the ``shift`` mode are not exercised.
+* Test mode is exercised only for the two resets, with ``scan_en`` at 0 and
+  the core stopped. Scan shift and the ``shift`` mode are not exercised.
+* The limit of 64 contexts in an arrival buffer is checked only in the
+  capacity run, where no context leaves while the buffers fill.

@@ -1262,7 +1262,7 @@ module rxb_tb;
     check_counters();
     if (out_total - egressed_before < 200) fail($sformatf("only %0d contexts left after the reset", out_total - egressed_before));
 
-    // resets of three cycles while return lane 7 reads, the only lane that holds returned contexts
+    // resets of two cycles while return lane 7 reads, the only lane that holds returned contexts
     note("short core resets");
     for (int p = 0; p < PROCS - 1; p++) processor[p].hold_return = 1;
     arrival[0].gap_percent = 50;
