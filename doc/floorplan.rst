@@ -14,10 +14,10 @@ list of instances.
 .. image:: layout.png
    :width: 800
 
-The picture shows the placed design (``make picture``, drawn by
-``scripts/picture.py`` from the placed DEF): cell density in 4 um tiles from
-dark blue (under 20%) through green to red (over 80%), macros in grey, the
-notch hatched and the pins in magenta.
+The picture shows the placed design on the 400 um die (``make picture`` at
+commit 65d94c3, drawn by ``scripts/picture.py`` from the placed DEF): cell
+density in 4 um tiles from dark blue (under 20%) through green to red (over
+80%), macros in grey, the notch hatched and the pins in magenta.
 
 Outline
 -------
@@ -26,42 +26,50 @@ The outline is set by one figure, the die width ``DIE_WIDTH`` in
 ``flow/config.mk``, and everything else follows from it. The height is half
 the width, rounded to a multiple of 2.16 um, where the 0.27 um rows and the
 48 nm M4 tracks meet, so that a macro flush with the top edge has its M4 pins
-on track. The notch's west edge is on the site grid, and its floor lies 54 nm
-above a row edge. The grid drops a follow-pin rail that comes nearer than
-that to the notch's obstructions, which would cut off the cells of the last
-row under the notch.
+on track. The width is then twice the height. The notch's west edge is on the
+site grid, and its floor lies 54 nm above a row edge. The grid drops a
+follow-pin rail that comes nearer than that to the notch's obstructions,
+which would cut off the cells of the last row under the notch.
+
+The outline at RTL freeze is derived in *RXB fabric specification*, section
+Main sizes, from the cell and macro area of the first routed layout.
+``floorplan.py --area 36278`` solves 0.46 x 0.82 x W x W/2 = A for the
+width, 438.6 um, and ``DIE_WIDTH`` = 438.6 gives the same die.
+
+The first routed layout was made on the die of ``DIE_WIDTH`` = 400, which
+``flow/config.mk`` still sets. Every measured layout figure in this
+document comes from that die. No layout has yet been run at the outline of RTL freeze.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 40
+   :widths: 40 30 30
 
    * - Figure
-     - Value
-     - Derivation
+     - 400 um die, commit 36af7b9
+     - outline at RTL freeze
    * - die
-     - 388.80 x 194.40 um
-     - nominal width 390 um, height rounded to 90 x 2.16 um
+     - 401.76 x 200.88 um
+     - 440.64 x 220.32 um
    * - notch
-     - 155.52 x 87.43 um
-     - from x = 233.28 um (60% of the width) and y = 106.974 um (55% of the
-       height, plus 54 nm)
+     - 160.704 x 90.396 um from (241.056, 110.484) um
+     - 176.256 x 99.036 um from (264.384, 121.284) um
    * - L area
-     - 61,986 um2
-     - die less notch
-   * - macro area
-     - 19,797 um2
-     - 12 x 33.25 x 46.8 um2 and 4 x 8.36 x 33.6 um2
-   * - cell area at 46%
-     - 8,717 um2
-     - 0.46 x 61,986 um2 less the macros, taps included
+     - 66,179 um2
+     - 79,626 um2
+   * - return channels
+     - 33.94 um
+     - 43.66 um
+   * - cells, taps and macros over the L at the floorplan
+     - 45.9%
+     - not measured
+   * - standard cells and macros over the L after routing
+     - 54.8%
+     - not measured
 
-The utilisation target counts the synthesized netlist, the macros and the
-taps as they stand on the floorplan. Scan flip-flops and the buffers and
-sizes of timing-driven placement come on top and are reported with the
-placed design. The provisional width of 390 um comes from about 28,000 um2 of
-cells and macros at 46% of the L. Once the area of the frozen netlist is measured, the
-width follows from ``floorplan.py --area A``, which solves
-0.46 x 0.82 x W x W/2 = A for W, and is entered as ``DIE_WIDTH``.
+The utilisation target of the floorplan counts the synthesized netlist, the
+macros and the taps as they stand on the floorplan. Scan flip-flops and the
+buffers of repair come on top, as the table shows for the 400 um die, so
+the outline at RTL freeze puts the 46% on the routed area.
 
 The notch is a hard placement blockage with routing obstructions on M1 to M9.
 No row reaches into it, so it gets no cell and no tap, and the grid stops at
@@ -71,9 +79,12 @@ instead of the box.
 Macros
 ------
 
+The places below are those that ``floorplan.py`` computes for the outline at
+RTL freeze.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 14 22 44
+   :widths: 20 14 24 42
 
    * - Group
      - Orientation
@@ -81,49 +92,69 @@ Macros
      - Reason
    * - return buffers
      - MY, R0 in turn
-     - bottom edge, y = 0, x = 0 to 388.8 um
+     - bottom edge, y = 0, x = 0 to 440.64 um
      - in processor order, in mirrored pairs whose pins face the shared
        channel that holds the two lanes, backs of neighbouring pairs abutting
    * - arrival buffers
      - R0
-     - top edge of the left arm, x = 40.28 to 233.28 um
+     - top edge of the left arm, y = 173.52 um, x = 71.384 to 264.384 um
      - pins face west toward the arrival ports and lanes, 20 um apart, the
        eastern one flush with the notch
    * - flow-table banks
      - MY
-     - under the arrival buffers, x = 112.84 to 188.28 um, y = 114.0 um
-     - pins face east toward the allocator, 14 um apart, flush with the
-       bottom of the arrival buffers
+     - under the arrival buffers, y = 139.92 um, x = 143.902 to 219.366 um
+     - pins face east toward the allocator, flush with the bottom of the
+       arrival buffers
 
-The return row is 8 x 33.25 + 4 x 31 = 390 um at the nominal width. At the
-snapped width of 388.8 um each channel is (388.8 - 266) / 4 = 30.70 um wide
-and 46.8 um high, 1,437 um2 that holds the logic of two return lanes. With
-the pairs 14 um apart instead of abutting, the channels would be about 20 um
-wide. The dispatch ports are placed above the row, each over its
+Each return channel is 43.66 um wide and 46.8 um high and holds the logic of
+two return lanes. The dispatch ports are placed above the row, each over its
 processor's buffer.
 
 The arrival buffers stand 20 um apart, so each macro's pins face a gap and
-none faces the back of its neighbour. The 40.28 um strip between the first
+none faces the back of its neighbour. The 71.384 um strip between the first
 buffer and the left edge holds the arrival ports' receive registers. The
 banks hang from the bottom of the arrival buffers, so no thin row is left
 between the two rows, and the eastern bank stops 45 um short of the inner
 corner to leave the allocator its place in the band there. No macro stands
 in the band under the notch, which carries the crossbar's source buses.
 
+The banks' pins lie in a 48 nm strip at their east edge, between the ends of
+their own M4 supply stripes, and the router takes them out on M5. Their
+pitch is therefore a whole number of M5 tracks (0.048 um), 22.368 um or 466
+tracks, which leaves 14.008 um between banks. The row is then moved west by
+less than one track, so that every bank has an M5 track 6 nm inside its pin
+strip. Routing runs on the 400 um die gave these spacing faults at the banks'
+pins (the fix is in commit a503cf8):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Nearest M5 track
+     - Router faults at the banks
+   * - at the outer side of the strip
+     - up to 785
+   * - 30 nm inside the strip
+     - 182
+   * - 18 nm inside the strip
+     - 66, at one bank
+   * - 6 nm inside the strip
+     - none
+
 Macros are placed by ``place_macro`` and then fixed. Every macro's y origin
-is a multiple of 48 nm (0, 114.0 and 147.6 um), which puts its M4 pins on
-the M4 tracks. Macros either abut or stand at least 14 um apart where they
-share rows, so that every row piece between them gets a tap. Rows are cut
-1 um around each macro.
+is a multiple of 48 nm, which puts its M4 pins on the M4 tracks. Macros
+either abut or stand at least 14 um apart where they share rows, so that
+every row piece between them gets a tap. Rows are cut 1 um around each macro.
 
 Pins
 ----
 
 Every port is placed by ``place_pin`` at a computed position on a track and
-fixed. The bottom and left pins are moved onto the die edge; the egress pins
+fixed. The bottom and left pins are moved onto the die edge. The egress pins
 hang under the notch floor, inside the die box, and keep M5's wide-metal
 spacing (72 nm) from the notch's obstruction. A netlist that flattens a
-processor bundle into one bus is matched by its bit index.
+processor bundle into one bus is matched by its bit index. Spans are pin
+centres at the outline of RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -144,34 +175,29 @@ processor bundle into one bus is matched by its bit index.
    * - notch floor
      - ``egr0_*``, ``egr1_*``
      - M5
-     - west and east halves of x = 233.28 to 388.8 um
+     - west and east halves of x = 264.384 to 440.64 um
    * - left
      - ``arr0_*``, ``arr1_*``
      - M4
-     - y = 108 to 193.4 um, port 0 at the top
+     - y = 122.5 to 219.1 um, port 0 at the top
    * - left
      - ``core_clk``, ``core_rst_n``, ``pclk``, ``presetn``
      - M6
-     - y = 50.0, 51.0, 52.0 and 53.1 um
+     - y = 50.000, 51.024, 52.048 and 53.072 um
    * - left
      - ``apb_*``, ``scan_*``
      - M6
-     - y = 1 to 48 um, over return buffer 0, which blocks only M1 to M4
+     - y = 1.2 to 47.8 um, over return buffer 0, which blocks only M1 to M4
 
 Each processor's 262 pins therefore lie together and in processor order along
-the bottom: dispatch, return, return, dispatch for each pair.
-
-Clock entry
------------
-
-``core_clk`` enters on M6 at the left edge at y = 50 um, low in the bottom
-band and just above return buffer 0, so that the farthest register is about
-425 um of trunk away.
+the bottom: dispatch, return, return, dispatch for each pair. The clock and
+reset pins keep their place at every die width.
 
 Power grid
 ----------
 
-The grid is built by ``flow/pdn.tcl`` with pdngen.
+The grid is built by ``flow/pdn.tcl`` with pdngen and checked for supplies
+cut off in the grid stage and again after placement.
 
 .. list-table::
    :header-rows: 1
@@ -198,25 +224,27 @@ The grid is built by ``flow/pdn.tcl`` with pdngen.
      - 1.6 um
      - a pair every 21.6 um
    * - M5 over macros
-     - macro grid on the M4 supply pins
+     - macro grid on the M4 supply pins, 1 um halo
      - 0.12 um
      - a pair every 2.7 um
 
-The rails reach M5 through stacked vias, and M5 reaches M8 through stacks
-with a 78 nm cut pitch, since the default V6 arrays stand 34 nm apart where
-45 nm are needed. M8 and M9 are joined with a 114 nm cut pitch. Each macro's
-M5 straps join its M4 supply pins and stack up to the M8 mesh. The platform
-gives M8 and M9 no resistance, so ``pdn.tcl`` sets 8.4e-3 and 8.9e-3 for
-drop analysis. The notch's obstructions stop every strap at its edges.
+The rails reach M5 through stacked vias. The default via arrays from M5 up
+break the cut spacing of V6 and V8, so M5 reaches M8 through stacks with a
+78 nm cut pitch, and M8 and M9 are joined with a 114 nm cut pitch. Each
+macro's M5 straps join its M4 supply pins and stack up to the M8 mesh. The
+platform gives M8 and M9 no resistance, so ``pdn.tcl`` sets 8.4e-3 and
+8.9e-3 for drop analysis. The notch's obstructions stop every strap at its
+edges.
 
-Taps
-----
+Taps and fill
+-------------
 
 ``TAPCELL_ASAP7_75t_R`` is placed as a well tap every 50 um along each row,
 offset by 25 um in every other row (``tapcell -distance 25``), and at both
 ends of every row piece. A cell is then within 25 um of a tap in its own row
 and within about 12.5 um of one in the row that shares each of its wells,
-against the kit's 30 um.
+against the kit's 30 um. The last stage fills the rows with ``FILLER`` and
+``FILLERxp5`` in all three Vt flavours.
 
 Scan chains
 -----------
@@ -250,18 +278,32 @@ their data path, so each stage still feeds only the next and no chain ends on
 a first stage. ``SDFHx`` has only an inverted output, so each chain inverts
 at every stage. Placement is then repeated incrementally for the new nets.
 
+Clock tree
+----------
+
+``flow/cts.tcl`` builds the structure that *RXB fabric specification*,
+section Clock tree, gives. The script places the root, centre and tap buffers
+itself at the centroids of their sinks, copies and sizes the clock gates,
+and then has the tree builder grow the leaf trees below the taps only. It
+gives every clock net its layer range and the built trunk its width rule,
+writes the tree as ``7_cts_tree.odb``, and reads the constraints again with
+propagated clocks before repair.
+
 Flow
 ----
 
-The flow runs in six stages, each one session that reads the database of the
-stage before it and writes its own database and DEF into ``build/flow``.
-``make place`` runs them. Each stage has a stamp of its inputs' content, so a
+The flow runs in eleven stages, each one session that reads the database of
+the stage before it and writes its own database and DEF into ``build/flow``.
+``make place``, ``make cts``, ``make route`` and ``make final`` run them up
+to stages 6, 7, 9 and 11. Each stage has a stamp of its inputs' content, so a
 stage is redone only when a script, setting or input it reads has changed,
-and every later stage then follows.
+and every later stage then follows. From the clock tree on, every stage
+times the ``SS_EOL`` and ``FF`` views together, and repair fixes setup at the
+first and hold at the second with a hold margin of 5 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 24 52
+   :widths: 22 26 52
 
    * - Stage
      - Script
@@ -271,7 +313,7 @@ and every later stage then follows.
      - netlist, constraints, ``floorplan.tcl``
    * - 2_grid
      - ``flow/grid.tcl``
-     - ``pdn.tcl``, supply connectivity
+     - ``pdn.tcl``, supply check
    * - 3_scan_swap
      - ``flow/scan_swap.tcl``
      - scan flip-flops
@@ -283,21 +325,48 @@ and every later stage then follows.
      - 24 chains
    * - 6_place
      - ``flow/place.tcl``
-     - incremental global placement, legalisation, checks, routability
-       estimate, placed netlist
+     - incremental global placement, slew and load repair, legalisation,
+       checks, routability estimate, placed netlist
+   * - 7_cts
+     - ``flow/cts.tcl``
+     - clock tree, clock net layers, setup and hold repair, legalisation
+   * - 8_global_route
+     - ``flow/global_route.tcl``
+     - global routing on M2 to M7 with clock nets on their own layers,
+       repair on the global routes, global routing again, route guides
+   * - 9_route
+     - ``flow/detail_route.tcl``
+     - detailed routing on M2 to M7
+   * - 10_eco
+     - ``flow/eco.tcl``
+     - extraction, repair on the extracted parasitics, routing of the nets
+       whose pins changed, extraction again
+   * - 11_final
+     - ``flow/finish.tcl``
+     - fill, extraction, timing reports, netlist and SPEF
+
+``make gds`` then streams the final DEF to ``build/flow/rxb.gds`` with
+KLayout (``scripts/stream_gds.py``), taking every standard cell's layout from
+the kit's GDS files. The ``fakeram7_64x256`` and ``fakeregfile_128x64`` cells
+stay empty, because the kit has no layout for them.
+
+The ECO stage locks every cell that stands before the repair, so only new and
+resized cells move, and routes again only the nets whose pins or cells
+changed. Global routing leaves 30% of every layer's capacity free
+(``ROUTING_LAYER_ADJUSTMENT``). The target density of 0.55 was chosen from
+five placement trials at the first outline (commit dfbafd3).
 
 The flow stops on a constraint query that matches nothing, on a gap that
 ``check_setup`` reports (unconstrained endpoints, missing port delays,
 unclocked registers), on an illegal cell or macro (``check_placement``) and
 on a supply that ``check_power_grid`` finds cut off.
 
-Placed design
+Routed layout
 -------------
 
-The first placement of the synthesized netlist gave these figures. Timing is
-at the ``SS_EOL`` views with ideal clocks and wires estimated from the
-placement, and rests on the macros' typical-only views, so it is an
-estimate.
+These are the figures of the routed layout on the 400 um die at commit
+36af7b9 (``make final``). Timing rests on the macros' typical-only views, so
+every slack is an estimate. The sign-off of this layout is not given here.
 
 .. list-table::
    :header-rows: 1
@@ -305,83 +374,30 @@ estimate.
 
    * - Figure
      - Value
-   * - netlist
-     - 56,851 cells, 18,813 flip-flops, 16 macros, 28,662 um2
-   * - placed cells
-     - 62,977 and 18,813 scan flip-flops, 7,099 taps; 4.1% SLVT
-   * - utilisation over the L
-     - 47.4% on the floorplan, 52.9% placed
-   * - placed area
-     - 32,799 um2: 19,797 of macros, 6,864 of flip-flops, 5,931 of other
-       cells and 207 of taps. Timing-driven placement added 2,086 um2 of
-       buffers and sizes, mostly for the 120 ps slew limit.
-   * - worst and total negative setup slack
-     - +13.5 ps and 0 ps
-   * - routing estimate
-     - routable; 1% of the die asks for more than detailed routing fills
-       with ease, at most 121% at (157.3, 145.9) um, in the gap under arrival
-       buffer 2 that holds bank 1's logic
-   * - return channels
-     - 44%, 47%, 47% and 43% filled with cells
-   * - scan chains
-     - 22 of 811 flops and one of 804 on ``core_clk``, 167 on ``pclk``
-   * - run time, four threads
-     - about 45 s for the six stages, 19 s of it in the first global
-       placement and 19 s in the last stage
+   * - standard cells after routing
+     - 108,852, without 7,410 taps and the fillers
+   * - standard-cell area
+     - 16,481 um2
+   * - macro area
+     - 19,797 um2
+   * - buffers from repair in timing-driven global placement
+     - about 25,000, for the slew, load and fanout limits
+   * - hold buffers after the clock tree
+     - about 12,200
+   * - router violations
+     - none
+   * - fast-corner hold slack in the ECO stage, by its own extraction
+     - -15.3 ps before, +5.5 ps after, with no router faults
 
-Cells spread evenly over the band and the left arm at 40% to 60% in most
-4 um tiles, and none is over 80%. The strip at the left edge beside the
-arrival buffers and the band's east end under the notch are sparse, since
-only the arrival receive registers and the egress ports live there. The
-flip-flops are held to LVT, as synthesis gave them; left free, placement
-moved nearly all of them to RVT.
-
-The target density was chosen from five runs, which differ by more than the
-setting explains, so the choice is within the noise of one draw except at
-0.7:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 25 25 25
-
-   * - Density
-     - Worst slack
-     - Total negative slack
-     - Die over 100%
-   * - 0.50
-     - -42.6 ps
-     - -148 ps
-     - 1%
-   * - 0.55
-     - +13.5 ps
-     - 0
-     - 1%
-   * - 0.60
-     - -45.4 ps
-     - -159 ps
-     - 2%
-   * - 0.65
-     - +11.3 ps
-     - 0
-     - 2%
-   * - 0.70
-     - -177.4 ps
-     - -375 ps
-     - 2%
-
-Runs repeat exactly: the same inputs give the same DEF.
-
-The early sign-off run on the placed DEF (``make early``, 222 s) passes its
-lock, placement (taps, all 81,790 cells on a row within reach of a tap),
-constrained and exceptions checks. Its sdc check fails, because no port
-budget in the specification's limits covers ``scan_in`` and ``scan_out`` in
-mode ``func``, where the constraints give them 555 ps.
+The clock tree's insertion and skew at every corner are given in *RXB fabric
+specification*, section Clock tree.
 
 Floorplan check
 ---------------
 
 ``make check-floorplan`` runs ``scripts/check_floorplan.py`` on the placed
-DEF and ``flow/config.mk``, and fails on any of these:
+DEF and ``flow/config.mk``, and ``make check-final`` on the final DEF. Each
+fails on any of these:
 
 .. list-table::
    :header-rows: 1
@@ -419,8 +435,15 @@ DEF and ``flow/config.mk``, and fails on any of these:
 
 It also reports how full each return channel is.
 
-The check was seen to fail on a bad input. A copy of the placed DEF with
-return buffer 3 moved 5 um to the east and one scan flop moved into the notch
+Two of these rules were set for the first outlines and do not hold at the
+outline of RTL freeze. Its 43.66 um channels are outside the channel range,
+and its utilisation at the floorplan lies below 46% because the outline puts
+the 46% on the routed area. Both rules must follow the outline before a
+layout at that outline is checked.
+
+The check was seen to fail on a bad input, on the placed DEF of the first
+outline (commit c2a169b). A copy with return buffer 3 moved 5 um to the east
+and one scan flop moved into the notch
 (``build/flow/bad/moved_macro_cell_in_notch.def``, made with ``sed`` from
 ``build/flow/6_place.def``) gives::
 

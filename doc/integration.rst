@@ -43,10 +43,36 @@ Clocks and resets
 -----------------
 
 ``core_clk`` runs at 900 MHz and ``pclk`` at 100 MHz, asynchronous to each
-other. In scan shift both run at 100 MHz. The block's clock insertion delay
-from its clock pin is at most 350 ps. The chip's clock tree must reach that
-pin early by this amount, so that the block's registers are balanced with the
-neighbours' registers.
+other. In scan shift both run at 100 MHz. Each clock pin drives one root
+buffer, so the chip sees one ``BUFx16f`` input as the load of each clock. The
+block's clock insertion delay from its clock pin is at most 350 ps, with a
+skew of at most 80 ps. The chip's clock tree must reach the pin early by the
+insertion delay, so that the block's registers are balanced with the
+neighbours' registers. On the routed layout of the 400 um die (commit
+36af7b9, ``make clock-tree`` with the flow's extraction, 5% late derate
+included) the insertion delay of ``core_clk`` was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Earliest register
+     - Latest register
+   * - ``SS_EOL``
+     - 177.2 ps
+     - 222.5 ps
+   * - ``SS``
+     - 170.8 ps
+     - 214.5 ps
+   * - ``TT``
+     - 128.8 ps
+     - 164.3 ps
+   * - ``FF``
+     - 106.7 ps
+     - 140.2 ps
+
+``pclk`` was below 75 ps at every corner. The tree has not yet been built at
+the outline of RTL freeze, where these figures will change.
 ``core_rst_n`` and ``presetn`` are asynchronous, active low, and synchronized
 inside the block. A reset of either domain alone is allowed at any time, with
 the effects given in *RXB fabric interface*, section Resets.
@@ -54,12 +80,15 @@ the effects given in *RXB fabric interface*, section Resets.
 Outline and notch
 -----------------
 
-The bounding box is twice as wide as it is high, about 390 x 195 um until the
-outline is fixed at RTL freeze. The notch is the top right 40% of the width
-and 45% of the height. It is not part of the block, holds nothing of it on
+The outline at RTL freeze is 440.64 x 220.32 um, twice as wide as it is
+high. The notch is the top right 40% of the width and 45% of the height,
+176.256 x 99.036 um from x = 264.384 um and y = 121.284 um, which leaves an
+L of 79,626 um2. The notch is not part of the block, holds nothing of it on
 any layer, and is left for the traffic manager's input stage. The LEF
-abstract declares the L outline, so the chip's placer sees the notch as free.
-The egress pins lie along the notch's horizontal edge, next to that stage.
+abstract declares the L outline, so the chip's placer sees the notch as
+free. The egress pins lie along the notch's horizontal edge, next to that
+stage. The only routed layout so far was made on a die of
+401.76 x 200.88 um (commit 36af7b9), with the same shape.
 
 .. list-table::
    :header-rows: 1
@@ -70,9 +99,13 @@ The egress pins lie along the notch's horizontal edge, next to that stage.
      - processor links, processor 0 at the left (M5)
    * - left
      - arrival ports beside the left arm, port 0 at the top (M4), clocks and
-       resets at about y = 50 um, APB and scan ports below them (M6)
+       resets from y = 50 um (``core_clk`` at 50.0 um), APB and scan ports
+       below them (M6)
    * - notch, horizontal edge
      - egress ports, port 0 to the west (M5)
+
+The clock and reset pins keep their place at every die width. *RXB fabric
+floorplan*, section Pins, gives every span.
 
 Signals use M1 to M7 inside the block. M8 and M9 carry the block's power
 mesh, so the chip routes no signal over the block.
@@ -105,7 +138,10 @@ Hand-off views
    * - View
      - Contents
    * - GDS
-     - routed layout with the macros merged
+     - routed layout with the standard cells' layouts merged. The
+       ``fakeram7_64x256`` and ``fakeregfile_128x64`` cells are empty,
+       because the kit has no layout for them, and the chip's stream must
+       supply them.
    * - LEF
      - abstract with the L outline, pins and blockages
    * - Liberty
@@ -126,7 +162,8 @@ Hand-off views
 Not yet delivered
 -----------------
 
-* the value of ``LOOKAHEAD`` and the placed cell count at that value
-* the outline fixed at RTL freeze
-* clock tree, routing, static IR drop and sign-off
-* every hand-off view listed above
+* the layout at the outline of RTL freeze (the clock tree, routing and
+  figures so far come from the 400 um die)
+* static IR drop and sign-off
+* the LEF and Liberty abstracts, and every other hand-off view at the
+  outline of RTL freeze

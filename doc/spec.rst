@@ -11,11 +11,11 @@ ports. A flow-order table keeps the contexts of one flow bucket in arrival
 order.
 
 The block is one flat hardened level, ``rxb``, written in SystemVerilog and
-implemented on ASAP7. It is closed at end of life at 900 MHz and holds about
-48,000 placed cells and 16 SRAM macros. It is not partitioned, because both
-single-cycle loops (allocation and table forwarding) would otherwise cross a
-partition boundary, and because a flat run of this size reaches GDS in
-minutes. What is seen at the ports and registers is specified in *RXB fabric
+implemented on ASAP7. It is closed at end of life at 900 MHz. Synthesis at
+``LOOKAHEAD`` = 4 gives 64,794 cells, 16 of them SRAM macros (section Main
+sizes). It is not partitioned, because both single-cycle loops (allocation
+and table forwarding) would otherwise cross a partition boundary, and
+because a flat run of this size reaches GDS in minutes. What is seen at the ports and registers is specified in *RXB fabric
 interface*. This document gives the design behind it, with its floorplan,
 clocking and budgets.
 
@@ -109,10 +109,9 @@ Units
      - six 32-bit event counters and the two sticky error bits
      - 800
 
-The units add up to about 50,000 cells at ``LOOKAHEAD`` = 2. Repeaters on the
-long buses under the 120 ps transition limit (about 3,000 cells) and hold
-buffers at the macro inputs (up to 3,700 cells) come on top, so the placed
-count can reach about 57,000.
+The units add up to about 50,000 cells at ``LOOKAHEAD`` = 2, the value of the
+plan. These are planning estimates and were not measured unit by unit. The
+measured size at ``LOOKAHEAD`` = 4 is given in section Main sizes.
 
 Every macro, clock gate and synchronizer sits behind a wrapper:
 ``rxb_sram_64x256`` (fakeram7_64x256), ``rxb_rf_128x64``
@@ -533,13 +532,16 @@ last level of the clock tree.
 Floorplan
 ---------
 
-The die is the bounding box of an L, twice as wide as it is high, about
-390 x 195 um. The notch covers the top right 40% of the width and 45% of the
-height (156 x 87.75 um). It holds no cell, macro, power grid or wire on any
-layer, and the LEF abstract declares the L outline so that the traffic
-manager's input stage can be placed in it. The bottom band spans the full
-width and 55% of the height (107.25 um), and the left arm spans 60% of the
-width (234 um) above it.
+The die is the bounding box of an L, twice as wide as it is high. The
+outline at RTL freeze is 440.64 x 220.32 um (``die_area_um2`` 97,081.8),
+derived in section Main sizes. The notch covers the top right 40% of the
+width and 45% of the height (176.256 x 99.036 um). It holds no cell, macro,
+power grid or wire on any layer, and the LEF abstract declares the L outline
+so that the traffic manager's input stage can be placed in it. The bottom
+band spans the full width and 55% of the height (121.284 um), and the left
+arm spans 60% of the width (264.384 um) above it. *RXB fabric floorplan*
+gives the exact places and the outline on which the layout figures so far
+were measured.
 
 .. list-table::
    :header-rows: 1
@@ -549,9 +551,9 @@ width (234 um) above it.
      - Placement
    * - return buffers
      - a row along the bottom edge in processor order, flush with the edge,
-       in four mirrored pairs whose pins face a shared channel of 31 um. The
-       backs of neighbouring pairs abut and the end macros are flush with the
-       left and right edges, so no short row is left anywhere in the row.
+       in four mirrored pairs whose pins face a shared channel of 43.66 um.
+       The backs of neighbouring pairs abut and the end macros are flush with
+       the left and right edges, so no short row is left anywhere in the row.
    * - return lanes
      - in the channel of their pair, each next to its own macro
    * - dispatch ports
@@ -563,8 +565,9 @@ width (234 um) above it.
      - in the band just west of the inner corner of the L
    * - table banks
      - a row under the left arm between the band and the arrival macros,
-       west of the allocator, mirrored so that their pins face east, 14 um
-       apart, each bank's logic in the gap at its pins
+       west of the allocator, mirrored so that their pins face east, at a
+       pitch of a whole number of M5 tracks with a track just inside each
+       bank's pin strip, each bank's logic in the gap at its pins
    * - arrival buffers
      - a row along the top edge of the left arm, flush with it, macros 0 and
        1 for port 0 and macros 2 and 3 for port 1, the eastern macro flush
@@ -572,7 +575,7 @@ width (234 um) above it.
        their pins facing west, so every macro's pins face a gap that holds
        its lane's logic and none faces the back of a neighbour.
    * - arrival lanes
-     - in the gaps of their macros and in the 41 um strip between the row
+     - in the gaps of their macros and in the 71.4 um strip between the row
        and the left edge, which also holds the receive registers
    * - egress ports
      - under the notch's horizontal edge
@@ -582,9 +585,7 @@ width (234 um) above it.
 Macros are either abutted back to back, flush with an edge, or at least 14 um
 from other macros, so that every row gets well taps. No macro stands in the
 band under the notch, which must carry the ten source buses (1,280 wires).
-Above the return row the band has about 60 um of height, that is about 2,200
-horizontal tracks on M4 and M6, and the buses take about 58% of them. No
-other bus runs along the band.
+No other bus runs along the band.
 
 Pins
 ~~~~
@@ -605,7 +606,7 @@ Pins
      - arrival ports, port 0 at the top
      - 262
      - M4
-   * - left, about y = 50 um
+   * - left, y = 50 um
      - ``core_clk``, ``core_rst_n``, ``pclk``, ``presetn``
      - 4
      - M6
@@ -618,15 +619,15 @@ Pins
      - 262
      - M5
 
-Each processor owns 48.75 um of the bottom edge. The return macros cover 266
-of the edge's 390 um and block M1 to M4, so the bottom pins are on M5, which
-runs over the macros. The return link pins of processor ``p`` (its 131 ``ret_*`` bits) sit over
-the half of the shared channel next to its lane, and its dispatch link pins
-(its 131 ``dsp_*`` bits) sit over its own macro and run straight up to the
-dispatch port above the row. The return pins have a pitch of about 110 nm and
-the dispatch pins about 250 nm, against 48 nm tracks on M5, and M7 remains free for the routes over
-the macros. The APB and scan pins lie on M6 beside return buffer 0, which
-blocks only M1 to M4.
+Each processor owns 55.08 um of the bottom edge. The return macros cover 266
+of the edge's 440.64 um and block M1 to M4, so the bottom pins are on M5,
+which runs over the macros. The return link pins of processor ``p`` (its 131
+``ret_*`` bits) sit over the half of the shared channel next to its lane, and
+its dispatch link pins (its 131 ``dsp_*`` bits) sit over its own macro and
+run straight up to the dispatch port above the row. The return pins have a
+pitch of about 160 nm and the dispatch pins about 250 nm, against 48 nm
+tracks on M5, and M7 remains free for the routes over the macros. The APB and
+scan pins lie on M6 beside return buffer 0, which blocks only M1 to M4.
 
 Power grid
 ~~~~~~~~~~
@@ -642,19 +643,90 @@ load (56 mW for the 16 macros).
 Clock tree
 ~~~~~~~~~~
 
-The clock enters on M6 at the left edge, low in the bottom band (about
-y = 50 um), so that the farthest register is about 425 um of trunk away. The
-project builds the trunk nets, from the root through the last buffer level
-before the leaves, with a double-width rule on M6 and M7 only. Leaf nets use
-M2 to M5, and the macro clock pins hang on the register tree. Skew is at most
-80 ps and insertion delay at most 350 ps, which a repeated trunk at SS meets
-only with the wide rule and with the clock gates at the last level. The
-registers on port paths are balanced to within 30 ps of the mean clock
-arrival, because the port budgets count from that mean. Input-port registers
-are clocked no later than the mean, because every input's minimum delay is 0
+Skew is at most 80 ps and insertion delay at most 350 ps on each clock, at
+every corner. Maximum transition is 70 ps on clock nets. The registers on
+port paths must be balanced to within 30 ps of the mean clock arrival,
+because the port budgets count from that mean, and input-port registers must
+be clocked no later than the mean, because every input's minimum delay is 0
 and a late register would need hold buffers on up to 1,360 input bits.
-Maximum transition is 70 ps on clock nets. A project script reports each
-clock net's routed length by layer and fails on any trunk wire below M6.
+
+``core_clk`` enters on M6 at the left edge at y = 50 um, just above return
+buffer 0. The trunk is built by the project's script from the sink
+locations, and the tree builder grows only the leaf trees below it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Level
+     - Cell
+     - Place and load
+   * - root
+     - ``BUFx16f``, SLVT
+     - beside the clock port, one for each clock
+   * - centre (``core_clk``)
+     - ``BUFx16f``, SLVT
+     - centroid of all the clock's sinks, drives the two taps
+   * - taps
+     - ``BUFx12f``, SLVT
+     - ``core_clk``: two, at the centroids of the two halves of the sinks,
+       split across the longer side of their spread at equal sink count.
+       ``pclk``: one, driven by its root.
+   * - leaf trees
+     - ``BUFx4`` to ``BUFx12f``, SLVT
+     - grown by the tree builder below each tap, aiming at 60 ps slew and
+       40 ps skew
+   * - clock gates
+     - ``ICGx2``, ``x3``, ``x4``
+     - at the last level, each driving its registers directly, sized by its
+       load (up to 8, up to 16, more)
+
+A clock gate over more than 24 registers, or over a spread of more than
+30 um, is copied, one copy for each cluster of its registers, so that no
+buffer level comes behind a gate (682 copies on the 400 um die at commit
+36af7b9). The macro clock pins are sinks among the registers of the leaf
+clusters and are clocked with their flip-flops.
+
+Trunk nets, that is every clock net that reaches no register or macro clock
+pin, are routed on M6 and M7 only, and leaf nets on M2 to M5. The kit's width
+table (``LEF58_WIDTHTABLE`` 0.032 0.16 0.288 ...) has no double width on M6
+and M7. A rule of twice the width was written by the router as the least
+width, with 8.7 mm of taper, so the long nets of the built trunk (root,
+centre and taps) take the first wide width, 0.16 um, with 0.072 um spacing,
+and route with it in full. The tree builder's own levels take no rule. A
+project script reports each clock net's routed length by layer and fails on
+any trunk wire below M6.
+
+The tree was measured on the routed layout of the 400 um die at commit
+36af7b9 by ``make clock-tree`` with the flow's extraction. Latency includes
+the 5% late derate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - Corner
+     - ``core_clk`` latency
+     - ``core_clk`` skew
+   * - ``SS_EOL``
+     - 177.2 to 222.5 ps
+     - 45.3 ps
+   * - ``SS``
+     - 170.8 to 214.5 ps
+     - 43.6 ps
+   * - ``TT``
+     - 128.8 to 164.3 ps
+     - 35.5 ps
+   * - ``FF``
+     - 106.7 to 140.2 ps
+     - 33.5 ps
+
+The latency of ``pclk`` is below 75 ps, with under 4 ps of skew, at every
+corner. Repair after the tree and the ECO stage are described in *RXB fabric
+floorplan*, section Flow.
+
+The balance of the port registers against the mean arrival was not measured
+separately. No tree has yet been built at the outline of RTL freeze.
 
 Timing budgets
 --------------
@@ -709,18 +781,24 @@ Main sizes
 
 **Outline.** The L's area is ``W x H - 0.4 W x 0.45 H = 0.82 W H``, that is
 ``1.64 H^2`` at ``W = 2 H``. The macros take
-``12 x 33.25 x 46.8 + 4 x 8.36 x 33.6 = 18,673 + 1,124``, about 19,800 um2.
-With about 8,200 um2 of standard cells (about 18,400 scan flip-flops and
-30,000 other cells) the total is about 28,000 um2, which at 46% needs an L of
-about 60,900 um2, that is about 385 x 193 um. The width is rounded to the
-return row below, which gives about 390 x 195 um (62,400 um2, 45%). The
-outline is set from the measured area at RTL freeze.
+``12 x 33.25 x 46.8 + 4 x 8.36 x 33.6 = 18,673 + 1,124``, that is 19,797 um2.
+The outline was set at RTL freeze from the area measured on the first routed
+layout (commit 36af7b9): 16,481 um2 of standard cells, which includes the
+scan flip-flops and the buffers of repair, and the macros, 36,278 um2 in all.
+At 46% this needs an L of 78,865 um2, which gives a width of
+``sqrt(2 x 36,278 / (0.46 x 0.82)) = 438.6 um``. The height is rounded to a
+multiple of 2.16 um, so that rows and M4 tracks meet at the top edge, and the
+die is 440.64 x 220.32 um with an L of 79,626 um2. The first
+plan had 8,200 um2 of cells, 28,000 um2 in all and an outline of about
+390 x 195 um. It counted the synthesized cells only, and on the 400 um die
+the cells of repair took the routed layout from the 46% of its floorplan to
+54.8% of the L.
 
 **Channels.** Eight return macros and four channels fill the bottom edge:
-``8 x 33.25 + 4 x 31 = 390 um``. A channel of 31 x 46.8 um (1,451 um2) holds
-two return lanes of about 381 um2 each at 53%. With 14 um gaps between pairs
-instead of abutted backs, the channels would be about 20 um wide and 93%
-full.
+``8 x 33.25 + 4 x 43.66 = 440.64 um``. A channel of 43.66 x 46.8 um
+(2,043 um2) holds two return lanes. With 14 um gaps between pairs instead of
+abutted backs, the channels would be 33.16 um wide. The fill of the channels
+at this outline has not been measured.
 
 **Skid depth.** An egress port runs at full rate only if it is granted every
 four cycles. A grant takes four beats of room. Its first beat enters the
@@ -766,14 +844,51 @@ registers hold most of the flip-flops (about 4,300 in the arrival lanes,
 and 1,050 in the dispatch ports), and the core has about 18,400 in all. That
 needs at least 19 chains of 1,000. The core has 23, about 800 flip-flops each,
 which leaves room for a larger ``LOOKAHEAD`` and for flip-flops that synthesis
-adds. The APB domain has about 300 flip-flops on one chain.
+adds. The APB domain has about 300 flip-flops on one chain. The registers
+of the netlist at ``LOOKAHEAD`` = 4 (below) still fit in 24 chains of at most
+1,000.
 
 **LOOKAHEAD.** The number of window entries per buffer is 1 to 4, planned
-as 2. After the first synthesis it is set, among the values whose workload run
-reaches a dispatch rate of 0.9, to the one whose placed cell count is nearest
-48,000. If the count is still off 48,000 at that value, the planned size is
-corrected here, and no logic is added or removed to reach it. The chosen
-value is set after the first synthesis.
+as 2. It is 4, the only value whose workload run reaches a dispatch rate of
+0.9 (``+test=workload``, seeds 1 to 3, on the allocator of commit e92d6ed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LOOKAHEAD``
+     - Dispatch rate
+   * - 1
+     - 0.64
+   * - 2
+     - 0.84
+   * - 3
+     - 0.89
+   * - 4
+     - 0.93
+
+**Size.** The first synthesis led the plan to expect about 48,000 cells.
+The planned size is corrected to the measured count at ``LOOKAHEAD`` = 4,
+and no logic was added or removed to reach a figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Run
+   * - cells
+     - 64,794
+     - synthesis at ``LOOKAHEAD`` = 4
+   * - registers
+     - 19,539
+     - synthesis at ``LOOKAHEAD`` = 4
+   * - area, macros included
+     - 29,705 um2
+     - synthesis at ``LOOKAHEAD`` = 4
+
+The routed layout holds far more cells than the netlist, mostly buffers of
+repair. *RXB fabric floorplan*, section Routed layout, gives its figures.
 
 Verification
 ------------
