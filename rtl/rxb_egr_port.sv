@@ -90,7 +90,16 @@ module rxb_egr_port
   );
 
   always_ff @(posedge out_clk) begin
-    {m_tlast, m_tdata} <= out_next;
+    m_tdata <= out_next[BEAT_W-1:0];
+  end
+
+  // tlast is reset, so that it is known before the first beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      m_tlast <= 1'b0;
+    end else if (out_load) begin
+      m_tlast <= out_next[BEAT_W];
+    end
   end
 
   always_ff @(posedge clk) begin
