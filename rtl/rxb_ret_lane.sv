@@ -114,26 +114,47 @@ module rxb_ret_lane
 
   // beat pairing
   logic              low_load;
+  logic              partial;
+  logic              partial_seen;
   logic              word_ready;
   logic              write_now;
   logic              hold_set;
   logic              hold_valid;
   logic              hold_word;
+  logic              hold_partial;
+  logic              use_hold;
   logic              write;
   logic              write_word;
+  logic              write_partial;
   logic              last_written;
   logic [BEAT_W-1:0] low_data;
   logic [BEAT_W-1:0] hold_data;
   logic              low_clk;
   logic              hold_clk;
 
+  // A gap after the first beat of a word writes that beat at once, in the slot its pair would have taken, so
+  // that a read granted during the gap still finds every beat that came in time. The full word follows with
+  // the late beat, and a partial write never counts as the context's last.
   assign low_load = keep & !beat[0];
-  assign word_ready = keep & beat[0];
+  assign partial = gap & beat[0] & !context_drop & !partial_seen;
+  assign word_ready = (keep & beat[0]) | partial;
   assign write_now = word_ready & write_cycle;
   assign hold_set = word_ready & !write_cycle;
+  assign use_hold = hold_valid & !write_now;
   assign write = write_now | hold_valid;
-  assign write_word = hold_valid ? hold_word : beat[1];
-  assign last_written = write & write_word;
+  assign write_word = use_hold ? hold_word : beat[1];
+  assign write_partial = use_hold ? hold_partial : partial;
+  assign last_written = write & write_word & !write_partial;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      partial_seen <= 1'b0;
+    end else if (in_valid) begin
+      partial_seen <= 1'b0;
+    end else if (partial) begin
+      partial_seen <= 1'b1;
+    end
+  end
 
   rxb_clock_gate u_low_gate (
     .clk    (clk),
@@ -157,6 +178,7 @@ module rxb_ret_lane
   always_ff @(posedge hold_clk) begin
     hold_data <= in_data;
     hold_word <= beat[1];
+    hold_partial <= partial;
   end
 
   always_ff @(posedge clk) begin
@@ -294,7 +316,7 @@ module rxb_ret_lane
   assign base_addr = write_cycle ? {cur_slot, write_word} : {read_slot, 1'b1};
   assign macro_addr = gnt_valid ? {gnt_slot, 1'b0} : base_addr;
   assign macro_ce = gnt_valid | write | beat_stage[1];
-  assign write_data = {hold_valid ? hold_data : in_data, low_data};
+  assign write_data = {use_hold ? hold_data : in_data, low_data};
 
   rxb_sram_64x256 u_buffer (
     .clk  (clk),
