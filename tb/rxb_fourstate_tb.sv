@@ -195,14 +195,12 @@ module rxb_fourstate_tb;
       expect_known("egr0_tvalid", egr0_tvalid);
       expect_known("egr1_tvalid", egr1_tvalid);
 
-      // The egress ports follow AXI4-Stream, where tlast is qualified by tvalid like tdata. The port keeps tlast
-      // in its unreset data register, so it is x from reset until the first beat and is checked with tdata.
+      expect_known("egr0_tlast", egr0_tlast);
+      expect_known("egr1_tlast", egr1_tlast);
       if (egr0_tvalid === 1'b1) begin
-        expect_known("egr0_tlast", egr0_tlast);
         expect_known("egr0_tdata", egr0_tdata);
       end
       if (egr1_tvalid === 1'b1) begin
-        expect_known("egr1_tlast", egr1_tlast);
         expect_known("egr1_tdata", egr1_tdata);
       end
 
