@@ -57,6 +57,7 @@ proc place_buffer {master name x y} {
   return $inst
 }
 
+# nets and cells never share a name, which a netlist could not hold
 proc new_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -83,7 +84,7 @@ proc build_trunk {clock sinks depth input_net} {
         set master $trunk_cell
       }
       lassign [centroid $group] x y
-      set buffer [place_buffer $master $name $x $y]
+      set buffer [place_buffer $master ${name}_buffer $x $y]
       [$buffer findITerm A] connect $driver_net
       set net [new_net $name]
       [$buffer findITerm Y] connect $net
@@ -121,7 +122,7 @@ foreach clock {core_clk pclk} {
 
   # root beside the port
   set pin_box [$port getBBox]
-  set root [place_buffer $root_cell ${clock}_root [expr {[$pin_box xMax] + 2 * $dbu}] [$pin_box yMin]]
+  set root [place_buffer $root_cell ${clock}_root_buffer [expr {[$pin_box xMax] + 2 * $dbu}] [$pin_box yMin]]
   [$root findITerm A] connect $net
   set root_net [new_net ${clock}_root]
   [$root findITerm Y] connect $root_net
@@ -178,7 +179,7 @@ foreach gate [$block getInsts] {
     foreach pin {CLK ENA SE} {
       [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
     }
-    set net [new_net $name]
+    set net [new_net ${name}_gclk]
     [$copy findITerm GCLK] connect $net
     foreach sink $group {
       set term [lindex $sink 0]
