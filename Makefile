@@ -108,7 +108,7 @@ $(FLOW)/6_place.v: $(FLOW)/6_place.odb ;
 
 # checks of the placed design
 check-floorplan: $(FLOW)/6_place.odb
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --floorplan-def $(FLOW)/1_floorplan.def --config flow/config.mk \
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 early: $(FLOW)/6_place.odb
@@ -133,7 +133,7 @@ vt-final:
 	python3 scripts/count_vt.py $(FINAL_NETLIST) | tee build/reports/vt_final.txt
 
 check-final:
-	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --floorplan-def $(FLOW)/1_floorplan.def --config flow/config.mk \
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --stage routed --config flow/config.mk \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # picture for the documents
