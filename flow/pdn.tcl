@@ -14,8 +14,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 
 # cut pitches
 # default via arrays from M5 up break the cut spacing of V6 and V8, so the
-# stacks to the mesh use the pitches that the rules allow
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# stacks to the mesh use the pitches that the rules allow. a stack from an
+# M5 strap to the M8 mesh keeps one column and seven rows of cuts: two
+# columns left V7 without its 11 nm enclosure in the 0.12 um strap, and a
+# stack as tall as the M8 strap left M6 pads over the 0.64 um limit of
+# their height
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_columns 1 -max_rows 7
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # macro grids
@@ -23,7 +27,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name macros -macro -cells {fakeram7_64x256 fakeregfile_128x64} -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.6 -pitch 2.7 -offset 0.6
 add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078 -max_columns 1 -max_rows 7
 
 pdngen
 
