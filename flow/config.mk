@@ -22,7 +22,7 @@ export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* \
                         DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_R SDF*_ASAP7_75t_SL
 
 # floorplan
-export DIE_WIDTH ?= 400
+export DIE_WIDTH ?= 438.6
 export PLACE_SITE = asap7sc7p5t
 export TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
 export FLOORPLAN_TCL = $(RESULTS_DIR)/floorplan.tcl
