@@ -8,7 +8,7 @@ FINAL_NETLIST = $(FLOW)/11_final.v
 
 include checks.mk
 
-.PHONY: model synth floorplan place cts route final gds signoff signoff-run vt-final check-final check-floorplan early test picture clean FORCE
+.PHONY: model synth floorplan place cts route final gds views signoff signoff-run vt-final check-final check-floorplan early test picture clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
@@ -103,6 +103,28 @@ $(GDS): $(FLOW)/11_final.odb scripts/stream_gds.py
 
 gds: $(GDS)
 
+# hand-off views
+# one session a corner, so that each timing model holds only its own delays
+VIEW_CORNERS = SS_EOL SS TT FF
+KIT_LIBS = $(PLATFORM_DIR)/lib/NLDM
+view_libs = $(foreach group,AO OA SIMPLE,$(KIT_LIBS)/asap7sc7p5t_$(group)_*VT_$(1)_nldm_211120.lib.gz) \
+  $(KIT_LIBS)/asap7sc7p5t_INVBUF_*VT_$(1)_nldm_220122.lib.gz $(KIT_LIBS)/asap7sc7p5t_SEQ_*VT_$(1)_nldm_220123.lib
+VIEW_LIBS_SS_EOL = $(EOL_LIB_DIR)/*.lib
+VIEW_LIBS_SS = $(call view_libs,SS)
+VIEW_LIBS_TT = $(call view_libs,TT)
+VIEW_LIBS_FF = $(call view_libs,FF)
+MACRO_VIEWS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+views: $(FLOW)/11_final.odb $(GDS)
+	@for corner in $(VIEW_CORNERS); do \
+	  case $$corner in SS_EOL) libs="$(VIEW_LIBS_SS_EOL)";; SS) libs="$(VIEW_LIBS_SS)";; TT) libs="$(VIEW_LIBS_TT)";; FF) libs="$(VIEW_LIBS_FF)";; esac; \
+	  echo "views $$corner"; \
+	  LIB_FILES="$$libs $(MACRO_VIEWS)" VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(FLOW)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(FLOW)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL_NETLIST) $(FLOW)/11_final.spef $(GDS) $(FLOW)/views/
+	ls $(FLOW)/views
+
 # the last stage writes its netlist beside the database
 $(FLOW)/6_place.v: $(FLOW)/6_place.odb ;
 
@@ -115,7 +137,7 @@ early: $(FLOW)/6_place.odb
 	signoff run signoff/rxb.toml --early $(PLACED_DEF)
 
 test: place
-	signoff run signoff/rxb.toml --only lock,design,bench
+	signoff run signoff/rxb.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) equiv-place
 	$(MAKE) early
 	$(MAKE) check-floorplan
