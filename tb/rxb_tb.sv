@@ -256,7 +256,6 @@ module rxb_tb;
   bit          measure_latency;
   int          latency_max;
   int          latency_count;
-  bit          allow_unsent;
 
   function automatic void fail(string message);
     if (errors >= 20) return;
@@ -1053,7 +1052,7 @@ module rxb_tb;
   task automatic check_every_context_out();
     for (int id = 0; id < context_count; id++) begin
       if (state[id] == ST_BUFFERED) fail($sformatf("context %0d never left", id));
-      if (state[id] == ST_NONE && !expected_info[id][INFO_DISCARDED] && !allow_unsent) begin
+      if (state[id] == ST_NONE && !expected_info[id][INFO_DISCARDED]) begin
         fail($sformatf("context %0d never arrived", id));
       end
     end
@@ -1707,6 +1706,8 @@ module rxb_tb;
 
   task automatic run_capacity();
     int limits[PROCS];
+    int gap_beats[3] = '{1, 3, 2};
+    bit gaps_done;
     longint start;
 
     // limits above the lane size, so that only the return slots bound the dispatches
@@ -1716,15 +1717,25 @@ module rxb_tb;
     set_egress(100);
     enable_core();
 
-    // every processor returns one context with a gap of 40 cycles before beat 2, and the fabric reads word 1 first
-    for (int p = 0; p < PROCS; p++) begin
-      processor[p].long_gap = 40;
-      processor[p].long_gap_beat = 2;
-    end
+    // every processor returns three contexts with a gap of 40 cycles, before beat 1, beat 3 and beat 2 in turn
+    note("returns with long gaps");
     set_barrier(1);
+    start = now;
+    do begin
+      core_cycles(1);
+      gaps_done = 1;
+      for (int p = 0; p < PROCS; p++) begin
+        automatic int sent = processor[p].long_gaps_sent;
+        if (sent < 3 && processor[p].long_gap == 0) begin
+          processor[p].long_gap = 40;
+          processor[p].long_gap_beat = gap_beats[sent];
+        end
+        if (sent < 3) gaps_done = 0;
+      end
+    end while (!gaps_done && now - start < 5000);
     wait_barrier_done(1);
     for (int p = 0; p < PROCS; p++) begin
-      if (processor[p].long_gaps_sent != 1) fail($sformatf("processor %0d sent %0d returns with a long gap", p, processor[p].long_gaps_sent));
+      if (processor[p].long_gaps_sent != 3) fail($sformatf("processor %0d sent %0d returns with a long gap", p, processor[p].long_gaps_sent));
       if (lane_used[p] != 0) fail($sformatf("return lane %0d holds %0d slots with no context in flight", p, lane_used[p]));
     end
     check_counters();
@@ -1754,31 +1765,6 @@ module rxb_tb;
     wait_all_out();
     check_counters();
     if (c_recirculated < 65536) fail($sformatf("only %0d recirculations, fewer than 2^16", c_recirculated));
-  endtask
-
-  // kept out of design.json, because the RTL fails it with a long gap before beat 1 or beat 3
-  task automatic run_return_gap();
-    int limits[PROCS];
-    int gap_beat = 3;
-
-    void'($value$plusargs("gap_beat=%d", gap_beat));
-    all_limits(limits, 8);
-    configure(32'h0, DEFAULT_OFFSETS, limits);
-    set_processors(1, 4, 10, 1);
-    set_egress(100);
-    enable_core();
-    note($sformatf("every processor returns one context with a gap of 40 cycles before beat %0d", gap_beat));
-    for (int p = 0; p < PROCS; p++) begin
-      processor[p].long_gap = 40;
-      processor[p].long_gap_beat = gap_beat;
-    end
-    set_barrier(1);
-    wait_barrier_done(1);
-    for (int p = 0; p < PROCS; p++) begin
-      if (processor[p].long_gaps_sent != 1) fail($sformatf("processor %0d sent %0d returns with a long gap", p, processor[p].long_gaps_sent));
-    end
-    check_counters();
-    allow_unsent = 1;
   endtask
 
   initial begin
@@ -1854,7 +1840,6 @@ module rxb_tb;
     measure_latency = 0;
     latency_max = 0;
     latency_count = 0;
-    allow_unsent = 0;
     c_arrived = 0;
     c_dispatched = 0;
     c_recirculated = 0;
@@ -1864,7 +1849,6 @@ module rxb_tb;
 
     case (test_name)
       "apb_reset_enable": load_case("apb_reset");
-      "return_gap":       load_case("capacity");
       default:            load_case(test_name);
     endcase
     checks_on = 1;
@@ -1883,7 +1867,6 @@ module rxb_tb;
       "deadlock":       run_deadlock();
       "registers":      run_registers();
       "capacity":       run_capacity();
-      "return_gap":     run_return_gap();
       default:          fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
