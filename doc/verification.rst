@@ -244,21 +244,18 @@ contexts come from the run's files.
      - Registers, Resets; resets in test mode
    * - capacity
      - Credit limits of 40, so that only the return lanes bound dispatches.
-       First every processor sends one return with a gap of 40 cycles before
-       beat 2, which the fabric dispatches before its word 1 is written.
-       Then the processors take nothing out: arrival dispatches must stop
-       with exactly 31 slots of every return lane reserved, and each arrival
-       port must stop with exactly 64 contexts in its buffer and ``tready``
-       at 0 with the next context waiting. Then 3,536 contexts, each in a
-       bucket of its own and with 15 to 40 visits, recirculate, so that RECIRCULATED and
-       DISPATCHED pass 2^16 before the counters are compared.
+       First every processor sends three returns with a gap of 40 cycles,
+       before beat 1, beat 3 and beat 2 in turn. Only the beats after a gap
+       may differ from the content returned, and each gap is one protocol
+       error. The return with a gap before beat 2 is dispatched before its
+       word 1 is written. Then the processors take nothing out: arrival
+       dispatches must stop with exactly 31 slots of every return lane
+       reserved, and each arrival port must stop with exactly 64 contexts in
+       its buffer and ``tready`` at 0 with the next context waiting. Then
+       3,536 contexts, each in a bucket of its own and with 15 to 40 visits,
+       recirculate, so that RECIRCULATED and DISPATCHED pass 2^16 before the
+       counters are compared.
      - Arrival ports, Allocator (reserve), Return links, Registers
-   * - return_gap
-     - Kept out of ``design.json`` because the RTL fails it. Every processor
-       sends one return with a gap of 40 cycles before beat ``+gap_beat=N``
-       (1, 2 or 3, default 3). Only the beats after the gap may differ from
-       the content returned.
-     - Return links
 
 How to run
 ----------
@@ -328,11 +325,11 @@ Results
 -------
 
 The results below come from ``signoff run signoff/rxb.toml --only
-design,bench -j 4`` on commit ``6c36c55`` (RTL as of ``66d067d``). The
-design and bench checks passed (14 and 16 items), and every one of the
-twelve runs ended with BENCH PASS. The runs took 9.5 s together in the
-sign-off's build, of which the capacity run took 4.1 s, and 12.9 s one after
-another in a build of the bench as given in How to run (``time``).
+design,bench,coverage,mutants -j 4`` on commit ``11bdfdd`` (RTL as of
+``ac52192``). The design and bench checks passed (14 and 16 items), and
+every one of the twelve runs ended with BENCH PASS. The runs took 7.8 s
+together in the sign-off's build, of which the capacity run took 3.4 s, and
+10.4 s one after another in a build of the bench as given in How to run.
 
 .. list-table::
    :header-rows: 1
@@ -356,51 +353,44 @@ another in a build of the bench as given in How to run (``time``).
      - pass
      - 76,776 dispatches, RECIRCULATED above 2^16. Both buffers held 64
        contexts and every return lane 31 reserved slots when dispatches
-       stopped.
+       stopped. Each processor sent its three returns with long gaps.
    * - apb_reset, apb_reset_enable, backpressure, flow_order, reconfig,
        errors, deadlock, registers
      - pass
      - deadlock filled a return lane to 32 slots by the bench's count.
-   * - return_gap (not in ``design.json``)
-     - fail
-     - See below.
 
-The return_gap run fails on the RTL with a gap before beat 1 or beat 3, and
-passes with a gap before beat 2. A return lane writes a word only when both
-of its beats are held, and it lets the allocator grant a return as soon as
-beat 0 is taken. When the gap outlasts the grant, the word that the late beat
-belongs to is read before it is written, so the beat that arrived before the
-gap is lost as well. *RXB fabric interface*, section Return links, allows
-only the late beats to be undefined.
+The returns with long gaps in the capacity run were first a run of their
+own, kept out of ``design.json`` because the RTL before ``ac52192`` failed it
+with a gap before beat 1 or beat 3. A return lane then wrote a word only when
+both of its beats were held, while the allocator may grant a return as soon
+as beat 0 is taken, so a grant during the gap read a word not yet written and
+lost the beat before the gap as well. The lane now writes that beat in the
+first cycle of the gap. With the earlier return lane in a scratch build, the
+capacity run of ``11bdfdd`` still fails in its first phase:
 
-* ``+test=return_gap +seed=12 +gap_beat=3``: beat 2 of contexts 0, 1, 2, 3,
-  7, 13 and 14 leaves on a dispatch link as zeros, the first being context 1
-  on link 1 at cycle 1,223, and the final contents differ from the model's
-  (15 errors).
-* ``+test=return_gap +seed=12 +gap_beat=1``: the dispatches on links 1 and 2
-  from cycle 1,220 on carry beats 0 and 1 as zeros, so the flow hash, the
-  phase and the context number are lost, and the first one has phase 0 in
-  slot 2 (20 errors, the run stops).
+* gap before beat 1: the dispatches on links 1 and 2 from cycle 1,220 on
+  carry beats 0 and 1 as zeros, and the first one has phase 0 in slot 2
+  (20 errors, the run stops).
+* gap before beat 3 (with the order of the gaps changed to 3, 1, 2): beat 2
+  of contexts 0, 1, 2, 3, 7, 13 and 14 leaves on a dispatch link as zeros,
+  the first being context 1 on link 1 at cycle 1,223.
 
-The specification, section Return lane, states that word 0 is always written
-before its read, which a gap before beat 1 breaks. The capacity run uses a
-gap before beat 2, where both beats of word 1 are late, so it checks the
-deferred free of the slot without depending on this fault.
-
-Earlier RTL showed two failures that the RTL of ``66d067d`` no longer shows.
-After an APB reset with part of a context taken on port 1, DRAINED never rose,
-so the drain did not end (apb_reset, commit ``071fd33``). A TABLE_CLEAR
-accepted during a drain with contexts at the processors stopped every grant,
-so the clear never ended (reconfig). The four-state simulator was not run for
-these results.
+Earlier RTL showed two more failures that the RTL of ``66d067d`` no longer
+shows. After an APB reset with part of a context taken on port 1, DRAINED
+never rose, so the drain did not end (apb_reset, commit ``071fd33``). A
+TABLE_CLEAR accepted during a drain with contexts at the processors stopped
+every grant, so the clear never ended (reconfig). The four-state simulator
+was not run for these results.
 
 Mutants
 -------
 
-``signoff run signoff/rxb.toml --only mutants -j 4`` on commit ``6c36c55``
-caught 26 of the 30 mutants drawn over all modules (bar 26) and 20 of the 20
-drawn in control logic (bar 14). One more mutant was proved equivalent and
-replaced. On commit ``e21ffff``, whose bench is that of ``8930e8e``, the same
+The sign-off run of the results above, on commit ``11bdfdd``, caught 26 of
+the 30 mutants drawn over all modules (bar 26) and 20 of the 20 drawn in
+control logic (bar 14). One more mutant was proved equivalent and replaced.
+The run on commit ``6c36c55``, with the earlier return lane, gave the same
+figures, and the same four mutants survive (the fourth was number 30
+there). On commit ``e21ffff``, whose bench is that of ``8930e8e``, the same
 command caught 22 of 30 and 19 of 20. The runs below caught the mutants
 that had survived there.
 
@@ -458,18 +448,20 @@ the reasons below.
        highest source, so the added bit can win only when lane 7 is the one
        source that favours the link, which it then does (a comparison of both
        picks in a scratch copy found no difference in any run).
-   * - 30: bit 1 of the tag of a decrement set when it enters empty bank 2
+   * - 29: bit 1 of the tag of a decrement set when it enters empty bank 2
      - The tag is returned only with a lookup answer, and ``ans_valid`` is 0
        for decrements and increments.
 
 Coverage
 --------
 
-``signoff run signoff/rxb.toml --only coverage -j 4`` on commit ``6c36c55``
-reached 100% of the lines (1,127 of 1,127) and of the branches (364 of 364)
-over all twelve runs, with one exclusion in ``signoff/rxb.toml``. Without it
-the figures are 1,127 of 1,129 lines and 364 of 365 branches. On commit
-``e21ffff`` the same command gave 99.65% and 98.90%.
+The sign-off run of the results above, on commit ``11bdfdd``, reached 100%
+of the lines (1,141 of 1,141) and of the branches (373 of 373) over all
+twelve runs, with one exclusion in ``signoff/rxb.toml``. On commit
+``6c36c55``, before the partial write of the return lane, the figures were
+1,127 of 1,127 lines and 364 of 364 branches with the exclusion, and 1,127
+of 1,129 and 364 of 365 without it. On commit ``e21ffff`` they were 99.65%
+and 98.90%.
 
 .. list-table::
    :header-rows: 1
@@ -484,6 +476,9 @@ the figures are 1,127 of 1,129 lines and 364 of 365 branches. On commit
    * - deferred free in the return lane
      - capacity
      - a read of word 1 before its last write
+   * - partial write in the return lane
+     - capacity
+     - a gap of 40 cycles before beat 1 or beat 3
    * - counter read that waits for the previous acknowledge to fall
      - every run
      - the six counters are read back to back
@@ -508,9 +503,9 @@ Limits of the bench
   bounded while it counts. That one snapshot holds all six is not checked,
   nor is the wrap at 2^32. Only RECIRCULATED and DISPATCHED pass 2^16.
 * STATUS is polled, so its lag of up to three APB cycles is not measured.
-* A return gap of one cycle is made before beat 3 (errors) and one of 40
-  cycles before beat 2 (capacity), and ``ret_last`` is only left out, never
-  sent early. Longer gaps before beats 1 and 3 are in return_gap only.
+* A return gap of one cycle is made before beat 3 (errors), and gaps of 40
+  cycles before beats 1, 2 and 3 (capacity). ``ret_last`` is only left out,
+  never sent early.
 * The zero window after a core reset is checked for 120 cycles, less than
   the 128 of the sweep, to allow for the count of the release.
 * Long arrival contexts are not combined with a core reset, because the
