@@ -14,6 +14,36 @@ global_placement {*}$options
 # wires, over the 120 ps limit, and those edges set its worst paths
 estimate_parasitics -placement
 repair_design
+
+# port buffers
+# after repair, a port that still meets a gate other than a buffer,
+# inverter, flop, clock gate or macro gets a buffer of its own. buffering every port crowded
+# the 2,048 link pins along the bottom edge, where the router then left 265
+# faults
+proc is_plain {inst} {
+  return [regexp {^(BUF|HB|INV|DFF|SDF|ICG|fake)} [[$inst getMaster] getName]]
+}
+
+set port_buffers 0
+foreach port [[ord::get_db_block] getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$port getName] in {core_clk pclk} || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set bare 0
+  foreach term [$net getITerms] {
+    if {![is_plain [$term getInst]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -buffer_name port_buffer -net_name port_net
+    incr port_buffers
+  }
+}
+puts "port buffers: $port_buffers"
+
 detailed_placement
 check_placement -verbose
 
