@@ -1,6 +1,10 @@
 include = "signoff/rxb.limits.toml"
 design = "design.json"
 
+# about 110,000 cells and a million fillers: the timing audit alone ran past
+# half an hour a mode on the first routed layout
+patience = 4
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
