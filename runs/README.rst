@@ -2,10 +2,11 @@ Runs
 ====
 
 Each row is one run of the flow or the testbench that decided something.
-Timing is setup at ``SS_EOL`` after placement, with ideal clocks and wires
-estimated from the placement, and rests on the macros' typical-only views,
-so every slack here is an estimate. No run has reached the clock tree or
-routing, so hold, overflow after routing and DRC are not yet measured.
+Placement rows give setup at ``SS_EOL`` with ideal clocks and wires
+estimated from the placement. Routed rows give the worst setup and hold
+slack of the ECO stage's own extraction at ``SS_EOL`` and ``FF`` together,
+and the router's violation count. Every slack rests on the macros'
+typical-only views. Sign-off figures are in the records below.
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +65,42 @@ routing, so hold, overflow after routing and DRC are not yet measured.
      - not run
      - not run
      - 64,794 / 29,705
+   * - first routed layout, 400 um outline
+     - 36af7b9
+     - GDS, full sign-off
+     - +37.4
+     - 0
+     - +5.5
+     - 397 tiles on M6 at global route
+     - 0
+     - 108,852 / 16,481 (cells), 54.8% of the L
+   * - outline at RTL freeze, 440.64 um
+     - 0c18c6c with the return lane of ac52192
+     - GDS
+     - +36.8
+     - 0
+     - +6.5
+     - not read
+     - 0
+     - 45.6% of the L
+   * - every port buffered
+     - local change, not committed
+     - detailed routing
+     - not read
+     - not read
+     - not read
+     - not read
+     - 265
+     - 2,667 port buffers
+   * - a buffer only at ports that meet a gate
+     - 6d14c79
+     - GDS, full sign-off
+     - +36.6
+     - 0
+     - +5.3
+     - not read
+     - 0
+     - 110,042 / 16,498 (cells), 45.6% of the L
 
 Records
 -------
@@ -90,3 +127,68 @@ Drain with a context half received
    came with two beats of a context taken, because the arrival lane counted
    that slot as buffered. The lane now reads empty with only such a context
    open and takes the bucket at publication (e090a33).
+
+Clock tree
+   The first tree, grown by the tree builder from one tap at the sinks'
+   centroid, read 305 to 406 ps of latency at ``SS_EOL`` by the placement
+   estimate, the late end at clock gates of 129 registers behind which the
+   builder had put four buffer levels. Copying every gate with more than 24
+   registers or a spread over 30 um (682 copies), so that each gate drives
+   its registers directly, sizing each gate for its load, and SLVT cells in
+   the trunk and tree gave 267 to 341 ps. A deeper trunk of four or eight
+   taps added skew, since the builder does not balance separate taps
+   against each other (depth 1: 74 ps, depth 2: 121 ps, depth 3: 133 ps by
+   the estimate, derates included), so the trunk has two taps.
+
+Clock trunk width
+   The kit's width table for M6 and M7 holds 0.032, 0.16, 0.288 um and up,
+   so a rule of twice the width was written by the router as the least
+   width (8.7 mm of taper, DRT-9973). Giving all 389 trunk nets 0.16 um
+   left 25 router faults after 36 rounds; giving it only to the root,
+   centre and tap nets routed clean with no taper.
+
+Table-bank pins
+   The register files' pins lie in a 48 nm strip between the ends of their
+   own M4 supply stripes. With the first track of M5 at 36 nm or more into
+   the strip, the router left 472 to 785 spacing faults at one or two banks;
+   a blockage beside the pins did not help. With all four banks on one
+   phase of the M5 tracks: 18 nm left 66 faults at one bank, 30 nm left 182,
+   and 6 nm left none, which the floorplan now uses.
+
+Names of the trunk nets
+   The first routed layout named each trunk buffer's and gate copy's output
+   net after the cell. Sign-off's netlist reader stopped on the clash (rtl,
+   structure, crossings, equiv, the final gate simulation, power and ir
+   could not run), and the timer read SPEF nodes such as core_clk_root:1
+   as cell pins, so 671 clock nets had no parasitics: insertion then read
+   222 ps at ``SS_EOL`` against about 300 ps. Cells now end in _buffer and
+   gate copies' nets in _gclk.
+
+First full sign-off (36af7b9)
+   ``signoff run signoff/rxb.toml`` on the 400 um layout, stopped by hand
+   after 68 minutes with routing, goals, faults and record not yet reported.
+   Passed: lock, size, design, bench (12 runs), placement, coverage, grid,
+   mutants, lvs, macros, slack (48 items), corners, exceptions,
+   constrained, clocks, sdc. Errors from the name clash above: rtl,
+   structure, crossings, equiv, power, ir, one gate simulation. Failed:
+   parasitics (the same 671 nets), electrical (port_buffers: apb_paddr[10],
+   apb_paddr[11] and arr1_tvalid met logic with no buffer), drc (209 of
+   M6.W.2 and 73 of V7.M7.EN.1 in the grid's stacks from M5 to M8, beside
+   64,006 markers in 14 rules that stock blocks break too, which sign-off
+   does not judge). The power grid now uses one column and seven rows of
+   cuts in those stacks, and ports that meet a gate get a buffer.
+
+Return gaps
+   The bench's return_gap test, written from the interface, found that a
+   return with a gap before beat 1 or beat 3 lost the beat before the gap:
+   the lane granted the return at beat 0 but wrote a word only with both
+   its beats. The lane now writes the waiting beat in the first gap cycle
+   (ac52192); the capacity run holds the three gap cases and passes, and
+   fails on the old lane.
+
+Four-state simulation
+   The first four-state run stopped at 0.56 ns on an assertion of the
+   flow-order table that checked before the reset was known (66d067d), and
+   then found egr0_tlast and egr1_tlast unknown until the first egress
+   beat; tlast now has a reset (60f798d). ``make fourstate`` passes with
+   every control output checked at every edge.
