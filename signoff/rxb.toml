@@ -111,6 +111,11 @@ from = ["u_regs.snapshot"]
 gated_by = ["u_regs.u_apb_sync.q[0]"]
 reason = "counter snapshot held in the core until the request drops; the APB side reads it only once the synchronized acknowledge is 1"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at byte addresses, so the two low address bits are ignored, as the interface specification states in its section Registers"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
