@@ -78,12 +78,6 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "presetn"]
-modes = ["shift"]
-reason = "in test mode each reset bypasses its synchronizer and comes from the pin, which the tester holds during shift"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "presetn"]
 modes = ["func"]
