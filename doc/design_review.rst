@@ -201,3 +201,20 @@ to the architecture get the same review and add rows here.
      - None. The processors are reset with the core, and a core reset
        recovers. The specification states the case.
      - ``+test=core_reset``
+   * - A return with a gap of some cycles before beat 1 or beat 3. The lane
+       publishes the return at beat 0 and the allocator may grant it at
+       once, but a word was written only once both of its beats were in, so
+       a grant during the gap read beat 0 or beat 2 before it was written,
+       although it came in time.
+     - high
+     - The first gap cycle after an unpaired beat writes that beat at once,
+       and the full word follows with the late beat. Only the late beats
+       are undefined, as the interface states for a gap.
+     - ``+test=capacity`` (gaps before beats 1, 3 and 2), which fails on the
+       earlier lane
+   * - Egress ``tlast`` sits in the data register, which has no reset, so it
+       is unknown from reset until the first beat, although it is a control
+       output.
+     - low
+     - ``tlast`` has its own register with a reset.
+     - ``make fourstate`` (every control output checked at every edge)
