@@ -13,6 +13,7 @@ set trunk_cell BUFx16f_ASAP7_75t_SL
 set tap_cell BUFx12f_ASAP7_75t_SL
 set trunk_depth(core_clk) 1
 set trunk_depth(pclk) 0
+set trunk_repeat 120
 
 proc pin_location {iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -126,6 +127,23 @@ foreach clock {core_clk pclk} {
   [$root findITerm A] connect $net
   set root_net [new_net ${clock}_root]
   [$root findITerm Y] connect $root_net
+
+  # repeaters from the root toward the sinks' centroid
+  # a 200 um run of trunk gave a 93 ps edge at the centre buffer, over the
+  # 70 ps limit of clock pins, so no run is longer than the repeat distance
+  lassign [centroid $sinks] centre_x centre_y
+  set root_x [expr {[$pin_box xMax] + 2 * $dbu}]
+  set root_y [$pin_box yMin]
+  set run [expr {abs($centre_x - $root_x) + abs($centre_y - $root_y)}]
+  set repeats [expr {int($run / ($trunk_repeat * $dbu))}]
+  for {set index 1} {$index <= $repeats} {incr index} {
+    set share [expr {double($index) / ($repeats + 1)}]
+    set repeater [place_buffer $trunk_cell ${clock}_repeat_${index}_buffer \
+      [expr {$root_x + $share * ($centre_x - $root_x)}] [expr {$root_y + $share * ($centre_y - $root_y)}]]
+    [$repeater findITerm A] connect $root_net
+    set root_net [new_net ${clock}_repeat_$index]
+    [$repeater findITerm Y] connect $root_net
+  }
   build_trunk $clock $sinks $trunk_depth($clock) $root_net
   puts "clock $clock: [llength $sinks] sinks on [expr {1 << $trunk_depth($clock)}] taps"
 }
@@ -269,7 +287,7 @@ foreach net [clock_nets] {
   } else {
     lappend trunk_nets $name
   }
-  if {[regexp {^(core_clk|pclk)(_root|_trunk_|_tap_)} $name]} {
+  if {[regexp {^(core_clk|pclk)(_root|_repeat_|_trunk_|_tap_)} $name]} {
     assign_ndr -ndr clock_trunk -net $name
   }
 }

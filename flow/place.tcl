@@ -37,8 +37,10 @@ foreach port [[ord::get_db_block] getBTerms] {
     }
   }
   if {$bare} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
-      -buffer_name port_buffer -net_name port_net
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -buffer_name port_buffer -net_name port_net]
+    # later repairs would take the buffer out again, as they did on two ports
+    set_dont_touch $buffer
     incr port_buffers
   }
 }
