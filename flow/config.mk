@@ -52,3 +52,6 @@ export HOLD_SLACK_MARGIN = 5
 export ROUTING_LAYER_ADJUSTMENT = 0.3
 export FILL_CELLS = FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+# the ECO stage repairs slew with a margin, in rounds on the routed design
+export ECO_SLEW_MARGIN = 20
+export ECO_ROUNDS = 2

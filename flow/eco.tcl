@@ -6,14 +6,26 @@ read_constraints
 
 set block [ord::get_db_block]
 
-# extracted timing before the repair
+# extracted parasitics for both corners
+# extract_parasitics alone annotated only one of the two corners, so the
+# repair saw no wires at SS_EOL and left slew faults that sign-off found;
+# the extraction goes through a SPEF read once a corner
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+proc extract_both {} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/10_eco.spef
+  write_spef $spef
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+}
+
+# extracted timing before the repair
+extract_both
 puts "eco: before"
 report_worst_slack -max
 report_worst_slack -min
 
-# pins and places of every net before the repair
+# pins and places of every net, to find what a round changed
 proc net_state {net} {
   set state {}
   foreach term [$net getITerms] {
@@ -22,51 +34,65 @@ proc net_state {net} {
   }
   return [lsort $state]
 }
-set before [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set before [$net getName] [net_state $net]
-  }
-}
 
-# repair on extracted parasitics
-# cells that stand keep their places, so only new and resized cells move
-global_route -start_incremental
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-repair_design
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-source flow/supply.tcl
-
-# nets whose pins changed lose their wires and are routed again
-set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [net_state $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# one round: repair on extracted parasitics with the standing cells locked,
+# so that only new and resized cells move, then route again only the nets
+# whose pins changed
+proc eco_round {round} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set before [$net getName] [net_state $net]
     }
-    incr changed
   }
-}
-puts "eco: $changed nets routed again"
-global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/10_eco.congestion.rpt
-detailed_route -output_drc $::env(RESULTS_DIR)/10_eco.drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+  global_route -start_incremental
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  source flow/supply.tcl
+
+  set changed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [net_state $net]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr changed
+    }
+  }
+  puts "eco round $round: $changed nets routed again"
+  global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/10_eco.congestion.rpt
+  detailed_route -output_drc $::env(RESULTS_DIR)/10_eco.drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  extract_both
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# a buffer that the first round adds on a long net can land far from its
+# load where rows are full, so a second round mends what the first left
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  eco_round $round
+}
+
+extract_both
 puts "eco: after"
 report_worst_slack -max
 report_worst_slack -min
