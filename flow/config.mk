@@ -54,4 +54,4 @@ export FILL_CELLS = FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FI
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 # the ECO stage repairs slew with a margin, in rounds on the routed design
 export ECO_SLEW_MARGIN = 20
-export ECO_ROUNDS = 2
+export ECO_ROUNDS = 1

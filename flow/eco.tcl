@@ -35,9 +35,10 @@ proc net_state {net} {
   return [lsort $state]
 }
 
-# one round: repair on extracted parasitics with the standing cells locked,
-# so that only new and resized cells move, then route again only the nets
-# whose pins changed
+# one round: repair on extracted parasitics, then route again only the nets
+# whose pins changed or moved. with the standing cells locked, legalizing
+# sent new slew buffers far from their loads where rows were full, and the
+# edges grew to 300 ps, so neighbours may move
 proc eco_round {round} {
   set block [ord::get_db_block]
   set before [dict create]
@@ -48,19 +49,9 @@ proc eco_round {round} {
   }
 
   global_route -start_incremental
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
   repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
   source flow/supply.tcl
 
   set changed 0
