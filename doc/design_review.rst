@@ -188,13 +188,15 @@ to the architecture get the same review and add rows here.
      - medium
      - Port registers are balanced to within 30 ps of the mean, and input
        registers are clocked no later than it.
-     - open (clock tree run, port skew and input hold at FF and SS_EOL)
+     - sign-off slack (input hold at every corner, 48 items pass on the
+       routed layout of 6d14c79) and ``make clock-tree``
    * - The 2% static drop is the whole budget between the supply and the
        cells. A block that uses all of it leaves none for the chip's grid.
      - low
      - The block's 2% is measured from its M9 pins, and the chip must keep
        its own drop to those pins within its own share.
-     - open (static IR run)
+     - open: sign-off's static drop read 4.96% on the routed layout of
+       6d14c79; the grid was strengthened after it and is not yet measured
    * - A processor that never returns a context keeps QUIET at 0, so a drain
        or a table clear never ends.
      - low

@@ -101,6 +101,24 @@ typical-only views. Sign-off figures are in the records below.
      - not read
      - 0
      - 110,042 / 16,498 (cells), 45.6% of the L
+   * - clock root repeater, kept port buffers, ECO on both corners, old grid
+     - e2908d6 with the grid of 6d14c79
+     - detailed routing
+     - not read
+     - not read
+     - not read
+     - not read
+     - 222
+     - not read
+   * - the same with 0.312 um M5 straps and a 10.8 um mesh
+     - 056e6b7
+     - GDS, project checks
+     - +48.3
+     - 0
+     - +8.2
+     - not read
+     - 0
+     - 45.8% of the L, SLVT 8.29%
 
 Records
 -------
@@ -192,3 +210,33 @@ Four-state simulation
    then found egr0_tlast and egr1_tlast unknown until the first egress
    beat; tlast now has a reset (60f798d). ``make fourstate`` passes with
    every control output checked at every edge.
+
+Full sign-off of the 440.64 um layout (6d14c79)
+   ``signoff run signoff/rxb.toml`` with patience 4. Passed: lock, size,
+   design, bench, coverage, equiv, rtl, mutants (26 of 30, control 20 of
+   20), gatesim (24 items), grid, lvs, placement, macros, drc, power,
+   parasitics, slack (48 items: setup and hold in func and shift at SS,
+   SS_EOL, TT and FF), corners. Failed: structure (apb_paddr[1:0] unread,
+   now listed with the register map's reason), crossings (the shift-mode
+   reset entry matched nothing, since sign-off no longer searches a mode
+   that only shifts chains; removed), electrical (28 pins over their slew limit,
+   worst 242 ps against 120 ps, among them the core_clk centre buffer's
+   clock pin at 93 ps against 70 ps; arr0_tvalid and arr1_tvalid meeting a gate, their port
+   buffers taken out by later repair), ir (4.96% on VDD and 5.04% on VSS at
+   the table banks). ``--only structure,crossings`` on the same layout
+   with the corrected configuration passes both. The timing audit took
+   about half an hour a mode and the routing check over two hours, most of
+   it in the million fillers.
+
+Fixes after that run
+   The trunk gets a repeater every 120 um from the root; port buffers are
+   dont_touch; the ECO stage reads its extraction for both corners (it had
+   seen no wires at SS_EOL, so its repair missed the slew faults); the grid
+   takes 0.312 um M5 straps and a 10.8 um mesh. With the old grid the
+   layout left 222 router faults at the bottom edge and under the arrival
+   buffers; with the new grid it routed clean. The project's checks pass on
+   it: insertion 312.9 ps and skew 40.6 ps at SS_EOL, no trunk wire below
+   M6, SLVT 8.29%, 45.8% of the L. The flow's own extraction still shows 50
+   pins over 120 ps, up to 304 ps, on port nets of the dispatch links,
+   whose pins lie over the return macros, and a second ECO round left a
+   short. No full sign-off has run on this layout.

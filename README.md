@@ -6,52 +6,86 @@ dispatch and return link pairs, two AXI4-Stream egress ports, a 10x10
 128-bit crossbar, a flow-order table and 16 SRAM macros, with an APB
 register block on its own clock. It is one flat block, `rxb`, on ASAP7 at
 900 MHz, closed at end of life. The specification is `doc/spec.rst`, the
-ports and registers `doc/interface.rst`.
+ports and registers `doc/interface.rst`, the floorplan and flow
+`doc/floorplan.rst`, and the hand-off notes `doc/integration.rst`.
 
-![placed layout](doc/layout.png)
+![placed layout at the 440.64 um outline](doc/layout.png)
+
+## RTL freeze
+
+The RTL is frozen at commit ac52192. Its last changes were called for by
+reports: egress tlast gained a reset for the four-state check (60f798d),
+and the return lane writes a beat that precedes a gap at once, for the
+bench's return-gap case (ac52192). The outline at
+freeze follows from the routed area of the first layout at 46% of the L
+with a 2:1 bounding box: a die of 440.64 x 220.32 um, `die_area_um2`
+97,081.8, with the notch of 40% x 45% at the top right. From freeze on,
+CI also runs coverage, and an RTL change needs a reason from a report, a
+review or a failing test.
 
 ## Targets and results
 
-Figures come from commit dce525c unless a run is named. Slacks are at
-`SS_EOL` after placement with ideal clocks, and rest on the macros'
-typical-only views, so they are estimates (see `runs/README.rst`).
+Layout figures come from the routed layout of commit 6d14c79 and the full
+sign-off run on it (`signoff run signoff/rxb.toml`, record in
+`runs/README.rst`), unless a run is named. Timing is sign-off's, with
+extracted parasitics; paths through the macros rest on their typical-only
+views. Later commits change the flow for the misses of that run (clock
+root repeater, kept port buffers, ECO parasitics, power grid); no full
+sign-off has run on them yet.
 
 | Target | Goal | Result | Status |
 | --- | --- | --- | --- |
-| workload dispatch rate | at least 0.9 | 0.931 to 0.935 (LOOKAHEAD 4, seeds 1-3) | met in simulation |
-| recirculated share | 0.45 to 0.55 | 0.50 | met in simulation |
-| uncontended recirculation | at most 9 cycles | 9 | met in simulation |
-| placed setup WNS at SS_EOL | no worse than -56 ps | -30.8 ps, TNS -30.8 ps | met |
-| utilisation over the L | 46% | 45.9% at floorplan, 51.6% placed | met |
-| SLVT share | at most 25% | 1.95% of cells (synthesis) | met |
-| cell count | about 48,000 (planned) | 64,794 after synthesis | planned size to be corrected |
-| equivalence, placed netlist to RTL | proved | proved | met |
-| mutants | 26 of 30 caught | 22 of 30 (run on 8930e8e; control bar passed) | open |
-| routing, clock tree, sign-off, IR, DRC, LVS | SIGNOFF PASS | not run | open |
+| workload dispatch rate | at least 0.9 | 0.932 (bench, LOOKAHEAD 4) | met |
+| recirculated share | 0.45 to 0.55 | 0.500 | met |
+| uncontended recirculation | at most 9 cycles | 9 | met |
+| setup and hold, func and shift, SS SS_EOL TT FF | no violation | 48 of 48 items pass | met |
+| clock skew | at most 80 ps | 37.2 ps at SS_EOL, 26.4 ps at FF (`make clock-tree`); 40.6 ps at SS_EOL on the layout of 056e6b7 | met |
+| clock insertion | at most 350 ps | 291.2 ps at SS_EOL; 312.9 ps on the layout of 056e6b7 | met |
+| clock trunk layers | M6 and M7 only, leaves M2 to M5 | no trunk wire below M6 (`make clock-layers`) | met |
+| utilisation over the L | 46% | 45.6% routed (110,042 cells and 16 macros) | met |
+| SLVT share | at most 25% | 6.70% of the final netlist's cells | met |
+| static IR drop | at most 2% | 4.96% on VDD, 5.04% on VSS, at the table banks | open: grid strengthened in ed074dc, not yet measured |
+| mutants | 26 of 30, control 14 of 20 | 26 of 30, 20 of 20 | met |
+| coverage | 90% of lines and branches | 100% and 100%, one exclusion | met |
+| scan shift through 24 chains | every chain passes | passes (`make scan-shift`) | met |
+| four-state from reset | no control output unknown | passes (`make fourstate`) | met |
+| slew limit 120 ps on data | no pin over | 28 pins over, worst 242 ps | open: ECO parasitics mended in cc4465e |
+| sign-off | SIGNOFF PASS | not signed off: electrical and ir fail on 6d14c79 | open |
 
 ## Closed and open
 
-Closed: specification, interface, model checking (`make model`), RTL of
-every unit, testbench with eleven runs and the reference model, constraints
-for `func` and `shift`, the `SS_EOL` Liberty, synthesis, floorplan, power
-grid, scan swap and 24 chains, placement, equivalence of the placed
-netlist, the floorplan check.
+Closed: specification, interface, model checking (`make model`), RTL,
+testbench with twelve runs and the reference model, constraints for `func`
+and `shift`, the `SS_EOL` Liberty, synthesis, floorplan, power grid, scan
+swap and 24 chains, placement, the clock tree with its own trunk, routing,
+an ECO stage, fill, GDS, hand-off views (`make views`) and the project's
+own checks.
 
-Open: mutant survivors need better tests; the clock tree, routing, GDS and
-the full sign-off run have not been done, so the design is not signed off;
-coverage is not yet measured; the planned cell count in the specification
-must be corrected to the LOOKAHEAD 4 netlist.
+Open, each in `signoff/pending` with its figure and cause:
 
-## Tools and test command
+- Static IR drop: 4.96% on VDD and 5.04% on VSS at the table banks on
+  the layout of 6d14c79. The grid has since taken wider M5 straps and a
+  denser mesh (ed074dc), not yet measured by sign-off.
+- Slew: 28 pins over the 120 ps limit on 6d14c79. After the ECO
+  extraction fix, the flow's own extraction still shows 50 pins up to
+  304 ps, on port nets of the dispatch links whose pins lie over the
+  return macros along the bottom edge.
+- The full sign-off run on 6d14c79 had not reported routing, goals,
+  faults and record when these figures were written; runs/README.rst
+  holds what it reported. No full run has been made on the later layout
+  of 056e6b7, which only the project's checks have read (all pass).
+
+The design is therefore not signed off.
+
+## Tools and commands
 
 The project needs the `signoff` command and the four tools described in
 `tools/README.rst` (synthesis, place and route, simulation, equivalence),
-with OpenROAD, Yosys, Verilator and the ORFS asap7 platform. The test
-command, which CI runs, is:
+with OpenROAD, Yosys, Verilator, KLayout and the ORFS asap7 platform.
 
-    make test
+    make test      # CI: placement, bench, coverage, mutants, equivalence, early sign-off, floorplan check
+    make signoff   # from a clean checkout: the layout to GDS, the sign-off command and the project's checks
+    make views     # GDS, abstract LEF, timing models at four corners, netlist, SPEF and SDC
 
-Note that `doc/floorplan.rst` and the outline figures in `doc/spec.rst`
-still describe the first placement at the 390 um outline (56,851 cells);
-the current outline and counts are the ones in this table and in
-`runs/README.rst`.
+Runs and their records are in `runs/README.rst`, with short excerpts of
+the reports in `runs/excerpts/`.
