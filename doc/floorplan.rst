@@ -366,7 +366,7 @@ Routed layout
 
 These are the figures of the routed layout on the 400 um die at commit
 36af7b9 (``make final``). Timing rests on the macros' typical-only views, so
-every slack is an estimate. The sign-off of this layout is not given here.
+every slack is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -388,6 +388,15 @@ every slack is an estimate. The sign-off of this layout is not given here.
      - none
    * - fast-corner hold slack in the ECO stage, by its own extraction
      - -15.3 ps before, +5.5 ps after, with no router faults
+
+The ECO stage's figures on this die came from an extraction that annotated
+only one of its two corners, so they overstate the slack.
+
+At the outline of RTL freeze the routed layout of commit 056e6b7 holds
+cells and macros on 45.8% of the L, routes with no router violations, and
+reads setup +48.3 ps and hold +8.2 ps by the ECO stage's extraction, now
+read once a corner. The full sign-off of the layout of commit 6d14c79, and
+what it found, is recorded in the runs.
 
 The clock tree's insertion and skew at every corner are given in *RXB fabric
 specification*, section Clock tree.

@@ -48,8 +48,8 @@ buffer, so the chip sees one ``BUFx16f`` input as the load of each clock. The
 block's clock insertion delay from its clock pin is at most 350 ps, with a
 skew of at most 80 ps. The chip's clock tree must reach the pin early by the
 insertion delay, so that the block's registers are balanced with the
-neighbours' registers. On the routed layout of the 400 um die (commit
-36af7b9, ``make clock-tree`` with the flow's extraction, 5% late derate
+neighbours' registers. On the routed layout at the outline of RTL freeze
+(commit 056e6b7, ``make clock-tree`` with the flow's SPEF, 5% late derate
 included) the insertion delay of ``core_clk`` was:
 
 .. list-table::
@@ -59,20 +59,19 @@ included) the insertion delay of ``core_clk`` was:
      - Earliest register
      - Latest register
    * - ``SS_EOL``
-     - 177.2 ps
-     - 222.5 ps
+     - 272.3 ps
+     - 312.9 ps
    * - ``SS``
-     - 170.8 ps
-     - 214.5 ps
+     - 263.3 ps
+     - 302.4 ps
    * - ``TT``
-     - 128.8 ps
-     - 164.3 ps
+     - 201.3 ps
+     - 232.0 ps
    * - ``FF``
-     - 106.7 ps
-     - 140.2 ps
+     - 168.3 ps
+     - 195.2 ps
 
-``pclk`` was below 75 ps at every corner. The tree has not yet been built at
-the outline of RTL freeze, where these figures will change.
+``pclk`` was below 110 ps at every corner.
 ``core_rst_n`` and ``presetn`` are asynchronous, active low, and synchronized
 inside the block. A reset of either domain alone is allowed at any time, with
 the effects given in *RXB fabric interface*, section Resets.

@@ -697,9 +697,9 @@ and route with it in full. The tree builder's own levels take no rule. A
 project script reports each clock net's routed length by layer and fails on
 any trunk wire below M6.
 
-The tree was measured on the routed layout of the 400 um die at commit
-36af7b9 by ``make clock-tree`` with the flow's extraction. Latency includes
-the 5% late derate.
+The tree was measured by ``make clock-tree`` on the routed layout at the
+outline of RTL freeze (commit 056e6b7, the flow's SPEF, one session a corner).
+Latency includes the 5% late derate.
 
 .. list-table::
    :header-rows: 1
@@ -709,24 +709,27 @@ the 5% late derate.
      - ``core_clk`` latency
      - ``core_clk`` skew
    * - ``SS_EOL``
-     - 177.2 to 222.5 ps
-     - 45.3 ps
+     - 272.3 to 312.9 ps
+     - 40.6 ps
    * - ``SS``
-     - 170.8 to 214.5 ps
-     - 43.6 ps
+     - 263.3 to 302.4 ps
+     - 39.1 ps
    * - ``TT``
-     - 128.8 to 164.3 ps
-     - 35.5 ps
+     - 201.3 to 232.0 ps
+     - 30.7 ps
    * - ``FF``
-     - 106.7 to 140.2 ps
-     - 33.5 ps
+     - 168.3 to 195.2 ps
+     - 26.9 ps
 
-The latency of ``pclk`` is below 75 ps, with under 4 ps of skew, at every
-corner. Repair after the tree and the ECO stage are described in *RXB fabric
-floorplan*, section Flow.
+The latency of ``pclk`` is below 110 ps, with under 2 ps of skew, at every
+corner. Figures read on the 400 um die of commit 36af7b9 were wrong, because
+nets there shared names with cells and the timer read 671 clock nets without
+parasitics. Repair after the tree and the ECO stage are described in *RXB
+fabric floorplan*, section Flow.
 
 The balance of the port registers against the mean arrival was not measured
-separately. No tree has yet been built at the outline of RTL freeze.
+separately; sign-off's hold checks at the ports pass on the layout of
+6d14c79.
 
 Timing budgets
 --------------
