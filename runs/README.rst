@@ -224,9 +224,13 @@ Full sign-off of the 440.64 um layout (6d14c79)
    clock pin at 93 ps against 70 ps; arr0_tvalid and arr1_tvalid meeting a gate, their port
    buffers taken out by later repair), ir (4.96% on VDD and 5.04% on VSS at
    the table banks). ``--only structure,crossings`` on the same layout
-   with the corrected configuration passes both. The timing audit took
-   about half an hour a mode and the routing check over two hours, most of
-   it in the million fillers.
+   with the corrected configuration passes both. Routing (6 items), goals,
+   clocks, sdc, constrained and exceptions passed too; record stopped since
+   runs/signoff.csv holds no row (the run was made without --record). Worst
+   setup slack +59.6 ps, worst hold +4.6 ps, power 146 mW. The run took two
+   and a half hours: the timing audit about half an hour a mode and the
+   routing check over two hours, most of it in the million fillers. Verdict
+   lines are in runs/excerpts/signoff_6d14c79.txt.
 
 Fixes after that run
    The trunk gets a repeater every 120 um from the root; port buffers are
@@ -239,4 +243,6 @@ Fixes after that run
    M6, SLVT 8.29%, 45.8% of the L. The flow's own extraction still shows 50
    pins over 120 ps, up to 304 ps, on port nets of the dispatch links,
    whose pins lie over the return macros, and a second ECO round left a
-   short. No full sign-off has run on this layout.
+   short. ``signoff run signoff/rxb.toml --only power,ir`` on this layout
+   read a static drop of 1.92% (13.4 mV) at 146 mW, within the 2% limit,
+   against 5.04% before. No full sign-off has run on this layout.

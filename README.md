@@ -38,19 +38,20 @@ sign-off has run on them yet.
 | workload dispatch rate | at least 0.9 | 0.932 (bench, LOOKAHEAD 4) | met |
 | recirculated share | 0.45 to 0.55 | 0.500 | met |
 | uncontended recirculation | at most 9 cycles | 9 | met |
-| setup and hold, func and shift, SS SS_EOL TT FF | no violation | 48 of 48 items pass | met |
+| setup and hold, func and shift, SS SS_EOL TT FF | no violation | 48 of 48 items pass; worst setup +59.6 ps, worst hold +4.6 ps | met |
 | clock skew | at most 80 ps | 37.2 ps at SS_EOL, 26.4 ps at FF (`make clock-tree`); 40.6 ps at SS_EOL on the layout of 056e6b7 | met |
 | clock insertion | at most 350 ps | 291.2 ps at SS_EOL; 312.9 ps on the layout of 056e6b7 | met |
 | clock trunk layers | M6 and M7 only, leaves M2 to M5 | no trunk wire below M6 (`make clock-layers`) | met |
 | utilisation over the L | 46% | 45.6% routed (110,042 cells and 16 macros) | met |
 | SLVT share | at most 25% | 6.70% of the final netlist's cells | met |
-| static IR drop | at most 2% | 4.96% on VDD, 5.04% on VSS, at the table banks | open: grid strengthened in ed074dc, not yet measured |
+| static IR drop | at most 2% | 4.96% on VDD, 5.04% on VSS on 6d14c79; 1.92% (13.4 mV) at 146 mW on the layout of 056e6b7 (`--only power,ir`) | met on 056e6b7 |
 | mutants | 26 of 30, control 14 of 20 | 26 of 30, 20 of 20 | met |
 | coverage | 90% of lines and branches | 100% and 100%, one exclusion | met |
 | scan shift through 24 chains | every chain passes | passes (`make scan-shift`) | met |
 | four-state from reset | no control output unknown | passes (`make fourstate`) | met |
-| slew limit 120 ps on data | no pin over | 28 pins over, worst 242 ps | open: ECO parasitics mended in cc4465e |
-| sign-off | SIGNOFF PASS | not signed off: electrical and ir fail on 6d14c79 | open |
+| slew limit 120 ps on data | no pin over | 28 pins over on 6d14c79, worst 242 ps; 50 pins up to 304 ps by the flow on 056e6b7 | open |
+| routing, DRC, LVS, grid, macros, placement, equivalence, gate simulation, clocks, SDC | pass | pass on 6d14c79 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL on 6d14c79: structure and crossings (configuration, mended and passing with `--only`), electrical, ir, record | open |
 
 ## Closed and open
 
@@ -63,17 +64,16 @@ own checks.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- Static IR drop: 4.96% on VDD and 5.04% on VSS at the table banks on
-  the layout of 6d14c79. The grid has since taken wider M5 straps and a
-  denser mesh (ed074dc), not yet measured by sign-off.
 - Slew: 28 pins over the 120 ps limit on 6d14c79. After the ECO
   extraction fix, the flow's own extraction still shows 50 pins up to
-  304 ps, on port nets of the dispatch links whose pins lie over the
-  return macros along the bottom edge.
-- The full sign-off run on 6d14c79 had not reported routing, goals,
-  faults and record when these figures were written; runs/README.rst
-  holds what it reported. No full run has been made on the later layout
-  of 056e6b7, which only the project's checks have read (all pass).
+  304 ps on the layout of 056e6b7, on port nets of the dispatch links whose
+  pins lie over the return macros along the bottom edge.
+- Record: the only full run (6d14c79) was made without `--record`, so
+  `runs/signoff.csv` has no row.
+
+The layout of 056e6b7 (flow as at HEAD) has been read by sign-off's power
+and IR checks and by the project's checks (all pass), but no full sign-off
+run has been made on it.
 
 The design is therefore not signed off.
 
