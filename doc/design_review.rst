@@ -195,8 +195,8 @@ to the architecture get the same review and add rows here.
      - low
      - The block's 2% is measured from its M9 pins, and the chip must keep
        its own drop to those pins within its own share.
-     - open: sign-off's static drop read 4.96% on the routed layout of
-       6d14c79; the grid was strengthened after it and is not yet measured
+     - sign-off's static drop: 4.96% on the layout of 6d14c79, then 1.92%
+       with the strengthened grid on the layout of 056e6b7
    * - A processor that never returns a context keeps QUIET at 0, so a drain
        or a table clear never ends.
      - low
