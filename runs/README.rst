@@ -246,3 +246,14 @@ Fixes after that run
    short. ``signoff run signoff/rxb.toml --only power,ir`` on this layout
    read a static drop of 1.92% (13.4 mV) at 146 mW, within the 2% limit,
    against 5.04% before. No full sign-off has run on this layout.
+
+Placed timing at the outline of RTL freeze
+   With scan_en held at 0, as in functional operation, the placed design of
+   056e6b7 reads WNS -133.6 ps and TNS -258.3 ps at ``SS_EOL`` by the
+   placement estimate (the flow's own report, which leaves scan_en free,
+   reads -160.4 ps on scan enable paths). The worst path ends at
+   u_xbar.dst_data[926], the next at dst_data[889] (-49.5 ps) and
+   dst_data[1004] (-20.3 ps). At the 400 um outline the same figure was
+   -30.8 ps. After the clock tree and repair the routed layouts meet
+   setup (sign-off +59.6 ps on 6d14c79, the ECO stage +48.3 ps on
+   056e6b7), but the placement target of -56 ps is missed at this outline.

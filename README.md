@@ -42,6 +42,7 @@ sign-off has run on them yet.
 | clock skew | at most 80 ps | 37.2 ps at SS_EOL, 26.4 ps at FF (`make clock-tree`); 40.6 ps at SS_EOL on the layout of 056e6b7 | met |
 | clock insertion | at most 350 ps | 291.2 ps at SS_EOL; 312.9 ps on the layout of 056e6b7 | met |
 | clock trunk layers | M6 and M7 only, leaves M2 to M5 | no trunk wire below M6 (`make clock-layers`) | met |
+| placed setup WNS at SS_EOL (scan_en at 0) | no worse than -56 ps | -133.6 ps, TNS -258.3 ps, one crossbar path (056e6b7); -30.8 ps at the 400 um outline | open at this outline |
 | utilisation over the L | 46% | 45.6% routed (110,042 cells and 16 macros) | met |
 | SLVT share | at most 25% | 6.70% of the final netlist's cells | met |
 | static IR drop | at most 2% | 4.96% on VDD, 5.04% on VSS on 6d14c79; 1.92% (13.4 mV) at 146 mW on the layout of 056e6b7 (`--only power,ir`) | met on 056e6b7 |
@@ -68,6 +69,8 @@ Open, each in `signoff/pending` with its figure and cause:
   extraction fix, the flow's own extraction still shows 50 pins up to
   304 ps on the layout of 056e6b7, on port nets of the dispatch links whose
   pins lie over the return macros along the bottom edge.
+- Placed timing at the outline of RTL freeze: WNS -133.6 ps on one
+  crossbar path against the -56 ps placement target; routed timing meets.
 - Record: the only full run (6d14c79) was made without `--record`, so
   `runs/signoff.csv` has no row.
 
