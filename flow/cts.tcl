@@ -123,7 +123,9 @@ foreach clock {core_clk pclk} {
 
   # root beside the port
   set pin_box [$port getBBox]
-  set root [place_buffer $root_cell ${clock}_root_buffer [expr {[$pin_box xMax] + 2 * $dbu}] [$pin_box yMin]]
+  set root_x [expr {[$pin_box xMax] + 2 * $dbu}]
+  set root_y [$pin_box yMin]
+  set root [place_buffer $root_cell ${clock}_root_buffer $root_x $root_y]
   [$root findITerm A] connect $net
   set root_net [new_net ${clock}_root]
   [$root findITerm Y] connect $root_net
@@ -132,8 +134,6 @@ foreach clock {core_clk pclk} {
   # a 200 um run of trunk gave a 93 ps edge at the centre buffer, over the
   # 70 ps limit of clock pins, so no run is longer than the repeat distance
   lassign [centroid $sinks] centre_x centre_y
-  set root_x [expr {[$pin_box xMax] + 2 * $dbu}]
-  set root_y [$pin_box yMin]
   set run [expr {abs($centre_x - $root_x) + abs($centre_y - $root_y)}]
   set repeats [expr {int($run / ($trunk_repeat * $dbu))}]
   for {set index 1} {$index <= $repeats} {incr index} {

@@ -77,8 +77,8 @@ proc eco_round {round} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-# a buffer that the first round adds on a long net can land far from its
-# load where rows are full, so a second round mends what the first left
+# rounds on the routed design; a second round on the 440.64 um layout left
+# a short that stops the extraction, so the flow runs one
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   eco_round $round
 }

@@ -17,9 +17,8 @@ repair_design
 
 # port buffers
 # after repair, a port that still meets a gate other than a buffer,
-# inverter, flop, clock gate or macro gets a buffer of its own. buffering every port crowded
-# the 2,048 link pins along the bottom edge, where the router then left 265
-# faults
+# inverter, flop, clock gate or macro gets a buffer of its own. buffering
+# every port instead added 2,667 cells beside the link pins
 proc is_plain {inst} {
   return [regexp {^(BUF|HB|INV|DFF|SDF|ICG|fake)} [[$inst getMaster] getName]]
 }

@@ -83,7 +83,8 @@ typical-only views. Sign-off figures are in the records below.
      - not read
      - 0
      - 45.6% of the L
-   * - every port buffered
+   * - every port buffered (router faults at the bottom edge, cause not
+       separated from the grid, see the fixes after the full sign-off)
      - local change, not committed
      - detailed routing
      - not read
