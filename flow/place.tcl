@@ -15,6 +15,17 @@ global_placement {*}$options
 estimate_parasitics -placement
 repair_design
 
+# setup repair, with scan_en at 0 as in functional operation
+# synthesis leaves the crossbar's paths with chains of small inverters and
+# buffers sized without wires, and a path from a return lane through its
+# destination's multiplexer, which sits near the middle of the die, and back
+# to a dispatch port crosses the die twice (-133.6 ps on 056e6b7 without
+# this repair). the shift paths keep scan_en free for the repairs after the
+# clock tree
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+unset_case_analysis [get_ports scan_en]
+
 # port buffers
 # after repair, a port that still meets a gate other than a buffer,
 # inverter, flop, clock gate or macro gets a buffer of its own. buffering
@@ -61,6 +72,14 @@ report_design_area
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns
+# the placement target is read in functional operation
+set_case_analysis 0 [get_ports scan_en]
+puts "functional operation (scan_en at 0):"
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $::env(RESULTS_DIR)/6_place.func_ends.rpt
+report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1 > $::env(RESULTS_DIR)/6_place.func_paths.rpt
+unset_case_analysis [get_ports scan_en]
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end > $::env(RESULTS_DIR)/6_place.ends.rpt
 report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1 > $::env(RESULTS_DIR)/6_place.paths.rpt
 if {[check_routability -report_file $::env(RESULTS_DIR)/6_place.congestion.rpt] == 0} {
