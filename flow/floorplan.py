@@ -34,6 +34,8 @@ M5_OFFSET = M5_PITCH / 4
 REGFILE_PIN_STRIP = 0.048
 PIN_TRACK_INSET = 0.006
 TAP_DISTANCE = 25.0
+# rows of each processor's band for its dispatch registers, above its macro
+DISPATCH_ROWS = 12
 
 PIN_DEPTH = 0.5
 PIN_WIDTH = 0.024
@@ -132,6 +134,15 @@ class Floorplan:
                 places.append((processor, left + ram_w + self.channel(), 0.0, "R0"))
         return places
 
+    def dispatch_bands(self):
+        # each processor's dispatch registers stand in a band of rows just
+        # above its own return buffer, under its dispatch pins
+        ram_w, ram_h = self.ram
+        y0 = snap(ram_h + MACRO_HALO, ROW_HEIGHT, math.ceil)
+        y1 = y0 + DISPATCH_ROWS * ROW_HEIGHT
+        return [(processor, snap(x, SITE_WIDTH, math.ceil), y0, snap(x + ram_w, SITE_WIDTH, math.floor), y1)
+                for processor, x, _, _ in self.return_row()]
+
     def arrival_row(self):
         ram_w, ram_h = self.ram
         y = snap(self.height - ram_h, M4_PITCH, math.floor)
@@ -207,9 +218,9 @@ def pin_lines(plan, tracks):
         dispatch, returned = processor_pins(processor)
         if processor % 2 == 0:
             groups = [(dispatch, x + PIN_MARGIN, x + ram_w),
-                      (returned, x + ram_w, x + ram_w + channel / 2 - PIN_MARGIN)]
+                      (returned, x + ram_w + PIN_MARGIN, x + ram_w + channel / 2 - PIN_MARGIN)]
         else:
-            groups = [(returned, x - channel / 2 + PIN_MARGIN, x),
+            groups = [(returned, x - channel / 2 + PIN_MARGIN, x - PIN_MARGIN),
                       (dispatch, x, x + ram_w - PIN_MARGIN)]
         for names, start, end in groups:
             for name, px in spread(names, start, end, m5["pitch"], m5["offset"]):
@@ -345,6 +356,35 @@ def emit(plan, tracks, out):
     w("# flow-table banks hang under the arrival buffers, pins east toward the allocator\n")
     w(f"set table_banks [macros {REGFILE} {{^u_flow_table[./]}}]\n")
     w(f"place_row $table_banks {{\n{places(plan.bank_row())}\n}}\n\n")
+
+    w("# dispatch registers\n")
+    w("# each processor's dispatch data, last and valid registers keep to a fence\n")
+    w("# of rows just above its own return buffer, so that the wires from its\n")
+    w("# dispatch pins run straight up over the macro. left free, the placer\n")
+    w("# drew them toward the crossbar, up to 300 um from their pins\n")
+    w("proc dispatch_band {processor box} {\n")
+    w("  set block [ord::get_db_block]\n")
+    w("  set dbu [$block getDbUnitsPerMicron]\n")
+    w("  lassign [lmap value $box {expr {round($value * $dbu)}}] x0 y0 x1 y1\n")
+    w("  set region [odb::dbRegion_create $block dispatch_$processor]\n")
+    w("  $region setRegionType EXCLUSIVE\n")
+    w("  odb::dbBox_create $region $x0 $y0 $x1 $y1\n")
+    w("  set group [odb::dbGroup_create $region dispatch_$processor]\n")
+    w("  set pattern [format {^g_proc\\\\?\\[%d\\\\?\\][./]u_dsp_port[./](dsp_data|dsp_last|valid)\\y} $processor]\n")
+    w("  set members 0\n")
+    w("  foreach inst [$block getInsts] {\n")
+    w("    if {[regexp $pattern [$inst getName]] && [regexp {^S?DFF} [[$inst getMaster] getName]]} {\n")
+    w("      $group addInst $inst\n")
+    w("      incr members\n")
+    w("    }\n")
+    w("  }\n")
+    w("  if {$members != 130} {\n")
+    w("    error \"found $members dispatch registers of processor $processor, not 130\"\n")
+    w("  }\n")
+    w("}\n")
+    for processor, x0, y0, x1, y1 in plan.dispatch_bands():
+        w(f"dispatch_band {processor} {{{fmt(x0)} {fmt(y0)} {fmt(x1)} {fmt(y1)}}}\n")
+    w("\n")
 
     # the banks' pins sit between their supply stripes on M4, and cells right
     # beside them left the router no clean way out of the easternmost bank

@@ -22,8 +22,10 @@ foreach inst [$block getInsts] {
   }
 
   # swapMaster needs equal pin lists, so the scan flop is a new
-  # instance under the old name, wired to the same nets
+  # instance under the old name, wired to the same nets and in the same
+  # placement group (the floorplan's fences)
   set name [$inst getName]
+  set group [$inst getGroup]
   set nets [dict create]
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -36,6 +38,9 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan findITerm SE] connect $scan_enable
+  if {$group ne "NULL"} {
+    $group addInst $scan
+  }
   incr swapped
 }
 puts "scan swap: $swapped flops"

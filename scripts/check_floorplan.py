@@ -21,6 +21,8 @@ M4_PITCH = 0.048
 NOTCH_PIN_GAP = 0.1
 M4_OFFSET = 0.012
 PROCESSORS = 8
+# the dispatch registers' fence: twelve rows from the first row over the halo
+DISPATCH_BAND = 5.0
 RAM = "fakeram7_64x256"
 REGFILE = "fakeregfile_128x64"
 MIRRORED = {"FN", "FS"}
@@ -426,6 +428,26 @@ def check_macros(design, macros, notch, failures):
     return found
 
 
+def check_dispatch(design, returns, failures):
+    # each processor's dispatch registers (data, last, valid) stand in the
+    # rows just above its own return buffer, under its dispatch pins
+    found = defaultdict(list)
+    for name, (master, place) in design["components"].items():
+        match = re.match(r"g_proc\[(\d+)\]\.u_dsp_port\.(?:dsp_data\[\d+\]|dsp_last|valid)\$", name)
+        if match and re.match(r"S?DF", master) and place is not None:
+            found[int(match.group(1))].append((name, place))
+    failures.check(sorted(found) == list(range(PROCESSORS)), f"dispatch registers found for {sorted(found)}")
+    for processor, registers in sorted(found.items()):
+        failures.check(len(registers) == 130, f"processor {processor} has {len(registers)} dispatch registers, not 130")
+        if processor not in returns:
+            continue
+        box = returns[processor][0]
+        away = [name for name, (x, y, _, _) in registers
+                if not (box[0] - 1e-3 <= x <= box[2] and box[3] <= y <= box[3] + DISPATCH_BAND)]
+        failures.check(not away, f"{len(away)} dispatch registers of processor {processor} are not within "
+                                 f"{DISPATCH_BAND} um above its return buffer, such as {away[:2]}")
+
+
 def channel_density(design, lefs, returns):
     shares = []
     for pair in range(PROCESSORS // 2):
@@ -597,6 +619,7 @@ def main():
     layers = check_layers(design, config, args.stage, failures)
     check_pins(design, notch, layers, failures)
     found = check_macros(design, lefs, notch, failures)
+    check_dispatch(design, found["return"], failures)
     lengths = check_chains(design, lefs, config, failures)
     channels = channel_density(design, lefs, found["return"])
 
