@@ -50,7 +50,11 @@ export FAST_LIB_FILES = $(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/as
                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export HOLD_SLACK_MARGIN = 5
 export ROUTING_LAYER_ADJUSTMENT = 0.3
-export FILL_CELLS = FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
+# the rows are filled with decap cells first, then fillers, in each Vt
+# flavour (the filler placer fills beside each flavour with its own). fill of
+# FILLER and FILLERxp5 alone came to about 1.4 million cells, and the
+# routing check of sign-off took over two hours on them
+export FILL_CELLS = DECAPx10_ASAP7_75t_R DECAPx10_ASAP7_75t_L DECAPx10_ASAP7_75t_SL DECAPx6_ASAP7_75t_R DECAPx6_ASAP7_75t_L DECAPx6_ASAP7_75t_SL DECAPx4_ASAP7_75t_R DECAPx4_ASAP7_75t_L DECAPx4_ASAP7_75t_SL DECAPx2_ASAP7_75t_R DECAPx2_ASAP7_75t_L DECAPx2_ASAP7_75t_SL DECAPx1_ASAP7_75t_R DECAPx1_ASAP7_75t_L DECAPx1_ASAP7_75t_SL FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 # the ECO stage repairs slew with a margin, in rounds on the routed design
 export ECO_SLEW_MARGIN = 20

@@ -255,7 +255,7 @@ def cell_area(design, macros, failures):
     for master, place in design["components"].values():
         if not failures.check(master in macros, f"no LEF for {master}"):
             continue
-        if master.startswith(("FILLER", "TAPCELL")):
+        if master.startswith(("FILLER", "DECAP", "TAPCELL")):
             continue
         width, height = macros[master]["size"]
         area += width * height
