@@ -107,8 +107,18 @@ RTL freeze.
        arrival buffers
 
 Each return channel is 43.66 um wide and 46.8 um high and holds the logic of
-two return lanes. The dispatch ports are placed above the row, each over its
-processor's buffer.
+two return lanes. The dispatch ports stand above the row, each over its
+processor's buffer: each processor's dispatch data, last and valid registers
+(130 flops) are fenced in an exclusive region of 12 rows, 3.24 um high,
+from the first row over the buffer's halo (y = 48.06 um) and as wide as the
+buffer. Their wires run straight up from the dispatch pins over the macro.
+Left free, the placer drew these registers toward the crossbar, a median of
+67 um and up to 302 um from their pins (layout of commit 91a8237), and
+their port nets and slew buffers crowded M6 along the bottom edge, where
+the macros leave only M5 to M7: the flow's own extraction then showed 50
+pins over the slew limit, and the router's tightest spot (119% of what it
+can fill) lay at a macro corner on the edge. The floorplan writes the
+fences, and the scan swap keeps each flop's group.
 
 The arrival buffers stand 20 um apart, so each macro's pins face a gap and
 none faces the back of its neighbour. The 71.384 um strip between the first
@@ -171,7 +181,8 @@ centres at the outline of RTL freeze.
    * - bottom
      - ``dsp_*`` of processor p
      - M5
-     - over p's own return buffer, beside its return pins
+     - over p's own return buffer, beside its return pins; return pins keep
+       1 um from the macro edge and from the channel's middle
    * - notch floor
      - ``egr0_*``, ``egr1_*``
      - M5
@@ -325,8 +336,9 @@ first and hold at the second with a hold margin of 5 ps.
      - 24 chains
    * - 6_place
      - ``flow/place.tcl``
-     - incremental global placement, slew and load repair, legalisation,
-       checks, routability estimate, placed netlist
+     - incremental global placement, slew and load repair, setup repair
+       with ``scan_en`` at 0, port buffers, legalisation, checks, timing
+       with ``scan_en`` free and at 0, routability estimate, placed netlist
    * - 7_cts
      - ``flow/cts.tcl``
      - clock tree, clock net layers, setup and hold repair, legalisation
@@ -343,7 +355,8 @@ first and hold at the second with a hold margin of 5 ps.
        whose pins changed, extraction again
    * - 11_final
      - ``flow/finish.tcl``
-     - fill, extraction, timing reports, netlist and SPEF
+     - fill, database, DEF and netlist, then extraction read back for both
+       corners, timing reports and SPEF
 
 ``make gds`` then streams the final DEF to ``build/flow/rxb.gds`` with
 KLayout (``scripts/stream_gds.py``), taking every standard cell's layout from
@@ -420,9 +433,8 @@ fails on any of these:
    * - notch
      - no cell, macro, row, pin or grid shape inside it
    * - utilisation
-     - the synthesized cells, taps and macros on the floorplan
-       (``1_floorplan.def``) over the L at 46% +- 2 points; the placed figure
-       is reported
+     - cells and macros over the L at most 48% when placed, and at 46% +- 2
+       points when routed (``--stage routed``)
    * - pins
      - each group on its edge, processor spans in order along the bottom,
        APB below the clocks below the arrival ports, ``core_clk`` on M6
@@ -431,8 +443,11 @@ fails on any of these:
      - fixed, inside the die, M4 pins on track, no overlap, abutting or at
        least 14 um apart where they share rows; return row flush with the
        bottom, left and right edges in processor order, pins facing their
-       channels of 28 to 34 um, pairs abutting; arrival buffers along the
+       channels of 28 to 48 um, pairs abutting; arrival buffers along the
        top of the left arm facing west; banks under them facing east
+   * - dispatch registers
+     - each processor's 130 dispatch data, last and valid registers within
+       its return buffer's width and within 5 um above its top
    * - scan
      - 23 + 1 chains of at most 1,000 flops in the settings; each chain
        traced through buffers from ``scan_in`` to ``scan_out``, one clock
@@ -444,11 +459,9 @@ fails on any of these:
 
 It also reports how full each return channel is.
 
-Two of these rules were set for the first outlines and do not hold at the
-outline of RTL freeze. Its 43.66 um channels are outside the channel range,
-and its utilisation at the floorplan lies below 46% because the outline puts
-the 46% on the routed area. Both rules must follow the outline before a
-layout at that outline is checked.
+The channel range and the utilisation rules follow the outline of RTL
+freeze, whose channels are 43.66 um wide and whose 46% lies on the routed
+area.
 
 The check was seen to fail on a bad input, on the placed DEF of the first
 outline (commit c2a169b). A copy with return buffer 3 moved 5 um to the east
@@ -464,3 +477,12 @@ and one scan flop moved into the notch
     floorplan check: FAIL, 5 findings
 
 and exits with 1. The unchanged DEF passes.
+
+The dispatch rule was seen to fail on the placed DEF of commit 91a8237,
+made before the fences, with one finding a processor::
+
+    FAIL 130 dispatch registers of processor 0 are not within 5.0 um above its return buffer, such as ['g_proc[0].u_dsp_port.dsp_data[0]$_DFF_P_', 'g_proc[0].u_dsp_port.dsp_data[100]$_DFF_P_']
+    ...
+    floorplan check: FAIL, 8 findings
+
+and passes on the placed DEF of the fenced floorplan.

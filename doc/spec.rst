@@ -624,7 +624,9 @@ of the edge's 440.64 um and block M1 to M4, so the bottom pins are on M5,
 which runs over the macros. The return link pins of processor ``p`` (its 131
 ``ret_*`` bits) sit over the half of the shared channel next to its lane, and
 its dispatch link pins (its 131 ``dsp_*`` bits) sit over its own macro and
-run straight up to the dispatch port above the row. The return pins have a
+run straight up to the dispatch port above the row, whose output registers
+are fenced in the 12 rows just above the macro (*RXB fabric floorplan*,
+section Macros). The return pins have a
 pitch of about 160 nm and the dispatch pins about 250 nm, against 48 nm
 tracks on M5, and M7 remains free for the routes over the macros. The APB and
 scan pins lie on M6 beside return buffer 0, which blocks only M1 to M4.

@@ -120,6 +120,27 @@ typical-only views. Sign-off figures are in the records below.
      - not read
      - 0
      - 45.8% of the L, SLVT 8.29%
+   * - setup repair at placement with scan_en at 0
+     - 71706ce
+     - detailed routing; the ECO stage's extraction stopped on a short
+       (RCX-0577) that the router left at the bottom corner of return
+       buffer 3
+     - +42.2 placed (-133.6 before)
+     - 0
+     - not read
+     - not read
+     - 1
+     - 8,397 synthesis buffers removed, area -0.9%
+   * - dispatch registers fenced above their return buffers, return pins
+       1 um from the macro edge
+     - 69a8266
+     - GDS, project checks
+     - +50.7 placed; +41.8 routed
+     - 0
+     - +7.5
+     - tightest spot 104%, off the edge (119% at the edge before)
+     - 0
+     - no slew fault by the flow's extraction (50 before)
 
 Records
 -------
@@ -258,3 +279,39 @@ Placed timing at the outline of RTL freeze
    -30.8 ps. After the clock tree and repair the routed layouts meet
    setup (sign-off +59.6 ps on 6d14c79, the ECO stage +48.3 ps on
    056e6b7), but the placement target of -56 ps is missed at this outline.
+
+Setup repair at placement (71706ce)
+   The worst placed path (-133.6 ps, u_xbar.dst_data[926]) ran from the
+   source register of return lane 6 at x = 373 um west to the destination
+   multiplexer at x = 167 um and back east to its register at x = 378 um,
+   through 26 cells, most of them inverter pairs and buffers from synthesis
+   sized for no wire (a BUFx12f driving 0.6 fF, INVx1 driving 7 fF). The
+   placement stage now runs ``repair_timing -setup`` after slew repair,
+   with scan_en held at 0 as in functional operation (the shift paths keep
+   scan_en free for the repairs after the clock tree). It removed 8,397
+   buffers, inserted 3,334 and resized 42,284 cells, and took the placed
+   WNS to +42.2 ps with TNS 0 (area -0.9%). eqcheck proved the placed
+   netlist equal to the RTL with scan_en at 0 (``make equiv-place``). The
+   routed layout of this commit left one short at the bottom corner of
+   return buffer 3, where a return pin stood at the macro edge.
+
+Dispatch registers fenced (b960d7a, 69a8266)
+   On the layout of 91a8237 the 50 pins over the slew limit by the flow's
+   extraction all lay on 2-pin nets between slew buffers in neighbouring
+   return channels, such as one from x = 255 to x = 183 um at y = 3 um,
+   routed in 258 um (141 um of M7 and 111 um of M6) up over the top of the
+   macros at y = 74 um and back down. The nets were the dispatch ports'
+   output nets: the placer had drawn each dispatch register toward the
+   crossbar, a median of 67 um and up to 302 um from its pin, and 668 of
+   the 1,024 data registers stood more than 60 um away. Their wires ran
+   along the bottom edge, where the macros leave only M5 to M7, and the
+   router's tightest spot (119% of what it can fill) lay at the corner of
+   return buffer 3 on the edge. The floorplan now fences each processor's
+   130 dispatch data, last and valid registers in 12 rows just above its
+   own return buffer (an exclusive region), and the scan swap keeps each
+   flop in its group (it had dropped the group, so the first try placed as
+   before). Placed, the registers stand a median of 52 um from their pins,
+   straight above them; routes that detour more than twice their span fell
+   from 62 to 22 (most of them clock nets); the tightest spot is 104% at
+   (186, 75) um; the flow's extraction shows no slew fault and routing is
+   clean. Placed WNS +50.7 ps; ECO stage setup +41.8 ps, hold +7.5 ps.
