@@ -75,22 +75,27 @@ to the architecture get the same review and add rows here.
      - medium
      - The banks stand under the left arm, west of the allocator, between the
        band and the arrival macros.
-     - open (congestion map of the first routed run)
+     - global and detailed routing of the layout of commit 69a8266: the
+       tightest global-route spot is 104% at (186, 75) um, away from the
+       banks, and the router leaves no fault
    * - A clock root at mid-height puts 472 um of trunk before the farthest
        registers (about 380 ps at SS), and unshared latency and skew cut the
        far-path budget from 985 to about 886 ps.
      - medium
      - Root low on the left edge (about 425 um of trunk), double-width trunk
        rule, clock gates at the last level, far paths planned at 886 ps.
-     - open (insertion and skew of the first clock tree at every corner)
+     - ``make clock-tree`` on the routed layout of commit 69a8266: at
+       ``SS_EOL`` insertion 263.3 to 339.5 ps and skew 76.2 ps, within 350
+       and 80 ps; the latest sinks are in return lane 7, at the far corner
    * - The cell estimate omits bus repeaters (about 3,000) and macro hold
        buffers (up to 3,700), so choosing ``LOOKAHEAD`` by cell count alone
        can pick 1, which misses the dispatch rate of 0.9.
      - medium
      - ``LOOKAHEAD`` is chosen nearest 48,000 cells among the values that
        reach 0.9, and the planned size is corrected, never padded or cut.
-     - ``+test=workload``; open (synthesis and placement at each value
-       of ``LOOKAHEAD``)
+     - ``+test=workload`` at each value; synthesis and placement at 2
+       (commit dfbafd3) and 4 (commits 8930e8e and dce525c); 1 and 3 were
+       not placed
    * - A flow that arrives on both ports is reordered when the younger
        context's slot opens first.
      - high
