@@ -237,6 +237,105 @@ clock_tree_synthesis -clk_nets $tap_nets \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -max_skew 40 -max_slew 60 -apply_ndr none
 
+# balance of the taps
+# the tree builder balances each tap's tree alone, so a tap whose tree came
+# out with a level fewer reaches its registers earlier (on the fenced
+# floorplan, 131 to 168 ps behind one tap against 174 to 212 ps behind the
+# other, and 76 ps of skew at SS_EOL). the earlier tap gets buffers ahead of
+# it while its latest register is more than 20 ps ahead of the latest
+# register of the latest tap, that is one buffer (about 15 ps) and the
+# estimate's error. matching the middles of the ranges instead (three
+# buffers) took the insertion from 339.5 to 346.5 ps at SS_EOL after
+# routing, near the 350 ps limit
+proc tap_sink_pins {tap_net} {
+  set pins {}
+  set queue [list $tap_net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    foreach term [$net getITerms] {
+      if {![$term isInputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [regexp {^(DFF|SDF)} [$master getName]]} {
+        lappend pins "[$inst getName]/[[$term getMTerm] getName]"
+      } else {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend queue [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc tap_latest {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {$arrival ne "" && [string is double $arrival] && abs($arrival) < 1e9} {
+      lappend arrivals $arrival
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "no clock arrival behind a tap"
+  }
+  return [tcl::mathfunc::max {*}$arrivals]
+}
+
+set tap_pad_cell BUFx12f_ASAP7_75t_SL
+set tap_pads 0
+set_propagated_clock [all_clocks]
+foreach clock {core_clk pclk} {
+  set taps [lsearch -all -inline -regexp $tap_nets "^${clock}_tap_\\d+\$"]
+  if {[llength $taps] < 2} {
+    continue
+  }
+  set pins [dict create]
+  foreach tap $taps {
+    dict set pins $tap [tap_sink_pins [$block findNet $tap]]
+  }
+  for {set round 1} {$round <= 8} {incr round} {
+    estimate_parasitics -placement
+    set latests [dict create]
+    foreach tap $taps {
+      dict set latests $tap [tap_latest [dict get $pins $tap]]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $latests]]
+    set padded 0
+    foreach tap $taps {
+      set gap [expr {$latest - [dict get $latests $tap]}]
+      puts [format "tap balance %s round %d: %s latest register at %.1f ps, %.1f ps early" $clock $round $tap [dict get $latests $tap] $gap]
+      if {$gap <= 20.0} {
+        continue
+      }
+      # a buffer between the trunk and the tap buffer, beside the tap buffer
+      set tap_buffer [$block findInst ${tap}_buffer]
+      set input [$tap_buffer findITerm A]
+      set trunk_net [$input getNet]
+      lassign [$tap_buffer getLocation] x y
+      set name ${tap}_pad_$tap_pads
+      set pad [place_buffer $tap_pad_cell ${name}_buffer $x $y]
+      [$pad findITerm A] connect $trunk_net
+      set net [new_net $name]
+      [$pad findITerm Y] connect $net
+      $input disconnect
+      $input connect $net
+      incr tap_pads
+      incr padded
+    }
+    if {$padded == 0} {
+      break
+    }
+  }
+}
+puts "tap balance: $tap_pads buffers"
+source flow/supply.tcl
+detailed_placement
+
 # clock network
 proc is_sink {term} {
   set master [[$term getInst] getMaster]
