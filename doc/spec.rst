@@ -699,9 +699,9 @@ and route with it in full. The tree builder's own levels take no rule. A
 project script reports each clock net's routed length by layer and fails on
 any trunk wire below M6.
 
-The tree was measured by ``make clock-tree`` on the routed layout at the
-outline of RTL freeze (commit 056e6b7, the flow's SPEF, one session a corner).
-Latency includes the 5% late derate.
+The tree was measured by ``make clock-tree`` on the routed layout of commit
+69ee35b (the flow's SPEF, one session a corner). Latency includes the 5% late
+derate.
 
 .. list-table::
    :header-rows: 1
@@ -711,23 +711,27 @@ Latency includes the 5% late derate.
      - ``core_clk`` latency
      - ``core_clk`` skew
    * - ``SS_EOL``
-     - 272.3 to 312.9 ps
-     - 40.6 ps
+     - 293.2 to 339.8 ps
+     - 46.7 ps
    * - ``SS``
-     - 263.3 to 302.4 ps
-     - 39.1 ps
+     - 283.6 to 328.2 ps
+     - 44.6 ps
    * - ``TT``
-     - 201.3 to 232.0 ps
-     - 30.7 ps
+     - 216.9 to 252.5 ps
+     - 35.6 ps
    * - ``FF``
-     - 168.3 to 195.2 ps
-     - 26.9 ps
+     - 181.6 to 212.8 ps
+     - 31.2 ps
 
-The latency of ``pclk`` is below 110 ps, with under 2 ps of skew, at every
-corner. Figures read on the 400 um die of commit 36af7b9 were wrong, because
-nets there shared names with cells and the timer read 671 clock nets without
-parasitics. Repair after the tree and the ECO stage are described in *RXB
-fabric floorplan*, section Flow.
+The latency of ``pclk`` is below 114 ps, with under 4 ps of skew, at every
+corner. The tree builder balances each tap's tree alone; on the fenced
+floorplan one tap's tree came out a level shallower and 44 ps early (skew
+76.2 ps at ``SS_EOL``), so the flow puts buffers ahead of an earlier tap
+while its latest register is more than 20 ps ahead of the other tap's (two
+buffers here). Figures read on the 400 um die of commit 36af7b9 were wrong,
+because nets there shared names with cells and the timer read 671 clock nets
+without parasitics. Repair after the tree and the ECO stage are described in
+*RXB fabric floorplan*, section Flow.
 
 The balance of the port registers against the mean arrival was not measured
 separately; sign-off's hold checks at the ports pass on the layout of

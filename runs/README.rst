@@ -141,6 +141,26 @@ typical-only views. Sign-off figures are in the records below.
      - tightest spot 104%, off the edge (119% at the edge before)
      - 0
      - no slew fault by the flow's extraction (50 before)
+   * - fill with decap cells first (the same layout as 69a8266 through the
+       ECO stage)
+     - 7fbb5ee
+     - GDS, sign-off with --only placement, grid, lvs, power, ir, routing,
+       drc
+     - +41.8 routed
+     - 0
+     - +7.5
+     - not read
+     - 0
+     - 216,000 fill cells (about 1.4 million before); routing check 1,037 s
+   * - clock taps balanced by two buffers ahead of the earlier tap
+     - 69ee35b
+     - GDS, project checks
+     - +34.2 routed
+     - 0
+     - +6.2
+     - not read
+     - 0
+     - skew 46.7 ps, insertion 339.8 ps at SS_EOL (76.2 and 339.5 before)
 
 Records
 -------
@@ -315,3 +335,27 @@ Dispatch registers fenced (b960d7a, 69a8266)
    from 62 to 22 (most of them clock nets); the tightest spot is 104% at
    (186, 75) um; the flow's extraction shows no slew fault and routing is
    clean. Placed WNS +50.7 ps; ECO stage setup +41.8 ps, hold +7.5 ps.
+
+
+Decap fill (7fbb5ee)
+   The final stage filled the rows with FILLER and FILLERxp5 alone, about
+   1.4 million cells, and sign-off's routing check took over two hours on
+   them in the full run of 6d14c79. With DECAPx10 to DECAPx1 first, in each
+   Vt flavour (the filler placer fills beside each flavour with its own, and
+   stopped with DPL-0050 when only RVT fill was given), the same layout
+   holds 216,000 fill cells. ``signoff run signoff/rxb.toml --only
+   routing,lvs,drc,power,ir,placement,grid`` on it passed every check:
+   routing in 1,037 s, lvs, drc (207 windows, 2,068 s), power 145.0 mW, and
+   the static drop.
+
+Clock taps (69ee35b)
+   On the fenced layout ``make clock-tree`` read 263.3 to 339.5 ps at
+   ``SS_EOL``, a skew of 76.2 ps against the 80 ps limit. The tree builder
+   had grown tap 0's tree (8,053 sinks) four to five levels deep, 131.5 to
+   168.4 ps, and tap 1's (11,355 sinks) five to six, 173.8 to 212.1 ps, and
+   it balances each tap's tree alone. Buffers ahead of the earlier tap,
+   added while its latest register was more than 20 ps ahead by the
+   placement estimate, fixed it: two buffers gave 293.2 to 339.8 ps (skew
+   46.7 ps). A first try that matched the middles of the two ranges added
+   three and read 292.7 to 346.5 ps after routing (skew 53.8 ps), close to
+   the 350 ps insertion limit, so the flow matches the latest registers.
