@@ -14,8 +14,9 @@ list of instances.
 .. image:: layout.png
    :width: 800
 
-The picture shows the placed design on the 400 um die (``make picture`` at
-commit 65d94c3, drawn by ``scripts/picture.py`` from the placed DEF): cell
+The picture shows the placed design at the 440.64 um outline of RTL freeze
+(``make picture`` at commit 69ee35b, drawn by ``scripts/picture.py`` from the
+placed DEF): cell
 density in 4 um tiles from dark blue (under 20%) through green to red (over
 80%), macros in grey, the notch hatched and the pins in magenta.
 
@@ -254,8 +255,12 @@ Taps and fill
 offset by 25 um in every other row (``tapcell -distance 25``), and at both
 ends of every row piece. A cell is then within 25 um of a tap in its own row
 and within about 12.5 um of one in the row that shares each of its wells,
-against the kit's 30 um. The last stage fills the rows with ``FILLER`` and
-``FILLERxp5`` in all three Vt flavours.
+against the kit's 30 um. The last stage fills the rows with decap cells
+(``DECAPx10`` down to ``DECAPx1``) and then ``FILLER`` and ``FILLERxp5``, each
+in all three Vt flavours, since the filler placer fills beside each flavour
+with its own. On the layout of commit 69ee35b that is 216,762 fill cells;
+fill of ``FILLER`` and ``FILLERxp5`` alone came to about 1.4 million, on
+which sign-off's routing check took over two hours.
 
 Scan chains
 -----------
@@ -405,11 +410,13 @@ every slack is an estimate.
 The ECO stage's figures on this die came from an extraction that annotated
 only one of its two corners, so they overstate the slack.
 
-At the outline of RTL freeze the routed layout of commit 056e6b7 holds
-cells and macros on 45.8% of the L, routes with no router violations, and
-reads setup +48.3 ps and hold +8.2 ps by the ECO stage's extraction, now
-read once a corner. The full sign-off of the layout of commit 6d14c79, and
-what it found, is recorded in the runs.
+At the outline of RTL freeze the routed layout of commit 69ee35b holds
+107,032 standard cells (without taps and fill; 5.99% SLVT) and the 16
+macros on 45.1% of the L, routes with no router violation, and reads setup
++34.2 ps and hold +6.2 ps by the ECO stage's extraction, read once a corner,
+with no pin over the slew limit. Hold repair added 10,689 buffers after the
+tree, 2,227 on the global routes and 1,480 in the ECO stage. Its full
+sign-off is recorded in the runs.
 
 The clock tree's insertion and skew at every corner are given in *RXB fabric
 specification*, section Clock tree.
