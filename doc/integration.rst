@@ -49,7 +49,7 @@ block's clock insertion delay from its clock pin is at most 350 ps, with a
 skew of at most 80 ps. The chip's clock tree must reach the pin early by the
 insertion delay, so that the block's registers are balanced with the
 neighbours' registers. On the routed layout at the outline of RTL freeze
-(commit 056e6b7, ``make clock-tree`` with the flow's SPEF, 5% late derate
+(commit 69ee35b, ``make clock-tree`` with the flow's SPEF, 5% late derate
 included) the insertion delay of ``core_clk`` was:
 
 .. list-table::
@@ -59,19 +59,19 @@ included) the insertion delay of ``core_clk`` was:
      - Earliest register
      - Latest register
    * - ``SS_EOL``
-     - 272.3 ps
-     - 312.9 ps
+     - 293.2 ps
+     - 339.8 ps
    * - ``SS``
-     - 263.3 ps
-     - 302.4 ps
+     - 283.6 ps
+     - 328.2 ps
    * - ``TT``
-     - 201.3 ps
-     - 232.0 ps
+     - 216.9 ps
+     - 252.5 ps
    * - ``FF``
-     - 168.3 ps
-     - 195.2 ps
+     - 181.6 ps
+     - 212.8 ps
 
-``pclk`` was below 110 ps at every corner.
+``pclk`` was below 114 ps at every corner.
 ``core_rst_n`` and ``presetn`` are asynchronous, active low, and synchronized
 inside the block. A reset of either domain alone is allowed at any time, with
 the effects given in *RXB fabric interface*, section Resets.
