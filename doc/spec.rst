@@ -313,7 +313,11 @@ destinations (dispatch links first, then egress ports). Each destination
 registers, every cycle, the beat of the one source whose one-hot destination
 selects it. The multiplexer of each destination is placed next to that
 destination, so the band carries each source bus once. Only ``dst_valid`` and
-``dst_last`` are reset.
+``dst_last`` are reset. The layout keeps this only in part: on the placed
+design of commit 69ee35b the multiplexer and register of destination 7 stand
+at x = 250 to 286 um, between the band and the middle of the die, and its
+dispatch port's registers at x = 407 to 440 um carry the beat the rest of
+the way; the worst placed path into that register arrives at 890.8 ps.
 
 The dispatch port registers the beat once more and drives ``dsp_data``,
 ``dsp_valid`` and ``dsp_last``. It sends ``ret_credit`` with the first valid
