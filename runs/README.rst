@@ -161,6 +161,15 @@ typical-only views. Sign-off figures are in the records below.
      - not read
      - 0
      - skew 46.7 ps, insertion 339.8 ps at SS_EOL (76.2 and 339.5 before)
+   * - full sign-off with --record
+     - 69ee35b
+     - SIGNOFF PASS
+     - +129.8 (sign-off, SS_EOL)
+     - 0
+     - +6.9 (sign-off, FF)
+     - not read
+     - 0
+     - 16,153 um2 of cells, 64,753 synthesized cells, 144.9 mW
 
 Records
 -------
@@ -359,3 +368,25 @@ Clock taps (69ee35b)
    46.7 ps). A first try that matched the middles of the two ranges added
    three and read 292.7 to 346.5 ps after routing (skew 53.8 ps), close to
    the 350 ps insertion limit, so the flow matches the latest registers.
+
+Full sign-off of 69ee35b
+   ``signoff run signoff/rxb.toml --record -j 12`` (signoff 1.6d, patience
+   4) on the routed layout of commit 69ee35b gave SIGNOFF PASS: 28 checks
+   passed, none failed, and frozen, antenna, rebuilt, levels, faults and
+   record had nothing to judge (the run wrote its 20 figures to
+   runs/signoff.csv, the file that ``--record`` keeps). The run took 47
+   minutes, most of it in the timing audit of each mode (2,830 s); with
+   decap fill the routing check took 1,311 s and drc 1,524 s. It ran in a
+   copy of the checkout at that commit, whose files were compared equal to
+   the commit's, with the layout built there by ``make gds`` (stages up to
+   placement taken from the build of 7fbb5ee, whose inputs to those stages
+   are the same). Worst setup slack +129.8 ps (func, ``SS_EOL``), worst
+   hold slack +6.9 ps (func and shift, ``FF``), power 144.9 mW, electrical
+   17 of 17 items (no pin over the slew limit), clocks 20 of 20. The table
+   by mode and corner is in runs/excerpts/slack_69ee35b.txt, written by
+   ``scripts/slack_table.py`` from the run's report.json (seen to fail on a
+   report whose slack item has no figure), and the verdict lines in
+   runs/excerpts/signoff_69ee35b.txt. An earlier full run on the layout of
+   14498fe (taps not yet balanced) was stopped after 26 minutes, with every
+   check it had reported passing (slack, electrical, lvs, power and 15
+   more), once the balanced layout was ready.
