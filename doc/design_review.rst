@@ -194,14 +194,17 @@ to the architecture get the same review and add rows here.
      - Port registers are balanced to within 30 ps of the mean, and input
        registers are clocked no later than it.
      - sign-off slack (input hold at every corner, 48 items pass on the
-       routed layout of 6d14c79) and ``make clock-tree``
+       routed layouts of 6d14c79 and 69ee35b), sign-off's clocks check
+       (port registers within 12.2 ps of the mean on 69ee35b) and
+       ``make clock-tree``
    * - The 2% static drop is the whole budget between the supply and the
        cells. A block that uses all of it leaves none for the chip's grid.
      - low
      - The block's 2% is measured from its M9 pins, and the chip must keep
        its own drop to those pins within its own share.
      - sign-off's static drop: 4.96% on the layout of 6d14c79, then 1.92%
-       with the strengthened grid on the layout of 056e6b7
+       with the strengthened grid on the layout of 056e6b7, and 1.20% on
+       VDD and 1.43% on VSS on the layout of 69ee35b
    * - A processor that never returns a context keeps QUIET at 0, so a drain
        or a table clear never ends.
      - low

@@ -737,9 +737,10 @@ because nets there shared names with cells and the timer read 671 clock nets
 without parasitics. Repair after the tree and the ECO stage are described in
 *RXB fabric floorplan*, section Flow.
 
-The balance of the port registers against the mean arrival was not measured
-separately; sign-off's hold checks at the ports pass on the layout of
-6d14c79.
+Sign-off's clocks check measures the port registers against the mean
+arrival: on the layout of commit 69ee35b the farthest of the 2,739
+``core_clk`` port registers is 12.2 ps from the mean at ``SS_EOL``
+(``g_proc[5].u_dsp_port.dsp_data[13]``), within the 30 ps of this plan.
 
 Timing budgets
 --------------

@@ -387,6 +387,6 @@ Full sign-off of 69ee35b
    ``scripts/slack_table.py`` from the run's report.json (seen to fail on a
    report whose slack item has no figure), and the verdict lines in
    runs/excerpts/signoff_69ee35b.txt. An earlier full run on the layout of
-   14498fe (taps not yet balanced) was stopped after 26 minutes, with every
+   14498fe (taps not yet balanced) was stopped after about 27 minutes, with every
    check it had reported passing (slack, electrical, lvs, power and 15
    more), once the balanced layout was ready.

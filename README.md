@@ -25,60 +25,55 @@ review or a failing test.
 
 ## Targets and results
 
-Layout figures come from the routed layout of commit 6d14c79 and the full
-sign-off run on it (`signoff run signoff/rxb.toml`, record in
-`runs/README.rst`), unless a run is named. Timing is sign-off's, with
-extracted parasitics; paths through the macros rest on their typical-only
-views. Later commits change the flow for the misses of that run (clock
-root repeater, kept port buffers, ECO parasitics, power grid); no full
-sign-off has run on them yet.
+Layout figures come from the routed layout of commit 69ee35b and the full
+sign-off run on it (`signoff run signoff/rxb.toml --record`, SIGNOFF PASS,
+record in `runs/README.rst`, figures in `runs/signoff.csv`), unless a run
+is named. Later commits change only documents, records and the script that
+tabulates the slack. Timing is sign-off's, with extracted parasitics; paths
+through the macros rest on their typical-only views.
 
 | Target | Goal | Result | Status |
 | --- | --- | --- | --- |
 | workload dispatch rate | at least 0.9 | 0.932 (bench, LOOKAHEAD 4) | met |
 | recirculated share | 0.45 to 0.55 | 0.500 | met |
 | uncontended recirculation | at most 9 cycles | 9 | met |
-| setup and hold, func and shift, SS SS_EOL TT FF | no violation | 48 of 48 items pass; worst setup +59.6 ps, worst hold +4.6 ps | met |
-| clock skew | at most 80 ps | 37.2 ps at SS_EOL, 26.4 ps at FF (`make clock-tree`); 40.6 ps at SS_EOL on the layout of 056e6b7 | met |
-| clock insertion | at most 350 ps | 291.2 ps at SS_EOL; 312.9 ps on the layout of 056e6b7 | met |
+| setup and hold, func and shift, SS SS_EOL TT FF | no violation | 48 of 48 items pass; worst setup +129.8 ps (func, SS_EOL), worst hold +6.9 ps (FF) | met |
+| slew limit 120 ps on data, capacitance, fanout, port buffers | no violation | electrical 17 of 17 items pass | met |
+| clock skew | at most 80 ps | 46.7 ps at SS_EOL, 31.2 ps at FF (`make clock-tree`); port registers within 12.2 ps of the mean arrival (sign-off's clocks check) | met |
+| clock insertion | at most 350 ps | 339.8 ps at SS_EOL | met |
 | clock trunk layers | M6 and M7 only, leaves M2 to M5 | no trunk wire below M6 (`make clock-layers`) | met |
-| placed setup WNS at SS_EOL (scan_en at 0) | no worse than -56 ps | -133.6 ps, TNS -258.3 ps, one crossbar path (056e6b7); -30.8 ps at the 400 um outline | open at this outline |
-| utilisation over the L | 46% | 45.6% routed (110,042 cells and 16 macros) | met |
-| SLVT share | at most 25% | 6.70% of the final netlist's cells | met |
-| static IR drop | at most 2% | 4.96% on VDD, 5.04% on VSS on 6d14c79; 1.92% (13.4 mV) at 146 mW on the layout of 056e6b7 (`--only power,ir`) | met on 056e6b7 |
+| placed setup WNS at SS_EOL (scan_en at 0) | no worse than -56 ps | +50.7 ps, TNS 0 (placement stage of 69ee35b) | met |
+| utilisation over the L | 46% | 45.1% routed (107,032 cells and 16 macros) | met |
+| SLVT share | at most 25% | 5.99% of the final netlist's cells | met |
+| static IR drop | at most 2% | 1.20% (8.4 mV) on VDD, 1.43% (10.0 mV) on VSS at 144.9 mW | met |
 | mutants | 26 of 30, control 14 of 20 | 26 of 30, 20 of 20 | met |
 | coverage | 90% of lines and branches | 100% and 100%, one exclusion | met |
 | scan shift through 24 chains | every chain passes | passes (`make scan-shift`) | met |
 | four-state from reset | no control output unknown | passes (`make fourstate`) | met |
-| slew limit 120 ps on data | no pin over | 28 pins over on 6d14c79, worst 242 ps; 50 pins up to 304 ps by the flow on 056e6b7 | open |
-| routing, DRC, LVS, grid, macros, placement, equivalence, gate simulation, clocks, SDC | pass | pass on 6d14c79 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL on 6d14c79: structure and crossings (configuration, mended and passing with `--only`), electrical, ir, record | open |
+| routing, DRC, LVS, grid, macros, placement, equivalence, gate simulation, clocks, SDC, crossings, structure | pass | pass | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | met |
 
 ## Closed and open
 
 Closed: specification, interface, model checking (`make model`), RTL,
 testbench with twelve runs and the reference model, constraints for `func`
-and `shift`, the `SS_EOL` Liberty, synthesis, floorplan, power grid, scan
-swap and 24 chains, placement, the clock tree with its own trunk, routing,
-an ECO stage, fill, GDS, hand-off views (`make views`) and the project's
-own checks.
+and `shift`, the `SS_EOL` Liberty, synthesis, floorplan with the dispatch
+registers fenced above their return buffers, power grid, scan swap and 24
+chains, placement with setup repair, the clock tree with its own trunk and
+balanced taps, routing, an ECO stage, decap fill, GDS, hand-off views
+(`make views`, written for the layout of 69ee35b: abstract LEF, a timing
+model at each corner from a session of its own, netlist, SPEF, SDC and
+GDS), the project's own checks, and the full sign-off of the routed
+layout, which passes. `signoff/pending` is empty.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open:
 
-- Slew: 28 pins over the 120 ps limit on 6d14c79. After the ECO
-  extraction fix, the flow's own extraction still shows 50 pins up to
-  304 ps on the layout of 056e6b7, on port nets of the dispatch links whose
-  pins lie over the return macros along the bottom edge.
-- Placed timing at the outline of RTL freeze: WNS -133.6 ps on one
-  crossbar path against the -56 ps placement target; routed timing meets.
-- Record: the only full run (6d14c79) was made without `--record`, so
-  `runs/signoff.csv` has no row.
-
-The layout of 056e6b7 (flow as at HEAD) has been read by sign-off's power
-and IR checks and by the project's checks (all pass), but no full sign-off
-run has been made on it.
-
-The design is therefore not signed off.
+- The plan places each crossbar destination's multiplexer next to its
+  destination; the layout keeps this only in part (*RXB fabric
+  specification*, section Crossbar, dispatch ports and egress ports).
+- Clock insertion at `SS_EOL` is 339.8 ps, 10.2 ps under its limit.
+- The placement target is met by setup repair in the placement stage,
+  not by RTL changes; the RTL has been frozen since ac52192.
 
 ## Tools and commands
 
