@@ -344,6 +344,10 @@ Dispatch registers fenced (b960d7a, 69a8266)
    from 62 to 22 (most of them clock nets); the tightest spot is 104% at
    (186, 75) um; the flow's extraction shows no slew fault and routing is
    clean. Placed WNS +50.7 ps; ECO stage setup +41.8 ps, hold +7.5 ps.
+   The worst placed endpoints with scan_en at 0 are now
+   g_arr[0].u_arr_lane.ready (+50.7 ps, from the arrival port's tvalid)
+   and u_alloc.favour[69] (+57.8 ps); u_xbar.dst_data[926], the worst
+   before, arrives at 890.8 ps (``build/flow/6_place.func_ends.rpt``).
 
 
 Decap fill (7fbb5ee)
