@@ -9,7 +9,7 @@ MACRO_LIBS = $(KIT_LIB_DIR)/fakeram7_64x256.lib $(KIT_LIB_DIR)/fakeregfile_128x6
 CELL_LIBS = $(sort $(wildcard $(EOL_LIB_DIR)/*_LVT_*.lib)) $(sort $(wildcard $(EOL_LIB_DIR)/*_RVT_*.lib)) \
             $(sort $(wildcard $(EOL_LIB_DIR)/*_SLVT_*.lib))
 
-.PHONY: eol-lib synth eqcheck equiv-place
+.PHONY: eol-lib synth eqcheck equiv-place equiv-final
 
 # end-of-life liberty
 eol-lib: $(EOL_LIB_DIR)/derived.txt
@@ -80,3 +80,17 @@ $(PLACE_EQ_DIR)/job.yaml: tools/eqcheck_place.yaml.in $(EOL_LIB_DIR)/derived.txt
 equiv-place: $(PLACE_EQ_DIR)/ref.v $(PLACE_EQ_DIR)/rxb.v $(PLACE_EQ_DIR)/job.yaml
 	cd $(realpath $(RESULTS_DIR)/..) && timeout $$(( $(PLACE_EQ_BUDGET) + 120 )) \
 	  eqcheck --config $$(realpath --relative-to=. $(realpath $(PLACE_EQ_DIR)))/job.yaml
+
+# equivalence of the routed netlist with the rtl
+# as for the placed netlist, once the clock tree's clock-gate copies are
+# merged back into their originals, each copy shown first to take the same
+# clock, enable and test enable through buffers and inverters alone. with
+# the copies left in, eqcheck found no partner for them and gave no answer
+# in three runs of 1,200 s, the second with cloned_gates: allow and the
+# third with clock_gates: as_enables as well
+FINAL_EQ_DIR ?= $(RESULTS_DIR)/eq_final
+
+equiv-final:
+	mkdir -p $(FINAL_EQ_DIR)
+	python3 scripts/merge_gate_copies.py $(RESULTS_DIR)/11_final.v --top rxb --out $(FINAL_EQ_DIR)/11_final_merged.v
+	$(MAKE) equiv-place PLACE_NETLIST=$(FINAL_EQ_DIR)/11_final_merged.v PLACE_EQ_DIR=$(FINAL_EQ_DIR)
