@@ -145,7 +145,7 @@ test: place
 # sign-off of the routed layout, with the project's own checks beside it
 # each check runs even when another fails, and any failure fails the target
 signoff: $(GDS)
-	$(MAKE) -k signoff-run fourstate scan-shift clock-layers clock-tree vt-final check-final \
+	$(MAKE) -k signoff-run fourstate scan-shift clock-layers clock-tree vt-final check-final equiv-final \
 	  NETLIST=$(FINAL_NETLIST) DEF=$(FINAL_DEF) CLOCK_TREE_DESIGN=$(FINAL_DEF) SPEF=$(FLOW)/11_final.spef
 
 signoff-run:

@@ -394,3 +394,18 @@ Full sign-off of 69ee35b
    14498fe (taps not yet balanced) was stopped after about 27 minutes, with every
    check it had reported passing (slack, electrical, lvs, power and 15
    more), once the balanced layout was ready.
+
+Equivalence of the routed netlist (69ee35b)
+   The job of ``make equiv-place`` on the routed netlist of 69ee35b (scan
+   outputs taken off, scan_en at 0) gave no answer in 1,200 s: its 584
+   clock-gate copies from the clock tree stage found no partner among the
+   RTL's gates, and 632 registers stayed unpaired. The same with
+   ``cloned_gates: allow``, and then with ``clock_gates: as_enables`` as
+   well, gave no answer either (three runs of 14 minutes). With the copies
+   merged back into their originals by ``scripts/merge_gate_copies.py``,
+   which first shows that each copy takes the same clock, enable and test
+   enable as its original through buffers and inverters alone (it stops
+   with exit 1 on a copy whose enable was moved to another net), eqcheck
+   proved the netlist equal to the RTL in 16 s (``make equiv-final``,
+   EQUIVALENT, exit 0). The proof covers the copies only through that
+   structural check.

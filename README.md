@@ -51,6 +51,7 @@ through the macros rest on their typical-only views.
 | scan shift through 24 chains | every chain passes | passes (`make scan-shift`) | met |
 | four-state from reset | no control output unknown | passes (`make fourstate`) | met |
 | routing, DRC, LVS, grid, macros, placement, equivalence, gate simulation, clocks, SDC, crossings, structure | pass | pass | met |
+| routed netlist equal to the RTL (eqcheck, scan_en at 0) | proved | EQUIVALENT after the clock-gate copies are merged back (`make equiv-final`) | met |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | met |
 
 ## Closed and open
@@ -63,8 +64,9 @@ chains, placement with setup repair, the clock tree with its own trunk and
 balanced taps, routing, an ECO stage, decap fill, GDS, hand-off views
 (`make views`, written for the layout of 69ee35b: abstract LEF, a timing
 model at each corner from a session of its own, netlist, SPEF, SDC and
-GDS), the project's own checks, and the full sign-off of the routed
-layout, which passes. `signoff/pending` is empty.
+GDS), the project's own checks with the routed netlist's equivalence, and
+the full sign-off of the routed layout, which passes. `signoff/pending` is
+empty.
 
 Open:
 
