@@ -28,8 +28,9 @@ review or a failing test.
 Layout figures come from the routed layout of commit 69ee35b and the full
 sign-off run on it (`signoff run signoff/rxb.toml --record`, SIGNOFF PASS,
 record in `runs/README.rst`, figures in `runs/signoff.csv`), unless a run
-is named. Later commits change only documents, records and the script that
-tabulates the slack. Timing is sign-off's, with extracted parasitics; paths
+is named. Later commits change no input of the layout: they add documents,
+records, the script that tabulates the slack and the routed netlist's
+equivalence job. Timing is sign-off's, with extracted parasitics; paths
 through the macros rest on their typical-only views.
 
 | Target | Goal | Result | Status |
