@@ -237,6 +237,12 @@ clock_tree_synthesis -clk_nets $tap_nets \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -max_skew 40 -max_slew 60 -apply_ndr none
 
+# a register's or macro's clock pin
+proc is_sink {term} {
+  set master [[$term getInst] getMaster]
+  return [expr {[$master isBlock] || [regexp {^(DFF|SDF)} [$master getName]]}]
+}
+
 # balance of the taps
 # the tree builder balances each tap's tree alone, so a tap whose tree came
 # out with a level fewer reaches its registers earlier (on the fenced
@@ -257,8 +263,7 @@ proc tap_sink_pins {tap_net} {
         continue
       }
       set inst [$term getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [regexp {^(DFF|SDF)} [$master getName]]} {
+      if {[is_sink $term]} {
         lappend pins "[$inst getName]/[[$term getMTerm] getName]"
       } else {
         foreach output [$inst getITerms] {
@@ -337,11 +342,6 @@ source flow/supply.tcl
 detailed_placement
 
 # clock network
-proc is_sink {term} {
-  set master [[$term getInst] getMaster]
-  return [expr {[$master isBlock] || [regexp {^(DFF|SDF)} [$master getName]]}]
-}
-
 proc clock_nets {} {
   set nets {}
   set queue [lmap clock {core_clk pclk} {[[ord::get_db_block] findBTerm $clock] getNet}]
