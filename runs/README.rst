@@ -409,3 +409,11 @@ Equivalence of the routed netlist (69ee35b)
    proved the netlist equal to the RTL in 16 s (``make equiv-final``,
    EQUIVALENT, exit 0). The proof covers the copies only through that
    structural check.
+
+Layout of the commits after 69ee35b
+   The clock tree stage was tidied after the sign-off (the tap balance
+   calls the stage's own sink test). Stages 7 to 11 were built again from
+   it, on the placement of 69ee35b: the final DEF and netlist are
+   byte-identical to the signed-off ones, and KLayout's layout compare
+   finds the GDS identical (the stream's timestamps differ). The sign-off
+   of 69ee35b therefore stands for the later commits' layout.
