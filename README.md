@@ -28,9 +28,10 @@ review or a failing test.
 Layout figures come from the routed layout of commit 69ee35b and the full
 sign-off run on it (`signoff run signoff/rxb.toml --record`, SIGNOFF PASS,
 record in `runs/README.rst`, figures in `runs/signoff.csv`), unless a run
-is named. Later commits change no input of the layout: they add documents,
-records, the script that tabulates the slack and the routed netlist's
-equivalence job. Timing is sign-off's, with extracted parasitics; paths
+is named. Later commits add documents, records, the script that tabulates
+the slack and the routed netlist's equivalence job, and tidy the clock tree
+stage (75386ed), after which the rebuilt layout's DEF and netlist are
+byte-identical to those of 69ee35b (record in `runs/README.rst`). Timing is sign-off's, with extracted parasitics; paths
 through the macros rest on their typical-only views.
 
 | Target | Goal | Result | Status |
