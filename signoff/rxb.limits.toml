@@ -107,6 +107,13 @@ max = 0.55
 figure = "bench_uncontended_recirc_cycles"
 max = 9
 
+# outline fixed at RTL freeze: a 440.64 x 220.32 um bounding box, 2:1, with
+# the notch at the top right; the L is 46% utilized
+[[goal]]
+figure = "die_area_um2"
+min = 97070
+max = 97095
+
 [limits]
 ir_drop_pct = 2
 
