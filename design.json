@@ -51,7 +51,8 @@
       "tb/models/ICGx1_ASAP7_75t_R.sv",
       "tb/rxb_tb_pkg.sv",
       "tb/rxb_tb_models.sv",
-      "tb/rxb_tb.sv"
+      "tb/rxb_tb.sv",
+      "tb/rxb_tb_macro_clock.sv"
     ],
     "inc": [],
     "data": [

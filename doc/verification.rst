@@ -123,6 +123,10 @@ checks hold in every run.
    * - A run that stops making progress for 20,000 cycles with contexts
        held, or runs past its cycle limit, fails.
      - watchdog
+   * - Every clock pin of every SRAM and register-file macro rises only
+       while ``core_clk`` is high. The check is bound to the macro models,
+       so it holds on the RTL and on every netlist.
+     - *RXB fabric specification*, Clocks, resets and modes
 
 Runs
 ----
@@ -272,7 +276,7 @@ From the project's root, with Verilator (four build jobs at most):
 ``FILES.f`` lists the RTL files in the order of ``design.json``, then
 ``tb/models/fakeram7_64x256.sv``, ``tb/models/fakeregfile_128x64.sv``,
 ``tb/models/ICGx1_ASAP7_75t_R.sv``, ``tb/rxb_tb_pkg.sv``,
-``tb/rxb_tb_models.sv`` and ``tb/rxb_tb.sv``. The sign-off runs every run of
+``tb/rxb_tb_models.sv``, ``tb/rxb_tb.sv`` and ``tb/rxb_tb_macro_clock.sv``. The sign-off runs every run of
 ``design.json`` with ``signoff run signoff/rxb.toml --only design,bench``.
 The same file list runs in the four-state simulator, whose command is kept
 with the tools.
@@ -419,6 +423,11 @@ that had survived there.
      - core_reset
      - after a short reset the lane sends the rest of a context and
        ``dsp_valid`` rises during the sweep
+   * - 14: write clock of table bank 2 inverted
+     - every run
+     - the bank's write clock rises while ``core_clk`` is low, which the
+       clock check bound to every macro clock pin reports from the first
+       cycle
 
 Four mutants of the draw over all modules survive. No run changes an output
 with any of them, and each is unreachable or has no effect at the ports, for
@@ -436,11 +445,6 @@ the reasons below.
        Four window entries, the staged entry and the head also hold slots,
        so the queue never holds more than 58 entries (the largest count in
        any run was 58, seen in a scratch copy).
-   * - 14: write clock of table bank 2 inverted
-     - The write then lands at the falling edge of the execute cycle instead
-       of the next rising edge. Only a read at that edge can tell, and it
-       either takes the forwarded count (same count) or uses another field
-       of the word, which the masked write leaves alone.
    * - 17: return lane 7 always favouring dispatch link 1, in the pick of
        link 1 among favouring return lanes
      - That pick is used only when some source favours link 1 and no arrival
