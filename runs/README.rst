@@ -319,7 +319,7 @@ Setup repair at placement (71706ce)
    with scan_en held at 0 as in functional operation (the shift paths keep
    scan_en free for the repairs after the clock tree). It removed 8,397
    buffers, inserted 3,334 and resized 42,284 cells, and took the placed
-   WNS to +42.2 ps with TNS 0 (area -0.9%). eqcheck proved the placed
+   WNS to +42.2 ps with TNS 0 (area -0.9%). The equivalence checker proved the placed
    netlist equal to the RTL with scan_en at 0 (``make equiv-place``). The
    routed layout of this commit left one short at the bottom corner of
    return buffer 3, where a return pin stood at the macro edge.
@@ -405,7 +405,7 @@ Equivalence of the routed netlist (69ee35b)
    merged back into their originals by ``scripts/merge_gate_copies.py``,
    which first shows that each copy takes the same clock, enable and test
    enable as its original through buffers and inverters alone (it stops
-   with exit 1 on a copy whose enable was moved to another net), eqcheck
+   with exit 1 on a copy whose enable was moved to another net), the equivalence checker
    proved the netlist equal to the RTL in 16 s (``make equiv-final``,
    EQUIVALENT, exit 0). The proof covers the copies only through that
    structural check.

@@ -53,7 +53,7 @@ through the macros rest on their typical-only views.
 | scan shift through 24 chains | every chain passes | passes (`make scan-shift`) | met |
 | four-state from reset | no control output unknown | passes (`make fourstate`) | met |
 | routing, DRC, LVS, grid, macros, placement, equivalence, gate simulation, clocks, SDC, crossings, structure | pass | pass | met |
-| routed netlist equal to the RTL (eqcheck, scan_en at 0) | proved | EQUIVALENT after the clock-gate copies are merged back (`make equiv-final`) | met |
+| routed netlist equal to the RTL (equivalence checker, scan_en at 0) | proved | EQUIVALENT after the clock-gate copies are merged back (`make equiv-final`) | met |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | met |
 
 ## Closed and open
