@@ -159,10 +159,11 @@ check-final:
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # picture for the documents
+# doc/layout.png is committed; make picture redraws it from the final DEF
 picture: doc/layout.png
 
-doc/layout.png: $(FLOW)/6_place.odb scripts/picture.py scripts/check_floorplan.py
-	python3 scripts/picture.py --def $(PLACED_DEF) --out $@ --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+doc/layout.png: $(FLOW)/11_final.odb scripts/picture.py scripts/clock_layers.py
+	python3 scripts/picture.py --def $(FINAL_DEF) --out $@ --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 clean:
 	rm -rf build/*

@@ -1,110 +1,241 @@
 #!/usr/bin/env python3
-"""Draw a placed DEF of the RXB fabric as a small PNG: cell density, macros, pins and notch."""
+"""Draw a routed DEF as a small PNG: outline, macros, cell density and the clock wires on M6 and M7."""
 
 import argparse
 import os
+import re
 import sys
+import time
 
 import klayout.db as db
 import klayout.lay as lay
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import box_of, read_def, read_lefs  # noqa: E402
+from clock_layers import DefError, Design, Lef, wire_segments  # noqa: E402
 
+FILL = ("FILLER", "DECAP", "TAPCELL")
 TILE = 4.0
-DENSITY_CLASSES = [0.2, 0.4, 0.6, 0.8, 10.0]
-DENSITY_COLOURS = [0x1b2a49, 0x2e6f95, 0x4fb286, 0xe3c567, 0xd1495b]
-MACRO_COLOUR = 0x9aa5b1
-NOTCH_COLOUR = 0x555555
-PIN_COLOUR = 0xff00ff
-OUTLINE_COLOUR = 0xffffff
+DENSITY_CLASSES = [0.15, 0.3, 0.45, 0.6, 10.0]
+DENSITY_COLOURS = [0xeef2f5, 0xdfe7ee, 0xcbd9e4, 0xb4c8d8, 0x9bb5ca]
+MACRO_COLOURS = [0x5b6b7f, 0x8c6d4f, 0x4f7f6b]
+TRUNK_COLOURS = {"M6": 0xe66100, "M7": 0x7b2cbf}
+BACKGROUND = 0xffffff
+CORE_COLOUR = 0xfafafa
+LINE_COLOUR = 0x2b2b2b
+CLOCK = re.compile(r"\+\s*USE\s+CLOCK\b")
+RECT = re.compile(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+POINT = re.compile(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+
+
+# design name, die area and blockages on top of the clock layer reader
+class RoutedDesign(Design):
+    def read(self, path):
+        self.name = "design"
+        self.die = []
+        self.blockages = []
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words[:1] == ["DESIGN"] and len(words) > 1:
+                    self.name = words[1]
+                elif words[:1] == ["DIEAREA"]:
+                    self.die = [(int(x), int(y)) for x, y in POINT.findall(line)]
+                elif words[:1] == ["BLOCKAGES"]:
+                    for statement in self.statements(handle):
+                        hard = not re.search(r"\+\s*(SOFT|PARTIAL)\b", statement)
+                        kind = "placement" if statement.split()[1] == "PLACEMENT" else "routing"
+                        for rect in RECT.findall(statement):
+                            self.blockages.append((kind, hard, tuple(int(value) for value in rect)))
+                elif words[:1] == ["NETS"]:
+                    break
+        if len(self.die) < 2:
+            raise DefError("no DIEAREA")
+        super().read(path)
+
+
+def collect(design, wire_width):
+    units = design.units
+    found = {}
+
+    # outline less the hard placement blockages
+    if len(design.die) == 2:
+        die = db.Region(db.Box(*design.die[0], *design.die[1]))
+    else:
+        die = db.Region(db.Polygon([db.Point(x, y) for x, y in design.die]))
+    cut = db.Region()
+    for kind, hard, rect in design.blockages:
+        if kind == "placement" and hard:
+            cut.insert(db.Box(*rect))
+    found["die"] = die.bbox()
+    found["notch"] = (cut & die).bbox()
+    found["outline"] = die - cut
+
+    # macros and cell area per tile
+    missing = set()
+    macros = {}
+    tile = round(TILE * units)
+    area = {}
+    for name, (master, _) in design.components.items():
+        if master not in design.lef.size:
+            missing.add(master)
+            continue
+        box = design.instance_box(name)
+        if box is None or master.startswith(FILL):
+            continue
+        if master in design.lef.block:
+            macros.setdefault(master, []).append(box)
+            continue
+        key = ((box[0] + box[2]) // 2 // tile, (box[1] + box[3]) // 2 // tile)
+        area[key] = area.get(key, 0) + (box[2] - box[0]) * (box[3] - box[1])
+    if missing:
+        raise DefError(f"no LEF for {len(missing)} masters, such as {sorted(missing)[:3]}")
+    if not macros:
+        raise DefError("no placed macros (LEF CLASS BLOCK)")
+    if len(macros) > len(MACRO_COLOURS):
+        raise DefError(f"{len(macros)} macro masters, colours for {len(MACRO_COLOURS)}")
+    found["macros"] = macros
+
+    tiles = [db.Region() for _ in DENSITY_CLASSES]
+    for (column, row), covered in area.items():
+        share = covered / tile ** 2
+        level = next(index for index, limit in enumerate(DENSITY_CLASSES) if share < limit)
+        tiles[level].insert(db.Box(column * tile, row * tile, (column + 1) * tile, (row + 1) * tile))
+    found["tiles"] = [region & found["outline"] for region in tiles]
+
+    # clock wires on the trunk layers
+    half = round(wire_width * units / 2)
+    wires = {name: [] for name in TRUNK_COLOURS}
+    lengths = {name: 0 for name in TRUNK_COLOURS}
+    nets = {name: set() for name in TRUNK_COLOURS}
+    for net, tail in design.wiring.items():
+        if not CLOCK.search(tail):
+            continue
+        segments, _, _ = wire_segments(net, tail, design)
+        for name, xa, ya, xb, yb in segments:
+            if name not in TRUNK_COLOURS:
+                continue
+            wires[name].append(db.Box(min(xa, xb) - half, min(ya, yb) - half, max(xa, xb) + half, max(ya, yb) + half))
+            lengths[name] += abs(xb - xa) + abs(yb - ya)
+            nets[name].add(net)
+    for name in TRUNK_COLOURS:
+        if not wires[name]:
+            raise DefError(f"no clock wire (USE CLOCK net) on {name}")
+    found["wires"] = wires
+    found["lengths"] = {name: length / units for name, length in lengths.items()}
+    found["nets"] = {name: len(members) for name, members in nets.items()}
+    return found
+
+
+def draw(design, found, out, width, height, wire_width):
+    units = design.units
+    layout = db.Layout()
+    layout.dbu = 1.0 / units
+    top = layout.create_cell(design.name)
+    layers = {}
+
+    def shapes(name):
+        if name not in layers:
+            layers[name] = layout.layer(len(layers) + 1, 0)
+        return top.shapes(layers[name])
+
+    # layout
+    shapes("core").insert(found["outline"])
+    for level, region in enumerate(found["tiles"]):
+        shapes(f"density{level}").insert(region)
+    for master, boxes in sorted(found["macros"].items()):
+        for box in boxes:
+            shapes(master).insert(db.Box(*box))
+    for name, boxes in found["wires"].items():
+        for box in boxes:
+            shapes(name).insert(box)
+    shapes("outline").insert(found["outline"])
+
+    # legend in the notch, or at the top right of a die without one
+    die = found["die"].to_dtype(layout.dbu)
+    corner = found["notch"].to_dtype(layout.dbu) if not found["notch"].empty() else die
+    left = corner.left + 8.0
+    y = corner.top - 12.0
+    shapes("text").insert(db.DText(f"{design.name} routed, {die.width():.2f} x {die.height():.2f} um",
+                                   db.DTrans(db.DVector(left, y))))
+    y -= 4.0
+    entries = [(name, f"clock {name}  {found['lengths'][name]:,.0f} um, {found['nets'][name]} nets")
+               for name in TRUNK_COLOURS]
+    entries += [(master, f"{master} ({len(boxes)})") for master, boxes in sorted(found["macros"].items())]
+    entries.append(("density", f"cell density, {TILE:g} um tiles"))
+    for key, label in entries:
+        y -= 9.0
+        if key in TRUNK_COLOURS:
+            shapes(key).insert(db.DBox(left, y + 2.0, left + 12.0, y + 2.0 + wire_width))
+        elif key == "density":
+            for level in range(len(DENSITY_CLASSES)):
+                shapes(f"density{level}").insert(db.DBox(left + level * 2.4, y, left + (level + 1) * 2.4, y + 5.0))
+        else:
+            shapes(key).insert(db.DBox(left, y, left + 12.0, y + 5.0))
+        shapes("text").insert(db.DText(label, db.DTrans(db.DVector(left + 16.0, y))))
+
+    # render
+    view = lay.LayoutView()
+    view.set_config("background-color", f"#{BACKGROUND:06x}")
+    view.set_config("grid-visible", "false")
+    view.set_config("text-font", "0")
+    view.set_config("default-font-size", "0")
+    view.set_config("text-color", f"#{LINE_COLOUR:06x}")
+    index = view.show_layout(layout, False)
+    view.max_hier()
+    view.clear_layers()
+
+    def style(name, fill, frame=None, pattern=0, line=1):
+        properties = lay.LayerPropertiesNode()
+        properties.source = f"{layout.get_info(layers[name]).layer}/0@{index + 1}"
+        properties.fill_color = fill
+        properties.frame_color = fill if frame is None else frame
+        properties.dither_pattern = pattern
+        properties.width = line
+        view.insert_layer(view.end_layers(), properties)
+
+    style("core", CORE_COLOUR)
+    for level, colour in enumerate(DENSITY_COLOURS):
+        style(f"density{level}", colour)
+    for master, colour in zip(sorted(found["macros"]), MACRO_COLOURS):
+        style(master, colour, frame=LINE_COLOUR)
+    for name, colour in TRUNK_COLOURS.items():
+        style(name, colour)
+    style("outline", LINE_COLOUR, pattern=1, line=2)
+    # text takes the text colour; its layer takes the background so that
+    # the origin mark of each text does not show
+    style("text", BACKGROUND)
+    margin = 3.0
+    view.zoom_box(db.DBox(die.left - margin, die.bottom - margin, die.right + margin, die.top + margin))
+    view.save_image_with_options(out, width, height, 0, 2, 0, db.DBox(), False)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then cell and macro LEFs")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--width", type=int, default=800)
+    parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--height", type=int, default=450)
+    parser.add_argument("--wire-width", type=float, default=1.0, help="um, drawn width of a clock wire")
     args = parser.parse_args()
 
-    macros, _ = read_lefs(args.lef)
-    design = read_def(args.def_file)
-    x0, y0, x1, y1 = design["die"]
+    started = time.time()
+    try:
+        for path in [args.def_file] + args.lef:
+            if not os.path.isfile(path):
+                raise DefError(f"{path} does not exist")
+        design = RoutedDesign(args.def_file, Lef(args.lef))
+        found = collect(design, args.wire_width)
+    except DefError as error:
+        sys.exit(f"picture: error: {args.def_file}: {error}")
+    except (ValueError, IndexError) as error:
+        sys.exit(f"picture: error: {args.def_file}: cannot read ({error})")
+    draw(design, found, args.out, args.width, args.height, args.wire_width)
 
-    layout = db.Layout()
-    layout.dbu = 0.001
-    top = layout.create_cell("rxb")
-    density_layers = [layout.layer(10 + index, 0) for index in range(len(DENSITY_CLASSES))]
-    macro_layer = layout.layer(1, 0)
-    notch_layer = layout.layer(2, 0)
-    pin_layer = layout.layer(3, 0)
-    outline_layer = layout.layer(4, 0)
-
-    def box(rect):
-        return db.DBox(*rect)
-
-    # cell density in tiles
-    columns = int((x1 - x0) / TILE) + 1
-    rows = int((y1 - y0) / TILE) + 1
-    area = [[0.0] * columns for _ in range(rows)]
-    for master, place in design["components"].values():
-        if place is None or master not in macros:
-            continue
-        width, height = macros[master]["size"]
-        rect = box_of(place, (width, height))
-        if master.startswith("fake"):
-            top.shapes(macro_layer).insert(box(rect))
-            continue
-        column = int(((rect[0] + rect[2]) / 2 - x0) / TILE)
-        row = int(((rect[1] + rect[3]) / 2 - y0) / TILE)
-        area[min(row, rows - 1)][min(column, columns - 1)] += width * height
-    for row in range(rows):
-        for column in range(columns):
-            share = area[row][column] / (TILE * TILE)
-            if share <= 0:
-                continue
-            level = next(index for index, limit in enumerate(DENSITY_CLASSES) if share < limit)
-            tile = (x0 + column * TILE, y0 + row * TILE, x0 + (column + 1) * TILE, y0 + (row + 1) * TILE)
-            top.shapes(density_layers[level]).insert(box(tile))
-
-    # notch, pins and outline
-    for kind, layer, soft, rect in design["blockages"]:
-        if kind == "placement" and not soft:
-            top.shapes(notch_layer).insert(box(rect))
-    for pin in design["pins"].values():
-        if "place" not in pin:
-            continue
-        x, y, _ = pin["place"]
-        top.shapes(pin_layer).insert(db.DBox(x - 0.4, y - 0.4, x + 0.4, y + 0.4))
-    top.shapes(outline_layer).insert(db.DBox(x0, y0, x1, y1))
-
-    view = lay.LayoutView()
-    view.set_config("background-color", "#000000")
-    view.set_config("grid-visible", "false")
-    index = view.show_layout(layout, False)
-    view.max_hier()
-
-    def style(layer, colour, pattern=0, frame=None):
-        properties = lay.LayerPropertiesNode()
-        properties.source = f"{layout.get_info(layer).layer}/0@{index + 1}"
-        properties.fill_color = colour
-        properties.frame_color = frame if frame is not None else colour
-        properties.dither_pattern = pattern
-        properties.width = 1
-        view.insert_layer(view.end_layers(), properties)
-
-    view.clear_layers()
-    for layer, colour in zip(density_layers, DENSITY_COLOURS):
-        style(layer, colour)
-    style(macro_layer, MACRO_COLOUR, frame=0xffffff)
-    style(notch_layer, NOTCH_COLOUR, pattern=5)
-    style(pin_layer, PIN_COLOUR)
-    style(outline_layer, OUTLINE_COLOUR, pattern=1)
-    view.zoom_box(db.DBox(x0 - 2, y0 - 2, x1 + 2, y1 + 2))
-    height = int(args.width * (y1 - y0 + 4) / (x1 - x0 + 4))
-    view.save_image(args.out, args.width, height)
-    print(f"picture: {args.out}, {args.width} x {height} px, tiles of {TILE} um")
+    trunk = ", ".join(f"{name} {found['lengths'][name]:.0f} um on {found['nets'][name]} nets" for name in TRUNK_COLOURS)
+    macros = sum(len(boxes) for boxes in found["macros"].values())
+    print(f"picture: {args.out}, {args.width} x {args.height} px, {macros} macros, clock wires {trunk} "
+          f"({time.time() - started:.0f} s)")
 
 
 if __name__ == "__main__":
