@@ -3,6 +3,9 @@
 PNR_THREADS ?= 4
 PNR = laypnr -threads $(PNR_THREADS) -no_splash -exit
 
+# this file is an input of every layout stage
+PNR_SETUP = tools/laypnr.mk
+
 # $(call pnr_stage,NAME,SCRIPT): run a stage script, log in the results folder
 define pnr_stage
 	@mkdir -p $(RESULTS_DIR)
