@@ -51,10 +51,12 @@
       "tb/models/ICGx1_ASAP7_75t_R.sv",
       "tb/rxb_tb_pkg.sv",
       "tb/rxb_tb_models.sv",
-      "tb/rxb_tb.sv",
-      "tb/rxb_tb_macro_clock.sv"
+      "tb/rxb_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "MACRO_CLOCK_CHECK"
+    ],
     "data": [
       "tests/cases"
     ],
