@@ -433,9 +433,12 @@ the reasons below.
    * - 1: entry 49 of the head queue of arrival lane 1 loaded whenever the
        write pointer is at 49
      - The entry holds a context at that moment only with 63 entries queued.
-       Four window entries, the staged entry and the head also hold slots,
-       so the queue never holds more than 58 entries (the largest count in
-       any run was 58, seen in a scratch copy).
+       The queue grows only while the head is refused, that is while the
+       staged entry and all four window entries are occupied, and these and
+       the head hold six of the 64 slots, so the queue never holds more than
+       58 entries (*RXB fabric specification*, section Arrival lane). In a
+       scratch copy that tracks the count, nine of the twelve runs reach 58
+       and none goes above it.
    * - 14: write clock of table bank 2 inverted
      - The write then lands at the falling edge of the execute cycle instead
        of the next rising edge. Only a read at that edge can tell, and it
