@@ -429,7 +429,7 @@ that had survived there.
        clock check bound to every macro clock pin reports from the first
        cycle
 
-Four mutants of the draw over all modules survive. No run changes an output
+Three mutants of the draw over all modules survive. No run changes an output
 with any of them, and each is unreachable or has no effect at the ports, for
 the reasons below.
 
@@ -442,9 +442,12 @@ the reasons below.
    * - 1: entry 49 of the head queue of arrival lane 1 loaded whenever the
        write pointer is at 49
      - The entry holds a context at that moment only with 63 entries queued.
-       Four window entries, the staged entry and the head also hold slots,
-       so the queue never holds more than 58 entries (the largest count in
-       any run was 58, seen in a scratch copy).
+       The queue grows only while the head is refused, that is while the
+       staged entry and all four window entries are occupied, and these and
+       the head hold six of the 64 slots, so the queue never holds more than
+       58 entries (*RXB fabric specification*, section Arrival lane). In a
+       scratch copy that tracks the count, nine of the twelve runs reach 58
+       and none goes above it.
    * - 17: return lane 7 always favouring dispatch link 1, in the pick of
        link 1 among favouring return lanes
      - That pick is used only when some source favours link 1 and no arrival
