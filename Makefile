@@ -144,12 +144,28 @@ test: place
 
 # sign-off of the routed layout, with the project's own checks beside it
 # each check runs even when another fails, and any failure fails the target
+SIGNOFF_PARTS = signoff-run fourstate scan-shift clock-layers clock-tree vt-final check-final equiv-final
+SIGNOFF_TIMES = build/reports/signoff_times.txt
+
 signoff: $(GDS)
-	$(MAKE) -k signoff-run fourstate scan-shift clock-layers clock-tree vt-final check-final equiv-final \
-	  NETLIST=$(FINAL_NETLIST) DEF=$(FINAL_DEF) CLOCK_TREE_DESIGN=$(FINAL_DEF) SPEF=$(FLOW)/11_final.spef
+	@mkdir -p $(dir $(SIGNOFF_TIMES))
+	@echo "layout to GDS done $$(date -u +%FT%TZ)" > $(SIGNOFF_TIMES)
+	@status=0; \
+	for part in $(SIGNOFF_PARTS); do \
+	  start=$$(date +%s); \
+	  $(MAKE) $$part NETLIST=$(FINAL_NETLIST) DEF=$(FINAL_DEF) CLOCK_TREE_DESIGN=$(FINAL_DEF) SPEF=$(FLOW)/11_final.spef \
+	    && result=pass || { result=FAIL; status=1; }; \
+	  echo "$$part $$result $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_TIMES); \
+	done; \
+	cat $(SIGNOFF_TIMES); \
+	exit $$status
+
+# sign-off's own cores, pinned so that runs compare
+SIGNOFF_JOBS ?= 10
+SIGNOFF_ARGS ?=
 
 signoff-run:
-	signoff run signoff/rxb.toml
+	signoff run signoff/rxb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 vt-final:
 	python3 scripts/count_vt.py $(FINAL_NETLIST) | tee build/reports/vt_final.txt
