@@ -78,6 +78,10 @@ Open:
 - Clock insertion at `SS_EOL` is 339.8 ps, 10.2 ps under its limit.
 - The placement target is met by setup repair in the placement stage,
   not by RTL changes; the RTL has been frozen since ac52192.
+- Area for the next RTL change: each arrival lane's head queue is a ring of
+  63 entries, but no input can queue more than 58 contexts in it, so five
+  entries of each ring are never filled (*RXB fabric specification*,
+  section Arrival lane). The RTL stays as it is.
 
 ## Tools and commands
 
