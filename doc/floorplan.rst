@@ -12,13 +12,14 @@ macro and port is found in the netlist by its master and name, never from a
 list of instances.
 
 .. image:: layout.png
-   :width: 800
+   :width: 900
 
-The picture shows the placed design at the 440.64 um outline of RTL freeze
-(``make picture`` at commit 69ee35b, drawn by ``scripts/picture.py`` from the
-placed DEF): cell
-density in 4 um tiles from dark blue (under 20%) through green to red (over
-80%), macros in grey, the notch hatched and the pins in magenta.
+The picture shows the routed layout at the 440.64 um outline of RTL freeze,
+drawn by ``scripts/picture.py`` from the final DEF (``make picture``; the
+layout is that of commit 69ee35b, which later layout builds reproduce). The
+L is outlined, the 64x256 SRAMs are slate and the 128x64 register files
+brown, the standard-cell density is shaded in 4 um tiles, and the clock
+nets' M6 and M7 wires are drawn over it in orange and purple.
 
 Outline
 -------

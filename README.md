@@ -9,7 +9,7 @@ register block on its own clock. It is one flat block, `rxb`, on ASAP7 at
 ports and registers `doc/interface.rst`, the floorplan and flow
 `doc/floorplan.rst`, and the hand-off notes `doc/integration.rst`.
 
-![placed layout at the 440.64 um outline](doc/layout.png)
+![routed layout at the 440.64 um outline, with the clock trunk on M6 and M7](doc/layout.png)
 
 ## RTL freeze
 
