@@ -124,8 +124,10 @@ checks hold in every run.
        held, or runs past its cycle limit, fails.
      - watchdog
    * - Every clock pin of every SRAM and register-file macro rises only
-       while ``core_clk`` is high. The check is bound to the macro models,
-       so it holds on the RTL and on every netlist.
+       while the block's ``core_clk`` is high. The check is in the macro
+       models, compiled with ``MACRO_CLOCK_CHECK``, which the bench defines,
+       and reads ``core_clk`` of the enclosing ``rxb``, so it holds on the
+       RTL and on every netlist.
      - *RXB fabric specification*, Clocks, resets and modes
 
 Runs
@@ -269,7 +271,7 @@ From the project's root, with Verilator (four build jobs at most):
 .. code-block:: sh
 
    python3 model/rxb_model.py --check
-   verilator --binary --timing -j 4 -Wno-fatal --top-module rxb_tb \
+   verilator --binary --timing -j 4 -Wno-fatal -DMACRO_CLOCK_CHECK --top-module rxb_tb \
        -Mdir build/tb/obj -f FILES.f
    build/tb/obj/Vrxb_tb +test=workload +seed=1 +period_ns=1.111
 
@@ -426,8 +428,7 @@ that had survived there.
    * - 14: write clock of table bank 2 inverted
      - every run
      - the bank's write clock rises while ``core_clk`` is low, which the
-       clock check bound to every macro clock pin reports from the first
-       cycle
+       macro models' clock check reports in the first cycle
 
 Three mutants of the draw over all modules survive. No run changes an output
 with any of them, and each is unreachable or has no effect at the ports, for

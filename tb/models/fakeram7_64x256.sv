@@ -24,7 +24,7 @@ module fakeram7_64x256 (
   // a clock that rises at the falling edge of core_clk moves a read or write
   // by half a cycle, which the bench's data checks can miss
   always @(posedge clk) begin
-    if (rxb_tb.core_clk !== 1'b1) $error("%m: clk rose while core_clk was low");
+    if (rxb.core_clk !== 1'b1) $error("%m: clk rose while the block's core_clk was low");
   end
 `endif
 

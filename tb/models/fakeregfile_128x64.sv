@@ -29,11 +29,11 @@ module fakeregfile_128x64 (
   // a clock pin that rises at the falling edge of core_clk moves a read or
   // write by half a cycle, which the bench's data checks can miss
   always @(posedge rclk) begin
-    if (rxb_tb.core_clk !== 1'b1) $error("%m: rclk rose while core_clk was low");
+    if (rxb.core_clk !== 1'b1) $error("%m: rclk rose while the block's core_clk was low");
   end
 
   always @(posedge wclk) begin
-    if (rxb_tb.core_clk !== 1'b1) $error("%m: wclk rose while core_clk was low");
+    if (rxb.core_clk !== 1'b1) $error("%m: wclk rose while the block's core_clk was low");
   end
 `endif
 
