@@ -523,3 +523,7 @@ Limits of the bench
   the core stopped. Scan shift and the ``shift`` mode are not exercised.
 * The limit of 64 contexts in an arrival buffer is checked only in the
   capacity run, where no context leaves while the buffers fill.
+* The bound of 58 contexts in an arrival lane's head queue is not checked,
+  because the queue is not visible at the ports. It rests on the reasoning
+  in *RXB fabric specification*, section Arrival lane, and on the counts of
+  a scratch copy that tracked it.
