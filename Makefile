@@ -8,7 +8,7 @@ FINAL_NETLIST = $(FLOW)/11_final.v
 
 include checks.mk
 
-.PHONY: model synth floorplan place cts route final gds views signoff signoff-run vt-final check-final check-floorplan early test picture clean FORCE
+.PHONY: model synth floorplan place cts route final gds views views-bad signoff signoff-run vt-final check-final check-floorplan early test picture clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
@@ -104,7 +104,8 @@ $(GDS): $(FLOW)/11_final.odb scripts/stream_gds.py
 gds: $(GDS)
 
 # hand-off views
-# one session a corner, so that each timing model holds only its own delays
+# one session a corner for the timing models, and one a mode and corner for
+# the timing reports, two sessions at a time on two threads each
 VIEW_CORNERS = SS_EOL SS TT FF
 KIT_LIBS = $(PLATFORM_DIR)/lib/NLDM
 view_libs = $(foreach group,AO OA SIMPLE,$(KIT_LIBS)/asap7sc7p5t_$(group)_*VT_$(1)_nldm_211120.lib.gz) \
@@ -114,16 +115,65 @@ VIEW_LIBS_SS = $(call view_libs,SS)
 VIEW_LIBS_TT = $(call view_libs,TT)
 VIEW_LIBS_FF = $(call view_libs,FF)
 MACRO_VIEWS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+VIEWS_DIR = $(FLOW)/views
+VIEW_WORK = $(FLOW)/views_work
+VIEW_THREADS = 2
+VIEW_PNR = $(subst -threads $(PNR_THREADS),-threads $(VIEW_THREADS),$(PNR))
+VIEW_STA = sta -no_init -no_splash -threads $(VIEW_THREADS) -exit
+VIEW_OPENROAD = openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit
+VIEW_SESSIONS = python3 scripts/view_sessions.py --jobs 2 --log-dir $(VIEW_WORK)/logs
+VIEW_ENV = NUM_CORES=$(VIEW_THREADS) VIEWS_DIR=$(VIEWS_DIR) VIEW_WORK=$(VIEW_WORK)
+
+# setup at SS_EOL and SS, hold at SS_EOL and FF, in each mode
+VIEW_TIMING = SS_EOL:setup+hold SS:setup FF:hold
+view_timing = "timing_$(1)_$(2)=env $(VIEW_ENV) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_CHECKS='$(subst +, ,$(3))' \
+  VIEW_SDC=constraints/$(1).sdc LIB_FILES='$(VIEW_LIBS_$(2)) $(MACRO_VIEWS)' $(VIEW_PNR) flow/view_timing.tcl"
+
+# read-back of the model of corner $(2) from folder $(1) under a top level,
+# with its port figures into folder $(3)
+view_read_model = "model_$(2)=env VIEW_READ=model VIEWS_DIR=$(1) VIEW_CORNER=$(2) VIEW_LEF=$(VIEWS_DIR)/rxb.lef \
+  VIEW_NOTCH=$(VIEW_WORK)/notch.txt VIEW_TOP=$(VIEW_WORK)/rxb_top.v VIEW_SDC=$(VIEW_WORK)/rxb_top_func.sdc \
+  VIEW_FIGURES=$(3)/model_$(2).tsv VIEW_LIBS='$(wildcard $(VIEW_LIBS_$(2)))' $(VIEW_OPENROAD) scripts/view_read.tcl"
+view_read_routed = "$(1)=env VIEW_READ=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/rxb_$(3).sdc \
+  VIEW_LIBS='$(wildcard $(VIEW_LIBS_TT)) $(MACRO_VIEWS)' $(VIEW_STA) scripts/view_read.tcl"
 
 views: $(FLOW)/11_final.odb $(GDS)
-	@for corner in $(VIEW_CORNERS); do \
-	  case $$corner in SS_EOL) libs="$(VIEW_LIBS_SS_EOL)";; SS) libs="$(VIEW_LIBS_SS)";; TT) libs="$(VIEW_LIBS_TT)";; FF) libs="$(VIEW_LIBS_FF)";; esac; \
-	  echo "views $$corner"; \
-	  LIB_FILES="$$libs $(MACRO_VIEWS)" VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(FLOW)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(FLOW)/views_$$corner.log; exit 1; }; \
-	done
-	cp $(FINAL_NETLIST) $(FLOW)/11_final.spef $(GDS) $(FLOW)/views/
-	ls $(FLOW)/views
+	$(if $(findstring -threads $(VIEW_THREADS),$(VIEW_PNR)),,$(error views: no thread count to set in '$(PNR)'))
+	rm -rf $(VIEWS_DIR) $(VIEW_WORK)
+	mkdir -p $(VIEWS_DIR) $(VIEW_WORK)
+	grep -q '^set_driving_cell' $(SDC_FILE)
+	grep -v '^set_driving_cell' $(SDC_FILE) > $(VIEW_WORK)/func_model.sdc
+	$(VIEW_SESSIONS) --done written \
+	  $(foreach corner,$(VIEW_CORNERS),"model_$(corner)=env $(VIEW_ENV) VIEW_CORNER=$(corner) \
+	    SDC_FILE=$(VIEW_WORK)/func_model.sdc LIB_FILES='$(VIEW_LIBS_$(corner)) $(MACRO_VIEWS)' $(VIEW_PNR) flow/views.tcl") \
+	  $(foreach mode,func shift,$(foreach item,$(VIEW_TIMING),$(call view_timing,$(mode),$(firstword $(subst :, ,$(item))),$(lastword $(subst :, ,$(item))))))
+	python3 scripts/lef_outline.py --lef $(VIEW_WORK)/rxb_abstract.lef --def $(FINAL_DEF) \
+	  --out $(VIEWS_DIR)/rxb.lef --notch-out $(VIEW_WORK)/notch.txt
+	cp $(GDS) $(VIEWS_DIR)/rxb.gds
+	cp $(FINAL_NETLIST) $(VIEWS_DIR)/rxb.v
+	cp $(FLOW)/scan_chains.txt $(VIEWS_DIR)/rxb_scan_chains.txt
+	cp $(FLOW)/11_final.spef $(VIEWS_DIR)/rxb.spef
+	python3 scripts/clock_layers.py --def $(FINAL_DEF) $(CLOCK_LAYERS_ARGS) --out $(VIEWS_DIR)/clock_layers.txt
+	python3 scripts/view_wrapper.py --netlist $(VIEWS_DIR)/rxb.v --sdc $(VIEWS_DIR)/rxb_func.sdc \
+	  --verilog-out $(VIEW_WORK)/rxb_top.v --sdc-out $(VIEW_WORK)/rxb_top_func.sdc
+	$(VIEW_SESSIONS) --done back --summary $(VIEWS_DIR)/readback.txt \
+	  "gds=$(or $(PYTHON_EXE),python3) scripts/view_read_gds.py --gds $(VIEWS_DIR)/rxb.gds --def $(FINAL_DEF) \
+	    --empty fakeram7_64x256 fakeregfile_128x64" \
+	  $(call view_read_routed,netlist,netlist,func) $(call view_read_routed,spef,spef,func) \
+	  $(call view_read_routed,sdc_func,sdc,func) $(call view_read_routed,sdc_shift,sdc,shift) \
+	  $(foreach corner,$(VIEW_CORNERS),$(call view_read_model,$(VIEWS_DIR),$(corner),$(VIEW_WORK)))
+	python3 scripts/view_compare.py --work $(VIEW_WORK) --out $(VIEWS_DIR)/model_check.txt
+	python3 scripts/view_files.py --views $(VIEWS_DIR) --stamp $(FLOW)/11_final.hash --out $(VIEWS_DIR)/files.txt
+	python3 scripts/view_excerpts.py --views $(VIEWS_DIR) --out-dir runs/excerpts --command "make views"
+
+# the model read-back on a copy of the SS_EOL model cut short, which it must fail
+views-bad:
+	rm -rf $(VIEW_WORK)/bad
+	mkdir -p $(VIEW_WORK)/bad
+	head -c 3000000 $(VIEWS_DIR)/rxb_SS_EOL.lib > $(VIEW_WORK)/bad/rxb_SS_EOL.lib
+	! python3 scripts/view_sessions.py --jobs 1 --log-dir $(VIEW_WORK)/bad --done back \
+	  $(call view_read_model,$(VIEW_WORK)/bad,SS_EOL,$(VIEW_WORK)/bad)
+	grep -H 'rxb_SS_EOL.lib' $(VIEW_WORK)/bad/model_SS_EOL.log | grep -i 'error'
 
 # the last stage writes its netlist beside the database
 $(FLOW)/6_place.v: $(FLOW)/6_place.odb ;
