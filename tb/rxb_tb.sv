@@ -203,6 +203,8 @@ module rxb_tb;
 
   // link state
   int          outstanding[PROCS];
+  logic [4:0]  credit_delay[PROCS];
+  bit          credit_late[PROCS];
   int          lane_used[PROCS];
   int          lane_used_max;
   int          lane_of[MAX_CONTEXTS];
@@ -229,6 +231,7 @@ module rxb_tb;
   bit          frame_discard[2];
   int          port_held[2];
   longint      last_event;
+  longint      count_history[4][256];
 
   // reset and schedule
   int          high_edges;
@@ -448,11 +451,11 @@ module rxb_tb;
                      id, p, beat0[2:0], slot, g, offset_of(session_offsets[session_of[id]], p)));
     end
 
-    // credits
+    // credits as counted at the grant, which missed a credit taken in the last cycle
     outstanding[p]++;
     limit = limit_of(session_limits[session_of[id]], p);
-    if (outstanding[p] > limit) begin
-      fail($sformatf("link %0d: %0d contexts outstanding, limit %0d", p, outstanding[p], limit));
+    if (outstanding[p] + int'(credit_late[p]) > limit) begin
+      fail($sformatf("link %0d: %0d contexts outstanding, limit %0d", p, outstanding[p] + int'(credit_late[p]), limit));
     end
 
     // a dispatch reserves a slot in return lane p, checked once the cycle's other dispatches have freed theirs
@@ -471,6 +474,7 @@ module rxb_tb;
         latency_count++;
         if (lat > latency_max) latency_max = lat;
         if (errors == 0) $display("recirculation of context %0d: %0d cycles from return to dispatch (specification %0d)", id, lat, expect_lat);
+        if (lat != expect_lat) fail($sformatf("recirculation of context %0d took %0d cycles, not %0d", id, lat, expect_lat));
       end
     end
     if (visits[id] > 0) returned_waiting--;
@@ -580,6 +584,8 @@ module rxb_tb;
     for (int p = 0; p < PROCS; p++) begin
       lane_used[p] = 0;
       outstanding[p] = 0;
+      credit_delay[p] = '0;
+      credit_late[p] = 0;
       return_credits[p] = 0;
       dsp_beat[p] = 0;
       ret_beat[p] = 0;
@@ -697,14 +703,6 @@ module rxb_tb;
         end
       end
 
-      // dispatch credits
-      for (int p = 0; p < PROCS; p++) begin
-        if (dsp_credit[p]) begin
-          if (outstanding[p] == 0) c_protocol++;
-          else outstanding[p]--;
-        end
-      end
-
       // dispatch links
       for (int p = 0; p < PROCS; p++) begin
         if (dsp_valid[p] === 1'bx || ret_credit[p] === 1'bx) fail($sformatf("dsp_valid or ret_credit of link %0d unknown", p));
@@ -732,6 +730,20 @@ module rxb_tb;
               on_dispatch_done(p, dsp_context[p]);
               dsp_beat[p] = 0;
             end
+          end
+        end
+      end
+
+      // dispatch credits, each taken against the dispatches granted up to its cycle, five cycles before their beat 0
+      for (int p = 0; p < PROCS; p++) begin
+        automatic bit pulse = credit_delay[p][4];
+        credit_delay[p] = {credit_delay[p][3:0], dsp_credit[p] === 1'b1};
+        credit_late[p] = 0;
+        if (pulse) begin
+          if (outstanding[p] == 0) c_protocol++;
+          else begin
+            outstanding[p]--;
+            credit_late[p] = 1;
           end
         end
       end
@@ -805,6 +817,11 @@ module rxb_tb;
         end
       end
     end
+
+    count_history[0][now % 256] = c_arrived;
+    count_history[1][now % 256] = c_dispatched;
+    count_history[2][now % 256] = c_recirculated;
+    count_history[3][now % 256] = c_egressed;
 
     // return lane reserve, as seen at the grant five cycles ago
     while (lane_check_link.size() > 0) begin
@@ -1049,6 +1066,49 @@ module rxb_tb;
     apb_penable = 1'b0;
   endtask
 
+  // a counter read while it counts, against the events seen at the ports from first to last cycles after the
+  // core cycle in which its setup phase ends
+  task automatic read_counting(int k, int first, int last);
+    logic [31:0] value;
+    logic [31:0] low;
+    logic [31:0] high;
+    longint setup;
+
+    fork
+      apb_read(A_ARRIVED + 12'(4 * k), value);
+      begin
+        @(posedge pclk iff apb_psel);
+        setup = now;
+      end
+    join
+    low = 32'(count_history[k][(setup + first) % 256]);
+    high = 32'(count_history[k][(setup + last) % 256]);
+    if (value < low || value > high) begin
+      fail($sformatf("counter %03h read %0d while it counted, not %0d to %0d", A_ARRIVED + 12'(4 * k), value, low, high));
+    end
+  endtask
+
+  // an ERROR_CLEAR against a credit error of processor 6, seen in the last core cycle that ends before the write
+  // completes, or in the first one after it
+  task automatic clear_against_error(bit after);
+    realtime completion;
+
+    fork
+      apb_write(A_CMD, 32'h2);
+      begin
+        @(posedge pclk iff apb_psel);
+        completion = $realtime + 10.0;
+        forever begin
+          @(negedge core_clk);
+          if ($realtime + period_ns / 2.0 + (after ? 1.0 : 2.0) * period_ns > completion) break;
+        end
+        processor[6].inject_spurious_credit = 1;
+      end
+    join
+    core_cycles(60);
+    apb_expect(A_STATUS, after ? 32'h20 : 32'h0, 32'h20);
+  endtask
+
   task automatic check_every_context_out();
     for (int id = 0; id < context_count; id++) begin
       if (state[id] == ST_BUFFERED) fail($sformatf("context %0d never left", id));
@@ -1157,8 +1217,6 @@ module rxb_tb;
 
   task automatic run_workload();
     int limits[PROCS];
-    longint count_before;
-    logic [31:0] value;
 
     int limit = 16;
     int latency_min = 12;
@@ -1178,12 +1236,11 @@ module rxb_tb;
     measuring = 1;
     core_cycles(2500);
 
-    // a counter read while it counts
-    count_before = c_dispatched;
-    apb_read(A_DISPATCHED, value);
-    if (longint'(value) < count_before || longint'(value) > c_dispatched + 16) begin
-      fail($sformatf("DISPATCHED read %0d while the count went from %0d to %0d", value, count_before, c_dispatched));
-    end
+    // counter reads while they count
+    read_counting(0, -3, 0);
+    read_counting(1, 4, 6);
+    read_counting(2, 4, 6);
+    read_counting(3, -1, 1);
     core_cycles(2500 - int'(window_cycles - 2500));
     measuring = 0;
     window_end_ns = $realtime;
@@ -1241,6 +1298,10 @@ module rxb_tb;
     processor[3].hold_return = 1;
     core_cycles(200);
     @(negedge core_clk) core_rst_n = 1'b0;
+    apb_access(0, A_DISPATCHED, 32'h0);
+    if (!apb_err || apb_rdata !== 32'h0 || apb_waits == 0 || apb_waits > 12) begin
+      fail($sformatf("counter read as a core reset starts: pslverr %0d data %08h waits %0d", apb_err, apb_rdata, apb_waits));
+    end
     repeat (5) @(posedge pclk);
     apb_read(A_ARRIVED, data, 1);
     apb_write(A_CMD, 32'h2, 1);
@@ -1323,6 +1384,15 @@ module rxb_tb;
     set_barrier(2);
     wait_all_out();
     check_counters();
+
+    // a counter read cut by an APB reset is held through it and answered after it
+    fork
+      apb_access(0, A_ARRIVED, 32'h0);
+      apb_reset(3);
+    join
+    if (apb_err || apb_rdata !== 32'(c_arrived)) begin
+      fail($sformatf("counter read across an APB reset: pslverr %0d data %08h, expected %08h", apb_err, apb_rdata, 32'(c_arrived)));
+    end
   endtask
 
   task automatic run_apb_reset_enable();
@@ -1462,6 +1532,7 @@ module rxb_tb;
   task automatic run_reconfig();
     int limits[PROCS];
     logic [23:0] paired;
+    longint start;
 
     limits = '{8, 4, 2, 1, 8, 8, 3, 8};
     configure(32'h13579BDF, rotated_offsets(3), limits);
@@ -1490,6 +1561,7 @@ module rxb_tb;
     disable_core();
     apb_write(A_HASH_SEED, 32'h7E57AB1E, 1);
     apb_write(A_CMD, 32'h1, 0);
+    apb_expect(A_STATUS, 32'h00000011, 32'h11);
     core_cycles(60);
     apb_expect(A_STATUS, 32'h00000011, 32'h1B);
     apb_write(A_CMD, 32'h1, 1);
@@ -1504,9 +1576,17 @@ module rxb_tb;
     limits = '{8, 8, 0, 8, 8, 3, 8, 8};
     for (int p = 0; p < PROCS; p++) paired[3*p +: 3] = 3'(2 * (p / 2));
     configure(32'h7E57AB1E, paired, limits);
-    note("second configuration");
-    enable_core();
+    note("second configuration, enabled while a table clear runs");
     set_barrier(1);
+    apb_write(A_CMD, 32'h1);
+    arrivals_blocked = 1;
+    apb_write(A_CTRL, 32'h1);
+    start = now;
+    core_cycles(40);
+    apb_expect(A_STATUS, 32'h00000013, 32'h1B);
+    while (now - start < 96) core_cycles(1);
+    arrivals_blocked = 0;
+    wait_status(S_CMD_BUSY, 0);
     core_cycles(1500);
     note("processor 5 returns its credits");
     processor[5].credit_gap = 60;
@@ -1532,14 +1612,17 @@ module rxb_tb;
     wait_barrier_done(0);
     check_counters();
     wait_status(S_PROTOCOL_ERROR, 1);
+    apb_write(A_CMD, 32'h3, 1);
+    core_cycles(60);
+    apb_expect(A_STATUS, 32'h20, 32'h20);
     apb_write(A_CMD, 32'h2);
     core_cycles(60);
     apb_expect(A_STATUS, 32'h0, 32'h60);
     check_counters();
 
-    // a credit pulse at a count of 0, and a return without a credit
-    processor[6].inject_spurious_credit = 1;
-    core_cycles(50);
+    // credit pulses at a count of 0 on either side of an ERROR_CLEAR, and a return without a credit
+    clear_against_error(0);
+    clear_against_error(1);
     check_counters();
     processor[1].inject_uncredited_return = 1;
     core_cycles(50);
@@ -1573,11 +1656,15 @@ module rxb_tb;
     apb_expect(A_STATUS, 32'h00000001, 32'h1B);
     apb_write(A_CMD, 32'h1);
     cleared_at = now;
+    apb_reset(2);
+    repeat (3) @(posedge pclk);
+    apb_expect(A_STATUS, 32'h11, 32'h11);
     wait_status(S_CMD_BUSY, 0);
     wait_status(S_DRAINED, 1);
     if (state[waiting] != ST_OUT) fail($sformatf("context %0d still held after the table clear", waiting));
     else if (t_first[waiting] < cleared_at) fail($sformatf("context %0d left count_before the table clear", waiting));
     watchdog_paused = 0;
+    configure(32'h00C0FFEE, DEFAULT_OFFSETS, limits);
     enable_core();
     set_barrier(4);
     wait_all_out();
@@ -1585,6 +1672,11 @@ module rxb_tb;
     apb_write(A_CMD, 32'h2);
     core_cycles(60);
     apb_expect(A_STATUS, 32'h0, 32'h60);
+
+    // credit errors of two processors in one cycle are two protocol errors
+    processor[6].inject_spurious_credit = 1;
+    processor[7].inject_spurious_credit = 1;
+    check_counters();
   endtask
 
   task automatic run_deadlock();
@@ -1661,8 +1753,17 @@ module rxb_tb;
     disable_core();
     wait_status(S_DRAINED, 1);
 
-    // accesses during a core reset
+    // a start cut short: the next configuration write waits for the drain
+    arrivals_blocked = 0;
+    apb_write(A_CTRL, 32'h1);
+    apb_write(A_CTRL, 32'h0);
+    apb_write(A_HASH_SEED, 32'h1, 1);
+    arrivals_blocked = 1;
+    wait_status(S_DRAINED, 1);
+
+    // accesses during a core reset, the first one before CORE_READY has fallen, whose TABLE_CLEAR is dropped
     @(negedge core_clk) core_rst_n = 1'b0;
+    apb_write(A_CMD, 32'h1);
     repeat (5) @(posedge pclk);
     apb_read(A_EGRESSED, data, 1);
     apb_write(A_CMD, 32'h1, 1);
@@ -1794,6 +1895,8 @@ module rxb_tb;
     for (int p = 0; p < PROCS; p++) begin
       lane_used[p] = 0;
       outstanding[p] = 0;
+      credit_delay[p] = '0;
+      credit_late[p] = 0;
       return_credits[p] = 0;
       dsp_beat[p] = 0;
       ret_beat[p] = 0;
