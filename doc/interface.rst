@@ -171,12 +171,19 @@ the next beat with ``tlast``. That case is counted as one protocol error.
 These rules restore the framing after a core reset that cuts a context off,
 because the parser is not reset with the core.
 
-``tready`` is 0 during a core reset and the table sweep after it, whenever
-the fabric is not running (RUNNING in STATUS is 0), and when the port's buffer
-of 64 contexts has no free slot at a context boundary. It may fall between the
-beats of a context, and the parser then holds the beat as AXI4-Stream
-requires. A context is buffered once its last beat is accepted and is then
-eligible for dispatch.
+``tready`` is 0 during a core reset and the table sweep after it, while a
+table clear is in progress, whenever the core is not running, and when the
+port's buffer of 64 contexts has no free slot at a context boundary. It
+follows the core's own state, which RUNNING in STATUS shows with the lag given
+in section Registers. It may fall between the beats of a context, and the
+parser then holds the beat as AXI4-Stream requires. A context is buffered once
+its last beat is accepted and is then eligible for dispatch.
+
+A drain does not wait for a context whose first beats have been accepted. The
+beats stay in the port, DRAINED can read 1 meanwhile, and the remaining beats
+complete the context once the core runs again. The context is buffered, and
+its bucket computed, under the configuration in force when its last beat is
+accepted.
 
 Dispatch links
 --------------
@@ -196,13 +203,30 @@ taken out of its input storage. A credit pulse while the count is 0 is a
 protocol error and is ignored. After a core reset the count is 0, because the
 processors share ``core_rst_n`` with the fabric.
 
+A dispatch is counted at its grant, five cycles before its beat 0, and a
+credit pulse in cycle n is counted from cycle n + 2. So a dispatch with beat 0
+in cycle m is made only if the dispatches with beat 0 before m, less the
+credits pulsed up to cycle m - 7, are below the limit. A pulse in cycle n
+finds the count 0, and is a protocol error, only if every dispatch with beat 0
+up to cycle n + 5 has already been credited.
+
+Each processor has a return buffer of 32 contexts in the fabric, and every
+dispatch to ``p`` reserves one slot of buffer ``p``. A dispatch is made only
+while a slot is free. A context from an arrival port also needs a second free
+slot, which is left for a returned context so that recirculation never
+deadlocks. The slot is given back when its context has been read out for its
+next dispatch or egress, before beat 0 of that transfer appears (after a
+return gap, once the late beats have been written). A ``CREDIT_LIMIT`` above
+32 is allowed, and the return buffer then bounds the contexts held.
+
 Return links
 ------------
 
-A processor returns a context on ``ret_data[p]`` as four beats on
-consecutive cycles with ``ret_valid[p]`` high and ``ret_last[p]`` on beat 3.
-It may start one return for each ``ret_credit[p]`` pulse received, and it
-must return the flow hash unchanged. It sets done when the context is
+A processor returns a context on ``ret_data[p]`` as four beats on consecutive
+cycles with ``ret_valid[p]`` high and ``ret_last[p]`` on beat 3. It may start
+one return for each ``ret_credit[p]`` pulse received, and it must return the
+flow hash unchanged. A pulse covers a return whose beat 0 is in the same
+cycle, but not one that started earlier. It sets done when the context is
 finished and writes the phase at which the context must restart. The return
 link has no ready signal and every beat is taken.
 
@@ -213,15 +237,17 @@ occurs:
 * ``ret_last[p]`` on a beat other than beat 3, or missing on beat 3;
 * a return started with no return credit left.
 
-The return lane frames a return by counting beats, whatever ``ret_last``
-says. A return after a gap is kept and later sent on, with undefined data in
-the beats that arrived late. A return without a credit is dropped whole.
+A return with several of these errors counts as one. The return lane frames
+a return by counting beats, whatever ``ret_last`` says. A return after a gap
+is kept and later sent on, with undefined data in the beats that arrived late.
+A return without a credit is dropped whole.
 
-A returned context can be dispatched again (recirculation) from the cycle
-after its beat 0 is taken. With its slot open and no other request for the
-same link or buffer, beat 0 on ``ret_data`` in cycle 0 gives beat 0 on
-``dsp_data`` in cycle 8, or cycle 9 when the grant has to wait a cycle for
-``cycle[0] = 0``.
+A returned context can be dispatched again (recirculation) before its last
+beat has arrived. With beat 0 on ``ret_data`` in cycle 0, the earliest grant
+is in cycle 3, or in cycle 4 when cycle 3 has ``cycle[0]`` = 1, so beat 0
+appears on ``dsp_data`` in cycle 8 or 9. That needs, at the target link, its
+slot open for the new phase, a dispatch credit, a free return-buffer slot, the
+link not busy, and no other request for the link.
 
 Egress ports
 ------------
@@ -262,19 +288,19 @@ Where requests meet on one resource the outcome is fixed as follows.
    * - two buffered contexts of one bucket in one arrival buffer
      - the older is granted first, and the younger waits until the older has left egress
    * - contexts of one bucket at the heads of both arrival buffers in one cycle
-     - port 0 is granted, port 1 waits until that context has left egress
-   * - several contexts that request one dispatch link or egress port
+     - port 0 is granted, port 1 waits until that context has left egress, even while the context of port 0 waits for its own slot
+   * - several contexts that request one dispatch link or egress port, from the arrival ports or the return links
      - one is granted, and the order between them is free
    * - a context that can go to several dispatch links or either egress port
      - one is chosen, and the choice is free
-   * - a table lookup and an increment or decrement of the same bucket in one cycle
+   * - an increment, a decrement and a lookup of one bucket in one cycle, in any combination
      - decrements (egress port 0, then 1) are applied first, then increments (arrival port 0, then 1), then lookups, so the lookup sees the update
-   * - a counter read while the counter counts
-     - the read returns the value in the core cycle of the snapshot
-   * - an APB access to a core-domain register during a core reset
-     - completes at once with ``apb_pslverr`` = 1 and read data 0
-   * - a configuration write while enabled or draining
-     - completes with ``apb_pslverr`` = 1 and changes nothing
+   * - a table clear and a lookup, increment or decrement
+     - they never meet: the clear blocks arrival grants and lookups, sweeps only once every granted context has left egress and been decremented, and then marks every waiting arrival context as looked up with a count of 0
+   * - a ``dsp_credit`` pulse and a grant to the same link in one cycle
+     - the grant is counted first, and the credit counts for grants from two cycles later
+   * - a ``ret_credit`` pulse and beat 0 of a return on the same link in one cycle
+     - the return takes that credit
 
 Registers
 ---------
@@ -358,10 +384,17 @@ HASH_SEED, PHASE_OFFSET and CREDIT_LIMIT are the configuration. A write to
 them is accepted only while ENABLE is 0 and DRAINED is 1, otherwise it
 completes with ``apb_pslverr`` = 1 and changes nothing. The core takes a copy
 of the configuration when it starts running, so a value written takes effect
-at the next start. A CREDIT_LIMIT of 0 stops dispatches to that processor.
+at the next start, never in the run in progress. A CREDIT_LIMIT of 0 stops
+dispatches to that processor.
 
 STATUS bits are synchronized from the core domain and lag it by up to three
-APB cycles. While CORE_READY is 0 the other bits read 0.
+APB cycles. While CORE_READY is 0 the other bits read 0. All bits are sampled
+at one ``pclk`` edge from one core cycle, and a bit that changes in that cycle
+can show its old or its new value. Short states are not stretched. QUIET can
+be 1 for a single core cycle between contexts, and a drain that ends with
+ENABLE at 1 leaves the core stopped for one core cycle, so STATUS may miss
+either. CMD_BUSY is also set on the APB side by the write that it reports, so
+it reads 1 from the next access on.
 
 .. list-table::
    :header-rows: 1
@@ -386,13 +419,76 @@ APB cycles. While CORE_READY is 0 the other bits read 0.
 
 TABLE_CLEAR is accepted only while ENABLE is 0, CORE_READY is
 1 and CMD_BUSY is 0. ERROR_CLEAR is accepted while CORE_READY is 1 and
-CMD_BUSY is 0. A write of 0 to CMD is accepted and does nothing.
+CMD_BUSY is 0. A write of 0 to CMD is accepted and does nothing. A CMD write
+with a bit that is not accepted completes with ``apb_pslverr`` = 1 and does
+nothing, not even the other bit.
 
 The counters are 32 bits wide, count in the core domain, wrap at 2^32, and
 are cleared only by a core reset. A read of any counter takes one snapshot of
 all six in one core cycle and holds ``apb_pready`` low until it arrives, at
 most 12 APB cycles later. While CORE_READY is 0 a counter read completes at
 once with ``apb_pslverr`` = 1 and read data 0.
+
+The read asks for the snapshot at the rising ``pclk`` edge that ends its
+setup phase. Let S be the last rising edge of ``core_clk`` at or before it.
+The snapshot counts an event when the port shows it no later than the cycle
+below. The crossing can take one more core cycle, so an event one cycle on
+either side of that cycle may fall either way. A read that follows another
+counter read within three APB cycles waits for the previous acknowledge, and
+its S can come up to two APB cycles later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Counter
+     - Event at the port
+     - Counted by cycle
+   * - ARRIVED
+     - last beat of the context accepted
+     - S - 2 (S - 1 in some cycles)
+   * - DISPATCHED, RECIRCULATED
+     - beat 0 on ``dsp_data``, which follows the grant by five cycles
+     - S + 5
+   * - EGRESSED
+     - last beat accepted on egress
+     - S
+   * - PROTOCOL_ERRORS
+     - first cycle of the error (gap, misplaced ``ret_last``, beat 0 without
+       credit, credit pulse, runt or long arrival beat)
+     - S - 1
+   * - ORDER_ERRORS
+     - last beat, accepted on egress, of the context whose decrement fails
+     - S - 4, later while the table bank is busy
+
+Protocol errors of different ports in one cycle are each counted, and so are
+ordering errors of different buckets. PROTOCOL_ERROR and ORDER_ERROR in STATUS
+are set in the same core cycle as their counters.
+
+Where an access meets the core's own events, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - a STATUS read while a bit changes
+     - the old or the new value, as above
+   * - a counter read while the counter counts
+     - the value at the snapshot, by the table above
+   * - a configuration write in the accesses that follow the write that sets ENABLE, even after ENABLE has been cleared again
+     - refused until DRAINED reads 1 after the drain, because DRAINED falls within two APB cycles of the write of ENABLE. A run always uses the configuration as it stood when ENABLE was set.
+   * - a configuration write while enabled or draining
+     - completes with ``apb_pslverr`` = 1 and changes nothing
+   * - a CMD write while CMD_BUSY is 1, including the access right after an accepted one
+     - refused
+   * - ENABLE set while a TABLE_CLEAR runs on a stopped core
+     - the core starts and RUNNING reads 1, but ``tready`` stays 0 and no arrival context is granted until the clear has ended
+   * - ENABLE set while the core drains
+     - the core starts only once the drain has ended (section Enable, drain and table clear)
+   * - ERROR_CLEAR and an error
+     - the error bits of every error that the ports show in a cycle ending at or before the rising ``pclk`` edge that completes the write are cleared, and those of later errors are kept, one core cycle either way for the crossing
 
 Enable, drain and table clear
 -----------------------------
@@ -418,13 +514,16 @@ context buffered or in flight under the previous one.
 
 A table clear sets every in-flight count to 0. The core blocks new arrival
 grants, waits until it is quiet, sweeps the four banks in 128 cycles, and then
-lets every buffered arrival context be looked up afresh. A clear is allowed
-with arrival contexts buffered, so that software can recover a bucket that a
-changed flow hash left at 1. The recovery is: clear ENABLE, run TABLE_CLEAR,
-wait until CMD_BUSY is 0 and DRAINED is 1, then set ENABLE. A new hash seed
-can only be written once DRAINED is 1, that is with both arrival buffers
-empty, because a buffered context keeps the bucket of the seed under which it
-arrived.
+lets every buffered arrival context be looked up afresh. Returned contexts are
+still granted while the clear waits, so that the contexts in flight can
+finish. ENABLE may be set during a clear. The core then starts as the state
+table gives, but accepts and grants no arrival context until the clear has
+ended. A clear is allowed with arrival contexts buffered, so that software can
+recover a bucket that a changed flow hash left at 1. The recovery is: clear
+ENABLE, run TABLE_CLEAR, wait until CMD_BUSY is 0 and DRAINED is 1, then set
+ENABLE. A new hash seed can only be written once DRAINED is 1, that is with
+both arrival buffers empty, because a buffered context keeps the bucket of the
+seed under which it arrived.
 
 ERROR_CLEAR clears PROTOCOL_ERROR and ORDER_ERROR. The counters are not
 cleared.
@@ -446,14 +545,32 @@ clears the counters and the error bits, and sweeps the table. ``arr*_tready``,
 loads the configuration and runs again with no software action. APB accesses
 to CMD and to the counters during a core reset complete at once with
 ``apb_pslverr`` = 1 and read data 0, and configuration writes are refused
-because DRAINED reads 0.
+because DRAINED reads 0. STATUS reads 0 with ``apb_pslverr`` = 0, and CTRL is
+written and read as usual.
+
+The APB side learns of a core reset through CORE_READY, which falls up to
+three APB cycles after ``core_rst_n``. An access in those cycles still sees
+the core ready. A counter read then waits and completes with
+``apb_pslverr`` = 1 and read data 0, or with the values captured before the
+reset if the snapshot came first. CMD and configuration writes are taken by
+the usual rules, and a configuration write taken then acts at the next start.
+A command that the core has not carried out when the reset hits is dropped and
+never run later, since the reset clears the table and the error bits itself.
 
 An APB reset alone returns every register to its reset value, ENABLE
-included, and abandons a command or counter read in progress. The core then
-drains as if ENABLE had been cleared, and stops. The counters and the core's
-error bits survive an APB reset. An APB access in the first cycles after
-``presetn`` rises waits with ``apb_pready`` = 0 until the APB logic is out of
-reset, and then completes normally.
+included. The core then drains as if ENABLE had been cleared, and stops. The
+counters and the core's error bits survive an APB reset. A command whose write
+has completed is carried out in full, so a table clear is never cut short, and
+CMD_BUSY reads 1 after the reset until the clear has ended. An access that is
+in progress when the reset takes effect, or that starts in the first cycles
+after ``presetn`` rises, waits with ``apb_pready`` = 0 until the APB logic is
+out of reset, and then completes as if it had started then. A counter read
+takes a new snapshot, and a write acts on the registers after their reset.
+
+A link transfer is not affected by an APB reset. A core reset cuts the
+transfers at every core port. The processors and the egress side of the
+traffic manager are reset with the fabric, and the framing rules of section
+Arrival ports restore the context boundaries on the arrival ports.
 
 Rules for the neighbours
 ------------------------
