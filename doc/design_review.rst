@@ -228,3 +228,193 @@ to the architecture get the same review and add rows here.
      - low
      - ``tlast`` has its own register with a reset.
      - ``make fourstate`` (every control output checked at every edge)
+
+An independent reading of the interface's collisions worked every case in
+which requests meet on one address or resource through *RXB fabric
+interface* alone, and reported the cases that it left undecided or
+contradicted. The cases that the reading found decided, but that matter
+most for verification, were also checked against the RTL. The outcomes are
+now in *RXB fabric interface* as the RTL gives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 34 20
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A TABLE_CLEAR is accepted and STATUS is read, or CMD is written
+       again, in the next access. If CMD_BUSY came only from the core, it
+       would read 0 through the crossing, a second command would be taken
+       and the recovery's wait would pass at once.
+     - medium
+     - CMD_BUSY is also set on the APB side by the accepted write and reads
+       1 from the next access on (section Registers).
+     - ``+test=reconfig`` (STATUS in the access after TABLE_CLEAR)
+   * - CTRL is written 1 and then 0 on a stopped core, and a configuration
+       write follows while DRAINED may still read 1 through the crossing.
+       The run that the core started could take the new value or a mix.
+     - medium
+     - DRAINED falls within two APB cycles of the write of ENABLE, before a
+       later access can clear ENABLE, so the write is refused until the
+       drain ends and every run uses the configuration as it stood at
+       ENABLE.
+     - ``+test=registers`` (start cut short, seed write refused)
+   * - ENABLE is set while a TABLE_CLEAR sweeps on a stopped core. Only the
+       reset sweep was said to hold ``tready`` at 0.
+     - medium
+     - The core starts and RUNNING reads 1, but ``tready`` stays 0 and no
+       arrival context is granted until the clear has ended.
+     - ``+test=reconfig`` (second configuration enabled during a clear,
+       ``tready`` checked 0 for 96 cycles)
+   * - ENABLE is cleared after beats 0 and 1 of an arrival context, the
+       drain ends, the seed is rewritten and ENABLE set, and the parser then
+       sends beats 2 and 3.
+     - medium
+     - The drain does not wait for the context, DRAINED can read 1, and the
+       context is completed and buffered under the configuration in force at
+       its last beat. The same holds after an APB reset.
+     - ``+test=apb_reset`` (port 1 between beats across the drain and a new
+       configuration); the bucket under a changed seed by reasoning, since
+       that run keeps the seed
+   * - Dispatch was gated only by CREDIT_LIMIT (up to 63) against return
+       buffers of 32 contexts. A limit of 40, or full return buffers that
+       hold each other's contexts, could overrun a buffer or deadlock.
+     - high
+     - A dispatch also needs a free return-buffer slot, an arrival context
+       two, and the slot is given back when its context is read out again.
+       Limits above 32 are allowed and the buffer then bounds.
+     - ``+test=capacity`` (limits of 40, 31 slots reserved),
+       ``+test=deadlock``; the monitor's reserve check; message model
+   * - A ``ret_credit`` pulse and beat 0 of a return on a link with no
+       credit left in one cycle; a ``dsp_credit`` pulse in the grant cycle
+       of a processor at its limit; a credit pulse between a grant and its
+       beat 0.
+     - medium
+     - A pulse covers a return whose beat 0 is in its own cycle. A dispatch
+       is counted at its grant and a credit from two cycles after its pulse,
+       so a dispatch with beat 0 in cycle m counts the credits up to m - 7.
+     - every run: the monitor counts credits at those cycles (a copy that
+       counts a credit one cycle early fails reconfig); the same-cycle
+       return credit and a credit before beat 0 by reasoning, since no
+       processor can act in the cycle of a pulse it has not yet seen
+   * - One bucket at both arrival heads, port 0's context in phase 3 with
+       no slot open and port 1's in phase 5 with its slot open.
+     - high
+     - Port 1 waits for the context of port 0 even while that one waits for
+       its own slot.
+     - ``+test=flow_order`` (23 of its 24 same-bucket pairs differ in
+       phase)
+   * - Recirculation was allowed "from the cycle after beat 0", which
+       implies beat 0 out in cycle 6 or 7, against the 8 or 9 cycles given
+       for the same path.
+     - medium
+     - The earliest grant is in cycle 3 or 4 after beat 0 is taken, and it
+       needs the slot, a dispatch credit, a free return-buffer slot and the
+       link.
+     - ``+test=recirc_latency``, which now fails a recirculation that is not
+       8 or 9 cycles by its grant parity
+   * - A counter read waiting for its snapshot when ``core_rst_n`` falls; an
+       access in the APB cycles before CORE_READY falls; a command accepted
+       but not carried out at the reset; STATUS read during the reset.
+     - medium
+     - The read completes with ``apb_pslverr`` = 1 and data 0 (or the
+       values captured first), accesses in the lag follow the usual rules,
+       a pending command is dropped, and STATUS reads 0 without an error.
+     - ``+test=core_reset`` (counter read as the reset starts),
+       ``+test=registers`` (TABLE_CLEAR taken as the reset starts is never
+       run, STATUS during the reset)
+   * - ``presetn`` falls while the core sweeps for TABLE_CLEAR.
+     - medium
+     - A command whose write has completed is carried out in full, and
+       CMD_BUSY reads 1 after the reset until the clear ends.
+     - ``+test=errors`` (APB reset right after the recovery's TABLE_CLEAR)
+   * - ERROR_CLEAR takes effect in the cycle in which a new error is
+       counted.
+     - medium
+     - The error wins. ERROR_CLEAR clears every error that the ports show in
+       a cycle ending at or before the ``pclk`` edge that completes the
+       write, and no later one.
+     - ``+test=errors`` (credit errors one core cycle either side of that
+       edge)
+   * - A CMD write that is refused, or 0x3 whose ERROR_CLEAR alone would be
+       accepted.
+     - low
+     - The whole write is refused with ``apb_pslverr`` = 1.
+     - ``+test=errors`` (0x3 while running leaves PROTOCOL_ERROR set)
+   * - A counter read while it counts: the snapshot cycle was unknown within
+       the access, and no counter said at which port event it counts.
+     - medium
+     - The snapshot is placed from the end of the setup phase, and each
+       counter is given the port cycle by which it counts an event.
+     - ``+test=workload`` (ARRIVED, DISPATCHED, RECIRCULATED and EGRESSED
+       read while they count, each bounded by the port events around its
+       snapshot)
+   * - A drain that ends with ENABLE back at 1 leaves DRAINED set for one
+       core cycle, QUIET can be 1 for one cycle, and RUNNING and DRAINED
+       could come from different cycles. ``tready`` was tied to RUNNING in
+       STATUS.
+     - low
+     - Bits are sampled together and pulses are not stretched, so STATUS may
+       miss a short state. ``tready`` follows the core's own state.
+     - reasoning for the short states, which no port shows; ``tready``
+       against the core state by the monitor's check of blocked arrivals
+   * - A return with a gap and an early ``ret_last``; credit errors of
+       several processors, or ordering errors of several banks, in one
+       cycle.
+     - high
+     - One count per return whatever its errors. Errors of different ports
+       in one cycle must each be counted, but the RTL counts the credit
+       errors of all eight links in one cycle as one, and the ordering
+       errors of all four banks in one cycle as one. Open: an RTL change.
+     - ``+test=errors`` (two credit errors in one cycle), which fails; the
+       ordering errors have no run, because no case has two changed flow
+       hashes that leave egress together
+   * - An APB read of a counter or a STATUS bit in the cycle in which the
+       core updates it.
+     - low
+     - Decided. STATUS shows the old or the new value, and a counter read
+       returns its snapshot by the counter's port cycle.
+     - ``+test=workload`` (counters); STATUS by reasoning
+   * - A counter snapshot taken in the cycle in which the counter is
+       incremented.
+     - low
+     - Decided. The snapshot holds the value before that cycle's increment,
+       which the table of port cycles in section Registers includes.
+     - ``+test=workload`` (four counters bounded while they count)
+   * - A table clear against a lookup, an increment or a decrement.
+     - low
+     - Decided. They never meet, because the clear blocks arrival grants and
+       lookups and sweeps only when nothing is in flight.
+     - ``+test=errors`` (recovery), ``+test=reconfig`` (clear during a drain)
+   * - An increment and a decrement of one bucket in one cycle.
+     - low
+     - Decided. Decrements are applied first, then increments, then
+       lookups.
+     - ``+test=flow_order`` (races between egress and arrival, no ordering
+       error)
+   * - An arrival and a returned context that want the same processor and
+       slot.
+     - low
+     - Decided. One is granted, and the order is free.
+     - reasoning, since the order is free; one grant per link by the
+       monitor's link checks
+   * - A credit return against a credit limit reloaded at a start.
+     - low
+     - Decided. The count is kept, the new limit applies from the start, and
+       the credit counts from two cycles after its pulse.
+     - ``+test=reconfig`` (processor 5 at its limit of 8 across a reload to
+       3) with the monitor's credit check
+   * - ENABLE written during a drain.
+     - low
+     - Decided. The core starts only once the drain has ended.
+     - ``+test=apb_reset_enable``
+   * - A reset of either domain in the middle of an APB access or a link
+       transfer.
+     - low
+     - An APB reset holds an access in progress and completes it after the
+       reset. A core reset ends an access as above and cuts every link
+       transfer, whose far ends are reset with the core.
+     - ``+test=apb_reset`` (counter read across an APB reset),
+       ``+test=core_reset``, ``+test=registers``

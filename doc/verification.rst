@@ -95,7 +95,10 @@ checks hold in every run.
        of the configuration that the context arrived under.
      - Schedule
    * - Dispatches less ``dsp_credit`` pulses never exceed the credit limit
-       of the configuration in force, and a limit of 0 stops dispatches.
+       of the configuration in force, and a limit of 0 stops dispatches. A
+       dispatch is counted five cycles before its beat 0 and a credit from
+       two cycles after its pulse, and a credit that finds the count at 0 by
+       that rule is one protocol error.
      - Dispatch links, Registers
    * - Four consecutive beats on a dispatch link, ``dsp_last`` on beat 3
        only, ``ret_credit`` with beat 0 only. Finished contexts are never
@@ -120,6 +123,9 @@ checks hold in every run.
        the protocol and ordering errors that the injected faults must cause.
        Counter reads wait at most 12 APB cycles and every other access none.
      - Registers
+   * - A recirculation measured with no contention takes 8 or 9 cycles, as
+       its grant parity gives.
+     - Return links
    * - A run that stops making progress for 20,000 cycles with contexts
        held, or runs past its cycle limit, fails.
      - watchdog
@@ -148,7 +154,10 @@ contexts come from the run's files.
        per visit, egress ready 97% of cycles, credit limits of 16. The
        window is 5,000 cycles after 1,000 cycles of warm-up. Prints
        ``dispatch_rate``, ``recirculated_share``, ``egress0_busy`` and
-       ``egress1_busy``, and reads DISPATCHED while it counts.
+       ``egress1_busy``. ARRIVED, DISPATCHED, RECIRCULATED and EGRESSED are
+       read while they count, and each value must lie between the events
+       seen at the ports by the cycles that the interface gives for its
+       snapshot, one cycle either side.
      - Schedule, Flow order; review rows on the egress skid buffer and on
        the choice of ``LOOKAHEAD``
    * - recirc_latency
@@ -156,12 +165,15 @@ contexts come from the run's files.
        recirculations with no contention. Prints
        ``uncontended_recirc_cycles``, the longest time from beat 0 on
        ``ret_data`` to beat 0 on ``dsp_data``, and each case beside the 8 or
-       9 cycles that the interface gives for its grant parity.
+       9 cycles that the interface gives for its grant parity, which it must
+       equal.
      - Return links
    * - core_reset
      - Traffic with a non-default configuration, then a core reset of about
        140 cycles while arrival port 0 is between beats and processor 3
-       never returns. During the reset a counter read, an ERROR_CLEAR and a
+       never returns. A counter read started as the reset begins must wait
+       and then fail with read data 0. Later in the reset a counter read, an
+       ERROR_CLEAR and a
        seed write must fail. In the first APB cycle after it a counter read
        must fail at once and STATUS read 0, and the parser's held beat must
        not be taken. Traffic then resumes with no write, and the cut context
@@ -177,7 +189,9 @@ contexts come from the run's files.
        APB cycle after the reset waits and returns 0, the registers read
        their reset values and ARRIVED survives. The core must drain and hold
        with DRAINED 1, every counter must survive, and after a new
-       configuration and enable port 1 finishes its context.
+       configuration and enable port 1 finishes its context. At the end a
+       counter read cut by a second APB reset must be held through it and
+       return ARRIVED.
      - Resets, Enable, drain and table clear; review row on a reset of one
        domain alone
    * - apb_reset_enable
@@ -206,22 +220,30 @@ contexts come from the run's files.
        credits, so it stays at its limit. Configuration writes and
        TABLE_CLEAR are refused while enabled, ERROR_CLEAR and a write of 0 to
        CMD are accepted. After a disable with contexts held, a seed write is
-       refused while draining, TABLE_CLEAR is accepted and a second one and
-       ERROR_CLEAR are refused while CMD_BUSY is 1. The second configuration
-       has a new seed, paired phase offsets, a limit of 3 at processor 5
-       (still holding 8) and a limit of 0 at processor 2.
+       refused while draining, TABLE_CLEAR is accepted, CMD_BUSY reads 1 in
+       the next access, and a second one and ERROR_CLEAR are refused while
+       CMD_BUSY is 1. The second configuration has a new seed, paired phase
+       offsets, a limit of 3 at processor 5 (still holding 8) and a limit of
+       0 at processor 2. It is enabled while a TABLE_CLEAR runs, so RUNNING
+       must read 1 while ``tready`` stays 0 for 96 cycles.
      - Registers, Enable, drain and table clear, Dispatch links; review row
        on credit counters reloaded at enable
    * - errors
      - Runts of one, two and three beats and long contexts on both ports, a
-       return without ``ret_last``, a credit pulse with nothing outstanding,
-       a return without a credit (dropped), a return with a gap followed by
-       returns back to back on its link, and a processor that changes a flow
-       hash. The stalled bucket must keep its waiting context buffered for
-       3,000 cycles while the other port runs, until ENABLE is cleared and a
-       TABLE_CLEAR is run, after which the context leaves, DRAINED rises and
-       traffic is restored. ERROR_CLEAR clears both error bits and leaves
-       the counters.
+       return without ``ret_last``, a CMD write of 0x3 while running (refused
+       whole, PROTOCOL_ERROR stays 1), credit pulses with nothing outstanding
+       one core cycle before and one after the edge that completes an
+       ERROR_CLEAR (cleared and kept), a return without a credit (dropped), a
+       return with a gap followed by returns back to back on its link, and a
+       processor that changes a flow hash. The stalled bucket must keep its
+       waiting context buffered for 3,000 cycles while the other port runs,
+       until ENABLE is cleared and a TABLE_CLEAR is run. An APB reset follows
+       the TABLE_CLEAR at once, CMD_BUSY must still read 1 after it, and the
+       clear must end, after which the context leaves, DRAINED rises and
+       traffic is restored under the configuration written again.
+       ERROR_CLEAR clears both error bits and leaves the counters. The run
+       ends with credit errors of two processors in one cycle, which must
+       count two.
      - Arrival ports, Return links, Flow order, Registers; review rows on a
        changed flow hash, on the recovery with contexts buffered and on a
        return gap followed by back-to-back returns
@@ -235,16 +257,21 @@ contexts come from the run's files.
        use, under the watchdog.
      - review row on recirculation deadlock; model checking cases 1 to 3
    * - registers
-     - Unlisted addresses, writes to read-only registers, ``apb_paddr[1:0]``
-       ignored, field widths, counters at 0, traffic with credit limits 3 to
-       10, and a core reset while the core is stopped with accesses inside
-       it (a configuration write refused because DRAINED reads 0, a CTRL
-       write accepted). After more traffic, ``scan_mode`` is set to 1 with
-       ``scan_en`` at 0 while the core is stopped, and each reset is pulsed
-       once. In test mode a reset comes straight from its pin, so the core
-       reset must clear the counters and the core must become ready again,
-       and the APB reset must return every register to its reset value while
-       accesses before and after it complete without wait states.
+     - Unlisted addresses, writes to read-only registers,
+       ``apb_paddr[1:0]`` ignored, field widths, counters at 0, traffic
+       with credit limits 3 to 10, and a core reset while the core is
+       stopped with accesses inside it (a configuration write refused
+       because DRAINED reads 0, a CTRL write accepted). The first
+       access, as the reset starts, is a TABLE_CLEAR that is accepted
+       and must never run. Before it, ENABLE is written 1 and at once
+       0, and the configuration write that follows must be refused
+       until the drain ends. After more traffic, ``scan_mode`` is set
+       to 1 with ``scan_en`` at 0 while the core is stopped, and each
+       reset is pulsed once. In test mode a reset comes straight from
+       its pin, so the core reset must clear the counters and the core
+       must become ready again, and the APB reset must return every
+       register to its reset value while accesses before and after it
+       complete without wait states.
      - Registers, Resets; resets in test mode
    * - capacity
      - Credit limits of 40, so that only the return lanes bound dispatches.
@@ -269,14 +296,17 @@ From the project's root, with Verilator (four build jobs at most):
 .. code-block:: sh
 
    python3 model/rxb_model.py --check
-   verilator --binary --timing -j 4 -Wno-fatal --top-module rxb_tb \
-       -Mdir build/tb/obj -f FILES.f
+   verilator --binary --timing -j 4 -Wno-fatal -DMACRO_CLOCK_CHECK \
+       --top-module rxb_tb -Mdir build/tb/obj -f FILES.f
    build/tb/obj/Vrxb_tb +test=workload +seed=1 +period_ns=1.111
 
 ``FILES.f`` lists the RTL files in the order of ``design.json``, then
 ``tb/models/fakeram7_64x256.sv``, ``tb/models/fakeregfile_128x64.sv``,
 ``tb/models/ICGx1_ASAP7_75t_R.sv``, ``tb/rxb_tb_pkg.sv``,
-``tb/rxb_tb_models.sv``, ``tb/rxb_tb.sv`` and ``tb/rxb_tb_macro_clock.sv``. The sign-off runs every run of
+``tb/rxb_tb_models.sv`` and ``tb/rxb_tb.sv``, as the bench of
+``design.json`` lists them. ``MACRO_CLOCK_CHECK`` is one of the bench's
+defines there and turns on the clock check of the macro models. The sign-off
+runs every run of
 ``design.json`` with ``signoff run signoff/rxb.toml --only design,bench``.
 The same file list runs in the four-state simulator, whose command is kept
 with the tools.
@@ -385,6 +415,30 @@ never rose, so the drain did not end (apb_reset, commit ``071fd33``). A
 TABLE_CLEAR accepted during a drain with contexts at the processors stopped
 every grant, so the clear never ended (reconfig). The four-state simulator
 was not run for these results.
+
+The bench after the checks of the interface's collisions (section Runs) was
+built as in How to run and its twelve runs were run one after another on the
+RTL of ``ac52192``. Eleven end with BENCH PASS, and the twelve took 9.7 s
+together, of which capacity took 4.6 s. The errors run fails with one error,
+a miss of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Miss
+   * - errors
+     - Processors 6 and 7, with nothing outstanding, each pulse
+       ``dsp_credit`` in the same cycle n. The allocator registers both
+       pulses in cycle n + 1, finds both counts at 0 and ORs them into its
+       single ``credit_proto_err``, which is 1 in cycle n + 2. The counters
+       add that one bit in cycle n + 3, so PROTOCOL_ERRORS rises by 1, not 2
+       (it reads 0x10 where 0x11 is expected). A copy of the RTL that adds
+       the count of such links instead passes the run. The ordering errors
+       of the four table banks are ORed into one ``order_err`` the same way,
+       so two failing decrements in two banks in one cycle count once. No
+       run makes that case.
 
 Mutants
 -------
@@ -506,10 +560,17 @@ Limits of the bench
   egress in it.
 * The queue of a table bank, its lookup room and its forwarding are judged
   only by their effects (order, one context per bucket, no ordering error).
-* The six counters are compared when the fabric is quiet, and DISPATCHED is
-  bounded while it counts. That one snapshot holds all six is not checked,
-  nor is the wrap at 2^32. Only RECIRCULATED and DISPATCHED pass 2^16.
-* STATUS is polled, so its lag of up to three APB cycles is not measured.
+* The six counters are compared when the fabric is quiet, and four of them
+  are bounded while they count. That one snapshot holds all six is not
+  checked, nor is the wrap at 2^32, nor the snapshot cycle of the error
+  counters. Only RECIRCULATED and DISPATCHED pass 2^16.
+* STATUS is polled, so its lag of up to three APB cycles is not measured,
+  nor are the short states that it may miss.
+* No processor pulses ``dsp_credit`` between a grant and its beat 0, or
+  starts a return in the cycle of its ``ret_credit`` pulse, so these
+  outcomes rest on the monitor's rules without a run that reaches them.
+* Ordering errors of two table banks in one cycle are not made, because no
+  case has two changed flow hashes that leave egress together.
 * A return gap of one cycle is made before beat 3 (errors), and gaps of 40
   cycles before beats 1, 2 and 3 (capacity). ``ret_last`` is only left out,
   never sent early.
@@ -517,7 +578,6 @@ Limits of the bench
   the 128 of the sweep, to allow for the count of the release.
 * Long arrival contexts are not combined with a core reset, because the
   framing after such a cut is not defined by the context number.
-* A refused CMD write is taken to complete with ``apb_pslverr`` = 1.
 * Test mode is exercised only for the two resets, with ``scan_en`` at 0 and
   the core stopped. Scan shift and the ``shift`` mode are not exercised.
 * The limit of 64 contexts in an arrival buffer is checked only in the

@@ -78,6 +78,10 @@ Open:
 - Clock insertion at `SS_EOL` is 339.8 ps, 10.2 ps under its limit.
 - The placement target is met by setup repair in the placement stage,
   not by RTL changes; the RTL has been frozen since ac52192.
+- PROTOCOL_ERRORS counts the credit errors of several links in one cycle
+  as one, and ORDER_ERRORS the ordering errors of several table banks in
+  one cycle as one, although each must count. The errors run fails on the
+  first (*Verification*, section Results); the RTL change is open.
 
 ## Tools and commands
 
