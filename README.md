@@ -82,6 +82,10 @@ Open:
   63 entries, but no input can queue more than 58 contexts in it, so five
   entries of each ring are never filled (*RXB fabric specification*,
   section Arrival lane). The RTL stays as it is.
+- PROTOCOL_ERRORS counts the credit errors of several links in one cycle
+  as one, and ORDER_ERRORS the ordering errors of several table banks in
+  one cycle as one, although each must count. The errors run fails on the
+  first (*Verification*, section Results); the RTL change is open.
 
 ## Tools and commands
 
