@@ -131,13 +131,13 @@ module rxb
   logic [TABLE_BANKS-1:0][TAG_W-1:0]     ans_tag;
   logic [TABLE_BANKS-1:0][3:0]           ans_count;
   logic [TABLE_BANKS-1:0]                bank_room;
-  logic                                  order_err;
+  logic [TABLE_BANKS-1:0]                order_err;
 
   // error and count events
   logic [NUM_ARR-1:0]                    arr_arrived;
   logic [NUM_ARR-1:0]                    arr_proto_err;
   logic [NUM_PROC-1:0]                   ret_proto_err;
-  logic                                  credit_proto_err;
+  logic [NUM_PROC-1:0]                   credit_proto_err;
 
   // arrival lanes
   logic [NUM_ARR-1:0][BEAT_W-1:0] arr_tdata;

@@ -46,7 +46,7 @@ module rxb_alloc
   output logic                                  quiet,
   output logic [NUM_PROC-1:0]                   dsp_grant,
   output logic [NUM_PROC-1:0]                   recirc_grant,
-  output logic                                  credit_proto_err
+  output logic [NUM_PROC-1:0]                   credit_proto_err
 );
 
   localparam int AVAIL_W = $clog2(RET_SLOTS + 1);
@@ -871,7 +871,7 @@ module rxb_alloc
       avail <= {NUM_PROC{AVAIL_W'(RET_SLOTS)}};
       room <= {NUM_EGR{ROOM_W'(SKID_BEATS)}};
       in_flight <= '0;
-      credit_proto_err <= 1'b0;
+      credit_proto_err <= '0;
     end else begin
       for (int p = 0; p < NUM_PROC; p++) begin
         outstanding[p] <= dst_won[DST_DSP0+p] ? outstanding_more[p] : outstanding_less[p];
@@ -885,7 +885,7 @@ module rxb_alloc
         2'b11: in_flight <= in_flight_next[2];
         default: in_flight <= in_flight_next[1];
       endcase
-      credit_proto_err <= |(credit_in & ~credit_take);
+      credit_proto_err <= credit_in & ~credit_take;
     end
   end
 

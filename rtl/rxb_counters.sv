@@ -10,14 +10,14 @@ module rxb_counters
   input  logic [NUM_EGR-1:0]                   egressed,
   input  logic [NUM_ARR-1:0]                   arr_proto_err,
   input  logic [NUM_PROC-1:0]                  ret_proto_err,
-  input  logic                                 credit_proto_err,
-  input  logic                                 order_err,
+  input  logic [NUM_PROC-1:0]                  credit_proto_err,
+  input  logic [TABLE_BANKS-1:0]               order_err,
   output logic [NUM_COUNTERS-1:0][COUNT_W-1:0] value,
   output logic                                 proto_err_sticky,
   output logic                                 order_err_sticky
 );
 
-  localparam int PROTO_W = NUM_ARR + NUM_PROC + 1;
+  localparam int PROTO_W = NUM_ARR + 2 * NUM_PROC;
 
   // event registers
   // The events come from units spread over the die and some leave their
@@ -27,7 +27,7 @@ module rxb_counters
   logic [NUM_PROC-1:0] recirc_grant_reg;
   logic [NUM_EGR-1:0]  egressed_reg;
   logic [PROTO_W-1:0]  proto_err_reg;
-  logic                order_err_reg;
+  logic [TABLE_BANKS-1:0] order_err_reg;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -36,7 +36,7 @@ module rxb_counters
       recirc_grant_reg <= '0;
       egressed_reg <= '0;
       proto_err_reg <= '0;
-      order_err_reg <= 1'b0;
+      order_err_reg <= '0;
     end else begin
       arrived_reg <= arrived;
       dsp_grant_reg <= dsp_grant;
@@ -65,7 +65,9 @@ module rxb_counters
     for (int i = 0; i < PROTO_W; i++) begin
       increment[4] = increment[4] + COUNT_W'(proto_err_reg[i]);
     end
-    increment[5] = COUNT_W'(order_err_reg);
+    for (int b = 0; b < TABLE_BANKS; b++) begin
+      increment[5] = increment[5] + COUNT_W'(order_err_reg[b]);
+    end
   end
 
   // counters
@@ -90,7 +92,7 @@ module rxb_counters
       end else if (error_clear) begin
         proto_err_sticky <= 1'b0;
       end
-      if (order_err_reg) begin
+      if (|order_err_reg) begin
         order_err_sticky <= 1'b1;
       end else if (error_clear) begin
         order_err_sticky <= 1'b0;

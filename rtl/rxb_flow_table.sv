@@ -22,7 +22,7 @@ module rxb_flow_table
   output logic                              sweep_busy,
   output logic                              table_idle,
   output logic                              table_cleared,
-  output logic                              order_err
+  output logic [TABLE_BANKS-1:0]            order_err
 );
 
   localparam int OPS = NUM_EGR + NUM_ARR;
@@ -111,7 +111,7 @@ module rxb_flow_table
       clear_pending <= 1'b0;
       table_cleared <= 1'b0;
       table_idle <= 1'b0;
-      order_err <= 1'b0;
+      order_err <= '0;
     end else begin
       sweeping <= sweeping_next;
       if (clear_go) begin
@@ -123,7 +123,7 @@ module rxb_flow_table
       clear_pending <= clear_pending_next;
       table_cleared <= sweep_last & sweep_clear;
       table_idle <= all_empty_next & !sweeping_next & !clear_pending_next;
-      order_err <= |bank_err;
+      order_err <= bank_err;
     end
   end
 
