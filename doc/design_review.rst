@@ -365,11 +365,12 @@ now in *RXB fabric interface* as the RTL gives them.
        cycle.
      - high
      - One count per return whatever its errors. Errors of different ports
-       in one cycle must each be counted, but the RTL counts the credit
-       errors of all eight links in one cycle as one, and the ordering
-       errors of all four banks in one cycle as one. Open: an RTL change.
-     - ``+test=errors`` (two credit errors in one cycle), which fails; the
-       ordering errors have no run, because no case has two changed flow
+       in one cycle must each be counted. The RTL counted the credit errors
+       of all eight links in one cycle as one, and the ordering errors of
+       all four banks in one cycle as one. Since ``8f26d16`` each link and
+       each bank passes its own error bit to the counters.
+     - ``+test=errors`` (two credit errors in one cycle); the ordering
+       errors have no run, because no case has two changed flow
        hashes that leave egress together
    * - An APB read of a counter or a STATUS bit in the cycle in which the
        core updates it.

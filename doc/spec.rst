@@ -376,7 +376,10 @@ entering running. The core enables follow from its state.
 A table clear sets ``clearing`` on the command, pulses ``clear_start`` once
 the core is quiet and the table is idle, and ends at ``table_cleared``.
 ``rxb_counters`` adds the event pulses of each cycle to the six counters and
-sets the sticky error bits. A set wins over an ``error_clear`` in the same
+sets the sticky error bits. Every source of an error has its own pulse: each
+arrival lane and each return lane, the credit check of each dispatch link,
+and the count update of each table bank. Errors of different sources in one
+cycle therefore each count. A set wins over an ``error_clear`` in the same
 cycle.
 
 Recirculation pipeline

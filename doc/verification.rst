@@ -420,16 +420,21 @@ was not run for these results.
 
 The bench after the checks of the interface's collisions (section Runs) was
 built as in How to run and its twelve runs were run one after another on the
-RTL of ``ac52192``. Eleven end with BENCH PASS, and the twelve took 9.7 s
-together, of which capacity took 4.6 s. The errors run fails with one error,
-a miss of the RTL.
+RTL of ``ac52192``. Eleven ended with BENCH PASS, and the twelve took 9.7 s
+together, of which capacity took 4.6 s. The errors run failed with one error,
+a miss of the RTL, shown below. The RTL of ``8f26d16`` gives the counters
+each link's credit error and each bank's ordering error as separate bits,
+and with it all twelve runs end with BENCH PASS (the same build and runs).
+The ordering errors of two banks in one cycle still have no run, so that
+half of the change rests on reasoning and on the equivalence of the code
+with its credit half.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
    * - Run
-     - Miss
+     - Miss on the RTL of ``ac52192``, mended in ``8f26d16``
    * - errors
      - Processors 6 and 7, with nothing outstanding, each pulse
        ``dsp_credit`` in the same cycle n. The allocator registers both

@@ -13,15 +13,20 @@ ports and registers `doc/interface.rst`, the floorplan and flow
 
 ## RTL freeze
 
-The RTL is frozen at commit ac52192. Its last changes were called for by
-reports: egress tlast gained a reset for the four-state check (60f798d),
-and the return lane writes a beat that precedes a gap at once, for the
-bench's return-gap case (ac52192). The outline at
-freeze follows from the routed area of the first layout at 46% of the L
-with a 2:1 bounding box: a die of 440.64 x 220.32 um, `die_area_um2`
-97,081.8, with the notch of 40% x 45% at the top right. From freeze on,
-CI also runs coverage, and an RTL change needs a reason from a report, a
-review or a failing test.
+The RTL was frozen at commit ac52192, and has changed once since, at
+8f26d16, for a failing test. An independent reading of the interface's
+collisions found that PROTOCOL_ERRORS counted the credit errors of several
+dispatch links in one cycle as one, and ORDER_ERRORS the ordering errors of
+several table banks as one. The errors run gained a case with two credit
+errors in one cycle, which failed, and the RTL now gives the counters one
+error bit for each link and each bank. The whole closure was run again on it.
+Earlier changes were called for by reports: egress tlast gained a reset for
+the four-state check (60f798d), and the return lane writes a beat that
+precedes a gap at once, for the bench's return-gap case (ac52192). The
+outline at freeze follows from the routed area of the first layout at 46%
+of the L with a 2:1 bounding box: a die of 440.64 x 220.32 um,
+`die_area_um2` 97,081.8, with the notch of 40% x 45% at the top right. An
+RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -77,15 +82,13 @@ Open:
   specification*, section Crossbar, dispatch ports and egress ports).
 - Clock insertion at `SS_EOL` is 339.8 ps, 10.2 ps under its limit.
 - The placement target is met by setup repair in the placement stage,
-  not by RTL changes; the RTL has been frozen since ac52192.
+  not by RTL changes.
 - Area for the next RTL change: each arrival lane's head queue is a ring of
   63 entries, but no input can queue more than 58 contexts in it, so five
   entries of each ring are never filled (*RXB fabric specification*,
   section Arrival lane). The RTL stays as it is.
-- PROTOCOL_ERRORS counts the credit errors of several links in one cycle
-  as one, and ORDER_ERRORS the ordering errors of several table banks in
-  one cycle as one, although each must count. The errors run fails on the
-  first (*Verification*, section Results); the RTL change is open.
+- No run makes ordering errors in two table banks in one cycle, so that
+  half of the counter change of 8f26d16 has no test of its own.
 
 ## Tools and commands
 
