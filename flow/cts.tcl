@@ -49,11 +49,77 @@ proc bisect {sinks} {
   return [list [lrange $sorted 0 $half-1] [lrange $sorted $half end]]
 }
 
+# columns of the M5 supply straps
+# a clock buffer under a strap, or beside the stack of vias where the strap
+# meets the mesh, leaves the trunk no room to drop from M6 and M7 to its pin,
+# and the router then jogs on M5 (0.32 um seen beside a tap buffer), so the
+# buffers keep a micron clear of every strap
+set strap_clearance [expr {1 * $dbu}]
+set straps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5" || [$wire getDY] < 20 * $dbu} {
+        continue
+      }
+      lappend straps [list [expr {[$wire xMin] - $strap_clearance}] [expr {[$wire xMax] + $strap_clearance}] \
+        [expr {[$wire yMin] - $strap_clearance}] [expr {[$wire yMax] + $strap_clearance}]]
+    }
+  }
+}
+if {[llength $straps] == 0} {
+  error "no M5 supply strap found"
+}
+
+# the left edge nearest to the given one at which a cell clears every strap;
+# straps that overlap in x at the cell's height form one column
+proc clear_of_straps {left width bottom height} {
+  set columns {}
+  foreach strap $::straps {
+    lassign $strap low high strap_bottom strap_top
+    if {$bottom < $strap_top && $bottom + $height > $strap_bottom} {
+      lappend columns [list $low $high]
+    }
+  }
+  set merged {}
+  foreach column [lsort -integer -index 0 $columns] {
+    lassign $column low high
+    if {[llength $merged] > 0 && $low <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+    } else {
+      lappend merged [list $low $high]
+    }
+  }
+  set best ""
+  foreach candidate [concat $left [lmap column $merged {expr {[lindex $column 0] - $width}}] [lmap column $merged {lindex $column 1}]] {
+    set clear 1
+    foreach column $merged {
+      lassign $column low high
+      if {$candidate < $high && $candidate + $width > $low} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear && ($best eq "" || abs($candidate - $left) < abs($best - $left))} {
+      set best $candidate
+    }
+  }
+  if {$best eq ""} {
+    error "no place clear of the straps near $left"
+  }
+  return $best
+}
+
 proc place_buffer {master name x y} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
-  $inst setLocation [expr {round($x - $width / 2)}] [expr {round($y - $height / 2)}]
+  set bottom [expr {round($y - $height / 2)}]
+  set left [clear_of_straps [expr {round($x - $width / 2)}] $width $bottom $height]
+  $inst setLocation $left $bottom
   $inst setPlacementStatus PLACED
   return $inst
 }
