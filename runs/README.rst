@@ -417,3 +417,48 @@ Layout of the commits after 69ee35b
    byte-identical to the signed-off ones, and KLayout's layout compare
    finds the GDS identical (the stream's timestamps differ). The sign-off
    of 69ee35b therefore stands for the later commits' layout.
+
+Macro clock check (2928447)
+   Mutant 14 of the sign-off's draw, table bank 2's write clock inverted,
+   had survived every run: the write then lands half a cycle early, which no
+   data check can see. The macro models now check, when compiled with
+   ``MACRO_CLOCK_CHECK`` (a define of the bench), that each clock pin rises
+   only while ``core_clk`` of the enclosing ``rxb`` is high. A first version
+   bound a checker into the macros from the bench, which sign-off's design
+   check refused (a bench reaching inside the design), and a second read the
+   bench's clock, which broke the coverage check's build of the RTL alone
+   (``Can't find definition of scope/variable: 'rxb_tb'``). In a scratch
+   copy with bank 2's write clock inverted the bench stops in the first
+   cycle (``wclk rose while the block's core_clk was low``), and the
+   sign-off run of the clean checkout of 2928447 caught mutant 14 (27 of 30
+   caught; survivors 1, 17 and 29 keep their written reasons).
+
+Simultaneous error counts (8f26d16)
+   An independent reading of the interface's collisions asked how two
+   errors in one cycle count. The RTL ORed the credit errors of the eight
+   dispatch links into one bit, and the ordering errors of the four table
+   banks into another, so two errors in one cycle added 1 to their counter.
+   The errors run gained a case with credit pulses on links 6 and 7 in one
+   cycle with nothing outstanding, which failed (PROTOCOL_ERRORS read 0x10
+   for 0x11). The RTL now passes one bit per link and per bank to the
+   counters, and all twelve runs pass. No run makes ordering errors in two
+   banks at once. The whole closure was run again on it.
+
+Clock trunk clear of the straps (857f54c)
+   The layout of 8f26d16 (all stages rebuilt, WNS +51.3 ps and hold +7.5 ps
+   in the ECO stage, no routing violation) failed ``make clock-layers``:
+
+   .. code-block:: text
+
+      core_clk trunk net core_clk_trunk_0_0: 0.320 um on M5 from (245.964, 76.304) to (245.964, 76.624)
+      clock_layers: FAIL, 1762 clock nets
+
+   Tap buffer 1 stood under an M5 supply strap, beside the via stack where
+   the strap meets the M8 mesh, so the trunk's drop from M7 to the buffer's
+   pin had no free cut and the router stepped aside on M5, 4 um from the
+   pin. The clock tree stage now keeps every buffer that it places (root,
+   repeaters, trunk, taps, tap balance and clock-gate copies) a micron
+   clear of the M5 straps, at the nearest free place. The rebuilt layout
+   passes (1,804 clock nets), with WNS +54.7 ps, hold +8.2 ps, no routing
+   violation, and insertion 272.4 to 321.5 ps at ``SS_EOL`` (skew 49.1 ps),
+   18 ps more margin to the 350 ps limit than before.
