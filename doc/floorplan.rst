@@ -15,8 +15,8 @@ list of instances.
    :width: 900
 
 The picture shows the routed layout at the 440.64 um outline of RTL freeze,
-drawn by ``scripts/picture.py`` from the final DEF (``make picture``; the
-layout is that of commit 69ee35b, which later layout builds reproduce). The
+drawn by ``scripts/picture.py`` from the final DEF (``make picture``, on
+the layout of commit 857f54c). The
 L is outlined, the 64x256 SRAMs are slate and the 128x64 register files
 brown, the standard-cell density is shaded in 4 um tiles, and the clock
 nets' M6 and M7 wires are drawn over it in orange and purple.
