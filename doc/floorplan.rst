@@ -259,7 +259,7 @@ and within about 12.5 um of one in the row that shares each of its wells,
 against the kit's 30 um. The last stage fills the rows with decap cells
 (``DECAPx10`` down to ``DECAPx1``) and then ``FILLER`` and ``FILLERxp5``, each
 in all three Vt flavours, since the filler placer fills beside each flavour
-with its own. On the layout of commit 69ee35b that is 216,762 fill cells;
+with its own. On the layout of commit 857f54c that is 217,798 fill cells;
 fill of ``FILLER`` and ``FILLERxp5`` alone came to about 1.4 million, on
 which sign-off's routing check took over two hours.
 
@@ -411,13 +411,12 @@ every slack is an estimate.
 The ECO stage's figures on this die came from an extraction that annotated
 only one of its two corners, so they overstate the slack.
 
-At the outline of RTL freeze the routed layout of commit 69ee35b holds
-107,032 standard cells (without taps and fill; 5.99% SLVT) and the 16
-macros on 45.1% of the L, routes with no router violation, and reads setup
-+34.2 ps and hold +6.2 ps by the ECO stage's extraction, read once a corner,
-with no pin over the slew limit. Hold repair added 10,689 buffers after the
-tree, 2,227 on the global routes and 1,480 in the ECO stage. Its full
-sign-off is recorded in the runs.
+At the outline of RTL freeze the routed layout of commit 857f54c holds
+110,197 standard cells (without taps and fill; 7.31% SLVT) and the 16
+macros on 45.5% of the L, routes with no router violation, and reads setup
++54.7 ps and hold +8.2 ps by the ECO stage's extraction, read once a corner.
+Hold repair added 10,746 buffers after the tree, 2,447 on the global routes
+and 2,152 in the ECO stage. Its full sign-off is recorded in the runs.
 
 The clock tree's insertion and skew at every corner are given in *RXB fabric
 specification*, section Clock tree.

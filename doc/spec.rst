@@ -719,7 +719,7 @@ project script reports each clock net's routed length by layer and fails on
 any trunk wire below M6.
 
 The tree was measured by ``make clock-tree`` on the routed layout of commit
-69ee35b (the flow's SPEF, one session a corner). Latency includes the 5% late
+857f54c (the flow's SPEF, one session a corner). Latency includes the 5% late
 derate.
 
 .. list-table::
@@ -730,24 +730,27 @@ derate.
      - ``core_clk`` latency
      - ``core_clk`` skew
    * - ``SS_EOL``
-     - 293.2 to 339.8 ps
-     - 46.7 ps
+     - 272.4 to 321.5 ps
+     - 49.1 ps
    * - ``SS``
-     - 283.6 to 328.2 ps
-     - 44.6 ps
+     - 263.5 to 311.0 ps
+     - 47.5 ps
    * - ``TT``
-     - 216.9 to 252.5 ps
-     - 35.6 ps
+     - 201.4 to 237.9 ps
+     - 36.5 ps
    * - ``FF``
-     - 181.6 to 212.8 ps
-     - 31.2 ps
+     - 168.3 to 199.6 ps
+     - 31.3 ps
 
-The latency of ``pclk`` is below 114 ps, with under 4 ps of skew, at every
+The latency of ``pclk`` is below 129 ps, with under 3 ps of skew, at every
 corner. The tree builder balances each tap's tree alone; on the fenced
-floorplan one tap's tree came out a level shallower and 44 ps early (skew
-76.2 ps at ``SS_EOL``), so the flow puts buffers ahead of an earlier tap
-while its latest register is more than 20 ps ahead of the other tap's (two
-buffers here). Figures read on the 400 um die of commit 36af7b9 were wrong,
+floorplan of commit 69ee35b one tap's tree came out a level shallower and
+44 ps early (skew 76.2 ps at ``SS_EOL``), so the flow puts buffers ahead of
+an earlier tap while its latest register is more than 20 ps ahead of the
+other tap's (none were needed on the layout of 857f54c, whose taps' latest
+registers were 0.4 ps apart by the placement estimate). Every buffer that
+the stage places keeps a micron clear of the M5 supply straps, so that the
+trunk can drop from M7 to its pin without a jog on a lower layer. Figures read on the 400 um die of commit 36af7b9 were wrong,
 because nets there shared names with cells and the timer read 671 clock nets
 without parasitics. Repair after the tree and the ECO stage are described in
 *RXB fabric floorplan*, section Flow.
