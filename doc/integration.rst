@@ -10,8 +10,9 @@ fabric interface*, and its design in *RXB fabric specification*.
 The block is signed off at the outline of RTL freeze. The figures below come
 from two runs on the same layout, that of commit ``857f54c``:
 
-* the sign-off run, ``make signoff`` from a clean checkout of ``857f54c``
-  (recorded in *Runs*, section Clean sign-off of 857f54c);
+* the sign-off run, ``make signoff`` from a clean checkout of ``181cefa``,
+  whose layout is that of ``857f54c`` (SIGNOFF PASS, recorded in *Runs*,
+  section Clean sign-off of 857f54c);
 * the views run, ``make views`` on that layout, which wrote the hand-off
   views and their timing reports.
 
@@ -183,8 +184,9 @@ in the sign-off run:
      - 199.6 ps
      - 31.3 ps
 
-``pclk`` is below 129 ps at every corner. Sign-off's clocks check holds the
-port registers of each interface within 12.2 ps of the mean arrival.
+``pclk`` is below 129 ps at every corner. In the sign-off run the port
+registers of ``core_clk`` lie within 13.5 ps of their mean arrival at
+``SS_EOL``.
 
 Port timing
 -----------
@@ -258,10 +260,10 @@ Power
 -----
 
 The block is fed at its M9 power pins, which lie over the L only. In the
-sign-off run the workload run of the testbench draws 144.9 mW at ``TT`` in
+sign-off run the workload run of the testbench draws 145.7 mW at ``TT`` in
 mode ``func``, of which 106.7 mW is in the macros (their typical-only
-views, so an estimate). The static drop is 1.20% (8.4 mV) on VDD and 1.43%
-(10.0 mV) on VSS, measured from those pins with the macros at full load
+views, so an estimate). The static drop is 1.26% (8.8 mV) on VDD and 1.38%
+(9.6 mV) on VSS, measured from those pins with the macros at full load
 (4 mW for each of the twelve 64x256 macros, 2 mW for each of the four 128x64
 macros). The drops of the levels add, so the chip's grid must deliver the
 supply to the block's M9 pins within its own share of the 2% budget, and

@@ -756,9 +756,9 @@ without parasitics. Repair after the tree and the ECO stage are described in
 *RXB fabric floorplan*, section Flow.
 
 Sign-off's clocks check measures the port registers against the mean
-arrival: on the layout of commit 69ee35b the farthest of the 2,739
-``core_clk`` port registers is 12.2 ps from the mean at ``SS_EOL``
-(``g_proc[5].u_dsp_port.dsp_data[13]``), within the 30 ps of this plan.
+arrival: on the layout of commit 857f54c the farthest of the 2,735
+``core_clk`` port registers is 13.5 ps from the mean at ``SS_EOL``
+(``g_egr[0].u_egr_port.dec_valid``), within the 30 ps of this plan.
 
 Timing budgets
 --------------

@@ -450,9 +450,12 @@ with its credit half.
 Mutants
 -------
 
-The sign-off run of the results above, on commit ``11bdfdd``, caught 26 of
-the 30 mutants drawn over all modules (bar 26) and 20 of the 20 drawn in
-control logic (bar 14). One more mutant was proved equivalent and replaced.
+The sign-off run of the clean checkout of ``181cefa`` (RTL of ``8f26d16``,
+with the macro models' clock check) caught 27 of the 30 mutants drawn over
+all modules and 20 of the 20 drawn in control logic, and reached 1,142 of
+1,142 lines and 373 of 373 branches. The sign-off run of the results above,
+on commit ``11bdfdd``, caught 26 of the 30 mutants drawn over all modules
+(bar 26) and 20 of the 20 drawn in control logic (bar 14). One more mutant was proved equivalent and replaced.
 The run on commit ``6c36c55``, with the earlier return lane, gave the same
 figures, and the same four mutants survive (the fourth was number 30
 there). On commit ``e21ffff``, whose bench is that of ``8930e8e``, the same

@@ -170,6 +170,42 @@ typical-only views. Sign-off figures are in the records below.
      - not read
      - 0
      - 16,153 um2 of cells, 64,753 synthesized cells, 144.9 mW
+   * - make signoff from a clean checkout, stopped when the RTL changed
+     - 2928447
+     - sign-off's checks to drc, 23 passed and none failed
+     - not reached
+     - not reached
+     - not reached
+     - not read
+     - 0
+     - mutant 14 caught by the macro clock check (27 of 30)
+   * - counters take one error bit a link and a bank
+     - 8f26d16
+     - GDS, clock-layer check failed
+     - +51.3 routed
+     - 0
+     - +7.5
+     - 223 tracks at global route
+     - 0
+     - one trunk jog of 0.32 um on M5; insertion 317.4 ps at SS_EOL
+   * - clock buffers clear of the M5 straps
+     - 857f54c
+     - GDS, project checks
+     - +54.7 routed
+     - 0
+     - +8.2
+     - not read
+     - 0
+     - 110,197 cells, 45.5% of the L, insertion 321.5 ps at SS_EOL
+   * - make signoff with --record from a clean checkout
+     - 181cefa (layout of 857f54c)
+     - SIGNOFF PASS, every project check passed
+     - +80.0 (sign-off, SS_EOL)
+     - 0
+     - +7.9 (sign-off, FF)
+     - not read
+     - 0
+     - 16,439 um2 of cells, 65,109 synthesized cells, 145.7 mW
 
 Records
 -------
@@ -462,3 +498,41 @@ Clock trunk clear of the straps (857f54c)
    passes (1,804 clock nets), with WNS +54.7 ps, hold +8.2 ps, no routing
    violation, and insertion 272.4 to 321.5 ps at ``SS_EOL`` (skew 49.1 ps),
    18 ps more margin to the 350 ps limit than before.
+
+Clean sign-off of 857f54c
+   ``make signoff SIGNOFF_ARGS=--record`` ran once on a fresh clone of
+   181cefa with an empty build/, whose layout is that of commit 857f54c
+   (its final DEF has the same sha256 as the one built in the working
+   checkout). It rebuilt the layout to GDS in 6 min 20 s, ran sign-off on
+   10 cores and then every project check. The whole run took 1 h 3 min 51 s:
+
+   .. code-block:: text
+
+      SIGNOFF PASS rxb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+      signoff-run pass 3285 s      fourstate pass 0 s     scan-shift pass 10 s
+      clock-layers pass 6 s        clock-tree pass 110 s  vt-final pass 2 s
+      check-final pass 16 s        equiv-final pass 22 s
+
+   The record check had nothing to compare, because the run wrote its 20
+   figures to runs/signoff.csv: the RTL change and the new clock tree had
+   moved them (worst setup +80.0 ps against +129.8 ps on 69ee35b, 65,109
+   synthesized cells against 64,753, 145.7 mW against 144.9 mW). The goal
+   ``die_area_um2`` reads 97,082 (97,070 to 97,095). Worst hold is +7.9 ps
+   (``FF``), no pin is over the slew limit, the static drop is 1.26% on VDD
+   and 1.38% on VSS, the port registers lie within 13.5 ps of their mean
+   clock arrival at ``SS_EOL``, mutants 27 of 30 (control 20 of 20), and
+   coverage 1,142 of 1,142 lines and 373 of 373 branches. Clock insertion
+   at ``SS_EOL`` is 272.4 to 321.5 ps (skew 49.1 ps), 28.5 ps under the
+   350 ps limit with the 5% late derate in. Four-state, scan shift through
+   24 chains, the clock-layer report (1,804 clock nets, no trunk wire below
+   M6), SLVT 7.31%, the routed floorplan check (45.5% of the L) and the
+   routed netlist's equivalence all passed. The verdict lines, figures and
+   wall times are in runs/excerpts/signoff_857f54c.txt, the slack by mode
+   and corner in runs/excerpts/slack_857f54c.txt, and the clock tree in
+   runs/excerpts/clock_tree.txt.
+
+   An earlier clone of 181cefa stopped at its sign-off step, because files of
+   a run stopped by hand were still in its output folder (``SIGNOFF ERROR:
+   ... holds files that signoff did not write``); the run above started from
+   a new clone. A clean run of 2928447, before the RTL change, was stopped
+   after 23 of sign-off's checks had passed and none had failed.

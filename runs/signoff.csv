@@ -6,16 +6,16 @@ rxb,bench_recirculated_share,0.5001
 rxb,bench_uncontended_recirc_cycles,9
 rxb,bench_window_end_ns,7983.6
 rxb,bench_window_start_ns,2424.7
-rxb,cell_area_um2,16152.7
+rxb,cell_area_um2,16439
 rxb,core_area_um2,97081.8
 rxb,die_area_um2,97081.8
-rxb,excepted_endpoints,4874
+rxb,excepted_endpoints,4924
 rxb,exceptions,20
-rxb,hold_slack_ns,0.006911
+rxb,hold_slack_ns,0.007889
 rxb,max_delays_ns,11.111
 rxb,period_ns,1.111
-rxb,power_mw,144.899
-rxb,setup_slack_ns,0.129821
-rxb,synth_cells,64753
-rxb,timed_endpoints,90317
-rxb,wire_length_um,1.12082e+06
+rxb,power_mw,145.678
+rxb,setup_slack_ns,0.080027
+rxb,synth_cells,65109
+rxb,timed_endpoints,90613
+rxb,wire_length_um,1.11467e+06
