@@ -30,57 +30,58 @@ RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Layout figures come from the routed layout of commit 69ee35b and the full
-sign-off run on it (`signoff run signoff/rxb.toml --record`, SIGNOFF PASS,
-record in `runs/README.rst`, figures in `runs/signoff.csv`), unless a run
-is named. Later commits add documents, records, the script that tabulates
-the slack and the routed netlist's equivalence job, and tidy the clock tree
-stage (75386ed), after which the rebuilt layout's DEF and netlist are
-byte-identical to those of 69ee35b (record in `runs/README.rst`). Timing is sign-off's, with extracted parasitics; paths
-through the macros rest on their typical-only views.
+Figures come from one `make signoff SIGNOFF_ARGS=--record` on a clean
+checkout of 181cefa, whose layout is that of commit 857f54c (SIGNOFF PASS,
+every project check passing, record "Clean sign-off of 857f54c" in
+`runs/README.rst`, figures in `runs/signoff.csv`), unless a run is named.
+Timing is sign-off's, with extracted parasitics; paths through the macros
+rest on their typical-only views.
 
 | Target | Goal | Result | Status |
 | --- | --- | --- | --- |
 | workload dispatch rate | at least 0.9 | 0.932 (bench, LOOKAHEAD 4) | met |
 | recirculated share | 0.45 to 0.55 | 0.500 | met |
 | uncontended recirculation | at most 9 cycles | 9 | met |
-| setup and hold, func and shift, SS SS_EOL TT FF | no violation | 48 of 48 items pass; worst setup +129.8 ps (func, SS_EOL), worst hold +6.9 ps (FF) | met |
+| die area, the outline of RTL freeze | 97,070 to 97,095 um2 | 97,082 (440.64 x 220.32 um) | met |
+| setup and hold, func and shift, SS SS_EOL TT FF | no violation | 48 of 48 items pass; worst setup +80.0 ps (func, SS_EOL), worst hold +7.9 ps (FF) | met |
 | slew limit 120 ps on data, capacitance, fanout, port buffers | no violation | electrical 17 of 17 items pass | met |
-| clock skew | at most 80 ps | 46.7 ps at SS_EOL, 31.2 ps at FF (`make clock-tree`); port registers within 12.2 ps of the mean arrival (sign-off's clocks check) | met |
-| clock insertion | at most 350 ps | 339.8 ps at SS_EOL | met |
-| clock trunk layers | M6 and M7 only, leaves M2 to M5 | no trunk wire below M6 (`make clock-layers`) | met |
-| placed setup WNS at SS_EOL (scan_en at 0) | no worse than -56 ps | +50.7 ps, TNS 0 (placement stage of 69ee35b) | met |
-| utilisation over the L | 46% | 45.1% routed (107,032 cells and 16 macros) | met |
-| SLVT share | at most 25% | 5.99% of the final netlist's cells | met |
-| static IR drop | at most 2% | 1.20% (8.4 mV) on VDD, 1.43% (10.0 mV) on VSS at 144.9 mW | met |
-| mutants | 26 of 30, control 14 of 20 | 26 of 30, 20 of 20 | met |
-| coverage | 90% of lines and branches | 100% and 100%, one exclusion | met |
+| clock skew | at most 80 ps | 49.1 ps at SS_EOL, 31.3 ps at FF (`make clock-tree`); port registers within 13.5 ps of the mean arrival (sign-off's clocks check) | met |
+| clock insertion | at most 350 ps | 321.5 ps at SS_EOL | met |
+| clock trunk layers | M6 and M7 only, leaves M2 to M5 | no trunk wire below M6 on 1,804 clock nets (`make clock-layers`) | met |
+| placed setup WNS at SS_EOL (scan_en at 0) | no worse than -56 ps | +70.1 ps, TNS 0 (placement stage) | met |
+| utilisation over the L | 46% | 45.5% routed (110,197 cells and 16 macros) | met |
+| SLVT share | at most 25% | 7.31% of the final netlist's cells | met |
+| static IR drop | at most 2% | 1.26% (8.8 mV) on VDD, 1.38% (9.6 mV) on VSS at 145.7 mW | met |
+| mutants | 26 of 30, control 14 of 20 | 27 of 30, 20 of 20 | met |
+| coverage | 90% of lines and branches | 100% and 100% (1,142 lines, 373 branches), one exclusion | met |
 | scan shift through 24 chains | every chain passes | passes (`make scan-shift`) | met |
 | four-state from reset | no control output unknown | passes (`make fourstate`) | met |
 | routing, DRC, LVS, grid, macros, placement, equivalence, gate simulation, clocks, SDC, crossings, structure | pass | pass | met |
 | routed netlist equal to the RTL (equivalence checker, scan_en at 0) | proved | EQUIVALENT after the clock-gate copies are merged back (`make equiv-final`) | met |
+| hand-off views read back | every view | all 12 read back (`make views`, excerpts in `runs/excerpts/views_handoff.txt`) | met |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | met |
 
 ## Closed and open
 
-Closed: specification, interface, model checking (`make model`), RTL,
-testbench with twelve runs and the reference model, constraints for `func`
-and `shift`, the `SS_EOL` Liberty, synthesis, floorplan with the dispatch
-registers fenced above their return buffers, power grid, scan swap and 24
-chains, placement with setup repair, the clock tree with its own trunk and
-balanced taps, routing, an ECO stage, decap fill, GDS, hand-off views
-(`make views`, written for the layout of 69ee35b: abstract LEF, a timing
-model at each corner from a session of its own, netlist, SPEF, SDC and
-GDS), the project's own checks with the routed netlist's equivalence, and
-the full sign-off of the routed layout, which passes. `signoff/pending` is
-empty.
+Closed: specification, interface with the outcome of every collision on one
+address or resource, model checking (`make model`), RTL, testbench with
+twelve runs and the reference model, constraints for `func` and `shift`,
+the `SS_EOL` Liberty, synthesis, floorplan with the dispatch registers
+fenced above their return buffers, power grid, scan swap and 24 chains,
+placement with setup repair, the clock tree with its own trunk clear of the
+supply straps, routing, an ECO stage, decap fill, GDS, hand-off views
+(`make views`: GDS, netlist, abstract LEF, a timing model at each corner
+from a session of its own, SPEF, SDC of both modes, the clock-layer report
+and aged and fresh timing reports, each read back), integration notes, the
+project's own checks with the routed netlist's equivalence, and the full
+sign-off of the routed layout from a clean checkout, which passes.
+`signoff/pending` is empty.
 
 Open:
 
 - The plan places each crossbar destination's multiplexer next to its
   destination; the layout keeps this only in part (*RXB fabric
   specification*, section Crossbar, dispatch ports and egress ports).
-- Clock insertion at `SS_EOL` is 339.8 ps, 10.2 ps under its limit.
 - The placement target is met by setup repair in the placement stage,
   not by RTL changes.
 - Area for the next RTL change: each arrival lane's head queue is a ring of
@@ -89,6 +90,11 @@ Open:
   section Arrival lane). The RTL stays as it is.
 - No run makes ordering errors in two table banks in one cycle, so that
   half of the counter change of 8f26d16 has no test of its own.
+- The timing models are up to 13.3 ps optimistic in hold against the
+  routed block (*Integration notes*, section Hand-off views).
+- Sign-off's drc ran on 207 of the die's 1,035 windows, its own sample.
+- Mutant survivors 1, 17 and 29 stand with written reasons
+  (*Verification*, section Mutants).
 
 ## Tools and commands
 
