@@ -206,6 +206,15 @@ typical-only views. Sign-off figures are in the records below.
      - not read
      - 0
      - 16,439 um2 of cells, 65,109 synthesized cells, 145.7 mW
+   * - release run, make signoff with --release from a clean checkout, then make views
+     - cb2f36f (layout of 857f54c), tag v1.0
+     - SIGNOFF PASS with the release bars, every project check passed, every view read back
+     - +80.0 (sign-off, SS_EOL)
+     - 0
+     - +7.9 (sign-off, FF)
+     - not read
+     - 0
+     - record check 22 of 22 against runs/signoff.csv
 
 Records
 -------
@@ -536,3 +545,27 @@ Clean sign-off of 857f54c
    ... holds files that signoff did not write``); the run above started from
    a new clone. A clean run of 2928447, before the RTL change, was stopped
    after 23 of sign-off's checks had passed and none had failed.
+
+Release run of cb2f36f
+   ``make signoff SIGNOFF_ARGS=--release`` ran on a fresh clone of commit
+   cb2f36f with an empty build/, followed by ``make views`` in the same
+   checkout. The layout came out the same as that of 857f54c (same sha256
+   of the final DEF), and sign-off applied the release bars, under which
+   nothing may be open:
+
+   .. code-block:: text
+
+      PASS  record       22 of 22 items passed, 0 s
+      SIGNOFF PASS rxb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   The record check found every figure within 2% of runs/signoff.csv (the
+   figures are the same as those of the clean run of 181cefa), and every
+   project check passed again (four-state, scan shift, clock layers, clock
+   tree, SLVT share, routed floorplan check and the routed netlist's
+   equivalence). The whole ``make signoff`` took 1 h 2 min 47 s, of which
+   6 min 31 s built the layout and 3,187 s were sign-off's. ``make views``
+   then took 2 min 22 s: it wrote the twelve views and eight timing reports
+   and read each view back (runs/excerpts/views_handoff.txt and
+   views_timing.txt, generated from this checkout). Commit cb2f36f is tagged
+   ``v1.0``. Verdict lines and wall times are in
+   runs/excerpts/release_cb2f36f.txt.

@@ -28,12 +28,28 @@ of the L with a 2:1 bounding box: a die of 440.64 x 220.32 um,
 `die_area_um2` 97,081.8, with the notch of 40% x 45% at the top right. An
 RTL change needs a reason from a report, a review or a failing test.
 
+## Release 1.0
+
+Release 1.0 is the layout of commit cb2f36f, tagged `v1.0`. It rests on
+`make signoff SIGNOFF_ARGS=--release` (`signoff run signoff/rxb.toml -j 10
+--release` with the project's checks) on a clean checkout of that commit,
+which gave "SIGNOFF PASS rxb: 29 passed" with nothing open and every
+project check passing, in 1 h 2 min 47 s, followed by `make views`, which built and read back every hand-off view
+(record "Release run of cb2f36f" in `runs/README.rst`, verdict lines in
+`runs/excerpts/release_cb2f36f.txt`). The same commands rebuild it from a
+clean checkout of the tag:
+
+    git checkout v1.0
+    make signoff SIGNOFF_ARGS=--release
+    make views
+
 ## Targets and results
 
-Figures come from one `make signoff SIGNOFF_ARGS=--record` on a clean
-checkout of 181cefa, whose layout is that of commit 857f54c (SIGNOFF PASS,
-every project check passing, record "Clean sign-off of 857f54c" in
-`runs/README.rst`, figures in `runs/signoff.csv`), unless a run is named.
+Figures come from the release run of cb2f36f (above). Its recorded figures
+equal those of the `make signoff SIGNOFF_ARGS=--record` on a clean checkout
+of 181cefa (record "Clean sign-off of 857f54c" in `runs/README.rst`,
+figures in `runs/signoff.csv`), and both build the layout of commit
+857f54c. A run is named where a figure comes from another.
 Timing is sign-off's, with extracted parasitics; paths through the macros
 rest on their typical-only views.
 
@@ -58,8 +74,8 @@ rest on their typical-only views.
 | four-state from reset | no control output unknown | passes (`make fourstate`) | met |
 | routing, DRC, LVS, grid, macros, placement, equivalence, gate simulation, clocks, SDC, crossings, structure | pass | pass | met |
 | routed netlist equal to the RTL (equivalence checker, scan_en at 0) | proved | EQUIVALENT after the clock-gate copies are merged back (`make equiv-final`) | met |
-| hand-off views read back | every view | all 12 read back (`make views`, excerpts in `runs/excerpts/views_handoff.txt`) | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | met |
+| hand-off views read back | every view | all 12 read back (`make views` after the release run, `runs/excerpts/views_handoff.txt`) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks passed, record within 2% | met |
 
 ## Closed and open
 
@@ -104,7 +120,7 @@ with OpenROAD, Yosys, Verilator, KLayout and the ORFS asap7 platform.
 
     make test      # CI: placement, bench, coverage, mutants, equivalence, early sign-off, floorplan check
     make signoff   # from a clean checkout: the layout to GDS, the sign-off command and the project's checks
-    make views     # GDS, abstract LEF, timing models at four corners, netlist, SPEF and SDC
+    make views     # every hand-off view into build/flow/views, each read back, with the timing reports
 
 Runs and their records are in `runs/README.rst`, with short excerpts of
 the reports in `runs/excerpts/`.
