@@ -16,6 +16,10 @@ from two runs on the same layout, that of commit ``857f54c``:
 * the views run, ``make views`` on that layout, which wrote the hand-off
   views and their timing reports.
 
+Release 1.0 (commit ``cb2f36f``, tag ``v1.0``) was built and signed off again
+from a clean checkout with the release bars, and gave the same layout and
+the same figures (*Runs*, section Release run of cb2f36f).
+
 Hand-off views
 --------------
 
