@@ -569,3 +569,16 @@ Release run of cb2f36f
    views_timing.txt, generated from this checkout). Commit cb2f36f is tagged
    ``v1.0``. Verdict lines and wall times are in
    runs/excerpts/release_cb2f36f.txt.
+
+View checks seen to fail (05d227a)
+   Each check of ``make views`` was run once on a bad input, in a scratch
+   folder under build/. A timing-report session given a copy of the
+   functional constraints without the 1.05 late cell derate stopped before
+   timing (``views: no late cell_delay derate of 1.05 in ...``), and a copy
+   of the report script without the macro group stopped on its endpoint
+   check (``views: 3552 setup endpoints fall in no group``). ``make
+   views-bad`` shows the model read-back failing on a timing model cut
+   short (``STA-1866 ... unterminated string constant``). A port pattern
+   that matches nothing, the abstract's notch cut run on an abstract
+   already cut, and a stray file in the views folder each stopped the
+   target when the target was written.
