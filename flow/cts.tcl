@@ -74,8 +74,8 @@ if {[llength $straps] == 0} {
   error "no M5 supply strap found"
 }
 
-# the left edge nearest to the given one at which a cell clears every strap;
-# straps that overlap in x at the cell's height form one column
+# the left edge nearest to the given one at which a cell clears every strap
+# beside it: the given edge, or one just beyond a strap
 proc clear_of_straps {left width bottom height} {
   set columns {}
   foreach strap $::straps {
@@ -84,19 +84,10 @@ proc clear_of_straps {left width bottom height} {
       lappend columns [list $low $high]
     }
   }
-  set merged {}
-  foreach column [lsort -integer -index 0 $columns] {
-    lassign $column low high
-    if {[llength $merged] > 0 && $low <= [lindex $merged end 1]} {
-      lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
-    } else {
-      lappend merged [list $low $high]
-    }
-  }
   set best ""
-  foreach candidate [concat $left [lmap column $merged {expr {[lindex $column 0] - $width}}] [lmap column $merged {lindex $column 1}]] {
+  foreach candidate [concat $left [lmap column $columns {expr {[lindex $column 0] - $width}}] [lmap column $columns {lindex $column 1}]] {
     set clear 1
-    foreach column $merged {
+    foreach column $columns {
       lassign $column low high
       if {$candidate < $high && $candidate + $width > $low} {
         set clear 0
