@@ -28,7 +28,7 @@ define content_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-COMMON_INPUTS = flow/config.mk flow/load.tcl $(PNR_SETUP) $(LIB_FILES)
+COMMON_INPUTS = flow/config.mk flow/load.tcl flow/strict_queries.tcl $(PNR_SETUP) $(LIB_FILES)
 
 $(FLOW)/1_floorplan.hash: $(SYNTH_NETLIST_FILES) $(EOL_LIB_DIR)/derived.txt FORCE
 	$(call content_stamp,$(COMMON_INPUTS) $(SYNTH_NETLIST_FILES) $(SDC_FILE) flow/floorplan.py flow/init.tcl)

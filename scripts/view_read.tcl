@@ -122,18 +122,8 @@ switch $kind {
     puts "views: SPEF annotated, $unannotated unannotated drivers, none of them with a load"
   }
   sdc {
-    # a query that matches nothing stops the read, where the timer would only warn
-    foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
-      rename $query loose_$query
-      proc $query {args} [string map [list QUERY $query] {
-        set found [loose_QUERY {*}$args]
-        if {[llength $found] == 0 && "-quiet" ni $args} {
-          error "views: QUERY $args matches nothing"
-        }
-        return $found
-      }]
-    }
-    read_sdc $::env(VIEW_SDC)
+    source flow/strict_queries.tcl
+    strict_queries [list read_sdc $::env(VIEW_SDC)]
     set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
     if {$clocks ne {core_clk pclk}} {
       error "views: clocks $clocks in $::env(VIEW_SDC)"
