@@ -582,3 +582,17 @@ View checks seen to fail (05d227a)
    that matches nothing, the abstract's notch cut run on an abstract
    already cut, and a stray file in the views folder each stopped the
    target when the target was written.
+
+Layout of the commits after release 1.0
+   Two commits after cb2f36f tidy the flow: the clock tree stage tests
+   each supply strap beside a buffer without first merging them into
+   columns (2d84b93), and the strict constraint queries move to a file of
+   their own that the stage loader and the views' SDC read-back share
+   (af7284b), which changes an input of every stage. The layout was built
+   again after each: the final DEF and netlist are byte-identical to the
+   release layout's (sha256 5f5dd513... and 3fdbf4a3...), so the release
+   run stands for them. ``make views`` passed on the rebuilt layout, and the
+   SDC read-back still stops on a query that matches nothing (a copy of
+   rxb_func.sdc with ``[get_ports no_such_port]`` added exits 1 under the
+   timer, as it did before the move, though its message comes out as a Tcl
+   list error rather than the wrapper's own text).

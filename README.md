@@ -43,6 +43,10 @@ clean checkout of the tag:
     make signoff SIGNOFF_ARGS=--release
     make views
 
+Commits after v1.0 tidy the flow (2d84b93, af7284b). Their layout, built
+again, is byte-identical to the release layout (record "Layout of the
+commits after release 1.0" in `runs/README.rst`).
+
 ## Targets and results
 
 Figures come from the release run of cb2f36f (above). Its recorded figures
