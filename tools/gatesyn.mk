@@ -1,4 +1,4 @@
-SYNTH_DIR ?= build/synth
+SYNTH_DIR ?= build/synth$(GRADE_SUFFIX)
 EOL_LIB_DIR ?= build/lib/SS_EOL
 KIT_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SYNTH_THREADS ?= 4
@@ -22,7 +22,7 @@ $(EOL_LIB_DIR)/derived.txt: scripts/derive_eol_lib.py
 # synthesis
 synth: $(SYNTH_DIR)/rxb.v
 
-$(SYNTH_DIR)/rxb.v: $(EOL_LIB_DIR)/derived.txt tools/synth.tcl constraints/func.sdc $(DESIGN_JSON) $(RTL_FILES)
+$(SYNTH_DIR)/rxb.v: $(EOL_LIB_DIR)/derived.txt $(GRADE_STAMP) tools/synth.tcl constraints/func.sdc $(DESIGN_JSON) $(RTL_FILES)
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
 	gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(EOL_LIB_DIR) $(RTL_FILES) \

@@ -1,4 +1,4 @@
-FOURSTATE_DIR ?= build/fourstate
+FOURSTATE_DIR ?= build/fourstate$(GRADE_SUFFIX)
 FOURSTATE_THREADS ?= 4
 FOURSTATE_ARGS ?=
 # RTL_FILES is read from design.json by the synthesis include
