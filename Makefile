@@ -1,3 +1,4 @@
+include flow/grade.mk
 include flow/config.mk
 include $(sort $(wildcard tools/*.mk))
 
@@ -8,7 +9,7 @@ FINAL_NETLIST = $(FLOW)/11_final.v
 
 include checks.mk
 
-.PHONY: model synth floorplan place cts route final gds views views-bad signoff signoff-run vt-final check-final check-floorplan early test picture clean FORCE
+.PHONY: model synth floorplan place cts route final gds views views-bad signoff signoff-run vt-final check-final check-floorplan early test test-rtl picture clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
@@ -18,7 +19,7 @@ model:
 # content stamps
 # a stamp is rewritten only when the content of its inputs or a setting
 # changes, so a fresh checkout with new file dates redoes nothing
-SETTINGS = $(foreach name,DESIGN_NAME SYNTH_NETLIST_FILES SDC_FILE DIE_WIDTH PDN_TCL SCAN_CHAINS_CORE \
+SETTINGS = $(GRADE_SETTINGS) $(foreach name,DESIGN_NAME SYNTH_NETLIST_FILES SDC_FILE DIE_WIDTH PDN_TCL SCAN_CHAINS_CORE \
   SCAN_CHAINS_APB SCAN_MAX_FLOPS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_TIMING_DRIVEN \
   GPL_ROUTABILITY_DRIVEN DONT_USE_CELLS NUM_CORES HOLD_SLACK_MARGIN ROUTING_LAYER_ADJUSTMENT RCX_RULES ECO_SLEW_MARGIN ECO_ROUNDS FILL_CELLS,$(name)=$($(name)))
 
@@ -184,18 +185,51 @@ check-floorplan: $(FLOW)/6_place.odb
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 early: $(FLOW)/6_place.odb
-	signoff run signoff/rxb.toml --early $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early$(GRADE_SUFFIX)
 
-test: place
-	signoff run signoff/rxb.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) equiv-place
-	$(MAKE) early
-	$(MAKE) check-floorplan
+# CI: the lock and the RTL's checks once, the lock and design of the 1 GHz
+# configuration, and each grade's flow through placement with the placed
+# netlist's equivalence, the early sign-off and the floorplan check. the
+# three parts run side by side, each into its own log, printed in turn; any
+# part that fails fails the target. the end-of-life views, which both grades
+# read, are derived first
+TEST_PARTS = rtl grade-900mhz grade-1ghz
+TEST_DIR = build/test
+
+test:
+	@rm -rf $(TEST_DIR)
+	@mkdir -p $(TEST_DIR)
+	$(MAKE) eol-lib
+	@for part in $(TEST_PARTS); do \
+	  { start=$$(date +%s); \
+	    $(MAKE) test-$$part > $(TEST_DIR)/$$part.log 2>&1 && result=pass || result=FAIL; \
+	    echo "$$part $$result $$(( $$(date +%s) - start )) s" > $(TEST_DIR)/$$part.result; } & \
+	done; \
+	wait; \
+	status=0; \
+	for part in $(TEST_PARTS); do \
+	  echo "==== test-$$part"; cat $(TEST_DIR)/$$part.log; \
+	done; \
+	for part in $(TEST_PARTS); do \
+	  cat $(TEST_DIR)/$$part.result 2>/dev/null || echo "$$part FAIL no result"; \
+	  grep -q " pass " $(TEST_DIR)/$$part.result 2>/dev/null || status=1; \
+	done; \
+	exit $$status
+
+test-rtl:
+	signoff run signoff/rxb.toml -j 7 --only lock,design,bench,coverage,mutants --out build/signoff/test_rtl
+	signoff run signoff/rxb_1ghz.toml --only lock,design --out build/signoff/test_lock_1ghz
+
+test-grade-%:
+	$(MAKE) GRADE=$* place
+	$(MAKE) GRADE=$* equiv-place
+	$(MAKE) GRADE=$* early
+	$(MAKE) GRADE=$* check-floorplan
 
 # sign-off of the routed layout, with the project's own checks beside it
 # each check runs even when another fails, and any failure fails the target
 SIGNOFF_PARTS = signoff-run fourstate scan-shift clock-layers clock-tree vt-final check-final equiv-final
-SIGNOFF_TIMES = build/reports/signoff_times.txt
+SIGNOFF_TIMES = $(REPORTS_DIR)/signoff_times.txt
 
 signoff: $(GDS)
 	@mkdir -p $(dir $(SIGNOFF_TIMES))
@@ -215,10 +249,10 @@ SIGNOFF_JOBS ?= 10
 SIGNOFF_ARGS ?=
 
 signoff-run:
-	signoff run signoff/rxb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 vt-final:
-	python3 scripts/count_vt.py $(FINAL_NETLIST) | tee build/reports/vt_final.txt
+	python3 scripts/count_vt.py $(FINAL_NETLIST) | tee $(REPORTS_DIR)/vt_final.txt
 
 check-final:
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --stage routed --config flow/config.mk \

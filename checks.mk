@@ -2,7 +2,7 @@
 
 # scan shift through every chain of a netlist
 NETLIST ?= $(RESULTS_DIR)/6_place.v
-SCAN_DIR = build/scan
+SCAN_DIR = build/scan$(GRADE_SUFFIX)
 SCAN_ARGS = --netlist $(NETLIST) --kit-models $(PLATFORM_DIR)/verilog/stdcell \
   $(addprefix --model ,$(sort $(wildcard tb/models/*.sv))) --simulator '$(SCAN_SIMULATOR)'
 
@@ -20,7 +20,7 @@ CLOCK_LAYERS_ARGS = --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 clock-layers:
 	$(if $(DEF),,$(error clock-layers needs DEF, the routed DEF))
-	python3 scripts/clock_layers.py --def $(DEF) $(CLOCK_LAYERS_ARGS) --out build/reports/clock_layers.txt
+	python3 scripts/clock_layers.py --def $(DEF) $(CLOCK_LAYERS_ARGS) --out $(REPORTS_DIR)/clock_layers.txt
 
 # a small routed case that passes, and its copy with 3 um of trunk on M4,
 # which must fail on that wire
@@ -35,8 +35,8 @@ clock-layers-cases:
 # by side on one thread each
 CLOCK_TREE_DESIGN ?= $(RESULTS_DIR)/7_cts.def
 CLOCK_TREE_CORNERS ?= SS SS_EOL TT FF
-CLOCK_TREE_DIR = build/reports/clock_tree
-CLOCK_TREE_REPORT = build/reports/clock_tree.txt
+CLOCK_TREE_DIR = $(REPORTS_DIR)/clock_tree
+CLOCK_TREE_REPORT = $(REPORTS_DIR)/clock_tree.txt
 SKEW_LIMIT ?= 80
 INSERTION_LIMIT ?= 350
 CLOCK_TREE_ENV = CLOCK_TREE_DESIGN=$(CLOCK_TREE_DESIGN) CLOCK_TREE_SPEF=$(SPEF) CLOCK_TREE_SDC=constraints/func.sdc \

@@ -1,11 +1,11 @@
 export DESIGN_NAME = rxb
 export PLATFORM = asap7
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-export RESULTS_DIR = build/flow
+export RESULTS_DIR = build/flow$(GRADE_SUFFIX)
 export NUM_CORES = 4
 
 # netlist and constraints
-export SYNTH_NETLIST_FILES ?= build/synth/rxb.v
+export SYNTH_NETLIST_FILES ?= build/synth$(GRADE_SUFFIX)/rxb.v
 export SDC_FILE = constraints/func.sdc
 
 # libraries

@@ -1,0 +1,36 @@
+# speed grade
+# GRADE selects the core period and the port budgets in ps, which the
+# functional constraints read from the environment, together with the
+# sign-off configuration and the build folders, so that each grade builds
+# apart from the other. each budget keeps its share of the period: processor
+# links 40%, arrival 50%, egress 45%.
+GRADE ?= 900mhz
+ifeq ($(GRADE),900mhz)
+export RXB_PERIOD_PS = 1111
+export RXB_LINK_PS = 445
+export RXB_ARRIVAL_PS = 555
+export RXB_EGRESS_PS = 500
+GRADE_SUFFIX =
+else ifeq ($(GRADE),1ghz)
+export RXB_PERIOD_PS = 1000
+export RXB_LINK_PS = 400
+export RXB_ARRIVAL_PS = 500
+export RXB_EGRESS_PS = 450
+GRADE_SUFFIX = _1ghz
+else
+$(error GRADE is 900mhz or 1ghz, not '$(GRADE)')
+endif
+
+GRADE_SETTINGS = GRADE=$(GRADE) RXB_PERIOD_PS=$(RXB_PERIOD_PS) RXB_LINK_PS=$(RXB_LINK_PS) \
+  RXB_ARRIVAL_PS=$(RXB_ARRIVAL_PS) RXB_EGRESS_PS=$(RXB_EGRESS_PS)
+SIGNOFF_CONFIG = signoff/rxb$(GRADE_SUFFIX).toml
+REPORTS_DIR = build/reports$(GRADE_SUFFIX)
+
+# a stamp of the grade's settings, rewritten only when they change, for the
+# steps that read the constraints outside the layout stages' own stamps
+GRADE_STAMP = build/grade$(GRADE_SUFFIX).txt
+
+$(GRADE_STAMP): FORCE
+	@mkdir -p $(@D)
+	@echo '$(GRADE_SETTINGS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi

@@ -1,0 +1,32 @@
+# RXB fabric, flat level rxb, 1 GHz grade
+include = ["signoff/rxb_1ghz.limits.toml", "signoff/rxb_project.toml"]
+design = "design.json"
+
+# about 110,000 cells and a million fillers: the timing audit alone ran past
+# half an hour a mode on the first routed layout
+patience = 4
+
+[files]
+synth = "build/synth_1ghz/rxb.v"
+def = "build/flow_1ghz/11_final.def"
+gds = "build/flow_1ghz/rxb.gds"
+
+# the functional constraints take the grade's period and port budgets in ps
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { RXB_PERIOD_PS = "1000", RXB_LINK_PS = "400", RXB_ARRIVAL_PS = "500", RXB_EGRESS_PS = "450" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# scan ports in functional mode: they reach only the first and last flop of
+# each chain, whose scan input is unselected there, so they get the
+# arrival ports' budget
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+

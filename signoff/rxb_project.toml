@@ -1,0 +1,99 @@
+# RXB fabric, flat level rxb: the project's part of the sign-off
+# configuration that both speed grades share, included by each grade's file
+# beside its locked limits
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# the derived end-of-life liberty, every cell delay 4% slower than SS
+[[corner]]
+name = "SS_EOL"
+lib = ["build/lib/SS_EOL/*.lib"]
+
+# the tester's budget in scan shift, half the 10 ns period
+[[timing.port]]
+name = "dsp_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "ret_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "arr*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "egr*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset inputs, each on a two-flop synchronizer in its own clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.enable", "u_regs.snapshot_req", "u_regs.table_clear_req", "u_regs.error_clear_req"]
+reason = "the enable level and the request handshakes of the APB registers, each on a two-flop synchronizer into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_status", "u_regs.core_ready", "u_regs.error_clear_ack", "u_regs.snapshot_ack", "u_regs.table_clear_ack"]
+reason = "status levels and handshake acknowledges of the core, each on a two-flop synchronizer into the APB domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hash_seed_reg", "u_regs.phase_offset_reg", "u_regs.credit_limit_reg"]
+gated_by = ["u_regs.u_core_sync.q[0]"]
+reason = "configuration held on the APB side; the core loads it only while the synchronized enable is 1 and writes are refused until the core has drained"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snapshot"]
+gated_by = ["u_regs.u_apb_sync.q[0]"]
+reason = "counter snapshot held in the core until the request drops; the APB side reads it only once the synchronized acknowledge is 1"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words at byte addresses, so the two low address bits are ignored, as the interface specification states in its section Registers"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched by location after the first global placement"
+
+# the run state is a two-bit code with three states: the reset and every
+# transition write STOPPED, RUNNING or DRAINING, so the fourth code never occurs
+[[coverage.exclude]]
+module = "rxb_regs"
+text = ["default: begin"]
+reason = "run_state never holds the fourth code of its two bits, because the reset and every transition write one of its three states"
