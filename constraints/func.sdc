@@ -25,9 +25,15 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # test mode off
 # scan_en is 0 in functional operation. a layout flow that sets scan_free to 1
-# leaves it free, so that its hold repair also covers the shift paths.
+# leaves it free, so that its hold repair also covers the shift paths. its
+# setup is then left untimed, because scan_en changes only in shift, which
+# sign-off times at the 10 ns shift period. timed at the core period from
+# the clock's mean arrival, it left a few hundred ps for the whole enable
+# tree to the pclk flops and the clock gates' test enables.
 if {![info exists ::scan_free] || !$::scan_free} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # scan_mode is 0 whenever the block runs, and selects the synchronized resets

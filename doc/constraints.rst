@@ -2,8 +2,10 @@ RXB fabric constraints
 ======================
 
 The RXB fabric is timed in two modes, each with its own SDC file:
-``constraints/func.sdc`` for functional operation at 900 MHz and
-``constraints/shift.sdc`` for scan shift at 100 MHz. Times are in ps and
+``constraints/func.sdc`` for functional operation and
+``constraints/shift.sdc`` for scan shift at 100 MHz. The block comes in two
+speed grades, 900 MHz and 1 GHz, which differ only in the core period and
+the port budgets of ``func`` (see Speed grades). Times are in ps and
 capacitances in fF, the units of the ASAP7 Liberty. Setup binds at the
 ``SS_EOL`` corner, whose Liberty is derived from the kit's SS files at build
 time (see End-of-life Liberty). Both files are read again after the clock
@@ -24,7 +26,7 @@ Clocks
      - Hold uncertainty
    * - ``core_clk``
      - ``core_clk``
-     - 1111 ps
+     - 1111 ps (900 MHz), 1000 ps (1 GHz)
      - 10000 ps
      - 33 ps
      - 10 ps
@@ -57,39 +59,92 @@ is 0, which keeps the hold check at each port.
 
    * - Ports
      - Clock
-     - Outside delay in ``func``
-     - Left inside the block
+     - Outside delay, 900 MHz
+     - Inside, 900 MHz
+     - Outside delay, 1 GHz
+     - Inside, 1 GHz
    * - ``dsp_*``, ``ret_*`` (processor links)
      - ``core_clk``
      - 445 ps
-     - 1111 - 445 = 666 ps
+     - 666 ps
+     - 400 ps
+     - 600 ps
    * - ``arr*`` (arrival ports)
      - ``core_clk``
      - 555 ps
-     - 1111 - 555 = 556 ps
+     - 556 ps
+     - 500 ps
+     - 500 ps
    * - ``egr*`` (egress ports)
      - ``core_clk``
      - 500 ps
-     - 1111 - 500 = 611 ps
+     - 611 ps
+     - 450 ps
+     - 550 ps
    * - ``apb_*``
      - ``pclk``
      - 5000 ps
-     - 10000 - 5000 = 5000 ps
+     - 5000 ps
+     - 5000 ps
+     - 5000 ps
    * - ``scan_mode``, ``scan_en``, ``scan_in[22:0]``, ``scan_out[22:0]``
      - ``core_clk``
      - 555 ps
      - 556 ps
+     - 500 ps
+     - 500 ps
    * - ``scan_in[23]``, ``scan_out[23]``
      - ``pclk``
      - 555 ps
      - 9445 ps
+     - 500 ps
+     - 9500 ps
 
 In functional mode the test ports are static or unused, and they are given
-half the core period. In ``shift`` the tester drives and samples every signal
+the arrival ports' budget. In ``shift`` the tester drives and samples every signal
 port at half the 10 ns period, 5000 ps, on the clock of the port's domain.
 Chains 0 to 22 shift on ``core_clk`` and chain 23 on ``pclk``. Before the
 chains are stitched ``scan_in`` drives nothing and ``scan_out`` is tied low,
 and the same constraints hold after stitching.
+
+Speed grades
+------------
+
+``func.sdc`` takes the core period and the three core port budgets as
+parameters, in ps, from the environment variables ``RXB_PERIOD_PS``,
+``RXB_LINK_PS``, ``RXB_ARRIVAL_PS`` and ``RXB_EGRESS_PS``, and stops with an
+error if one is missing. The make variable ``GRADE`` (``900mhz``, the
+default, or ``1ghz``) sets them for the flow and for the project's checks,
+and each grade's sign-off configuration gives them to the mode ``func`` as
+its variables. Each budget keeps its share of the period in both grades:
+40% for the processor links, 50% for the arrival ports and 45% for the
+egress ports. The bounds of the resets and of the crossings follow the
+period. ``shift.sdc`` is the same for both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``GRADE``
+     - ``RXB_PERIOD_PS``
+     - ``RXB_LINK_PS``
+     - ``RXB_ARRIVAL_PS``
+     - ``RXB_EGRESS_PS``
+     - Sign-off configuration
+   * - 900 MHz
+     - ``900mhz``
+     - 1111
+     - 445
+     - 555
+     - 500
+     - ``signoff/rxb.toml``
+   * - 1 GHz
+     - ``1ghz``
+     - 1000
+     - 400
+     - 500
+     - 450
+     - ``signoff/rxb_1ghz.toml``
 
 Far paths
 ---------
@@ -105,6 +160,10 @@ their clock latency is unshared, and the derates on it cost
 That leaves 1078 - 31 - 80 = 967 ps at ``SS_EOL``, or
 967 / (1.04 x 1.05) = about 886 ps of fresh SS delay. The crossbar and
 allocator paths are planned against 886 ps.
+
+At 1 GHz the same steps give 1000 - 33 = 967 ps at ``SS_EOL``,
+967 - 31 - 80 = 856 ps between far registers, and
+856 / (1.04 x 1.05) = about 784 ps of fresh SS delay.
 
 Exceptions
 ----------
@@ -125,14 +184,14 @@ Every exception has its reason in a comment right above it in the SDC.
      - ``shift``
      - The tester holds both at 1 during the shift, so every flop loads its
        scan input and every clock gate is open.
-   * - ``set_max_delay -ignore_clock_latency`` from ``core_rst_n`` (1111 ps)
-       and ``presetn`` (10000 ps), with ``set_false_path -hold``
+   * - ``set_max_delay -ignore_clock_latency`` from ``core_rst_n`` (one core
+       period) and ``presetn`` (10000 ps), with ``set_false_path -hold``
      - ``func``
      - Each reset is asynchronous and enters a two-flop synchronizer in its
        own domain. One period of that clock bounds it, so that a release
        reaches the first stage within a cycle.
-   * - ``set_max_delay -ignore_clock_latency`` 1111 ps between ``pclk`` and
-       ``core_clk`` both ways, with ``set_false_path -hold``
+   * - ``set_max_delay -ignore_clock_latency`` of one core period between
+       ``pclk`` and ``core_clk`` both ways, with ``set_false_path -hold``
      - ``func``
      - Every path between the clocks ends on a synchronizer or on a held bus
        that a synchronized bit qualifies. One core period bounds them, so that
@@ -146,6 +205,18 @@ No path is cut without a bound and no clock group is declared. A layout flow
 that sets the Tcl variable ``scan_free`` to 1 before it reads ``func.sdc``
 leaves ``scan_en`` free, so that its hold repair also covers the shift
 paths. Sign-off reads the file without it.
+
+With ``scan_free`` set, the setup of paths from ``scan_en`` is not timed
+(``set_false_path -setup -from scan_en``). The flow's view then holds no
+path that operation can exercise: in ``func`` the port is 0, which sign-off
+applies by case analysis, and in ``shift`` it is timed by sign-off at the
+10 ns shift period. Without the exception these paths were timed from the
+core clock's mean arrival plus the arrival budget, through the whole enable
+tree to the ``pclk`` flops under the crossing bound and to the test enables
+of clock gates near the root. At 1 GHz they stood at -42.6 ps in the flow's
+final report while sign-off's worst setup was +15.3 ps, and the repair had
+added about 5,600 cells and 6,000 SLVT cells to the enable tree (run record
+Scan enable in the flow's view).
 
 End-of-life Liberty
 -------------------
