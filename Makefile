@@ -165,7 +165,8 @@ views: $(FLOW)/11_final.odb $(GDS)
 	  $(foreach corner,$(VIEW_CORNERS),$(call view_read_model,$(VIEWS_DIR),$(corner),$(VIEW_WORK)))
 	python3 scripts/view_compare.py --work $(VIEW_WORK) --out $(VIEWS_DIR)/model_check.txt
 	python3 scripts/view_files.py --views $(VIEWS_DIR) --stamp $(FLOW)/11_final.hash --out $(VIEWS_DIR)/files.txt
-	python3 scripts/view_excerpts.py --views $(VIEWS_DIR) --out-dir runs/excerpts --command "make views"
+	python3 scripts/view_excerpts.py --views $(VIEWS_DIR) --out-dir runs/excerpts --suffix '$(GRADE_SUFFIX)' \
+	  --command "make views$(if $(GRADE_SUFFIX), GRADE=$(GRADE))"
 
 # the model read-back on a copy of the SS_EOL model cut short, which it must fail
 views-bad:

@@ -60,6 +60,7 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--out-dir", required=True)
     parser.add_argument("--command", required=True, help="the command that made the views")
+    parser.add_argument("--suffix", default="", help="ending of the excerpts' names, for the speed grade")
     args = parser.parse_args()
 
     views = Path(args.views)
@@ -71,13 +72,13 @@ def main():
     for name in REPORTS:
         timing.extend(excerpt(views / name))
         timing.append("")
-    (Path(args.out_dir) / "views_timing.txt").write_text("\n".join(timing).rstrip() + "\n")
+    (Path(args.out_dir) / f"views_timing{args.suffix}.txt").write_text("\n".join(timing).rstrip() + "\n")
 
     handoff = [head, ""] + files[3:] + ["", "Read-back, one session a view:"]
     handoff += [f"  {line}" for line in (views / "readback.txt").read_text().splitlines()]
     handoff += [""] + (views / "model_check.txt").read_text().splitlines()
-    (Path(args.out_dir) / "views_handoff.txt").write_text("\n".join(handoff).rstrip() + "\n")
-    print(f"view_excerpts: views_timing.txt and views_handoff.txt written to {args.out_dir}")
+    (Path(args.out_dir) / f"views_handoff{args.suffix}.txt").write_text("\n".join(handoff).rstrip() + "\n")
+    print(f"view_excerpts: views_timing{args.suffix}.txt and views_handoff{args.suffix}.txt written to {args.out_dir}")
     return 0
 
 
