@@ -125,10 +125,15 @@ VIEW_OPENROAD = openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit
 VIEW_SESSIONS = python3 scripts/view_sessions.py --jobs 2 --log-dir $(VIEW_WORK)/logs
 VIEW_ENV = NUM_CORES=$(VIEW_THREADS) VIEWS_DIR=$(VIEWS_DIR) VIEW_WORK=$(VIEW_WORK)
 
-# setup at SS_EOL and SS, hold at SS_EOL and FF, in each mode
+# setup at SS_EOL and SS, hold at SS_EOL and FF, in each mode, and into the
+# work folder the functional checks that these leave out, so that the models
+# meet a routed figure of each kind at every corner
 VIEW_TIMING = SS_EOL:setup+hold SS:setup FF:hold
-view_timing = "timing_$(1)_$(2)=env $(VIEW_ENV) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_CHECKS='$(subst +, ,$(3))' \
-  VIEW_SDC=constraints/$(1).sdc LIB_FILES='$(VIEW_LIBS_$(2)) $(MACRO_VIEWS)' $(VIEW_PNR) flow/view_timing.tcl"
+VIEW_REFERENCE = SS:hold TT:setup+hold FF:setup
+view_timing = "$(4)_$(1)_$(2)=env $(VIEW_ENV) VIEW_REPORTS=$(5) VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+  VIEW_CHECKS='$(subst +, ,$(3))' VIEW_SDC=constraints/$(1).sdc LIB_FILES='$(VIEW_LIBS_$(2)) $(MACRO_VIEWS)' \
+  $(VIEW_PNR) flow/view_timing.tcl"
+view_item = $(call view_timing,$(1),$(firstword $(subst :, ,$(2))),$(lastword $(subst :, ,$(2))),$(3),$(4))
 
 # read-back of the model of corner $(2) from folder $(1) under a top level,
 # with its port figures into folder $(3)
@@ -141,13 +146,14 @@ view_read_routed = "$(1)=env VIEW_READ=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VI
 views: $(FLOW)/11_final.odb $(GDS)
 	$(if $(findstring -threads $(VIEW_THREADS),$(VIEW_PNR)),,$(error views: no thread count to set in '$(PNR)'))
 	rm -rf $(VIEWS_DIR) $(VIEW_WORK)
-	mkdir -p $(VIEWS_DIR) $(VIEW_WORK)
+	mkdir -p $(VIEWS_DIR) $(VIEW_WORK)/reference
 	grep -q '^set_driving_cell' $(SDC_FILE)
 	grep -v '^set_driving_cell' $(SDC_FILE) > $(VIEW_WORK)/func_model.sdc
 	$(VIEW_SESSIONS) --done written \
 	  $(foreach corner,$(VIEW_CORNERS),"model_$(corner)=env $(VIEW_ENV) VIEW_CORNER=$(corner) \
 	    SDC_FILE=$(VIEW_WORK)/func_model.sdc LIB_FILES='$(VIEW_LIBS_$(corner)) $(MACRO_VIEWS)' $(VIEW_PNR) flow/views.tcl") \
-	  $(foreach mode,func shift,$(foreach item,$(VIEW_TIMING),$(call view_timing,$(mode),$(firstword $(subst :, ,$(item))),$(lastword $(subst :, ,$(item))))))
+	  $(foreach mode,func shift,$(foreach item,$(VIEW_TIMING),$(call view_item,$(mode),$(item),timing,$(VIEWS_DIR)))) \
+	  $(foreach item,$(VIEW_REFERENCE),$(call view_item,func,$(item),reference,$(VIEW_WORK)/reference))
 	python3 scripts/lef_outline.py --lef $(VIEW_WORK)/rxb_abstract.lef --def $(FINAL_DEF) \
 	  --out $(VIEWS_DIR)/rxb.lef --notch-out $(VIEW_WORK)/notch.txt
 	cp $(GDS) $(VIEWS_DIR)/rxb.gds
@@ -163,7 +169,8 @@ views: $(FLOW)/11_final.odb $(GDS)
 	  $(call view_read_routed,netlist,netlist,func) $(call view_read_routed,spef,spef,func) \
 	  $(call view_read_routed,sdc_func,sdc,func) $(call view_read_routed,sdc_shift,sdc,shift) \
 	  $(foreach corner,$(VIEW_CORNERS),$(call view_read_model,$(VIEWS_DIR),$(corner),$(VIEW_WORK)))
-	python3 scripts/view_compare.py --work $(VIEW_WORK) --out $(VIEWS_DIR)/model_check.txt
+	python3 scripts/view_compare.py --routed $(VIEW_WORK) --models $(VIEW_WORK) --label 'rxb $(GRADE)' \
+	  --out $(VIEWS_DIR)/model_check.txt
 	python3 scripts/view_files.py --views $(VIEWS_DIR) --stamp $(FLOW)/11_final.hash --out $(VIEWS_DIR)/files.txt
 	python3 scripts/view_excerpts.py --views $(VIEWS_DIR) --out-dir runs/excerpts --suffix '$(GRADE_SUFFIX)' \
 	  --command "make views$(if $(GRADE_SUFFIX), GRADE=$(GRADE))"

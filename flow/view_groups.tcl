@@ -15,6 +15,10 @@ set port_groups {
   scan_out  output scan_*
 }
 
+# the resets are bounded by set_max_delay, not by a port budget, so they get
+# no port figures
+set unbudgeted_groups {reset_in}
+
 # a pattern that matches no port stops the report
 proc group_ports {direction patterns} {
   set ports [get_ports -quiet -filter "direction == $direction" $patterns]
@@ -47,19 +51,73 @@ proc group_ends {queries delay} {
   return $ends
 }
 
-# the worst path's port figure: for an input the setup or hold time that
-# the path asks of the port against the clock edge at the clock port, for an
-# output the clock-to-output time
-proc port_figure {end direction delay} {
-  set slack [get_property $end slack]
-  set points [get_property $end points]
+# point of a path at a pin
+proc path_point {end pin} {
+  foreach point [get_property $end points] {
+    if {[get_full_name [get_property $point pin]] eq $pin} {
+      return $point
+    }
+  }
+  error "views: the path from [get_full_name [get_property $end startpoint]] to\
+    [get_full_name [get_property $end endpoint]] does not pass $pin"
+}
+
+# port figure of a path at the block's pin
+# for an input the setup or hold time that the path asks of the pin against
+# the clock edge at the clock port, for an output the clock to output
+proc port_figure {end direction delay pin} {
+  set arrival [get_property [path_point $end $pin] arrival]
   if {$direction eq "output"} {
-    return [get_property [lindex $points end] arrival]
+    return $arrival
   }
-  set port_arrival [get_property [lindex $points 0] arrival]
+  set slack [get_property $end slack]
   if {$delay eq "min"} {
-    return [expr {$port_arrival - $slack}]
+    return [expr {$arrival - $slack}]
   }
-  set period [get_property [get_property $end endpoint_clock] period]
-  return [expr {$period - $port_arrival - $slack}]
+  set clock [get_property $end endpoint_clock]
+  if {$clock eq ""} {
+    error "views: no clock at the end of the path from [get_full_name [get_property $end startpoint]] to $pin"
+  }
+  set period [get_property $clock period]
+  return [expr {$period - $arrival - $slack}]
+}
+
+# the early clock to output binds at its smallest, every other figure at its largest
+proc figure_worse {direction delay figure than} {
+  if {$direction eq "output" && $delay eq "min"} {
+    return [expr {$figure < $than}]
+  }
+  return [expr {$figure > $than}]
+}
+
+# worst figure of each port, with its path
+# the block's pin of a port is the port itself in the routed block and the
+# pin of the model's instance, which $prefix names, at a top level. both must
+# have the input's driving cell behind them: OpenSTA puts the driver's delay
+# on the wire behind a port, so a top level takes the instance pin, and the
+# router puts it on the port's own path point. a timer that did not would
+# move the routed setup figures down and the hold figures up by the driver's
+# delay, which the comparison of the models fails on its setup side.
+proc port_figures {direction ports delay {prefix ""}} {
+  set queries {}
+  if {$direction eq "input"} {
+    foreach port $ports {
+      lappend queries [list -rise_from $port] [list -fall_from $port]
+    }
+  } else {
+    lappend queries [list -to $ports -group_path_count 1000000 -endpoint_path_count 1]
+  }
+  set side [expr {$direction eq "input" ? "startpoint" : "endpoint"}]
+  set figures {}
+  foreach query $queries {
+    foreach end [find_timing_paths -path_delay $delay {*}$query] {
+      set name [get_full_name [get_property $end $side]]
+      set figure [port_figure $end $direction $delay $prefix$name]
+      if {![dict exists $figures $name] || [figure_worse $direction $delay $figure [lindex [dict get $figures $name] 3]]} {
+        dict set figures $name [list [get_full_name [get_property $end startpoint]] \
+          [get_full_name [get_property $end endpoint]] [get_property $end slack] $figure]
+      }
+    }
+  }
+  return $figures
 }

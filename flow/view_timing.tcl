@@ -83,9 +83,10 @@ dict set groups crossing [list \
 dict set sizes crossing "[llength $flops(pclk)] pclk flops"
 
 # reports
+set reports $::env(VIEW_REPORTS)
 foreach check $::env(VIEW_CHECKS) {
   set delay [expr {$check eq "setup" ? "max" : "min"}]
-  set report $views/timing_${mode}_${check}_$corner.rpt
+  set report $reports/timing_${mode}_${check}_$corner.rpt
   set figures [open $work/figures_${mode}_${check}_$corner.tsv w]
   set out [open $report w]
   puts $out "$check timing of mode $mode at $corner"
@@ -118,12 +119,15 @@ foreach check $::env(VIEW_CHECKS) {
       continue
     }
     puts $out [format "%-10s %10.1f %10.1f %8d %9d  %s" $name $wns $tns $failing [dict size $ends] [dict get $sizes $name]]
-    if {[dict exists $directions $name]} {
-      lassign [dict get $worst $name] end
+
+    # port figures
+    if {[dict exists $directions $name] && $name ni $unbudgeted_groups} {
       set direction [dict get $directions $name]
-      puts $figures [join [list $name $direction [get_full_name [get_property $end startpoint]] \
-        [get_full_name [get_property $end endpoint]] [format %.1f $wns] \
-        [format %.1f [port_figure $end $direction $delay]]] \t]
+      set ports [lindex [dict get $groups $name] 0 [expr {$direction eq "input" ? 0 : 1}]]
+      dict for {port entry} [port_figures $direction $ports $delay] {
+        lassign $entry start end slack figure
+        puts $figures [join [list $name $direction $port $start $end [format %.2f $slack] [format %.2f $figure]] \t]
+      }
     }
   }
   close $figures

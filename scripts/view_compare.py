@@ -1,10 +1,12 @@
 #!/usr/bin/env python3
 """Port figures of the timing models beside those of the routed block.
 
-The routed block's figures come from the worst path of each port group in
-the functional timing reports, the model's from the read-back of each
-Liberty model under a top level, for the same port. A missing file, group,
-port or figure fails.
+The routed block's figures come from the functional timing reports, the
+models' from the read-back of each model under a top level, port by port.
+Every port with a routed figure is compared. A model is optimistic where its
+setup, hold or late clock to output is smaller than the block's, or its early
+clock to output larger, and more than the tolerance of that fails. A missing
+file, group, port or figure fails too.
 """
 
 import argparse
@@ -12,12 +14,9 @@ import sys
 from pathlib import Path
 
 CORNERS = ("SS_EOL", "SS", "TT", "FF")
-ROUTED = {("SS_EOL", "max"): "setup_SS_EOL", ("SS", "max"): "setup_SS",
-          ("SS_EOL", "min"): "hold_SS_EOL", ("FF", "min"): "hold_FF"}
-FIGURE = {("input", "max"): "setup", ("output", "max"): "clock to output, late",
-          ("input", "min"): "hold", ("output", "min"): "clock to output, early"}
-# the reset inputs are bounded by set_max_delay, which the model does not carry
-SKIP = {"reset_in"}
+CHECKS = {"max": "setup", "min": "hold"}
+FIGURES = {("input", "max"): "setup", ("output", "max"): "clock to output, late",
+           ("input", "min"): "hold", ("output", "min"): "clock to output, early"}
 
 
 def read(path, columns):
@@ -32,11 +31,6 @@ def read(path, columns):
     return rows
 
 
-# the port of a path: its startpoint for an input, its endpoint for an output
-def port(direction, start, end):
-    return start if direction == "input" else end
-
-
 def number(text, where):
     try:
         return float(text)
@@ -44,52 +38,75 @@ def number(text, where):
         raise ValueError(f"{where}: no figure, found {text!r}")
 
 
+# how far the model's figure lies on the safe side of the block's
+def margin(direction, delay, model, routed):
+    return routed - model if (direction, delay) == ("output", "min") else model - routed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--work", required=True, help="folder of the figure files")
+    parser.add_argument("--routed", required=True, help="folder of the routed block's figure files")
+    parser.add_argument("--models", required=True, help="folder of the models' figure files")
+    parser.add_argument("--corners", nargs="+", default=list(CORNERS))
+    parser.add_argument("--tolerance", type=float, default=0.5, help="ps a model may be optimistic by")
+    parser.add_argument("--label", default="rxb", help="name of the views in messages")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
-    work = Path(args.work)
-    lines = ["Port figures of each timing model under a top level, beside those of the routed block (ps).",
-             "Setup and hold are what the worst path of the group asks of the port against the clock edge at",
-             "the block's clock port; clock to output runs from that edge to the port. Routed figures come from",
-             "the functional reports at SS_EOL, SS (setup) and FF (hold), each on the port of the group's worst",
-             "path. TT has no routed report, so its rows give the model's binding figure of each group.", "",
-             f"{'corner':<7} {'interface':<10} {'port':<16} {'figure':<22} {'model':>8} {'routed':>8} {'difference':>10}"]
-    for corner in CORNERS:
+    rows = []
+    failures = []
+    for corner in args.corners:
         model = {}
-        for delay, group, direction, start, end, _, figure in read(work / f"model_{corner}.tsv", 7):
-            model[(delay, port(direction, start, end))] = (group, number(figure, f"model {corner} {end}"))
-        for delay in ("max", "min"):
-            if (corner, delay) not in ROUTED and corner != "TT":
-                continue
-            if corner == "TT":
-                # the latest setup, hold or late output binds, and the earliest early output
-                worst = {}
-                for (model_delay, name), (group, figure) in model.items():
-                    direction = "input" if group.endswith("_in") else "output"
-                    sign = -1 if (direction, delay) == ("output", "min") else 1
-                    if model_delay == delay and (group not in worst or sign * figure > sign * worst[group][2]):
-                        worst[group] = (direction, name, figure)
-                rows = [(group, direction, name, figure, None) for group, (direction, name, figure) in worst.items()]
-            else:
-                rows = []
-                for group, direction, start, end, _, figure in read(work / f"figures_func_{ROUTED[(corner, delay)]}.tsv", 6):
-                    if group in SKIP:
-                        continue
-                    name = port(direction, start, end)
-                    if (delay, name) not in model:
-                        raise ValueError(f"the model at {corner} has no {delay} path of port {name}")
-                    rows.append((group, direction, name, model[(delay, name)][1],
-                                 number(figure, f"routed {corner} {group}")))
-            for group, direction, name, figure, routed in rows:
-                routed_text = "-" if routed is None else f"{routed:.1f}"
-                difference = "-" if routed is None else f"{figure - routed:+.1f}"
-                lines.append(f"{corner:<7} {group:<10} {name:<16} {FIGURE[(direction, delay)]:<22} {figure:>8.1f} "
-                             f"{routed_text:>8} {difference:>10}")
+        for delay, group, direction, port, _, _, _, figure in read(Path(args.models) / f"model_{corner}.tsv", 8):
+            model[(delay, port)] = (group, number(figure, f"model at {corner}, {delay} figure of {port}"))
+        for delay, check in CHECKS.items():
+            path = Path(args.routed) / f"figures_func_{check}_{corner}.tsv"
+            compared = {}
+            for group, direction, port, _, _, _, figure in read(path, 7):
+                routed = number(figure, f"{path}, port {port}")
+                if (delay, port) not in model:
+                    raise ValueError(f"the model at {corner} has no {delay} path of port {port}")
+                model_group, model_figure = model[(delay, port)]
+                if model_group != group:
+                    raise ValueError(f"port {port} is in group {group} in {path} but in {model_group} in the model")
+                room = margin(direction, delay, model_figure, routed)
+                compared.setdefault(group, []).append((room, port, direction, model_figure, routed))
+                if room < -args.tolerance:
+                    failures.append((room, f"{args.label} {corner} {group} {port} {FIGURES[(direction, delay)]}: "
+                                           f"model {model_figure:.2f} ps, routed {routed:.2f} ps, optimistic by {-room:.2f} ps"))
+            missing = {group for (model_delay, _), (group, _) in model.items() if model_delay == delay} - set(compared)
+            if missing:
+                raise ValueError(f"{path} has no figure of group {', '.join(sorted(missing))}")
+            for group, entries in compared.items():
+                room, port, direction, model_figure, routed = min(entries)
+                rows.append((corner, group, FIGURES[(direction, delay)], len(entries), port, model_figure, routed, room))
+
+    lines = [f"Port figures of the timing models of {args.label} under a top level, beside those of the routed block (ps).",
+             "Setup and hold are what the block asks of a port's pin against the clock edge at its clock port,",
+             "clock to output runs from that edge to the output's pin. Every port with a routed figure in the",
+             "functional reports is compared. Each row gives the port of the group whose model figure lies",
+             "closest to the routed one. The margin is how far the model lies on the safe side: above the",
+             "routed figure for setup, hold and late clock to output, below it for early clock to output.",
+             f"A margin under -{args.tolerance} ps fails.", "",
+             f"{'corner':<7} {'worst margin':>12}  where"]
+    for corner in args.corners:
+        corner_rows = [row for row in rows if row[0] == corner]
+        low = min(corner_rows, key=lambda row: row[7])
+        lines.append(f"{corner:<7} {low[7]:>+12.2f}  {low[1]} {low[4]}, {low[2]}")
+    lines += ["", f"{'corner':<7} {'group':<10} {'figure':<22} {'ports':>5}  {'port':<16} {'model':>8} {'routed':>8} {'margin':>7}"]
+    for corner, group, figure, count, port, model_figure, routed, room in rows:
+        lines.append(f"{corner:<7} {group:<10} {figure:<22} {count:>5}  {port:<16} {model_figure:>8.2f} {routed:>8.2f} {room:>+7.2f}")
+    failures.sort()
+    lines += ["", f"optimistic by more than {args.tolerance} ps: {len(failures)} port figures"]
+    lines += [f"  {text}" for _, text in failures[:20]]
     Path(args.out).write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
+    if failures:
+        for _, text in failures[:20]:
+            print(f"view_compare: {text}", file=sys.stderr)
+        print(f"view_compare: {len(failures)} port figures of the models are optimistic by more than {args.tolerance} ps",
+              file=sys.stderr)
+        return 1
     return 0
 
 

@@ -54,21 +54,16 @@ if {$kind eq "model"} {
   set figures [open $::env(VIEW_FIGURES) w]
   foreach delay {max min} {
     foreach {name direction patterns} $port_groups {
-      # the resets are bounded by set_max_delay, not by a port budget
-      if {$name eq "reset_in"} {
+      if {$name in $unbudgeted_groups} {
         continue
       }
-      set ports [group_ports $direction $patterns]
-      set query [expr {$direction eq "input" ? [list $ports ""] : [list "" $ports]}]
-      set ends [group_ends [list $query] $delay]
-      if {[dict size $ends] == 0} {
+      set found [port_figures $direction [group_ports $direction $patterns] $delay u_rxb/]
+      if {[dict size $found] == 0} {
         error "views: no $delay path of group $name through the model"
       }
-      dict for {pin entry} $ends {
-        lassign $entry slack end
-        puts $figures [join [list $delay $name $direction [get_full_name [get_property $end startpoint]] \
-          [get_full_name [get_property $end endpoint]] [format %.1f $slack] \
-          [format %.1f [port_figure $end $direction $delay]]] \t]
+      dict for {port entry} $found {
+        lassign $entry start end slack figure
+        puts $figures [join [list $delay $name $direction $port $start $end [format %.2f $slack] [format %.2f $figure]] \t]
       }
     }
   }
