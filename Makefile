@@ -142,6 +142,7 @@ view_read_model = "model_$(2)=env VIEW_READ=model VIEWS_DIR=$(1) VIEW_CORNER=$(2
   VIEW_FIGURES=$(3)/model_$(2).tsv VIEW_LIBS='$(wildcard $(VIEW_LIBS_$(2)))' $(VIEW_OPENROAD) scripts/view_read.tcl"
 view_read_routed = "$(1)=env VIEW_READ=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/rxb_$(3).sdc \
   VIEW_LIBS='$(wildcard $(VIEW_LIBS_TT)) $(MACRO_VIEWS)' $(VIEW_STA) scripts/view_read.tcl"
+view_read_reports = "reports=env VIEW_READ=report VIEW_REPORTS='$(1)' $(VIEW_STA) scripts/view_read.tcl"
 
 views: $(FLOW)/11_final.odb $(GDS)
 	$(if $(findstring -threads $(VIEW_THREADS),$(VIEW_PNR)),,$(error views: no thread count to set in '$(PNR)'))
@@ -168,6 +169,7 @@ views: $(FLOW)/11_final.odb $(GDS)
 	    --empty fakeram7_64x256 fakeregfile_128x64" \
 	  $(call view_read_routed,netlist,netlist,func) $(call view_read_routed,spef,spef,func) \
 	  $(call view_read_routed,sdc_func,sdc,func) $(call view_read_routed,sdc_shift,sdc,shift) \
+	  $(call view_read_reports,$(VIEWS_DIR)/timing_*.rpt $(VIEW_WORK)/reference/timing_*.rpt) \
 	  $(foreach corner,$(VIEW_CORNERS),$(call view_read_model,$(VIEWS_DIR),$(corner),$(VIEW_WORK)))
 	python3 scripts/view_compare.py --routed $(VIEW_WORK) --models $(VIEW_WORK) --label 'rxb $(GRADE)' \
 	  --out $(VIEWS_DIR)/model_check.txt
@@ -175,14 +177,23 @@ views: $(FLOW)/11_final.odb $(GDS)
 	python3 scripts/view_excerpts.py --views $(VIEWS_DIR) --out-dir runs/excerpts --suffix '$(GRADE_SUFFIX)' \
 	  --command "make views$(if $(GRADE_SUFFIX), GRADE=$(GRADE))"
 
-# the model read-back on a copy of the SS_EOL model cut short, which it must fail
+# bad inputs, each of which must fail: the model read-back on a copy of the
+# SS_EOL model cut short, and the report read-back on a copy of a report
+# whose scan_in summary is moved off its printed path
+BAD = $(VIEW_WORK)/bad
+
 views-bad:
-	rm -rf $(VIEW_WORK)/bad
-	mkdir -p $(VIEW_WORK)/bad
-	head -c 3000000 $(VIEWS_DIR)/rxb_SS_EOL.lib > $(VIEW_WORK)/bad/rxb_SS_EOL.lib
-	! python3 scripts/view_sessions.py --jobs 1 --log-dir $(VIEW_WORK)/bad --done back \
-	  $(call view_read_model,$(VIEW_WORK)/bad,SS_EOL,$(VIEW_WORK)/bad)
-	grep -H 'rxb_SS_EOL.lib' $(VIEW_WORK)/bad/model_SS_EOL.log | grep -i 'error'
+	rm -rf $(BAD)
+	mkdir -p $(BAD)/cut $(BAD)/report
+	head -c 3000000 $(VIEWS_DIR)/rxb_SS_EOL.lib > $(BAD)/cut/rxb_SS_EOL.lib
+	! python3 scripts/view_sessions.py --jobs 1 --log-dir $(BAD)/cut --done back \
+	  $(call view_read_model,$(BAD)/cut,SS_EOL,$(BAD)/cut)
+	grep -H 'rxb_SS_EOL.lib' $(BAD)/cut/model_SS_EOL.log | grep -i 'error'
+	awk '$$1 == "scan_in" && !moved { sub(/[-0-9.]+/, sprintf("%.1f", $$2 + 2.6)); moved = 1 } 1' \
+	  $(VIEWS_DIR)/timing_shift_hold_FF.rpt > $(BAD)/report/timing_shift_hold_FF.rpt
+	! env VIEW_READ=report VIEW_REPORTS=$(BAD)/report/timing_shift_hold_FF.rpt $(VIEW_STA) \
+	  scripts/view_read.tcl > $(BAD)/report/read.log 2>&1
+	grep -H 'in the summary but' $(BAD)/report/read.log
 
 # the last stage writes its netlist beside the database
 $(FLOW)/6_place.v: $(FLOW)/6_place.odb ;

@@ -28,7 +28,9 @@ proc group_ports {direction patterns} {
   return $ports
 }
 
-# worst path to each endpoint over the group's -from/-to queries, in ps
+# worst path to each endpoint over the group's -from/-to queries
+# a path object lives only until the next query, so each endpoint keeps its
+# slack and the path's startpoint and endpoint pins
 proc group_ends {queries delay} {
   set ends {}
   foreach query $queries {
@@ -41,10 +43,11 @@ proc group_ends {queries delay} {
       lappend options -to $to
     }
     foreach end [find_timing_paths {*}$options] {
-      set pin [get_full_name [get_property $end endpoint]]
+      set endpoint [get_property $end endpoint]
+      set pin [get_full_name $endpoint]
       set slack [get_property $end slack]
       if {![dict exists $ends $pin] || $slack < [lindex [dict get $ends $pin] 0]} {
-        dict set ends $pin [list $slack $end $query]
+        dict set ends $pin [list $slack [get_property $end startpoint] $endpoint]
       }
     }
   }
@@ -120,4 +123,70 @@ proc port_figures {direction ports delay {prefix ""}} {
     }
   }
   return $figures
+}
+
+# summary of a report against its printed paths
+# every group with a WNS must have one path printed under it, whose slack is
+# the WNS. returns the problems found
+proc check_report {report} {
+  set handle [open $report]
+  set lines [split [read $handle] \n]
+  close $handle
+  set problems {}
+  set summary {}
+  set slacks {}
+  set part head
+  set group ""
+  foreach line $lines {
+    switch $part {
+      head {
+        if {[regexp {^group\s+WNS\s} $line]} {
+          set part summary
+        }
+      }
+      summary {
+        if {[string trim $line] eq ""} {
+          set part paths
+        } elseif {[llength $line] >= 5 && ([string is double -strict [lindex $line 1]] || [lindex $line 1] eq "-")} {
+          dict set summary [lindex $line 0] [lindex $line 1]
+        } else {
+          lappend problems "unread summary line '$line'"
+        }
+      }
+      paths {
+        if {[regexp {^=== (\S+)$} $line -> group]} {
+          dict set slacks $group {}
+        } elseif {$group ne "" && [regexp {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $line -> slack]} {
+          dict lappend slacks $group $slack
+        }
+      }
+    }
+  }
+  if {[dict size $summary] == 0} {
+    lappend problems "no group summary"
+  }
+  dict for {name wns} $summary {
+    if {$wns eq "-"} {
+      if {[dict exists $slacks $name]} {
+        lappend problems "group $name has no WNS but a path printed"
+      }
+      continue
+    }
+    if {![dict exists $slacks $name]} {
+      lappend problems "group $name has WNS $wns but no path printed"
+      continue
+    }
+    set printed [dict get $slacks $name]
+    if {[llength $printed] != 1} {
+      lappend problems "group $name has [llength $printed] paths printed ([join $printed {, }]), not one"
+    } elseif {abs($printed - $wns) > 0.05} {
+      lappend problems "group $name has WNS $wns in the summary but $printed on its path"
+    }
+  }
+  dict for {name printed} $slacks {
+    if {![dict exists $summary $name]} {
+      lappend problems "path printed for group $name, which the summary lacks"
+    }
+  }
+  return $problems
 }

@@ -103,7 +103,7 @@ foreach check $::env(VIEW_CHECKS) {
     set failing 0
     set wns ""
     dict for {pin entry} $ends {
-      lassign $entry slack end query
+      lassign $entry slack start end
       dict set covered $pin 1
       if {$slack < 0} {
         set tns [expr {$tns + $slack}]
@@ -111,7 +111,7 @@ foreach check $::env(VIEW_CHECKS) {
       }
       if {$wns eq "" || $slack < $wns} {
         set wns $slack
-        dict set worst $name [list $end $query]
+        dict set worst $name [list $start $end]
       }
     }
     if {$wns eq ""} {
@@ -147,24 +147,22 @@ foreach check $::env(VIEW_CHECKS) {
   puts $out "\nworst paths of each group"
   close $out
 
+  # the path of each group's summary line, found again from its ends
   dict for {name entry} $worst {
-    lassign $entry end query
-    lassign $query from to
-    set options [list -path_delay $delay -group_path_count 3 -endpoint_path_count 1 \
-      -format full_clock_expanded -fields {slew cap fanout} -digits 1]
-    if {$from ne ""} {
-      lappend options -from $from
-    }
-    if {$to ne ""} {
-      lappend options -to $to
-    }
+    lassign $entry start end
     set out [open $report a]
     puts $out "\n=== $name"
     close $out
-    report_checks {*}$options >> $report
+    report_checks -path_delay $delay -from $start -to $end -group_path_count 1 -endpoint_path_count 1 \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
   }
   if {[llength $missed] > 0} {
     error "views: [llength $missed] $check endpoints fall in no group, see $report"
   }
+  set problems [check_report $report]
+  if {[llength $problems] > 0} {
+    error "views: [join $problems {; }] in $report"
+  }
+  puts "views: $check report of $mode at $corner checked, each group's WNS on its printed path"
   puts "views: $check report of $mode at $corner written"
 }

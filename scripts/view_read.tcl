@@ -1,4 +1,27 @@
 set kind $::env(VIEW_READ)
+
+# timing reports
+if {$kind eq "report"} {
+  source flow/view_groups.tcl
+  set reports {}
+  foreach pattern $::env(VIEW_REPORTS) {
+    set found [lsort [glob -nocomplain $pattern]]
+    if {$found eq ""} {
+      error "views: no timing report matches $pattern"
+    }
+    lappend reports {*}$found
+  }
+  foreach report $reports {
+    set problems [check_report $report]
+    if {[llength $problems] > 0} {
+      error "views: [join $problems {; }] in $report"
+    }
+  }
+  puts "views: [llength $reports] timing reports, each group's WNS the slack of the path printed under it"
+  puts "views: reports read back"
+  exit
+}
+
 set views $::env(VIEWS_DIR)
 
 foreach lib $::env(VIEW_LIBS) {
