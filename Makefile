@@ -135,8 +135,12 @@ view_timing = "$(4)_$(1)_$(2)=env $(VIEW_ENV) VIEW_REPORTS=$(5) VIEW_MODE=$(1) V
   $(VIEW_PNR) flow/view_timing.tcl"
 view_item = $(call view_timing,$(1),$(firstword $(subst :, ,$(2))),$(lastword $(subst :, ,$(2))),$(3),$(4))
 
-# read-back of the model of corner $(2) from folder $(1) under a top level,
-# with its port figures into folder $(3)
+# each model carries a guard band for the difference between the block's
+# timer and a top level's reading of the model's tables, in ps
+VIEW_MODEL_GUARD = 1.0
+
+# read-back of the early and late models of corner $(2) from folder $(1)
+# under a top level, with its port figures into folder $(3)
 view_read_model = "model_$(2)=env VIEW_READ=model VIEWS_DIR=$(1) VIEW_CORNER=$(2) VIEW_LEF=$(VIEWS_DIR)/rxb.lef \
   VIEW_NOTCH=$(VIEW_WORK)/notch.txt VIEW_TOP=$(VIEW_WORK)/rxb_top.v VIEW_SDC=$(VIEW_WORK)/rxb_top_func.sdc \
   VIEW_FIGURES=$(3)/model_$(2).tsv VIEW_LIBS='$(wildcard $(VIEW_LIBS_$(2)))' $(VIEW_OPENROAD) scripts/view_read.tcl"
@@ -151,10 +155,12 @@ views: $(FLOW)/11_final.odb $(GDS)
 	grep -q '^set_driving_cell' $(SDC_FILE)
 	grep -v '^set_driving_cell' $(SDC_FILE) > $(VIEW_WORK)/func_model.sdc
 	$(VIEW_SESSIONS) --done written \
-	  $(foreach corner,$(VIEW_CORNERS),"model_$(corner)=env $(VIEW_ENV) VIEW_CORNER=$(corner) \
+	  $(foreach corner,$(VIEW_CORNERS),"write_$(corner)=env $(VIEW_ENV) VIEW_CORNER=$(corner) \
 	    SDC_FILE=$(VIEW_WORK)/func_model.sdc LIB_FILES='$(VIEW_LIBS_$(corner)) $(MACRO_VIEWS)' $(VIEW_PNR) flow/views.tcl") \
 	  $(foreach mode,func shift,$(foreach item,$(VIEW_TIMING),$(call view_item,$(mode),$(item),timing,$(VIEWS_DIR)))) \
 	  $(foreach item,$(VIEW_REFERENCE),$(call view_item,func,$(item),reference,$(VIEW_WORK)/reference))
+	$(foreach corner,$(VIEW_CORNERS),python3 scripts/view_model.py --model $(VIEW_WORK)/rxb_$(corner)_written.lib \
+	  --ratios $(VIEW_WORK)/derates_$(corner).tsv --corner $(corner) --guard $(VIEW_MODEL_GUARD) --out-dir $(VIEWS_DIR) &&) true
 	python3 scripts/lef_outline.py --lef $(VIEW_WORK)/rxb_abstract.lef --def $(FINAL_DEF) \
 	  --out $(VIEWS_DIR)/rxb.lef --notch-out $(VIEW_WORK)/notch.txt
 	cp $(GDS) $(VIEWS_DIR)/rxb.gds
@@ -178,17 +184,28 @@ views: $(FLOW)/11_final.odb $(GDS)
 	  --command "make views$(if $(GRADE_SUFFIX), GRADE=$(GRADE))"
 
 # bad inputs, each of which must fail: the model read-back on a copy of the
-# SS_EOL model cut short, and the report read-back on a copy of a report
-# whose scan_in summary is moved off its printed path
+# SS_EOL late model cut short, the comparison on the SS_EOL model as the
+# router wrote it, which has no early and late models drawn from it, and the
+# report read-back on a copy of a report whose scan_in summary is moved off
+# its printed path
 BAD = $(VIEW_WORK)/bad
 
 views-bad:
 	rm -rf $(BAD)
-	mkdir -p $(BAD)/cut $(BAD)/report
-	head -c 3000000 $(VIEWS_DIR)/rxb_SS_EOL.lib > $(BAD)/cut/rxb_SS_EOL.lib
+	mkdir -p $(BAD)/cut $(BAD)/written $(BAD)/report
+	cp $(VIEWS_DIR)/rxb_SS_EOL_early.lib $(BAD)/cut/rxb_SS_EOL_early.lib
+	head -c 3000000 $(VIEWS_DIR)/rxb_SS_EOL_late.lib > $(BAD)/cut/rxb_SS_EOL_late.lib
 	! python3 scripts/view_sessions.py --jobs 1 --log-dir $(BAD)/cut --done back \
 	  $(call view_read_model,$(BAD)/cut,SS_EOL,$(BAD)/cut)
-	grep -H 'rxb_SS_EOL.lib' $(BAD)/cut/model_SS_EOL.log | grep -i 'error'
+	grep -H 'rxb_SS_EOL_late.lib' $(BAD)/cut/model_SS_EOL.log | grep -i 'error'
+	cp $(VIEW_WORK)/rxb_SS_EOL_written.lib $(BAD)/written/rxb_SS_EOL_early.lib
+	cp $(VIEW_WORK)/rxb_SS_EOL_written.lib $(BAD)/written/rxb_SS_EOL_late.lib
+	python3 scripts/view_sessions.py --jobs 1 --log-dir $(BAD)/written --done back \
+	  $(call view_read_model,$(BAD)/written,SS_EOL,$(BAD)/written)
+	! python3 scripts/view_compare.py --routed $(VIEW_WORK) --models $(BAD)/written --corners SS_EOL \
+	  --label 'rxb $(GRADE), model as written' --out $(BAD)/written/model_check.txt > $(BAD)/written/compare.log 2>&1
+	grep -m 1 '^view_compare: .* optimistic by' $(BAD)/written/compare.log
+	tail -n 1 $(BAD)/written/compare.log
 	awk '$$1 == "scan_in" && !moved { sub(/[-0-9.]+/, sprintf("%.1f", $$2 + 2.6)); moved = 1 } 1' \
 	  $(VIEWS_DIR)/timing_shift_hold_FF.rpt > $(BAD)/report/timing_shift_hold_FF.rpt
 	! env VIEW_READ=report VIEW_REPORTS=$(BAD)/report/timing_shift_hold_FF.rpt $(VIEW_STA) \

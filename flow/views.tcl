@@ -7,10 +7,52 @@ set ::clock_tree_built 1
 read_constraints
 read_spef $::env(RESULTS_DIR)/11_final.spef
 
-set views $::env(VIEWS_DIR)
+set work $::env(VIEW_WORK)
 set corner $::env(VIEW_CORNER)
-write_timing_model -library_name rxb_$corner -cell_name rxb $views/rxb_$corner.lib
+write_timing_model -library_name rxb_$corner -cell_name rxb $work/rxb_${corner}_written.lib
 if {$corner eq "SS_EOL"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_WORK)/rxb_abstract.lef
+  write_abstract_lef -bloat_occupied_layers $work/rxb_abstract.lef
 }
+
+# clock to output with and without the derates
+# the written model derates its setup and hold checks but leaves its
+# clock-to-output arcs at the nominal delay, so scripts/view_model.py scales
+# each arc by the ratio of the two times measured here
+proc output_times {} {
+  set times {}
+  foreach {delay edge} {max_rise late_rise max_fall late_fall min_rise early_rise min_fall early_fall} {
+    foreach end [find_timing_paths -path_delay $delay -to [all_outputs] -group_path_count 1000000 -endpoint_path_count 1] {
+      set port [get_full_name [get_property $end endpoint]]
+      set time [get_property [lindex [get_property $end points] end] arrival]
+      if {[dict exists $times $port $edge]} {
+        set known [dict get $times $port $edge]
+        if {[string match late* $edge] ? $time <= $known : $time >= $known} {
+          continue
+        }
+      }
+      dict set times $port $edge $time
+    }
+  }
+  return $times
+}
+set derated [output_times]
+unset_timing_derate
+set nominal [output_times]
+if {[dict size $derated] == 0 || [dict size $derated] != [dict size $nominal]} {
+  error "views: clock to output of [dict size $derated] outputs with the derates and [dict size $nominal] without"
+}
+set handle [open $work/derates_$corner.tsv w]
+puts $handle [join {port late_rise late_fall early_rise early_fall} \t]
+dict for {port times} $derated {
+  set row [list $port]
+  foreach edge {late_rise late_fall early_rise early_fall} {
+    if {![dict exists $times $edge] || ![dict exists $nominal $port $edge]} {
+      error "views: no $edge clock to output at $port"
+    }
+    lappend row [format %.6f [expr {[dict get $times $edge] / [dict get $nominal $port $edge]}]]
+  }
+  puts $handle [join $row \t]
+}
+close $handle
+puts "views: clock to output of [dict size $derated] outputs measured with and without the derates"
 puts "views: model $corner written"

@@ -2,11 +2,11 @@
 """Port figures of the timing models beside those of the routed block.
 
 The routed block's figures come from the functional timing reports, the
-models' from the read-back of each model under a top level, port by port.
-Every port with a routed figure is compared. A model is optimistic where its
-setup, hold or late clock to output is smaller than the block's, or its early
-clock to output larger, and more than the tolerance of that fails. A missing
-file, group, port or figure fails too.
+models' from the read-back of each corner's early and late models under a
+top level, port by port. Every port with a routed figure is compared. A model
+is optimistic where its setup, hold or late clock to output is smaller than
+the block's, or its early clock to output larger, and more than the
+tolerance of that fails. A missing file, group, port or figure fails too.
 """
 
 import argparse

@@ -15,10 +15,6 @@ VIEWS = {
     "rxb.v": "routed netlist with the 24 scan chains",
     "rxb_scan_chains.txt": "scan chain order: clock, length, first and last flop of each chain",
     "rxb.lef": "abstract with the L outline: obstructions over the L, the notch left free",
-    "rxb_SS_EOL.lib": "timing model at SS_EOL (end of life)",
-    "rxb_SS.lib": "timing model at SS",
-    "rxb_TT.lib": "timing model at TT",
-    "rxb_FF.lib": "timing model at FF",
     "rxb.spef": "extracted parasitics, one RC corner from the kit's one rules file, for all four timing corners",
     "rxb_func.sdc": "constraints of mode func, as timed at SS_EOL",
     "rxb_shift.sdc": "constraints of mode shift, as timed at SS_EOL",
@@ -26,6 +22,9 @@ VIEWS = {
     "model_check.txt": "timing models' port figures beside the routed block's",
     "readback.txt": "read-back of every view",
 }
+for corner, name in (("SS_EOL", "SS_EOL (end of life)"), ("SS", "SS"), ("TT", "TT"), ("FF", "FF")):
+    VIEWS[f"rxb_{corner}_early.lib"] = f"timing model at {name} for min timing, with the block's derates"
+    VIEWS[f"rxb_{corner}_late.lib"] = f"timing model at {name} for max timing, with the block's derates"
 for mode in ("func", "shift"):
     for name in ("setup_SS_EOL", "setup_SS", "hold_SS_EOL", "hold_FF"):
         check, corner = name.split("_", 1)

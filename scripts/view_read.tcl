@@ -64,7 +64,9 @@ if {$kind eq "model"} {
   }
   puts "views: abstract rxb [format %.3f $width] x [format %.3f $height] um, $lef_pins signal pins, $blocked obstructions outside the notch"
 
-  read_liberty $views/rxb_$corner.lib
+  # the early model times min paths and the late one max paths
+  read_liberty -min $views/rxb_${corner}_early.lib
+  read_liberty -max $views/rxb_${corner}_late.lib
   read_verilog $::env(VIEW_TOP)
   link_design rxb_top
   set model_pins [llength [get_pins u_rxb/*]]

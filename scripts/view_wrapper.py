@@ -5,9 +5,10 @@ Writes a module rxb_top whose ports connect straight to an instance of rxb,
 with the ports of rxb taken from the routed netlist, and its constraints
 taken from the block's written SDC. The port delays stay as the block's SDC
 gives them, without the reference pin, because the top has no registers.
-The model holds no on-chip variation, so the top keeps the block's global
-derates. Those on the macros' library cells name cells inside the block and
-are left out.
+The top keeps the block's global derates for its own cells and wires. The
+models carry the block's derates already, so the top sets those of the
+instance of rxb to 1, and the derates on the macros' library cells, which
+name cells inside the block, are left out.
 """
 
 import argparse
@@ -91,6 +92,11 @@ def main():
     if not kept.get("set_input_delay") or not kept.get("set_output_delay"):
         print(f"view_wrapper: no port delays in {args.sdc}", file=sys.stderr)
         return 1
+    if not kept.get("set_timing_derate"):
+        print(f"view_wrapper: no derates in {args.sdc}", file=sys.stderr)
+        return 1
+    lines += ["", "# the models carry the block's derates"]
+    lines += [f"set_timing_derate -cell_delay -{side} 1.0 [get_cells u_rxb]" for side in ("early", "late")]
     with open(args.sdc_out, "w") as handle:
         handle.write(f"# from {args.sdc} by scripts/view_wrapper.py: reference pins and the macros' derates left out\n")
         handle.write("\n".join(lines) + "\n")
