@@ -125,29 +125,42 @@ VIEW_OPENROAD = openroad -no_init -no_splash -threads $(VIEW_THREADS) -exit
 VIEW_SESSIONS = python3 scripts/view_sessions.py --jobs 2 --log-dir $(VIEW_WORK)/logs
 VIEW_ENV = NUM_CORES=$(VIEW_THREADS) VIEWS_DIR=$(VIEWS_DIR) VIEW_WORK=$(VIEW_WORK)
 
-# setup at SS_EOL and SS, hold at SS_EOL and FF, in each mode
+# setup at SS_EOL and SS, hold at SS_EOL and FF, in each mode, and into the
+# work folder the functional checks that these leave out, so that the models
+# meet a routed figure of each kind at every corner
 VIEW_TIMING = SS_EOL:setup+hold SS:setup FF:hold
-view_timing = "timing_$(1)_$(2)=env $(VIEW_ENV) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_CHECKS='$(subst +, ,$(3))' \
-  VIEW_SDC=constraints/$(1).sdc LIB_FILES='$(VIEW_LIBS_$(2)) $(MACRO_VIEWS)' $(VIEW_PNR) flow/view_timing.tcl"
+VIEW_REFERENCE = SS:hold TT:setup+hold FF:setup
+view_timing = "$(4)_$(1)_$(2)=env $(VIEW_ENV) VIEW_REPORTS=$(5) VIEW_MODE=$(1) VIEW_CORNER=$(2) \
+  VIEW_CHECKS='$(subst +, ,$(3))' VIEW_SDC=constraints/$(1).sdc LIB_FILES='$(VIEW_LIBS_$(2)) $(MACRO_VIEWS)' \
+  $(VIEW_PNR) flow/view_timing.tcl"
+view_item = $(call view_timing,$(1),$(firstword $(subst :, ,$(2))),$(lastword $(subst :, ,$(2))),$(3),$(4))
 
-# read-back of the model of corner $(2) from folder $(1) under a top level,
-# with its port figures into folder $(3)
+# each model carries a guard band for the difference between the block's
+# timer and a top level's reading of the model's tables, in ps
+VIEW_MODEL_GUARD = 1.0
+
+# read-back of the early and late models of corner $(2) from folder $(1)
+# under a top level, with its port figures into folder $(3)
 view_read_model = "model_$(2)=env VIEW_READ=model VIEWS_DIR=$(1) VIEW_CORNER=$(2) VIEW_LEF=$(VIEWS_DIR)/rxb.lef \
   VIEW_NOTCH=$(VIEW_WORK)/notch.txt VIEW_TOP=$(VIEW_WORK)/rxb_top.v VIEW_SDC=$(VIEW_WORK)/rxb_top_func.sdc \
   VIEW_FIGURES=$(3)/model_$(2).tsv VIEW_LIBS='$(wildcard $(VIEW_LIBS_$(2)))' $(VIEW_OPENROAD) scripts/view_read.tcl"
 view_read_routed = "$(1)=env VIEW_READ=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/rxb_$(3).sdc \
   VIEW_LIBS='$(wildcard $(VIEW_LIBS_TT)) $(MACRO_VIEWS)' $(VIEW_STA) scripts/view_read.tcl"
+view_read_reports = "reports=env VIEW_READ=report VIEW_REPORTS='$(1)' $(VIEW_STA) scripts/view_read.tcl"
 
 views: $(FLOW)/11_final.odb $(GDS)
 	$(if $(findstring -threads $(VIEW_THREADS),$(VIEW_PNR)),,$(error views: no thread count to set in '$(PNR)'))
 	rm -rf $(VIEWS_DIR) $(VIEW_WORK)
-	mkdir -p $(VIEWS_DIR) $(VIEW_WORK)
+	mkdir -p $(VIEWS_DIR) $(VIEW_WORK)/reference
 	grep -q '^set_driving_cell' $(SDC_FILE)
 	grep -v '^set_driving_cell' $(SDC_FILE) > $(VIEW_WORK)/func_model.sdc
 	$(VIEW_SESSIONS) --done written \
-	  $(foreach corner,$(VIEW_CORNERS),"model_$(corner)=env $(VIEW_ENV) VIEW_CORNER=$(corner) \
+	  $(foreach corner,$(VIEW_CORNERS),"write_$(corner)=env $(VIEW_ENV) VIEW_CORNER=$(corner) \
 	    SDC_FILE=$(VIEW_WORK)/func_model.sdc LIB_FILES='$(VIEW_LIBS_$(corner)) $(MACRO_VIEWS)' $(VIEW_PNR) flow/views.tcl") \
-	  $(foreach mode,func shift,$(foreach item,$(VIEW_TIMING),$(call view_timing,$(mode),$(firstword $(subst :, ,$(item))),$(lastword $(subst :, ,$(item))))))
+	  $(foreach mode,func shift,$(foreach item,$(VIEW_TIMING),$(call view_item,$(mode),$(item),timing,$(VIEWS_DIR)))) \
+	  $(foreach item,$(VIEW_REFERENCE),$(call view_item,func,$(item),reference,$(VIEW_WORK)/reference))
+	$(foreach corner,$(VIEW_CORNERS),python3 scripts/view_model.py --model $(VIEW_WORK)/rxb_$(corner)_written.lib \
+	  --ratios $(VIEW_WORK)/derates_$(corner).tsv --corner $(corner) --guard $(VIEW_MODEL_GUARD) --out-dir $(VIEWS_DIR) &&) true
 	python3 scripts/lef_outline.py --lef $(VIEW_WORK)/rxb_abstract.lef --def $(FINAL_DEF) \
 	  --out $(VIEWS_DIR)/rxb.lef --notch-out $(VIEW_WORK)/notch.txt
 	cp $(GDS) $(VIEWS_DIR)/rxb.gds
@@ -162,19 +175,42 @@ views: $(FLOW)/11_final.odb $(GDS)
 	    --empty fakeram7_64x256 fakeregfile_128x64" \
 	  $(call view_read_routed,netlist,netlist,func) $(call view_read_routed,spef,spef,func) \
 	  $(call view_read_routed,sdc_func,sdc,func) $(call view_read_routed,sdc_shift,sdc,shift) \
+	  $(call view_read_reports,$(VIEWS_DIR)/timing_*.rpt $(VIEW_WORK)/reference/timing_*.rpt) \
 	  $(foreach corner,$(VIEW_CORNERS),$(call view_read_model,$(VIEWS_DIR),$(corner),$(VIEW_WORK)))
-	python3 scripts/view_compare.py --work $(VIEW_WORK) --out $(VIEWS_DIR)/model_check.txt
+	python3 scripts/view_compare.py --routed $(VIEW_WORK) --models $(VIEW_WORK) --label 'rxb $(GRADE)' \
+	  --out $(VIEWS_DIR)/model_check.txt
 	python3 scripts/view_files.py --views $(VIEWS_DIR) --stamp $(FLOW)/11_final.hash --out $(VIEWS_DIR)/files.txt
-	python3 scripts/view_excerpts.py --views $(VIEWS_DIR) --out-dir runs/excerpts --command "make views"
+	python3 scripts/view_excerpts.py --views $(VIEWS_DIR) --out-dir runs/excerpts --suffix '$(GRADE_SUFFIX)' \
+	  --command "make views$(if $(GRADE_SUFFIX), GRADE=$(GRADE))"
 
-# the model read-back on a copy of the SS_EOL model cut short, which it must fail
+# bad inputs, each of which must fail: the model read-back on a copy of the
+# SS_EOL late model cut short, the comparison on the SS_EOL model as the
+# router wrote it, which has no early and late models drawn from it, and the
+# report read-back on a copy of a report whose scan_in summary is moved off
+# its printed path
+BAD = $(VIEW_WORK)/bad
+
 views-bad:
-	rm -rf $(VIEW_WORK)/bad
-	mkdir -p $(VIEW_WORK)/bad
-	head -c 3000000 $(VIEWS_DIR)/rxb_SS_EOL.lib > $(VIEW_WORK)/bad/rxb_SS_EOL.lib
-	! python3 scripts/view_sessions.py --jobs 1 --log-dir $(VIEW_WORK)/bad --done back \
-	  $(call view_read_model,$(VIEW_WORK)/bad,SS_EOL,$(VIEW_WORK)/bad)
-	grep -H 'rxb_SS_EOL.lib' $(VIEW_WORK)/bad/model_SS_EOL.log | grep -i 'error'
+	rm -rf $(BAD)
+	mkdir -p $(BAD)/cut $(BAD)/written $(BAD)/report
+	cp $(VIEWS_DIR)/rxb_SS_EOL_early.lib $(BAD)/cut/rxb_SS_EOL_early.lib
+	head -c 3000000 $(VIEWS_DIR)/rxb_SS_EOL_late.lib > $(BAD)/cut/rxb_SS_EOL_late.lib
+	! python3 scripts/view_sessions.py --jobs 1 --log-dir $(BAD)/cut --done back \
+	  $(call view_read_model,$(BAD)/cut,SS_EOL,$(BAD)/cut)
+	grep -H 'rxb_SS_EOL_late.lib' $(BAD)/cut/model_SS_EOL.log | grep -i 'error'
+	cp $(VIEW_WORK)/rxb_SS_EOL_written.lib $(BAD)/written/rxb_SS_EOL_early.lib
+	cp $(VIEW_WORK)/rxb_SS_EOL_written.lib $(BAD)/written/rxb_SS_EOL_late.lib
+	python3 scripts/view_sessions.py --jobs 1 --log-dir $(BAD)/written --done back \
+	  $(call view_read_model,$(BAD)/written,SS_EOL,$(BAD)/written)
+	! python3 scripts/view_compare.py --routed $(VIEW_WORK) --models $(BAD)/written --corners SS_EOL \
+	  --label 'rxb $(GRADE), model as written' --out $(BAD)/written/model_check.txt > $(BAD)/written/compare.log 2>&1
+	grep -m 1 '^view_compare: .* optimistic by' $(BAD)/written/compare.log
+	tail -n 1 $(BAD)/written/compare.log
+	awk '$$1 == "scan_in" && !moved { sub(/[-0-9.]+/, sprintf("%.1f", $$2 + 2.6)); moved = 1 } 1' \
+	  $(VIEWS_DIR)/timing_shift_hold_FF.rpt > $(BAD)/report/timing_shift_hold_FF.rpt
+	! env VIEW_READ=report VIEW_REPORTS=$(BAD)/report/timing_shift_hold_FF.rpt $(VIEW_STA) \
+	  scripts/view_read.tcl > $(BAD)/report/read.log 2>&1
+	grep -H 'in the summary but' $(BAD)/report/read.log
 
 # the last stage writes its netlist beside the database
 $(FLOW)/6_place.v: $(FLOW)/6_place.odb ;

@@ -15,6 +15,10 @@ set port_groups {
   scan_out  output scan_*
 }
 
+# the resets are bounded by set_max_delay, not by a port budget, so they get
+# no port figures
+set unbudgeted_groups {reset_in}
+
 # a pattern that matches no port stops the report
 proc group_ports {direction patterns} {
   set ports [get_ports -quiet -filter "direction == $direction" $patterns]
@@ -24,7 +28,9 @@ proc group_ports {direction patterns} {
   return $ports
 }
 
-# worst path to each endpoint over the group's -from/-to queries, in ps
+# worst path to each endpoint over the group's -from/-to queries
+# a path object lives only until the next query, so each endpoint keeps its
+# slack and the path's startpoint and endpoint pins
 proc group_ends {queries delay} {
   set ends {}
   foreach query $queries {
@@ -37,29 +43,150 @@ proc group_ends {queries delay} {
       lappend options -to $to
     }
     foreach end [find_timing_paths {*}$options] {
-      set pin [get_full_name [get_property $end endpoint]]
+      set endpoint [get_property $end endpoint]
+      set pin [get_full_name $endpoint]
       set slack [get_property $end slack]
       if {![dict exists $ends $pin] || $slack < [lindex [dict get $ends $pin] 0]} {
-        dict set ends $pin [list $slack $end $query]
+        dict set ends $pin [list $slack [get_property $end startpoint] $endpoint]
       }
     }
   }
   return $ends
 }
 
-# the worst path's port figure: for an input the setup or hold time that
-# the path asks of the port against the clock edge at the clock port, for an
-# output the clock-to-output time
-proc port_figure {end direction delay} {
-  set slack [get_property $end slack]
-  set points [get_property $end points]
+# point of a path at a pin
+proc path_point {end pin} {
+  foreach point [get_property $end points] {
+    if {[get_full_name [get_property $point pin]] eq $pin} {
+      return $point
+    }
+  }
+  error "views: the path from [get_full_name [get_property $end startpoint]] to\
+    [get_full_name [get_property $end endpoint]] does not pass $pin"
+}
+
+# port figure of a path at the block's pin
+# for an input the setup or hold time that the path asks of the pin against
+# the clock edge at the clock port, for an output the clock to output
+proc port_figure {end direction delay pin} {
+  set arrival [get_property [path_point $end $pin] arrival]
   if {$direction eq "output"} {
-    return [get_property [lindex $points end] arrival]
+    return $arrival
   }
-  set port_arrival [get_property [lindex $points 0] arrival]
+  set slack [get_property $end slack]
   if {$delay eq "min"} {
-    return [expr {$port_arrival - $slack}]
+    return [expr {$arrival - $slack}]
   }
-  set period [get_property [get_property $end endpoint_clock] period]
-  return [expr {$period - $port_arrival - $slack}]
+  set clock [get_property $end endpoint_clock]
+  if {$clock eq ""} {
+    error "views: no clock at the end of the path from [get_full_name [get_property $end startpoint]] to $pin"
+  }
+  set period [get_property $clock period]
+  return [expr {$period - $arrival - $slack}]
+}
+
+# the early clock to output binds at its smallest, every other figure at its largest
+proc figure_worse {direction delay figure than} {
+  if {$direction eq "output" && $delay eq "min"} {
+    return [expr {$figure < $than}]
+  }
+  return [expr {$figure > $than}]
+}
+
+# worst figure of each port, with its path
+# the block's pin of a port is the port itself in the routed block and the
+# pin of the model's instance, which $prefix names, at a top level. both must
+# have the input's driving cell behind them: OpenSTA puts the driver's delay
+# on the wire behind a port, so a top level takes the instance pin, and the
+# router puts it on the port's own path point. a timer that did not would
+# move the routed setup figures down and the hold figures up by the driver's
+# delay, which the comparison of the models fails on its setup side.
+proc port_figures {direction ports delay {prefix ""}} {
+  set queries {}
+  if {$direction eq "input"} {
+    foreach port $ports {
+      lappend queries [list -rise_from $port] [list -fall_from $port]
+    }
+  } else {
+    lappend queries [list -to $ports -group_path_count 1000000 -endpoint_path_count 1]
+  }
+  set side [expr {$direction eq "input" ? "startpoint" : "endpoint"}]
+  set figures {}
+  foreach query $queries {
+    foreach end [find_timing_paths -path_delay $delay {*}$query] {
+      set name [get_full_name [get_property $end $side]]
+      set figure [port_figure $end $direction $delay $prefix$name]
+      if {![dict exists $figures $name] || [figure_worse $direction $delay $figure [lindex [dict get $figures $name] 3]]} {
+        dict set figures $name [list [get_full_name [get_property $end startpoint]] \
+          [get_full_name [get_property $end endpoint]] [get_property $end slack] $figure]
+      }
+    }
+  }
+  return $figures
+}
+
+# summary of a report against its printed paths
+# every group with a WNS must have one path printed under it, whose slack is
+# the WNS. returns the problems found
+proc check_report {report} {
+  set handle [open $report]
+  set lines [split [read $handle] \n]
+  close $handle
+  set problems {}
+  set summary {}
+  set slacks {}
+  set part head
+  set group ""
+  foreach line $lines {
+    switch $part {
+      head {
+        if {[regexp {^group\s+WNS\s} $line]} {
+          set part summary
+        }
+      }
+      summary {
+        if {[string trim $line] eq ""} {
+          set part paths
+        } elseif {[llength $line] >= 5 && ([string is double -strict [lindex $line 1]] || [lindex $line 1] eq "-")} {
+          dict set summary [lindex $line 0] [lindex $line 1]
+        } else {
+          lappend problems "unread summary line '$line'"
+        }
+      }
+      paths {
+        if {[regexp {^=== (\S+)$} $line -> group]} {
+          dict set slacks $group {}
+        } elseif {$group ne "" && [regexp {^\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $line -> slack]} {
+          dict lappend slacks $group $slack
+        }
+      }
+    }
+  }
+  if {[dict size $summary] == 0} {
+    lappend problems "no group summary"
+  }
+  dict for {name wns} $summary {
+    if {$wns eq "-"} {
+      if {[dict exists $slacks $name]} {
+        lappend problems "group $name has no WNS but a path printed"
+      }
+      continue
+    }
+    if {![dict exists $slacks $name]} {
+      lappend problems "group $name has WNS $wns but no path printed"
+      continue
+    }
+    set printed [dict get $slacks $name]
+    if {[llength $printed] != 1} {
+      lappend problems "group $name has [llength $printed] paths printed ([join $printed {, }]), not one"
+    } elseif {abs($printed - $wns) > 0.05} {
+      lappend problems "group $name has WNS $wns in the summary but $printed on its path"
+    }
+  }
+  dict for {name printed} $slacks {
+    if {![dict exists $summary $name]} {
+      lappend problems "path printed for group $name, which the summary lacks"
+    }
+  }
+  return $problems
 }

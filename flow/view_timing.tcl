@@ -83,9 +83,10 @@ dict set groups crossing [list \
 dict set sizes crossing "[llength $flops(pclk)] pclk flops"
 
 # reports
+set reports $::env(VIEW_REPORTS)
 foreach check $::env(VIEW_CHECKS) {
   set delay [expr {$check eq "setup" ? "max" : "min"}]
-  set report $views/timing_${mode}_${check}_$corner.rpt
+  set report $reports/timing_${mode}_${check}_$corner.rpt
   set figures [open $work/figures_${mode}_${check}_$corner.tsv w]
   set out [open $report w]
   puts $out "$check timing of mode $mode at $corner"
@@ -102,7 +103,7 @@ foreach check $::env(VIEW_CHECKS) {
     set failing 0
     set wns ""
     dict for {pin entry} $ends {
-      lassign $entry slack end query
+      lassign $entry slack start end
       dict set covered $pin 1
       if {$slack < 0} {
         set tns [expr {$tns + $slack}]
@@ -110,7 +111,7 @@ foreach check $::env(VIEW_CHECKS) {
       }
       if {$wns eq "" || $slack < $wns} {
         set wns $slack
-        dict set worst $name [list $end $query]
+        dict set worst $name [list $start $end]
       }
     }
     if {$wns eq ""} {
@@ -118,12 +119,15 @@ foreach check $::env(VIEW_CHECKS) {
       continue
     }
     puts $out [format "%-10s %10.1f %10.1f %8d %9d  %s" $name $wns $tns $failing [dict size $ends] [dict get $sizes $name]]
-    if {[dict exists $directions $name]} {
-      lassign [dict get $worst $name] end
+
+    # port figures
+    if {[dict exists $directions $name] && $name ni $unbudgeted_groups} {
       set direction [dict get $directions $name]
-      puts $figures [join [list $name $direction [get_full_name [get_property $end startpoint]] \
-        [get_full_name [get_property $end endpoint]] [format %.1f $wns] \
-        [format %.1f [port_figure $end $direction $delay]]] \t]
+      set ports [lindex [dict get $groups $name] 0 [expr {$direction eq "input" ? 0 : 1}]]
+      dict for {port entry} [port_figures $direction $ports $delay] {
+        lassign $entry start end slack figure
+        puts $figures [join [list $name $direction $port $start $end [format %.2f $slack] [format %.2f $figure]] \t]
+      }
     }
   }
   close $figures
@@ -143,24 +147,22 @@ foreach check $::env(VIEW_CHECKS) {
   puts $out "\nworst paths of each group"
   close $out
 
+  # the path of each group's summary line, found again from its ends
   dict for {name entry} $worst {
-    lassign $entry end query
-    lassign $query from to
-    set options [list -path_delay $delay -group_path_count 3 -endpoint_path_count 1 \
-      -format full_clock_expanded -fields {slew cap fanout} -digits 1]
-    if {$from ne ""} {
-      lappend options -from $from
-    }
-    if {$to ne ""} {
-      lappend options -to $to
-    }
+    lassign $entry start end
     set out [open $report a]
     puts $out "\n=== $name"
     close $out
-    report_checks {*}$options >> $report
+    report_checks -path_delay $delay -from $start -to $end -group_path_count 1 -endpoint_path_count 1 \
+      -format full_clock_expanded -fields {slew cap fanout} -digits 1 >> $report
   }
   if {[llength $missed] > 0} {
     error "views: [llength $missed] $check endpoints fall in no group, see $report"
   }
+  set problems [check_report $report]
+  if {[llength $problems] > 0} {
+    error "views: [join $problems {; }] in $report"
+  }
+  puts "views: $check report of $mode at $corner checked, each group's WNS on its printed path"
   puts "views: $check report of $mode at $corner written"
 }

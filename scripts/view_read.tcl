@@ -1,4 +1,27 @@
 set kind $::env(VIEW_READ)
+
+# timing reports
+if {$kind eq "report"} {
+  source flow/view_groups.tcl
+  set reports {}
+  foreach pattern $::env(VIEW_REPORTS) {
+    set found [lsort [glob -nocomplain $pattern]]
+    if {$found eq ""} {
+      error "views: no timing report matches $pattern"
+    }
+    lappend reports {*}$found
+  }
+  foreach report $reports {
+    set problems [check_report $report]
+    if {[llength $problems] > 0} {
+      error "views: [join $problems {; }] in $report"
+    }
+  }
+  puts "views: [llength $reports] timing reports, each group's WNS the slack of the path printed under it"
+  puts "views: reports read back"
+  exit
+}
+
 set views $::env(VIEWS_DIR)
 
 foreach lib $::env(VIEW_LIBS) {
@@ -41,7 +64,9 @@ if {$kind eq "model"} {
   }
   puts "views: abstract rxb [format %.3f $width] x [format %.3f $height] um, $lef_pins signal pins, $blocked obstructions outside the notch"
 
-  read_liberty $views/rxb_$corner.lib
+  # the early model times min paths and the late one max paths
+  read_liberty -min $views/rxb_${corner}_early.lib
+  read_liberty -max $views/rxb_${corner}_late.lib
   read_verilog $::env(VIEW_TOP)
   link_design rxb_top
   set model_pins [llength [get_pins u_rxb/*]]
@@ -54,21 +79,16 @@ if {$kind eq "model"} {
   set figures [open $::env(VIEW_FIGURES) w]
   foreach delay {max min} {
     foreach {name direction patterns} $port_groups {
-      # the resets are bounded by set_max_delay, not by a port budget
-      if {$name eq "reset_in"} {
+      if {$name in $unbudgeted_groups} {
         continue
       }
-      set ports [group_ports $direction $patterns]
-      set query [expr {$direction eq "input" ? [list $ports ""] : [list "" $ports]}]
-      set ends [group_ends [list $query] $delay]
-      if {[dict size $ends] == 0} {
+      set found [port_figures $direction [group_ports $direction $patterns] $delay u_rxb/]
+      if {[dict size $found] == 0} {
         error "views: no $delay path of group $name through the model"
       }
-      dict for {pin entry} $ends {
-        lassign $entry slack end
-        puts $figures [join [list $delay $name $direction [get_full_name [get_property $end startpoint]] \
-          [get_full_name [get_property $end endpoint]] [format %.1f $slack] \
-          [format %.1f [port_figure $end $direction $delay]]] \t]
+      dict for {port entry} $found {
+        lassign $entry start end slack figure
+        puts $figures [join [list $delay $name $direction $port $start $end [format %.2f $slack] [format %.2f $figure]] \t]
       }
     }
   }
