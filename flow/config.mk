@@ -5,7 +5,7 @@ export RESULTS_DIR = build/flow$(GRADE_SUFFIX)
 export NUM_CORES = 4
 
 # netlist and constraints
-export SYNTH_NETLIST_FILES ?= build/synth$(GRADE_SUFFIX)/rxb.v
+export SYNTH_NETLIST_FILES = build/synth$(GRADE_SUFFIX)/rxb.v
 export SDC_FILE = constraints/func.sdc
 
 # libraries

@@ -30,3 +30,7 @@ modes = ["func"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
 
+# the bench runs every test at the 900 MHz period of the design's
+# description; power is taken from the workload at this grade's period
+[power]
+workload = "test=workload,seed=1 +period_ns=1.0"
