@@ -137,7 +137,7 @@ view_item = $(call view_timing,$(1),$(firstword $(subst :, ,$(2))),$(lastword $(
 
 # each model carries a guard band for the difference between the block's
 # timer and a top level's reading of the model's tables, in ps
-VIEW_MODEL_GUARD = 1.0
+VIEW_MODEL_GUARD = 2.0
 
 # read-back of the early and late models of corner $(2) from folder $(1)
 # under a top level, with its port figures into folder $(3)
