@@ -7,27 +7,32 @@ the traffic manager of one pipeline, and there is one instance in each of the
 eight pipelines. Its function, ports and registers are specified in *RXB
 fabric interface*, and its design in *RXB fabric specification*.
 
-The block is signed off at the outline of RTL freeze. The figures below come
-from two runs on the same layout, that of commit ``857f54c``:
+The block comes in two speed grades on the same outline, the outline of RTL
+freeze: ``core_clk`` at 900 MHz (release 1.0) and at 1 GHz (release 1.1).
+The grades share the RTL, the floorplan and the flow, and differ in the core
+period and the port budgets, which the make variable ``GRADE`` selects
+(``900mhz``, the default, or ``1ghz``). Each grade has a layout and views of
+its own, in ``build/flow`` and ``build/flow_1ghz``.
 
-* the sign-off run, ``make signoff`` from a clean checkout of ``181cefa``,
-  whose layout is that of ``857f54c`` (SIGNOFF PASS, recorded in *Runs*,
-  section Clean sign-off of 857f54c);
-* the views run, ``make views`` on that layout, which wrote the hand-off
-  views and their timing reports.
-
-Release 1.0 (commit ``cb2f36f``, tag ``v1.0``) was built and signed off again
-from a clean checkout with the release bars, and gave the same layout and
-the same figures (*Runs*, section Release run of cb2f36f).
+The figures below come from the clean sign-off run of each grade (*Runs*,
+sections Clean sign-off of the 1 GHz grade and Clean sign-off of the 900 MHz
+grade) and from ``make views`` on the same layouts. The layouts have not
+changed since commit ``203250f``. Release 1.0's layout (commit
+``cb2f36f``) is not the 900 MHz layout of release 1.1: the flow's view of
+``scan_en`` changed between them (*RXB fabric constraints*, section
+Exceptions).
 
 Hand-off views
 --------------
 
 ``make views`` builds every view from the final database into
-``build/flow/views``, one session for each timing model and one for each mode
-and corner of the timing reports, and then reads every view back in a session
-of its own. The target fails when a view can't be read. ``make views-bad``
-shows the read-back failing on a timing model cut short.
+``build/flow/views``, and ``make views GRADE=1ghz`` into
+``build/flow_1ghz/views``, with one session for each pair of timing models
+and one for each mode and corner of the timing reports. It then reads every
+view back in a session of its own. The target fails when a view can't be read or a model does not
+bound the routed block. ``make views-bad`` shows the read-back failing on a
+timing model cut short, on the model as the router writes it, and on a
+timing report whose summary disagrees with its path.
 
 .. list-table::
    :header-rows: 1
@@ -48,11 +53,13 @@ shows the read-back failing on a timing model cut short.
    * - ``rxb.lef``
      - abstract with the pins and the obstructions of the L. Its size is the
        440.64 x 220.32 um bounding box, and no obstruction enters the notch.
-   * - ``rxb_SS_EOL.lib``, ``rxb_SS.lib``, ``rxb_TT.lib``, ``rxb_FF.lib``
-     - timing models, each written in a session with only its own corner
-       loaded, from the functional constraints without a driving cell. Each
-       is read back with the LEF under a generated top level that
-       instantiates ``rxb`` and times it with the block's port budgets.
+   * - ``rxb_CORNER_early.lib``, ``rxb_CORNER_late.lib`` for ``SS_EOL``,
+       ``SS``, ``TT`` and ``FF``
+     - timing models for min and max timing (see Timing models), each pair
+       written in a session with only its own corner loaded, from the
+       functional constraints without a driving cell. Each pair is read back
+       with the LEF under a generated top level that instantiates ``rxb``
+       and times it with the grade's port budgets.
    * - ``rxb.spef``
      - extracted parasitics. The kit has one set of extraction rules, so
        the same SPEF serves all four corners. Read back on the routed
@@ -75,12 +82,52 @@ summary by path group and the worst paths of each group. The groups are each
 port interface, inputs and outputs apart, register to register, the macros,
 and the bounded paths of the clock-domain crossings. No group fails.
 
-The timing models agree with the routed block to within 1 ps in clock to
-output, and are 1 to 18 ps pessimistic in setup. In hold they are up to
-13.3 ps optimistic (``scan_in`` at ``SS_EOL``: 199.0 ps in the model,
-212.3 ps in the block), so a top level should keep that margin on the
-block's inputs.
-The models carry no derate of their own, so the top level applies its own.
+Timing models
+~~~~~~~~~~~~~
+
+Each corner has two timing models of ``rxb``. ``rxb_CORNER_early.lib`` is
+for min timing and ``rxb_CORNER_late.lib`` for max timing. They are read as
+a pair, for example ``read_liberty -min rxb_SS_EOL_early.lib`` and
+``read_liberty -max rxb_SS_EOL_late.lib`` in OpenSTA, or as the early and
+late library of the corner in another timer. Reading only one of them is
+wrong for the other kind of analysis. Both models already carry the block's
+on-chip variation, 0.95 early and 1.05 late on cells and wires and 0.90 and
+1.10 on the macros, and a guard band of 2 ps on every check and
+clock-to-output arc. The top level must therefore set the derate of the
+``rxb`` instance to 1 (``set_timing_derate -cell_delay -early 1.0`` and
+``-late 1.0`` on the instance, and the same with ``-cell_check`` if the top
+derates timing checks), or the variation is applied twice. The clock tree
+arcs give the nominal insertion delay and take no part in path timing.
+
+``make views`` compares every port's setup and hold requirement and early
+and late clock to output in the models with the routed block's, taken at
+the block's pin, at every corner, and fails on a model that is optimistic
+by more than 0.5 ps. Every figure lies on the safe side. The least margin
+of each grade and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - 900 MHz
+     - 1 GHz
+   * - ``SS_EOL``
+     - +0.92 ps
+     - +0.85 ps
+   * - ``SS``
+     - +0.94 ps
+     - +0.94 ps
+   * - ``TT``
+     - +1.31 ps
+     - +1.20 ps
+   * - ``FF``
+     - +1.32 ps
+     - +1.15 ps
+
+The timing reports are the router's, on the flow's own extraction. Their
+register-to-register slack differs from sign-off's (for example +39.2 ps
+against +54.0 ps at ``SS_EOL`` in the 1 GHz grade), and sign-off's figures
+are the ones signed off.
 
 Neighbours
 ----------
@@ -152,45 +199,63 @@ may route over the notch on every layer.
 Clocks
 ------
 
-``core_clk`` runs at 900 MHz and ``pclk`` at 100 MHz, asynchronous to each
-other. In scan shift both run at 100 MHz. Each clock pin drives one root
-buffer. The pin capacitance in the ``SS_EOL`` model is 2.84 fF on
-``core_clk`` and 2.40 fF on ``pclk``. The block's insertion delay from its
-clock pin is at most 350 ps, with a skew of at most 80 ps. The chip's clock
-tree must reach the pin early by the insertion delay, so that the block's
-registers are balanced with the neighbours' registers.
+``core_clk`` runs at 900 MHz or 1 GHz, after the grade, and ``pclk`` at
+100 MHz, asynchronous to each other. In scan shift both run at 100 MHz. Each
+clock pin drives one root buffer. The pin capacitance in the ``SS_EOL``
+model is 2.84 fF on ``core_clk`` and 2.40 fF on ``pclk``. The block's
+insertion delay from its clock pin is at most 350 ps, with a skew of at
+most 80 ps, in both grades. The chip's clock tree must reach the pin early
+by the insertion delay, so that the block's registers are balanced with the
+neighbours' registers.
 
 Insertion and skew of ``core_clk`` over its registers, from ``make
 clock-tree`` on the final DEF with the flow's SPEF and the 5% late derate,
-in the sign-off run:
+in each grade's sign-off run:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Earliest register
-     - Latest register
-     - Skew
+     - 900 MHz earliest
+     - 900 MHz latest
+     - 900 MHz skew
+     - 1 GHz earliest
+     - 1 GHz latest
+     - 1 GHz skew
    * - ``SS_EOL``
-     - 272.4 ps
-     - 321.5 ps
-     - 49.1 ps
+     - 266.8 ps
+     - 311.9 ps
+     - 45.1 ps
+     - 283.6 ps
+     - 342.7 ps
+     - 59.1 ps
    * - ``SS``
-     - 263.5 ps
-     - 311.0 ps
-     - 47.5 ps
+     - 258.0 ps
+     - 301.6 ps
+     - 43.6 ps
+     - 274.1 ps
+     - 331.3 ps
+     - 57.2 ps
    * - ``TT``
-     - 201.4 ps
-     - 237.9 ps
-     - 36.5 ps
+     - 198.1 ps
+     - 229.2 ps
+     - 31.1 ps
+     - 208.8 ps
+     - 250.8 ps
+     - 42.0 ps
    * - ``FF``
-     - 168.3 ps
-     - 199.6 ps
-     - 31.3 ps
+     - 165.5 ps
+     - 190.8 ps
+     - 25.3 ps
+     - 174.4 ps
+     - 208.1 ps
+     - 33.7 ps
 
-``pclk`` is below 129 ps at every corner. In the sign-off run the port
-registers of ``core_clk`` lie within 13.5 ps of their mean arrival at
-``SS_EOL``.
+``pclk`` is below 151 ps at every corner in both grades. In the sign-off
+runs the port registers of ``core_clk`` lie within 14.7 ps (900 MHz) and
+26.0 ps (1 GHz) of their mean arrival at ``SS_EOL``. In the 1 GHz grade the
+latest register, a source register of return lane 3, is 7.3 ps under the
+insertion limit.
 
 Port timing
 -----------
@@ -198,10 +263,10 @@ Port timing
 Every signal port is registered next to its pin. The chip's side of each
 path must fit in the budget below, counted from the mean clock arrival at
 the block's registers. The minimum delay of every input is 0. The slack is
-the worst of the interface in mode ``func``, from the views run's reports:
+the worst of the interface in mode ``func``, from the views' timing reports:
 setup at ``SS_EOL`` and hold at ``FF``.
 
-.. list-table::
+.. list-table:: 900 MHz grade
    :header-rows: 1
 
    * - Interface
@@ -212,38 +277,79 @@ setup at ``SS_EOL`` and hold at ``FF``.
      - Output hold
    * - ``arr*`` (arrival ports)
      - 555 ps
-     - 98.3 ps
-     - 20.7 ps
-     - 160.6 ps
-     - 84.8 ps
+     - 102.7 ps
+     - 16.7 ps
+     - 121.6 ps
+     - 60.5 ps
    * - ``dsp_*`` (dispatch links)
      - 445 ps
-     - 196.7 ps
-     - 28.5 ps
-     - 106.7 ps
-     - 33.6 ps
+     - 194.3 ps
+     - 20.6 ps
+     - 136.1 ps
+     - 27.3 ps
    * - ``ret_*`` (return links)
      - 445 ps
-     - 297.6 ps
-     - 13.0 ps
-     - 147.9 ps
-     - 53.9 ps
+     - 218.3 ps
+     - 19.9 ps
+     - 119.3 ps
+     - 57.1 ps
    * - ``egr*`` (egress ports)
      - 500 ps
-     - 87.7 ps
-     - 26.2 ps
-     - 138.9 ps
-     - 15.5 ps
+     - 110.3 ps
+     - 22.0 ps
+     - 167.5 ps
+     - 14.9 ps
    * - ``apb_*``
      - 5 ns
-     - 3,993.7 ps
-     - 21.9 ps
-     - 4,422.6 ps
-     - 71.6 ps
+     - 3,936.6 ps
+     - 37.5 ps
+     - 4,365.3 ps
+     - 82.9 ps
 
-The reset inputs are timed to their synchronizers' first stage with 747.1 ps
-of setup slack. In mode ``shift`` every port has a budget of half the 10 ns
-period, and the worst port slack is 3,993.7 ps.
+.. list-table:: 1 GHz grade
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - ``arr*`` (arrival ports)
+     - 500 ps
+     - 50.8 ps
+     - 25.3 ps
+     - 133.0 ps
+     - 41.7 ps
+   * - ``dsp_*`` (dispatch links)
+     - 400 ps
+     - 156.9 ps
+     - 32.2 ps
+     - 116.8 ps
+     - 21.9 ps
+   * - ``ret_*`` (return links)
+     - 400 ps
+     - 204.9 ps
+     - 20.9 ps
+     - 142.2 ps
+     - 39.1 ps
+   * - ``egr*`` (egress ports)
+     - 450 ps
+     - 50.1 ps
+     - 25.7 ps
+     - 148.2 ps
+     - 10.7 ps
+   * - ``apb_*``
+     - 5 ns
+     - 3,691.0 ps
+     - 41.7 ps
+     - 4,376.9 ps
+     - 71.8 ps
+
+The scan ports in ``func`` take the arrival budget of the grade. The reset
+inputs are timed to their synchronizers' first stage with 734.7 ps (900 MHz)
+and 566.4 ps (1 GHz) of setup slack. In mode ``shift`` every port has a
+budget of half the 10 ns period in both grades.
 
 Resets
 ------
@@ -264,14 +370,36 @@ Power
 -----
 
 The block is fed at its M9 power pins, which lie over the L only. In the
-sign-off run the workload run of the testbench draws 145.7 mW at ``TT`` in
-mode ``func``, of which 106.7 mW is in the macros (their typical-only
-views, so an estimate). The static drop is 1.26% (8.8 mV) on VDD and 1.38%
-(9.6 mV) on VSS, measured from those pins with the macros at full load
-(4 mW for each of the twelve 64x256 macros, 2 mW for each of the four 128x64
-macros). The drops of the levels add, so the chip's grid must deliver the
-supply to the block's M9 pins within its own share of the 2% budget, and
-the sum must stay within the chip's limit.
+sign-off runs the workload run of the testbench, at the grade's period, draws
+the power below at ``TT`` in mode ``func``. The macros' share rests on their
+typical-only views and on the full-load figures given to sign-off, so it is
+an estimate. The static drop is measured from those pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Power
+     - Macros
+     - Macro power at full load
+     - Drop on VDD
+     - Drop on VSS
+   * - 900 MHz
+     - 145.4 mW
+     - 106.7 mW
+     - 4 mW a 64x256, 2 mW a 128x64
+     - 1.30% (9.1 mV)
+     - 1.46% (10.2 mV)
+   * - 1 GHz
+     - 161.6 mW
+     - 118.5 mW
+     - 4.45 mW a 64x256, 2.23 mW a 128x64
+     - 1.45% (10.2 mV)
+     - 1.52% (10.7 mV)
+
+The drops of the levels add, so the chip's grid must deliver the supply to
+the block's M9 pins within its own share of the 2% budget, and the sum must
+stay within the chip's limit.
 
 Scan
 ----

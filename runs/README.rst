@@ -215,6 +215,69 @@ typical-only views. Sign-off figures are in the records below.
      - not read
      - 0
      - record check 22 of 22 against runs/signoff.csv
+   * - speed grades as parameters of the constraints, 900 MHz grade rebuilt
+     - cb3d7b8
+     - GDS
+     - +54.6 routed
+     - 0
+     - +8.2
+     - not read
+     - 0
+     - final DEF and netlist byte-identical to release 1.0's
+   * - 1 GHz grade, first layout
+     - cb3d7b8
+     - GDS, sign-off slack and electrical
+     - +39.1 placed, -42.6 routed (scan_en paths only), +15.3 (sign-off, SS_EOL)
+     - -4,128 routed
+     - +8.4 (sign-off, FF)
+     - 430 tracks at global route
+     - 0
+     - 115,260 cells, SLVT 8.09%
+   * - 1 GHz grade, scan_en setup untimed in the flow's view
+     - 45a53dd
+     - GDS, sign-off slack and electrical, project clock checks
+     - +53.0 placed, +39.5 routed, +54.0 (sign-off, SS_EOL)
+     - 0
+     - +5.6 (sign-off, FF)
+     - not read
+     - 0
+     - 109,676 cells, SLVT 3.01%, insertion 342.7 ps at SS_EOL
+   * - 900 MHz grade with the same change
+     - 45a53dd
+     - GDS, project clock checks
+     - +69.0 placed, +105.3 routed
+     - 0
+     - +8.3
+     - not read
+     - 0
+     - 109,174 cells, SLVT 3.51%, insertion 311.9 ps at SS_EOL
+   * - 1 GHz grade, make signoff with --record from a clean checkout
+     - 45a53dd
+     - SIGNOFF FAIL on power and IR, every other check and project check passed
+     - +54.0 (sign-off, SS_EOL)
+     - 0
+     - +5.6 (sign-off, FF)
+     - not read
+     - 0
+     - the workload ran at the 900 MHz period
+   * - 1 GHz grade, make signoff with --record from a clean checkout
+     - 203250f
+     - SIGNOFF PASS, every project check passed
+     - +54.0 (sign-off, SS_EOL)
+     - 0
+     - +5.6 (sign-off, FF)
+     - not read
+     - 0
+     - 109,676 cells, 45.5% of the L, 161.6 mW, 65,137 synthesized cells
+   * - 900 MHz grade, make signoff with --record from a clean checkout
+     - 764b032
+     - SIGNOFF PASS, every project check passed
+     - +103.8 (sign-off, SS_EOL)
+     - 0
+     - +7.7 (sign-off, FF)
+     - not read
+     - 0
+     - 109,174 cells, 45.4% of the L, 145.4 mW, 65,109 synthesized cells
 
 Records
 -------
@@ -596,3 +659,155 @@ Layout of the commits after release 1.0
    rxb_func.sdc with ``[get_ports no_such_port]`` added exits 1 under the
    timer, as it did before the move, though its message comes out as a Tcl
    list error rather than the wrapper's own text).
+
+Speed grades in the constraints (cb3d7b8)
+   ``func.sdc`` now reads the core period and the three core port budgets
+   from the environment, which the make variable ``GRADE`` and each grade's
+   sign-off configuration set. The 900 MHz grade was built again from
+   synthesis to GDS with the parameters at 1111, 445, 555 and 500 ps: the
+   synthesized netlist, the placed DEF, the final DEF and the final netlist
+   are byte-identical to release 1.0's (final DEF sha256 5f5dd513..., netlist
+   3fdbf4a3...). The GDS differs only in the time stamp of its header.
+
+1 GHz grade, first layout (cb3d7b8)
+   The same flow at 1000 ps, with the 1 GHz port budgets, gave +39.1 ps of
+   setup at placement (worst path ``arr0_tvalid`` to the arrival lane's
+   ``ready``) but -79.2 ps after the clock tree and -42.6 ps in the final
+   stage, with a TNS of -4,128 ps. Every failing path in the flow's report
+   started at ``scan_en``:
+
+   .. code-block:: text
+
+      Startpoint: scan_en (input port clocked by core_clk)
+      Endpoint: u_regs.credit_limit_reg[3]$_DFFE_PP_ (... clocked by pclk)
+                            500.0  820.5 v input external delay
+                                   998.8   data arrival time
+                                   956.2   data required time
+                                   -42.6   slack (VIOLATED)
+
+   The flow leaves ``scan_en`` free so that hold repair covers the shift
+   paths, and its input delay then counts from the core clock's mean
+   arrival (320 ps). Toward the ``pclk`` flops only the crossing bound of
+   one core period applies, and the test enables of the clock gates near
+   the root are clocked early, so the whole enable tree had under 200 ps.
+   Sign-off, which holds ``scan_en`` at 0 in ``func``, read setup at
+   +15.3 ps at ``SS_EOL`` (worst path ``u_alloc.cycle[0]`` to
+   ``u_alloc.favour[69]``, the allocation loop) and hold at +8.4 ps at
+   ``FF``, with electrical 17 of 17. The repair had built the enable tree
+   out of SLVT inverters: 115,260 cells, 9,321 of them SLVT.
+
+Scan enable in the flow's view (45a53dd)
+   With ``scan_free`` set, ``func.sdc`` now leaves the setup of paths from
+   ``scan_en`` untimed (constraints document, section Exceptions). The flow
+   then times only paths that operation can exercise, and its repair went
+   to the functional paths:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Figure (1 GHz)
+        - cb3d7b8
+        - 45a53dd
+      * - placed setup (flow)
+        - +39.1 ps
+        - +53.0 ps
+      * - after the clock tree (flow)
+        - -79.2 ps
+        - +28.8 ps
+      * - final (flow)
+        - -42.6 ps
+        - +39.5 ps
+      * - sign-off setup, ``func`` ``SS_EOL``
+        - +15.3 ps
+        - +54.0 ps
+      * - sign-off hold, ``func`` ``FF``
+        - +8.4 ps
+        - +5.6 ps
+      * - cells, SLVT cells
+        - 115,260, 9,321
+        - 109,676, 3,296
+
+   The worst sign-off path is still the allocation loop. ``make
+   clock-tree`` on this layout gave 283.6 to 342.7 ps of insertion at
+   ``SS_EOL`` (skew 59.1 ps, 7.3 ps under the limit); the latest sink is a
+   source register of return lane 3. The clock layers (1,774 clock nets),
+   the SLVT share (3.01%) and the routed floorplan check passed. The same
+   change moves the 900 MHz layout: the flow's final setup goes from +54.6
+   to +105.3 ps, SLVT from 7.31% to 3.51% and insertion at ``SS_EOL`` from
+   321.5 to 311.9 ps, so that grade is signed off again on it.
+
+Timing models that bound the block (17be320 to 673280f)
+   The models' hold shortfall of up to 13.3 ps came from the comparison,
+   which took a top level's input arrival ahead of the port's driving cell
+   and the routed block's behind it. Each corner now has an early and a late
+   model carrying the block's derates, compared with the routed block at its
+   pins. The cause, the fix and the figures before and after are in the run
+   record *Timing models that bound the routed block*. On the 900 MHz layout
+   rebuilt with the scan enable change, a guard band of 1 ps left the late
+   clock to output of ``dsp_data[529]`` 0.08 ps optimistic at ``SS_EOL``,
+   within the comparison's 0.5 ps but not a bound, so the guard band is
+   2 ps (673280f). ``make views`` then gave a least margin of +0.92 ps
+   (``SS_EOL``), +0.94 (``SS``), +1.31 (``TT``) and +1.32 ps (``FF``) in
+   the 900 MHz grade, and +0.85, +0.94, +1.20 and +1.15 ps in the 1 GHz
+   grade.
+
+Clean sign-off of the 1 GHz grade (203250f)
+   The first ``make signoff GRADE=1ghz SIGNOFF_ARGS=--record`` on a fresh
+   clone of 45a53dd failed sign-off's power check, and with it the IR check,
+   because the testbench runs every test at the 900 MHz period of the
+   design's description:
+
+   .. code-block:: text
+
+      FAIL  power        3 of 4 items passed, 879 s
+              fail period/core_clk: the workload test=workload,seed=1 runs core_clk at 1.112 ns,
+              and the mode func signs it off at 1 ns; pass the bench that period in power.workload
+      SIGNOFF FAIL rxb_1ghz (not signed off): 26 passed; failed: power, ir
+
+   Every other check and every project check passed. The 1 GHz
+   configuration now names the workload run with ``+period_ns=1.0``, and
+   ``--only power,ir`` on the same layout then passed. The run was repeated
+   on a fresh clone of 203250f, whose layout is the same (final DEF sha256
+   0f321fc6...):
+
+   .. code-block:: text
+
+      SIGNOFF PASS rxb_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+      signoff-run pass 2893 s   fourstate pass 0 s     scan-shift pass 9 s
+      clock-layers pass 5 s     clock-tree pass 104 s  vt-final pass 2 s
+      check-final pass 17 s     equiv-final pass 22 s
+
+   The whole run took 54 min 35 s, of which 3 min 42 s built the layout.
+   Setup is +54.0 ps at ``SS_EOL`` (the allocation loop) and hold +5.6 ps
+   at ``FF``. The workload at 1 GHz draws 161.6 mW at ``TT``, of which
+   118.5 mW in the macros, and the static drop is 1.45% on VDD and 1.52% on
+   VSS. Port registers lie within 26.0 ps of their mean arrival at
+   ``SS_EOL``. The 20 figures went to runs/signoff.csv under ``rxb_1ghz``.
+   Verdict lines and wall times are in runs/excerpts/signoff_1ghz_203250f.txt
+   and the slack by mode and corner in runs/excerpts/slack_1ghz_203250f.txt.
+
+Clean sign-off of the 900 MHz grade (764b032)
+   The scan enable change of 45a53dd moved the 900 MHz layout, so that grade
+   was signed off again: ``make signoff SIGNOFF_ARGS=--record`` on a fresh
+   clone of 764b032 with an empty build/.
+
+   .. code-block:: text
+
+      SIGNOFF PASS rxb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+      signoff-run pass 3036 s   fourstate pass 1 s     scan-shift pass 11 s
+      clock-layers pass 10 s    clock-tree pass 138 s  vt-final pass 3 s
+      check-final pass 25 s     equiv-final pass 29 s
+
+   The whole run took 58 min 4 s, of which 3 min 51 s built the layout.
+   Against release 1.0 (857f54c), setup went from +80.0 to +103.8 ps at
+   ``SS_EOL`` and hold from +7.9 to +7.7 ps at ``FF``, the cells from
+   110,197 to 109,174, SLVT from 7.31% to 3.51%, power from 145.7 to
+   145.4 mW, and the static drop from 1.26% and 1.38% to 1.30% and 1.46%
+   on VDD and VSS. Insertion at ``SS_EOL`` is 266.8 to 311.9 ps (skew
+   45.1 ps), port registers lie within 14.7 ps of their mean arrival, and
+   the routed floorplan check reads 45.4% of the L. The 20 figures replace
+   the ``rxb`` rows of runs/signoff.csv. Verdict lines and wall times are in
+   runs/excerpts/signoff_900mhz_764b032.txt, the slack in
+   runs/excerpts/slack_900mhz_764b032.txt, and the clock tree of both grades
+   in runs/excerpts/clock_tree.txt.
+
