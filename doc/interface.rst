@@ -22,7 +22,7 @@ Ports
    * - ``core_clk``
      - in
      -
-     - core clock, 900 MHz
+     - core clock, 900 MHz or 1 GHz after the speed grade
    * - ``core_rst_n``
      - in
      - async

@@ -11,7 +11,9 @@ ports. A flow-order table keeps the contexts of one flow bucket in arrival
 order.
 
 The block is one flat hardened level, ``rxb``, written in SystemVerilog and
-implemented on ASAP7. It is closed at end of life at 900 MHz. Synthesis at
+implemented on ASAP7. It is closed at end of life at 900 MHz, and in a
+faster grade at 1 GHz on the same RTL and outline (*RXB fabric
+constraints*, section Speed grades). Synthesis at
 ``LOOKAHEAD`` = 4 gives 64,794 cells, 16 of them SRAM macros (section Main
 sizes). It is not partitioned, because both single-cycle loops (allocation
 and table forwarding) would otherwise cross a partition boundary, and
@@ -509,7 +511,7 @@ reads 1 after such a reset.
    * - Mode
      - Use
    * - ``func``
-     - functional operation at 900 MHz, ``scan_mode`` and ``scan_en`` at 0
+     - functional operation at 900 MHz or 1 GHz, ``scan_mode`` and ``scan_en`` at 0
    * - ``shift``
      - scan shift at 100 MHz on both clocks, ``scan_mode`` and ``scan_en`` at 1
 
@@ -758,7 +760,9 @@ without parasitics. Repair after the tree and the ECO stage are described in
 Sign-off's clocks check measures the port registers against the mean
 arrival: on the layout of commit 857f54c the farthest of the 2,735
 ``core_clk`` port registers is 13.5 ps from the mean at ``SS_EOL``
-(``g_egr[0].u_egr_port.dec_valid``), within the 30 ps of this plan.
+(``g_egr[0].u_egr_port.dec_valid``), within the 30 ps of this plan. On the
+layouts of release 1.1 the farthest is 14.7 ps from the mean in the
+900 MHz grade and 26.0 ps in the 1 GHz grade.
 
 Timing budgets
 --------------
@@ -797,6 +801,12 @@ Timing budgets
    * - inside, APB
      - 5 ns
      - 10 ns - 5 ns
+
+The 1 GHz grade keeps the uncertainty, the derates and each port's share of
+the period. Its budgets follow in the same way (*RXB fabric constraints*,
+sections Port budgets and Far paths): 967 ps after setup uncertainty, about
+784 ps of fresh SS delay on far paths, and 600, 500 and 550 ps inside for
+the processor links, the arrival ports and the egress ports.
 
 The crossbar and allocator paths are planned against the far-path figure.
 Every signal port is registered next to its pin, so a port path is one

@@ -278,6 +278,15 @@ typical-only views. Sign-off figures are in the records below.
      - not read
      - 0
      - 109,174 cells, 45.4% of the L, 145.4 mW, 65,109 synthesized cells
+   * - 1 GHz grade, release run, make signoff with --release from a clean checkout, then make views
+     - 4090c79
+     - SIGNOFF PASS with the release bars, every project check passed, every view read back
+     - +54.0 (sign-off, SS_EOL)
+     - 0
+     - +5.6 (sign-off, FF)
+     - not read
+     - 0
+     - record check 22 of 22 against runs/signoff.csv
 
 Records
 -------
@@ -810,4 +819,26 @@ Clean sign-off of the 900 MHz grade (764b032)
    runs/excerpts/signoff_900mhz_764b032.txt, the slack in
    runs/excerpts/slack_900mhz_764b032.txt, and the clock tree of both grades
    in runs/excerpts/clock_tree.txt.
+
+Release run of the 1 GHz grade (4090c79)
+   ``make signoff GRADE=1ghz SIGNOFF_ARGS=--release`` ran on a fresh clone
+   of 4090c79 with an empty build/, followed by ``make views GRADE=1ghz``
+   in the same checkout. The layout came out the same as that of the
+   ``--record`` run on 203250f (final DEF sha256 0f321fc6...):
+
+   .. code-block:: text
+
+      PASS  record       22 of 22 items passed, 0 s
+      SIGNOFF PASS rxb_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   Every project check passed again. The whole ``make signoff`` took
+   1 h 5 min 38 s, of which 4 min 55 s built the layout and 3,474 s were
+   sign-off's, and ``make views GRADE=1ghz`` took 3 min 10 s. Every view was
+   read back, each timing report's group summaries equal their printed
+   paths, and the models bound the routed block with a least margin of
+   +0.85 ps (``SS_EOL``), +0.94 (``SS``), +1.20 (``TT``) and +1.15 ps
+   (``FF``). Verdict lines and wall times are in
+   runs/excerpts/release_1ghz_4090c79.txt, and the views in
+   runs/excerpts/views_handoff_1ghz.txt and views_timing_1ghz.txt, generated
+   from that checkout.
 

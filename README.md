@@ -30,14 +30,31 @@ share the RTL, the testbench, the floorplan and the flow scripts.
 
 ## Release 1.1
 
-Release 1.1 carries both grades. Each was signed off from a clean checkout
-with `make signoff [GRADE=1ghz] SIGNOFF_ARGS=--record`: the 1 GHz grade on
-203250f ("SIGNOFF PASS rxb_1ghz: 28 passed", record "Clean sign-off of the
-1 GHz grade" in `runs/README.rst`) and the 900 MHz grade on 764b032
-("SIGNOFF PASS rxb: 28 passed", record "Clean sign-off of the 900 MHz
-grade"), with every project check passing. Their layouts are unchanged
-since. The release runs of both grades, with the release bars, follow on
-this commit.
+Release 1.1 is commit 4090c79, which carries both grades. Each was first
+signed off from a clean checkout with `--record`: the 1 GHz grade on
+203250f and the 900 MHz grade on 764b032 (records "Clean sign-off of the
+1 GHz grade" and "Clean sign-off of the 900 MHz grade" in
+`runs/README.rst`). Their layouts are the same at 4090c79. The release runs
+on a clean checkout of 4090c79, with the release bars, under which nothing
+may be open:
+
+- 1 GHz: `make signoff GRADE=1ghz SIGNOFF_ARGS=--release` gave "SIGNOFF
+  PASS rxb_1ghz: 29 passed" (record 22 of 22 within 2%) with every project
+  check passing, in 1 h 5 min 38 s, and `make views GRADE=1ghz` then built
+  and read back every view (record "Release run of the 1 GHz grade",
+  `runs/excerpts/release_1ghz_4090c79.txt`).
+- 900 MHz: `make signoff SIGNOFF_ARGS=--release` on the same commit was
+  started after the 1 GHz run and had not ended when this README was
+  written. Until it passes, the 900 MHz grade of release 1.1 rests on its
+  clean `--record` run, "SIGNOFF PASS rxb: 28 passed", on the same layout.
+
+The same commands rebuild both grades from a clean clone:
+
+    git checkout 4090c79
+    make signoff GRADE=1ghz SIGNOFF_ARGS=--release
+    make views GRADE=1ghz
+    make signoff SIGNOFF_ARGS=--release
+    make views
 
 Release 1.0 is the 900 MHz layout of commit cb2f36f (`git checkout
 cb2f36f`, then `make signoff SIGNOFF_ARGS=--release` and `make views`). Release
@@ -100,7 +117,7 @@ sign-off doesn't measure are those of the 900 MHz grade.
 | routing, DRC, LVS, grid, macros, placement, equivalence, gate simulation, clocks, SDC, crossings, structure | pass | pass | pass | met |
 | routed netlist equal to the RTL (equivalence checker, scan_en at 0) | proved | EQUIVALENT (`make equiv-final`) | EQUIVALENT | met |
 | hand-off views read back, models bound the block | every view, no model optimistic by over 0.5 ps | every view read back; least model margin +0.92 ps (views) | every view read back; least margin +0.85 ps (views) | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (release run to follow) | SIGNOFF PASS, 28 checks (release run to follow) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`--record` run; the release run had not ended) | SIGNOFF PASS with the release bars, 29 checks, record within 2% (release run) | met |
 
 ## Closed and open
 
@@ -121,6 +138,8 @@ the full sign-off of both grades from a clean checkout, which passes.
 
 Open:
 
+- The release run of the 900 MHz grade on 4090c79 had not ended when this
+  README was written (see Release 1.1).
 - No run makes ordering errors in two table banks in one cycle, so that
   half of the counter change of 8f26d16 has no test of its own. The
   testbench is locked for the 1 GHz grade, so it stays open.
