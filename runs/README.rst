@@ -287,6 +287,15 @@ typical-only views. Sign-off figures are in the records below.
      - not read
      - 0
      - record check 22 of 22 against runs/signoff.csv
+   * - 900 MHz grade, release run, make signoff with --release from a clean checkout, then make views
+     - 4090c79
+     - SIGNOFF PASS with the release bars, every project check passed, every view read back
+     - +103.8 (sign-off, SS_EOL)
+     - 0
+     - +7.7 (sign-off, FF)
+     - not read
+     - 0
+     - record check 22 of 22 against runs/signoff.csv
 
 Records
 -------
@@ -841,4 +850,25 @@ Release run of the 1 GHz grade (4090c79)
    runs/excerpts/release_1ghz_4090c79.txt, and the views in
    runs/excerpts/views_handoff_1ghz.txt and views_timing_1ghz.txt, generated
    from that checkout.
+
+Release run of the 900 MHz grade (4090c79)
+   ``make signoff SIGNOFF_ARGS=--release`` ran on a fresh clone of 4090c79
+   with an empty build/, after the 1 GHz grade's release run, followed by
+   ``make views``. The layout came out the same as that of the ``--record``
+   run on 764b032 (final DEF sha256 1bd79d09...):
+
+   .. code-block:: text
+
+      PASS  record       22 of 22 items passed, 0 s
+      SIGNOFF PASS rxb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   Every project check passed again. The whole ``make signoff`` took
+   56 min 41 s, of which 6 min 34 s built the layout and 2,928 s were
+   sign-off's, and ``make views`` took 3 min 59 s. Every view was read
+   back, and the models bound the routed block with a least margin of
+   +0.92 ps (``SS_EOL``), +0.94 (``SS``), +1.31 (``TT``) and +1.32 ps
+   (``FF``). Verdict lines and wall times are in
+   runs/excerpts/release_900mhz_4090c79.txt, and the views in
+   runs/excerpts/views_handoff.txt and views_timing.txt, generated from that
+   checkout.
 

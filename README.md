@@ -43,10 +43,11 @@ may be open:
   check passing, in 1 h 5 min 38 s, and `make views GRADE=1ghz` then built
   and read back every view (record "Release run of the 1 GHz grade",
   `runs/excerpts/release_1ghz_4090c79.txt`).
-- 900 MHz: `make signoff SIGNOFF_ARGS=--release` on the same commit was
-  started after the 1 GHz run and had not ended when this README was
-  written. Until it passes, the 900 MHz grade of release 1.1 rests on its
-  clean `--record` run, "SIGNOFF PASS rxb: 28 passed", on the same layout.
+- 900 MHz: `make signoff SIGNOFF_ARGS=--release` on the same commit gave
+  "SIGNOFF PASS rxb: 29 passed" (record 22 of 22 within 2%) with every
+  project check passing, in 56 min 41 s, and `make views` then built and
+  read back every view (record "Release run of the 900 MHz grade",
+  `runs/excerpts/release_900mhz_4090c79.txt`).
 
 The same commands rebuild both grades from a clean clone:
 
@@ -84,9 +85,10 @@ a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The figures of each grade come from its `--record` run on a clean checkout
+The figures of each grade come from its release run on 4090c79, whose
+recorded figures equal those of its `--record` run on a clean checkout
 (runs/signoff.csv; records "Clean sign-off of the 1 GHz grade", on 203250f,
-and "Clean sign-off of the 900 MHz grade", on 764b032). Figures from another run name it: views
+and "Clean sign-off of the 900 MHz grade", on 764b032), on the same layout. Figures from another run name it: views
 (`make views` on the same layout), placement (the placement stage of the
 same build). Timing is sign-off's, with extracted parasitics; paths through
 the macros rest on their typical-only views, and power and IR on the macros'
@@ -117,7 +119,7 @@ sign-off doesn't measure are those of the 900 MHz grade.
 | routing, DRC, LVS, grid, macros, placement, equivalence, gate simulation, clocks, SDC, crossings, structure | pass | pass | pass | met |
 | routed netlist equal to the RTL (equivalence checker, scan_en at 0) | proved | EQUIVALENT (`make equiv-final`) | EQUIVALENT | met |
 | hand-off views read back, models bound the block | every view, no model optimistic by over 0.5 ps | every view read back; least model margin +0.92 ps (views) | every view read back; least margin +0.85 ps (views) | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks (`--record` run; the release run had not ended) | SIGNOFF PASS with the release bars, 29 checks, record within 2% (release run) | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, 29 checks, record within 2% (release run) | SIGNOFF PASS with the release bars, 29 checks, record within 2% (release run) | met |
 
 ## Closed and open
 
@@ -138,8 +140,6 @@ the full sign-off of both grades from a clean checkout, which passes.
 
 Open:
 
-- The release run of the 900 MHz grade on 4090c79 had not ended when this
-  README was written (see Release 1.1).
 - No run makes ordering errors in two table banks in one cycle, so that
   half of the counter change of 8f26d16 has no test of its own. The
   testbench is locked for the 1 GHz grade, so it stays open.
