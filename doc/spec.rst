@@ -803,10 +803,8 @@ Timing budgets
      - 10 ns - 5 ns
 
 The 1 GHz grade keeps the uncertainty, the derates and each port's share of
-the period. Its budgets follow in the same way (*RXB fabric constraints*,
-sections Port budgets and Far paths): 967 ps after setup uncertainty, about
-784 ps of fresh SS delay on far paths, and 600, 500 and 550 ps inside for
-the processor links, the arrival ports and the egress ports.
+the period, and its budgets are derived the same way in *RXB fabric
+constraints*, sections Port budgets and Far paths.
 
 The crossbar and allocator paths are planned against the far-path figure.
 Every signal port is registered next to its pin, so a port path is one

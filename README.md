@@ -101,7 +101,7 @@ sign-off doesn't measure are those of the 900 MHz grade.
 | recirculated share | 0.45 to 0.55 | 0.500 | 0.500 | met |
 | uncontended recirculation | at most 9 cycles | 9 | 9 | met |
 | die area, the outline of RTL freeze | 97,070 to 97,095 um2 | 97,082 | 97,082 | met |
-| cells (sign-off's size check) | at most 96,000 |  65,109 | 65,137 | met |
+| synthesized cells (sign-off's size check) | at most 96,000 | 65,109 | 65,137 | met |
 | setup and hold, func and shift, SS SS_EOL TT FF | no violation | 48 of 48; worst setup +103.8 ps (func, SS_EOL), worst hold +7.7 ps (FF) | 48 of 48; worst setup +54.0 ps (func, SS_EOL), worst hold +5.6 ps (FF) | met |
 | slew 120 ps on data, capacitance, fanout, port buffers | no violation | electrical 17 of 17 | electrical 17 of 17 | met |
 | clock skew | at most 80 ps | 45.1 ps at SS_EOL, 25.3 ps at FF (`make clock-tree`); port registers within 14.7 ps of the mean (sign-off's clocks check) | 59.1 ps at SS_EOL, 33.7 ps at FF; port registers within 26.0 ps | met |
