@@ -41,8 +41,9 @@ timing report whose summary disagrees with its path.
    * - File
      - Contents, and how it is read back
    * - ``rxb.gds``
-     - routed layout with the standard cells' layouts merged (about 155 MB in each grade; runs/excerpts gives the sizes). The
-       ``fakeram7_64x256`` and ``fakeregfile_128x64`` cells are empty,
+     - routed layout with the standard cells' layouts merged, about 155 MB
+       in each grade. The ``fakeram7_64x256`` and ``fakeregfile_128x64``
+       cells are empty,
        because the kit has no layout for them. KLayout reads it and finds
        the top cell, the die and the two empty macro cells.
    * - ``rxb.v``
