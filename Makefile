@@ -9,7 +9,7 @@ FINAL_NETLIST = $(FLOW)/11_final.v
 
 include checks.mk
 
-.PHONY: model synth floorplan place cts route final gds views views-bad signoff signoff-run vt-final check-final check-floorplan early test test-rtl picture clean FORCE
+.PHONY: model synth floorplan place cts route final gds views views-bad signoff signoff-run vt-final check-final check-floorplan check-floorplan-bad early test test-rtl picture clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
@@ -21,7 +21,8 @@ model:
 # changes, so a fresh checkout with new file dates redoes nothing
 SETTINGS = $(GRADE_SETTINGS) $(foreach name,DESIGN_NAME SYNTH_NETLIST_FILES SDC_FILE DIE_WIDTH PDN_TCL SCAN_CHAINS_CORE \
   SCAN_CHAINS_APB SCAN_MAX_FLOPS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_TIMING_DRIVEN \
-  GPL_ROUTABILITY_DRIVEN DONT_USE_CELLS NUM_CORES HOLD_SLACK_MARGIN ROUTING_LAYER_ADJUSTMENT RCX_RULES ECO_SLEW_MARGIN ECO_ROUNDS FILL_CELLS,$(name)=$($(name)))
+  GPL_ROUTABILITY_DRIVEN SPARE_TIE SPARE_CLUSTER SPARE_COLUMNS SPARE_ROWS SPARE_REACH SPARE_CONTROL_SHARE \
+  SPARE_CLUSTERS_MIN SPARE_CLUSTERS_MAX DONT_USE_CELLS NUM_CORES HOLD_SLACK_MARGIN ROUTING_LAYER_ADJUSTMENT RCX_RULES ECO_SLEW_MARGIN ECO_ROUNDS FILL_CELLS,$(name)=$($(name)))
 
 define content_stamp
 	@mkdir -p $(@D)
@@ -38,7 +39,7 @@ $(FLOW)/2_grid.hash: $(FLOW)/1_floorplan.hash FORCE
 $(FLOW)/3_scan_swap.hash: $(FLOW)/2_grid.hash FORCE
 	$(call content_stamp,$(COMMON_INPUTS) $< flow/scan_swap.tcl flow/supply.tcl)
 $(FLOW)/4_global_place.hash: $(FLOW)/3_scan_swap.hash FORCE
-	$(call content_stamp,$(COMMON_INPUTS) $< flow/global_place.tcl $(SDC_FILE))
+	$(call content_stamp,$(COMMON_INPUTS) $< flow/global_place.tcl flow/spares.tcl flow/supply.tcl $(SDC_FILE))
 $(FLOW)/5_scan_stitch.hash: $(FLOW)/4_global_place.hash FORCE
 	$(call content_stamp,$(COMMON_INPUTS) $< flow/scan_stitch.tcl)
 $(FLOW)/6_place.hash: $(FLOW)/5_scan_stitch.hash FORCE
@@ -220,6 +221,23 @@ check-floorplan: $(FLOW)/6_place.odb
 	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
+# bad inputs, each of which must fail the floorplan check: a cluster short
+# of its XOR gate, a spare input taken off its tie net, and a design with
+# only its first cluster left
+FLOORPLAN_BAD = build/floorplan_bad$(GRADE_SUFFIX)
+check_floorplan_bad = ! python3 scripts/check_floorplan.py --def $(FLOORPLAN_BAD)/$(1).def --config flow/config.mk \
+  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) > $(FLOORPLAN_BAD)/$(1).log 2>&1 && grep -H '$(2)' $(FLOORPLAN_BAD)/$(1).log
+
+check-floorplan-bad: $(FLOW)/6_place.odb
+	rm -rf $(FLOORPLAN_BAD)
+	mkdir -p $(FLOORPLAN_BAD)
+	grep -v -E '^ *- spare_0_7_xor2 ' $(PLACED_DEF) > $(FLOORPLAN_BAD)/short.def
+	$(call check_floorplan_bad,short,FAIL spare cluster 0 holds)
+	sed -e 's/( spare_0_0_nand2 A )//' $(PLACED_DEF) > $(FLOORPLAN_BAD)/untied.def
+	$(call check_floorplan_bad,untied,FAIL spare spare_0_0_nand2 pin A is on None)
+	grep -v -E '^ *- spare_([1-9][0-9]*)_' $(PLACED_DEF) > $(FLOORPLAN_BAD)/sparse.def
+	$(call check_floorplan_bad,sparse,from the nearest spare cluster)
+
 early: $(FLOW)/6_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early$(GRADE_SUFFIX)
 
@@ -261,6 +279,7 @@ test-grade-%:
 	$(MAKE) GRADE=$* equiv-place
 	$(MAKE) GRADE=$* early
 	$(MAKE) GRADE=$* check-floorplan
+	$(MAKE) GRADE=$* check-floorplan-bad
 
 # sign-off of the routed layout, with the project's own checks beside it
 # each check runs even when another fails, and any failure fails the target

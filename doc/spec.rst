@@ -663,6 +663,101 @@ The static drop is at most 2% on each rail, measured from the block's M9
 pins, with 4 mW for each 64x256 macro and 2 mW for each 128x64 macro at full
 load (56 mW for the 16 macros).
 
+Spare cells
+~~~~~~~~~~~
+
+The base layout carries spare cells, so that a late functional fix can be
+made in metal and via layers alone. The spares stand in clusters, each of
+which holds what a typical control fix needs. All of them are LVT, like
+the flip-flops and most of the logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - ties every input of the cluster low until the cell is used
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 1
+     - a term added to an enable or a condition
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 1
+     - the same, in the other polarity
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - an inverted polarity, and the select inverter of the multiplexer
+   * - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - a new load split off a net, or a delay on a hold path
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - AND-OR-invert, two product terms
+   * - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     - OR-AND-invert, two sum terms
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - a compare, parity or toggle bit
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - a 2:1 multiplexer with one inverter, since the library has no
+       multiplexer cell
+   * - ``DFFHQNx1_ASAP7_75t_L``
+     - 1
+     - one added state bit, without scan and without reset
+
+A cluster is one run of 11 cells, 4.806 um long in one row (1.298 um2). The
+x1 and x2 drives suit the short nets of a local fix and load a net that a
+fix taps no more than the gates already on it.
+
+The clusters are placed after global placement, from the logic's density.
+The die is divided into 15 columns and 8 rows of tiles of 29.38 x 27.54 um,
+whose centres lie within 28.5 um of every point of the tile. Each tile that
+holds cells gets a cluster at the median of its cells, moved to the nearest
+free run of a row, clear of macros and their halos, the dispatch fences,
+the notch, blockages and taps. A tile in which control registers make up at
+least half of the flip-flops gets a second cluster beside the first.
+Control registers are all registers except the context data of the lanes,
+dispatch ports, crossbar and egress ports and the stored entries of the
+queues and skid buffers, so the second clusters fall in the allocator, the
+flow-order table, the registers and counters and the ports' state, and not
+in the crossbar's wide data paths. Last, every free point of the rows,
+sampled at 2 um, must lie within 28 um of a cluster's centre. A point out of
+reach, such as a row piece beside a macro far from the median of its tile,
+gets a cluster of its own half a reach beyond it. The 2 um under the 30 um
+bound leave room for legalization and for the buffers that repair and the
+clock tree place later.
+
+On the 440.64 um outline about 99 tiles hold cells, about 20 row pieces need
+a cluster of their own and about 10 tiles are dominated by control
+registers, so the plan is 110 to 150 clusters. The first layouts of both
+grades got 129 clusters: 1,419 cells, about 1.3% of the placed cells, and
+167.4 um2, 0.21% of the L, which the 46% utilization target includes.
+
+One cluster serves a fix of up to nine gates and one flip-flop within 30 um
+of any cell, such as a changed enable, a corrected select or one added
+state bit. A larger fix draws on the neighbouring clusters, which lie
+about 30 um apart. The spare flip-flop has no scan and no reset, so an added
+state bit is not tested by scan and takes its reset through a gate on its
+D input.
+
+Every input of a cluster is tied to the cluster's own tie-low net, every
+output is left open, and the cells and tie nets are ``dont_touch``, so no
+repair resizes, buffers or removes them. The flip-flops' clock and data
+inputs are tied too, so they are neither scan cells nor sinks of the clock
+tree, and the tree builder passes them by. The cells are named
+``spare_N_tie`` and ``spare_N_I_KIND`` for cluster ``N`` and place ``I`` in
+the cluster (``spare_17_8_ao22``), and their tie nets ``spare_N_tie_lo``, so
+that an ECO's frozen layout can name them. The floorplan check holds the
+placed and routed layouts to this plan: the cluster count and content, the
+largest distance from a standard cell to a cluster's centre (30 um), every
+input on its cluster's tie net, no output loaded, and no spare on a scan
+chain or a clock net.
+
 Clock tree
 ~~~~~~~~~~
 

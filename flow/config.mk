@@ -42,6 +42,19 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# spare cells, inserted after global placement
+# a cluster serves a typical control fix. the kit has no 2:1 multiplexer,
+# so AO22 with the second inverter stands in for one
+export SPARE_TIE = TIELOx1_ASAP7_75t_L
+export SPARE_CLUSTER = NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L \
+                       AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L AO22x1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L
+export SPARE_COLUMNS = 15
+export SPARE_ROWS = 8
+export SPARE_REACH = 28
+export SPARE_CONTROL_SHARE = 0.5
+export SPARE_CLUSTERS_MIN = 110
+export SPARE_CLUSTERS_MAX = 150
+
 # clock tree and routing
 # the fast corner joins the slow one from the clock tree on, for hold
 export FAST_LIB_FILES = $(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_*VT_FF_nldm_211120.lib.gz) \

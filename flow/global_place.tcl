@@ -11,4 +11,6 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 }
 global_placement {*}$options
 
+source flow/spares.tcl
+
 save_stage 4_global_place

@@ -62,9 +62,31 @@ check_placement -verbose
 # checks
 set setup_report $::env(RESULTS_DIR)/6_place.check_setup.txt
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -generated_clocks > $setup_report
-if {[file size $setup_report] > 0} {
+
+# the spare flops have their clock pins tied low, so they are the only
+# unclocked registers that the report may list
+set report [open $setup_report]
+set lines [split [string trimright [read $report]] "\n"]
+close $report
+set gaps {}
+set spares 0
+set listed -1
+foreach line $lines {
+  if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} $line -> listed]} {
+    continue
+  }
+  if {$listed >= 0 && [regexp {^\s+spare_\d+_\d+_dffhqn/CLK$} $line]} {
+    incr spares
+    continue
+  }
+  if {$line ne ""} {
+    lappend gaps $line
+  }
+}
+if {[llength $gaps] > 0 || ($listed >= 0 && $listed != $spares)} {
   error "constraints leave gaps, see $setup_report"
 }
+puts "unclocked registers: $spares, all of them spare flops"
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

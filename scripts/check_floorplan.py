@@ -21,6 +21,8 @@ M4_PITCH = 0.048
 NOTCH_PIN_GAP = 0.1
 M4_OFFSET = 0.012
 PROCESSORS = 8
+# every standard cell lies within about 30 um of a spare cluster
+SPARE_DISTANCE = 30.0
 # the dispatch registers' fence: twelve rows from the first row over the halo
 DISPATCH_BAND = 5.0
 RAM = "fakeram7_64x256"
@@ -49,7 +51,7 @@ def unescape(name):
 def read_config(path):
     values = {}
     with open(path) as config:
-        for line in config:
+        for line in config.read().replace("\\\n", " ").splitlines():
             match = re.match(r"\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*)", line)
             if match:
                 values[match.group(1)] = match.group(2).strip()
@@ -487,7 +489,8 @@ def check_chains(design, lefs, config, failures):
         for comp, pin in connections:
             pin_net[(comp, pin)] = net
     flops = {name for name, (master, _) in design["components"].items() if master.startswith("SDF")}
-    plain = [name for name, (master, _) in design["components"].items() if re.match(r"DFF|DHL|DLL", master)]
+    plain = [name for name, (master, _) in design["components"].items()
+             if re.match(r"DFF|DHL|DLL", master) and not name.startswith("spare_")]
     failures.check(not plain, f"{len(plain)} flops or latches without scan, such as {plain[:3]}")
 
     def clock_of(flop):
@@ -579,7 +582,124 @@ def check_chains(design, lefs, config, failures):
         failures.check(members[-1] not in first_stages, f"chain {chain} ends on a first stage, {members[-1]}")
     missing = flops - seen
     failures.check(not missing, f"{len(missing)} scan flops on no chain, such as {sorted(missing)[:3]}")
+    spares = sorted(flop for flop in seen if flop.startswith("spare_"))
+    failures.check(not spares, f"{len(spares)} spare cells on a scan chain, such as {spares[:3]}")
     return lengths
+
+
+def clock_nets(design, lefs):
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for comp, pin in connections:
+            pin_net[(comp, pin)] = net
+    found = set()
+    queue = [pin_net.get(("PIN", port)) for port in ("core_clk", "pclk")]
+    while queue:
+        net = queue.pop()
+        if net is None or net in found:
+            continue
+        found.add(net)
+        for comp, pin in design["nets"][net]:
+            if comp == "PIN":
+                continue
+            master = design["components"].get(comp, ("",))[0]
+            if (pin == "A" and re.match(r"BUF|INV|HB|CKINV|CKBUF", master)) or (pin == "CLK" and master.startswith("ICG")):
+                queue.append(pin_net.get((comp, "Y" if pin == "A" else "GCLK")))
+    return found
+
+
+def check_spares(design, lefs, config, failures):
+    tie = config.get("SPARE_TIE", "")
+    content = config.get("SPARE_CLUSTER", "").replace("\\", " ").split()
+    low = int(config.get("SPARE_CLUSTERS_MIN", 0))
+    high = int(config.get("SPARE_CLUSTERS_MAX", 0))
+    if not failures.check(tie and content and high > 0, "flow settings give no spare plan"):
+        return None
+    clusters = defaultdict(dict)
+    for name, (master, place) in design["components"].items():
+        if not name.startswith("spare_"):
+            continue
+        match = re.fullmatch(r"spare_(\d+)_(tie|(\d+)_\w+)", name)
+        if not failures.check(match is not None, f"spare cell {name} is not named by cluster and place"):
+            continue
+        index = -1 if match.group(2) == "tie" else int(match.group(3))
+        clusters[int(match.group(1))][index] = name
+        failures.check(place is not None and place[3] in ("FIXED", "FIRM"), f"spare cell {name} is not fixed")
+
+    # count by kind
+    count = len(clusters)
+    failures.check(low <= count <= high, f"{count} spare clusters, outside the plan's {low} to {high}")
+    want = [tie] + content
+    kinds = defaultdict(int)
+    for cluster, cells in sorted(clusters.items()):
+        masters = [design["components"][cells[index]][0] if index in cells else None
+                   for index in range(-1, len(content))]
+        failures.check(masters == want and len(cells) == len(want),
+                       f"spare cluster {cluster} holds {masters}, not {want}")
+        for master in masters:
+            if master is not None:
+                kinds[master] += 1
+
+    # ties, open outputs, clocks
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for comp, pin in connections:
+            pin_net[(comp, pin)] = net
+    clocks = clock_nets(design, lefs)
+    for cluster, cells in sorted(clusters.items()):
+        if -1 not in cells:
+            continue
+        tie_net = pin_net.get((cells[-1], next(iter(lefs[tie]["pins"]), "")))
+        members = set(cells.values())
+        if failures.check(tie_net is not None, f"spare cluster {cluster} has no tie net"):
+            strangers = [comp for comp, _ in design["nets"][tie_net] if comp not in members]
+            failures.check(not strangers, f"tie net {tie_net} also reaches {strangers[:3]}")
+            failures.check(tie_net not in clocks, f"tie net {tie_net} is a clock net")
+        for index, name in cells.items():
+            if index < 0:
+                continue
+            master = design["components"][name][0]
+            for pin, info in lefs[master]["pins"].items():
+                if info.get("use") in ("POWER", "GROUND"):
+                    continue
+                net = pin_net.get((name, pin))
+                if info["direction"] == "INPUT":
+                    failures.check(net is not None and net == tie_net,
+                                   f"spare {name} pin {pin} is on {net}, not tied by its cluster's tie cell")
+                else:
+                    loads = [item for item in design["nets"].get(net, []) if item != (name, pin)]
+                    failures.check(not loads, f"spare {name} output {pin} drives {loads[:3]}")
+                failures.check(net is None or net not in clocks, f"spare {name} pin {pin} is on clock net {net}")
+
+    # distance from every standard cell to its nearest cluster
+    centres = []
+    area = 0.0
+    for cells in clusters.values():
+        boxes = []
+        for name in cells.values():
+            master, place = design["components"][name]
+            if place is None or master not in lefs:
+                continue
+            box = box_of(place, lefs[master]["size"])
+            boxes.append(box)
+            area += (box[2] - box[0]) * (box[3] - box[1])
+        if boxes:
+            centres.append((sum(box[0] + box[2] for box in boxes) / (2 * len(boxes)),
+                            sum(box[1] + box[3] for box in boxes) / (2 * len(boxes))))
+    farthest = (0.0, None)
+    if failures.check(centres, "no spare cluster is placed"):
+        for name, (master, place) in design["components"].items():
+            if place is None or name.startswith("spare_") or master not in lefs or \
+                    master.startswith(("fake", "TAPCELL", "FILLER", "DECAP")):
+                continue
+            box = box_of(place, lefs[master]["size"])
+            x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+            if distance > farthest[0]:
+                farthest = (distance, name)
+        failures.check(farthest[0] <= SPARE_DISTANCE,
+                       f"{farthest[1]} lies {farthest[0]:.1f} um from the nearest spare cluster, over {SPARE_DISTANCE} um")
+    return count, sum(kinds.values()), area, farthest[0], dict(kinds)
 
 
 def check_layers(design, config, stage, failures):
@@ -622,10 +742,15 @@ def main():
     check_dispatch(design, found["return"], failures)
     lengths = check_chains(design, lefs, config, failures)
     channels = channel_density(design, lefs, found["return"])
+    spares = check_spares(design, lefs, config, failures)
 
     print(f"die {design['die'][2]:.2f} x {design['die'][3]:.2f} um, notch from ({notch[0]:.2f}, {notch[1]:.2f})")
     print(f"utilisation over the L of {l_area:.0f} um2: {share:.1%} {args.stage}")
     print(f"scan chains: {len(lengths)}, {min(lengths, default=0)} to {max(lengths, default=0)} flops")
+    if spares:
+        count, cells, area, farthest, kinds = spares
+        print(f"spares: {count} clusters, {cells} cells, {area:.1f} um2, every cell within {farthest:.1f} um of a cluster")
+        print("spare cells by kind: " + ", ".join(f"{kind} {number}" for kind, number in sorted(kinds.items())))
     for pair, share in enumerate(channels):
         print(f"return channel {pair}: cells fill {share:.0%} of it")
     for item in failures.items:

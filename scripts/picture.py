@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draw a routed DEF as a small PNG: outline, macros, cell density and the clock wires on M6 and M7."""
+"""Draw a routed DEF as a small PNG: outline, macros, cell density, spare clusters and the clock wires on M6 and M7."""
 
 import argparse
 import os
@@ -19,6 +19,10 @@ DENSITY_CLASSES = [0.15, 0.3, 0.45, 0.6, 10.0]
 DENSITY_COLOURS = [0xeef2f5, 0xdfe7ee, 0xcbd9e4, 0xb4c8d8, 0x9bb5ca]
 MACRO_COLOURS = [0x5b6b7f, 0x8c6d4f, 0x4f7f6b]
 TRUNK_COLOURS = {"M6": 0xe66100, "M7": 0x7b2cbf}
+SPARE_COLOUR = 0x1b9e4b
+# a cluster is about 5 um long, so it is drawn as a larger square to show
+SPARE_MARK = 4.0
+SPARE = re.compile(r"spare_(\d+)_")
 BACKGROUND = 0xffffff
 CORE_COLOUR = 0xfafafa
 LINE_COLOUR = 0x2b2b2b
@@ -73,6 +77,7 @@ def collect(design, wire_width):
     # macros and cell area per tile
     missing = set()
     macros = {}
+    spares = {}
     tile = round(TILE * units)
     area = {}
     for name, (master, _) in design.components.items():
@@ -85,6 +90,9 @@ def collect(design, wire_width):
         if master in design.lef.block:
             macros.setdefault(master, []).append(box)
             continue
+        spare = SPARE.match(name)
+        if spare:
+            spares.setdefault(spare.group(1), []).append(box)
         key = ((box[0] + box[2]) // 2 // tile, (box[1] + box[3]) // 2 // tile)
         area[key] = area.get(key, 0) + (box[2] - box[0]) * (box[3] - box[1])
     if missing:
@@ -94,6 +102,12 @@ def collect(design, wire_width):
     if len(macros) > len(MACRO_COLOURS):
         raise DefError(f"{len(macros)} macro masters, colours for {len(MACRO_COLOURS)}")
     found["macros"] = macros
+    mark = round(SPARE_MARK * units / 2)
+    found["spares"] = []
+    for boxes in spares.values():
+        x = (min(box[0] for box in boxes) + max(box[2] for box in boxes)) // 2
+        y = (min(box[1] for box in boxes) + max(box[3] for box in boxes)) // 2
+        found["spares"].append(db.Box(x - mark, y - mark, x + mark, y + mark))
 
     tiles = [db.Region() for _ in DENSITY_CLASSES]
     for (column, row), covered in area.items():
@@ -148,6 +162,8 @@ def draw(design, found, out, width, height, wire_width):
     for name, boxes in found["wires"].items():
         for box in boxes:
             shapes(name).insert(box)
+    for box in found["spares"]:
+        shapes("spares").insert(box)
     shapes("outline").insert(found["outline"])
 
     # legend in the notch, or at the top right of a die without one
@@ -161,6 +177,8 @@ def draw(design, found, out, width, height, wire_width):
     entries = [(name, f"clock {name}  {found['lengths'][name]:,.0f} um, {found['nets'][name]} nets")
                for name in TRUNK_COLOURS]
     entries += [(master, f"{master} ({len(boxes)})") for master, boxes in sorted(found["macros"].items())]
+    if found["spares"]:
+        entries.append(("spares", f"spare clusters ({len(found['spares'])})"))
     entries.append(("density", f"cell density, {TILE:g} um tiles"))
     for key, label in entries:
         y -= 9.0
@@ -200,6 +218,8 @@ def draw(design, found, out, width, height, wire_width):
         style(master, colour, frame=LINE_COLOUR)
     for name, colour in TRUNK_COLOURS.items():
         style(name, colour)
+    if found["spares"]:
+        style("spares", SPARE_COLOUR, frame=LINE_COLOUR)
     style("outline", LINE_COLOUR, pattern=1, line=2)
     # text takes the text colour; its layer takes the background so that
     # the origin mark of each text does not show
