@@ -105,8 +105,9 @@ $(GDS): $(FLOW)/11_final.odb scripts/stream_gds.py
 gds: $(GDS)
 
 # hand-off views
-# one session a corner for the timing models, and one a mode and corner for
-# the timing reports, two sessions at a time on two threads each
+# one session a mode and corner for the timing models and for the timing
+# reports, two sessions at a time on two threads each
+VIEW_MODES = func shift
 VIEW_CORNERS = SS_EOL SS TT FF
 KIT_LIBS = $(PLATFORM_DIR)/lib/NLDM
 view_libs = $(foreach group,AO OA SIMPLE,$(KIT_LIBS)/asap7sc7p5t_$(group)_*VT_$(1)_nldm_211120.lib.gz) \
@@ -126,8 +127,8 @@ VIEW_SESSIONS = python3 scripts/view_sessions.py --jobs 2 --log-dir $(VIEW_WORK)
 VIEW_ENV = NUM_CORES=$(VIEW_THREADS) VIEWS_DIR=$(VIEWS_DIR) VIEW_WORK=$(VIEW_WORK)
 
 # setup at SS_EOL and SS, hold at SS_EOL and FF, in each mode, and into the
-# work folder the functional checks that these leave out, so that the models
-# meet a routed figure of each kind at every corner
+# work folder the checks that these leave out, so that the models of each
+# mode meet a routed figure of each kind at every corner
 VIEW_TIMING = SS_EOL:setup+hold SS:setup FF:hold
 VIEW_REFERENCE = SS:hold TT:setup+hold FF:setup
 view_timing = "$(4)_$(1)_$(2)=env $(VIEW_ENV) VIEW_REPORTS=$(5) VIEW_MODE=$(1) VIEW_CORNER=$(2) \
@@ -135,15 +136,24 @@ view_timing = "$(4)_$(1)_$(2)=env $(VIEW_ENV) VIEW_REPORTS=$(5) VIEW_MODE=$(1) V
   $(VIEW_PNR) flow/view_timing.tcl"
 view_item = $(call view_timing,$(1),$(firstword $(subst :, ,$(2))),$(lastword $(subst :, ,$(2))),$(3),$(4))
 
+# timing models, rxb_CORNER_early.lib and _late.lib for func and
+# rxb_shift_CORNER_early.lib and _late.lib for shift. each mode and corner is
+# written in a session of its own, because with several corners loaded the
+# fast corner's model gets the slow delays
+view_model = rxb$(if $(filter-out func,$(1)),_$(1))
+view_write = "write_$(1)_$(2)=env $(VIEW_ENV) VIEW_MODE=$(1) VIEW_MODEL=$(call view_model,$(1)) VIEW_CORNER=$(2) \
+  SDC_FILE=$(VIEW_WORK)/$(1)_model.sdc LIB_FILES='$(VIEW_LIBS_$(2)) $(MACRO_VIEWS)' $(VIEW_PNR) flow/views.tcl"
+
 # each model carries a guard band for the difference between the block's
 # timer and a top level's reading of the model's tables, in ps
 VIEW_MODEL_GUARD = 2.0
 
-# read-back of the early and late models of corner $(2) from folder $(1)
-# under a top level, with its port figures into folder $(3)
-view_read_model = "model_$(2)=env VIEW_READ=model VIEWS_DIR=$(1) VIEW_CORNER=$(2) VIEW_LEF=$(VIEWS_DIR)/rxb.lef \
-  VIEW_NOTCH=$(VIEW_WORK)/notch.txt VIEW_TOP=$(VIEW_WORK)/rxb_top.v VIEW_SDC=$(VIEW_WORK)/rxb_top_func.sdc \
-  VIEW_FIGURES=$(3)/model_$(2).tsv VIEW_LIBS='$(wildcard $(VIEW_LIBS_$(2)))' $(VIEW_OPENROAD) scripts/view_read.tcl"
+# read-back of the early and late models of mode $(2) at corner $(3) from
+# folder $(1) under a top level, with its port figures into folder $(4)
+view_read_model = "model_$(2)_$(3)=env VIEW_READ=model VIEWS_DIR=$(1) VIEW_MODEL=$(call view_model,$(2)) \
+  VIEW_CORNER=$(3) VIEW_LEF=$(VIEWS_DIR)/rxb.lef VIEW_NOTCH=$(VIEW_WORK)/notch.txt VIEW_TOP=$(VIEW_WORK)/rxb_top.v \
+  VIEW_SDC=$(VIEW_WORK)/rxb_top_$(2).sdc VIEW_FIGURES=$(4)/model_$(2)_$(3).tsv \
+  VIEW_LIBS='$(wildcard $(VIEW_LIBS_$(3)))' $(VIEW_OPENROAD) scripts/view_read.tcl"
 view_read_routed = "$(1)=env VIEW_READ=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VIEWS_DIR)/rxb_$(3).sdc \
   VIEW_LIBS='$(wildcard $(VIEW_LIBS_TT)) $(MACRO_VIEWS)' $(VIEW_STA) scripts/view_read.tcl"
 view_read_reports = "reports=env VIEW_READ=report VIEW_REPORTS='$(1)' $(VIEW_STA) scripts/view_read.tcl"
@@ -152,15 +162,16 @@ views: $(FLOW)/11_final.odb $(GDS)
 	$(if $(findstring -threads $(VIEW_THREADS),$(VIEW_PNR)),,$(error views: no thread count to set in '$(PNR)'))
 	rm -rf $(VIEWS_DIR) $(VIEW_WORK)
 	mkdir -p $(VIEWS_DIR) $(VIEW_WORK)/reference
-	grep -q '^set_driving_cell' $(SDC_FILE)
-	grep -v '^set_driving_cell' $(SDC_FILE) > $(VIEW_WORK)/func_model.sdc
+	$(foreach mode,$(VIEW_MODES),grep -q '^set_driving_cell' constraints/$(mode).sdc && \
+	  grep -v '^set_driving_cell' constraints/$(mode).sdc > $(VIEW_WORK)/$(mode)_model.sdc &&) true
 	$(VIEW_SESSIONS) --done written \
-	  $(foreach corner,$(VIEW_CORNERS),"write_$(corner)=env $(VIEW_ENV) VIEW_CORNER=$(corner) \
-	    SDC_FILE=$(VIEW_WORK)/func_model.sdc LIB_FILES='$(VIEW_LIBS_$(corner)) $(MACRO_VIEWS)' $(VIEW_PNR) flow/views.tcl") \
-	  $(foreach mode,func shift,$(foreach item,$(VIEW_TIMING),$(call view_item,$(mode),$(item),timing,$(VIEWS_DIR)))) \
-	  $(foreach item,$(VIEW_REFERENCE),$(call view_item,func,$(item),reference,$(VIEW_WORK)/reference))
-	$(foreach corner,$(VIEW_CORNERS),python3 scripts/view_model.py --model $(VIEW_WORK)/rxb_$(corner)_written.lib \
-	  --ratios $(VIEW_WORK)/derates_$(corner).tsv --corner $(corner) --guard $(VIEW_MODEL_GUARD) --out-dir $(VIEWS_DIR) &&) true
+	  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_write,$(mode),$(corner)))) \
+	  $(foreach mode,$(VIEW_MODES),$(foreach item,$(VIEW_TIMING),$(call view_item,$(mode),$(item),timing,$(VIEWS_DIR)))) \
+	  $(foreach mode,$(VIEW_MODES),$(foreach item,$(VIEW_REFERENCE),$(call view_item,$(mode),$(item),reference,$(VIEW_WORK)/reference)))
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),python3 scripts/view_model.py \
+	  --model $(VIEW_WORK)/$(call view_model,$(mode))_$(corner)_written.lib \
+	  --ratios $(VIEW_WORK)/$(call view_model,$(mode))_$(corner)_derates.tsv --mode $(mode) --name $(call view_model,$(mode)) \
+	  --corner $(corner) --guard $(VIEW_MODEL_GUARD) --out-dir $(VIEWS_DIR) &&)) true
 	python3 scripts/lef_outline.py --lef $(VIEW_WORK)/rxb_abstract.lef --def $(FINAL_DEF) \
 	  --out $(VIEWS_DIR)/rxb.lef --notch-out $(VIEW_WORK)/notch.txt
 	cp $(GDS) $(VIEWS_DIR)/rxb.gds
@@ -168,44 +179,52 @@ views: $(FLOW)/11_final.odb $(GDS)
 	cp $(FLOW)/scan_chains.txt $(VIEWS_DIR)/rxb_scan_chains.txt
 	cp $(FLOW)/11_final.spef $(VIEWS_DIR)/rxb.spef
 	python3 scripts/clock_layers.py --def $(FINAL_DEF) $(CLOCK_LAYERS_ARGS) --out $(VIEWS_DIR)/clock_layers.txt
-	python3 scripts/view_wrapper.py --netlist $(VIEWS_DIR)/rxb.v --sdc $(VIEWS_DIR)/rxb_func.sdc \
-	  --verilog-out $(VIEW_WORK)/rxb_top.v --sdc-out $(VIEW_WORK)/rxb_top_func.sdc
+	$(foreach mode,$(VIEW_MODES),python3 scripts/view_wrapper.py --netlist $(VIEWS_DIR)/rxb.v --sdc $(VIEWS_DIR)/rxb_$(mode).sdc \
+	  --verilog-out $(VIEW_WORK)/rxb_top.v --sdc-out $(VIEW_WORK)/rxb_top_$(mode).sdc &&) true
 	$(VIEW_SESSIONS) --done back --summary $(VIEWS_DIR)/readback.txt \
 	  "gds=$(or $(PYTHON_EXE),python3) scripts/view_read_gds.py --gds $(VIEWS_DIR)/rxb.gds --def $(FINAL_DEF) \
 	    --empty fakeram7_64x256 fakeregfile_128x64" \
 	  $(call view_read_routed,netlist,netlist,func) $(call view_read_routed,spef,spef,func) \
 	  $(call view_read_routed,sdc_func,sdc,func) $(call view_read_routed,sdc_shift,sdc,shift) \
 	  $(call view_read_reports,$(VIEWS_DIR)/timing_*.rpt $(VIEW_WORK)/reference/timing_*.rpt) \
-	  $(foreach corner,$(VIEW_CORNERS),$(call view_read_model,$(VIEWS_DIR),$(corner),$(VIEW_WORK)))
-	python3 scripts/view_compare.py --routed $(VIEW_WORK) --models $(VIEW_WORK) --label 'rxb $(GRADE)' \
+	  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_read_model,$(VIEWS_DIR),$(mode),$(corner),$(VIEW_WORK))))
+	python3 scripts/view_compare.py --routed $(VIEW_WORK) --models $(VIEW_WORK) --modes $(VIEW_MODES) --label 'rxb $(GRADE)' \
 	  --out $(VIEWS_DIR)/model_check.txt
 	python3 scripts/view_files.py --views $(VIEWS_DIR) --stamp $(FLOW)/11_final.hash --out $(VIEWS_DIR)/files.txt
 	python3 scripts/view_excerpts.py --views $(VIEWS_DIR) --out-dir runs/excerpts --suffix '$(GRADE_SUFFIX)' \
 	  --command "make views$(if $(GRADE_SUFFIX), GRADE=$(GRADE))"
 
 # bad inputs, each of which must fail: the model read-back on a copy of the
-# SS_EOL late model cut short, the comparison on the SS_EOL model as the
-# router wrote it, which has no early and late models drawn from it, and the
-# report read-back on a copy of a report whose scan_in summary is moved off
-# its printed path
+# SS_EOL late model cut short, the comparison on the SS_EOL model of each
+# mode as the router wrote it, which has no early and late models drawn from
+# it, and the report read-back on a copy of a report whose scan_in summary is
+# moved off its printed path
 BAD = $(VIEW_WORK)/bad
 
 views-bad:
 	rm -rf $(BAD)
-	mkdir -p $(BAD)/cut $(BAD)/written $(BAD)/report
+	mkdir -p $(BAD)/cut $(BAD)/written $(BAD)/shift $(BAD)/report
 	cp $(VIEWS_DIR)/rxb_SS_EOL_early.lib $(BAD)/cut/rxb_SS_EOL_early.lib
 	head -c 3000000 $(VIEWS_DIR)/rxb_SS_EOL_late.lib > $(BAD)/cut/rxb_SS_EOL_late.lib
 	! python3 scripts/view_sessions.py --jobs 1 --log-dir $(BAD)/cut --done back \
-	  $(call view_read_model,$(BAD)/cut,SS_EOL,$(BAD)/cut)
-	grep -H 'rxb_SS_EOL_late.lib' $(BAD)/cut/model_SS_EOL.log | grep -i 'error'
+	  $(call view_read_model,$(BAD)/cut,func,SS_EOL,$(BAD)/cut)
+	grep -H 'rxb_SS_EOL_late.lib' $(BAD)/cut/model_func_SS_EOL.log | grep -i 'error'
 	cp $(VIEW_WORK)/rxb_SS_EOL_written.lib $(BAD)/written/rxb_SS_EOL_early.lib
 	cp $(VIEW_WORK)/rxb_SS_EOL_written.lib $(BAD)/written/rxb_SS_EOL_late.lib
 	python3 scripts/view_sessions.py --jobs 1 --log-dir $(BAD)/written --done back \
-	  $(call view_read_model,$(BAD)/written,SS_EOL,$(BAD)/written)
-	! python3 scripts/view_compare.py --routed $(VIEW_WORK) --models $(BAD)/written --corners SS_EOL \
+	  $(call view_read_model,$(BAD)/written,func,SS_EOL,$(BAD)/written)
+	! python3 scripts/view_compare.py --routed $(VIEW_WORK) --models $(BAD)/written --modes func --corners SS_EOL \
 	  --label 'rxb $(GRADE), model as written' --out $(BAD)/written/model_check.txt > $(BAD)/written/compare.log 2>&1
 	grep -m 1 '^view_compare: .* optimistic by' $(BAD)/written/compare.log
 	tail -n 1 $(BAD)/written/compare.log
+	cp $(VIEW_WORK)/rxb_shift_SS_EOL_written.lib $(BAD)/shift/rxb_shift_SS_EOL_early.lib
+	cp $(VIEW_WORK)/rxb_shift_SS_EOL_written.lib $(BAD)/shift/rxb_shift_SS_EOL_late.lib
+	python3 scripts/view_sessions.py --jobs 1 --log-dir $(BAD)/shift --done back \
+	  $(call view_read_model,$(BAD)/shift,shift,SS_EOL,$(BAD)/shift)
+	! python3 scripts/view_compare.py --routed $(VIEW_WORK) --models $(BAD)/shift --modes shift --corners SS_EOL \
+	  --label 'rxb $(GRADE), model as written' --out $(BAD)/shift/model_check.txt > $(BAD)/shift/compare.log 2>&1
+	grep -m 1 '^view_compare: .* shift SS_EOL .* optimistic by' $(BAD)/shift/compare.log
+	tail -n 1 $(BAD)/shift/compare.log
 	awk '$$1 == "scan_in" && !moved { sub(/[-0-9.]+/, sprintf("%.1f", $$2 + 2.6)); moved = 1 } 1' \
 	  $(VIEWS_DIR)/timing_shift_hold_FF.rpt > $(BAD)/report/timing_shift_hold_FF.rpt
 	! env VIEW_READ=report VIEW_REPORTS=$(BAD)/report/timing_shift_hold_FF.rpt $(VIEW_STA) \

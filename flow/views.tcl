@@ -2,15 +2,17 @@ source flow/load.tcl
 read_db [stage_db 11_final]
 set ::clock_tree_built 1
 
-# the copy of the constraints has no set_driving_cell, which the model would
-# otherwise count into every arc from the clock port
+# the copy of the mode's constraints has no set_driving_cell, which the model
+# would otherwise count into every arc from the clock port
 read_constraints
 read_spef $::env(RESULTS_DIR)/11_final.spef
 
 set work $::env(VIEW_WORK)
+set mode $::env(VIEW_MODE)
+set model $::env(VIEW_MODEL)
 set corner $::env(VIEW_CORNER)
-write_timing_model -library_name rxb_$corner -cell_name rxb $work/rxb_${corner}_written.lib
-if {$corner eq "SS_EOL"} {
+write_timing_model -library_name ${model}_$corner -cell_name rxb $work/${model}_${corner}_written.lib
+if {$mode eq "func" && $corner eq "SS_EOL"} {
   write_abstract_lef -bloat_occupied_layers $work/rxb_abstract.lef
 }
 
@@ -41,7 +43,7 @@ set nominal [output_times]
 if {[dict size $derated] == 0 || [dict size $derated] != [dict size $nominal]} {
   error "views: clock to output of [dict size $derated] outputs with the derates and [dict size $nominal] without"
 }
-set handle [open $work/derates_$corner.tsv w]
+set handle [open $work/${model}_${corner}_derates.tsv w]
 puts $handle [join {port late_rise late_fall early_rise early_fall} \t]
 dict for {port times} $derated {
   set row [list $port]
@@ -54,5 +56,5 @@ dict for {port times} $derated {
   puts $handle [join $row \t]
 }
 close $handle
-puts "views: clock to output of [dict size $derated] outputs measured with and without the derates"
-puts "views: model $corner written"
+puts "views: clock to output of [dict size $derated] outputs of $mode measured with and without the derates"
+puts "views: model $model at $corner written"

@@ -1,18 +1,20 @@
 #!/usr/bin/env python3
 """Port figures of the timing models beside those of the routed block.
 
-The routed block's figures come from the functional timing reports, the
-models' from the read-back of each corner's early and late models under a
-top level, port by port. Every port with a routed figure is compared. A model
-is optimistic where its setup, hold or late clock to output is smaller than
-the block's, or its early clock to output larger, and more than the
-tolerance of that fails. A missing file, group, port or figure fails too.
+The routed block's figures come from the timing reports of each mode, the
+models' from the read-back of that mode's early and late models of each
+corner under a top level, port by port. Every port with a routed figure is
+compared. A model is optimistic where its setup, hold or late clock to output
+is smaller than the block's, or its early clock to output larger, and more
+than the tolerance of that fails. A missing file, group, port or figure fails
+too.
 """
 
 import argparse
 import sys
 from pathlib import Path
 
+MODES = ("func", "shift")
 CORNERS = ("SS_EOL", "SS", "TT", "FF")
 CHECKS = {"max": "setup", "min": "hold"}
 FIGURES = {("input", "max"): "setup", ("output", "max"): "clock to output, late",
@@ -47,6 +49,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--routed", required=True, help="folder of the routed block's figure files")
     parser.add_argument("--models", required=True, help="folder of the models' figure files")
+    parser.add_argument("--modes", nargs="+", default=list(MODES))
     parser.add_argument("--corners", nargs="+", default=list(CORNERS))
     parser.add_argument("--tolerance", type=float, default=0.5, help="ps a model may be optimistic by")
     parser.add_argument("--label", default="rxb", help="name of the views in messages")
@@ -55,47 +58,52 @@ def main():
 
     rows = []
     failures = []
-    for corner in args.corners:
-        model = {}
-        for delay, group, direction, port, _, _, _, figure in read(Path(args.models) / f"model_{corner}.tsv", 8):
-            model[(delay, port)] = (group, number(figure, f"model at {corner}, {delay} figure of {port}"))
-        for delay, check in CHECKS.items():
-            path = Path(args.routed) / f"figures_func_{check}_{corner}.tsv"
-            compared = {}
-            for group, direction, port, _, _, _, figure in read(path, 7):
-                routed = number(figure, f"{path}, port {port}")
-                if (delay, port) not in model:
-                    raise ValueError(f"the model at {corner} has no {delay} path of port {port}")
-                model_group, model_figure = model[(delay, port)]
-                if model_group != group:
-                    raise ValueError(f"port {port} is in group {group} in {path} but in {model_group} in the model")
-                room = margin(direction, delay, model_figure, routed)
-                compared.setdefault(group, []).append((room, port, direction, model_figure, routed))
-                if room < -args.tolerance:
-                    failures.append((room, f"{args.label} {corner} {group} {port} {FIGURES[(direction, delay)]}: "
-                                           f"model {model_figure:.2f} ps, routed {routed:.2f} ps, optimistic by {-room:.2f} ps"))
-            missing = {group for (model_delay, _), (group, _) in model.items() if model_delay == delay} - set(compared)
-            if missing:
-                raise ValueError(f"{path} has no figure of group {', '.join(sorted(missing))}")
-            for group, entries in compared.items():
-                room, port, direction, model_figure, routed = min(entries)
-                rows.append((corner, group, FIGURES[(direction, delay)], len(entries), port, model_figure, routed, room))
+    for mode in args.modes:
+        for corner in args.corners:
+            model = {}
+            for delay, group, direction, port, _, _, _, figure in read(Path(args.models) / f"model_{mode}_{corner}.tsv", 8):
+                model[(delay, port)] = (group, number(figure, f"model of {mode} at {corner}, {delay} figure of {port}"))
+            for delay, check in CHECKS.items():
+                path = Path(args.routed) / f"figures_{mode}_{check}_{corner}.tsv"
+                compared = {}
+                for group, direction, port, _, _, _, figure in read(path, 7):
+                    routed = number(figure, f"{path}, port {port}")
+                    if (delay, port) not in model:
+                        raise ValueError(f"the model of {mode} at {corner} has no {delay} path of port {port}")
+                    model_group, model_figure = model[(delay, port)]
+                    if model_group != group:
+                        raise ValueError(f"port {port} is in group {group} in {path} but in {model_group} in the model")
+                    room = margin(direction, delay, model_figure, routed)
+                    compared.setdefault(group, []).append((room, port, direction, model_figure, routed))
+                    if room < -args.tolerance:
+                        failures.append((room, f"{args.label} {mode} {corner} {group} {port} {FIGURES[(direction, delay)]}: "
+                                               f"model {model_figure:.2f} ps, routed {routed:.2f} ps, "
+                                               f"optimistic by {-room:.2f} ps"))
+                missing = {group for (model_delay, _), (group, _) in model.items() if model_delay == delay} - set(compared)
+                if missing:
+                    raise ValueError(f"{path} has no figure of group {', '.join(sorted(missing))}")
+                for group, entries in compared.items():
+                    room, port, direction, model_figure, routed = min(entries)
+                    rows.append((mode, corner, group, FIGURES[(direction, delay)], len(entries), port, model_figure,
+                                 routed, room))
 
     lines = [f"Port figures of the timing models of {args.label} under a top level, beside those of the routed block (ps).",
              "Setup and hold are what the block asks of a port's pin against the clock edge at its clock port,",
              "clock to output runs from that edge to the output's pin. Every port with a routed figure in the",
-             "functional reports is compared. Each row gives the port of the group whose model figure lies",
-             "closest to the routed one. The margin is how far the model lies on the safe side: above the",
-             "routed figure for setup, hold and late clock to output, below it for early clock to output.",
+             "reports of a mode is compared with that mode's models. Each row gives the port of the group whose",
+             "model figure lies closest to the routed one. The margin is how far the model lies on the safe side:",
+             "above the routed figure for setup, hold and late clock to output, below it for early clock to output.",
              f"A margin under -{args.tolerance} ps fails.", "",
-             f"{'corner':<7} {'worst margin':>12}  where"]
-    for corner in args.corners:
-        corner_rows = [row for row in rows if row[0] == corner]
-        low = min(corner_rows, key=lambda row: row[7])
-        lines.append(f"{corner:<7} {low[7]:>+12.2f}  {low[1]} {low[4]}, {low[2]}")
-    lines += ["", f"{'corner':<7} {'group':<10} {'figure':<22} {'ports':>5}  {'port':<16} {'model':>8} {'routed':>8} {'margin':>7}"]
-    for corner, group, figure, count, port, model_figure, routed, room in rows:
-        lines.append(f"{corner:<7} {group:<10} {figure:<22} {count:>5}  {port:<16} {model_figure:>8.2f} {routed:>8.2f} {room:>+7.2f}")
+             f"{'mode':<6} {'corner':<7} {'worst margin':>12}  where"]
+    for mode in args.modes:
+        for corner in args.corners:
+            low = min((row for row in rows if row[:2] == (mode, corner)), key=lambda row: row[8])
+            lines.append(f"{mode:<6} {corner:<7} {low[8]:>+12.2f}  {low[2]} {low[5]}, {low[3]}")
+    lines += ["", f"{'mode':<6} {'corner':<7} {'group':<10} {'figure':<22} {'ports':>5}  {'port':<16} "
+                  f"{'model':>8} {'routed':>8} {'margin':>7}"]
+    for mode, corner, group, figure, count, port, model_figure, routed, room in rows:
+        lines.append(f"{mode:<6} {corner:<7} {group:<10} {figure:<22} {count:>5}  {port:<16} "
+                     f"{model_figure:>8.2f} {routed:>8.2f} {room:>+7.2f}")
     failures.sort()
     lines += ["", f"optimistic by more than {args.tolerance} ps: {len(failures)} port figures"]
     lines += [f"  {text}" for _, text in failures[:20]]

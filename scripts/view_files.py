@@ -23,8 +23,10 @@ VIEWS = {
     "readback.txt": "read-back of every view",
 }
 for corner, name in (("SS_EOL", "SS_EOL (end of life)"), ("SS", "SS"), ("TT", "TT"), ("FF", "FF")):
-    VIEWS[f"rxb_{corner}_early.lib"] = f"timing model at {name} for min timing, with the block's derates"
-    VIEWS[f"rxb_{corner}_late.lib"] = f"timing model at {name} for max timing, with the block's derates"
+    VIEWS[f"rxb_{corner}_early.lib"] = f"timing model of mode func at {name} for min timing, with the block's derates"
+    VIEWS[f"rxb_{corner}_late.lib"] = f"timing model of mode func at {name} for max timing, with the block's derates"
+    VIEWS[f"rxb_shift_{corner}_early.lib"] = f"timing model of mode shift at {name} for min timing, with the block's derates"
+    VIEWS[f"rxb_shift_{corner}_late.lib"] = f"timing model of mode shift at {name} for max timing, with the block's derates"
 for mode in ("func", "shift"):
     for name in ("setup_SS_EOL", "setup_SS", "hold_SS_EOL", "hold_FF"):
         check, corner = name.split("_", 1)

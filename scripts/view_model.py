@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Early and late timing models of rxb from the model the router wrote.
+"""Early and late timing models of rxb in one mode from the model the router wrote.
 
 The written model's setup and hold checks carry the block's derates, but its
 two clock-to-output arcs of each output, from the earliest and the latest
@@ -141,6 +141,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--model", required=True, help="the model as the router wrote it")
     parser.add_argument("--ratios", required=True, help="derated to nominal clock to output of each output")
+    parser.add_argument("--mode", required=True, help="the mode whose constraints the model was written from")
+    parser.add_argument("--name", required=True, help="name of the models ahead of the corner, for example rxb_shift")
     parser.add_argument("--corner", required=True)
     parser.add_argument("--guard", type=float, required=True, help="ps added to every check and late arc, taken off every early arc")
     parser.add_argument("--out-dir", required=True)
@@ -188,13 +190,13 @@ def main():
             edits.append((pair[other].start, pair[other].end, ""))
             edits.append((pair[side].start, pair[side].end,
                           derived_arc(pair[side], ratios[port][side], sign * args.guard, rounding)))
-        name = f"rxb_{args.corner}_{side}"
+        name = f"{args.name}_{args.corner}_{side}"
         edits.append((library.start, library.body, f"library ({name}) {{"))
         comment = re.search(r'^[ \t]*comment[ \t]*:[ \t]*"[^"]*"[ \t]*;', text[library.body:cells[0].start], re.M)
         if not comment:
             raise ValueError(f"{args.model}: no library comment attribute")
         edits.append((library.body + comment.start(), library.body + comment.end(),
-                      f'  comment : "rxb at {args.corner} for {timing} timing: {contents}, with the block\'s derates '
+                      f'  comment : "rxb in mode {args.mode} at {args.corner} for {timing} timing: {contents}, with the block\'s derates '
                       f'and a guard band of {args.guard:g} ps";'))
         # the writer's notes, which the early and late models no longer fit
         for note in re.finditer(r"^[ \t]*/\*.*?\*/[ \t]*\n", text[library.body:cells[0].start], re.M | re.S):

@@ -65,8 +65,9 @@ if {$kind eq "model"} {
   puts "views: abstract rxb [format %.3f $width] x [format %.3f $height] um, $lef_pins signal pins, $blocked obstructions outside the notch"
 
   # the early model times min paths and the late one max paths
-  read_liberty -min $views/rxb_${corner}_early.lib
-  read_liberty -max $views/rxb_${corner}_late.lib
+  set model $::env(VIEW_MODEL)
+  read_liberty -min $views/${model}_${corner}_early.lib
+  read_liberty -max $views/${model}_${corner}_late.lib
   read_verilog $::env(VIEW_TOP)
   link_design rxb_top
   set model_pins [llength [get_pins u_rxb/*]]
@@ -93,7 +94,7 @@ if {$kind eq "model"} {
     }
   }
   close $figures
-  puts "views: model $corner timed under rxb_top, read back"
+  puts "views: model $model at $corner timed under rxb_top, read back"
   exit
 }
 
