@@ -148,6 +148,11 @@ view_write = "write_$(1)_$(2)=env $(VIEW_ENV) VIEW_MODE=$(1) VIEW_MODEL=$(call v
 # timer and a top level's reading of the model's tables, in ps
 VIEW_MODEL_GUARD = 2.0
 
+# the early input-to-output arcs, which only the resets have in shift, get
+# the smallest early derate of the constraints, that of the macros, because
+# their hold paths are false paths and no early delay can be measured
+VIEW_THROUGH_EARLY = 0.90
+
 # read-back of the early and late models of mode $(2) at corner $(3) from
 # folder $(1) under a top level, with its port figures into folder $(4)
 view_read_model = "model_$(2)_$(3)=env VIEW_READ=model VIEWS_DIR=$(1) VIEW_MODEL=$(call view_model,$(2)) \
@@ -170,8 +175,9 @@ views: $(FLOW)/11_final.odb $(GDS)
 	  $(foreach mode,$(VIEW_MODES),$(foreach item,$(VIEW_REFERENCE),$(call view_item,$(mode),$(item),reference,$(VIEW_WORK)/reference)))
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),python3 scripts/view_model.py \
 	  --model $(VIEW_WORK)/$(call view_model,$(mode))_$(corner)_written.lib \
-	  --ratios $(VIEW_WORK)/$(call view_model,$(mode))_$(corner)_derates.tsv --mode $(mode) --name $(call view_model,$(mode)) \
-	  --corner $(corner) --guard $(VIEW_MODEL_GUARD) --out-dir $(VIEWS_DIR) &&)) true
+	  --ratios $(VIEW_WORK)/$(call view_model,$(mode))_$(corner)_derates.tsv \
+	  --through $(VIEW_WORK)/$(call view_model,$(mode))_$(corner)_through.tsv --through-early $(VIEW_THROUGH_EARLY) \
+	  --mode $(mode) --name $(call view_model,$(mode)) --corner $(corner) --guard $(VIEW_MODEL_GUARD) --out-dir $(VIEWS_DIR) &&)) true
 	python3 scripts/lef_outline.py --lef $(VIEW_WORK)/rxb_abstract.lef --def $(FINAL_DEF) \
 	  --out $(VIEWS_DIR)/rxb.lef --notch-out $(VIEW_WORK)/notch.txt
 	cp $(GDS) $(VIEWS_DIR)/rxb.gds

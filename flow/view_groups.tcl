@@ -67,11 +67,15 @@ proc path_point {end pin} {
 
 # port figure of a path at the block's pin
 # for an input the setup or hold time that the path asks of the pin against
-# the clock edge at the clock port, for an output the clock to output
-proc port_figure {end direction delay pin} {
+# the clock edge at the clock port, for an output the clock to output, and
+# for a path from an input to an output the delay between the two pins
+proc port_figure {end direction delay pin {from ""}} {
   set arrival [get_property [path_point $end $pin] arrival]
   if {$direction eq "output"} {
     return $arrival
+  }
+  if {$direction eq "through"} {
+    return [expr {$arrival - [get_property [path_point $end $from] arrival]}]
   }
   set slack [get_property $end slack]
   if {$delay eq "min"} {
@@ -85,9 +89,9 @@ proc port_figure {end direction delay pin} {
   return [expr {$period - $arrival - $slack}]
 }
 
-# the early clock to output binds at its smallest, every other figure at its largest
+# the early output figures bind at their smallest, every other figure at its largest
 proc figure_worse {direction delay figure than} {
-  if {$direction eq "output" && $delay eq "min"} {
+  if {$direction in {output through} && $delay eq "min"} {
     return [expr {$figure < $than}]
   }
   return [expr {$figure > $than}]
@@ -101,24 +105,33 @@ proc figure_worse {direction delay figure than} {
 # router puts it on the port's own path point. a timer that did not would
 # move the routed setup figures down and the hold figures up by the driver's
 # delay, which the comparison of the models fails on its setup side.
+# an output's paths from registers and from inputs are kept apart. in shift
+# the resets reach some outputs through the flops' asynchronous pins, and the
+# arrival of such a path counts the input delay, which a top level sets
+# differently
 proc port_figures {direction ports delay {prefix ""}} {
   set queries {}
   if {$direction eq "input"} {
     foreach port $ports {
-      lappend queries [list -rise_from $port] [list -fall_from $port]
+      lappend queries [list input -rise_from $port] [list input -fall_from $port]
     }
   } else {
-    lappend queries [list -to $ports -group_path_count 1000000 -endpoint_path_count 1]
+    set options [list -to $ports -group_path_count 1000000 -endpoint_path_count 1]
+    lappend queries [list output -from [all_registers -clock_pins] {*}$options]
+    lappend queries [list through -from [all_inputs -no_clocks] {*}$options]
   }
   set side [expr {$direction eq "input" ? "startpoint" : "endpoint"}]
   set figures {}
   foreach query $queries {
-    foreach end [find_timing_paths -path_delay $delay {*}$query] {
+    set kind [lindex $query 0]
+    foreach end [find_timing_paths -path_delay $delay {*}[lrange $query 1 end]] {
       set name [get_full_name [get_property $end $side]]
-      set figure [port_figure $end $direction $delay $prefix$name]
-      if {![dict exists $figures $name] || [figure_worse $direction $delay $figure [lindex [dict get $figures $name] 3]]} {
-        dict set figures $name [list [get_full_name [get_property $end startpoint]] \
-          [get_full_name [get_property $end endpoint]] [get_property $end slack] $figure]
+      set start [get_full_name [get_property $end startpoint]]
+      set figure [port_figure $end $kind $delay $prefix$name $prefix$start]
+      if {![dict exists $figures $kind $name]
+          || [figure_worse $kind $delay $figure [lindex [dict get $figures $kind $name] 3]]} {
+        dict set figures $kind $name [list $start [get_full_name [get_property $end endpoint]] \
+          [get_property $end slack] $figure]
       }
     }
   }

@@ -124,9 +124,11 @@ foreach check $::env(VIEW_CHECKS) {
     if {[dict exists $directions $name] && $name ni $unbudgeted_groups} {
       set direction [dict get $directions $name]
       set ports [lindex [dict get $groups $name] 0 [expr {$direction eq "input" ? 0 : 1}]]
-      dict for {port entry} [port_figures $direction $ports $delay] {
-        lassign $entry start end slack figure
-        puts $figures [join [list $name $direction $port $start $end [format %.2f $slack] [format %.2f $figure]] \t]
+      dict for {kind found} [port_figures $direction $ports $delay] {
+        dict for {port entry} $found {
+          lassign $entry start end slack figure
+          puts $figures [join [list $name $kind $port $start $end [format %.2f $slack] [format %.2f $figure]] \t]
+        }
       }
     }
   }

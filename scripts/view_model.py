@@ -3,9 +3,12 @@
 
 The written model's setup and hold checks carry the block's derates, but its
 two clock-to-output arcs of each output, from the earliest and the latest
-path, are at the nominal delay. The early model keeps the earlier arc and the
-late model the later one, each scaled by the ratio of the derated to the
-nominal time that the writing session measured at the output.
+path, are at the nominal delay, and so are its two input-to-output arcs of
+each input and output that a path joins. The early model keeps the earlier
+arc and the late model the later one, each scaled by the ratio of the
+derated to the nominal time that the writing session measured at the output.
+The early input-to-output arcs, whose paths the constraints leave untimed,
+are scaled by a given factor instead.
 """
 
 import argparse
@@ -17,11 +20,12 @@ from pathlib import Path
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|/\*.*?\*/|[{}]', re.S)
 NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
 EDGES = ("rising_edge", "falling_edge")
+THROUGH = "combinational"
 CHECKS = ("setup_rising", "setup_falling", "hold_rising", "hold_falling",
           "recovery_rising", "recovery_falling", "removal_rising", "removal_falling")
 SIDES = {
-    "early": ("min", "hold checks and early clock to output", math.floor, -1),
-    "late": ("max", "setup checks and late clock to output", math.ceil, 1),
+    "early": ("min", "hold checks, early clock to output and early input to output", math.floor, -1),
+    "late": ("max", "setup checks, late clock to output and late input to output", math.ceil, 1),
 }
 
 
@@ -137,10 +141,32 @@ def read_ratios(path):
     return ratios
 
 
+# late ratios of each output and input that a path joins, and the early factor
+def read_through(path, early):
+    lines = Path(path).read_text().splitlines()
+    header = lines[0].split("\t") if lines else []
+    if header != ["output", "input", "late_rise", "late_fall"]:
+        raise ValueError(f"{path}: unexpected header {header}")
+    ratios = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 4:
+            raise ValueError(f"{path} line {number}: {len(fields)} fields, expected 4")
+        output, input_port, *values = fields
+        values = [float(value) for value in values]
+        if not all(0.5 < value < 2 for value in values):
+            raise ValueError(f"{path} line {number}: ratio out of range in {line!r}")
+        ratios[(output, input_port)] = {"late": dict(zip(("rise", "fall"), values)),
+                                        "early": {"rise": early, "fall": early}}
+    return ratios
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--model", required=True, help="the model as the router wrote it")
     parser.add_argument("--ratios", required=True, help="derated to nominal clock to output of each output")
+    parser.add_argument("--through", required=True, help="derated to nominal input to output of each pair")
+    parser.add_argument("--through-early", type=float, required=True, help="factor of the early input-to-output arcs")
     parser.add_argument("--mode", required=True, help="the mode whose constraints the model was written from")
     parser.add_argument("--name", required=True, help="name of the models ahead of the corner, for example rxb_shift")
     parser.add_argument("--corner", required=True)
@@ -150,6 +176,7 @@ def main():
 
     text = Path(args.model).read_text()
     ratios = read_ratios(args.ratios)
+    through = read_through(args.through, args.through_early)
     libraries = [group for group in groups(text, 0, len(text)) if group.name == "library"]
     if len(libraries) != 1:
         raise ValueError(f"{args.model}: {len(libraries)} library groups")
@@ -158,15 +185,21 @@ def main():
     if len(cells) != 1:
         raise ValueError(f"{args.model}: {len(cells)} cells")
 
-    # the two clock-to-output arcs of each output and clock edge
+    # the two clock-to-output arcs of each output and clock edge, and the two
+    # input-to-output arcs of each output and input
     arcs = {}
+    throughs = {}
     checks = []
     for pin in pins(cells[0]):
         for arc in pin.children():
-            kind = arc.attribute("timing_type") if arc.name == "timing" else None
+            if arc.name != "timing":
+                continue
+            kind = arc.attribute("timing_type") or THROUGH
             if kind in EDGES:
                 key = (pin.argument, arc.attribute("related_pin"), kind)
                 arcs.setdefault(key, []).append(arc)
+            elif kind == THROUGH:
+                throughs.setdefault((pin.argument, arc.attribute("related_pin")), []).append(arc)
             elif kind in CHECKS:
                 checks.append(arc)
     if not arcs:
@@ -175,21 +208,24 @@ def main():
     if outputs != set(ratios):
         raise ValueError(f"outputs without a ratio: {sorted(outputs - set(ratios))[:5]}, "
                          f"ratios without an output: {sorted(set(ratios) - outputs)[:5]}")
+    if set(throughs) != set(through):
+        raise ValueError(f"input-to-output arcs without a ratio: {sorted(set(throughs) - set(through))[:5]}, "
+                         f"ratios without an arc: {sorted(set(through) - set(throughs))[:5]}")
     chosen = {}
-    for key, pair in arcs.items():
+    for key, pair in list(arcs.items()) + list(throughs.items()):
         if len(pair) != 2:
-            raise ValueError(f"output {key[0]} has {len(pair)} clock-to-output arcs from {key[1]}, not an early and a late one")
+            raise ValueError(f"output {key[0]} has {len(pair)} arcs from {key[1]}, not an early and a late one")
         early, late = sorted(pair, key=lambda arc: min(table_values(arc)))
-        chosen[key] = {"early": early, "late": late}
+        chosen[key] = {"early": early, "late": late, "ratios": ratios[key[0]] if key in arcs else through[key]}
 
     guarded = [(check.start, check.end, guarded_check(check, args.guard)) for check in checks]
     for side, (timing, contents, rounding, sign) in SIDES.items():
         edits = list(guarded)
-        for (port, _, _), pair in chosen.items():
+        for pair in chosen.values():
             other = "late" if side == "early" else "early"
             edits.append((pair[other].start, pair[other].end, ""))
             edits.append((pair[side].start, pair[side].end,
-                          derived_arc(pair[side], ratios[port][side], sign * args.guard, rounding)))
+                          derived_arc(pair[side], pair["ratios"][side], sign * args.guard, rounding)))
         name = f"{args.name}_{args.corner}_{side}"
         edits.append((library.start, library.body, f"library ({name}) {{"))
         comment = re.search(r'^[ \t]*comment[ \t]*:[ \t]*"[^"]*"[ \t]*;', text[library.body:cells[0].start], re.M)
@@ -214,7 +250,8 @@ def main():
         pieces.append(text[position:])
         out = Path(args.out_dir) / f"{name}.lib"
         out.write_text("".join(pieces))
-        print(f"view_model: {out}, {len(chosen)} {side} clock-to-output arcs of {len(outputs)} outputs, {len(checks)} checks")
+        print(f"view_model: {out}, {len(arcs)} {side} clock-to-output arcs of {len(outputs)} outputs, "
+              f"{len(throughs)} {side} input-to-output arcs, {len(checks)} checks")
     return 0
 
 

@@ -84,12 +84,14 @@ if {$kind eq "model"} {
         continue
       }
       set found [port_figures $direction [group_ports $direction $patterns] $delay u_rxb/]
-      if {[dict size $found] == 0} {
+      if {![dict exists $found $direction]} {
         error "views: no $delay path of group $name through the model"
       }
-      dict for {port entry} $found {
-        lassign $entry start end slack figure
-        puts $figures [join [list $delay $name $direction $port $start $end [format %.2f $slack] [format %.2f $figure]] \t]
+      dict for {kind entries} $found {
+        dict for {port entry} $entries {
+          lassign $entry start end slack figure
+          puts $figures [join [list $delay $name $kind $port $start $end [format %.2f $slack] [format %.2f $figure]] \t]
+        }
       }
     }
   }
