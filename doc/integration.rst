@@ -31,8 +31,8 @@ Hand-off views
 and one for each mode and corner of the timing reports. It then reads every
 view back in a session of its own. The target fails when a view can't be read or a model does not
 bound the routed block. ``make views-bad`` shows the read-back failing on a
-timing model cut short, on the model as the router writes it, and on a
-timing report whose summary disagrees with its path.
+timing model cut short, on the model of each mode as the router writes it,
+and on a timing report whose summary disagrees with its path.
 
 .. list-table::
    :header-rows: 1
@@ -61,6 +61,10 @@ timing report whose summary disagrees with its path.
        functional constraints without a driving cell. Each pair is read back
        with the LEF under a generated top level that instantiates ``rxb``
        and times it with the grade's port budgets.
+   * - ``rxb_shift_CORNER_early.lib``, ``rxb_shift_CORNER_late.lib`` for the
+       same corners
+     - timing models of the mode ``shift``, written and read back in the
+       same way from the shift constraints without a driving cell
    * - ``rxb.spef``
      - extracted parasitics. The kit has one set of extraction rules, so
        the same SPEF serves all four corners. Read back on the routed
@@ -86,44 +90,78 @@ and the bounded paths of the clock-domain crossings. No group fails.
 Timing models
 ~~~~~~~~~~~~~
 
-Each corner has two timing models of ``rxb``. ``rxb_CORNER_early.lib`` is
-for min timing and ``rxb_CORNER_late.lib`` for max timing. They are read as
-a pair, for example ``read_liberty -min rxb_SS_EOL_early.lib`` and
-``read_liberty -max rxb_SS_EOL_late.lib`` in OpenSTA, or as the early and
-late library of the corner in another timer. Reading only one of them is
-wrong for the other kind of analysis. Both models already carry the block's
-on-chip variation, 0.95 early and 1.05 late on cells and wires and 0.90 and
-1.10 on the macros, and a guard band of 2 ps on every check and
-clock-to-output arc. The top level must therefore set the derate of the
-``rxb`` instance to 1 (``set_timing_derate -cell_delay -early 1.0`` and
-``-late 1.0`` on the instance, and the same with ``-cell_check`` if the top
-derates timing checks), or the variation is applied twice. The clock tree
-arcs give the nominal insertion delay and take no part in path timing.
+Each corner has two timing models of ``rxb`` in the mode ``func``.
+``rxb_CORNER_early.lib`` is for min timing and ``rxb_CORNER_late.lib`` for
+max timing. They are read as a pair, for example ``read_liberty -min
+rxb_SS_EOL_early.lib`` and ``read_liberty -max rxb_SS_EOL_late.lib`` in
+OpenSTA, or as the early and late library of the corner in another timer.
+Reading only one of them is wrong for the other kind of analysis. Both
+models already carry the block's on-chip variation, 0.95 early and 1.05 late
+on cells and wires and 0.90 and 1.10 on the macros, and a guard band of 2 ps
+on every check and clock-to-output arc. The top level must therefore set the
+derate of the ``rxb`` instance to 1 (``set_timing_derate -cell_delay -early
+1.0`` and ``-late 1.0`` on the instance, and the same with ``-cell_check``
+if the top derates timing checks), or the variation is applied twice. The
+clock tree arcs give the nominal insertion delay and take no part in path
+timing.
 
-``make views`` compares every port's setup and hold requirement and early
-and late clock to output in the models with the routed block's, taken at
-the block's pin, at every corner, and fails on a model that is optimistic
-by more than 0.5 ps. Every figure lies on the safe side. The least margin
-of each grade and corner:
+The chip times its scan chains through the block with the models of the
+mode ``shift``, ``rxb_shift_CORNER_early.lib`` and
+``rxb_shift_CORNER_late.lib``. They are written from ``shift.sdc`` (scan
+shift at 100 MHz, ``scan_mode`` and ``scan_en`` at 1) and are read as a
+pair in the same way, with the top level's shift constraints, which must
+hold ``scan_mode`` and ``scan_en`` at 1 by case analysis. The models of
+both modes name their cell ``rxb``, so a top level loads one mode's pair at
+a time. In
+``shift`` the resets bypass their synchronizers, and 21 outputs have an
+input-to-output arc: ``core_rst_n`` to ``arr*_tready``, ``dsp_valid*``,
+``ret_credit*`` and ``egr*_tvalid``, and ``presetn`` to ``apb_pready``. The
+late arcs carry the 1.05 derate and the guard band. The early arcs carry
+0.90, the smallest early derate of the constraints, because the hold paths
+of the resets are false paths and their early delay is not measured.
+
+``make views`` compares every port's setup and hold requirement, early and
+late clock to output and late input to output in the models of each mode
+with the routed block's, taken at the block's pin, at every corner. It
+fails on a model that is optimistic by more than 0.5 ps. Every figure lies
+on the safe side. The least margin of each mode, grade and corner, from
+``make views`` on commit ``52584dd`` (900 MHz) and ``86c83dc`` (1 GHz), on
+the layouts whose final DEF has the sha256 ``1bd79d09...`` and
+``0f321fc6...``:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - 900 MHz
-     - 1 GHz
+     - 900 MHz ``func``
+     - 900 MHz ``shift``
+     - 1 GHz ``func``
+     - 1 GHz ``shift``
    * - ``SS_EOL``
      - +0.92 ps
+     - +0.92 ps
+     - +0.85 ps
      - +0.85 ps
    * - ``SS``
      - +0.94 ps
      - +0.94 ps
+     - +0.94 ps
+     - +0.94 ps
    * - ``TT``
      - +1.31 ps
+     - +1.31 ps
+     - +1.20 ps
      - +1.20 ps
    * - ``FF``
      - +1.32 ps
+     - +1.32 ps
      - +1.15 ps
+     - +1.15 ps
+
+The least margin of the shift models lies on the same port as that of the
+``func`` models at every corner (``dsp_data[529]`` and ``dsp_credit[3]`` at
+900 MHz, ``dsp_credit[4]`` at 1 GHz). Their input-to-output arcs have a
+margin of +1.76 ps or more at 900 MHz and +2.19 ps or more at 1 GHz.
 
 The timing reports are the router's, on the flow's own extraction. Their
 register-to-register slack differs from sign-off's (for example +39.2 ps

@@ -872,3 +872,19 @@ Release run of the 900 MHz grade (4090c79)
    runs/excerpts/views_handoff.txt and views_timing.txt, generated from that
    checkout.
 
+Timing models of mode shift (b3f8d78 to da3c89e)
+   ``make views`` now writes an early and a late model of ``shift`` at each
+   corner, ``rxb_shift_CORNER_early.lib`` and ``rxb_shift_CORNER_late.lib``,
+   and compares them with the routed block's shift reports. The first shift
+   models looked up to 323 ps optimistic, because 21 outputs are reached
+   from a reset port in ``shift`` and the comparison took those paths'
+   arrival, which counts the input delay, as clock to output. Paths from
+   registers and from inputs are now compared apart, and the models' 21
+   input-to-output arcs carry the derates and the guard band. On the
+   layouts 1bd79d09... and 0f321fc6... the shift models bound the routed
+   block with the same least margins as the ``func`` models, +0.92, +0.94,
+   +1.31 and +1.32 ps (``SS_EOL``, ``SS``, ``TT``, ``FF``) at 900 MHz and
+   +0.85, +0.94, +1.20 and +1.15 ps at 1 GHz, and ``make views-bad`` sees the
+   shift model as written fail. The cause, the fix and the figures are in
+   the run record *Timing models of mode shift*, and the views in
+   runs/excerpts/views_handoff.txt and views_handoff_1ghz.txt.
