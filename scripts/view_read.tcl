@@ -65,8 +65,9 @@ if {$kind eq "model"} {
   puts "views: abstract rxb [format %.3f $width] x [format %.3f $height] um, $lef_pins signal pins, $blocked obstructions outside the notch"
 
   # the early model times min paths and the late one max paths
-  read_liberty -min $views/rxb_${corner}_early.lib
-  read_liberty -max $views/rxb_${corner}_late.lib
+  set model $::env(VIEW_MODEL)
+  read_liberty -min $views/${model}_${corner}_early.lib
+  read_liberty -max $views/${model}_${corner}_late.lib
   read_verilog $::env(VIEW_TOP)
   link_design rxb_top
   set model_pins [llength [get_pins u_rxb/*]]
@@ -83,17 +84,19 @@ if {$kind eq "model"} {
         continue
       }
       set found [port_figures $direction [group_ports $direction $patterns] $delay u_rxb/]
-      if {[dict size $found] == 0} {
+      if {![dict exists $found $direction]} {
         error "views: no $delay path of group $name through the model"
       }
-      dict for {port entry} $found {
-        lassign $entry start end slack figure
-        puts $figures [join [list $delay $name $direction $port $start $end [format %.2f $slack] [format %.2f $figure]] \t]
+      dict for {kind entries} $found {
+        dict for {port entry} $entries {
+          lassign $entry start end slack figure
+          puts $figures [join [list $delay $name $kind $port $start $end [format %.2f $slack] [format %.2f $figure]] \t]
+        }
       }
     }
   }
   close $figures
-  puts "views: model $corner timed under rxb_top, read back"
+  puts "views: model $model at $corner timed under rxb_top, read back"
   exit
 }
 
