@@ -228,6 +228,21 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# the spare flip-flops have their clock pins on their cluster's tie-low net,
+# so they are set aside, and only they may be
+set tied 0
+set clocked {}
+foreach pin $sinks {
+  set net [get_net -of_objects $pin]
+  if {$net ne "" && [regexp {^spare_\d+_tie_lo$} [get_full_name $net]] && [regexp {^spare_\d+_\d+_\w+/CLK$} [get_full_name $pin]]} {
+    incr tied
+  } else {
+    lappend clocked $pin
+  }
+}
+set sinks $clocked
+puts "clock_tree: $corner: $tied spare clock pins tied low, not sinks"
+
 set unclocked {}
 foreach clock $clocks {
   set latency($clock) {}
