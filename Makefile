@@ -184,6 +184,7 @@ views: $(FLOW)/11_final.odb $(GDS)
 	cp $(GDS) $(VIEWS_DIR)/rxb.gds
 	cp $(FINAL_NETLIST) $(VIEWS_DIR)/rxb.v
 	cp $(FLOW)/scan_chains.txt $(VIEWS_DIR)/rxb_scan_chains.txt
+	python3 scripts/spare_list.py --def $(FINAL_DEF) --out $(VIEWS_DIR)/rxb_spares.txt
 	cp $(FLOW)/11_final.spef $(VIEWS_DIR)/rxb.spef
 	python3 scripts/clock_layers.py --def $(FINAL_DEF) $(CLOCK_LAYERS_ARGS) --out $(VIEWS_DIR)/clock_layers.txt
 	$(foreach mode,$(VIEW_MODES),python3 scripts/view_wrapper.py --netlist $(VIEWS_DIR)/rxb.v --sdc $(VIEWS_DIR)/rxb_$(mode).sdc \

@@ -51,6 +51,9 @@ and on a timing report whose summary disagrees with its path.
        Liberty on read-back
    * - ``rxb_scan_chains.txt``
      - chain order: clock, length, first and last flip-flop of each chain
+   * - ``rxb_spares.txt``
+     - every spare cell with its cell, place, orientation and the net on
+       each pin (see Spare cells)
    * - ``rxb.lef``
      - abstract with the pins and the obstructions of the L. Its size is the
        440.64 x 220.32 um bounding box, and no obstruction enters the notch.
@@ -474,3 +477,46 @@ empty in the block's GDS:
 
 Every path into and out of the macros rests on their typical-only timing
 views, so those slacks are estimates.
+
+Spare cells
+-----------
+
+The base layout of both grades carries 129 clusters of spare cells, so that
+a functional fix after the base layers are fixed can be made in metal and
+vias alone. Each cluster is one run of eleven LVT cells in a row: a tie-low
+cell, NAND2, NOR2, two inverters, a buffer, AOI22, OAI22, XOR2, AO22 and a
+flip-flop without scan or reset. The plan and its derivation are in *RXB
+fabric specification*, section Spare cells. Every standard cell lies within
+30 um (Manhattan) of a cluster's centre, and tiles dominated by control
+registers (allocator, flow-order table, registers and counters, the ports'
+state) have two clusters.
+
+``make views`` writes ``rxb_spares.txt``, which lists every spare cell with
+its cell, its lower left corner in um, its orientation and the net on each
+pin. The names are ``spare_N_tie`` and ``spare_N_I_KIND``, and the inputs of
+cluster ``N`` are all on its tie-low net ``spare_N_tie_lo``. Outputs are
+left open.
+
+A fix is made as follows:
+
+1. The fix is made in the RTL, synthesized, and its changed cones are mapped
+   onto the nearest clusters' cells. One cluster serves a fix of up to nine
+   gates and one flip-flop, such as a changed enable, a corrected select or
+   one added state bit. A larger fix draws on the neighbouring clusters,
+   which stand about 30 um apart.
+2. Each used input is taken off its tie net and joined to its new net. An
+   input that the fix leaves unused stays tied. A 2:1 multiplexer is built
+   from AO22 and one inverter on the select, because the library has no
+   multiplexer cell.
+3. A spare flip-flop's clock input is joined to the nearest leaf net of the
+   ``core_clk`` tree. Its clock then arrives within the skew of that leaf's
+   own registers. Its D input takes its reset through a gate, and the new
+   state bit is outside the scan chains, so scan does not test it.
+4. Only the changed nets are routed again, in metal and vias. The cells stay
+   where they are, and the ECO's sign-off configuration names the used
+   spares in its frozen layout's exceptions.
+
+The spares are ``dont_touch`` and their tie nets too, so no repair or
+timing optimization in the flow changes them. They add 167.4 um2 to the
+cell area (0.21% of the L) and a small leakage, which the power figures
+include.
