@@ -150,6 +150,7 @@ module rxb_tb;
   longint now;
 
   // models
+  rng_t           case_rng;
   arrival_model   arrival[2];
   processor_model processor[PROCS];
   egress_model    egress[2];
@@ -345,6 +346,38 @@ module rxb_tb;
       expected_info[id] = exp_file[5 + 5*id];
     end
   endtask
+
+  // a context added by the run to the end of a port's list, with its expected result from the processors' function
+  function automatic int add_context(int port, logic [31:0] flow, logic [7:0] control_byte, int level);
+    int id = context_count;
+    ctx_t c;
+    ctx_t out;
+    int visit_count = 0;
+    logic [127:0] info;
+
+    c[0] = {flow, case_rng.next() & 32'hFFFFFF00, control_byte, 24'(id), 28'(case_rng.next()), 1'b0, 3'(case_rng.below(8))};
+    for (int b = 1; b < 4; b++) c[b] = {case_rng.next(), case_rng.next(), case_rng.next(), case_rng.next()};
+    out = c;
+    while (!out[0][3]) begin
+      out = visit(out);
+      visit_count++;
+    end
+    info = '0;
+    info[7:0] = 8'(visit_count);
+    info[INFO_FLOW_CHANGED] = control_byte[1];
+    info[63:32] = flow;
+    info[76:64] = bucket_of(flow, session_seed[session]);
+    info[87:80] = 8'(port);
+    info[95:88] = 8'(session);
+
+    arrival[port].contexts.push_back(c);
+    arrival[port].controls.push_back({8'h0, 24'(id), 8'h0, 8'(level), 8'h0, 8'h4});
+    arrival_content[id] = c;
+    expected_final[id] = out;
+    expected_info[id] = info;
+    context_count++;
+    return id;
+  endfunction
 
   function automatic int count_with_barrier(int port, int level);
     int n = 0;
@@ -1595,10 +1628,76 @@ module rxb_tb;
     check_counters();
   endtask
 
+  // two contexts whose processors change the flow hash, so that each decrement at egress finds a count of 0 in
+  // its own bank, released on both egress ports in one cycle
+  task automatic order_errors_in_one_cycle(int level, int bank0, int bank1, ref bit [8191:0] used);
+    int banks[2] = '{bank0, bank1};
+    int ids[2];
+    logic [31:0] count_first;
+    logic [31:0] count_last;
+    bit held;
+    longint start;
+
+    for (int port = 0; port < 2; port++) begin
+      logic [31:0] flow;
+      logic [12:0] home;
+      logic [12:0] target;
+      do begin
+        flow = case_rng.next();
+        home = bucket_of(flow, session_seed[session]);
+        target = bucket_of(flow ^ 32'h1, session_seed[session]);
+      end while (int'(target[1:0]) != banks[port] || used[home] || used[target] || last_seq.exists(flow));
+      used[home] = 1;
+      used[target] = 1;
+      ids[port] = add_context(port, flow, 8'h0A, level);
+    end
+    note($sformatf("changed flow hashes of contexts %0d and %0d decrement table banks %0d and %0d", ids[0], ids[1], bank0, bank1));
+
+    // Returns are held until both contexts are at their processors, so that both come back together and are
+    // granted one egress port each. A later return could follow the first context into the same port.
+    apb_read(A_ORDER_ERRORS, count_first);
+    for (int p = 0; p < PROCS; p++) processor[p].hold_return = 1;
+    egress[0].hold_last = 1;
+    egress[1].hold_last = 1;
+    set_barrier(level);
+    start = now;
+    while (!(at_processor[ids[0]] && at_processor[ids[1]]) && now - start < 5000) core_cycles(1);
+    if (!(at_processor[ids[0]] && at_processor[ids[1]])) fail($sformatf("contexts %0d and %0d never reached the processors", ids[0], ids[1]));
+    core_cycles(100);
+    for (int p = 0; p < PROCS; p++) processor[p].hold_return = 0;
+
+    // both last beats waiting, one on each port
+    start = now;
+    do begin
+      core_cycles(1);
+      held = 1;
+      for (int e = 0; e < 2; e++) begin
+        if (!(egr_beat[e] == 3 && egr_stalled[e] && int'(id_of(egr_context[e][0])) inside {ids[0], ids[1]})) held = 0;
+      end
+    end while (!held && now - start < 5000);
+    if (!held) fail($sformatf("contexts %0d and %0d never waited at their last beats on both egress ports", ids[0], ids[1]));
+    egress[0].hold_last = 0;
+    egress[1].hold_last = 0;
+    wait_out(ids[0]);
+    wait_out(ids[1]);
+    if (t_out[ids[0]] != t_out[ids[1]]) begin
+      fail($sformatf("contexts %0d and %0d left egress in cycles %0d and %0d", ids[0], ids[1], t_out[ids[0]], t_out[ids[1]]));
+    end
+
+    core_cycles(40);
+    apb_read(A_ORDER_ERRORS, count_last);
+    if (count_last - count_first != 32'd2) begin
+      fail($sformatf("ORDER_ERRORS rose by %0d, not 2, for ordering errors in table banks %0d and %0d in one cycle",
+                     count_last - count_first, bank0, bank1));
+    end
+    apb_expect(A_STATUS, 32'h40, 32'h40);
+  endtask
+
   task automatic run_errors();
     int limits[PROCS];
     int waiting;
     longint cleared_at;
+    bit [8191:0] buckets_used = '0;
 
     all_limits(limits, 8);
     configure(32'h00C0FFEE, DEFAULT_OFFSETS, limits);
@@ -1672,6 +1771,11 @@ module rxb_tb;
     apb_write(A_CMD, 32'h2);
     core_cycles(60);
     apb_expect(A_STATUS, 32'h0, 32'h60);
+
+    // ordering errors of two table banks in one cycle are two ordering errors, over all four banks
+    order_errors_in_one_cycle(5, 0, 1, buckets_used);
+    order_errors_in_one_cycle(6, 2, 3, buckets_used);
+    check_counters();
 
     // credit errors of two processors in one cycle are two protocol errors
     processor[6].inject_spurious_credit = 1;
@@ -1880,6 +1984,7 @@ module rxb_tb;
     for (int a = 0; a < 2; a++) arrival[a] = new(64'(seed) * 64'd1000 + 64'(a));
     for (int p = 0; p < PROCS; p++) processor[p] = new(64'(seed) * 64'd1000 + 64'(10 + p));
     for (int e = 0; e < 2; e++) egress[e] = new(64'(seed) * 64'd1000 + 64'(20 + e));
+    case_rng = new(64'(seed) * 64'd1000 + 64'd30);
 
     for (int id = 0; id < MAX_CONTEXTS; id++) begin
       state[id] = ST_NONE;
