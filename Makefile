@@ -254,7 +254,7 @@ test:
 
 test-rtl:
 	signoff run signoff/rxb.toml -j 7 --only lock,design,bench,coverage,mutants --out build/signoff/test_rtl
-	signoff run signoff/rxb_1ghz.toml --only lock,design --out build/signoff/test_lock_1ghz
+	python3 tests/grade_design.py --check && signoff run signoff/rxb_1ghz.toml --only lock,design --out build/signoff/test_lock_1ghz
 
 test-grade-%:
 	$(MAKE) GRADE=$* place

@@ -1,6 +1,10 @@
 # RXB fabric, flat level rxb, 1 GHz grade
 include = ["signoff/rxb_1ghz.limits.toml", "signoff/rxb_project.toml"]
-design = "design.json"
+
+# design.json with core_clk at 1.0 ns, written by tests/grade_design.py, so
+# that the bench, the gate simulation and the power workload run at this
+# grade's period
+design = "design_1ghz.json"
 
 # about 110,000 cells and a million fillers: the timing audit alone ran past
 # half an hour a mode on the first routed layout
@@ -29,8 +33,3 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
-
-# the bench runs every test at the 900 MHz period of the design's
-# description; power is taken from the workload at this grade's period
-[power]
-workload = "test=workload,seed=1 +period_ns=1.0"
