@@ -25,8 +25,8 @@ visit count. The same seed sets the new phase and the done flag. Done is set
 with a chance of one half per visit, or another chance chosen by the control
 byte in bits 63:56, once the minimum number of visits in that byte is
 reached, and always at the 40th visit. The flow hash, the control byte and
-the context number (bits 55:32) are never changed, except by the processor
-that must change a flow hash in the error run. Because the done flag and the
+the context number (bits 55:32) are never changed, except by the processors
+that must change a flow hash in the errors run. Because the done flag and the
 phase depend on none of the scrambled bits, a return with a gap leaves only
 the late beats undefined, and the bench masks exactly those.
 
@@ -37,6 +37,13 @@ the bucket fold and of the transformation, regenerates every file and
 compares it with the committed one, and replays every arrival file through
 the model against its expected file. It fails on a corrupted expected file
 and on a changed transformation.
+
+The errors run adds four contexts of its own after those of its files, for
+the ordering errors of two banks in one cycle. Each has a flow hash that no
+file uses and a control byte that makes its processor change the flow hash
+and set done on the first visit. The bench draws them from its own seed and
+takes their final content from the processors' function, as the model
+would.
 
 Testbench
 ---------
@@ -244,8 +251,15 @@ contexts come from the run's files.
        clear must end, after which the context leaves, DRAINED rises and
        traffic is restored under the configuration written again.
        ERROR_CLEAR clears both error bits and leaves the counters. The run
-       ends with credit errors of two processors in one cycle, which must
-       count two.
+       ends with ordering errors of two table banks in one cycle, twice, and
+       with credit errors of two processors in one cycle. For each pair of
+       ordering errors one context from each arrival port is changed by its
+       processor to a flow hash whose bucket has a count of 0 in another
+       bank. Their returns are held until both are at their processors, and
+       their last egress beats are held until one waits on each port and
+       then accepted in one cycle, first for banks 0 and 1 and then for
+       banks 2 and 3. ORDER_ERRORS must rise by exactly 2 each time, and the
+       credit errors must count two.
      - Arrival ports, Return links, Flow order, Registers; review rows on a
        changed flow hash, on the recovery with contexts buffered and on a
        return gap followed by back-to-back returns
@@ -312,6 +326,17 @@ runs every run of
 ``design.json`` with ``signoff run signoff/rxb.toml --only design,bench``.
 The same file list runs in the four-state simulator, whose command is kept
 with the tools.
+
+The sign-off adds the period of the first clock of the design description
+to every run, and the 1 GHz grade's configuration names
+``design_1ghz.json``, so that its bench, gate simulation and power workload
+run at 1.0 ns. That file is ``design.json`` with the period and target of
+``core_clk`` at 1.0 ns, written by ``python3 tests/grade_design.py``, and
+must be written again after every change of ``design.json``.
+``make test-rtl`` runs the script with ``--check``, which fails when the
+committed file differs from what the script writes or when ``core_clk`` is
+not the first clock. ``signoff run signoff/rxb_1ghz.toml --only
+design,bench`` runs the bench of that grade.
 
 Cases from model checking
 -------------------------
@@ -425,9 +450,8 @@ together, of which capacity took 4.6 s. The errors run failed with one error,
 a miss of the RTL, shown below. The RTL of ``8f26d16`` gives the counters
 each link's credit error and each bank's ordering error as separate bits,
 and with it all twelve runs end with BENCH PASS (the same build and runs).
-The ordering errors of two banks in one cycle still have no run, so that
-half of the change rests on reasoning and on the equivalence of the code
-with its credit half.
+The ordering errors of two banks in one cycle had no run until commit
+``c1f46f7`` (section Ordering errors of two banks).
 
 .. list-table::
    :header-rows: 1
@@ -444,11 +468,99 @@ with its credit half.
        (it reads 0x10 where 0x11 is expected). A copy of the RTL that adds
        the count of such links instead passes the run. The ordering errors
        of the four table banks are ORed into one ``order_err`` the same way,
-       so two failing decrements in two banks in one cycle count once. No
-       run makes that case.
+       so two failing decrements in two banks in one cycle count once. The
+       errors run makes that case from commit ``c1f46f7`` on.
+
+Ordering errors of two banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The errors run of commit ``c1f46f7`` makes ordering errors in two table
+banks in one cycle, in banks 0 and 1 and then in banks 2 and 3 (section
+Runs). The RTL before ``8f26d16`` was run in a scratch worktree of
+``afc7e85`` with the bench of ``c1f46f7``, built as in How to run, and the
+errors run fails there:
+
+.. code-block:: text
+
+   BENCH ERROR cycle 11640: ORDER_ERRORS rose by 1, not 2, for ordering errors in table banks 0 and 1 in one cycle
+   BENCH ERROR cycle 11946: ORDER_ERRORS rose by 1, not 2, for ordering errors in table banks 2 and 3 in one cycle
+   BENCH ERROR cycle 12324: register 114 reads 00000003, expected 00000005
+   BENCH ERROR cycle 12629: register 110 reads 00000010, expected 00000011
+   BENCH ERROR cycle 12683: register 114 reads 00000003, expected 00000005
+   BENCH FAIL errors: 5 errors
+
+Both contexts of each pair left egress in the same cycle, which the bench
+checks, and the single ``order_err`` bit of that RTL counted their two
+errors once. The line on register 110 is the credit case, which fails there
+as before. On the RTL of ``8f26d16``, unchanged at ``c1f46f7``, the run ends
+with BENCH PASS.
+
+Speed grades
+~~~~~~~~~~~~
+
+The sign-off adds the period of the first clock of its design description
+to every run, so the 1 GHz grade ran its bench at 1.112 ns, and only its
+power workload at 1.0 ns, until commit ``afda935`` gave it
+``design_1ghz.json`` (section How to run). Both grades were then run on
+``afda935`` with ``signoff run CONFIG -j 4 --only
+lock,design,bench,coverage,mutants --out build/signoff/NAME``, where CONFIG
+and NAME are ``signoff/rxb.toml`` and ``rtl_900``, and
+``signoff/rxb_1ghz.toml`` and ``rtl_1ghz``. Each run took about 7 min and
+passed every check that it ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - 900 MHz (``rtl_900``)
+     - 1 GHz (``rtl_1ghz``)
+   * - ``core_clk`` period of the runs
+     - 1.112 ns
+     - 1.0 ns
+   * - runs with BENCH PASS
+     - 12 of 12
+     - 12 of 12
+   * - time of the twelve runs together
+     - 8.3 s (errors 0.46 s)
+     - 9.0 s (errors 0.54 s)
+   * - ``dispatch_rate``
+     - 0.9316
+     - 0.9384
+   * - ``recirculated_share``
+     - 0.5001
+     - 0.5005
+   * - ``egress0_busy``, ``egress1_busy``
+     - 0.9296, 0.9342
+     - 0.9400, 0.9408
+   * - workload window
+     - 2,424.7 to 7,983.6 ns
+     - 2,283.5 to 7,282.5 ns
+   * - ``uncontended_recirc_cycles``
+     - 9
+     - 9
+   * - lines, branches
+     - 1,142 of 1,142, 373 of 373
+     - 1,142 of 1,142, 373 of 373
+   * - mutants over all modules, in control logic
+     - 27 of 30, 20 of 20
+     - 27 of 30, 20 of 20
+
+The runs count in core cycles except where they meet the APB side, whose
+clock stays at 10 ns, so the workload's figures differ a little between the
+grades. The gate simulation at 1.0 ns needs the netlists of the 1 GHz
+grade and was not run with these results.
 
 Mutants
 -------
+
+The sign-off runs of commit ``afda935`` (section Speed grades) drew the
+same mutants in both grades and gave each the same verdict. Each caught 27
+of the 30 drawn over all modules, with one more proved equivalent and
+replaced, and 20 of the 20 drawn in control logic. The survivors are again
+numbers 1, 17 and 29, whose reasons are given below. The case of the
+ordering errors of two banks caught no mutant that the bench missed before,
+because no mutant of the draw touches the counters' ordering input.
 
 The sign-off run of the clean checkout of ``181cefa`` (RTL of ``8f26d16``,
 with the macro models' clock check) caught 27 of the 30 mutants drawn over
@@ -525,7 +637,9 @@ the reasons below.
 Coverage
 --------
 
-The sign-off run of the results above, on commit ``11bdfdd``, reached 100%
+The sign-off runs of commit ``afda935`` (section Speed grades) reached 100%
+of the lines (1,142 of 1,142) and of the branches (373 of 373) in both
+grades, with the one exclusion below. The sign-off run of the results above, on commit ``11bdfdd``, reached 100%
 of the lines (1,141 of 1,141) and of the branches (373 of 373) over all
 twelve runs, with one exclusion in ``signoff/rxb.toml``. On commit
 ``6c36c55``, before the partial write of the return lane, the figures were
@@ -578,8 +692,15 @@ Limits of the bench
 * No processor pulses ``dsp_credit`` between a grant and its beat 0, or
   starts a return in the cycle of its ``ret_credit`` pulse, so these
   outcomes rest on the monitor's rules without a run that reaches them.
-* Ordering errors of two table banks in one cycle are not made, because no
-  case has two changed flow hashes that leave egress together.
+* Ordering errors of at most two table banks fall in one cycle. From the
+  ports an ordering error can only be a decrement of a count of 0 at
+  egress, and each egress port decrements at most once in four cycles. An
+  increment never finds a nonzero count, because an arrival context is
+  granted only when its lookup and the watch after it show a count of 0.
+  Three or four banks in one cycle would need two of the decrements to wait
+  four cycles behind lookups and increments in their banks' queues, which
+  the bench cannot time because the queues are not visible at the ports.
+  The errors run therefore reaches the four banks in two pairs.
 * A return gap of one cycle is made before beat 3 (errors), and gaps of 40
   cycles before beats 1, 2 and 3 (capacity). ``ret_last`` is only left out,
   never sent early.
