@@ -872,3 +872,70 @@ Release run of the 900 MHz grade (4090c79)
    runs/excerpts/views_handoff.txt and views_timing.txt, generated from that
    checkout.
 
+
+Ordering errors of two banks in one cycle (c1f46f7, afda935)
+   Commit 8f26d16 gave the counters one ordering-error bit for each table
+   bank, but no run made ordering errors in two banks in one cycle. From
+   the ports such an error can only be a decrement of a count of 0 at
+   egress, at most one for each egress port in four cycles, so two banks is
+   the most that one cycle reaches. The errors run now adds two contexts
+   whose processors change the flow hash into a bucket of count 0 in another
+   bank, holds their returns and their last egress beats, and releases both
+   last beats in one cycle, first into banks 0 and 1 and then into banks 2
+   and 3. ORDER_ERRORS must rise by exactly 2 each time. On the RTL before
+   8f26d16 (a scratch worktree of afc7e85 with the bench of c1f46f7) the run
+   fails, and on the RTL of 8f26d16 it passes:
+
+   .. code-block:: text
+
+      BENCH ERROR cycle 11640: ORDER_ERRORS rose by 1, not 2, for ordering errors in table banks 0 and 1 in one cycle
+      BENCH ERROR cycle 11946: ORDER_ERRORS rose by 1, not 2, for ordering errors in table banks 2 and 3 in one cycle
+      BENCH FAIL errors: 5 errors
+
+   .. list-table::
+      :header-rows: 1
+
+      * - errors run, seed 8
+        - RTL of afc7e85
+        - RTL of 8f26d16
+      * - ORDER_ERRORS after banks 0 and 1
+        - +1
+        - +2
+      * - ORDER_ERRORS after banks 2 and 3
+        - +1
+        - +2
+      * - ORDER_ERRORS at the end (5 expected)
+        - 3
+        - 5
+      * - verdict
+        - BENCH FAIL, 5 errors (the credit case among them)
+        - BENCH PASS
+
+   The 1 GHz grade's sign-off ran the bench and the gate simulation at the
+   900 MHz period, because the sign-off gives every run the period of the
+   design description's first clock. It now reads ``design_1ghz.json``,
+   which ``tests/grade_design.py`` writes from ``design.json`` with
+   ``core_clk`` at 1.0 ns, and the power workload's own ``+period_ns=1.0``
+   is gone. The script's ``--check``, now in ``make test-rtl``, was seen to
+   fail on a copy with the period left at 1.111, on a missing file and on a
+   description whose first clock is ``pclk``. On afda935, ``signoff run
+   signoff/rxb_1ghz.toml -j 4 --only design,bench --out
+   build/signoff/bench_1ghz`` passed all twelve runs at 1.0 ns. Then
+   ``--only lock,design,bench,coverage,mutants`` ran on each grade
+   (``rtl_900`` and ``rtl_1ghz``, about 7 min each at ``-j 4``):
+
+   .. code-block:: text
+
+      rtl_900   PASS bench 16 of 16; coverage 1142 of 1142 lines, 373 of 373 branches; mutants 27 of 30, control 20 of 20
+      rtl_1ghz  PASS bench 16 of 16; coverage 1142 of 1142 lines, 373 of 373 branches; mutants 27 of 30, control 20 of 20
+
+   Survivors 1, 17 and 29 are the same in both grades and keep their
+   written reasons. At 1.0 ns the workload reads a dispatch rate of 0.9384
+   against 0.9316 and a window of 2,283.5 to 7,282.5 ns against 2,424.7 to
+   7,983.6 ns, so the ``rxb_1ghz`` bench rows of runs/signoff.csv, recorded
+   at 1.112 ns, no longer hold for the window, and the record check of the
+   next 1 GHz sign-off needs them renewed with ``--record``. The gate
+   simulation and the power at 1.0 ns were not run, because this checkout
+   has no netlist of the grade, and ``make test-rtl`` was not run at
+   ``-j 7``. The lines of both runs of the errors case are in
+   runs/excerpts/errors_banks_c1f46f7.txt.
