@@ -1102,8 +1102,10 @@ specification and of *Design review*.
      - configuration and commands while enabled, draining and stopped, a
        processor at its credit limit across a reload
    * - ``+test=errors``
-     - every protocol error, a return gap followed by back-to-back returns,
-       and the recovery of a bucket left busy by a changed flow hash
+     - every protocol error, credit errors of two links in one cycle,
+       ordering errors of two table banks in one cycle (banks 0 and 1, then
+       2 and 3), a return gap followed by back-to-back returns, and the
+       recovery of a bucket left busy by a changed flow hash
    * - ``+test=deadlock``
      - full return lanes with slow processors under the watchdog
    * - ``+test=registers``
