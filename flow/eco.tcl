@@ -83,6 +83,123 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   eco_round $round
 }
 
+# trunk layers
+# the router can detour a trunk net below M6 where other nets' M6 wires
+# crowd its path (a 0.24 um M4 jog on core_clk_trunk_0_0, 1.6 um from any
+# of its pins, on the first 900 MHz layout with spare cells). such a net and
+# every signal net with a wire within 3 um of the detour are routed again,
+# the trunk on M6 and M7
+proc trunk_detours {} {
+  set block [ord::get_db_block]
+  set margin [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
+  set detours {}
+  foreach net [$block getNets] {
+    if {![regexp {^(core_clk|pclk)(_root|_repeat_|_trunk_|_tap_)} [$net getName]] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set pins {}
+    foreach term [$net getITerms] {
+      set box [[$term getInst] getBBox]
+      lappend pins [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin [$net getWire]
+    set shape [odb::dbShape]
+    while {[$shapes next $shape]} {
+      if {[$shape isVia] || [[$shape getTechLayer] getRoutingLevel] >= 6} {
+        continue
+      }
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      set at_pin 0
+      foreach pin $pins {
+        if {[lindex $box 0] >= [lindex $pin 0] && [lindex $box 2] <= [lindex $pin 2] &&
+            [lindex $box 1] >= [lindex $pin 1] && [lindex $box 3] <= [lindex $pin 3]} {
+          set at_pin 1
+        }
+      }
+      if {!$at_pin} {
+        lappend detours [list $net $box]
+      }
+    }
+  }
+  return $detours
+}
+
+# nets of the clock network, which keep their routes
+proc clock_network {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set queue [lmap clock {core_clk pclk} {[$block findBTerm $clock] getNet}]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] 1
+    foreach term [$net getITerms] {
+      set master [[$term getInst] getMaster]
+      if {![$term isInputSignal] || [$master isBlock] || [regexp {^(DFF|SDF)} [$master getName]]} {
+        continue
+      }
+      foreach output [[$term getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc route_detours {detours} {
+  set block [ord::get_db_block]
+  set reach [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
+  set clocks [clock_network]
+  set nets [dict create]
+  foreach detour $detours {
+    lassign $detour net box
+    dict set nets [$net getName] $net
+    lassign $box x0 y0 x1 y1
+    foreach other [$block getNets] {
+      set wire [$other getWire]
+      if {[$other isSpecial] || $wire eq "NULL" || [dict exists $clocks [$other getName]]} {
+        continue
+      }
+      set bounds [$wire getBBox]
+      if {[$bounds xMin] < $x1 + $reach && [$bounds xMax] > $x0 - $reach &&
+          [$bounds yMin] < $y1 + $reach && [$bounds yMax] > $y0 - $reach} {
+        dict set nets [$other getName] $other
+      }
+    }
+  }
+  global_route -start_incremental
+  dict for {name net} $nets {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "trunk layers: [llength $detours] detours, [dict size $nets] nets routed again"
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
+  global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/10_eco.congestion.rpt
+  detailed_route -output_drc $::env(RESULTS_DIR)/10_eco.drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+}
+
+# up to three rounds, since the router's repair passes may move another
+# trunk net near the rerouted ones
+set detours [trunk_detours]
+for {set round 1} {[llength $detours] > 0} {incr round} {
+  foreach detour $detours {
+    lassign $detour net box
+    puts "trunk layers: [$net getName] below M6 at $box"
+  }
+  if {$round > 3} {
+    error "trunk layers: [llength $detours] detours below M6 remain after three rounds"
+  }
+  route_detours $detours
+  set detours [trunk_detours]
+}
+puts "trunk layers: no trunk wire below M6 away from its pins"
+
 extract_both
 puts "eco: after"
 report_worst_slack -max
