@@ -336,7 +336,8 @@ first and hold at the second with a hold margin of 5 ps.
      - scan flip-flops
    * - 4_global_place
      - ``flow/global_place.tcl``
-     - timing-driven global placement at a target density of 0.55
+     - timing-driven global placement at a target density of 0.55, then
+       the spare cells (``flow/spares.tcl``)
    * - 5_scan_stitch
      - ``flow/scan_stitch.tcl``
      - 24 chains
@@ -358,7 +359,8 @@ first and hold at the second with a hold margin of 5 ps.
    * - 10_eco
      - ``flow/eco.tcl``
      - extraction, repair on the extracted parasitics, routing of the nets
-       whose pins changed, extraction again
+       whose pins changed, routing again of any trunk net detoured below
+       M6 with its neighbours, extraction again
    * - 11_final
      - ``flow/finish.tcl``
      - fill, database, DEF and netlist, then extraction read back for both
@@ -459,12 +461,22 @@ fails on any of these:
      - 23 + 1 chains of at most 1,000 flops in the settings; each chain
        traced through buffers from ``scan_in`` to ``scan_out``, one clock
        per chain as above, no chain ending on a synchronizer's first stage,
-       every scan flop on a chain and no flop without scan
+       every scan flop on a chain and no flop without scan but the spares
+   * - spare cells
+     - 110 to 150 clusters, each of exactly the planned cells in order
+       (``SPARE_TIE`` and ``SPARE_CLUSTER``), fixed, every input on its
+       cluster's tie net and that net on nothing else, no output loaded, no
+       spare on a scan chain or a clock net, and every standard cell within
+       30 um (Manhattan) of a cluster's centre
    * - layers
      - signal layers M2 to M7 in the settings, no signal wire outside them,
        supply mesh on M8 and M9
 
-It also reports how full each return channel is.
+It also reports how full each return channel is, and the spares' count,
+cells, area and largest distance. ``make check-floorplan-bad`` runs it on
+three copies of the placed DEF that must fail: one cluster without its XOR
+gate, one spare input taken off its tie net, and only the first cluster
+left.
 
 The channel range and the utilisation rules follow the outline of RTL
 freeze, whose channels are 43.66 um wide and whose 46% lies on the routed
