@@ -14,11 +14,12 @@ list of instances.
 .. image:: layout.png
    :width: 900
 
-The picture shows the routed layout at the 440.64 um outline of RTL freeze,
-drawn by ``scripts/picture.py`` from the final DEF (``make picture``, on
-the layout of commit 857f54c). The
-L is outlined, the 64x256 SRAMs are slate and the 128x64 register files
-brown, the standard-cell density is shaded in 4 um tiles, and the clock
+The picture shows the routed 1 GHz layout with its spare cells at the
+440.64 um outline of RTL freeze, drawn by ``scripts/picture.py`` from the
+final DEF (``make picture GRADE=1ghz``, on the layout of commit ff197c4).
+The L is outlined, the 64x256 SRAMs are slate and the 128x64 register files
+brown, the standard-cell density is shaded in 4 um tiles, each spare
+cluster is marked by a green square larger than the cluster, and the clock
 nets' M6 and M7 wires are drawn over it in orange and purple.
 
 Outline
