@@ -196,10 +196,15 @@ Every exception has its reason in a comment right above it in the SDC.
      - Every path between the clocks ends on a synchronizer or on a held bus
        that a synchronized bit qualifies. One core period bounds them, so that
        a bus has settled before its qualifier is seen.
-   * - The same bounds at 10000 ps
+   * - The bounds of both rows above at 10000 ps, from ``core_rst_n``,
+       ``presetn`` and between the clocks, each with ``set_false_path
+       -hold``
      - ``shift``
      - One core period of the shift mode. No chain mixes the clocks, so only
-       functional paths cross.
+       functional paths cross. ``scan_mode`` at 1 takes both resets
+       straight from their pins, so in ``shift`` they also reach outputs
+       without a register, which the shift timing models carry as
+       input-to-output arcs.
 
 No path is cut without a bound and no clock group is declared. A layout flow
 that sets the Tcl variable ``scan_free`` to 1 before it reads ``func.sdc``
