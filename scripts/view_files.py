@@ -14,6 +14,7 @@ VIEWS = {
     "rxb.gds": "routed layout stream; fakeram7_64x256 and fakeregfile_128x64 are empty cells",
     "rxb.v": "routed netlist with the 24 scan chains",
     "rxb_scan_chains.txt": "scan chain order: clock, length, first and last flop of each chain",
+    "rxb_spares.txt": "spare cells: name, cell, place, orientation and the net on each pin",
     "rxb.lef": "abstract with the L outline: obstructions over the L, the notch left free",
     "rxb.spef": "extracted parasitics, one RC corner from the kit's one rules file, for all four timing corners",
     "rxb_func.sdc": "constraints of mode func, as timed at SS_EOL",
