@@ -97,14 +97,14 @@ grade.
 | synthesized cells (sign-off's size check) | at most 96,000 | 65,109 | 65,137 | met |
 | setup and hold, func and shift, SS SS_EOL TT FF | no violation | 48 of 48; worst setup +130.8 ps (func, SS_EOL), worst hold +8.2 ps (FF) | 48 of 48; worst setup +22.6 ps (func, SS_EOL), worst hold +2.7 ps (FF) | met |
 | slew 120 ps on data, capacitance, fanout, port buffers | no violation | electrical 17 of 17 | electrical 17 of 17 | met |
-| clock skew | at most 80 ps | 56.3 ps at SS_EOL, 34.2 ps at FF (`make clock-tree`); port registers within {PS900} of the mean (sign-off's clocks check) | 45.5 ps at SS_EOL, 28.1 ps at FF; port registers within {PS1G} | met |
+| clock skew | at most 80 ps | 56.3 ps at SS_EOL, 34.2 ps at FF (`make clock-tree`); port registers within from the release run of the mean (sign-off's clocks check) | 45.5 ps at SS_EOL, 28.1 ps at FF; port registers within from the release run | met |
 | clock insertion | at most 350 ps | 321.1 ps at SS_EOL | 319.9 ps at SS_EOL | met |
 | clock trunk layers | M6 and M7 only, leaves M2 to M5 | no trunk wire below M6 on 1,705 clock nets (`make clock-layers`) | no trunk wire below M6 on 1,836 clock nets | met |
 | placed setup WNS at SS_EOL (scan_en at 0) | no worse than -56 ps (900 MHz) | +93.3 ps (placement) | +32.2 ps (placement), no goal of its own | met |
 | utilization over the L, spares included | 46% | 45.5% routed (109,663 cells and 16 macros) | 46.0% routed (113,053 cells and 16 macros) | met |
 | spare cells | about 1% of the cells, every cell within about 30 um of a cluster | 129 clusters, 1,419 cells (1.3%), 167.4 um2; farthest cell 28.8 um (`make check-final`) | 129 clusters, 1,419 cells, 167.4 um2; farthest cell 29.0 um | met |
 | SLVT share | at most 25% | 4.02% of the final netlist's cells | 2.57% | met |
-| static IR drop | at most 2% | {IR900} at 145.3 mW | {IR1G} at 162.4 mW | met |
+| static IR drop | at most 2% | from the release run at 145.3 mW | from the release run at 162.4 mW | met |
 | scan chains | at most 1,000 flops | 24 chains, 167 to 844 flops, no spare on a chain | 24 chains, 167 to 844 flops | met |
 | mutants | 26 of 30, control 14 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | met |
 | coverage | 90% of lines and branches | 100% and 100% (1,142 lines, 373 branches), one exclusion | the same | met |
@@ -112,8 +112,8 @@ grade.
 | four-state from reset | no control output unknown | passes (`make fourstate`) | passes | met |
 | routing, DRC, LVS, grid, macros, placement, equivalence, gate simulation, clocks, SDC, crossings, structure | pass | pass | pass | met |
 | routed netlist equal to the RTL (equivalence checker, scan_en at 0) | proved | EQUIVALENT (`make equiv-final`) | EQUIVALENT | met |
-| hand-off views read back, models of func and shift bound the block | every view, no model optimistic by over 0.5 ps | {MOD900} | {MOD1G} | met |
-| sign-off | SIGNOFF PASS | {VERD900} | {VERD1G} | met |
+| hand-off views read back, models of func and shift bound the block | every view, no model optimistic by over 0.5 ps | from the release run | from the release run | met |
+| sign-off | SIGNOFF PASS | from the release run | from the release run | met |
 
 ## Closed and open
 
