@@ -8,19 +8,18 @@ eight pipelines. Its function, ports and registers are specified in *RXB
 fabric interface*, and its design in *RXB fabric specification*.
 
 The block comes in two speed grades on the same outline, the outline of RTL
-freeze: ``core_clk`` at 900 MHz (release 1.0) and at 1 GHz (release 1.1).
+freeze: ``core_clk`` at 900 MHz (since release 1.0) and at 1 GHz (since
+release 1.1).
 The grades share the RTL, the floorplan and the flow, and differ in the core
 period and the port budgets, which the make variable ``GRADE`` selects
 (``900mhz``, the default, or ``1ghz``). Each grade has a layout and views of
 its own, in ``build/flow`` and ``build/flow_1ghz``.
 
-The figures below come from the clean sign-off run of each grade (*Runs*,
-sections Clean sign-off of the 1 GHz grade and Clean sign-off of the 900 MHz
-grade) and from ``make views`` on the same layouts. The layouts have not
-changed since commit ``203250f``. Release 1.0's layout (commit
-``cb2f36f``) is not the 900 MHz layout of release 1.1: the flow's view of
-``scan_en`` changed between them (*RXB fabric constraints*, section
-Exceptions).
+The figures below come from the sign-off runs of release 1.2 (commit
+ea646bd), whose base layout carries the spare cells (*Runs*, sections Clean
+record runs of release 1.2 and the release runs that follow it), and from
+``make views`` on the same layouts. Release 1.1's layouts (commit
+``4090c79``) and release 1.0's (commit ``cb2f36f``) are not those of 1.2.
 
 Hand-off views
 --------------
@@ -128,9 +127,8 @@ late clock to output and late input to output in the models of each mode
 with the routed block's, taken at the block's pin, at every corner. It
 fails on a model that is optimistic by more than 0.5 ps. Every figure lies
 on the safe side. The least margin of each mode, grade and corner, from
-``make views`` on commit ``52584dd`` (900 MHz) and ``86c83dc`` (1 GHz), on
-the layouts whose final DEF has the sha256 ``1bd79d09...`` and
-``0f321fc6...``:
+``make views`` on the layouts of release 1.2 (final DEF sha256
+``497614b8...`` at 900 MHz and ``b71d32e2...`` at 1 GHz):
 
 .. list-table::
    :header-rows: 1
@@ -141,34 +139,35 @@ the layouts whose final DEF has the sha256 ``1bd79d09...`` and
      - 1 GHz ``func``
      - 1 GHz ``shift``
    * - ``SS_EOL``
-     - +0.92 ps
-     - +0.92 ps
-     - +0.85 ps
-     - +0.85 ps
+     - +0.97 ps
+     - +0.97 ps
+     - +1.36 ps
+     - +1.36 ps
    * - ``SS``
-     - +0.94 ps
-     - +0.94 ps
-     - +0.94 ps
-     - +0.94 ps
+     - +1.04 ps
+     - +1.04 ps
+     - +1.34 ps
+     - +1.34 ps
    * - ``TT``
-     - +1.31 ps
-     - +1.31 ps
-     - +1.20 ps
-     - +1.20 ps
+     - +1.32 ps
+     - +1.32 ps
+     - +1.40 ps
+     - +1.40 ps
    * - ``FF``
-     - +1.32 ps
-     - +1.32 ps
-     - +1.15 ps
-     - +1.15 ps
+     - +1.39 ps
+     - +1.39 ps
+     - +1.26 ps
+     - +1.26 ps
 
 The least margin of the shift models lies on the same port as that of the
-``func`` models at every corner (``dsp_data[529]`` and ``dsp_credit[3]`` at
-900 MHz, ``dsp_credit[4]`` at 1 GHz). Their input-to-output arcs have a
-margin of +1.76 ps or more at 900 MHz and +2.19 ps or more at 1 GHz.
+``func`` models at every corner (``scan_in[9]``, ``scan_in[2]`` and
+``arr1_tvalid`` at 900 MHz, ``dsp_credit[7]``, ``dsp_credit[2]`` and
+``scan_in[15]`` at 1 GHz). Their input-to-output arcs have a margin of
++1.94 ps or more at 900 MHz and +1.97 ps or more at 1 GHz.
 
 The timing reports are the router's, on the flow's own extraction. Their
-register-to-register slack differs from sign-off's (for example +39.2 ps
-against +54.0 ps at ``SS_EOL`` in the 1 GHz grade), and sign-off's figures
+register-to-register slack differs from sign-off's (for example +20.0 ps
+against +22.6 ps at ``SS_EOL`` in the 1 GHz grade), and sign-off's figures
 are the ones signed off.
 
 Neighbours
@@ -265,39 +264,40 @@ in each grade's sign-off run:
      - 1 GHz latest
      - 1 GHz skew
    * - ``SS_EOL``
-     - 266.8 ps
-     - 311.9 ps
-     - 45.1 ps
-     - 283.6 ps
-     - 342.7 ps
-     - 59.1 ps
+     - 264.7 ps
+     - 321.1 ps
+     - 56.3 ps
+     - 274.4 ps
+     - 319.9 ps
+     - 45.5 ps
    * - ``SS``
-     - 258.0 ps
-     - 301.6 ps
-     - 43.6 ps
-     - 274.1 ps
-     - 331.3 ps
-     - 57.2 ps
+     - 256.0 ps
+     - 310.3 ps
+     - 54.3 ps
+     - 265.3 ps
+     - 309.5 ps
+     - 44.2 ps
    * - ``TT``
-     - 198.1 ps
-     - 229.2 ps
-     - 31.1 ps
-     - 208.8 ps
-     - 250.8 ps
-     - 42.0 ps
+     - 196.1 ps
+     - 236.2 ps
+     - 40.2 ps
+     - 203.4 ps
+     - 236.7 ps
+     - 33.3 ps
    * - ``FF``
-     - 165.5 ps
-     - 190.8 ps
-     - 25.3 ps
-     - 174.4 ps
-     - 208.1 ps
-     - 33.7 ps
+     - 164.3 ps
+     - 198.5 ps
+     - 34.2 ps
+     - 170.5 ps
+     - 198.6 ps
+     - 28.1 ps
 
-``pclk`` is below 151 ps at every corner in both grades. In the sign-off
-runs the port registers of ``core_clk`` lie within 14.7 ps (900 MHz) and
-26.0 ps (1 GHz) of their mean arrival at ``SS_EOL``. In the 1 GHz grade the
-latest register, a source register of return lane 3, is 7.3 ps under the
-insertion limit.
+``pclk`` is below 139 ps at every corner in both grades. In the sign-off
+runs the port registers of ``core_clk`` lie within {PS900} (900 MHz) and
+{PS1G} (1 GHz) of their mean arrival at ``SS_EOL``. The latest registers,
+a source register of return lane 3 (``g_proc[3].u_ret_lane.src_data[22]``)
+at 900 MHz and ``u_xbar.dst_data[1240]`` at 1 GHz, are 28.9 ps and 30.1 ps
+under the insertion limit.
 
 Port timing
 -----------
@@ -319,34 +319,34 @@ setup at ``SS_EOL`` and hold at ``FF``.
      - Output hold
    * - ``arr*`` (arrival ports)
      - 555 ps
-     - 102.7 ps
-     - 16.7 ps
-     - 121.6 ps
-     - 60.5 ps
+     - 147.8 ps
+     - 20.9 ps
+     - 175.7 ps
+     - 46.4 ps
    * - ``dsp_*`` (dispatch links)
      - 445 ps
-     - 194.3 ps
-     - 20.6 ps
-     - 136.1 ps
-     - 27.3 ps
+     - 205.6 ps
+     - 24.9 ps
+     - 162.9 ps
+     - 23.1 ps
    * - ``ret_*`` (return links)
      - 445 ps
-     - 218.3 ps
-     - 19.9 ps
-     - 119.3 ps
-     - 57.1 ps
+     - 304.1 ps
+     - 20.1 ps
+     - 190.7 ps
+     - 42.9 ps
    * - ``egr*`` (egress ports)
      - 500 ps
-     - 110.3 ps
-     - 22.0 ps
-     - 167.5 ps
-     - 14.9 ps
+     - 156.5 ps
+     - 23.6 ps
+     - 184.5 ps
+     - 14.8 ps
    * - ``apb_*``
      - 5 ns
-     - 3,936.6 ps
-     - 37.5 ps
-     - 4,365.3 ps
-     - 82.9 ps
+     - 3,943.0 ps
+     - 41.7 ps
+     - 4,268.5 ps
+     - 76.6 ps
 
 .. list-table:: 1 GHz grade
    :header-rows: 1
@@ -359,38 +359,38 @@ setup at ``SS_EOL`` and hold at ``FF``.
      - Output hold
    * - ``arr*`` (arrival ports)
      - 500 ps
-     - 50.8 ps
-     - 25.3 ps
-     - 133.0 ps
-     - 41.7 ps
+     - 52.9 ps
+     - 21.8 ps
+     - 116.4 ps
+     - 46.7 ps
    * - ``dsp_*`` (dispatch links)
      - 400 ps
-     - 156.9 ps
-     - 32.2 ps
-     - 116.8 ps
-     - 21.9 ps
+     - 114.7 ps
+     - 32.1 ps
+     - 102.7 ps
+     - 25.6 ps
    * - ``ret_*`` (return links)
      - 400 ps
-     - 204.9 ps
-     - 20.9 ps
-     - 142.2 ps
-     - 39.1 ps
+     - 216.2 ps
+     - 15.2 ps
+     - 89.2 ps
+     - 42.5 ps
    * - ``egr*`` (egress ports)
      - 450 ps
-     - 50.1 ps
-     - 25.7 ps
-     - 148.2 ps
-     - 10.7 ps
+     - 24.1 ps
+     - 24.5 ps
+     - 83.5 ps
+     - 15.8 ps
    * - ``apb_*``
      - 5 ns
-     - 3,691.0 ps
-     - 41.7 ps
-     - 4,376.9 ps
-     - 71.8 ps
+     - 3,608.9 ps
+     - 39.2 ps
+     - 4,414.6 ps
+     - 73.5 ps
 
 The scan ports in ``func`` take the arrival budget of the grade. The reset
-inputs are timed to their synchronizers' first stage with 734.7 ps (900 MHz)
-and 566.4 ps (1 GHz) of setup slack. In mode ``shift`` every port has a
+inputs are timed to their synchronizers' first stage with 729.9 ps (900 MHz)
+and 581.3 ps (1 GHz) of setup slack. In mode ``shift`` every port has a
 budget of half the 10 ns period in both grades.
 
 Resets
@@ -427,17 +427,17 @@ an estimate. The static drop is measured from those pins.
      - Drop on VDD
      - Drop on VSS
    * - 900 MHz
-     - 145.4 mW
+     - 145.3 mW
      - 106.7 mW
      - 4 mW a 64x256, 2 mW a 128x64
-     - 1.30% (9.1 mV)
-     - 1.46% (10.2 mV)
+     - {IRVDD900}
+     - {IRVSS900}
    * - 1 GHz
-     - 161.6 mW
+     - 162.4 mW
      - 118.5 mW
      - 4.45 mW a 64x256, 2.23 mW a 128x64
-     - 1.45% (10.2 mV)
-     - 1.52% (10.7 mV)
+     - {IRVDD1G}
+     - {IRVSS1G}
 
 The drops of the levels add, so the chip's grid must deliver the supply to
 the block's M9 pins within its own share of the 2% budget, and the sum must
