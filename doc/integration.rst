@@ -293,8 +293,8 @@ in each grade's sign-off run:
      - 28.1 ps
 
 ``pclk`` is below 139 ps at every corner in both grades. In the sign-off
-runs the port registers of ``core_clk`` lie within {PS900} (900 MHz) and
-{PS1G} (1 GHz) of their mean arrival at ``SS_EOL``. The latest registers,
+runs the port registers of ``core_clk`` lie within 17.1 ps (900 MHz, release run on ea646bd)
+of their mean; the 1 GHz figure has not been measured on the 1.2 layout arrival at ``SS_EOL``. The latest registers,
 a source register of return lane 3 (``g_proc[3].u_ret_lane.src_data[22]``)
 at 900 MHz and ``u_xbar.dst_data[1240]`` at 1 GHz, are 28.9 ps and 30.1 ps
 under the insertion limit.
@@ -430,14 +430,14 @@ an estimate. The static drop is measured from those pins.
      - 145.3 mW
      - 106.7 mW
      - 4 mW a 64x256, 2 mW a 128x64
-     - {IRVDD900}
-     - {IRVSS900}
+     - 1.31% (9.2 mV)
+     - 1.58% (11.1 mV)
    * - 1 GHz
      - 162.4 mW
      - 118.5 mW
      - 4.45 mW a 64x256, 2.23 mW a 128x64
-     - {IRVDD1G}
-     - {IRVSS1G}
+     - not run on 1.2
+     - not run on 1.2
 
 The drops of the levels add, so the chip's grid must deliver the supply to
 the block's M9 pins within its own share of the 2% budget, and the sum must
