@@ -130,8 +130,8 @@ views`: GDS, netlist, abstract LEF, an early and a late timing model of each
 mode at each corner from a session of its own, SPEF, SDC of both modes, the
 clock-layer report, the spare-cell list and aged and fresh timing reports,
 each read back), integration notes for both grades, the project's own
-checks with the routed netlist's equivalence, and the sign-off of both
-grades from a clean checkout. `signoff/pending` is empty.
+checks with the routed netlist's equivalence, and partial `--record`
+sign-off runs of both grades from clean checkouts (the release runs are open). `signoff/pending` is empty.
 
 Open:
 
@@ -155,8 +155,8 @@ Open:
   grade's latest register, at 342.7 ps. A tree with one tap was tried and
   not taken, since it slowed the 900 MHz grade and cost setup in both
   (record "Clock insertion of the 1 GHz grade"). On the base with spares
-  the insertion is 319.9 ps at 1 GHz and 321.1 ps at 900 MHz at `SS_EOL`,
-  where the latest register is again a source register of return lane 3.
+  the insertion is 319.9 ps at 1 GHz and 321.1 ps at 900 MHz at `SS_EOL`;
+  at 900 MHz the latest register is again a source register of return lane 3.
 - The router detoured a trunk net below M6 on the first 900 MHz layout
   with spares. The ECO stage now routes such a net again with its
   neighbours, which needed two rounds there.
