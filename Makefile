@@ -248,8 +248,9 @@ check-floorplan: $(FLOW)/6_place.odb
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # bad inputs, each of which must fail the floorplan check: a cluster short
-# of its XOR gate, a spare input taken off its tie net, and a design with
-# only its first cluster left
+# of its XOR gate, a spare input taken off its tie net, a design with only
+# its first cluster left, a spare flop clocked by core_clk, and a spare flop
+# whose data input hangs on a scan chain's input
 FLOORPLAN_BAD = build/floorplan_bad$(GRADE_SUFFIX)
 check_floorplan_bad = ! python3 scripts/check_floorplan.py --def $(FLOORPLAN_BAD)/$(1).def --config flow/config.mk \
   --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) > $(FLOORPLAN_BAD)/$(1).log 2>&1 && grep -H '$(2)' $(FLOORPLAN_BAD)/$(1).log
@@ -263,6 +264,12 @@ check-floorplan-bad: $(FLOW)/6_place.odb
 	$(call check_floorplan_bad,untied,FAIL spare spare_0_0_nand2 pin A is on None)
 	grep -v -E '^ *- spare_([1-9][0-9]*)_' $(PLACED_DEF) > $(FLOORPLAN_BAD)/sparse.def
 	$(call check_floorplan_bad,sparse,from the nearest spare cluster)
+	sed -e 's/ ( spare_0_9_dffhqn CLK )//' -e 's/^\( *- core_clk ( PIN core_clk )\)/\1 ( spare_0_9_dffhqn CLK )/' \
+	  $(PLACED_DEF) > $(FLOORPLAN_BAD)/clocked.def
+	$(call check_floorplan_bad,clocked,FAIL spare spare_0_9_dffhqn pin CLK is on clock net core_clk)
+	sed -e 's/ ( spare_0_9_dffhqn D )//' -e 's/^\( *- scan_in\[0\] ( PIN scan_in\[0\] )\)/\1 ( spare_0_9_dffhqn D )/' \
+	  $(PLACED_DEF) > $(FLOORPLAN_BAD)/chained.def
+	$(call check_floorplan_bad,chained,FAIL spare spare_0_9_dffhqn pin D is on scan_in.0., not tied)
 
 early: $(FLOW)/6_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early$(GRADE_SUFFIX)

@@ -475,9 +475,10 @@ fails on any of these:
 
 It also reports how full each return channel is, and the spares' count,
 cells, area and largest distance. ``make check-floorplan-bad`` runs it on
-three copies of the placed DEF that must fail: one cluster without its XOR
-gate, one spare input taken off its tie net, and only the first cluster
-left.
+five copies of the placed DEF that must fail: one cluster without its XOR
+gate, one spare input taken off its tie net, only the first cluster left,
+a spare flop clocked by ``core_clk``, and a spare flop whose data input
+hangs on the input of scan chain 0.
 
 The channel range and the utilisation rules follow the outline of RTL
 freeze, whose channels are 43.66 um wide and whose 46% lies on the routed

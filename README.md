@@ -176,9 +176,6 @@ Open:
   has no hold figure for those false paths.
 - The ports can make ordering errors in at most two table banks in one
   cycle, so the errors run covers the four banks as two pairs.
-- `make check-floorplan-bad` shows the spare checks failing on a missing
-  cell, an untied input and the distance; a spare on a scan chain or a
-  clock net has no bad input of its own.
 - A spare flip-flop has no scan and no reset, by the plan.
 - Sign-off's drc ran on its own sample of the die's windows.
 - Mutant survivors 1, 17 and 29 stand with written reasons
@@ -194,7 +191,7 @@ with OpenROAD, Yosys, Verilator, KLayout and the ORFS asap7 platform.
     make signoff                 # 900 MHz: from a clean checkout, the layout to GDS, the sign-off command and the project's checks
     make signoff GRADE=1ghz      # the same for the 1 GHz grade
     make views [GRADE=1ghz]      # every hand-off view of the grade, each read back, with the timing reports and the spare list
-    make check-floorplan-bad     # the floorplan check on three bad placed DEFs, each of which must fail
+    make check-floorplan-bad     # the floorplan check on five bad placed DEFs, each of which must fail
 
 Runs and their records are in `runs/README.rst`, with short excerpts of
 the reports in `runs/excerpts/`.
