@@ -9,7 +9,7 @@ rxb,bench_window_start_ns,2424.7
 rxb,cell_area_um2,16441.9
 rxb,core_area_um2,97081.8
 rxb,die_area_um2,97081.8
-rxb,excepted_endpoints,4928
+rxb,excepted_endpoints,4934
 rxb,exceptions,20
 rxb,hold_slack_ns,0.00822
 rxb,max_delays_ns,11.111
@@ -17,7 +17,7 @@ rxb,period_ns,1.111
 rxb,power_mw,145.31
 rxb,setup_slack_ns,0.130822
 rxb,synth_cells,65109
-rxb,timed_endpoints,90615
+rxb,timed_endpoints,90581
 rxb,wire_length_um,1.12e+06
 rxb_1ghz,bench_dispatch_rate,0.9384
 rxb_1ghz,bench_egress0_busy,0.94
@@ -29,7 +29,7 @@ rxb_1ghz,bench_window_start_ns,2283.5
 rxb_1ghz,cell_area_um2,16855.8
 rxb_1ghz,core_area_um2,97081.8
 rxb_1ghz,die_area_um2,97081.8
-rxb_1ghz,excepted_endpoints,4924
+rxb_1ghz,excepted_endpoints,4930
 rxb_1ghz,exceptions,20
 rxb_1ghz,hold_slack_ns,0.002681
 rxb_1ghz,max_delays_ns,11
@@ -37,5 +37,5 @@ rxb_1ghz,period_ns,1
 rxb_1ghz,power_mw,162.411
 rxb_1ghz,setup_slack_ns,0.022625
 rxb_1ghz,synth_cells,65137
-rxb_1ghz,timed_endpoints,90597
+rxb_1ghz,timed_endpoints,90587
 rxb_1ghz,wire_length_um,1.13034e+06
