@@ -15,10 +15,10 @@ period and the port budgets, which the make variable ``GRADE`` selects
 (``900mhz``, the default, or ``1ghz``). Each grade has a layout and views of
 its own, in ``build/flow`` and ``build/flow_1ghz``.
 
-The figures below come from the sign-off runs of release 1.2 (commit
-ea646bd), whose base layout carries the spare cells (*Runs*, sections Clean
-record runs of release 1.2 and the release runs that follow it), and from
-``make views`` on the same layouts. Release 1.1's layouts (commit
+The figures below come from the release runs of release 1.2 (commit
+daf59ef), whose base layout carries the spare cells (*Runs*, sections Clean
+record runs of release 1.2, Record of the timing audit and Release runs of
+1.2), and from ``make views`` on the same layouts. Release 1.1's layouts (commit
 ``4090c79``) and release 1.0's (commit ``cb2f36f``) are not those of 1.2.
 
 Hand-off views
@@ -293,8 +293,8 @@ in each grade's sign-off run:
      - 28.1 ps
 
 ``pclk`` is below 139 ps at every corner in both grades. In the sign-off
-runs the port registers of ``core_clk`` lie within 17.1 ps (900 MHz, release run on ea646bd)
-of their mean; the 1 GHz figure has not been measured on the 1.2 layout arrival at ``SS_EOL``. The latest registers,
+runs the port registers of ``core_clk`` lie within 17.1 ps (900 MHz) and
+15.2 ps (1 GHz) of their mean arrival at ``SS_EOL``. The latest registers,
 a source register of return lane 3 (``g_proc[3].u_ret_lane.src_data[22]``)
 at 900 MHz and ``u_xbar.dst_data[1240]`` at 1 GHz, are 28.9 ps and 30.1 ps
 under the insertion limit.
@@ -436,8 +436,8 @@ an estimate. The static drop is measured from those pins.
      - 162.4 mW
      - 118.5 mW
      - 4.45 mW a 64x256, 2.23 mW a 128x64
-     - not run on 1.2
-     - not run on 1.2
+     - 1.29% (9.0 mV)
+     - 1.37% (9.6 mV)
 
 The drops of the levels add, so the chip's grid must deliver the supply to
 the block's M9 pins within its own share of the 2% budget, and the sum must

@@ -30,7 +30,7 @@ share the RTL, the testbench, the floorplan and the flow scripts.
 
 ## Release 1.2
 
-Release 1.2 is not signed off. Its candidate is commit ea646bd, whose base layout carries 129 clusters of
+Release 1.2 is commit daf59ef. Its base layout carries 129 clusters of
 spare cells in both grades (1,419 cells, 167.4 um2), so that a late fix can
 be made in metal and vias alone (*RXB fabric specification*, section Spare
 cells, and the integration notes, section Spare cells). The hand-off views
@@ -40,19 +40,28 @@ run at 1.000 ns from the grade's own design description (`design_1ghz.json`,
 written by `tests/grade_design.py`). The errors run now also makes ordering
 errors in two table banks in one cycle.
 
-Each grade's recorded figures were renewed from a clean checkout of ff197c4
-with `make signoff SIGNOFF_ARGS="--record --only
-bench,size,placement,routing,power,slack"` (records "Clean record runs of
-release 1.2" in `runs/README.rst`); the figures of the timing audit
-(endpoints and exceptions) were kept from release 1.1. The layouts of
-ea646bd are byte for byte those of ff197c4. The release runs are on clean
-checkouts of ea646bd:
+Each grade's recorded figures (runs/signoff.csv) come from clean
+checkouts with `--record` on the same layouts: at 900 MHz from
+`make signoff SIGNOFF_ARGS="--record --only bench,size,placement,routing,power,slack"`
+on ff197c4 and `make signoff-run SIGNOFF_ARGS="--record --only constrained,exceptions"`
+on affe247, and at 1 GHz from the first of these on ff197c4 and a whole
+`make signoff GRADE=1ghz SIGNOFF_ARGS=--record` on affe247 (records "Clean
+record runs of release 1.2" and "Record of the timing audit" in
+`runs/README.rst`). The 900 MHz grade had no single whole `--record` run
+on the base with spares. The layouts of ff197c4, affe247 and daf59ef are
+byte for byte the same (final DEF sha256 497614b8... at 900 MHz,
+b71d32e2... at 1 GHz). The release runs are on clean checkouts of daf59ef,
+one after the other, and each gives SIGNOFF PASS:
 
-    git checkout ea646bd
+    git checkout daf59ef
     make signoff SIGNOFF_ARGS=--release
     make views
     make signoff GRADE=1ghz SIGNOFF_ARGS=--release
     make views GRADE=1ghz
+
+An earlier release run of the 900 MHz grade, on ea646bd, failed only on
+the record (excepted_endpoints 4934 against the 4928 then kept from release
+1.1), which the audit's `--record` runs on affe247 then renewed.
 
 Release 1.1 is commit 4090c79 and release 1.0 the 900 MHz layout of commit
 cb2f36f; each rebuilds the same way from its own checkout (`make signoff
@@ -78,9 +87,9 @@ a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The figures of each grade come from its release run on ea646bd and, for
-the figures that the record holds, equal those of its `--record` run on
-ff197c4 (runs/signoff.csv), on the same layout. Figures from another run
+The figures of each grade come from its release run on daf59ef and, for
+the figures that the record holds, equal those of its `--record` runs on
+ff197c4 and affe247 (runs/signoff.csv), on the same layout. Figures from another run
 name it: views (`make views` on the same layout), placement (the placement
 stage of the same build). Timing is sign-off's, with extracted parasitics;
 paths through the macros rest on their typical-only views, and power and
@@ -97,14 +106,14 @@ grade.
 | synthesized cells (sign-off's size check) | at most 96,000 | 65,109 | 65,137 | met |
 | setup and hold, func and shift, SS SS_EOL TT FF | no violation | 48 of 48; worst setup +130.8 ps (func, SS_EOL), worst hold +8.2 ps (FF) | 48 of 48; worst setup +22.6 ps (func, SS_EOL), worst hold +2.7 ps (FF) | met |
 | slew 120 ps on data, capacitance, fanout, port buffers | no violation | electrical 17 of 17 | electrical 17 of 17 | met |
-| clock skew | at most 80 ps | 56.3 ps at SS_EOL, 34.2 ps at FF (`make clock-tree`); port registers within 17.1 ps of the mean (sign-off's clocks check) | 45.5 ps at SS_EOL, 28.1 ps at FF; port registers not measured on 1.2 | met |
+| clock skew | at most 80 ps | 56.3 ps at SS_EOL, 34.2 ps at FF (`make clock-tree`); port registers within 17.1 ps of the mean (sign-off's clocks check) | 45.5 ps at SS_EOL, 28.1 ps at FF; port registers within 15.2 ps | met |
 | clock insertion | at most 350 ps | 321.1 ps at SS_EOL | 319.9 ps at SS_EOL | met |
 | clock trunk layers | M6 and M7 only, leaves M2 to M5 | no trunk wire below M6 on 1,705 clock nets (`make clock-layers`) | no trunk wire below M6 on 1,836 clock nets | met |
 | placed setup WNS at SS_EOL (scan_en at 0) | no worse than -56 ps (900 MHz) | +93.3 ps (placement) | +32.2 ps (placement), no goal of its own | met |
 | utilization over the L, spares included | 46% | 45.5% routed (109,663 cells and 16 macros) | 46.0% routed (113,053 cells and 16 macros) | met |
 | spare cells | about 1% of the cells, every cell within about 30 um of a cluster | 129 clusters, 1,419 cells (1.3%), 167.4 um2; farthest cell 28.8 um (`make check-final`) | 129 clusters, 1,419 cells, 167.4 um2; farthest cell 29.0 um | met |
 | SLVT share | at most 25% | 4.02% of the final netlist's cells | 2.57% | met |
-| static IR drop | at most 2% | 1.31% (9.2 mV) on VDD, 1.58% (11.1 mV) on VSS at 145.3 mW | not run on the 1.2 layout | open (1 GHz) |
+| static IR drop | at most 2% | 1.31% (9.2 mV) on VDD, 1.58% (11.1 mV) on VSS at 145.3 mW | 1.29% (9.0 mV) on VDD, 1.37% (9.6 mV) on VSS at 162.4 mW | met |
 | scan chains | at most 1,000 flops | 24 chains, 167 to 844 flops, no spare on a chain | 24 chains, 167 to 844 flops | met |
 | mutants | 26 of 30, control 14 of 20 | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | met |
 | coverage | 90% of lines and branches | 100% and 100% (1,142 lines, 373 branches), one exclusion | the same | met |
@@ -113,7 +122,7 @@ grade.
 | routing, DRC, LVS, grid, macros, placement, equivalence, gate simulation, clocks, SDC, crossings, structure | pass | pass | pass | met |
 | routed netlist equal to the RTL (equivalence checker, scan_en at 0) | proved | EQUIVALENT (`make equiv-final`) | EQUIVALENT | met |
 | hand-off views read back, models of func and shift bound the block | every view, no model optimistic by over 0.5 ps | every view read back; least margin +0.97 ps (views) | every view read back; least margin +1.26 ps (views) | met |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL with the release bars on ea646bd: 28 passed, record 21 of 22 (excepted_endpoints 4934 against 4928 recorded); every project check passed | release run not done | open |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars on daf59ef: 29 passed, record 22 of 22; every project check passed | SIGNOFF PASS with the release bars on daf59ef: 29 passed, record 22 of 22; every project check passed | met |
 
 ## Closed and open
 
@@ -130,25 +139,21 @@ views`: GDS, netlist, abstract LEF, an early and a late timing model of each
 mode at each corner from a session of its own, SPEF, SDC of both modes, the
 clock-layer report, the spare-cell list and aged and fresh timing reports,
 each read back), integration notes for both grades, the project's own
-checks with the routed netlist's equivalence, and partial `--record`
-sign-off runs of both grades from clean checkouts (the release runs are open). `signoff/pending` is empty.
+checks with the routed netlist's equivalence, and the release runs of
+1.2: SIGNOFF PASS with the release bars for both grades at daf59ef, with
+every project check passing and every view read back. `signoff/pending` is
+empty.
 
 Open:
 
-- Release 1.2 is not signed off. The 900 MHz release run on ea646bd passed
-  every check but the record: excepted_endpoints read 4934 against the 4928
-  kept from release 1.1, because the `--record` runs renewed only bench,
-  size, placement, routing, power and slack. The 1 GHz release run was not
-  done. Next: `--record --only constrained,exceptions` for 900 MHz and a
-  whole `--record` run for 1 GHz, then both release runs at one commit.
 - The 1 GHz grade closes with less margin on the base with spares: setup
   +22.6 ps at `SS_EOL` (+54.0 ps in release 1.1), on the path from the
   table banks' error bits to the ORDER_ERRORS counter, and hold +2.7 ps at
   `FF`.
-- The `--record` runs of release 1.2 renewed the figures of bench, size,
-  placement, routing, power and slack only. The timing audit's figures
-  (timed endpoints and exceptions) are those of release 1.1, and the
-  release runs' record check holds the layouts to them.
+- The 900 MHz grade's recorded figures come from two partial `--record`
+  runs on the same layout (six checks on ff197c4, the timing audit on
+  affe247), not from one whole `--record` run; its release run compares
+  all 22 of them.
 - The clock tree splits the registers between two taps at x = 173 um, and
   registers just east of the line are clocked from the eastern tap, so
   their clock crosses the die twice. On release 1.1 that made the 1 GHz
@@ -178,6 +183,9 @@ Open:
   cycle, so the errors run covers the four banks as two pairs.
 - A spare flip-flop has no scan and no reset, by the plan.
 - Sign-off's drc ran on its own sample of the die's windows.
+- The ECO stage's walk of the clock network repeats the one in the clock
+  tree stage; it was left so, to keep the flow scripts of the released
+  layouts unchanged.
 - Mutant survivors 1, 17 and 29 stand with written reasons
   (*Verification*, section Mutants).
 
