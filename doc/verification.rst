@@ -554,8 +554,11 @@ grade and was not run with these results.
 Mutants
 -------
 
-The sign-off runs of commit ``afda935`` (section Speed grades) drew the
-same mutants in both grades and gave each the same verdict. Each caught 27
+The release runs of release 1.2 (commit ``daf59ef``, both grades) gave the
+figures below again: 27 of the 30 mutants drawn over all modules caught, one
+more proved equivalent, 20 of the 20 drawn in control logic, and survivors
+1, 17 and 29. The sign-off runs of commit ``afda935`` (section Speed grades)
+drew the same mutants in both grades and gave each the same verdict. Each caught 27
 of the 30 drawn over all modules, with one more proved equivalent and
 replaced, and 20 of the 20 drawn in control logic. The survivors are again
 numbers 1, 17 and 29, whose reasons are given below. The case of the
@@ -637,9 +640,10 @@ the reasons below.
 Coverage
 --------
 
-The sign-off runs of commit ``afda935`` (section Speed grades) reached 100%
-of the lines (1,142 of 1,142) and of the branches (373 of 373) in both
-grades, with the one exclusion below. The sign-off run of the results above, on commit ``11bdfdd``, reached 100%
+The release runs of release 1.2 (commit ``daf59ef``) and the sign-off runs
+of commit ``afda935`` (section Speed grades) reached 100% of the lines
+(1,142 of 1,142) and of the branches (373 of 373) in both grades, with the
+one exclusion below. The sign-off run of the results above, on commit ``11bdfdd``, reached 100%
 of the lines (1,141 of 1,141) and of the branches (373 of 373) over all
 twelve runs, with one exclusion in ``signoff/rxb.toml``. On commit
 ``6c36c55``, before the partial write of the return lane, the figures were
