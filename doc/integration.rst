@@ -13,7 +13,9 @@ release 1.1).
 The grades share the RTL, the floorplan and the flow, and differ in the core
 period and the port budgets, which the make variable ``GRADE`` selects
 (``900mhz``, the default, or ``1ghz``). Each grade has a layout and views of
-its own, in ``build/flow`` and ``build/flow_1ghz``.
+its own, in ``build/flow`` and ``build/flow_1ghz``. Release 1.3 keeps the base
+layers of release 1.2 in both grades and changes one register behaviour in
+metal (section Changes in release 1.3).
 
 The figures below come from the release runs of release 1.2 (commit
 daf59ef), whose base layout carries the spare cells (*Runs*, sections Clean
@@ -520,3 +522,22 @@ The spares are ``dont_touch`` and their tie nets too, so no repair or
 timing optimization in the flow changes them. They add 167.4 um2 to the
 cell area (0.21% of the L) and a small leakage, which the power figures
 include.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 changes one register behaviour and keeps the ports, pins,
+outline, clocks, resets, port budgets and neighbour rules of release 1.2.
+ERROR_CLEAR (CMD bit 1) now also clears the counters PROTOCOL_ERRORS and
+ORDER_ERRORS, in the core cycle in which it clears PROTOCOL_ERROR and
+ORDER_ERROR in STATUS. ARRIVED, DISPATCHED, RECIRCULATED and EGRESSED are
+still cleared only by a core reset. *RXB fabric interface*, section
+Registers, gives the outcome for an error in the clear's own cycle and for a
+counter read that meets the clear. Software that keeps error totals across a
+clear must read both counters before it writes ERROR_CLEAR, and errors that
+fall between that read and the clear are lost to the totals.
+
+The change is made in metal on the base layers of release 1.2, in both
+grades, with spare cells beside the counters (*RXB fabric specification*,
+section Registers and counters). The timing, power, clock and view figures
+in these notes are those of the release 1.2 layouts.

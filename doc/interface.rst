@@ -3,10 +3,10 @@ RXB fabric interface
 
 The RXB fabric (top module ``rxb``) connects the parser, eight match-action
 processors and the traffic manager of one switch pipeline. This document gives
-what is seen at its ports and registers, fully enough to verify the block
-from. Times are in core clock cycles unless a unit is given. A cycle is named
-by the rising edge of ``core_clk`` that ends it, so a signal "in cycle n" is
-sampled at that edge.
+what is seen at its ports and registers in release 1.3, fully enough to verify
+the block from. Times are in core clock cycles unless a unit is given. A cycle
+is named by the rising edge of ``core_clk`` that ends it, so a signal "in
+cycle n" is sampled at that edge.
 
 Ports
 -----
@@ -328,7 +328,8 @@ address not listed, and a write to a read-only register, completes with
      - CMD
      - W
      -
-     - bit 0 TABLE_CLEAR, bit 1 ERROR_CLEAR. Reads 0.
+     - bit 0 TABLE_CLEAR, bit 1 ERROR_CLEAR (clears PROTOCOL_ERROR and
+       ORDER_ERROR and their counters). Reads 0.
    * - 0x008
      - STATUS
      - R
@@ -373,12 +374,14 @@ address not listed, and a write to a read-only register, completes with
      - PROTOCOL_ERRORS
      - R
      - 0
-     - protocol errors on every port
+     - protocol errors on every port since the last core reset or
+       ERROR_CLEAR
    * - 0x114
      - ORDER_ERRORS
      - R
      - 0
-     - ordering errors of the flow-order table
+     - ordering errors of the flow-order table since the last core reset
+       or ERROR_CLEAR
 
 HASH_SEED, PHASE_OFFSET and CREDIT_LIMIT are the configuration. A write to
 them is accepted only while ENABLE is 0 and DRAINED is 1, otherwise it
@@ -423,11 +426,14 @@ CMD_BUSY is 0. A write of 0 to CMD is accepted and does nothing. A CMD write
 with a bit that is not accepted completes with ``apb_pslverr`` = 1 and does
 nothing, not even the other bit.
 
-The counters are 32 bits wide, count in the core domain, wrap at 2^32, and
-are cleared only by a core reset. A read of any counter takes one snapshot of
-all six in one core cycle and holds ``apb_pready`` low until it arrives, at
-most 12 APB cycles later. While CORE_READY is 0 a counter read completes at
-once with ``apb_pslverr`` = 1 and read data 0.
+The counters are 32 bits wide, count in the core domain and wrap at 2^32. A
+core reset clears all six. From release 1.3, ERROR_CLEAR also clears
+PROTOCOL_ERRORS and ORDER_ERRORS, in the core cycle in which it clears
+PROTOCOL_ERROR and ORDER_ERROR. ARRIVED, DISPATCHED, RECIRCULATED and
+EGRESSED are cleared only by a core reset. A read of any counter takes one
+snapshot of all six in one core cycle and holds ``apb_pready`` low until it
+arrives, at most 12 APB cycles later. While CORE_READY is 0 a counter read
+completes at once with ``apb_pslverr`` = 1 and read data 0.
 
 The read asks for the snapshot at the rising ``pclk`` edge that ends its
 setup phase. Let S be the last rising edge of ``core_clk`` at or before it.
@@ -463,7 +469,10 @@ its S can come up to two APB cycles later.
 
 Protocol errors of different ports in one cycle are each counted, and so are
 ordering errors of different buckets. PROTOCOL_ERROR and ORDER_ERROR in STATUS
-are set in the same core cycle as their counters.
+are set in the core cycle in which their counters count an error, and
+ERROR_CLEAR clears each bit and its counter in one core cycle. In the core an
+error bit at 1 therefore always comes with a count above 0, unless the counter
+has wrapped.
 
 Where an access meets the core's own events, the outcome is as follows.
 
@@ -488,7 +497,9 @@ Where an access meets the core's own events, the outcome is as follows.
    * - ENABLE set while the core drains
      - the core starts only once the drain has ended (section Enable, drain and table clear)
    * - ERROR_CLEAR and an error
-     - the error bits of every error that the ports show in a cycle ending at or before the rising ``pclk`` edge that completes the write are cleared, and those of later errors are kept, one core cycle either way for the crossing
+     - Let C be the last rising edge of ``core_clk`` at or before the rising ``pclk`` edge that completes the write. A protocol error whose first cycle is C or earlier, and an ordering error whose last beat is accepted on egress in cycle C - 3 or earlier, no longer shows in its STATUS bit or its counter after the clear. Errors of the following cycle (C + 1 for protocol errors, C - 2 for ordering errors) meet the clear. Their bit stays set, as in release 1.2, and their counter reads 1 after the clear however many errors of that kind the cycle held. For example, two credit errors of two processors in that cycle give PROTOCOL_ERRORS = 1. Later errors count on from there. An ordering error can fall later while its table bank is busy, and the crossing can move each bound by one core cycle either way.
+   * - a counter read and ERROR_CLEAR
+     - A snapshot taken in the clear's own core cycle holds PROTOCOL_ERRORS and ORDER_ERRORS as they stood before the clear. With S of the read and C of the write, a read whose S is C + 1 or earlier returns the counts before the clear, by the counters' table, and a read whose S is C + 2 or later returns the counts after it, one core cycle either way for the crossings. The other four counters are not affected.
 
 Enable, drain and table clear
 -----------------------------
@@ -525,8 +536,9 @@ ENABLE. A new hash seed can only be written once DRAINED is 1, that is with
 both arrival buffers empty, because a buffered context keeps the bucket of the
 seed under which it arrived.
 
-ERROR_CLEAR clears PROTOCOL_ERROR and ORDER_ERROR. The counters are not
-cleared.
+ERROR_CLEAR clears PROTOCOL_ERROR and ORDER_ERROR together with
+PROTOCOL_ERRORS and ORDER_ERRORS, as section Registers gives. The other four
+counters are not cleared.
 
 Resets
 ------
@@ -583,3 +595,28 @@ Rules for the neighbours
   ``ret_credit`` pulse with each dispatch.
 * Processors and the traffic manager's egress side are reset by
   ``core_rst_n`` with the fabric.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 changes what ERROR_CLEAR does to the two error counters and
+nothing else. No port, address, field, reset value or timing relation of
+release 1.2 changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Register
+     - Release 1.2
+     - Release 1.3
+   * - CMD bit 1, ERROR_CLEAR
+     - clears PROTOCOL_ERROR and ORDER_ERROR in STATUS
+     - also clears PROTOCOL_ERRORS and ORDER_ERRORS in the same core cycle
+   * - PROTOCOL_ERRORS, ORDER_ERRORS
+     - cleared only by a core reset
+     - cleared by a core reset or ERROR_CLEAR (section Registers gives the
+       outcome for an error in the clear's own cycle)
+   * - ARRIVED, DISPATCHED, RECIRCULATED, EGRESSED
+     - cleared only by a core reset
+     - unchanged

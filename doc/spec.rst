@@ -13,7 +13,9 @@ order.
 The block is one flat hardened level, ``rxb``, written in SystemVerilog and
 implemented on ASAP7. It is closed at end of life at 900 MHz, and in a
 faster grade at 1 GHz on the same RTL and outline (*RXB fabric
-constraints*, section Speed grades). Synthesis at
+constraints*, section Speed grades). Release 1.3 keeps the base layers of
+release 1.2 in both grades and changes, in metal, only what ERROR_CLEAR does
+to the error counters (section Registers and counters). Synthesis at
 ``LOOKAHEAD`` = 4 gives 64,794 cells, 16 of them SRAM macros (section Main
 sizes). It is not partitioned, because both single-cycle loops (allocation
 and table forwarding) would otherwise cross a partition boundary, and
@@ -108,7 +110,8 @@ Units
      - 1,800
    * - ``rxb_counters``
      - 1
-     - six 32-bit event counters and the two sticky error bits
+     - six 32-bit event counters, the two sticky error bits, and the
+       restart of the two error counters at ``error_clear``
      - 800
 
 The units add up to about 50,000 cells at ``LOOKAHEAD`` = 2, the value of the
@@ -377,12 +380,34 @@ entering running. The core enables follow from its state.
 
 A table clear sets ``clearing`` on the command, pulses ``clear_start`` once
 the core is quiet and the table is idle, and ends at ``table_cleared``.
-``rxb_counters`` adds the event pulses of each cycle to the six counters and
-sets the sticky error bits. Every source of an error has its own pulse: each
-arrival lane and each return lane, the credit check of each dispatch link,
-and the count update of each table bank. Errors of different sources in one
-cycle therefore each count. A set wins over an ``error_clear`` in the same
-cycle.
+``rxb_counters`` registers the event pulses of each cycle, adds them to the
+six counters and sets the sticky error bits. Every source of an error has its
+own pulse: each arrival lane and each return lane, the credit check of each
+dispatch link, and the count update of each table bank. Errors of different
+sources in one cycle therefore each count. A set wins over an ``error_clear``
+in the same cycle.
+
+In release 1.3 ``error_clear`` also restarts PROTOCOL_ERRORS and ORDER_ERRORS
+in the cycle in which it clears the sticky bits. Each of the two counters is
+loaded with 1 when an error of its kind is registered in that cycle and with
+0 otherwise, so such an error keeps its sticky bit and counts once, however
+many sources pulsed. ARRIVED, DISPATCHED, RECIRCULATED and EGRESSED are still
+cleared only by a core reset. *RXB fabric interface*, section Registers, gives
+the outcome at the ports.
+
+The change is made in metal on the base layers of release 1.2 with its spare
+cells, and that fixes the rule for the clear's own cycle. The routed netlist
+of either grade has no net that carries a cycle's increment, because each
+error counter's adder is a tree of full adders that adds the registered error
+bits and the counter bits together. Rebuilding an increment of up to 18 for
+PROTOCOL_ERRORS would need far more XOR gates than the clusters near the
+counters hold (one XOR2 each). The sticky bit's next state is at hand, and in
+the clear's cycle it is 1 exactly when an error of its kind is registered.
+Bit 0 of each counter therefore takes a spare AO22, used as a 2:1
+multiplexer, that selects the sticky bit's next state while ``error_clear``
+is 1. The 31 upper bits of each counter take the core reset or
+``error_clear`` as their reset term, on two new nets built from a spare NAND2
+and spare inverters.
 
 Recirculation pipeline
 ----------------------
