@@ -419,3 +419,106 @@ now in *RXB fabric interface* as the RTL gives them.
        transfer, whose far ends are reset with the core.
      - ``+test=apb_reset`` (counter read across an APB reset),
        ``+test=core_reset``, ``+test=registers``
+
+Release 1.3: ERROR_CLEAR and the error counters
+-----------------------------------------------
+
+The change of release 1.3, in which ERROR_CLEAR also restarts PROTOCOL_ERRORS
+and ORDER_ERRORS, was read twice more by readers who had the rule, the
+patched ``rxb_counters``, ``rxb_regs`` and the documents of release 1.2. Each
+worked the cases by hand, cycle by cycle, without simulation. W is the last
+rising edge of ``core_clk`` at or before the ``pclk`` edge that completes the
+ERROR_CLEAR write. ``error_clear`` is 1 in core cycle W + 4, and every bound
+below moves by one cycle when the crossing takes its extra cycle. The first
+reading looked mainly at the counters and at what the testbench can see, the
+second at the crossings, the resets and the snapshot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 34 20
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - The testbench of release 1.2 restarts its error counts only at a core
+       reset, so every counter check of the errors run after the first
+       accepted ERROR_CLEAR fails on the 1.3 RTL (both readings).
+     - high
+     - The testbench patch of release 1.3 restarts both counts at each
+       accepted ERROR_CLEAR, at the edge that completes the write.
+     - ``+test=errors``, every counter check after a clear
+   * - The rule names the clear's own core cycle, but no document said which
+       port cycle falls in it, so no test could place two errors that must
+       count as one. For credit errors it is W + 1: two processors in W give
+       PROTOCOL_ERRORS = 0, in W + 1 give 1 and in W + 2 give 2 (both
+       readings).
+     - medium
+     - *RXB fabric interface* gives the cut in the row on ERROR_CLEAR and an
+       error, per kind of error, one core cycle either way.
+     - ``+test=errors``, two credit errors in each of eight cycles around a
+       clear must give an odd count (an exact count gives an even one), with
+       PROTOCOL_ERROR set
+   * - Ordering errors reach the counters three cycles later than protocol
+       errors (a snapshot counts them by S - 4, not S - 1). A failed
+       decrement whose last beat is accepted in W - 2 to W keeps ORDER_ERROR
+       and counts after the clear. The row of release 1.2 on ERROR_CLEAR and
+       an error said such errors were cleared, which held for protocol
+       errors only (both readings).
+     - medium
+     - The interface row gives last beat W - 3 or earlier as cleared and
+       W - 2 as the clear's own cycle. A busy table bank moves both later.
+     - ``+test=errors``, two ordering errors in one cycle released one cycle
+       later at each of seven clears read 0, then 1, then 2
+   * - STATUS in the accesses right after the write still shows the old
+       error bits (with CMD_BUSY = 1), while a counter read there takes its
+       snapshot at W + 11 or later and reads the cleared count, so software
+       can read PROTOCOL_ERROR = 1 beside PROTOCOL_ERRORS = 0. No APB
+       sequence puts a snapshot in the clear's own cycle or next to it (both
+       readings).
+     - medium
+     - The interface says that STATUS shows the clear once CMD_BUSY reads 0.
+       The row on a counter read and ERROR_CLEAR keeps the snapshot in the
+       clear's own cycle for completeness.
+     - open for the access right after the write; ``+test=errors`` reads
+       both counters at 0 and both bits cleared 60 core cycles after the
+       write; the snapshot in the clear's cycle by reasoning
+   * - A driver that reads the counts and then clears them loses the errors
+       between the snapshot and W, at least four APB cycles. A recovery that
+       writes 0x3 erases the ORDER_ERRORS that explain it, and a difference
+       of counts modulo 2^32 taken across a clear jumps (5, then 2, gives
+       0xFFFFFFFD) (both readings).
+     - medium
+     - The interface says that both error counters count since the last core
+       reset or ERROR_CLEAR and must be read before a clear, and the
+       integration notes repeat it.
+     - reasoning
+   * - After a wrap a sticky bit at 1 can come with a count of 0 (0xFFFFFFFE
+       and two errors in one cycle, or eight processors sending credits with
+       nothing outstanding for 2^29 cycles) (both readings).
+     - low
+     - The interface states the rule modulo 2^32. A clear at 0xFFFFFFFF gives
+       0, or 1 with an error in its own cycle.
+     - reasoning; no run reaches a wrap
+   * - CMD 0x3 accepted on a draining core clears the errors at once while
+       TABLE_CLEAR still waits for the contexts in flight, whose errors count
+       after it (second reading).
+     - low
+     - The interface's recovery ends with ERROR_CLEAR once CMD_BUSY is 0 and
+       DRAINED is 1. A refused 0x3 leaves both counters as they are.
+     - ``+test=errors`` (its recovery ends with ERROR_CLEAR); the refused
+       0x3 by reasoning
+   * - A core reset in the clear's own cycle or before it, ERROR_CLEAR during
+       a core reset or before CORE_READY, two clears back to back, a clear
+       while stopped or draining, an APB reset right after the write, and the
+       other four counters in the clear's cycle (both readings).
+     - low
+     - None needed. The reset wins and both counts and bits read 0, as in the
+       layout, where the sticky bit's next state is 0 in reset. A clear is
+       not accepted before CORE_READY, and a second one is refused while
+       CMD_BUSY is 1. An APB reset leaves the request up for at least eight
+       core edges, so the clear runs in full. The other four counters do not
+       see the clear.
+     - routed equivalence of both layouts with the 1.3 RTL (resets);
+       ``+test=errors`` (the other four counters after the clear);
+       ``+test=registers``; the rest by reasoning

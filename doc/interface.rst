@@ -538,7 +538,13 @@ seed under which it arrived.
 
 ERROR_CLEAR clears PROTOCOL_ERROR and ORDER_ERROR together with
 PROTOCOL_ERRORS and ORDER_ERRORS, as section Registers gives. The other four
-counters are not cleared.
+counters are not cleared. A counter read that follows the write shows the
+cleared counts at once, but STATUS can still show the old error bits until
+CMD_BUSY reads 0, because the acknowledge and the bits cross into the APB
+domain together. Software that keeps error totals must read both counters
+before the clear, and the errors between that read and the clear are lost. A
+recovery with TABLE_CLEAR should end with ERROR_CLEAR once CMD_BUSY is 0 and
+DRAINED is 1, since contexts in flight during the drain can still add errors.
 
 Resets
 ------
