@@ -250,8 +250,10 @@ contexts come from the run's files.
        the TABLE_CLEAR at once, CMD_BUSY must still read 1 after it, and the
        clear must end, after which the context leaves, DRAINED rises and
        traffic is restored under the configuration written again.
-       ERROR_CLEAR clears both error bits and leaves the counters. The run
-       ends with ordering errors of two table banks in one cycle, twice, and
+       ERROR_CLEAR clears both error bits, and from release 1.3 both error
+       counters, which the testbench restarts at the edge that completes
+       each accepted ERROR_CLEAR. The run goes on with ordering errors of
+       two table banks in one cycle, twice, and
        with credit errors of two processors in one cycle. For each pair of
        ordering errors one context from each arrival port is changed by its
        processor to a flow hash whose bucket has a count of 0 in another
@@ -259,10 +261,20 @@ contexts come from the run's files.
        their last egress beats are held until one waits on each port and
        then accepted in one cycle, first for banks 0 and 1 and then for
        banks 2 and 3. ORDER_ERRORS must rise by exactly 2 each time, and the
-       credit errors must count two.
+       credit errors must count two. Release 1.3 adds the clear's own case:
+       with both counters above 0 and both bits set, an ERROR_CLEAR must
+       leave both counters at 0 and both bits cleared and the other four
+       counters as they were, and new errors (three credit errors and two
+       ordering errors in one cycle) count from 0. Two credit errors in each
+       of eight cycles around a clear must then give an odd count (7, or 5
+       or 9 with the crossing one cycle either way), where an exact count
+       would be even, with PROTOCOL_ERROR set. Two ordering errors in one
+       cycle, released one cycle later at each of seven clears, must read 0,
+       then 1 with ORDER_ERROR set, then 2.
      - Arrival ports, Return links, Flow order, Registers; review rows on a
-       changed flow hash, on the recovery with contexts buffered and on a
-       return gap followed by back-to-back returns
+       changed flow hash, on the recovery with contexts buffered, on a
+       return gap followed by back-to-back returns and on the clear of the
+       error counters
    * - deadlock
      - Processors with latencies of 40 to 230 cycles, credit limits of 2 to
        4 and contexts of 5 to 13 visits, in rounds of three phases: returns
