@@ -608,7 +608,20 @@ def clock_nets(design, lefs):
     return found
 
 
-def check_spares(design, lefs, config, failures):
+def read_spares_used(path):
+    used = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split(None, 2)
+            if len(fields) < 3 or not fields[0].startswith("spare_"):
+                raise ValueError(f"{path}:{number}: not a spare, its cell and what it does: {line.strip()!r}")
+            used[fields[0]] = (fields[1], fields[2].strip())
+    return used
+
+
+def check_spares(design, lefs, config, failures, used=None):
     tie = config.get("SPARE_TIE", "")
     content = config.get("SPARE_CLUSTER", "").replace("\\", " ").split()
     low = int(config.get("SPARE_CLUSTERS_MIN", 0))
@@ -646,6 +659,18 @@ def check_spares(design, lefs, config, failures):
         for comp, pin in connections:
             pin_net[(comp, pin)] = net
     clocks = clock_nets(design, lefs)
+
+    # spares that the ECO connected
+    spare_names = {name for cells in clusters.values() for name in cells.values()}
+    for name, (cell, _) in sorted((used or {}).items()):
+        if not failures.check(name in spare_names, f"used spare {name} is not a spare cell of the design"):
+            continue
+        master = design["components"][name][0]
+        failures.check(master == cell, f"used spare {name} is listed as {cell} but is {master}")
+        outputs = [pin for pin, info in lefs.get(master, {"pins": {}})["pins"].items() if info["direction"] == "OUTPUT"]
+        driven = [pin for pin in outputs
+                  if [item for item in design["nets"].get(pin_net.get((name, pin)), []) if item != (name, pin)]]
+        failures.check(driven, f"used spare {name} drives nothing from {outputs}")
     for cluster, cells in sorted(clusters.items()):
         if -1 not in cells:
             continue
@@ -655,6 +680,7 @@ def check_spares(design, lefs, config, failures):
             strangers = [comp for comp, _ in design["nets"][tie_net] if comp not in members]
             failures.check(not strangers, f"tie net {tie_net} also reaches {strangers[:3]}")
             failures.check(tie_net not in clocks, f"tie net {tie_net} is a clock net")
+        unlisted = "" if used is None else ", and the ECO does not list it as used"
         for index, name in cells.items():
             if index < 0:
                 continue
@@ -663,13 +689,15 @@ def check_spares(design, lefs, config, failures):
                 if info.get("use") in ("POWER", "GROUND"):
                     continue
                 net = pin_net.get((name, pin))
+                failures.check(net is None or net not in clocks, f"spare {name} pin {pin} is on clock net {net}")
+                if used and name in used:
+                    continue
                 if info["direction"] == "INPUT":
                     failures.check(net is not None and net == tie_net,
-                                   f"spare {name} pin {pin} is on {net}, not tied by its cluster's tie cell")
+                                   f"spare {name} pin {pin} is on {net}, not tied by its cluster's tie cell{unlisted}")
                 else:
                     loads = [item for item in design["nets"].get(net, []) if item != (name, pin)]
-                    failures.check(not loads, f"spare {name} output {pin} drives {loads[:3]}")
-                failures.check(net is None or net not in clocks, f"spare {name} pin {pin} is on clock net {net}")
+                    failures.check(not loads, f"spare {name} output {pin} drives {loads[:3]}{unlisted}")
 
     # distance from every standard cell to its nearest cluster
     centres = []
@@ -721,10 +749,18 @@ def main():
     parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
     parser.add_argument("--config", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--spares-used", help="list of the spares that an ECO connected: name, cell, what it does")
     args = parser.parse_args()
 
     failures = Failures()
     config = read_config(args.config)
+    used = None
+    if args.spares_used:
+        try:
+            used = read_spares_used(args.spares_used)
+        except (OSError, ValueError) as error:
+            print(f"floorplan check: FAIL, {error}")
+            return 1
     lefs, _ = read_lefs(args.lef)
     design = read_def(args.def_file)
 
@@ -742,7 +778,7 @@ def main():
     check_dispatch(design, found["return"], failures)
     lengths = check_chains(design, lefs, config, failures)
     channels = channel_density(design, lefs, found["return"])
-    spares = check_spares(design, lefs, config, failures)
+    spares = check_spares(design, lefs, config, failures, used)
 
     print(f"die {design['die'][2]:.2f} x {design['die'][3]:.2f} um, notch from ({notch[0]:.2f}, {notch[1]:.2f})")
     print(f"utilisation over the L of {l_area:.0f} um2: {share:.1%} {args.stage}")
@@ -751,6 +787,8 @@ def main():
         count, cells, area, farthest, kinds = spares
         print(f"spares: {count} clusters, {cells} cells, {area:.1f} um2, every cell within {farthest:.1f} um of a cluster")
         print("spare cells by kind: " + ", ".join(f"{kind} {number}" for kind, number in sorted(kinds.items())))
+    if used is not None:
+        print(f"spares used by the ECO: {len(used)}" + "".join(f"\n  {name} {cell} {what}" for name, (cell, what) in sorted(used.items())))
     for pair, share in enumerate(channels):
         print(f"return channel {pair}: cells fill {share:.0%} of it")
     for item in failures.items:

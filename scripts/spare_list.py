@@ -10,6 +10,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", help="spares that an ECO connected: name, cell, what it does, a line each")
     args = parser.parse_args()
 
     with open(args.def_file) as handle:
@@ -50,12 +51,29 @@ def main():
         print(f"spare list: {len(spares)} placed spare cells, unplaced or misnamed {unplaced[:3]}", file=sys.stderr)
         return 1
 
+    used = {}
+    if args.used:
+        with open(args.used) as handle:
+            for number, line in enumerate(handle, 1):
+                if not line.strip() or line.startswith("#"):
+                    continue
+                fields = line.split(None, 2)
+                if len(fields) < 3 or fields[0] not in spares or spares[fields[0]][0] != fields[1]:
+                    print(f"spare list: {args.used}:{number} is not a spare of the design with its cell and use: "
+                          f"{line.strip()!r}", file=sys.stderr)
+                    return 1
+                used[fields[0]] = " ".join(fields[2].split())
+
     with open(args.out, "w") as out:
         out.write("# spare cells: name, cell, lower left corner (um), orientation, pins and their nets\n")
+        if args.used:
+            out.write("# a spare that the ECO connected ends with 'used:' and what it does\n")
         for name in sorted(spares, key=order):
             master, x, y, orient, pins = spares[name]
-            out.write(f"{name} {master} {x:.3f} {y:.3f} {orient} {' '.join(sorted(pins))}\n")
-    print(f"spare list: {len(spares)} cells in {len(clusters)} clusters, {args.out}")
+            mark = f" used: {used[name]}" if name in used else ""
+            out.write(f"{name} {master} {x:.3f} {y:.3f} {orient} {' '.join(sorted(pins))}{mark}\n")
+    counted = f", {len(used)} used by the ECO" if args.used else ""
+    print(f"spare list: {len(spares)} cells in {len(clusters)} clusters{counted}, {args.out}")
     return 0
 
 
