@@ -9,7 +9,9 @@ FINAL_NETLIST = $(FLOW)/11_final.v
 
 include checks.mk
 
-.PHONY: model synth floorplan place cts route final gds views views-bad signoff signoff-run vt-final check-final check-floorplan check-floorplan-bad early test test-rtl picture clean FORCE
+.PHONY: model synth floorplan place cts route final gds eco-src eco-synth eco views views-base views-layout views-bad signoff \
+  signoff-base signoff-run vt-final check-final check-final-bad check-floorplan check-floorplan-bad early test test-rtl test-eco \
+  picture clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
 
@@ -96,14 +98,93 @@ final: $(FLOW)/11_final.odb
 # layout stream
 # the macros are abstracts with no layout of their own
 GDS = $(FLOW)/rxb.gds
-$(GDS): $(FLOW)/11_final.odb scripts/stream_gds.py
-	python3 scripts/stream_gds.py --def $(FLOW)/11_final.def --top $(DESIGN_NAME) \
+define stream_gds
+	python3 scripts/stream_gds.py --def $(1) --top $(DESIGN_NAME) \
 	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	  --gds $(foreach flavour,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) \
 	  --allow-empty 'fake(ram|regfile).*' --out $@.tmp
 	mv $@.tmp $@
+endef
+
+$(GDS): $(FLOW)/11_final.odb scripts/stream_gds.py
+	$(call stream_gds,$(FLOW)/11_final.def)
 
 gds: $(GDS)
+
+# metal-only ECO of release 1.3
+# the sources of 1.2 stay as they are. a copy of the folders that the design
+# description names gets the patches of eco/, in name order, and the ECO
+# script changes the routed base of the grade in metal alone
+ECO = eco1
+ECO_SRC = build/$(ECO)/src
+ECO_FOLDERS = rtl tb tests model
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_DESIGN = $(ECO_SRC)/design.json
+ECO_DIR = build/$(ECO)$(GRADE_SUFFIX)
+ECO_FLOW = $(ECO_DIR)/flow
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_SCRIPT = eco/$(ECO).tcl
+ECO_SPARES = $(ECO_FLOW)/$(ECO)_spares.txt
+ECO_GDS = $(ECO_FLOW)/rxb.gds
+ECO_CONFIG = signoff/rxb$(GRADE_SUFFIX)_$(ECO).toml
+
+# the copy does not depend on the grade, so its stamp leaves the grade out
+ECO_SRC_INPUTS = design.json design_1ghz.json scripts/eco_design.py $(ECO_PATCHES) \
+  $(shell find $(ECO_FOLDERS) -type f ! -name '*.pyc' | sort)
+
+$(ECO_SRC).hash: SETTINGS = $(ECO_FOLDERS)
+$(ECO_SRC).hash: FORCE
+	$(call content_stamp,$(ECO_SRC_INPUTS))
+
+$(ECO_DESIGN): $(ECO_SRC).hash
+	rm -rf $(ECO_SRC) $(ECO_SRC).tmp
+	mkdir -p $(ECO_SRC).tmp
+	cp -r $(ECO_FOLDERS) $(ECO_SRC).tmp/
+	$(foreach patch,$(ECO_PATCHES),patch -d $(ECO_SRC).tmp -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(patch) &&) true
+	mv $(ECO_SRC).tmp $(ECO_SRC)
+	python3 tests/grade_design.py --check
+	python3 scripts/eco_design.py --design design_1ghz.json --copy $(ECO_SRC) --folders $(ECO_FOLDERS) --out $(ECO_SRC)/design_1ghz.json
+	python3 scripts/eco_design.py --design design.json --copy $(ECO_SRC) --folders $(ECO_FOLDERS) --out $@.tmp
+	mv $@.tmp $@
+
+eco-src: $(ECO_DESIGN)
+
+# the patched RTL is synthesized as the base is
+eco-synth: $(ECO_DESIGN)
+	$(MAKE) synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR)
+
+# the ECO's checks and views run in a make whose flow folder is the ECO's,
+# where the rules below would stand over the base's rules for the same files
+ifneq ($(FLOW),$(ECO_FLOW))
+
+# the ECO script runs in the router with the flow's settings, reads the
+# grade's final database and writes eco1.odb, .def, .v, .spef and the list of
+# the spares it used. RESULTS_DIR is the ECO's folder, so nothing saved by
+# stage name lands in the base. the view and check scripts read the final
+# stage by its name, so the ECO's folder links 11_final to the ECO's outputs
+$(ECO_FLOW)/$(ECO).hash: $(FLOW)/11_final.hash FORCE
+	$(call content_stamp,$(COMMON_INPUTS) $< $(ECO_SCRIPT) flow/supply.tcl $(SDC_FILE))
+
+$(ECO_FLOW)/$(ECO).odb: $(ECO_FLOW)/$(ECO).hash $(FLOW)/11_final.odb
+	@echo "stage $(ECO)"
+	rm -f $(ECO_FLOW)/$(ECO).def $(ECO_FLOW)/$(ECO).v $(ECO_FLOW)/$(ECO).spef $(ECO_SPARES)
+	@start=$$(date +%s); \
+	env RESULTS_DIR=$(ECO_FLOW) ECO_BASE=$(FLOW)/11_final.odb ECO_OUT=$(ECO_FLOW) $(PNR) $(ECO_SCRIPT) \
+	  > $(ECO_FLOW)/$(ECO).log 2>&1 || { tail -40 $(ECO_FLOW)/$(ECO).log; exit 1; }; \
+	echo "stage $(ECO): $$(( $$(date +%s) - start )) s" | tee -a $(ECO_FLOW)/times.txt
+	$(foreach kind,odb def v spef,test -s $(ECO_FLOW)/$(ECO).$(kind) || { echo "$(ECO): no $(ECO).$(kind)"; exit 1; };)
+	test -f $(ECO_SPARES) || { echo "$(ECO): no spare list"; exit 1; }
+	cp $(FLOW)/scan_chains.txt $(ECO_FLOW)/scan_chains.txt
+	$(foreach kind,odb def v spef,ln -sf $(ECO).$(kind) $(ECO_FLOW)/11_final.$(kind);)
+
+$(ECO_FLOW)/$(ECO).def $(ECO_FLOW)/$(ECO).v $(ECO_FLOW)/$(ECO).spef $(ECO_SPARES): $(ECO_FLOW)/$(ECO).odb ;
+
+$(ECO_GDS): $(ECO_FLOW)/$(ECO).odb scripts/stream_gds.py
+	$(call stream_gds,$(ECO_FLOW)/$(ECO).def)
+
+endif
+
+eco: $(ECO_GDS)
 
 # hand-off views
 # one session a mode and corner for the timing models and for the timing
@@ -164,7 +245,22 @@ view_read_routed = "$(1)=env VIEW_READ=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VI
   VIEW_LIBS='$(wildcard $(VIEW_LIBS_TT)) $(MACRO_VIEWS)' $(VIEW_STA) scripts/view_read.tcl"
 view_read_reports = "reports=env VIEW_READ=report VIEW_REPORTS='$(1)' $(VIEW_STA) scripts/view_read.tcl"
 
-views: $(FLOW)/11_final.odb $(GDS)
+# one recipe for the views of either layout. views-base gives those of the
+# release 1.2 layout, views those of the ECO from the links in its folder
+VIEW_STAMP = $(FLOW)/11_final.hash
+VIEW_SPARES_USED =
+VIEW_EXCERPTS = $(GRADE_SUFFIX)
+VIEW_COMMAND = make views-base$(if $(GRADE_SUFFIX), GRADE=$(GRADE))
+
+views-base: $(FLOW)/11_final.odb $(GDS)
+	$(MAKE) views-layout
+
+views: $(ECO_GDS)
+	$(MAKE) views-layout RESULTS_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_DIR)/views VIEW_WORK=$(ECO_DIR)/views_work \
+	  VIEW_STAMP=$(ECO_FLOW)/$(ECO).hash VIEW_SPARES_USED=$(ECO_SPARES) VIEW_EXCERPTS=_$(ECO)$(GRADE_SUFFIX) \
+	  VIEW_COMMAND='make views$(if $(GRADE_SUFFIX), GRADE=$(GRADE))'
+
+views-layout:
 	$(if $(findstring -threads $(VIEW_THREADS),$(VIEW_PNR)),,$(error views: no thread count to set in '$(PNR)'))
 	rm -rf $(VIEWS_DIR) $(VIEW_WORK)
 	mkdir -p $(VIEWS_DIR) $(VIEW_WORK)/reference
@@ -184,7 +280,8 @@ views: $(FLOW)/11_final.odb $(GDS)
 	cp $(GDS) $(VIEWS_DIR)/rxb.gds
 	cp $(FINAL_NETLIST) $(VIEWS_DIR)/rxb.v
 	cp $(FLOW)/scan_chains.txt $(VIEWS_DIR)/rxb_scan_chains.txt
-	python3 scripts/spare_list.py --def $(FINAL_DEF) --out $(VIEWS_DIR)/rxb_spares.txt
+	python3 scripts/spare_list.py --def $(FINAL_DEF) $(if $(VIEW_SPARES_USED),--used $(VIEW_SPARES_USED)) \
+	  --out $(VIEWS_DIR)/rxb_spares.txt
 	cp $(FLOW)/11_final.spef $(VIEWS_DIR)/rxb.spef
 	python3 scripts/clock_layers.py --def $(FINAL_DEF) $(CLOCK_LAYERS_ARGS) --out $(VIEWS_DIR)/clock_layers.txt
 	$(foreach mode,$(VIEW_MODES),python3 scripts/view_wrapper.py --netlist $(VIEWS_DIR)/rxb.v --sdc $(VIEWS_DIR)/rxb_$(mode).sdc \
@@ -198,9 +295,9 @@ views: $(FLOW)/11_final.odb $(GDS)
 	  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_read_model,$(VIEWS_DIR),$(mode),$(corner),$(VIEW_WORK))))
 	python3 scripts/view_compare.py --routed $(VIEW_WORK) --models $(VIEW_WORK) --modes $(VIEW_MODES) --label 'rxb $(GRADE)' \
 	  --out $(VIEWS_DIR)/model_check.txt
-	python3 scripts/view_files.py --views $(VIEWS_DIR) --stamp $(FLOW)/11_final.hash --out $(VIEWS_DIR)/files.txt
-	python3 scripts/view_excerpts.py --views $(VIEWS_DIR) --out-dir runs/excerpts --suffix '$(GRADE_SUFFIX)' \
-	  --command "make views$(if $(GRADE_SUFFIX), GRADE=$(GRADE))"
+	python3 scripts/view_files.py --views $(VIEWS_DIR) --stamp $(VIEW_STAMP) --out $(VIEWS_DIR)/files.txt
+	python3 scripts/view_excerpts.py --views $(VIEWS_DIR) --out-dir runs/excerpts --suffix '$(VIEW_EXCERPTS)' \
+	  --command "$(VIEW_COMMAND)"
 
 # bad inputs, each of which must fail: the model read-back on a copy of the
 # SS_EOL late model cut short, the comparison on the SS_EOL model of each
@@ -275,12 +372,13 @@ early: $(FLOW)/6_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early$(GRADE_SUFFIX)
 
 # CI: the lock and the RTL's checks once, the lock and design of the 1 GHz
-# configuration, and each grade's flow through placement with the placed
-# netlist's equivalence, the early sign-off and the floorplan check. the
-# three parts run side by side, each into its own log, printed in turn; any
-# part that fails fails the target. the end-of-life views, which both grades
-# read, are derived first
-TEST_PARTS = rtl grade-900mhz grade-1ghz
+# configuration, each grade's flow through placement with the placed
+# netlist's equivalence, the early sign-off and the floorplan check, and the
+# lock, design and bench of each grade's ECO configuration on the patched
+# sources. the parts run side by side, each into its own log, printed in
+# turn; any part that fails fails the target. the end-of-life views, which
+# both grades read, are derived first
+TEST_PARTS = rtl grade-900mhz grade-1ghz eco
 TEST_DIR = build/test
 
 test:
@@ -307,6 +405,10 @@ test-rtl:
 	signoff run signoff/rxb.toml -j 7 --only lock,design,bench,coverage,mutants --out build/signoff/test_rtl
 	python3 tests/grade_design.py --check && signoff run signoff/rxb_1ghz.toml --only lock,design --out build/signoff/test_lock_1ghz
 
+test-eco: $(ECO_DESIGN)
+	signoff run signoff/rxb_$(ECO).toml -j 4 --only lock,design,bench --out build/signoff/test_$(ECO)
+	signoff run signoff/rxb_1ghz_$(ECO).toml -j 4 --only lock,design,bench --out build/signoff/test_$(ECO)_1ghz
+
 test-grade-%:
 	$(MAKE) GRADE=$* place
 	$(MAKE) GRADE=$* equiv-place
@@ -319,18 +421,35 @@ test-grade-%:
 SIGNOFF_PARTS = signoff-run fourstate scan-shift clock-layers clock-tree vt-final check-final equiv-final
 SIGNOFF_TIMES = $(REPORTS_DIR)/signoff_times.txt
 
-signoff: $(GDS)
-	@mkdir -p $(dir $(SIGNOFF_TIMES))
-	@echo "layout to GDS done $$(date -u +%FT%TZ)" > $(SIGNOFF_TIMES)
+# $(call signoff_parts,SETTINGS,TIMES): every part with the given settings
+define signoff_parts
+	@mkdir -p $(dir $(2))
+	@echo "layout to GDS done $$(date -u +%FT%TZ)" > $(2)
 	@status=0; \
 	for part in $(SIGNOFF_PARTS); do \
 	  start=$$(date +%s); \
-	  $(MAKE) $$part NETLIST=$(FINAL_NETLIST) DEF=$(FINAL_DEF) CLOCK_TREE_DESIGN=$(FINAL_DEF) SPEF=$(FLOW)/11_final.spef \
+	  $(MAKE) $$part $(1) \
 	    && result=pass || { result=FAIL; status=1; }; \
-	  echo "$$part $$result $$(( $$(date +%s) - start )) s" >> $(SIGNOFF_TIMES); \
+	  echo "$$part $$result $$(( $$(date +%s) - start )) s" >> $(2); \
 	done; \
-	cat $(SIGNOFF_TIMES); \
+	cat $(2); \
 	exit $$status
+endef
+
+signoff-base: $(GDS)
+	$(call signoff_parts,NETLIST=$(FINAL_NETLIST) DEF=$(FINAL_DEF) CLOCK_TREE_DESIGN=$(FINAL_DEF) SPEF=$(FLOW)/11_final.spef,$(SIGNOFF_TIMES))
+
+# the ECO's parts run on its own folders: the patched sources and their
+# synthesis, and the ECO's layout through the links in its flow folder
+ECO_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
+ECO_SETTINGS = SIGNOFF_CONFIG=$(ECO_CONFIG) DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR) RESULTS_DIR=$(ECO_FLOW) \
+  REPORTS_DIR=$(ECO_DIR)/reports SCAN_DIR=$(ECO_DIR)/scan FOURSTATE_DIR=$(ECO_DIR)/fourstate TB_DIR=$(ECO_SRC)/tb \
+  FOURSTATE_SOURCES='$(sort $(wildcard $(ECO_SRC)/tb/models/*.sv)) $(ECO_RTL_FILES) $(ECO_SRC)/tb/rxb_fourstate_tb.sv' \
+  NETLIST=$(ECO_FLOW)/$(ECO).v DEF=$(ECO_FLOW)/$(ECO).def CLOCK_TREE_DESIGN=$(ECO_FLOW)/$(ECO).def \
+  SPEF=$(ECO_FLOW)/$(ECO).spef SPARES_USED=$(ECO_SPARES)
+
+signoff: $(GDS) $(ECO_GDS) eco-synth
+	$(call signoff_parts,$(ECO_SETTINGS),$(ECO_DIR)/reports/signoff_times.txt)
 
 # sign-off's own cores, pinned so that runs compare
 SIGNOFF_JOBS ?= 10
@@ -342,9 +461,28 @@ signoff-run:
 vt-final:
 	python3 scripts/count_vt.py $(FINAL_NETLIST) | tee $(REPORTS_DIR)/vt_final.txt
 
+# the spares that an ECO used may be connected, given SPARES_USED
+SPARES_USED ?=
+
 check-final:
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --stage routed --config flow/config.mk \
-	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+	  $(if $(SPARES_USED),--spares-used $(SPARES_USED)) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+
+# bad input, which must fail: the ECO's DEF with the first spare NAND2 that
+# the ECO left alone moved from its tie net onto core_rst_n
+FINAL_BAD = $(ECO_DIR)/floorplan_bad
+
+check-final-bad: $(ECO_FLOW)/$(ECO).odb
+	rm -rf $(FINAL_BAD)
+	mkdir -p $(FINAL_BAD)
+	spare=$$(awk 'FILENAME == ARGV[1] { used[$$1]; next } \
+	  $$1 == "-" && $$2 ~ /^spare_[0-9]+_0_nand2$$/ && !($$2 in used) { print $$2; exit }' $(ECO_SPARES) $(ECO_FLOW)/$(ECO).def); \
+	test -n "$$spare" && echo "$$spare A moved to core_rst_n" && \
+	sed -e "s/ ( $$spare A )//" -e "s/^\( *- core_rst_n ( PIN core_rst_n )\)/\1 ( $$spare A )/" \
+	  $(ECO_FLOW)/$(ECO).def > $(FINAL_BAD)/connected.def && \
+	! python3 scripts/check_floorplan.py --def $(FINAL_BAD)/connected.def --stage routed --config flow/config.mk \
+	  --spares-used $(ECO_SPARES) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) > $(FINAL_BAD)/connected.log 2>&1 && \
+	grep -H "FAIL spare $$spare pin A is on core_rst_n, not tied" $(FINAL_BAD)/connected.log
 
 # picture for the documents
 # doc/layout.png is committed; make picture redraws it from the final DEF

@@ -3,8 +3,9 @@
 # scan shift through every chain of a netlist
 NETLIST ?= $(RESULTS_DIR)/6_place.v
 SCAN_DIR = build/scan$(GRADE_SUFFIX)
+TB_DIR = tb
 SCAN_ARGS = --netlist $(NETLIST) --kit-models $(PLATFORM_DIR)/verilog/stdcell \
-  $(addprefix --model ,$(sort $(wildcard tb/models/*.sv))) --simulator '$(SCAN_SIMULATOR)'
+  $(addprefix --model ,$(sort $(wildcard $(TB_DIR)/models/*.sv))) --simulator '$(SCAN_SIMULATOR)'
 
 scan-shift:
 	python3 scripts/scan_shift.py $(SCAN_ARGS) --out $(SCAN_DIR)
