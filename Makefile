@@ -406,8 +406,11 @@ test-rtl:
 	python3 tests/grade_design.py --check && signoff run signoff/rxb_1ghz.toml --only lock,design --out build/signoff/test_lock_1ghz
 
 test-eco: $(ECO_DESIGN)
-	signoff run signoff/rxb_$(ECO).toml -j 4 --only lock,design,bench --out build/signoff/test_$(ECO)
-	signoff run signoff/rxb_1ghz_$(ECO).toml -j 4 --only lock,design,bench --out build/signoff/test_$(ECO)_1ghz
+	status=0; \
+	for grade in "" _1ghz; do \
+	  signoff run signoff/rxb$${grade}_$(ECO).toml -j 4 --only lock,design,bench --out build/signoff/test_$(ECO)$$grade || status=1; \
+	done; \
+	exit $$status
 
 test-grade-%:
 	$(MAKE) GRADE=$* place
