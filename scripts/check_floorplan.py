@@ -617,7 +617,7 @@ def read_spares_used(path):
             fields = line.split(None, 2)
             if len(fields) < 3 or not fields[0].startswith("spare_"):
                 raise ValueError(f"{path}:{number}: not a spare, its cell and what it does: {line.strip()!r}")
-            used[fields[0]] = (fields[1], fields[2].strip())
+            used[fields[0]] = (fields[1], " ".join(fields[2].split()))
     return used
 
 
