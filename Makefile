@@ -10,7 +10,7 @@ FINAL_NETLIST = $(FLOW)/11_final.v
 include checks.mk
 
 .PHONY: model synth floorplan place cts route final gds eco-src eco-synth eco views views-base views-layout views-bad signoff \
-  signoff-base signoff-run vt-final check-final check-final-bad check-floorplan check-floorplan-bad early test test-rtl test-eco \
+  signoff-base signoff-run vt-final check-final check-final-bad eco-compare eco-compare-bad eco-case check-floorplan check-floorplan-bad early test test-rtl test-eco \
   picture clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
@@ -424,12 +424,12 @@ test-grade-%:
 SIGNOFF_PARTS = signoff-run fourstate scan-shift clock-layers clock-tree vt-final check-final equiv-final
 SIGNOFF_TIMES = $(REPORTS_DIR)/signoff_times.txt
 
-# $(call signoff_parts,SETTINGS,TIMES): every part with the given settings
+# $(call signoff_parts,SETTINGS,TIMES[,PARTS]): every part with the given settings
 define signoff_parts
 	@mkdir -p $(dir $(2))
 	@echo "layout to GDS done $$(date -u +%FT%TZ)" > $(2)
 	@status=0; \
-	for part in $(SIGNOFF_PARTS); do \
+	for part in $(or $(3),$(SIGNOFF_PARTS)); do \
 	  start=$$(date +%s); \
 	  $(MAKE) $$part $(1) \
 	    && result=pass || { result=FAIL; status=1; }; \
@@ -452,7 +452,65 @@ ECO_SETTINGS = SIGNOFF_CONFIG=$(ECO_CONFIG) DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=
   SPEF=$(ECO_FLOW)/$(ECO).spef SPARES_USED=$(ECO_SPARES)
 
 signoff: $(GDS) $(ECO_GDS) eco-synth
-	$(call signoff_parts,$(ECO_SETTINGS),$(ECO_DIR)/reports/signoff_times.txt)
+	$(call signoff_parts,$(ECO_SETTINGS),$(ECO_DIR)/reports/signoff_times.txt,$(SIGNOFF_PARTS) $(ECO_PARTS))
+
+# the ECO's own parts: the unlisted-spare bad input of the floorplan check,
+# the comparison with the base by net and by mask layer, and the case of the
+# change on the base and on the ECO
+ECO_PARTS = check-final-bad eco-compare eco-compare-bad eco-case
+ECO_START = build/flow$(GRADE_SUFFIX)
+
+eco-compare: $(ECO_GDS)
+	mkdir -p $(ECO_DIR)/reports
+	python3 scripts/def_compare.py --base $(ECO_START)/11_final.def --changed $(ECO_FLOW)/$(ECO).def \
+	  --out $(ECO_DIR)/reports/nets.txt
+	python3 scripts/gds_compare.py --base $(ECO_START)/rxb.gds --changed $(ECO_GDS) --top $(DESIGN_NAME) \
+	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(ECO_DIR)/reports/masks.txt
+
+# bad inputs of the two comparisons, each of which must fail: the ECO's DEF
+# without one of its new nets, and its GDS with one cell moved by 0.27 um
+COMPARE_BAD = $(ECO_DIR)/compare_bad
+
+eco-compare-bad: $(ECO_GDS)
+	rm -rf $(COMPARE_BAD)
+	mkdir -p $(COMPARE_BAD)
+	awk '/^ *- eco1_reset_or_clear_gate / { skip = 1 } !skip { print } skip && /;$$/ { skip = 0 }' \
+	  $(ECO_FLOW)/$(ECO).def > $(COMPARE_BAD)/dropped.def
+	! python3 scripts/def_compare.py --base $(ECO_FLOW)/$(ECO).def --changed $(COMPARE_BAD)/dropped.def \
+	  --out $(COMPARE_BAD)/dropped.txt > $(COMPARE_BAD)/dropped.log 2>&1
+	grep -H 'FAIL 1 nets removed' $(COMPARE_BAD)/dropped.log
+	$(or $(PYTHON_EXE),python3) -c "import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  top = layout.cell('$(DESIGN_NAME)'); inst = next(inst for inst in top.each_inst() \
+	  if not layout.cell(inst.cell_index).name.startswith('VIA_')); inst.transform(db.Trans(0, 270)); \
+	  layout.write(sys.argv[2])" $(ECO_GDS) $(COMPARE_BAD)/moved.gds
+	! python3 scripts/gds_compare.py --base $(ECO_GDS) --changed $(COMPARE_BAD)/moved.gds --top $(DESIGN_NAME) \
+	  --out $(COMPARE_BAD)/moved.txt > $(COMPARE_BAD)/moved.log 2>&1
+	grep -H 'FAIL placements or cells differ' $(COMPARE_BAD)/moved.log
+	grep -H '^cell placements' $(COMPARE_BAD)/moved.txt
+
+# the errors run of the patched testbench must fail on the base's RTL and
+# routed netlist with the message of the new case, and pass on the patched
+# RTL and on the ECO's netlist
+ECO_CASE_DIR = $(ECO_DIR)/case
+ECO_CASE_DESIGN = $(ECO_SRC)/design$(GRADE_SUFFIX).json
+ECO_CASE_MISS = after ERROR_CLEAR: PROTOCOL_ERRORS reads
+eco_case = python3 scripts/eco_case.py --design $(1) --run errors $(if $(2),--netlist $(2) \
+  --kit-models $(PLATFORM_DIR)/verilog/stdcell $(addprefix --model ,$(sort $(wildcard tb/models/*.sv)))) \
+  --simulator '$(ECO_CASE_SIMULATOR)' --out $(ECO_CASE_DIR)/$(3) > $(ECO_CASE_DIR)/$(3).log 2>&1
+
+eco-case: $(ECO_DESIGN) $(ECO_FLOW)/$(ECO).odb
+	rm -rf $(ECO_CASE_DIR)
+	mkdir -p $(ECO_CASE_DIR)
+	python3 -c "import json, sys; eco = json.load(open(sys.argv[1])); base = json.load(open(sys.argv[2])); \
+	  eco['files'] = base['files']; json.dump(eco, open(sys.argv[3], 'w'), indent=2)" \
+	  $(ECO_CASE_DESIGN) design$(GRADE_SUFFIX).json $(ECO_CASE_DIR)/base_rtl.json
+	! $(call eco_case,$(ECO_CASE_DIR)/base_rtl.json,,base_rtl)
+	grep -H -m 1 '$(ECO_CASE_MISS)' $(ECO_CASE_DIR)/base_rtl.log
+	! $(call eco_case,$(ECO_CASE_DESIGN),$(ECO_START)/11_final.v,base_netlist)
+	grep -H -m 1 '$(ECO_CASE_MISS)' $(ECO_CASE_DIR)/base_netlist.log
+	$(call eco_case,$(ECO_CASE_DESIGN),,eco_rtl)
+	$(call eco_case,$(ECO_CASE_DESIGN),$(ECO_FLOW)/$(ECO).v,eco_netlist)
+	grep -h '^eco_case:' $(ECO_CASE_DIR)/*.log
 
 # sign-off's own cores, pinned so that runs compare
 SIGNOFF_JOBS ?= 10
