@@ -36,6 +36,33 @@ def read_nets(path):
     return nets
 
 
+def units(path):
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", line)
+            if match:
+                return int(match.group(1))
+            if line.startswith("COMPONENTS"):
+                break
+    sys.exit(f"def_compare: no UNITS DISTANCE MICRONS in {path}")
+
+
+# routed length of a net: each path of its wiring is a layer and a list of
+# points, where * repeats the coordinate before it
+def length(text, scale):
+    total = 0
+    for path in re.split(r"\b(?:ROUTED|NEW)\b", wires(text))[1:]:
+        last = None
+        for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", path.split("RECT")[0]):
+            if last is None:
+                last = (int(x), int(y))
+                continue
+            point = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
+            total += abs(point[0] - last[0]) + abs(point[1] - last[1])
+            last = point
+    return total / scale
+
+
 def pins(text):
     head = text.split("+", 1)[0]
     return sorted(re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head))
@@ -70,6 +97,10 @@ def main():
         report.write(f"nets whose pins changed ({len(connected)}): {' '.join(connected)}\n")
         report.write(f"nets routed again with the same pins ({len(rerouted)}): {' '.join(rerouted)}\n")
         report.write(f"nets routed again in all: {len(added) + len(connected) + len(rerouted)}\n")
+        scale = units(args.changed)
+        report.write("routed length of each new net (um):\n")
+        for name in sorted(added, key=lambda name: -length(changed[name], scale)):
+            report.write(f"  {name} {length(changed[name], scale):.1f}\n")
     print(open(args.out).read(), end="")
     if removed or unrouted:
         print(f"def_compare: FAIL {len(removed)} nets removed, {len(unrouted)} changed nets without wires",
