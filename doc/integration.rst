@@ -539,5 +539,29 @@ fall between that read and the clear are lost to the totals.
 
 The change is made in metal on the base layers of release 1.2, in both
 grades, with spare cells beside the counters (*RXB fabric specification*,
-section Registers and counters). The timing, power, clock and view figures
-in these notes are those of the release 1.2 layouts.
+section Registers and counters). No cell is added, removed, moved or
+resized, and the ports, pins, pin order, outline and clock tree are those
+of release 1.2. The new and changed wires reach from M1 (the enclosures of
+new V1 vias at the spare cells' pins) to M7, so these masks change in both
+grades:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Masks
+     - Release 1.3 against release 1.2
+   * - M1 to M7, V1 to V6
+     - changed (new and rerouted wires and vias)
+   * - V7, M8, V8, M9
+     - unchanged (supply grid only)
+   * - every base layer (wells, fins, gates, active, LIG, LISD, V0, implants
+       and threshold layers)
+     - unchanged, the same cells in the same places
+
+The comparison is that of ``make signoff``, layer by layer between the
+base's GDS and the ECO's (``build/eco1/reports/masks.txt``, and
+``build/eco1_1ghz`` for the 1 GHz grade). Unless a figure names release
+1.3, the timing, power, clock and view figures in these notes are those of
+the release 1.2 layouts; the section Release 1.3 figures gives those that
+the change moved.
