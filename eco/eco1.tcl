@@ -274,7 +274,7 @@ proc take_spare {pattern point role} {
   lassign $best spare reach
   lassign $spare inst master cluster place
   lappend used $inst
-  lappend ::spare_list [list [$inst getName] $master $cluster $role]
+  lappend ::spare_list [list [$inst getName] $master $role]
   return $inst
 }
 
