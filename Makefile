@@ -460,7 +460,12 @@ signoff: $(GDS) $(ECO_GDS) eco-synth
 ECO_PARTS = check-final-bad eco-compare eco-compare-bad eco-case
 ECO_START = build/flow$(GRADE_SUFFIX)
 
-eco-compare: $(ECO_GDS)
+# inside the ECO's own make $(GDS) is the ECO's stream, and naming it would
+# start the base's stage rules in the ECO's folder, whose links would then
+# take a new base layout; there the parts take their files as they are
+ECO_BUILT = $(if $(filter $(FLOW),$(ECO_FLOW)),,$(ECO_GDS))
+
+eco-compare: $(ECO_BUILT)
 	mkdir -p $(ECO_DIR)/reports
 	python3 scripts/def_compare.py --base $(ECO_START)/11_final.def --changed $(ECO_FLOW)/$(ECO).def \
 	  --out $(ECO_DIR)/reports/nets.txt
@@ -471,7 +476,7 @@ eco-compare: $(ECO_GDS)
 # without one of its new nets, and its GDS with one cell moved by 0.27 um
 COMPARE_BAD = $(ECO_DIR)/compare_bad
 
-eco-compare-bad: $(ECO_GDS)
+eco-compare-bad: $(ECO_BUILT)
 	rm -rf $(COMPARE_BAD)
 	mkdir -p $(COMPARE_BAD)
 	awk '/^ *- eco1_reset_or_clear_gate / { skip = 1 } !skip { print } skip && /;$$/ { skip = 0 }' \
@@ -498,7 +503,7 @@ eco_case = python3 scripts/eco_case.py --design $(1) --run errors $(if $(2),--ne
   --kit-models $(PLATFORM_DIR)/verilog/stdcell $(addprefix --model ,$(sort $(wildcard tb/models/*.sv)))) \
   --simulator '$(ECO_CASE_SIMULATOR)' --out $(ECO_CASE_DIR)/$(3) > $(ECO_CASE_DIR)/$(3).log 2>&1
 
-eco-case: $(ECO_DESIGN) $(ECO_FLOW)/$(ECO).odb
+eco-case: $(ECO_DESIGN) $(ECO_BUILT)
 	rm -rf $(ECO_CASE_DIR)
 	mkdir -p $(ECO_CASE_DIR)
 	python3 -c "import json, sys; eco = json.load(open(sys.argv[1])); base = json.load(open(sys.argv[2])); \
