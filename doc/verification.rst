@@ -566,6 +566,16 @@ grade and was not run with these results.
 Mutants
 -------
 
+On the RTL and testbench of release 1.3 (the patches applied), the whole
+``--record`` run of the 900 MHz ECO configuration on commit ``a5c47f8``
+caught 27 of the 30 mutants drawn over all modules, with one more proved
+equivalent, and 20 of the 20 drawn in control logic. The survivors are again
+1, 17 and 29, and the coverage is 1,145 of 1,145 lines and 375 of 375
+branches. No mutant of the draw falls in the new clear of the error
+counters. Two variants of that logic made by hand in a scratch copy, one
+that counts every error of the clear's cycle and one that loses them, each
+failed the errors run.
+
 The release runs of release 1.2 (commit ``daf59ef``, both grades) gave the
 figures below again: 27 of the 30 mutants drawn over all modules caught, one
 more proved equivalent, 20 of the 20 drawn in control logic, and survivors
