@@ -378,41 +378,34 @@ proc groups_of {terms size} {
   return $members
 }
 
+# each group of moved inputs gets a spare of the given kind, fed from the
+# reset-or-clear net, on a net of its own
+proc drive_groups {terms size pattern prefix use} {
+  global reset_or_clear drivers
+  set nets {}
+  set group_index 0
+  foreach group [groups_of $terms $size] {
+    set point [mean_point [lmap term $group {term_place $term}]]
+    set driver [take_spare $pattern $point "reset or clear, $use, group $group_index"]
+    set net [new_net ${prefix}_$group_index]
+    connect $driver A $reset_or_clear
+    connect $driver Y $net
+    foreach term $group {
+      connect [$term getInst] [[$term getMTerm] getName] $net
+    }
+    lappend drivers [centre $driver]
+    lappend nets $net
+    puts "eco1: [$driver getName] drives [llength $group] reset inputs on [$net getName]"
+    incr group_index
+  }
+  return $nets
+}
+
 global_route -start_incremental
 set reset_or_clear [new_net eco1_reset_or_clear]
 set drivers {}
-set low_nets {}
-set group_index 0
-foreach group [groups_of [dict get $moved 0] 14] {
-  set point [mean_point [lmap term $group {term_place $term}]]
-  set inverter [take_spare {^INVx2_} $point "reset or clear, low, group $group_index"]
-  set net [new_net eco1_reset_or_clear_n_$group_index]
-  connect $inverter A $reset_or_clear
-  connect $inverter Y $net
-  foreach term $group {
-    connect [$term getInst] [[$term getMTerm] getName] $net
-  }
-  lappend drivers [centre $inverter]
-  lappend low_nets $net
-  puts "eco1: [$inverter getName] drives [llength $group] reset inputs on [$net getName]"
-  incr group_index
-}
-set high_nets {}
-set group_index 0
-foreach group [groups_of [dict get $moved 1] 12] {
-  set point [mean_point [lmap term $group {term_place $term}]]
-  set buffer [take_spare {^BUFx2_} $point "reset or clear, high, group $group_index"]
-  set net [new_net eco1_reset_or_clear_buffered_$group_index]
-  connect $buffer A $reset_or_clear
-  connect $buffer Y $net
-  foreach term $group {
-    connect [$term getInst] [[$term getMTerm] getName] $net
-  }
-  lappend drivers [centre $buffer]
-  lappend high_nets $net
-  puts "eco1: [$buffer getName] drives [llength $group] reset inputs on [$net getName]"
-  incr group_index
-}
+set low_nets [drive_groups [dict get $moved 0] 14 {^INVx2_} eco1_reset_or_clear_n low]
+set high_nets [drive_groups [dict get $moved 1] 12 {^BUFx2_} eco1_reset_or_clear_buffered high]
 
 proc nearest_net {nets point} {
   set best [list [lindex $nets 0] {}]
