@@ -59,3 +59,23 @@ rxb_eco1,setup_slack_ns,0.129927
 rxb_eco1,synth_cells,65318
 rxb_eco1,timed_endpoints,90581
 rxb_eco1,wire_length_um,1.12028e+06
+rxb_1ghz_eco1,bench_dispatch_rate,0.9384
+rxb_1ghz_eco1,bench_egress0_busy,0.94
+rxb_1ghz_eco1,bench_egress1_busy,0.9408
+rxb_1ghz_eco1,bench_recirculated_share,0.5005
+rxb_1ghz_eco1,bench_uncontended_recirc_cycles,9
+rxb_1ghz_eco1,bench_window_end_ns,7282.5
+rxb_1ghz_eco1,bench_window_start_ns,2283.5
+rxb_1ghz_eco1,cell_area_um2,16855.8
+rxb_1ghz_eco1,core_area_um2,97081.8
+rxb_1ghz_eco1,die_area_um2,97081.8
+rxb_1ghz_eco1,excepted_endpoints,4930
+rxb_1ghz_eco1,exceptions,20
+rxb_1ghz_eco1,hold_slack_ns,0.002326
+rxb_1ghz_eco1,max_delays_ns,11
+rxb_1ghz_eco1,period_ns,1
+rxb_1ghz_eco1,power_mw,162.411
+rxb_1ghz_eco1,setup_slack_ns,0.022683
+rxb_1ghz_eco1,synth_cells,65118
+rxb_1ghz_eco1,timed_endpoints,90587
+rxb_1ghz_eco1,wire_length_um,1.13066e+06
