@@ -77,7 +77,8 @@ def clear_paths(path):
 
 
 def signed(value):
-    return f"{value:+.1f}"
+    # adding 0.0 turns a rounded -0.0 into 0.0
+    return f"{round(value, 1) + 0.0:+.1f}"
 
 
 def main():
