@@ -565,3 +565,64 @@ base's GDS and the ECO's (``build/eco1/reports/masks.txt``, and
 1.3, the timing, power, clock and view figures in these notes are those of
 the release 1.2 layouts; the section Release 1.3 figures gives those that
 the change moved.
+
+Release 1.3 figures
+-------------------
+
+These are the figures that the change of release 1.3 moved, from the
+release runs of 1.3 on 31fb4a9 and, for release 1.2, from sign-off's slack
+check alone on the 1.2 layout that the same checkout rebuilt byte for byte.
+WNS is the worse of the register and output checks of mode ``func``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Figure
+     - 900 MHz, 1.2
+     - 900 MHz, 1.3
+     - 1 GHz, 1.2
+     - 1 GHz, 1.3
+   * - setup WNS at ``SS_EOL``
+     - +130.8 ps
+     - +129.9 ps
+     - +22.6 ps
+     - +22.7 ps
+   * - hold WNS at ``SS_EOL``
+     - +31.3 ps
+     - +31.3 ps
+     - +23.4 ps
+     - +24.1 ps
+   * - setup WNS at ``FF``
+     - +311.5 ps
+     - +312.6 ps
+     - +249.1 ps
+     - +248.7 ps
+   * - hold WNS at ``FF``
+     - +8.2 ps
+     - +8.2 ps
+     - +2.7 ps
+     - +2.3 ps
+   * - least margin of the timing models over the routed block
+     - +0.97 ps
+     - +0.97 ps
+     - +1.26 ps
+     - +1.26 ps
+
+The worst setup path at ``SS_EOL`` runs from ``u_counters.order_err_reg``
+to a bit of ORDER_ERRORS in both grades, before and after. The new paths
+of the clear, by the ECO stage's own timer, have at least +318.7 ps of
+setup and +48.6 ps of hold at 900 MHz, and +352.0 ps and +62.6 ps at
+1 GHz. The 1 GHz grade's hold at ``FF`` lost 0.4 ps on the input path from
+``ret_valid[6]`` to a clock gate of return lane 6, which the ECO does not
+touch: the port budgets follow the earliest port register, whose clock
+moved 0.3 ps with the load that an ECO wire added beside the clock root.
+A top level that reads hold at the return ports from the 1.2 models should
+read it again from those of 1.3.
+
+Power (145.3 mW and 162.4 mW), the static drop, the clock tree's insertion
+and skew, the port registers' skew, the clock slew and the utilization are
+those of release 1.2 to the digits given in these notes. The spare list of
+each view set marks the spares that the ECO used: 9 at 900 MHz (clusters
+44, 45, 53 and 54) and 11 at 1 GHz (clusters 43, 44, 52, 53 and 120); the
+rest stay free for a later change.
