@@ -14,9 +14,10 @@ import json
 import re
 import sys
 
-MODES = ("func", "shift")
+from slack_table import MODES, slack_ps
+
 CORNERS = ("SS_EOL", "SS", "TT", "FF")
-ITEM = re.compile(r"^(-?[0-9.]+(?:e-?[0-9]+)?) ns \(at least 0\), (\S+) to (\S+)$")
+PATH = re.compile(r" ns \(at least 0\), (\S+) to (\S+)$")
 SLACK = re.compile(r"^\s+(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)$")
 
 
@@ -33,24 +34,27 @@ def slack_items(path):
     check = report.get("checks", {}).get("slack")
     if not check or not check.get("items"):
         fail(f"{path} has no slack check")
-    items = {}
-    for item in check["items"]:
-        kind = item["name"].split("/")[0]
-        if kind not in ("setup", "output_setup", "hold", "output_hold"):
-            continue
-        match = ITEM.match(item["text"])
-        if not match:
-            fail(f"{path}: unparsed item {item['name']}: {item['text']}")
-        items[item["name"]] = (float(match.group(1)) * 1000.0, match.group(2), match.group(3))
-    return items
+    return {item["name"]: item for item in check["items"]}
 
 
 def worst(items, path, side, mode, corner):
-    names = [f"{side}/{mode}/{corner}", f"output_{side}/{mode}/{corner}"]
-    found = [items[name] for name in names if name in items]
-    if len(found) != len(names):
-        fail(f"{path} lacks {' or '.join(n for n in names if n not in items)}")
-    return min(found)
+    """The worse of the register and output checks of one side, in ps."""
+    try:
+        return min(slack_ps(items, kind, mode, corner)[0] for kind in (side, f"output_{side}"))
+    except ValueError as error:
+        fail(f"{path}: {error}")
+
+
+def worst_path(items, path, mode, corner):
+    """Slack, start and end of the worst setup path, register or output."""
+    slack = worst(items, path, "setup", mode, corner)
+    for kind in ("setup", "output_setup"):
+        name = f"{kind}/{mode}/{corner}"
+        if slack_ps(items, kind, mode, corner)[0] == slack:
+            match = PATH.search(items[name]["text"])
+            if not match:
+                fail(f"{path}: item {name} names no path: {items[name]['text']}")
+            return slack, match.group(1), match.group(2)
 
 
 def clear_paths(path):
@@ -96,12 +100,12 @@ def main():
     for mode in MODES:
         for corner in CORNERS:
             for side in ("setup", "hold"):
-                before = worst(base, args.base, side, mode, corner)[0]
-                after = worst(eco, args.eco, side, mode, corner)[0]
+                before = worst(base, args.base, side, mode, corner)
+                after = worst(eco, args.eco, side, mode, corner)
                 rows.append(f"| {side} WNS, {mode}, {corner} | {signed(before)} | {signed(after)} "
                             f"| {signed(after - before)} |")
     for label, items, path in (("base", base, args.base), ("ECO", eco, args.eco)):
-        slack, start, end = worst(items, path, "setup", "func", "SS_EOL")
+        slack, start, end = worst_path(items, path, "func", "SS_EOL")
         if not start.startswith("u_counters.order_err_reg"):
             fail(f"{path}: the worst setup path at SS_EOL starts at {start}, not at u_counters.order_err_reg")
         if label == "base":
