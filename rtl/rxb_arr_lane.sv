@@ -333,12 +333,13 @@ module rxb_arr_lane
     assign macro_ce[m] = (gnt_valid & (gnt_slot[5] == m[0])) | base_ce;
 
     rxb_sram_64x256 u_buffer (
-      .clk  (clk),
-      .ce   (macro_ce[m]),
-      .we   (write),
-      .addr (macro_addr),
-      .wdata(write_data),
-      .rdata(read_data[m])
+      .clk    (clk),
+      .test_en(test_en),
+      .ce     (macro_ce[m]),
+      .we     (write),
+      .addr   (macro_addr),
+      .wdata  (write_data),
+      .rdata  (read_data[m])
     );
   end
 

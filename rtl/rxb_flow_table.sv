@@ -359,14 +359,15 @@ module rxb_flow_table
     assign wmask = sweeping ? {64{1'b1}} : (64'hF << (4 * field));
 
     rxb_rf_128x64 u_bank (
-      .clk  (clk),
-      .ren  (issue),
-      .raddr(head_index[WORD_W-1:0]),
-      .rdata(rdata),
-      .wen  (wen),
-      .waddr(waddr),
-      .wdata(wdata),
-      .wmask(wmask)
+      .clk    (clk),
+      .test_en(test_en),
+      .ren    (issue),
+      .raddr  (head_index[WORD_W-1:0]),
+      .rdata  (rdata),
+      .wen    (wen),
+      .waddr  (waddr),
+      .wdata  (wdata),
+      .wmask  (wmask)
     );
 
     always_ff @(posedge clk) begin

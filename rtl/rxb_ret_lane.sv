@@ -319,12 +319,13 @@ module rxb_ret_lane
   assign write_data = {use_hold ? hold_data : in_data, low_data};
 
   rxb_sram_64x256 u_buffer (
-    .clk  (clk),
-    .ce   (macro_ce),
-    .we   (write),
-    .addr (macro_addr),
-    .wdata(write_data),
-    .rdata(read_word)
+    .clk    (clk),
+    .test_en(test_en),
+    .ce     (macro_ce),
+    .we     (write),
+    .addr   (macro_addr),
+    .wdata  (write_data),
+    .rdata  (read_word)
   );
 
   // source register
