@@ -9,8 +9,8 @@ FINAL_NETLIST = $(FLOW)/11_final.v
 
 include checks.mk
 
-.PHONY: model synth floorplan place cts route final gds eco-src eco-synth eco views views-base views-layout views-bad signoff \
-  signoff-base signoff-run vt-final check-final check-final-bad eco-compare eco-compare-bad eco-case check-floorplan check-floorplan-bad early test test-rtl test-eco \
+.PHONY: model synth floorplan place cts route final gds views views-layout views-bad signoff \
+  signoff-run vt-final check-final check-final-bad check-floorplan check-floorplan-bad early test test-rtl \
   picture clean FORCE
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL := place
@@ -111,81 +111,6 @@ $(GDS): $(FLOW)/11_final.odb scripts/stream_gds.py
 
 gds: $(GDS)
 
-# metal-only ECO of release 1.3
-# the sources of 1.2 stay as they are. a copy of the folders that the design
-# description names gets the patches of eco/, in name order, and the ECO
-# script changes the routed base of the grade in metal alone
-ECO = eco1
-ECO_SRC = build/$(ECO)/src
-ECO_FOLDERS = rtl tb tests model
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_DESIGN = $(ECO_SRC)/design.json
-ECO_DIR = build/$(ECO)$(GRADE_SUFFIX)
-ECO_FLOW = $(ECO_DIR)/flow
-ECO_SYNTH_DIR = $(ECO_DIR)/synth
-ECO_SCRIPT = eco/$(ECO).tcl
-ECO_SPARES = $(ECO_FLOW)/$(ECO)_spares.txt
-ECO_GDS = $(ECO_FLOW)/rxb.gds
-ECO_CONFIG = signoff/rxb$(GRADE_SUFFIX)_$(ECO).toml
-
-# the copy does not depend on the grade, so its stamp leaves the grade out
-ECO_SRC_INPUTS = design.json design_1ghz.json scripts/eco_design.py $(ECO_PATCHES) \
-  $(shell find $(ECO_FOLDERS) -type f ! -name '*.pyc' | sort)
-
-$(ECO_SRC).hash: SETTINGS = $(ECO_FOLDERS)
-$(ECO_SRC).hash: FORCE
-	$(call content_stamp,$(ECO_SRC_INPUTS))
-
-$(ECO_DESIGN): $(ECO_SRC).hash
-	rm -rf $(ECO_SRC) $(ECO_SRC).tmp
-	mkdir -p $(ECO_SRC).tmp
-	cp -r $(ECO_FOLDERS) $(ECO_SRC).tmp/
-	$(foreach patch,$(ECO_PATCHES),patch -d $(ECO_SRC).tmp -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $(patch) &&) true
-	mv $(ECO_SRC).tmp $(ECO_SRC)
-	python3 tests/grade_design.py --check
-	python3 scripts/eco_design.py --design design_1ghz.json --copy $(ECO_SRC) --folders $(ECO_FOLDERS) --out $(ECO_SRC)/design_1ghz.json
-	python3 scripts/eco_design.py --design design.json --copy $(ECO_SRC) --folders $(ECO_FOLDERS) --out $@.tmp
-	mv $@.tmp $@
-
-eco-src: $(ECO_DESIGN)
-
-# the patched RTL is synthesized as the base is
-eco-synth: $(ECO_DESIGN)
-	$(MAKE) synth DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR)
-
-# the ECO's checks and views run in a make whose flow folder is the ECO's,
-# where the rules below would stand over the base's rules for the same files
-ifneq ($(FLOW),$(ECO_FLOW))
-
-# the ECO script runs in the router with the flow's settings, reads the
-# grade's final database and writes eco1.odb, .def, .v, .spef and the list of
-# the spares it used. RESULTS_DIR is the ECO's folder, so nothing saved by
-# stage name lands in the base. the view and check scripts read the final
-# stage by its name, so the ECO's folder links 11_final to the ECO's outputs
-$(ECO_FLOW)/$(ECO).hash: $(FLOW)/11_final.hash FORCE
-	$(call content_stamp,$(COMMON_INPUTS) $< $(ECO_SCRIPT) flow/supply.tcl $(SDC_FILE))
-
-$(ECO_FLOW)/$(ECO).odb: $(ECO_FLOW)/$(ECO).hash $(FLOW)/11_final.odb
-	@echo "stage $(ECO)"
-	rm -f $(ECO_FLOW)/$(ECO).def $(ECO_FLOW)/$(ECO).v $(ECO_FLOW)/$(ECO).spef $(ECO_SPARES)
-	@start=$$(date +%s); \
-	env RESULTS_DIR=$(ECO_FLOW) ECO_BASE=$(FLOW)/11_final.odb ECO_OUT=$(ECO_FLOW) $(PNR) $(ECO_SCRIPT) \
-	  > $(ECO_FLOW)/$(ECO).log 2>&1 || { tail -40 $(ECO_FLOW)/$(ECO).log; exit 1; }; \
-	echo "stage $(ECO): $$(( $$(date +%s) - start )) s" | tee -a $(ECO_FLOW)/times.txt
-	$(foreach kind,odb def v spef,test -s $(ECO_FLOW)/$(ECO).$(kind) || { echo "$(ECO): no $(ECO).$(kind)"; exit 1; };)
-	test -f $(ECO_SPARES) || { echo "$(ECO): no spare list"; exit 1; }
-	cp $(FLOW)/scan_chains.txt $(ECO_FLOW)/scan_chains.txt
-	$(foreach kind,odb def v spef,ln -sf $(ECO).$(kind) $(ECO_FLOW)/11_final.$(kind);)
-
-$(ECO_FLOW)/$(ECO).def $(ECO_FLOW)/$(ECO).v $(ECO_FLOW)/$(ECO).spef $(ECO_SPARES): $(ECO_FLOW)/$(ECO).odb ;
-
-$(ECO_GDS): $(ECO_FLOW)/$(ECO).odb scripts/stream_gds.py
-	$(call stream_gds,$(ECO_FLOW)/$(ECO).def)
-
-endif
-
-eco: $(ECO_GDS)
-
 # hand-off views
 # one session a mode and corner for the timing models and for the timing
 # reports, two sessions at a time on two threads each
@@ -245,20 +170,12 @@ view_read_routed = "$(1)=env VIEW_READ=$(2) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(VI
   VIEW_LIBS='$(wildcard $(VIEW_LIBS_TT)) $(MACRO_VIEWS)' $(VIEW_STA) scripts/view_read.tcl"
 view_read_reports = "reports=env VIEW_READ=report VIEW_REPORTS='$(1)' $(VIEW_STA) scripts/view_read.tcl"
 
-# one recipe for the views of either layout. views-base gives those of the
-# release 1.2 layout, views those of the ECO from the links in its folder
 VIEW_STAMP = $(FLOW)/11_final.hash
-VIEW_SPARES_USED =
-VIEW_EXCERPTS = $(GRADE_SUFFIX)
-VIEW_COMMAND = make views-base$(if $(GRADE_SUFFIX), GRADE=$(GRADE))
+VIEW_EXCERPTS = _b0$(GRADE_SUFFIX)
+VIEW_COMMAND = make views$(if $(GRADE_SUFFIX), GRADE=$(GRADE))
 
-views-base: $(FLOW)/11_final.odb $(GDS)
+views: $(FLOW)/11_final.odb $(GDS)
 	$(MAKE) views-layout
-
-views: $(ECO_GDS)
-	$(MAKE) views-layout RESULTS_DIR=$(ECO_FLOW) VIEWS_DIR=$(ECO_DIR)/views VIEW_WORK=$(ECO_DIR)/views_work \
-	  VIEW_STAMP=$(ECO_FLOW)/$(ECO).hash VIEW_SPARES_USED=$(ECO_SPARES) VIEW_EXCERPTS=_$(ECO)$(GRADE_SUFFIX) \
-	  VIEW_COMMAND='make views$(if $(GRADE_SUFFIX), GRADE=$(GRADE))'
 
 views-layout:
 	$(if $(findstring -threads $(VIEW_THREADS),$(VIEW_PNR)),,$(error views: no thread count to set in '$(PNR)'))
@@ -280,8 +197,7 @@ views-layout:
 	cp $(GDS) $(VIEWS_DIR)/rxb.gds
 	cp $(FINAL_NETLIST) $(VIEWS_DIR)/rxb.v
 	cp $(FLOW)/scan_chains.txt $(VIEWS_DIR)/rxb_scan_chains.txt
-	python3 scripts/spare_list.py --def $(FINAL_DEF) $(if $(VIEW_SPARES_USED),--used $(VIEW_SPARES_USED)) \
-	  --out $(VIEWS_DIR)/rxb_spares.txt
+	python3 scripts/spare_list.py --def $(FINAL_DEF) --out $(VIEWS_DIR)/rxb_spares.txt
 	cp $(FLOW)/11_final.spef $(VIEWS_DIR)/rxb.spef
 	python3 scripts/clock_layers.py --def $(FINAL_DEF) $(CLOCK_LAYERS_ARGS) --out $(VIEWS_DIR)/clock_layers.txt
 	$(foreach mode,$(VIEW_MODES),python3 scripts/view_wrapper.py --netlist $(VIEWS_DIR)/rxb.v --sdc $(VIEWS_DIR)/rxb_$(mode).sdc \
@@ -371,14 +287,13 @@ check-floorplan-bad: $(FLOW)/6_place.odb
 early: $(FLOW)/6_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early$(GRADE_SUFFIX)
 
-# CI: the lock and the RTL's checks once, the lock and design of the 1 GHz
-# configuration, each grade's flow through placement with the placed
-# netlist's equivalence, the early sign-off and the floorplan check, and the
-# lock, design and bench of each grade's ECO configuration on the patched
-# sources. the parts run side by side, each into its own log, printed in
+# CI: the lock and the RTL's checks once, the lock, design and bench of the
+# 1 GHz configuration, and each grade's flow through placement with the
+# placed netlist's equivalence, the early sign-off and the floorplan check.
+# the parts run side by side, each into its own log, printed in
 # turn; any part that fails fails the target. the end-of-life views, which
 # both grades read, are derived first
-TEST_PARTS = rtl grade-900mhz grade-1ghz eco
+TEST_PARTS = rtl grade-900mhz grade-1ghz
 TEST_DIR = build/test
 
 test:
@@ -402,15 +317,9 @@ test:
 	exit $$status
 
 test-rtl:
-	signoff run signoff/rxb.toml -j 7 --only lock,design,bench,coverage,mutants --out build/signoff/test_rtl
-	python3 tests/grade_design.py --check && signoff run signoff/rxb_1ghz.toml --only lock,design --out build/signoff/test_lock_1ghz
-
-test-eco: $(ECO_DESIGN)
-	status=0; \
-	for grade in "" _1ghz; do \
-	  signoff run signoff/rxb$${grade}_$(ECO).toml -j 4 --only lock,design,bench --out build/signoff/test_$(ECO)$$grade || status=1; \
-	done; \
-	exit $$status
+	signoff run signoff/rxb_b0.toml -j 7 --only lock,design,bench,coverage,mutants --out build/signoff/test_rtl
+	python3 tests/grade_design.py --check && signoff run signoff/rxb_1ghz_b0.toml -j 2 --only lock,design,bench \
+	  --out build/signoff/test_rtl_1ghz
 
 test-grade-%:
 	$(MAKE) GRADE=$* place
@@ -421,7 +330,7 @@ test-grade-%:
 
 # sign-off of the routed layout, with the project's own checks beside it
 # each check runs even when another fails, and any failure fails the target
-SIGNOFF_PARTS = signoff-run fourstate scan-shift clock-layers clock-tree vt-final check-final equiv-final
+SIGNOFF_PARTS = signoff-run fourstate scan-shift clock-layers clock-tree vt-final check-final check-final-bad equiv-final
 SIGNOFF_TIMES = $(REPORTS_DIR)/signoff_times.txt
 
 # $(call signoff_parts,SETTINGS,TIMES[,PARTS]): every part with the given settings
@@ -439,83 +348,8 @@ define signoff_parts
 	exit $$status
 endef
 
-signoff-base: $(GDS)
+signoff: $(GDS)
 	$(call signoff_parts,NETLIST=$(FINAL_NETLIST) DEF=$(FINAL_DEF) CLOCK_TREE_DESIGN=$(FINAL_DEF) SPEF=$(FLOW)/11_final.spef,$(SIGNOFF_TIMES))
-
-# the ECO's parts run on its own folders: the patched sources and their
-# synthesis, and the ECO's layout through the links in its flow folder
-ECO_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['files']))")
-ECO_SETTINGS = SIGNOFF_CONFIG=$(ECO_CONFIG) DESIGN_JSON=$(ECO_DESIGN) SYNTH_DIR=$(ECO_SYNTH_DIR) RESULTS_DIR=$(ECO_FLOW) \
-  REPORTS_DIR=$(ECO_DIR)/reports SCAN_DIR=$(ECO_DIR)/scan FOURSTATE_DIR=$(ECO_DIR)/fourstate TB_DIR=$(ECO_SRC)/tb \
-  FOURSTATE_SOURCES='$(sort $(wildcard $(ECO_SRC)/tb/models/*.sv)) $(ECO_RTL_FILES) $(ECO_SRC)/tb/rxb_fourstate_tb.sv' \
-  NETLIST=$(ECO_FLOW)/$(ECO).v DEF=$(ECO_FLOW)/$(ECO).def CLOCK_TREE_DESIGN=$(ECO_FLOW)/$(ECO).def \
-  SPEF=$(ECO_FLOW)/$(ECO).spef SPARES_USED=$(ECO_SPARES)
-
-signoff: $(GDS) $(ECO_GDS) eco-synth
-	$(call signoff_parts,$(ECO_SETTINGS),$(ECO_DIR)/reports/signoff_times.txt,$(SIGNOFF_PARTS) $(ECO_PARTS))
-
-# the ECO's own parts: the unlisted-spare bad input of the floorplan check,
-# the comparison with the base by net and by mask layer, and the case of the
-# change on the base and on the ECO
-ECO_PARTS = check-final-bad eco-compare eco-compare-bad eco-case
-ECO_START = build/flow$(GRADE_SUFFIX)
-
-# inside the ECO's own make $(GDS) is the ECO's stream, and naming it would
-# start the base's stage rules in the ECO's folder, whose links would then
-# take a new base layout; there the parts take their files as they are
-ECO_BUILT = $(if $(filter $(FLOW),$(ECO_FLOW)),,$(ECO_GDS))
-
-eco-compare: $(ECO_BUILT)
-	mkdir -p $(ECO_DIR)/reports
-	python3 scripts/def_compare.py --base $(ECO_START)/11_final.def --changed $(ECO_FLOW)/$(ECO).def \
-	  --out $(ECO_DIR)/reports/nets.txt
-	python3 scripts/gds_compare.py --base $(ECO_START)/rxb.gds --changed $(ECO_GDS) --top $(DESIGN_NAME) \
-	  --lyp $(PLATFORM_DIR)/KLayout/asap7.lyp --out $(ECO_DIR)/reports/masks.txt
-
-# bad inputs of the two comparisons, each of which must fail: the ECO's DEF
-# without one of its new nets, and its GDS with one cell moved by 0.27 um
-COMPARE_BAD = $(ECO_DIR)/compare_bad
-
-eco-compare-bad: $(ECO_BUILT)
-	rm -rf $(COMPARE_BAD)
-	mkdir -p $(COMPARE_BAD)
-	awk '/^ *- eco1_reset_or_clear_gate / { skip = 1 } !skip { print } skip && /;$$/ { skip = 0 }' \
-	  $(ECO_FLOW)/$(ECO).def > $(COMPARE_BAD)/dropped.def
-	! python3 scripts/def_compare.py --base $(ECO_FLOW)/$(ECO).def --changed $(COMPARE_BAD)/dropped.def \
-	  --out $(COMPARE_BAD)/dropped.txt > $(COMPARE_BAD)/dropped.log 2>&1
-	grep -H 'FAIL 1 nets removed' $(COMPARE_BAD)/dropped.log
-	$(or $(PYTHON_EXE),python3) -c "import klayout.db as db, sys; layout = db.Layout(); layout.read(sys.argv[1]); \
-	  top = layout.cell('$(DESIGN_NAME)'); inst = next(inst for inst in top.each_inst() \
-	  if not layout.cell(inst.cell_index).name.startswith('VIA_')); inst.transform(db.Trans(0, 270)); \
-	  layout.write(sys.argv[2])" $(ECO_GDS) $(COMPARE_BAD)/moved.gds
-	! python3 scripts/gds_compare.py --base $(ECO_GDS) --changed $(COMPARE_BAD)/moved.gds --top $(DESIGN_NAME) \
-	  --out $(COMPARE_BAD)/moved.txt > $(COMPARE_BAD)/moved.log 2>&1
-	grep -H 'FAIL placements or cells differ' $(COMPARE_BAD)/moved.log
-	grep -H '^cell placements' $(COMPARE_BAD)/moved.txt
-
-# the errors run of the patched testbench must fail on the base's RTL and
-# routed netlist with the message of the new case, and pass on the patched
-# RTL and on the ECO's netlist
-ECO_CASE_DIR = $(ECO_DIR)/case
-ECO_CASE_DESIGN = $(ECO_SRC)/design$(GRADE_SUFFIX).json
-ECO_CASE_MISS = after ERROR_CLEAR: PROTOCOL_ERRORS reads
-eco_case = python3 scripts/eco_case.py --design $(1) --run errors $(if $(2),--netlist $(2) \
-  --kit-models $(PLATFORM_DIR)/verilog/stdcell $(addprefix --model ,$(sort $(wildcard tb/models/*.sv)))) \
-  --simulator '$(ECO_CASE_SIMULATOR)' --out $(ECO_CASE_DIR)/$(3) > $(ECO_CASE_DIR)/$(3).log 2>&1
-
-eco-case: $(ECO_DESIGN) $(ECO_BUILT)
-	rm -rf $(ECO_CASE_DIR)
-	mkdir -p $(ECO_CASE_DIR)
-	python3 -c "import json, sys; eco = json.load(open(sys.argv[1])); base = json.load(open(sys.argv[2])); \
-	  eco['files'] = base['files']; json.dump(eco, open(sys.argv[3], 'w'), indent=2)" \
-	  $(ECO_CASE_DESIGN) design$(GRADE_SUFFIX).json $(ECO_CASE_DIR)/base_rtl.json
-	! $(call eco_case,$(ECO_CASE_DIR)/base_rtl.json,,base_rtl)
-	grep -H -m 1 '$(ECO_CASE_MISS)' $(ECO_CASE_DIR)/base_rtl.log
-	! $(call eco_case,$(ECO_CASE_DESIGN),$(ECO_START)/11_final.v,base_netlist)
-	grep -H -m 1 '$(ECO_CASE_MISS)' $(ECO_CASE_DIR)/base_netlist.log
-	$(call eco_case,$(ECO_CASE_DESIGN),,eco_rtl)
-	$(call eco_case,$(ECO_CASE_DESIGN),$(ECO_FLOW)/$(ECO).v,eco_netlist)
-	grep -h '^eco_case:' $(ECO_CASE_DIR)/*.log
 
 # sign-off's own cores, pinned so that runs compare
 SIGNOFF_JOBS ?= 10
@@ -527,27 +361,23 @@ signoff-run:
 vt-final:
 	python3 scripts/count_vt.py $(FINAL_NETLIST) | tee $(REPORTS_DIR)/vt_final.txt
 
-# the spares that an ECO used may be connected, given SPARES_USED
-SPARES_USED ?=
-
 check-final:
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --stage routed --config flow/config.mk \
-	  $(if $(SPARES_USED),--spares-used $(SPARES_USED)) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)
 
-# bad input, which must fail: the ECO's DEF with the first spare NAND2 that
-# the ECO left alone moved from its tie net onto core_rst_n
-FINAL_BAD = $(ECO_DIR)/floorplan_bad
+# bad input, which must fail: the routed DEF with the first spare NAND2 moved
+# from its tie net onto core_rst_n
+FINAL_BAD = $(REPORTS_DIR)/floorplan_bad
 
-check-final-bad: $(ECO_FLOW)/$(ECO).odb
+check-final-bad: $(FLOW)/11_final.odb
 	rm -rf $(FINAL_BAD)
 	mkdir -p $(FINAL_BAD)
-	spare=$$(awk 'FILENAME == ARGV[1] { used[$$1]; next } \
-	  $$1 == "-" && $$2 ~ /^spare_[0-9]+_0_nand2$$/ && !($$2 in used) { print $$2; exit }' $(ECO_SPARES) $(ECO_FLOW)/$(ECO).def); \
+	spare=$$(awk '$$1 == "-" && $$2 ~ /^spare_[0-9]+_0_nand2$$/ { print $$2; exit }' $(FINAL_DEF)); \
 	test -n "$$spare" && echo "$$spare A moved to core_rst_n" && \
 	sed -e "s/ ( $$spare A )//" -e "s/^\( *- core_rst_n ( PIN core_rst_n )\)/\1 ( $$spare A )/" \
-	  $(ECO_FLOW)/$(ECO).def > $(FINAL_BAD)/connected.def && \
+	  $(FINAL_DEF) > $(FINAL_BAD)/connected.def && \
 	! python3 scripts/check_floorplan.py --def $(FINAL_BAD)/connected.def --stage routed --config flow/config.mk \
-	  --spares-used $(ECO_SPARES) --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) > $(FINAL_BAD)/connected.log 2>&1 && \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) > $(FINAL_BAD)/connected.log 2>&1 && \
 	grep -H "FAIL spare $$spare pin A is on core_rst_n, not tied" $(FINAL_BAD)/connected.log
 
 # picture for the documents

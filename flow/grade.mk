@@ -23,7 +23,7 @@ endif
 
 GRADE_SETTINGS = GRADE=$(GRADE) RXB_PERIOD_PS=$(RXB_PERIOD_PS) RXB_LINK_PS=$(RXB_LINK_PS) \
   RXB_ARRIVAL_PS=$(RXB_ARRIVAL_PS) RXB_EGRESS_PS=$(RXB_EGRESS_PS)
-SIGNOFF_CONFIG = signoff/rxb$(GRADE_SUFFIX).toml
+SIGNOFF_CONFIG = signoff/rxb$(GRADE_SUFFIX)_b0.toml
 REPORTS_DIR = build/reports$(GRADE_SUFFIX)
 
 # a stamp of the grade's settings, rewritten only when they change, for the

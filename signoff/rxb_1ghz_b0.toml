@@ -1,5 +1,5 @@
-# RXB fabric, flat level rxb, 1 GHz grade
-include = ["signoff/rxb_1ghz.limits.toml", "signoff/rxb_project.toml"]
+# RXB fabric, flat level rxb, 1 GHz grade, stepping B0 (release 2.0)
+include = ["signoff/rxb_1ghz_b0.limits.toml", "signoff/rxb_project.toml"]
 
 # design.json with core_clk at 1.0 ns, written by tests/grade_design.py, so
 # that the bench, the gate simulation and the power workload run at this
