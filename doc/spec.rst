@@ -171,17 +171,21 @@ no slot is allocated, including a context still being received. ``tready`` is
 gated with the inverted reset after its register, so it is 0 from the first
 cycle of a reset.
 
-The head queue is a head register in front of a ring of 63 entries. The
-allocator takes the head into a staged entry beside the lane's window and
-moves the staged entry into the window when the window's last entry is free.
-The window fills from its first entry, so the head is refused only while the
-staged entry and all ``LOOKAHEAD`` window entries are occupied, and only in
-such a cycle can the ring grow. These contexts, the head and every queued
-context each hold a slot of the buffer, so the ring never holds more than
-64 - ``LOOKAHEAD`` - 2 contexts, 58 at ``LOOKAHEAD`` = 4. The bound is
-reached when arrival grants stop with the buffer full. The ring is therefore
-five entries deeper than any input can fill, and a ring of 58 entries would
-behave the same.
+The head queue is a head register in front of a ring of
+64 - ``LOOKAHEAD`` - 2 entries, 58 at ``LOOKAHEAD`` = 4, and the lane takes
+``LOOKAHEAD`` from the top level. The allocator takes the head into a staged
+entry beside the lane's window and moves the staged entry into the window when
+the window's last entry is free. The window fills from its first entry, so the
+head is refused only while the staged entry and all ``LOOKAHEAD`` window
+entries are occupied, and only in such a cycle can the ring grow. These
+contexts, the head and every queued context each hold a slot of the buffer, so
+the ring never holds more than 64 - ``LOOKAHEAD`` - 2 contexts. The bound is
+reached when arrival grants stop with the buffer full, and the ring is then
+full. A push that finds the ring full without a pop in the same cycle fails an
+assertion of the RTL. The read and write pointers wrap from the last entry to
+entry 0, and the count runs from 0 to 58, so pointers and count are 6 bits
+wide. Up to release 1.3 the ring had 63 entries, five of which no input could
+fill.
 
 Return lane
 ~~~~~~~~~~~

@@ -155,7 +155,9 @@ module rxb
   assign arr1_tready = arr_tready[1];
 
   for (genvar a = 0; a < NUM_ARR; a++) begin : g_arr
-    rxb_arr_lane u_arr_lane (
+    rxb_arr_lane #(
+      .LOOKAHEAD(LOOKAHEAD)
+    ) u_arr_lane (
       .clk          (core_clk),
       .rst          (core_rst),
       .test_en      (scan_en),

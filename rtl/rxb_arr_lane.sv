@@ -1,6 +1,8 @@
 module rxb_arr_lane
   import rxb_pkg::*;
-(
+#(
+  parameter int LOOKAHEAD = 2
+) (
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  test_en,
@@ -36,7 +38,8 @@ module rxb_arr_lane
 
   localparam int GROUP = 8;
   localparam int GROUPS = ARR_SLOTS / GROUP;
-  localparam int QUEUE_DEPTH = ARR_SLOTS - 1;
+  localparam int QUEUE_DEPTH = ARR_SLOTS - LOOKAHEAD - 2;
+  localparam int QUEUE_W = $clog2(QUEUE_DEPTH + 1);
   localparam int ENTRY_W = ARR_SLOT_W + BUCKET_W + 4;
 
   // local schedule parity
@@ -393,9 +396,9 @@ module rxb_arr_lane
   logic [ENTRY_W-1:0]    head_entry;
   logic [ENTRY_W-1:0]    head_next;
   logic [ENTRY_W-1:0]    queue_entry [QUEUE_DEPTH];
-  logic [ARR_SLOT_W-1:0] queue_write;
-  logic [ARR_SLOT_W-1:0] queue_read;
-  logic [ARR_SLOT_W-1:0] queue_count;
+  logic [QUEUE_W-1:0]    queue_write;
+  logic [QUEUE_W-1:0]    queue_read;
+  logic [QUEUE_W-1:0]    queue_count;
   logic                  queue_filled;
   logic                  queue_push;
   logic                  queue_pop;
@@ -420,7 +423,7 @@ module rxb_arr_lane
 
     rxb_clock_gate u_entry_gate (
       .clk    (clk),
-      .en     (queue_push & (queue_write == ARR_SLOT_W'(e))),
+      .en     (queue_push & (queue_write == QUEUE_W'(e))),
       .test_en(test_en),
       .gclk   (entry_clk)
     );
@@ -452,16 +455,33 @@ module rxb_arr_lane
     end else begin
       head_valid <= head_load | (head_valid & !head_take);
       if (queue_push) begin
-        queue_write <= (queue_write == ARR_SLOT_W'(QUEUE_DEPTH - 1)) ? '0 : queue_write + 1'b1;
+        queue_write <= (queue_write == QUEUE_W'(QUEUE_DEPTH - 1)) ? '0 : queue_write + 1'b1;
       end
       if (queue_pop) begin
-        queue_read <= (queue_read == ARR_SLOT_W'(QUEUE_DEPTH - 1)) ? '0 : queue_read + 1'b1;
+        queue_read <= (queue_read == QUEUE_W'(QUEUE_DEPTH - 1)) ? '0 : queue_read + 1'b1;
       end
-      queue_count <= queue_count + ARR_SLOT_W'(queue_push) - ARR_SLOT_W'(queue_pop);
+      queue_count <= queue_count + QUEUE_W'(queue_push) - QUEUE_W'(queue_pop);
     end
   end
 
   assign {head_slot, head_bucket, head_phase, head_done} = head_entry;
+
+`ifndef SYNTHESIS
+  // ring bound
+  // The checks wait for a known reset, because the state behind the reset synchronizer is x until one is applied.
+  logic reset_seen = 1'b0;
+  logic checks_off;
+
+  always @(posedge clk) begin
+    if (rst === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assign checks_off = (rst !== 1'b0) | !reset_seen;
+
+  assert property (@(posedge clk) disable iff (checks_off) !(queue_push && !queue_pop && queue_count == QUEUE_W'(QUEUE_DEPTH)));
+`endif
 
   // events
   always_ff @(posedge clk) begin
