@@ -343,7 +343,11 @@ the way; the worst placed path into that register arrives at 890.8 ps.
 The dispatch port registers the beat once more and drives ``dsp_data``,
 ``dsp_valid`` and ``dsp_last``. It sends ``ret_credit`` with the first valid
 beat after a last beat or after reset. Both valid outputs are gated with the
-inverted reset after their registers.
+inverted reset after their registers. The crossbar loads zero into an idle
+destination, and the data register of the port is clocked only while a beat
+arrives, in the cycle after the last beat, during a core reset and for two
+cycles after it. It therefore holds zero between dispatches, and ``dsp_data``
+is the same in every cycle as when the register was loaded every cycle.
 
 The egress port takes beats from its destination register without flow
 control, because the allocator grants only into free room. A beat goes
@@ -578,6 +582,63 @@ Flip-flops are swapped to scan flip-flops after the floorplan and stitched by
 location after the first global placement. ``scan_en`` is the test enable of
 every clock gate, so the gated registers shift. The clock gates sit at the
 last level of the clock tree.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+The groups below were clocked in every cycle in release 1.3 and load in few
+cycles of the workload. Each is clocked through an ``rxb_clock_gate`` whose
+enable comes from registers through at most a few gates, away from the
+allocator's match and the error counters, which set the setup margin at
+1 GHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - Registers
+     - Flip-flops
+     - Enable
+     - Enabled cycles on the workload
+   * - allocator, ``request_upto``
+     - 400
+     - ``cycle[0]``, the cycle before a grant cycle
+     - half
+   * - allocator, ``gnt_slot``, ``gnt_dest``, ``op_inc_bucket``
+     - 178
+     - ``cycle[0]`` = 0, the grant cycle
+     - half
+   * - dispatch ports, ``dsp_data``
+     - 1,024
+     - the port's incoming and output valid bits, the core reset and its two
+       delayed copies
+     - about half
+   * - return lanes, free slot masks
+     - 256
+     - a slot taken (``take``), a read done (``beat_stage[1]``), a deferred
+       free, the core reset
+     - about a quarter
+   * - registers, counter snapshot
+     - 192
+     - ``capture``
+     - one per counter read
+
+The allocator's grant outputs and its increment buckets are read only with
+their valid bits, which are 0 after a cycle without grants, so they keep
+their values in the other cycles instead of loading zero. The request
+prefixes are read only together with ``accept``, which is 0 outside grant
+cycles.
+
+A flip-flop that is clocked and holds its value takes about 1.1 uW at
+900 MHz on the workload (the counter snapshot of release 1.3), so the five
+gates save about 1.3 mW of flip-flop clock power before the clock gates' own
+power. The event and error counters (192 flip-flops, about 0.15 mW to save),
+the configuration copies, the arrival lanes' free lists, the flow table's
+answer registers and ``written`` save less than 0.2 mW each and stay on the
+free-running clock. The crossbar's destination registers of the dispatch
+links would save about 0.5 mW, but their enable is the OR of the sources'
+selects across the crossbar band, which arrives with the data, so they also
+stay ungated.
 
 Floorplan
 ---------

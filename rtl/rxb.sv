@@ -221,6 +221,7 @@ module rxb
     rxb_dsp_port u_dsp_port (
       .clk          (core_clk),
       .rst          (core_rst),
+      .test_en      (scan_en),
       .in_data      (dst_data[DST_DSP0+p]),
       .in_valid     (dst_valid[DST_DSP0+p]),
       .in_last      (dst_last[DST_DSP0+p]),
@@ -370,6 +371,7 @@ module rxb
     .apb_rst          (apb_rst),
     .core_clk         (core_clk),
     .core_rst         (core_rst),
+    .test_en          (scan_en),
     .paddr            (apb_paddr),
     .psel             (apb_psel),
     .penable          (apb_penable),

@@ -600,7 +600,17 @@ module rxb_alloc
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Requests reach the match only in grant cycles, so the request prefixes load only in the cycle before one.
+  logic upto_clk;
+
+  rxb_clock_gate u_upto_gate (
+    .clk    (clk),
+    .en     (grant_next),
+    .test_en(test_en),
+    .gclk   (upto_clk)
+  );
+
+  always_ff @(posedge upto_clk) begin
     for (int s = 0; s < NUM_SRC; s++) begin
       for (int d = 0; d < NUM_DST; d++) begin
         logic seen;
@@ -844,7 +854,17 @@ module rxb_alloc
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Slots, destinations and buckets are read only with their valid bits, so they load in grant cycles alone.
+  logic grant_clk;
+
+  rxb_clock_gate u_grant_gate (
+    .clk    (clk),
+    .en     (!grant_next),
+    .test_en(test_en),
+    .gclk   (grant_clk)
+  );
+
+  always_ff @(posedge grant_clk) begin
     gnt_dest <= accept;
     for (int s = 0; s < NUM_SRC; s++) begin
       logic [ARR_SLOT_W-1:0] slot;

@@ -3,6 +3,7 @@ module rxb_dsp_port
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              test_en,
   input  logic [BEAT_W-1:0] in_data,
   input  logic              in_valid,
   input  logic              in_last,
@@ -16,8 +17,24 @@ module rxb_dsp_port
   logic credit;
   logic expect_first;
 
-  // The crossbar zeroes an idle destination, so the data register loads every cycle.
+  logic [1:0] reset_tail;
+  logic       data_clk;
+
+  // The crossbar zeroes an idle destination, so one load after the last beat leaves the register at zero, and it
+  // then holds. A short reset can cut a dispatch whose beats are still in the crossbar, so the gate also stays
+  // open for two cycles after a reset, until zeros have reached the register.
   always_ff @(posedge clk) begin
+    reset_tail <= {reset_tail[0], rst};
+  end
+
+  rxb_clock_gate u_data_gate (
+    .clk    (clk),
+    .en     (in_valid | valid | rst | (|reset_tail)),
+    .test_en(test_en),
+    .gclk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
     dsp_data <= in_data;
   end
 

@@ -5,6 +5,7 @@ module rxb_regs
   input  logic                                 apb_rst,
   input  logic                                 core_clk,
   input  logic                                 core_rst,
+  input  logic                                 test_en,
 
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0]                          paddr,
@@ -432,10 +433,17 @@ module rxb_regs
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (capture) begin
-      snapshot <= counter_value;
-    end
+  logic snapshot_clk;
+
+  rxb_clock_gate u_snapshot_gate (
+    .clk    (core_clk),
+    .en     (capture),
+    .test_en(test_en),
+    .gclk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    snapshot <= counter_value;
   end
 
   // status toward apb

@@ -273,14 +273,30 @@ module rxb_ret_lane
     end
   end
 
-  always_ff @(posedge clk) begin
+  // A deferred free opens the gate from its own flop, which keeps the write logic off the enable.
+  logic free_clk;
+
+  rxb_clock_gate u_free_gate (
+    .clk    (clk),
+    .en     (take | read_done | deferred | rst),
+    .test_en(test_en),
+    .gclk   (free_clk)
+  );
+
+  always_ff @(posedge free_clk) begin
     if (rst) begin
       free_mask <= '1;
+    end else begin
+      free_mask <= free_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
       filling <= 1'b0;
       deferred <= 1'b0;
       slot_freed <= 1'b0;
     end else begin
-      free_mask <= free_next;
       if (take) begin
         filling <= 1'b1;
       end else if (last_written) begin
