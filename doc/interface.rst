@@ -626,3 +626,12 @@ release 1.2 changes.
    * - ARRIVED, DISPATCHED, RECIRCULATED, EGRESSED
      - cleared only by a core reset
      - unchanged
+
+Stepping B0
+-----------
+
+Stepping B0 keeps every port, address, field, reset value and timing relation
+of release 1.3. Its changes are inside the block: a shorter head queue in each
+arrival lane and clock gates for the macros and for some registers. The
+outputs are the same in every cycle, including ``dsp_data``, which is 0
+between dispatches as before.

@@ -583,6 +583,52 @@ location after the first global placement. ``scan_en`` is the test enable of
 every clock gate, so the gated registers shift. The clock gates sit at the
 last level of the clock tree.
 
+Clock gates of the macros
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each clock pin of a macro is driven by its own ``rxb_clock_gate`` in the
+macro's wrapper, enabled by the access strobe of that port, so the pin is
+clocked only in cycles with a read or a write. The strobes are those that
+drive the macros' enable pins, and each comes from registers through a few
+gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 14 52
+
+   * - Macro
+     - Pin
+     - Enable
+     - Source of the strobe
+   * - arrival buffer (64x256)
+     - ``clk``
+     - ``ce_in``
+     - the grant registers (``gnt_valid``, ``gnt_slot`` bit 5) for the read
+       of word 0, and in the other cycles the lane's receive and hold
+       registers for a write or ``beat_stage`` for the read of word 1,
+       selected by the lane's parity flop
+   * - return buffer (64x256)
+     - ``clk``
+     - ``ce_in``
+     - the same registers of the return lane
+   * - table bank (128x64)
+     - ``rclk``
+     - ``ren_in``
+     - the bank's head register while no sweep runs
+   * - table bank (128x64)
+     - ``wclk``
+     - ``wen_in``
+     - the execute register of an increment or decrement, or the sweep
+
+In scan shift ``scan_en`` opens every macro gate, and the wrappers hold the
+write strobes (``we_in``, ``wen_in``) at 0 while ``scan_en`` is 1, so the
+shifting registers never write a macro. After the first edge of a core reset
+the buffers' strobes are 0 and their clocks stop. Each bank's write clock runs
+through the reset and the table sweep that follows it, and its read clock
+stops until the sweep ends. A macro loads its read data only on a clocked
+read, so the read data holds the last word read while the clock is stopped,
+as it does across a write.
+
 Register clock gates
 ~~~~~~~~~~~~~~~~~~~~
 
