@@ -23,7 +23,7 @@ model:
 # changes, so a fresh checkout with new file dates redoes nothing
 SETTINGS = $(GRADE_SETTINGS) $(foreach name,DESIGN_NAME SYNTH_NETLIST_FILES SDC_FILE DIE_WIDTH PDN_TCL SCAN_CHAINS_CORE \
   SCAN_CHAINS_APB SCAN_MAX_FLOPS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY GPL_TIMING_DRIVEN \
-  GPL_ROUTABILITY_DRIVEN SPARE_TIE SPARE_CLUSTER SPARE_COLUMNS SPARE_ROWS SPARE_REACH SPARE_CONTROL_SHARE \
+  GPL_ROUTABILITY_DRIVEN SPARES SPARE_TIE SPARE_CLUSTER SPARE_COLUMNS SPARE_ROWS SPARE_REACH SPARE_CONTROL_SHARE \
   SPARE_CLUSTERS_MIN SPARE_CLUSTERS_MAX DONT_USE_CELLS NUM_CORES HOLD_SLACK_MARGIN ROUTING_LAYER_ADJUSTMENT RCX_RULES ECO_SLEW_MARGIN ECO_ROUNDS FILL_CELLS,$(name)=$($(name)))
 
 define content_stamp
@@ -41,11 +41,11 @@ $(FLOW)/2_grid.hash: $(FLOW)/1_floorplan.hash FORCE
 $(FLOW)/3_scan_swap.hash: $(FLOW)/2_grid.hash FORCE
 	$(call content_stamp,$(COMMON_INPUTS) $< flow/scan_swap.tcl flow/supply.tcl)
 $(FLOW)/4_global_place.hash: $(FLOW)/3_scan_swap.hash FORCE
-	$(call content_stamp,$(COMMON_INPUTS) $< flow/global_place.tcl flow/spares.tcl flow/supply.tcl $(SDC_FILE))
+	$(call content_stamp,$(COMMON_INPUTS) $< flow/global_place.tcl flow/supply.tcl $(SDC_FILE))
 $(FLOW)/5_scan_stitch.hash: $(FLOW)/4_global_place.hash FORCE
 	$(call content_stamp,$(COMMON_INPUTS) $< flow/scan_stitch.tcl)
 $(FLOW)/6_place.hash: $(FLOW)/5_scan_stitch.hash FORCE
-	$(call content_stamp,$(COMMON_INPUTS) $< flow/place.tcl $(SDC_FILE))
+	$(call content_stamp,$(COMMON_INPUTS) $< flow/place.tcl flow/rows.tcl flow/spares.tcl flow/supply.tcl $(SDC_FILE))
 
 $(FLOW)/7_cts.hash: $(FLOW)/6_place.hash FORCE
 	$(call content_stamp,$(COMMON_INPUTS) $< flow/cts.tcl flow/supply.tcl $(SDC_FILE) $(PNR_HOOKS) $(FAST_LIB_FILES))
@@ -262,8 +262,9 @@ check-floorplan: $(FLOW)/6_place.odb
 
 # bad inputs, each of which must fail the floorplan check: a cluster short
 # of its XOR gate, a spare input taken off its tie net, a design with only
-# its first cluster left, a spare flop clocked by core_clk, and a spare flop
-# whose data input hangs on a scan chain's input
+# its first cluster left, a spare flop clocked by core_clk, a spare flop
+# whose data input hangs on a scan chain's input, and return buffer 0's
+# clock gate moved 10 um east of its pin
 FLOORPLAN_BAD = build/floorplan_bad$(GRADE_SUFFIX)
 check_floorplan_bad = ! python3 scripts/check_floorplan.py --def $(FLOORPLAN_BAD)/$(1).def --config flow/config.mk \
   --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) > $(FLOORPLAN_BAD)/$(1).log 2>&1 && grep -H '$(2)' $(FLOORPLAN_BAD)/$(1).log
@@ -283,6 +284,11 @@ check-floorplan-bad: $(FLOW)/6_place.odb
 	sed -e 's/ ( spare_0_9_dffhqn D )//' -e 's/^\( *- scan_in\[0\] ( PIN scan_in\[0\] )\)/\1 ( spare_0_9_dffhqn D )/' \
 	  $(PLACED_DEF) > $(FLOORPLAN_BAD)/chained.def
 	$(call check_floorplan_bad,chained,FAIL spare spare_0_9_dffhqn pin D is on scan_in.0., not tied)
+	awk '/^UNITS DISTANCE MICRONS/ { step = 10 * $$4 } \
+	  !moved && $$2 ~ /g_proc\\?\[0\\?\]\.u_ret_lane\.u_buffer\.u_gate\.u_cell$$/ { \
+	  for (i = 4; i < NF; i++) if ($$i == "(") { $$(i + 1) += step; break }; moved = 1 } 1' \
+	  $(PLACED_DEF) > $(FLOORPLAN_BAD)/gate.def
+	$(call check_floorplan_bad,gate,FAIL clock gate g_proc.0..u_ret_lane.u_buffer.u_gate.u_cell stands .* um from)
 
 early: $(FLOW)/6_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early$(GRADE_SUFFIX)

@@ -305,7 +305,57 @@ itself at the centroids of their sinks, copies and sizes the clock gates,
 and then has the tree builder grow the leaf trees below the taps only. It
 gives every clock net its layer range and the built trunk its width rule,
 writes the tree as ``7_cts_tree.odb``, and reads the constraints again with
-propagated clocks before repair.
+propagated clocks before repair. The macro clock gates keep the places that
+the placement stage gave them, and their clock pins are sinks of the leaf
+clusters like the registers' clock pins.
+
+Macro clock gates
+-----------------
+
+Every macro clock pin is driven by a clock gate of its wrapper: the ``clk``
+pin of each 64x256 buffer and the ``rclk`` and ``wclk`` pins of each table
+bank. ``flow/place.tcl`` finds these gates by query, as the clock gates whose
+output net reaches a macro's clock pin, right after the incremental global
+placement. Each gate is fixed in the nearest free run of the rows beside its
+pin (``flow/rows.tcl``), outside the rows' 1 um cut around the macro, before
+the placement stage's repairs, so that its enable is timed from its real
+place. Each gate takes the left end of a run twice its width, so that the
+tree stage can size it up in place.
+
+The tree builder is given the tap nets alone, so it never buffers a gate's
+output, which stays a leaf net of a few microns on M2 to M5. Before this
+placement the tree stage moved each macro gate onto its one sink, the pin on
+the macro's edge, and legalization then left it wherever a row had room.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Macro clock gates
+     - 900 MHz
+     - 1 GHz
+   * - gate to pin, centre to pin, after legalization by the tree stage
+     - 2.5 to 3.4 um, not fixed
+     - up to 4.0 um, not fixed
+   * - gate to pin, fixed by the placement stage
+     - at most 2.7 um
+     - at most 2.7 um
+
+Spare cells
+-----------
+
+``flow/spares.tcl`` inserts the clusters of *RXB fabric specification*,
+section Spare cells, at the end of the placement stage, once its repairs and
+port buffers are in and the cells are legal. Each cluster takes the nearest
+free run of a row to its site, so no placed cell moves, and the placement
+stage's repairs are those of a layout without spares. The sites follow the
+plan: the median of each tile's cells, a second cluster beside the first in
+each tile where control registers are at least half of the flip-flops, and a
+cluster for each free point of the rows that no placed cluster reaches within
+28 um. The reach is measured from each cluster's centre as placed, the mean
+of its cells' centres, and the last sample of each line of points lies on
+the core's edge, so the top row and the row ends are sampled too.
+``SPARES=0`` leaves the clusters out, for a layout to compare with.
 
 Flow
 ----
@@ -337,16 +387,17 @@ first and hold at the second with a hold margin of 5 ps.
      - scan flip-flops
    * - 4_global_place
      - ``flow/global_place.tcl``
-     - timing-driven global placement at a target density of 0.55, then
-       the spare cells (``flow/spares.tcl``)
+     - timing-driven global placement at a target density of 0.55
    * - 5_scan_stitch
      - ``flow/scan_stitch.tcl``
      - 24 chains
    * - 6_place
      - ``flow/place.tcl``
-     - incremental global placement, slew and load repair, setup repair
-       with ``scan_en`` at 0, port buffers, legalisation, checks, timing
-       with ``scan_en`` free and at 0, routability estimate, placed netlist
+     - incremental global placement, macro clock gates beside their pins,
+       slew and load repair, setup repair with ``scan_en`` at 0, port
+       buffers, legalisation, spare cells (``flow/spares.tcl``), checks,
+       timing with ``scan_en`` free and at 0, routability estimate, placed
+       netlist
    * - 7_cts
      - ``flow/cts.tcl``
      - clock tree, clock net layers, setup and hold repair, legalisation
@@ -458,6 +509,10 @@ fails on any of these:
    * - dispatch registers
      - each processor's 130 dispatch data, last and valid registers within
        its return buffer's width and within 5 um above its top
+   * - macro clock gates
+     - each macro clock pin on a net with one clock gate's output alone,
+       the gate fixed, and the gate's centre within 5 um (Manhattan) of the
+       pin
    * - scan
      - 23 + 1 chains of at most 1,000 flops in the settings; each chain
        traced through buffers from ``scan_in`` to ``scan_out``, one clock
@@ -473,12 +528,13 @@ fails on any of these:
      - signal layers M2 to M7 in the settings, no signal wire outside them,
        supply mesh on M8 and M9
 
-It also reports how full each return channel is, and the spares' count,
-cells, area and largest distance. ``make check-floorplan-bad`` runs it on
-five copies of the placed DEF that must fail: one cluster without its XOR
-gate, one spare input taken off its tie net, only the first cluster left,
-a spare flop clocked by ``core_clk``, and a spare flop whose data input
-hangs on the input of scan chain 0.
+It also reports how full each return channel is, the largest distance from
+a macro clock gate to its pin, and the spares' count, cells, area and
+largest distance. ``make check-floorplan-bad`` runs it on six copies of the
+placed DEF that must fail: one cluster without its XOR gate, one spare input
+taken off its tie net, only the first cluster left, a spare flop clocked by
+``core_clk``, a spare flop whose data input hangs on the input of scan
+chain 0, and the clock gate of return buffer 0 moved 10 um east.
 
 The channel range and the utilisation rules follow the outline of RTL
 freeze, whose channels are 43.66 um wide and whose 46% lies on the routed

@@ -42,9 +42,11 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# spare cells, inserted after global placement
+# spare cells, inserted once the placement stage's repairs are done
 # a cluster serves a typical control fix. the kit has no 2:1 multiplexer,
-# so AO22 with the second inverter stands in for one
+# so AO22 with the second inverter stands in for one. SPARES=0 leaves them
+# out, for a run to compare with
+export SPARES ?= 1
 export SPARE_TIE = TIELOx1_ASAP7_75t_L
 export SPARE_CLUSTER = NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L \
                        AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L AO22x1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_L

@@ -166,8 +166,8 @@ proc build_trunk {clock sinks depth input_net} {
 }
 
 # sinks by clock
-# macro clock pins stay among the registers' sinks, so that the leaf clusters
-# take them in and they are clocked with their flops
+# the macro clock gates' clock pins stay among the registers' sinks, so that
+# the leaf clusters take them in
 set tap_nets {}
 foreach clock {core_clk pclk} {
   set port [$block findBTerm $clock]
@@ -236,11 +236,19 @@ foreach gate [$block getInsts] {
   }
   set gated_net [[$gate findITerm GCLK] getNet]
   set sinks {}
+  set macro 0
   foreach term [$gated_net getITerms] {
     if {[$term getInst] ne $gate} {
       lassign [pin_location $term] x y
       lappend sinks [list $term $x $y]
+      set macro [expr {$macro || [[[$term getInst] getMaster] isBlock]}]
     }
+  }
+
+  # a macro's clock gate keeps its place beside the clock pin, fixed by the
+  # placement stage
+  if {$macro} {
+    continue
   }
   set groups [split_group $sinks $gate_limit]
   lassign [centroid [lindex $groups 0]] x y

@@ -27,3 +27,6 @@ report_worst_slack -min
 report_tns
 report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} -digits 1 > $::env(RESULTS_DIR)/11_final.paths.rpt
 report_check_types -max_slew -max_capacitance -violators > $::env(RESULTS_DIR)/11_final.limits.rpt
+
+# power by group, the clock network among them, at the default activity
+report_power -corner slow

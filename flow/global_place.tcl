@@ -11,6 +11,4 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 }
 global_placement {*}$options
 
-source flow/spares.tcl
-
 save_stage 4_global_place

@@ -9,6 +9,52 @@ if {$::env(GPL_TIMING_DRIVEN)} {
 }
 global_placement {*}$options
 
+# macro clock gates
+# a clock gate whose output clocks a macro stands beside that clock pin, in
+# the nearest free run of the rows, and is fixed there before the repairs,
+# so that its output stays a short leaf net and its enable is timed from its
+# real place. each gate takes the left end of a run twice its width, so that
+# it can grow in place to the size that the tree stage gives it
+source flow/rows.tcl
+set macro_gates 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set pin NULL
+  foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$term getInst] getMaster] isBlock]} {
+      set pin $term
+    }
+  }
+  if {$pin eq "NULL"} {
+    continue
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  if {!$found} {
+    error "no shape for the clock pin [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+  }
+  set macro [$pin getInst]
+  set box [$macro getBBox]
+  set width [[$gate getMaster] getWidth]
+  set run [expr {2 * $width}]
+  if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
+    set left [expr {[$box xMin] - $run}]
+  } else {
+    set left [$box xMax]
+  }
+  lassign [free_spot fixed $left $pin_y $run] start bottom orient
+  block_span fixed $start $bottom [expr {$start + $run}] [expr {$bottom + $row_height}]
+  $gate setOrient $orient
+  $gate setLocation $start $bottom
+  $gate setPlacementStatus FIRM
+  puts [format "macro clock gate %s at (%.3f, %.3f) for %s/%s at (%.3f, %.3f)" [$gate getName] \
+    [expr {double($start) / $dbu}] [expr {double($bottom) / $dbu}] [$macro getName] [[$pin getMTerm] getName] \
+    [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]]
+  incr macro_gates
+}
+puts "macro clock gates: $macro_gates"
+
 # slew and load repair
 # the crossbar's source buses leave placement with 240 to 280 ps edges on long
 # wires, over the 120 ps limit, and those edges set its worst paths
@@ -57,6 +103,11 @@ foreach port [[ord::get_db_block] getBTerms] {
 puts "port buffers: $port_buffers"
 
 detailed_placement
+
+# spare cells, in free runs of the legal placement
+if {$::env(SPARES)} {
+  source flow/spares.tcl
+}
 check_placement -verbose
 
 # checks

@@ -27,6 +27,9 @@ SPARE_DISTANCE = 30.0
 DISPATCH_BAND = 5.0
 RAM = "fakeram7_64x256"
 REGFILE = "fakeregfile_128x64"
+# each macro clock pin is driven by its own clock gate, which stands beside it
+MACRO_CLOCK_PINS = {RAM: ("clk",), REGFILE: ("rclk", "wclk")}
+MACRO_GATE_DISTANCE = 5.0
 MIRRORED = {"FN", "FS"}
 LEFT_PINS = {"N", "FS"}
 RIGHT_PINS = {"FN", "S"}
@@ -450,6 +453,51 @@ def check_dispatch(design, returns, failures):
                                  f"{DISPATCH_BAND} um above its return buffer, such as {away[:2]}")
 
 
+def pin_point(place, macro, pin):
+    x, y, orient, _ = place
+    width, height = macro["size"]
+    x0, y0, x1, y1 = macro["pins"][pin]["rects"][0]
+    px, py = (x0 + x1) / 2, (y0 + y1) / 2
+    if orient in ("FN", "S"):
+        px = width - px
+    if orient in ("FS", "S"):
+        py = height - py
+    return x + px, y + py
+
+
+def check_macro_gates(design, lefs, failures):
+    # the gate's output reaches the macro pin alone, so it is neither buffered
+    # nor shared, and the gate stands within a few um of the pin
+    pin_net = {}
+    for net, connections in design["nets"].items():
+        for comp, pin in connections:
+            pin_net[(comp, pin)] = net
+    components = design["components"]
+    distances = []
+    for name, (master, place) in sorted(components.items()):
+        if master not in MACRO_CLOCK_PINS or place is None:
+            continue
+        for pin in MACRO_CLOCK_PINS[master]:
+            net = pin_net.get((name, pin))
+            others = [item for item in design["nets"].get(net, []) if item != (name, pin)]
+            gate = others[0][0] if len(others) == 1 and others[0][1] == "GCLK" else None
+            if not failures.check(gate is not None and components[gate][0].startswith("ICG"),
+                                  f"macro clock pin {name}/{pin} is on {net} with {others[:3]}, not on a clock gate's "
+                                  f"output alone"):
+                continue
+            gate_master, gate_place = components[gate]
+            if not failures.check(gate_place is not None and gate_place[3] in ("FIXED", "FIRM"),
+                                  f"clock gate {gate} of {name}/{pin} is not fixed"):
+                continue
+            box = box_of(gate_place, lefs[gate_master]["size"])
+            x, y = pin_point(place, lefs[master], pin)
+            distance = abs((box[0] + box[2]) / 2 - x) + abs((box[1] + box[3]) / 2 - y)
+            distances.append(distance)
+            failures.check(distance <= MACRO_GATE_DISTANCE,
+                           f"clock gate {gate} stands {distance:.1f} um from {name}/{pin}, over {MACRO_GATE_DISTANCE} um")
+    return distances
+
+
 def channel_density(design, lefs, returns):
     shares = []
     for pair in range(PROCESSORS // 2):
@@ -776,6 +824,7 @@ def main():
     check_pins(design, notch, layers, failures)
     found = check_macros(design, lefs, notch, failures)
     check_dispatch(design, found["return"], failures)
+    gate_distances = check_macro_gates(design, lefs, failures)
     lengths = check_chains(design, lefs, config, failures)
     channels = channel_density(design, lefs, found["return"])
     spares = check_spares(design, lefs, config, failures, used)
@@ -783,6 +832,7 @@ def main():
     print(f"die {design['die'][2]:.2f} x {design['die'][3]:.2f} um, notch from ({notch[0]:.2f}, {notch[1]:.2f})")
     print(f"utilisation over the L of {l_area:.0f} um2: {share:.1%} {args.stage}")
     print(f"scan chains: {len(lengths)}, {min(lengths, default=0)} to {max(lengths, default=0)} flops")
+    print(f"macro clock gates: {len(gate_distances)}, each within {max(gate_distances, default=0):.1f} um of its pin")
     if spares:
         count, cells, area, farthest, kinds = spares
         print(f"spares: {count} clusters, {cells} cells, {area:.1f} um2, every cell within {farthest:.1f} um of a cluster")
