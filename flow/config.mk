@@ -63,7 +63,6 @@ export FAST_LIB_FILES = $(foreach group,AO OA SIMPLE,$(PLATFORM_DIR)/lib/NLDM/as
                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_*VT_FF_nldm_220122.lib.gz \
                         $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*VT_FF_nldm_220123.lib \
                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-export HOLD_SLACK_MARGIN = 5
 export ROUTING_LAYER_ADJUSTMENT = 0.3
 # the rows are filled with decap cells first, then fillers, in each Vt
 # flavour (the filler placer fills beside each flavour with its own). fill of

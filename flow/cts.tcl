@@ -467,7 +467,7 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 

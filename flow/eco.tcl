@@ -50,7 +50,7 @@ proc eco_round {round} {
 
   global_route -start_incremental
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-  repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
   detailed_placement
   source flow/supply.tcl
 

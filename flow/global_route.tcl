@@ -13,7 +13,7 @@ global_route -congestion_report_file $::env(RESULTS_DIR)/8_global_route.congesti
 # repair on global routes
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $::env(RESULTS_DIR)/8_global_route.congestion.rpt -verbose

@@ -4,18 +4,27 @@
 # sign-off configuration and the build folders, so that each grade builds
 # apart from the other. each budget keeps its share of the period: processor
 # links 40%, arrival 50%, egress 45%.
+# the repairs from the clock tree on aim at a setup margin that keeps the
+# slack of release 1.3 at sign-off (+129.9 ps at 900 MHz, +22.7 ps at 1 GHz,
+# where +50 is the aim), and at 900 MHz a hold margin that keeps its +8.2 ps
+# at FF; without them the repairs stopped at +88 ps on port paths whose
+# registers the tree clocks 40 ps ahead of the mean
 GRADE ?= 900mhz
 ifeq ($(GRADE),900mhz)
 export RXB_PERIOD_PS = 1111
 export RXB_LINK_PS = 445
 export RXB_ARRIVAL_PS = 555
 export RXB_EGRESS_PS = 500
+export SETUP_SLACK_MARGIN = 145
+export HOLD_SLACK_MARGIN = 12
 GRADE_SUFFIX =
 else ifeq ($(GRADE),1ghz)
 export RXB_PERIOD_PS = 1000
 export RXB_LINK_PS = 400
 export RXB_ARRIVAL_PS = 500
 export RXB_EGRESS_PS = 450
+export SETUP_SLACK_MARGIN = 60
+export HOLD_SLACK_MARGIN = 5
 GRADE_SUFFIX = _1ghz
 else
 $(error GRADE is 900mhz or 1ghz, not '$(GRADE)')
