@@ -16,7 +16,8 @@
     "rtl/rxb_egr_port.sv",
     "rtl/rxb_counters.sv",
     "rtl/rxb_regs.sv",
-    "rtl/rxb.sv"
+    "rtl/rxb.sv",
+    "rtl/rxb_gate_checks.sv"
   ],
   "inc": [],
   "clocks": [
