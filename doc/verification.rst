@@ -563,6 +563,106 @@ clock stays at 10 ns, so the workload's figures differ a little between the
 grades. The gate simulation at 1.0 ns needs the netlists of the 1 GHz
 grade and was not run with these results.
 
+Macro clock gates and head queue
+--------------------------------
+
+Every macro clock pin is driven by a clock gate of its own in the macro's
+wrapper, enabled by the access strobe of its port, and each arrival lane's
+head queue is a head register in front of a ring (*RXB fabric
+specification*, sections Units and Arrival lane). Neither can be seen at
+the ports, so both are checked by assertions in ``rtl/rxb_gate_checks.sv``
+and by two benches of their own. The assertions are bound into
+``rxb_arr_lane``, ``rxb_ret_lane`` and ``rxb_flow_table`` outside
+synthesis, so every bench runs them, and they start two core edges after
+the first known reset. A port's clock pin is compared with the port's
+strobe at the macro (``ce_in`` of a buffer, ``ren_in`` or ``wen_in`` of a
+table bank) one core edge later, when the pin's edges of the cycle before
+have been counted.
+
+The bench ``rxb_head_queue_tb`` holds ``tready`` of both egress ports at 0
+and sends one flow on each arrival port, every context done at arrival.
+The first context of each flow goes to egress and keeps its bucket busy, so
+the next 64 fill the buffer. The head, the staged entry and the four window
+entries hold six of them, which leaves 58 in the ring. The bench checks
+that each port takes exactly 65 contexts and refuses the next for 100
+cycles, and that once egress is ready all 66 contexts of each port leave in
+order with every bit. It does this twice, so that the second fill starts
+with the ring pointers elsewhere, and then reads 264 from ARRIVED and
+EGRESSED.
+
+The bench ``rxb_scan_shift_tb`` raises ``scan_mode`` and ``scan_en`` for
+eight cycles while both arrival ports write their buffers, and keeps them
+raised through a core reset of six cycles and the first 40 cycles of the
+table sweep, in which every bank writes. It then applies a clean core reset
+and checks 40 contexts on each port, in order and with every bit, and the
+counters. Both benches are ``[[extra_bench]]`` entries of
+``signoff/faults_b0.toml``, so the coverage and mutant checks run them. The
+bench check runs only the twelve runs of ``design.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 26 20 20
+
+   * - Check
+     - Where
+     - What it proves
+     - Fault
+     - Result
+   * - access without its clock edge
+     - assertion, each macro port (two buffers of each arrival lane, the
+       buffer of each return lane, both ports of each table bank)
+     - At every core edge at which the port's strobe is 1, its clock pin
+       rises.
+     - ``read_gate_blind``: the read gate of each bank is enabled by
+       ``ren & !wen``
+     - fails 11 of the twelve runs (not recirc_latency),
+       "u_flow_table.u_bank2_read_check: access without its clock edge" in
+       workload, and the bench's own checks fail too
+   * - clock edge without an access
+     - assertion, each macro port
+     - Outside scan shift the pin rises only at core edges at which the
+       strobe is 1.
+     - ``gate_held_open``: the gate of each buffer is enabled by 1
+     - fails all twelve runs, "g_arr[0].u_arr_lane.u_buffer0_check: clock edge
+       without an access", while the bench's own checks pass
+   * - clock edge held back in scan shift
+     - assertion, each macro port
+     - In scan shift the pin rises at every core edge.
+     - ``gate_closed_in_shift``: the test enable of each buffer's gate is
+       tied to 0
+     - fails ``rxb_scan_shift_tb``, "g_arr[0].u_arr_lane.u_buffer0_check: clock
+       edge held back in scan shift"
+   * - write strobe at the macro in scan shift
+     - assertion, each buffer and each bank's write port
+     - ``we_in`` and ``wen_in`` are 0 at every core edge with ``test_en``
+       at 1, so no macro is written in shift.
+     - ``bank_write_in_shift`` and ``buffer_write_in_shift``: the write
+       strobe of each bank or buffer is passed on in shift
+     - fail ``rxb_scan_shift_tb``, "u_flow_table.u_bank2_write_check: write
+       strobe at the macro in scan shift" and the same of
+       ``g_arr[0].u_arr_lane.u_buffer0_check``
+   * - push into a full head queue ring
+     - assertion, each arrival lane
+     - The ring never overflows, so it is deep enough for what the runs
+       queue.
+     - ``ring_57``: a ring of 57 entries
+     - fails 9 of the twelve runs (not recirc_latency, errors or registers),
+       "g_arr[0].u_arr_lane.u_head_queue_check: push into a full head queue
+       ring of 57 entries" in workload
+   * - head queue at its bound
+     - ``rxb_head_queue_tb``, at the ports
+     - An arrival lane that queues 58 contexts in its ring passes every
+       context on in order and intact.
+     - ``ring_57``
+     - fails, "egress 0: context 7 of port 0 out of order or changed at beat
+       0", and passes with rings of 58 and 63 entries
+
+The faults are the patches in ``tests/faults/`` and the ``[[fault]]``
+entries of ``signoff/faults_b0.toml``. Each was first applied with
+``patch -p1`` to a scratch copy and run in the four-state simulator, and
+the lines quoted above are from those runs. The sign-off's faults check
+repeats each fault in Verilator on a copy of the project.
+
 Mutants
 -------
 
@@ -734,11 +834,14 @@ Limits of the bench
   the 128 of the sweep, to allow for the count of the release.
 * Long arrival contexts are not combined with a core reset, because the
   framing after such a cut is not defined by the context number.
-* Test mode is exercised only for the two resets, with ``scan_en`` at 0 and
-  the core stopped. Scan shift and the ``shift`` mode are not exercised.
+* Test mode is exercised by the twelve runs only for the two resets, with
+  ``scan_en`` at 0 and the core stopped. Scan shift is exercised by
+  ``rxb_scan_shift_tb`` alone, without scan chains, which only layout
+  inserts, so it checks the clock gates and write strobes in shift and not
+  the shifting (section Macro clock gates and head queue).
 * The limit of 64 contexts in an arrival buffer is checked only in the
   capacity run, where no context leaves while the buffers fill.
-* The bound of 58 contexts in an arrival lane's head queue is not checked,
-  because the queue is not visible at the ports. It rests on the reasoning
-  in *RXB fabric specification*, section Arrival lane, and on the counts of
-  a scratch copy that tracked it.
+* The bound of 58 contexts in an arrival lane's head queue is reached at
+  the ports by ``rxb_head_queue_tb``, and every run checks that the ring
+  never overflows. That no input can queue more than 58 rests on the
+  reasoning in *RXB fabric specification*, section Arrival lane.

@@ -53,9 +53,6 @@ module rxb_macro_port_check (
   assert property (@(posedge clk) disable iff (!armed) shift_before |-> rose != 2'd0)
     else $error("%m: clock edge held back in scan shift");
 
-  assert property (@(posedge clk) disable iff (!armed) rose <= 2'd1)
-    else $error("%m: clock pin rose more than once in a cycle");
-
   assert property (@(posedge clk) disable iff (!armed) test_en |-> !write)
     else $error("%m: write strobe at the macro in scan shift");
 

@@ -1,0 +1,41 @@
+# stepping B0: benches and faults of the macro clock gates and the head queue
+
+# the head queue filled to its bound and drained, and scan shift in mid-traffic and through a core reset
+[[extra_bench]]
+top = "rxb_head_queue_tb"
+files = ["tb/models/fakeram7_64x256.sv", "tb/models/fakeregfile_128x64.sv", "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/rxb_head_queue_tb.sv"]
+defines = ["MACRO_CLOCK_CHECK"]
+plusargs = ["+seed=1"]
+
+[[extra_bench]]
+top = "rxb_scan_shift_tb"
+files = ["tb/models/fakeram7_64x256.sv", "tb/models/fakeregfile_128x64.sv", "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/rxb_scan_shift_tb.sv"]
+defines = ["MACRO_CLOCK_CHECK"]
+plusargs = ["+seed=1"]
+
+# a macro clock pin and its port's strobe
+[[fault]]
+patch = "tests/faults/gate_held_open.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/read_gate_blind.patch"
+fails = "bench"
+
+# scan shift, reached only by the bench of scan shift, which the coverage check runs
+[[fault]]
+patch = "tests/faults/gate_closed_in_shift.patch"
+fails = "coverage"
+
+[[fault]]
+patch = "tests/faults/bank_write_in_shift.patch"
+fails = "coverage"
+
+[[fault]]
+patch = "tests/faults/buffer_write_in_shift.patch"
+fails = "coverage"
+
+# head queue ring
+[[fault]]
+patch = "tests/faults/ring_57.patch"
+fails = "bench"
