@@ -660,8 +660,26 @@ bench check runs only the twelve runs of ``design.json``.
 The faults are the patches in ``tests/faults/`` and the ``[[fault]]``
 entries of ``signoff/faults_b0.toml``. Each was first applied with
 ``patch -p1`` to a scratch copy and run in the four-state simulator, and
-the lines quoted above are from those runs. The sign-off's faults check
-repeats each fault in Verilator on a copy of the project.
+the lines quoted above are from those runs. The sign-off's faults check,
+run with ``signoff/faults_b0.toml`` included in ``signoff/rxb.toml``, then
+repeated each fault in Verilator on a copy of the project.
+``gate_held_open``, ``read_gate_blind`` and ``ring_57`` fail its bench
+check (0, 5 and 7 of 16 items passed), and ``gate_closed_in_shift`` and
+``bank_write_in_shift`` fail its coverage check, because the run of
+``rxb_scan_shift_tb`` does not pass.
+
+With both benches included, the mutant draw of this RTL gives 27 of 30
+mutants caught over all modules (90%) and 20 of 20 in control logic, with
+1,164 of 1,164 lines and 379 of 379 branches covered. The survivors are
+again 1, 17 and 29 (section Mutants). Survivor 1 is in the head queue. It
+loads entry 49 of the ring whenever the write pointer is there, which
+changes a queued context only when the ring is full. With 63 entries the
+ring never fills, so no test can reach it. With a ring of 58 entries the
+head queue bench fills the ring, but only at the two pointer positions at
+which its rounds start, so a mutant of this kind in another entry can still
+survive.
+
+
 
 Mutants
 -------
