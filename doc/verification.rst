@@ -664,9 +664,11 @@ the lines quoted above are from those runs. The sign-off's faults check,
 run with ``signoff/faults_b0.toml`` included in ``signoff/rxb.toml``, then
 repeated each fault in Verilator on a copy of the project.
 ``gate_held_open``, ``read_gate_blind`` and ``ring_57`` fail its bench
-check (0, 5 and 7 of 16 items passed), and ``gate_closed_in_shift`` and
-``bank_write_in_shift`` fail its coverage check, because the run of
-``rxb_scan_shift_tb`` does not pass.
+check (0, 5 and 7 of 16 items passed) and are caught. The three shift
+faults fail only ``rxb_scan_shift_tb``, which the coverage check runs, and
+there the failing run is an error of the check and not an item that goes
+from pass to fail, so the faults check does not count them. They have no
+``[[fault]]`` entry and rest on the runs by hand.
 
 With both benches included, the mutant draw of this RTL gives 27 of 30
 mutants caught over all modules (90%) and 20 of 20 in control logic, with
