@@ -1,4 +1,4 @@
-# stepping B0: benches and faults of the macro clock gates and the head queue
+# benches and faults of the macro clock gates and the head queue
 
 # the head queue filled to its bound and drained, and scan shift in mid-traffic and through a core reset
 [[extra_bench]]
