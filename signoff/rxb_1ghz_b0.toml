@@ -1,5 +1,5 @@
 # RXB fabric, flat level rxb, 1 GHz grade, stepping B0 (release 2.0)
-include = ["signoff/rxb_1ghz_b0.limits.toml", "signoff/rxb_project.toml"]
+include = ["signoff/rxb_1ghz_b0.limits.toml", "signoff/rxb_project.toml", "signoff/faults_b0.toml"]
 
 # design.json with core_clk at 1.0 ns, written by tests/grade_design.py, so
 # that the bench, the gate simulation and the power workload run at this

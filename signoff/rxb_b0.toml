@@ -1,5 +1,5 @@
 # RXB fabric, flat level rxb, 900 MHz grade, stepping B0 (release 2.0)
-include = ["signoff/rxb_b0.limits.toml", "signoff/rxb_project.toml"]
+include = ["signoff/rxb_b0.limits.toml", "signoff/rxb_project.toml", "signoff/faults_b0.toml"]
 design = "design.json"
 
 # about 110,000 cells and a million fillers: the timing audit alone ran past
