@@ -522,3 +522,136 @@ second at the crossings, the resets and the snapshot.
      - routed equivalence of both layouts with the 1.3 RTL (resets);
        ``+test=errors`` (the other four counters after the clear);
        ``+test=registers``; the rest by reasoning
+
+Stepping B0: clock gating
+-------------------------
+
+The clock gates of stepping B0 and its head queue of 58 entries were read
+against release 1.3 (``5099933``) by a reader who had no part in the design.
+The reader had the B0 changes of the RTL, the specification sections on
+normal operation, parity and grants, the arrival and return lanes, the
+flow-order table, scan and clock gating and the registers, and the
+interface's sections on resets and registers. Each case below was worked by
+hand, cycle by cycle, with the RTL's signal names. The B0 RTL was then run in
+lockstep with the RTL of release 1.3 under random traffic, processors that
+return every context, 363 core resets of one to four cycles, APB resets,
+counter reads, ERROR_CLEAR, and drains with a table clear and a new
+configuration, and every output was compared in every core cycle. Runs with
+the processors stalled for 6,000 of every 8,000 cycles brought both head
+queues to 58 entries. Over 900,000 cycles no output differed. The same
+comparison with ``scan_en`` held at 1 for 40 cycles showed differences, as
+expected, and none after the core reset that followed.
+
+No case was found in which B0 departs from release 1.3 in functional
+operation. The table keeps the gaps in coverage that the reading found and
+the cases that were worked and hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 34 20
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Scan shift is never simulated. The testbench ties ``scan_en`` to 0,
+       so a wrapper that passed ``we`` or ``wen`` through while ``scan_en``
+       is 1, or a gate that stayed closed in shift, would pass every bench
+       run. Such a wrapper writes a buffer word or a table word in every
+       shift cycle with a strobe at 1, as release 1.3 did.
+     - low
+     - Proposed: a check of both wrappers with ``scan_en`` at 1 and every
+       strobe at 1, which expects ``we_in`` and ``wen_in`` at 0 and a clock
+       edge on every macro pin in every cycle, and with ``scan_en`` at 0, an
+       edge only in cycles with the pin's own strobe.
+     - open
+   * - ``dsp_data`` between dispatches is not checked by any bench run.
+       With the data register's gate enabled by ``in_valid`` alone, so that
+       ``dsp_data`` keeps the last beat of every dispatch, every run of the
+       bench still passes. The same holds with one delayed copy of the
+       reset instead of two, which leaves the beat that a core reset of one
+       cycle catches in the crossbar in ``dsp_data`` after the reset. The
+       interface promises 0 there in every cycle.
+     - medium
+     - None needed in the RTL, which gives 0 between dispatches in every
+       case worked, one-cycle resets included. Proposed: a check that
+       ``dsp_data`` is 0 in every cycle with ``dsp_valid`` at 0 from the
+       end of the first reset, and a core reset of one cycle in mid-traffic.
+     - open in the bench; the lockstep comparison fails the variant with
+       one delayed copy (``dsp_data`` nonzero between dispatches after a
+       one-cycle reset)
+   * - A grant in even cycle g. ``gnt_valid``, ``gnt_slot`` and
+       ``gnt_dest`` load at the end of g, word 0 is read in g + 1 with
+       ``macro_ce`` from ``gnt_valid``, word 1 in g + 3 from
+       ``beat_stage[1]``, and writes fall in even cycles only. The grant
+       registers hold their old values in odd cycles.
+     - none
+     - Holds. Every user of ``gnt_slot``, ``gnt_dest`` and
+       ``op_inc_bucket`` qualifies it with ``gnt_valid`` or
+       ``op_inc_valid``, which load in every cycle and are 0 after an odd
+       cycle. ``request_upto`` is read only with ``accept``, which is 0 in
+       odd cycles. ``src_busy`` keeps a source's next grant four cycles
+       away, after its word 1 read.
+     - ``+test=workload``; lockstep comparison
+   * - A core reset of one to four cycles in mid-traffic, in an even or an
+       odd cycle. The allocator's cycle count restarts at 0, so two even
+       cycles can follow each other.
+     - none
+     - Holds. ``request`` and ``favour`` are cleared by the reset, so the
+       grant registers load zero in the first cycle after it. The buffers'
+       strobes are 0 from the first reset edge, ``write_cycle`` restarts in
+       step with the parity, and the free masks load all ones with their
+       gates open in reset.
+     - ``+test=core_reset``; lockstep comparison
+   * - The table sweep that starts in reset, and a lookup or update that
+       meets it. The write clock runs through the sweep, the read clock is
+       stopped, and the bank's read data holds the last word read before
+       the reset.
+     - none
+     - Holds. ``issue`` is 0 while ``sweeping`` is 1, ``exec_valid`` is
+       cleared by the reset, so the first operation after the sweep takes
+       ``exec_forward`` = 0 and reads a clocked word. No lookup is issued
+       while ``bank_room`` is 0, and a clear sweeps only with every bank
+       empty.
+     - ``+test=core_reset``, ``+test=reconfig``; lockstep comparison
+   * - An increment or decrement followed by an operation on the same
+       count in the next cycle, with both port clocks gated.
+     - none
+     - Holds. The read and the write land on the same edge as in release
+       1.3, and ``exec_forward``, loaded with the issue, selects
+       ``written``. One idle cycle between them lets the read see the
+       written word.
+     - ``+test=flow_order``; lockstep comparison
+   * - A return that is granted before its last word is written, then read
+       while the write of the other word is held for the even cycle.
+     - none
+     - Holds. The deferred free keeps the free mask's gate open from its
+       own flop, and ``free_next`` can differ from ``free_mask`` only in a
+       cycle with ``take``, ``read_done`` or ``deferred``.
+     - ``+test=errors``, ``+test=capacity``; lockstep comparison
+   * - Scan shift and the capture after it. Every gate is open in shift and
+       the write strobes are 0, so a buffer or bank is only read. The
+       macros' read data and the gated registers then hold values from the
+       shift.
+     - none
+     - Holds for the design. A core reset must follow a scan test before
+       functional operation, and the comparison found no difference after
+       it.
+     - lockstep comparison with ``scan_en`` held at 1
+   * - An APB reset alone, a counter read across it, ERROR_CLEAR, ENABLE
+       cleared and set, and a table clear with a new seed. The snapshot
+       loads only with ``capture``.
+     - none
+     - Holds. ``capture`` comes from core registers only, and the snapshot
+       is unchanged while the acknowledge is 1, as in release 1.3.
+     - ``+test=apb_reset``, ``+test=reconfig``, ``+test=registers``;
+       lockstep comparison
+   * - The head queue at 58 entries, and any case that could push a 59th.
+     - none
+     - Holds. The ring grows only while the head, the staged entry and all
+       four window entries are occupied, and a push comes with the
+       context that publishes, which holds a slot too. With 57 queued these
+       are 64 slots, so a push finds at most 57 entries. A push and a pop
+       in one cycle at 58 cannot occur for the same reason.
+     - the ring assertion in ``+test=workload``, ``+test=capacity`` and
+       ``+test=deadlock``; lockstep comparison (both rings at 58)
