@@ -45,16 +45,16 @@ $(FLOW)/4_global_place.hash: $(FLOW)/3_scan_swap.hash FORCE
 $(FLOW)/5_scan_stitch.hash: $(FLOW)/4_global_place.hash FORCE
 	$(call content_stamp,$(COMMON_INPUTS) $< flow/scan_stitch.tcl)
 $(FLOW)/6_place.hash: $(FLOW)/5_scan_stitch.hash FORCE
-	$(call content_stamp,$(COMMON_INPUTS) $< flow/place.tcl flow/rows.tcl flow/spares.tcl flow/supply.tcl $(SDC_FILE))
+	$(call content_stamp,$(COMMON_INPUTS) $< flow/place.tcl flow/port_buffers.tcl flow/rows.tcl flow/spares.tcl flow/supply.tcl $(SDC_FILE))
 
 $(FLOW)/7_cts.hash: $(FLOW)/6_place.hash FORCE
 	$(call content_stamp,$(COMMON_INPUTS) $< flow/cts.tcl flow/supply.tcl $(SDC_FILE) $(PNR_HOOKS) $(FAST_LIB_FILES))
 $(FLOW)/8_global_route.hash: $(FLOW)/7_cts.hash FORCE
-	$(call content_stamp,$(COMMON_INPUTS) $< flow/global_route.tcl $(SDC_FILE))
+	$(call content_stamp,$(COMMON_INPUTS) $< flow/global_route.tcl flow/port_buffers.tcl $(SDC_FILE))
 $(FLOW)/9_route.hash: $(FLOW)/8_global_route.hash FORCE
 	$(call content_stamp,$(COMMON_INPUTS) $< flow/detail_route.tcl)
 $(FLOW)/10_eco.hash: $(FLOW)/9_route.hash FORCE
-	$(call content_stamp,$(COMMON_INPUTS) $< flow/eco.tcl flow/supply.tcl $(SDC_FILE))
+	$(call content_stamp,$(COMMON_INPUTS) $< flow/eco.tcl flow/port_buffers.tcl flow/supply.tcl $(SDC_FILE))
 $(FLOW)/11_final.hash: $(FLOW)/10_eco.hash FORCE
 	$(call content_stamp,$(COMMON_INPUTS) $< flow/finish.tcl flow/supply.tcl $(SDC_FILE))
 
@@ -324,6 +324,7 @@ test:
 
 test-rtl:
 	signoff run signoff/rxb_b0.toml -j 7 --only lock,design,bench,coverage,mutants --out build/signoff/test_rtl
+	$(MAKE) reset-paths reset-paths-bad
 	python3 tests/grade_design.py --check && signoff run signoff/rxb_1ghz_b0.toml -j 2 --only lock,design,bench \
 	  --out build/signoff/test_rtl_1ghz
 

@@ -275,8 +275,18 @@ foreach gate [$block getInsts] {
 puts "clock gates copied: $gate_copies"
 
 # each gate sized for its cluster
+# the macro clock gates keep the size that the placement stage gave them
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set macro_load 0
+  foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$term getInst] getMaster] isBlock]} {
+      set macro_load 1
+    }
+  }
+  if {$macro_load} {
     continue
   }
   set loads [expr {[llength [[[$gate findITerm GCLK] getNet] getITerms]] - 1}]

@@ -51,6 +51,7 @@ proc eco_round {round} {
   global_route -start_incremental
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
   repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+  source flow/port_buffers.tcl
   detailed_placement
   source flow/supply.tcl
 

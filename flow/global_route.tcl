@@ -14,6 +14,7 @@ global_route -congestion_report_file $::env(RESULTS_DIR)/8_global_route.congesti
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+source flow/port_buffers.tcl
 detailed_placement
 check_placement -verbose
 global_route -congestion_report_file $::env(RESULTS_DIR)/8_global_route.congestion.rpt -verbose

@@ -13,9 +13,11 @@ global_placement {*}$options
 # a clock gate whose output clocks a macro stands beside that clock pin, in
 # the nearest free run of the rows, and is fixed there before the repairs,
 # so that its output stays a short leaf net and its enable is timed from its
-# real place. each gate takes the left end of a run twice its width, so that
-# it can grow in place to the size that the tree stage gives it
+# real place. a macro clock pin loads its gate like 25 register clock pins
+# (25 fF), over which the gate that the tree stage sizes by count gave
+# 160 ps edges, so each gate takes the kit's strongest clock gate here
 source flow/rows.tcl
+set macro_gate_cell [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set macro_gates 0
 foreach gate [$block getInsts] {
   if {![string match ICG* [[$gate getMaster] getName]]} {
@@ -36,8 +38,8 @@ foreach gate [$block getInsts] {
   }
   set macro [$pin getInst]
   set box [$macro getBBox]
-  set width [[$gate getMaster] getWidth]
-  set run [expr {2 * $width}]
+  $gate swapMaster $macro_gate_cell
+  set run [$macro_gate_cell getWidth]
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
     set left [expr {[$box xMin] - $run}]
   } else {
@@ -72,35 +74,7 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 unset_case_analysis [get_ports scan_en]
 
-# port buffers
-# after repair, a port that still meets a gate other than a buffer,
-# inverter, flop, clock gate or macro gets a buffer of its own. buffering
-# every port instead added 2,667 cells beside the link pins
-proc is_plain {inst} {
-  return [regexp {^(BUF|HB|INV|DFF|SDF|ICG|fake)} [[$inst getMaster] getName]]
-}
-
-set port_buffers 0
-foreach port [[ord::get_db_block] getBTerms] {
-  set net [$port getNet]
-  if {$net eq "NULL" || [$port getName] in {core_clk pclk} || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set bare 0
-  foreach term [$net getITerms] {
-    if {![is_plain [$term getInst]]} {
-      set bare 1
-    }
-  }
-  if {$bare} {
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
-      -buffer_name port_buffer -net_name port_net]
-    # later repairs would take the buffer out again, as they did on two ports
-    set_dont_touch $buffer
-    incr port_buffers
-  }
-}
-puts "port buffers: $port_buffers"
+source flow/port_buffers.tcl
 
 detailed_placement
 
