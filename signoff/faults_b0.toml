@@ -1,6 +1,7 @@
 # benches and faults of the macro clock gates and the head queue
 
-# the head queue filled to its bound and drained, and scan shift in mid-traffic and through a core reset
+# the head queue filled to its bound and drained, scan shift in mid-traffic and through a core reset, and
+# dsp_data between dispatches through core resets of one and two cycles
 [[extra_bench]]
 top = "rxb_head_queue_tb"
 files = ["tb/models/fakeram7_64x256.sv", "tb/models/fakeregfile_128x64.sv", "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/rxb_head_queue_tb.sv"]
@@ -10,6 +11,12 @@ plusargs = ["+seed=1"]
 [[extra_bench]]
 top = "rxb_scan_shift_tb"
 files = ["tb/models/fakeram7_64x256.sv", "tb/models/fakeregfile_128x64.sv", "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/rxb_scan_shift_tb.sv"]
+defines = ["MACRO_CLOCK_CHECK"]
+plusargs = ["+seed=1"]
+
+[[extra_bench]]
+top = "rxb_dispatch_idle_tb"
+files = ["tb/models/fakeram7_64x256.sv", "tb/models/fakeregfile_128x64.sv", "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/rxb_dispatch_idle_tb.sv"]
 defines = ["MACRO_CLOCK_CHECK"]
 plusargs = ["+seed=1"]
 
