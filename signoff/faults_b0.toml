@@ -37,3 +37,14 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/ring_57.patch"
 fails = "bench"
+
+# dsp_data between dispatches, shown only by the dispatch idle bench
+[[fault]]
+patch = "tests/faults/dispatch_gate_valid_only.patch"
+command = "make project-benches"
+says = "while dsp_valid is 0"
+
+[[fault]]
+patch = "tests/faults/dispatch_reset_tail_one.patch"
+command = "make project-benches"
+says = "while dsp_valid is 0"
