@@ -29,9 +29,21 @@ fails = "bench"
 patch = "tests/faults/read_gate_blind.patch"
 fails = "bench"
 
-# The shift faults (tests/faults/gate_closed_in_shift.patch, bank_write_in_shift.patch and
-# buffer_write_in_shift.patch) have no entry: only the scan shift bench shows them, and a bench run that fails
-# under the coverage check is an error there, which the faults check does not count as a catch.
+# scan shift, shown only by the scan shift bench
+[[fault]]
+patch = "tests/faults/gate_closed_in_shift.patch"
+command = "make project-benches"
+says = "u_arr_lane.u_buffer0_check: clock edge held back in scan shift"
+
+[[fault]]
+patch = "tests/faults/bank_write_in_shift.patch"
+command = "make project-benches"
+says = "u_flow_table.u_bank2_write_check: write strobe at the macro in scan shift"
+
+[[fault]]
+patch = "tests/faults/buffer_write_in_shift.patch"
+command = "make project-benches"
+says = "u_arr_lane.u_buffer0_check: write strobe at the macro in scan shift"
 
 # head queue ring
 [[fault]]
