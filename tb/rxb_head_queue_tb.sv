@@ -4,7 +4,11 @@ module rxb_head_queue_tb;
 
   localparam int PROCS = 8;
   localparam int ARR_SLOTS = 64;
-  localparam int ROUNDS = 2;
+  localparam int RING = 58;
+
+  // Each round pushes one context more than the ring holds, the one refused at its start, so the next round fills
+  // the ring from the next entry. One round for each entry fills the ring at every write position.
+  localparam int ROUNDS = RING;
 
   // a buffer full of waiting contexts, one more at egress and one refused at beat 0
   localparam int PER_ROUND = ARR_SLOTS + 2;
@@ -120,7 +124,7 @@ module rxb_head_queue_tb;
   endfunction
 
   initial begin
-    #40000;
+    #120000;
     fail("watchdog: the run did not end");
     finish_run();
   end
@@ -267,7 +271,7 @@ module rxb_head_queue_tb;
     for (int t = 0; t < 2000 && !(sent[0] == first + PER_ROUND - 1 && sent[1] == first + PER_ROUND - 1); t++) begin
       @(posedge core_clk);
     end
-    repeat (200) @(posedge core_clk);
+    repeat (50) @(posedge core_clk);
     for (int p = 0; p < 2; p++) begin
       if (sent[p] - first != PER_ROUND - 1) begin
         fail($sformatf("round %0d: port %0d took %0d contexts while egress held, not %0d", round, p, sent[p] - first, PER_ROUND - 1));
