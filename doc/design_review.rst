@@ -564,7 +564,11 @@ the cases that were worked and hold.
        strobe at 1, which expects ``we_in`` and ``wen_in`` at 0 and a clock
        edge on every macro pin in every cycle, and with ``scan_en`` at 0, an
        edge only in cycles with the pin's own strobe.
-     - open
+     - ``rxb_scan_shift_tb`` with the assertions of each macro port, and
+       the faults ``gate_closed_in_shift``, ``bank_write_in_shift`` and
+       ``buffer_write_in_shift``, which the faults check catches through
+       ``make project-benches`` (*Verification*, section Macro clock gates
+       and head queue)
    * - ``dsp_data`` between dispatches is not checked by any bench run.
        With the data register's gate enabled by ``in_valid`` alone, so that
        ``dsp_data`` keeps the last beat of every dispatch, every run of the
@@ -577,9 +581,12 @@ the cases that were worked and hold.
        case worked, one-cycle resets included. Proposed: a check that
        ``dsp_data`` is 0 in every cycle with ``dsp_valid`` at 0 from the
        end of the first reset, and a core reset of one cycle in mid-traffic.
-     - open in the bench; the lockstep comparison fails the variant with
-       one delayed copy (``dsp_data`` nonzero between dispatches after a
-       one-cycle reset)
+     - ``rxb_dispatch_idle_tb``, with sixteen core resets of one and two
+       cycles that cut dispatches, and the faults
+       ``dispatch_gate_valid_only`` and ``dispatch_reset_tail_one`` (the
+       variant with one delayed copy), which the faults check catches
+       through ``make project-benches`` (*Verification*, section Macro
+       clock gates and head queue); lockstep comparison
    * - A grant in even cycle g. ``gnt_valid``, ``gnt_slot`` and
        ``gnt_dest`` load at the end of g, word 0 is read in g + 1 with
        ``macro_ce`` from ``gnt_valid``, word 1 in g + 3 from

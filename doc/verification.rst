@@ -571,13 +571,15 @@ wrapper, enabled by the access strobe of its port, and each arrival lane's
 head queue is a head register in front of a ring (*RXB fabric
 specification*, sections Units and Arrival lane). Neither can be seen at
 the ports, so both are checked by assertions in ``rtl/rxb_gate_checks.sv``
-and by two benches of their own. The assertions are bound into
-``rxb_arr_lane``, ``rxb_ret_lane`` and ``rxb_flow_table`` outside
-synthesis, so every bench runs them, and they start two core edges after
-the first known reset. A port's clock pin is compared with the port's
-strobe at the macro (``ce_in`` of a buffer, ``ren_in`` or ``wen_in`` of a
-table bank) one core edge later, when the pin's edges of the cycle before
-have been counted.
+and by two benches of their own. A third bench checks ``dsp_data`` between
+dispatches, which the gate of each dispatch port's data register must keep
+at 0 (*RXB fabric specification*, section Register clock gates). The
+assertions are bound into ``rxb_arr_lane``, ``rxb_ret_lane`` and
+``rxb_flow_table`` outside synthesis, so every bench runs them, and they
+start two core edges after the first known reset. A port's clock pin is
+compared with the port's strobe at the macro (``ce_in`` of a buffer,
+``ren_in`` or ``wen_in`` of a table bank) one core edge later, when the
+pin's edges of the cycle before have been counted.
 
 The bench ``rxb_head_queue_tb`` holds ``tready`` of both egress ports at 0
 and sends one flow on each arrival port, every context done at arrival.
@@ -586,18 +588,46 @@ the next 64 fill the buffer. The head, the staged entry and the four window
 entries hold six of them, which leaves 58 in the ring. The bench checks
 that each port takes exactly 65 contexts and refuses the next for 100
 cycles, and that once egress is ready all 66 contexts of each port leave in
-order with every bit. It does this twice, so that the second fill starts
-with the ring pointers elsewhere, and then reads 264 from ARRIVED and
-EGRESSED.
+order with every bit. The refused context is taken while the ring still
+holds others, so a round pushes 59 contexts and the next round fills the
+ring from the next entry. The bench runs 58 rounds, one for each write
+position of a full ring, and then reads 7,656 from ARRIVED and EGRESSED.
 
 The bench ``rxb_scan_shift_tb`` raises ``scan_mode`` and ``scan_en`` for
 eight cycles while both arrival ports write their buffers, and keeps them
 raised through a core reset of six cycles and the first 40 cycles of the
 table sweep, in which every bank writes. It then applies a clean core reset
 and checks 40 contexts on each port, in order and with every bit, and the
-counters. Both benches are ``[[extra_bench]]`` entries of
-``signoff/faults_b0.toml``, so the coverage and mutant checks run them. The
-bench check runs only the twelve runs of ``design.json``.
+counters.
+
+The bench ``rxb_dispatch_idle_tb`` checks that ``dsp_data`` is 0 between
+dispatches (*RXB fabric interface*, section Stepping B0). Both arrival ports
+send contexts of flows of their own, none done at arrival, and egress is
+always ready. Each processor takes a context out one to a few cycles after
+its last beat, pulses ``dsp_credit`` for it and returns it 6 to 35 cycles
+later, done in half the returns. Sixteen core resets, of one and of two
+cycles in turn, are each sampled low with beat 1 of a dispatch on its link,
+and the core restarts on its own after each. The bench counts edges from
+the first that samples ``core_rst_n`` low. ``dsp_valid`` is 0 from the
+third, and the beats of the dispatches that the reset cuts can remain on
+``dsp_data`` up to the fifth, behind the two synchronizer flops of
+*RXB fabric interface*, section Resets, and the crossbar's and the port's
+registers. At every other edge, from the sixth of the first reset to the
+end of 300 quiet cycles after the traffic, a link with ``dsp_valid`` at 0
+must show ``dsp_data`` at 0, and an unknown bit fails. The run also fails
+unless every reset cuts a dispatch. It prints how many samples inside the
+window carry data (54, 53 and 53 at edges 3, 4 and 5 with seed 1), which
+shows that the RTL needs each edge of it.
+
+The three benches are ``[[extra_bench]]`` entries of
+``signoff/faults_b0.toml``, so the coverage and mutant checks run them.
+The bench check runs only the twelve runs of ``design.json``, and the
+coverage check counts a failing run of an extra bench as an error of the
+check and not as a catch. The faults that only these benches show are
+therefore ``[[fault]]`` entries whose command is ``make
+project-benches``, which runs the three benches in the four-state simulator
+and fails when any of them fails, and whose text is the line that the
+failing check prints.
 
 .. list-table::
    :header-rows: 1
@@ -651,36 +681,58 @@ bench check runs only the twelve runs of ``design.json``.
        ring of 57 entries" in workload
    * - head queue at its bound
      - ``rxb_head_queue_tb``, at the ports
-     - An arrival lane that queues 58 contexts in its ring passes every
-       context on in order and intact.
+     - An arrival lane that queues 58 contexts in its ring, with the ring
+       full at each of its 58 write positions, passes every context on in
+       order and intact.
      - ``ring_57``
      - fails, "egress 0: context 7 of port 0 out of order or changed at beat
        0", and passes with rings of 58 and 63 entries
+   * - ``dsp_data`` between dispatches
+     - ``rxb_dispatch_idle_tb``, at the ports
+     - ``dsp_data`` is 0 at every edge with ``dsp_valid`` at 0 outside the
+       third to fifth edges of a core reset, also after resets of one and
+       two cycles that cut dispatches.
+     - ``dispatch_gate_valid_only``: the gate of each dispatch port's data
+       register is enabled by the incoming valid bit alone
+     - fails, "link 0: dsp_data xxxxxxxxxxxxxxxxxxxxxxxxxxxxxxxx while
+       dsp_valid is 0" at cycle 5, because the register is never loaded in
+       reset, and then keeps the last beat of every dispatch (36,838 errors)
+   * - ``dsp_data`` between dispatches
+     - ``rxb_dispatch_idle_tb``
+     - as above
+     - ``dispatch_reset_tail_one``: the gate stays open one cycle after a
+       core reset instead of two
+     - fails, "link 1: dsp_data cd0497bd... while dsp_valid is 0" at cycle
+       447, after the first reset, which lasts one cycle (5,063 errors)
 
 The faults are the patches in ``tests/faults/`` and the ``[[fault]]``
-entries of ``signoff/faults_b0.toml``. Each was first applied with
-``patch -p1`` to a scratch copy and run in the four-state simulator, and
-the lines quoted above are from those runs. The sign-off's faults check,
-run with ``signoff/faults_b0.toml`` included in ``signoff/rxb.toml``, then
-repeated each fault in Verilator on a copy of the project.
-``gate_held_open``, ``read_gate_blind`` and ``ring_57`` fail its bench
-check (0, 5 and 7 of 16 items passed) and are caught. The three shift
-faults fail only ``rxb_scan_shift_tb``, which the coverage check runs, and
-there the failing run is an error of the check and not an item that goes
-from pass to fail, so the faults check does not count them. They have no
-``[[fault]]`` entry and rest on the runs by hand.
+entries of ``signoff/faults_b0.toml``. Each was first applied with ``patch
+-p1`` to a scratch copy and run in the four-state simulator, and the lines
+quoted above are from those runs. The sign-off's faults check then repeats
+each fault on a copy of the project. ``gate_held_open``,
+``read_gate_blind`` and ``ring_57`` fail its bench check, where Verilator
+stops each at the first failed assertion. The three shift faults fail
+``make project-benches`` in ``rxb_scan_shift_tb`` and the two dispatch
+faults in ``rxb_dispatch_idle_tb``, each with the line of its entry. The
+run of ``signoff run signoff/rxb_b0.toml -j 2 --only design,bench,faults``
+on commit ``d755b49`` caught all eight.
 
-With both benches included, the mutant draw of this RTL gives 27 of 30
-mutants caught over all modules (90%) and 20 of 20 in control logic, with
-1,164 of 1,164 lines and 379 of 379 branches covered. The survivors are
-again 1, 17 and 29 (section Mutants). Survivor 1 is in the head queue. It
-loads entry 49 of the ring whenever the write pointer is there, which
-changes a queued context only when the ring is full. With 63 entries the
-ring never fills, so no test can reach it. With a ring of 58 entries the
-head queue bench fills the ring, but only at the two pointer positions at
-which its rounds start, so a mutant of this kind in another entry can still
-survive.
-
+With the three benches included, the run of ``signoff run
+signoff/rxb_b0.toml -j 2 --only mutants,coverage`` on commit ``d755b49``
+caught 28 of the 30 mutants drawn over all modules (93.3%), with one more
+proved equivalent, and 20 of the 20 drawn in control logic, and covered
+1,172 of 1,172 lines and 381 of 381 branches. Mutant 3, bit 4 of a return
+lane's reservation count stuck at 1, counts as caught because the errors
+run hangs. The survivors are 16 and 28, which are survivors 17 and 29 of
+section Mutants. They moved down by one because the head queue's survivor 1
+is no longer drawn, since the text of the ring entries' gate enable changed
+with the ring of 58. That mutant loads entry 49 of the ring of arrival lane
+1 whenever the write pointer is at 49, which changes a queued context only
+when the ring is full there. In a scratch copy with it in both lanes, the
+head queue bench fails in round 48, "egress 0: context 3176 of port 0 out
+of order or changed at beat 0", while the bench of two rounds passes. The
+same mutant at entries 0, 13, 30 and 57 fails in the round that fills the
+ring at that entry.
 
 
 Mutants
@@ -859,9 +911,13 @@ Limits of the bench
   ``rxb_scan_shift_tb`` alone, without scan chains, which only layout
   inserts, so it checks the clock gates and write strobes in shift and not
   the shifting (section Macro clock gates and head queue).
+* ``dsp_data`` between dispatches is checked only by
+  ``rxb_dispatch_idle_tb``, not by the twelve runs, and only with
+  ``scan_mode`` at 0. In the third to fifth edges of a core reset it is not
+  checked, since the beats of a cut dispatch may still be there.
 * The limit of 64 contexts in an arrival buffer is checked only in the
   capacity run, where no context leaves while the buffers fill.
 * The bound of 58 contexts in an arrival lane's head queue is reached at
-  the ports by ``rxb_head_queue_tb``, and every run checks that the ring
-  never overflows. That no input can queue more than 58 rests on the
+  the ports by ``rxb_head_queue_tb``, once at each write position of the
+  ring, and every run checks that the ring never overflows. That no input can queue more than 58 rests on the
   reasoning in *RXB fabric specification*, section Arrival lane.
