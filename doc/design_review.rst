@@ -560,9 +560,10 @@ the cases that were worked and hold.
        run. Such a wrapper writes a buffer word or a table word in every
        shift cycle with a strobe at 1, as release 1.3 did.
      - low
-     - Proposed: a check of both wrappers with ``scan_en`` at 1 and every
-       strobe at 1, which expects ``we_in`` and ``wen_in`` at 0 and a clock
-       edge on every macro pin in every cycle, and with ``scan_en`` at 0, an
+     - None needed in the RTL. A bench of its own raises ``scan_en`` in
+       mid-traffic and through a core reset, and the assertions of each
+       macro port expect ``we_in`` and ``wen_in`` at 0 and a clock edge on
+       every macro pin in every cycle of shift, and with ``scan_en`` at 0 an
        edge only in cycles with the pin's own strobe.
      - ``rxb_scan_shift_tb`` with the assertions of each macro port, and
        the faults ``gate_closed_in_shift``, ``bank_write_in_shift`` and
@@ -578,9 +579,9 @@ the cases that were worked and hold.
        interface promises 0 there in every cycle.
      - medium
      - None needed in the RTL, which gives 0 between dispatches in every
-       case worked, one-cycle resets included. Proposed: a check that
-       ``dsp_data`` is 0 in every cycle with ``dsp_valid`` at 0 from the
-       end of the first reset, and a core reset of one cycle in mid-traffic.
+       case worked, one-cycle resets included. A bench of its own checks
+       ``dsp_data`` at 0 between dispatches in every cycle, with core resets
+       of one and two cycles in mid-traffic.
      - ``rxb_dispatch_idle_tb``, with sixteen core resets of one and two
        cycles that cut dispatches, and the faults
        ``dispatch_gate_valid_only`` and ``dispatch_reset_tail_one`` (the
