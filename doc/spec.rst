@@ -13,11 +13,13 @@ order.
 The block is one flat hardened level, ``rxb``, written in SystemVerilog and
 implemented on ASAP7. It is closed at end of life at 900 MHz, and in a
 faster grade at 1 GHz on the same RTL and outline (*RXB fabric
-constraints*, section Speed grades). Release 1.3 keeps the base layers of
-release 1.2 in both grades and changes, in metal, only what ERROR_CLEAR does
-to the error counters (section Registers and counters). Synthesis at
-``LOOKAHEAD`` = 4 gives 64,794 cells, 16 of them SRAM macros (section Main
-sizes). It is not partitioned, because both single-cycle loops (allocation
+constraints*, section Speed grades). Stepping B0, release 2.0, is a new
+base layout of both grades with the function of release 1.3, in which
+ERROR_CLEAR also restarts the error counters (section Registers and
+counters). B0 lowers the workload power by a clock gate on every macro clock
+pin and on idle register groups (section Scan and clock gating). Synthesis
+at ``LOOKAHEAD`` = 4 gives 64,758 cells, 16 of them SRAM macros (section
+Main sizes). It is not partitioned, because both single-cycle loops (allocation
 and table forwarding) would otherwise cross a partition boundary, and
 because a flat run of this size reaches GDS in minutes. What is seen at the ports and registers is specified in *RXB fabric
 interface*. This document gives the design behind it, with its floorplan,
@@ -850,7 +852,10 @@ A cluster is one run of 11 cells, 4.806 um long in one row (1.298 um2). The
 x1 and x2 drives suit the short nets of a local fix and load a net that a
 fix taps no more than the gates already on it.
 
-The clusters are placed after global placement, from the logic's density.
+The clusters are placed after the placement stage's repairs and
+legalization, in free runs of the rows, so that no placed cell moves and the
+repairs see the same placement with or without spares. Their places follow
+the logic's density.
 The die is divided into 15 columns and 8 rows of tiles of 29.38 x 27.54 um,
 whose centres lie within 28.5 um of every point of the tile. Each tile that
 holds cells gets a cluster at the median of its cells, moved to the nearest
@@ -870,9 +875,10 @@ clock tree place later.
 
 On the 440.64 um outline about 99 tiles hold cells, about 20 row pieces need
 a cluster of their own and about 10 tiles are dominated by control
-registers, so the plan is 110 to 150 clusters. The first layouts of both
-grades got 129 clusters: 1,419 cells, about 1.3% of the placed cells, and
-167.4 um2, 0.21% of the L, which the 46% utilization target includes.
+registers, so the plan is 110 to 150 clusters. The first layouts of release
+1.2 got 129 clusters in both grades (1,419 cells, about 1.3% of the placed
+cells, 167.4 um2); the B0 layouts, whose clusters fill the runs left after
+the repairs, get 120 to 125, which the 46% utilization target includes.
 
 One cluster serves a fix of up to nine gates and one flip-flop within 30 um
 of any cell, such as a changed enable, a corrected select or one added
@@ -923,9 +929,12 @@ locations, and the tree builder grows only the leaf trees below it.
      - centroid of all the clock's sinks, drives the two taps
    * - taps
      - ``BUFx12f``, SLVT
-     - ``core_clk``: two, at the centroids of the two halves of the sinks,
-       split across the longer side of their spread at equal sink count.
-       ``pclk``: one, driven by its root.
+     - ``core_clk``: two, each at the centroid of its region. The regions
+       start as the two halves of the sinks across the longer side of their
+       spread, and each sink then goes to the nearest tap that has room, in
+       the order of what it would lose at its second choice, until no sink
+       moves; no tap takes more than 60% of the sinks. ``pclk``: one, driven
+       by its root. A trunk run longer than 120 um gets repeaters.
    * - leaf trees
      - ``BUFx4`` to ``BUFx12f``, SLVT
      - grown by the tree builder below each tap, aiming at 60 ps slew and
@@ -934,12 +943,23 @@ locations, and the tree builder grows only the leaf trees below it.
      - ``ICGx2``, ``x3``, ``x4``
      - at the last level, each driving its registers directly, sized by its
        load (up to 8, up to 16, more)
+   * - macro clock gates
+     - ``ICGx8DC``
+     - one for each macro clock pin, fixed beside the pin from placement
+       on, so that its output is a leaf net of about 2.5 um; a macro clock
+       pin loads it like 25 register clock pins
 
 A clock gate over more than 24 registers, or over a spread of more than
 30 um, is copied, one copy for each cluster of its registers, so that no
 buffer level comes behind a gate (682 copies on the 400 um die at commit
-36af7b9). The macro clock pins are sinks among the registers of the leaf
-clusters and are clocked with their flip-flops.
+36af7b9). The clock pin of each macro clock gate is a sink among the
+registers of the leaf clusters, and the macro clock pin behind it arrives
+one gate delay later.
+
+The two halves of equal sink count that releases 1.0 to 1.3 used split the
+L at x = 173 um, and the registers just east of that line took their clock
+from a tap 70 um further east, so their clock crossed the die twice. The
+regions of B0 give those registers to the western tap.
 
 Trunk nets, that is every clock net that reaches no register or macro clock
 pin, are routed on M6 and M7 only, and leaf nets on M2 to M5. The kit's width
@@ -1149,14 +1169,14 @@ and no logic was added or removed to reach a figure.
      - Value
      - Run
    * - cells
-     - 64,794
-     - synthesis at ``LOOKAHEAD`` = 4
+     - 64,758
+     - synthesis of B0 at ``LOOKAHEAD`` = 4
    * - registers
-     - 19,539
-     - synthesis at ``LOOKAHEAD`` = 4
+     - 19,361
+     - synthesis of B0 at ``LOOKAHEAD`` = 4
    * - area, macros included
-     - 29,705 um2
-     - synthesis at ``LOOKAHEAD`` = 4
+     - 29,651 um2
+     - synthesis of B0 at ``LOOKAHEAD`` = 4
 
 The routed layout holds far more cells than the netlist, mostly buffers of
 repair. *RXB fabric floorplan*, section Routed layout, gives its figures.
