@@ -11,8 +11,6 @@ set dbu [$block getDefUnits]
 set root_cell BUFx16f_ASAP7_75t_SL
 set trunk_cell BUFx16f_ASAP7_75t_SL
 set tap_cell BUFx12f_ASAP7_75t_SL
-set trunk_depth(core_clk) 1
-set trunk_depth(pclk) 0
 set trunk_repeat 120
 
 proc pin_location {iterm} {
@@ -122,87 +120,34 @@ proc new_net {name} {
   return $net
 }
 
-# build one trunk level by level: each node drives the two halves of its sinks
-# from a buffer at their centroid, down to the taps, whose nets the tree builder
-# takes over
-proc build_trunk {clock sinks depth input_net} {
-  global trunk_cell tap_cell
-  set level 0
-  set nodes [list [list $input_net $sinks]]
-  while {$level <= $depth} {
-    set next {}
-    set index 0
-    foreach node $nodes {
-      lassign $node driver_net group
-      if {$level == $depth} {
-        set name ${clock}_tap_$index
-        set master $tap_cell
-      } else {
-        set name ${clock}_trunk_${level}_$index
-        set master $trunk_cell
-      }
-      lassign [centroid $group] x y
-      set buffer [place_buffer $master ${name}_buffer $x $y]
-      [$buffer findITerm A] connect $driver_net
-      set net [new_net $name]
-      [$buffer findITerm Y] connect $net
-      if {$level == $depth} {
-        foreach sink $group {
-          set term [lindex $sink 0]
-          $term disconnect
-          $term connect $net
-        }
-        lappend ::tap_nets $name
-      } else {
-        foreach half [bisect $group] {
-          lappend next [list $net $half]
-        }
-      }
-      incr index
-    }
-    set nodes $next
-    incr level
-  }
-}
-
-# sinks by clock
-# the macro clock gates' clock pins stay among the registers' sinks, so that
-# the leaf clusters take them in
-set tap_nets {}
-foreach clock {core_clk pclk} {
-  set port [$block findBTerm $clock]
-  set net [$port getNet]
-  set sinks {}
-  foreach term [$net getITerms] {
-    lassign [pin_location $term] x y
-    lappend sinks [list $term $x $y]
-  }
-
-  # root beside the port
-  set pin_box [$port getBBox]
-  set root_x [expr {[$pin_box xMax] + 2 * $dbu}]
-  set root_y [$pin_box yMin]
-  set root [place_buffer $root_cell ${clock}_root_buffer $root_x $root_y]
-  [$root findITerm A] connect $net
-  set root_net [new_net ${clock}_root]
-  [$root findITerm Y] connect $root_net
-
-  # repeaters from the root toward the sinks' centroid
-  # a 200 um run of trunk gave a 93 ps edge at the centre buffer, over the
-  # 70 ps limit of clock pins, so no run is longer than the repeat distance
-  lassign [centroid $sinks] centre_x centre_y
-  set run [expr {abs($centre_x - $root_x) + abs($centre_y - $root_y)}]
+# a run of trunk from a point to a buffer, with its output net
+# a 200 um run of trunk gave a 93 ps edge at the centre buffer, over the
+# 70 ps limit of clock pins, so a run longer than the repeat distance gets
+# repeaters spaced evenly along it
+proc lay_run {name master from to input_net} {
+  global trunk_cell trunk_repeat dbu
+  lassign $from from_x from_y
+  lassign $to to_x to_y
+  set run [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
   set repeats [expr {int($run / ($trunk_repeat * $dbu))}]
   for {set index 1} {$index <= $repeats} {incr index} {
     set share [expr {double($index) / ($repeats + 1)}]
-    set repeater [place_buffer $trunk_cell ${clock}_repeat_${index}_buffer \
-      [expr {$root_x + $share * ($centre_x - $root_x)}] [expr {$root_y + $share * ($centre_y - $root_y)}]]
-    [$repeater findITerm A] connect $root_net
-    set root_net [new_net ${clock}_repeat_$index]
-    [$repeater findITerm Y] connect $root_net
+    set repeater [place_buffer $trunk_cell ${name}_repeat_${index}_buffer \
+      [expr {$from_x + $share * ($to_x - $from_x)}] [expr {$from_y + $share * ($to_y - $from_y)}]]
+    [$repeater findITerm A] connect $input_net
+    set input_net [new_net ${name}_repeat_$index]
+    [$repeater findITerm Y] connect $input_net
   }
-  build_trunk $clock $sinks $trunk_depth($clock) $root_net
-  puts "clock $clock: [llength $sinks] sinks on [expr {1 << $trunk_depth($clock)}] taps"
+  set buffer [place_buffer $master ${name}_buffer $to_x $to_y]
+  [$buffer findITerm A] connect $input_net
+  set net [new_net $name]
+  [$buffer findITerm Y] connect $net
+  puts [format "trunk run %s: %.1f um, %d repeaters" $name [expr {$run / $dbu}] $repeats]
+  return $net
+}
+
+proc distance {from to} {
+  expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
 }
 
 # clock gates at the last level
@@ -298,6 +243,115 @@ foreach gate [$block getInsts] {
     set size x4
   }
   $gate swapMaster [$db findMaster ICG${size}_ASAP7_75t_L]
+}
+
+# regions of the taps
+# the sinks start from halves of equal count, and each sink then goes to the
+# tap nearest to it among those with room, in the order of what it would lose
+# by going to its second choice, until no sink moves. no tap takes more than
+# the share below of the sinks. the halves alone split the L at x = 173 um,
+# and the registers just east of that line took their clock from a tap 70 um
+# further east
+set tap_share 0.6
+proc tap_groups {sinks count} {
+  set groups [list $sinks]
+  while {[llength $groups] < $count} {
+    set halves {}
+    foreach group $groups {
+      lappend halves {*}[bisect $group]
+    }
+    set groups $halves
+  }
+  set room [expr {int(ceil($::tap_share * [llength $sinks]))}]
+  for {set round 1} {$round <= 30} {incr round} {
+    set centres [lmap group $groups {centroid $group}]
+    set choices {}
+    set index 0
+    foreach group $groups {
+      foreach sink $group {
+        set reaches [lmap centre $centres {distance [lrange $sink 1 2] $centre}]
+        set order [lsort -real -indices $reaches]
+        set loss [expr {[lindex $reaches [lindex $order 1]] - [lindex $reaches [lindex $order 0]]}]
+        lappend choices [list $loss $order $index $sink]
+      }
+      incr index
+    }
+    set members [lrepeat [llength $groups] {}]
+    set moved 0
+    foreach choice [lsort -real -decreasing -index 0 $choices] {
+      lassign $choice loss order from sink
+      foreach candidate $order {
+        if {[llength [lindex $members $candidate]] < $room} {
+          set member [lindex $members $candidate]
+          lset members $candidate {}
+          lappend member $sink
+          lset members $candidate $member
+          if {$candidate != $from} {
+            incr moved
+          }
+          break
+        }
+      }
+    }
+    set groups $members
+    if {$moved == 0} {
+      break
+    }
+  }
+  return $groups
+}
+
+proc connect_tap {clock index group input_net from} {
+  global tap_cell dbu
+  set tap [centroid $group]
+  set net [lay_run ${clock}_tap_$index $tap_cell $from $tap $input_net]
+  foreach sink $group {
+    set term [lindex $sink 0]
+    $term disconnect
+    $term connect $net
+  }
+  lappend ::tap_nets ${clock}_tap_$index
+  puts [format "clock %s tap %d at (%.1f, %.1f): %d sinks, farthest %.1f um" $clock $index \
+    [expr {[lindex $tap 0] / $dbu}] [expr {[lindex $tap 1] / $dbu}] [llength $group] \
+    [expr {[tcl::mathfunc::max {*}[lmap sink $group {distance [lrange $sink 1 2] $tap}]] / $dbu}]]
+}
+
+# trunk
+# the centre buffer of core_clk stands at the centroid of all its sinks and
+# drives a tap at the centroid of each region. the clock gates and their
+# copies are sinks by their own places, and the macro clock gates' clock pins
+# stay among the registers' sinks, so that the leaf clusters take them in
+set tap_count(core_clk) 2
+set tap_count(pclk) 1
+set tap_nets {}
+foreach clock {core_clk pclk} {
+  set port [$block findBTerm $clock]
+  set net [$port getNet]
+  set sinks {}
+  foreach term [$net getITerms] {
+    lassign [pin_location $term] x y
+    lappend sinks [list $term $x $y]
+  }
+
+  set pin_box [$port getBBox]
+  set root [list [expr {[$pin_box xMax] + 2 * $dbu}] [$pin_box yMin]]
+  set root_buffer [place_buffer $root_cell ${clock}_root_buffer {*}$root]
+  [$root_buffer findITerm A] connect $net
+  set root_net [new_net ${clock}_root]
+  [$root_buffer findITerm Y] connect $root_net
+
+  if {$tap_count($clock) == 1} {
+    connect_tap $clock 0 $sinks $root_net $root
+    continue
+  }
+  set groups [tap_groups $sinks $tap_count($clock)]
+  set centre [centroid $sinks]
+  set centre_net [lay_run ${clock}_trunk_0_0 $trunk_cell $root $centre $root_net]
+  set index 0
+  foreach group $groups {
+    connect_tap $clock $index $group $centre_net $centre
+    incr index
+  }
 }
 source flow/supply.tcl
 
