@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draw a routed DEF as a small PNG: outline, macros, cell density, spare clusters and the clock wires on M6 and M7."""
+"""Draw a routed DEF as a small PNG: outline, macros, cell density, spare clusters, macro clock gates and the clock wires on M6 and M7."""
 
 import argparse
 import os
@@ -23,6 +23,8 @@ SPARE_COLOUR = 0x1b9e4b
 # a cluster is about 5 um long, so it is drawn as a larger square to show
 SPARE_MARK = 4.0
 SPARE = re.compile(r"spare_(\d+)_")
+GATE_COLOUR = 0xd7263d
+GATE_MARK = 4.0
 BACKGROUND = 0xffffff
 CORE_COLOUR = 0xfafafa
 LINE_COLOUR = 0x2b2b2b
@@ -102,6 +104,21 @@ def collect(design, wire_width):
     if len(macros) > len(MACRO_COLOURS):
         raise DefError(f"{len(macros)} macro masters, colours for {len(MACRO_COLOURS)}")
     found["macros"] = macros
+
+    # clock gates whose output is a macro clock pin
+    gates = set()
+    for pins in design.connections.values():
+        drivers = [owner for owner, pin in pins if pin == "GCLK" and design.components[owner][0].startswith("ICG")]
+        if drivers and any(owner != "PIN" and design.components[owner][0] in design.lef.block for owner, _ in pins):
+            gates.update(drivers)
+    mark = round(GATE_MARK * units / 2)
+    found["gates"] = []
+    for name in sorted(gates):
+        box = design.instance_box(name)
+        x = (box[0] + box[2]) // 2
+        y = (box[1] + box[3]) // 2
+        found["gates"].append(db.Box(x - mark, y - mark, x + mark, y + mark))
+
     mark = round(SPARE_MARK * units / 2)
     found["spares"] = []
     for boxes in spares.values():
@@ -164,6 +181,8 @@ def draw(design, found, out, width, height, wire_width):
             shapes(name).insert(box)
     for box in found["spares"]:
         shapes("spares").insert(box)
+    for box in found["gates"]:
+        shapes("gates").insert(box)
     shapes("outline").insert(found["outline"])
 
     # legend in the notch, or at the top right of a die without one
@@ -179,6 +198,8 @@ def draw(design, found, out, width, height, wire_width):
     entries += [(master, f"{master} ({len(boxes)})") for master, boxes in sorted(found["macros"].items())]
     if found["spares"]:
         entries.append(("spares", f"spare clusters ({len(found['spares'])})"))
+    if found["gates"]:
+        entries.append(("gates", f"macro clock gates ({len(found['gates'])})"))
     entries.append(("density", f"cell density, {TILE:g} um tiles"))
     for key, label in entries:
         y -= 9.0
@@ -220,6 +241,8 @@ def draw(design, found, out, width, height, wire_width):
         style(name, colour)
     if found["spares"]:
         style("spares", SPARE_COLOUR, frame=LINE_COLOUR)
+    if found["gates"]:
+        style("gates", GATE_COLOUR, frame=LINE_COLOUR)
     style("outline", LINE_COLOUR, pattern=1, line=2)
     # text takes the text colour; its layer takes the background so that
     # the origin mark of each text does not show
