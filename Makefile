@@ -324,7 +324,6 @@ test:
 
 test-rtl:
 	signoff run signoff/rxb_b0.toml -j 7 --only lock,design,bench,coverage,mutants --out build/signoff/test_rtl
-	$(MAKE) reset-paths reset-paths-bad
 	python3 tests/grade_design.py --check && signoff run signoff/rxb_1ghz_b0.toml -j 2 --only lock,design,bench \
 	  --out build/signoff/test_rtl_1ghz
 

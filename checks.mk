@@ -58,22 +58,3 @@ clock-tree:
 	done; \
 	$(CLOCK_TREE_ENV) CLOCK_TREE_STEP=summary CLOCK_TREE_CORNERS="$(CLOCK_TREE_CORNERS)" tclsh scripts/clock_tree.tcl || status=1; \
 	exit $$status
-
-# proof behind the functional constraints' false path from core_rst_n to the
-# outputs: with scan_mode at 0 no output follows the reset pin within a
-# cycle. its bad input leaves scan_mode free, where the synchronizer's
-# bypass reaches the outputs, and must fail
-RESET_PATHS_DIR = build/reset_paths
-RESET_PATHS_ARGS = --design design.json --lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
-  --lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib --lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib
-
-.PHONY: reset-paths reset-paths-bad
-
-reset-paths:
-	python3 scripts/reset_paths.py $(RESET_PATHS_ARGS) --out $(RESET_PATHS_DIR)/func
-
-reset-paths-bad:
-	mkdir -p $(RESET_PATHS_DIR)
-	! python3 scripts/reset_paths.py $(RESET_PATHS_ARGS) --free-scan-mode --out $(RESET_PATHS_DIR)/free \
-	  > $(RESET_PATHS_DIR)/free.log 2>&1
-	grep -H 'FAIL core_rst_n reaches .* outputs within a cycle' $(RESET_PATHS_DIR)/free.log

@@ -118,13 +118,6 @@ set_input_delay {*}$apb 0 [get_ports presetn]
 # stage within a cycle, and hold is not checked.
 set_max_delay -ignore_clock_latency $rxb_period -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-
-# with scan_mode at 0 the core reset reaches the logic only through the first
-# stage, so no output follows core_rst_n within a cycle (proved on the RTL by
-# make reset-paths). synthesis can map the synchronizer's test-mode bypass as
-# a mux with a consensus term, whose core_rst_n input the constant on
-# scan_mode does not block in the timer, so those paths are cut here
-set_false_path -from [get_ports core_rst_n] -to [all_outputs]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 

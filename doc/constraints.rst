@@ -190,16 +190,6 @@ Every exception has its reason in a comment right above it in the SDC.
      - Each reset is asynchronous and enters a two-flop synchronizer in its
        own domain. One period of that clock bounds it, so that a release
        reaches the first stage within a cycle.
-   * - ``set_false_path`` from ``core_rst_n`` to every output
-     - ``func``
-     - With ``scan_mode`` at 0 the core reset reaches the logic only through
-       the synchronizer's first stage, so no output follows the pin within a
-       cycle. ``make reset-paths`` proves this on the RTL with ``scan_mode``
-       tied to 0, and fails with it free. Synthesis can map the test-mode
-       bypass as a mux with a consensus term, whose ``core_rst_n`` input the
-       constant on ``scan_mode`` does not block in the timer, so those paths
-       would read as functional (-83 ps at ``SS_EOL`` on the first 1 GHz
-       layout of stepping B0).
    * - ``set_max_delay -ignore_clock_latency`` of one core period between
        ``pclk`` and ``core_clk`` both ways, with ``set_false_path -hold``
      - ``func``
@@ -216,7 +206,7 @@ Every exception has its reason in a comment right above it in the SDC.
        without a register, which the shift timing models carry as
        input-to-output arcs.
 
-No path is cut without a bound, except the reset's paths to the outputs above, which do not exist in ``func``, and no clock group is declared. A layout flow
+No path is cut without a bound and no clock group is declared. A layout flow
 that sets the Tcl variable ``scan_free`` to 1 before it reads ``func.sdc``
 leaves ``scan_en`` free, so that its hold repair also covers the shift
 paths. Sign-off reads the file without it.

@@ -125,7 +125,12 @@ Every macro, clock gate and synchronizer sits behind a wrapper:
 (fakeregfile_128x64, both clocks on the core clock), ``rxb_clock_gate`` (the
 kit's ICG cell, with ``scan_en`` as its test enable), ``rxb_sync`` (two
 flip-flops per bit, each stage feeding only the next) and ``rxb_reset_sync``
-(two flip-flops giving the active-high synchronous reset of a domain).
+(two flip-flops giving the active-high synchronous reset of a domain). With
+``scan_mode`` at 1 the reset pin also drives the reset directly, OR-ed with
+the second stage, so the tester controls it; in stepping B0 the pin term is
+an AND with ``scan_mode`` rather than a select, because the select was
+mapped with a consensus term that left the pin timed and reaching clock gate
+enables in functional mode.
 
 Every unit is clocked by ``core_clk`` except the APB side of ``rxb_regs``.
 Registers use synchronous resets only, because the kit's scan flip-flops have
@@ -878,7 +883,9 @@ a cluster of their own and about 10 tiles are dominated by control
 registers, so the plan is 110 to 150 clusters. The first layouts of release
 1.2 got 129 clusters in both grades (1,419 cells, about 1.3% of the placed
 cells, 167.4 um2); the B0 layouts, whose clusters fill the runs left after
-the repairs, get 120 to 125, which the 46% utilization target includes.
+the repairs, get 119 clusters at 900 MHz (1,309 cells, 1.1% of the placed
+cells, 154.4 um2) and 122 at 1 GHz (1,342 cells, 158.3 um2), which the 46%
+utilization target includes.
 
 One cluster serves a fix of up to nine gates and one flip-flop within 30 um
 of any cell, such as a changed enable, a corrected select or one added

@@ -13,8 +13,11 @@ module rxb_reset_sync (
     second_stage <= first_stage;
   end
 
-  // in test mode the tester drives the reset straight from the pin, so the
-  // synchronizer flops can shift without resetting the logic behind them
-  assign rst = test_mode ? !rst_n_in : second_stage;
+  // in test mode the tester also drives the reset straight from the pin. the
+  // pin term is gated by test_mode alone, not selected against the second
+  // stage, because synthesis mapped that mux with a consensus term through
+  // which the pin stayed timed, and reached clock gate enables, in
+  // functional mode
+  assign rst = second_stage | (test_mode & !rst_n_in);
 
 endmodule
