@@ -20,12 +20,28 @@ foreach port [[ord::get_db_block] getBTerms] {
       set bare 1
     }
   }
-  if {$bare} {
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
-      -buffer_name port_buffer -net_name port_net]
-    # later repairs would take the buffer out again, as they did on two ports
-    set_dont_touch $buffer
-    incr port_buffers
+  if {!$bare} {
+    continue
   }
+
+  # an output that its own port buffer already drives: logic that a later
+  # repair hung on the port's net goes back to the buffer's input net
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match port_buffer* [[$driver getInst] getName]]} {
+    set inner [[[$driver getInst] findITerm A] getNet]
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] && ![is_plain [$term getInst]]} {
+        $term disconnect
+        $term connect $inner
+      }
+    }
+    continue
+  }
+
+  set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+    -buffer_name port_buffer -net_name port_net]
+  # later repairs would take the buffer out again, as they did on two ports
+  set_dont_touch $buffer
+  incr port_buffers
 }
 puts "port buffers: $port_buffers"
