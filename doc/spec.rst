@@ -883,9 +883,9 @@ a cluster of their own and about 10 tiles are dominated by control
 registers, so the plan is 110 to 150 clusters. The first layouts of release
 1.2 got 129 clusters in both grades (1,419 cells, about 1.3% of the placed
 cells, 167.4 um2); the B0 layouts, whose clusters fill the runs left after
-the repairs, get 119 clusters at 900 MHz (1,309 cells, 1.1% of the placed
-cells, 154.4 um2) and 122 at 1 GHz (1,342 cells, 158.3 um2), which the 46%
-utilization target includes.
+the repairs, get 125 clusters at 900 MHz (1,375 cells, 1.2% of the placed
+cells, 162.2 um2) and 120 (1,320 cells, 155.7 um2) at 1 GHz, which the 46% utilization target
+includes.
 
 One cluster serves a fix of up to nine gates and one flip-flop within 30 um
 of any cell, such as a changed enable, a corrected select or one added

@@ -738,6 +738,18 @@ ring at that entry.
 Mutants
 -------
 
+On the RTL of stepping B0 at ``75356a6``, the whole ``--record`` run of the
+900 MHz configuration caught 28 of the 30 mutants drawn over all modules,
+with one more proved equivalent, and 19 of the 20 drawn in control logic;
+the coverage was 100% of lines and branches. The survivors over all modules
+are 16 and 28, those of release 1.3 under new numbers. The control survivor
+is number 90, ``u_alloc.u_upto_gate.en`` stuck at 0 in the term
+``!grant_next`` of the grant gate's enable (``rtl/rxb_alloc.sv`` line 862),
+a mutant of the register clock gating of B0. No better test for it is
+written yet, and it stands in ``tb/pending``. The draw differs from that of
+the run described above, made before the reset synchronizer's change, which
+caught 20 of 20 in control logic.
+
 On the RTL and testbench of release 1.3 (the patches applied), the whole
 ``--record`` run of the 900 MHz ECO configuration on commit ``a5c47f8``
 caught 27 of the 30 mutants drawn over all modules, with one more proved
