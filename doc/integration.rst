@@ -13,15 +13,13 @@ release 1.1).
 The grades share the RTL, the floorplan and the flow, and differ in the core
 period and the port budgets, which the make variable ``GRADE`` selects
 (``900mhz``, the default, or ``1ghz``). Each grade has a layout and views of
-its own, in ``build/flow`` and ``build/flow_1ghz``. Release 1.3 keeps the base
-layers of release 1.2 in both grades and changes one register behaviour in
-metal (section Changes in release 1.3).
+its own, in ``build/flow`` and ``build/flow_1ghz``. Stepping B0, release
+2.0, is a new base layout of both grades with the function of release 1.3
+and lower power (section Changes in stepping B0).
 
-The figures below come from the release runs of release 1.2 (commit
-daf59ef), whose base layout carries the spare cells (*Runs*, sections Clean
-record runs of release 1.2, Record of the timing audit and Release runs of
-1.2), and from ``make views`` on the same layouts. Release 1.1's layouts (commit
-``4090c79``) and release 1.0's (commit ``cb2f36f``) are not those of 1.2.
+The figures below come from the sign-off runs of stepping B0 named in each
+section, and from ``make views`` on the same layouts. The layouts of
+releases 1.0 to 1.3 are not those of B0; each rebuilds from its own commit.
 
 Hand-off views
 --------------
@@ -129,8 +127,8 @@ late clock to output and late input to output in the models of each mode
 with the routed block's, taken at the block's pin, at every corner. It
 fails on a model that is optimistic by more than 0.5 ps. Every figure lies
 on the safe side. The least margin of each mode, grade and corner, from
-``make views`` on the layouts of release 1.2 (final DEF sha256
-``497614b8...`` at 900 MHz and ``b71d32e2...`` at 1 GHz):
+``make views`` on the layouts of B0 at 75356a6 (final DEF sha256
+``577cd375...`` at 900 MHz and ``1307076b...`` at 1 GHz):
 
 .. list-table::
    :header-rows: 1
@@ -141,31 +139,29 @@ on the safe side. The least margin of each mode, grade and corner, from
      - 1 GHz ``func``
      - 1 GHz ``shift``
    * - ``SS_EOL``
-     - +0.97 ps
-     - +0.97 ps
-     - +1.36 ps
-     - +1.36 ps
+     - +0.85 ps
+     - +0.85 ps
+     - +0.72 ps
+     - +0.72 ps
    * - ``SS``
-     - +1.04 ps
-     - +1.04 ps
-     - +1.34 ps
-     - +1.34 ps
+     - +0.92 ps
+     - +0.92 ps
+     - +0.75 ps
+     - +0.75 ps
    * - ``TT``
-     - +1.32 ps
-     - +1.32 ps
-     - +1.40 ps
-     - +1.40 ps
+     - +0.75 ps
+     - +0.75 ps
+     - +0.80 ps
+     - +0.80 ps
    * - ``FF``
-     - +1.39 ps
-     - +1.39 ps
-     - +1.26 ps
-     - +1.26 ps
+     - +0.86 ps
+     - +0.86 ps
+     - +1.07 ps
+     - +1.07 ps
 
-The least margin of the shift models lies on the same port as that of the
-``func`` models at every corner (``scan_in[9]``, ``scan_in[2]`` and
-``arr1_tvalid`` at 900 MHz, ``dsp_credit[7]``, ``dsp_credit[2]`` and
-``scan_in[15]`` at 1 GHz). Their input-to-output arcs have a margin of
-+1.94 ps or more at 900 MHz and +1.97 ps or more at 1 GHz.
+The least margin lies on ``scan_in[15]`` (setup) at every corner at
+900 MHz. The macro clock gates add no arc, pin or clock to the models: the
+gated clocks end at the macros inside the block.
 
 The timing reports are the router's, on the flow's own extraction. Their
 register-to-register slack differs from sign-off's (for example +20.0 ps
@@ -251,9 +247,9 @@ most 80 ps, in both grades. The chip's clock tree must reach the pin early
 by the insertion delay, so that the block's registers are balanced with the
 neighbours' registers.
 
-Insertion and skew of ``core_clk`` over its registers, from ``make
-clock-tree`` on the final DEF with the flow's SPEF and the 5% late derate,
-in each grade's sign-off run:
+Insertion and skew of ``core_clk`` over its registers and macro clock pins,
+from ``make clock-tree`` on the final DEF with the flow's SPEF and the 5%
+late derate, in each grade's ``--record`` run of B0 on 75356a6:
 
 .. list-table::
    :header-rows: 1
@@ -266,40 +262,38 @@ in each grade's sign-off run:
      - 1 GHz latest
      - 1 GHz skew
    * - ``SS_EOL``
-     - 264.7 ps
-     - 321.1 ps
-     - 56.3 ps
-     - 274.4 ps
-     - 319.9 ps
-     - 45.5 ps
+     - 272.4 ps
+     - 320.7 ps
+     - 48.3 ps
+     - 281.5 ps
+     - 324.7 ps
+     - 43.2 ps
    * - ``SS``
-     - 256.0 ps
-     - 310.3 ps
-     - 54.3 ps
-     - 265.3 ps
-     - 309.5 ps
-     - 44.2 ps
+     - 263.3 ps
+     - 309.7 ps
+     - 46.4 ps
+     - 272.2 ps
+     - 313.8 ps
+     - 41.6 ps
    * - ``TT``
-     - 196.1 ps
-     - 236.2 ps
-     - 40.2 ps
-     - 203.4 ps
-     - 236.7 ps
-     - 33.3 ps
+     - 200.2 ps
+     - 235.1 ps
+     - 34.9 ps
+     - 206.3 ps
+     - 238.1 ps
+     - 31.7 ps
    * - ``FF``
-     - 164.3 ps
-     - 198.5 ps
-     - 34.2 ps
-     - 170.5 ps
-     - 198.6 ps
-     - 28.1 ps
+     - 166.4 ps
+     - 196.9 ps
+     - 30.5 ps
+     - 171.1 ps
+     - 199.6 ps
+     - 28.5 ps
 
-``pclk`` is below 139 ps at every corner in both grades. In the sign-off
-runs the port registers of ``core_clk`` lie within 17.1 ps (900 MHz) and
-15.2 ps (1 GHz) of their mean arrival at ``SS_EOL``. The latest registers,
-a source register of return lane 3 (``g_proc[3].u_ret_lane.src_data[22]``)
-at 900 MHz and ``u_xbar.dst_data[1240]`` at 1 GHz, are 28.9 ps and 30.1 ps
-under the insertion limit.
+In the sign-off runs the port registers of ``core_clk`` lie within 14.1 ps
+(900 MHz) and 16.4 ps (1 GHz) of their mean arrival. A macro clock pin arrives one
+gate delay after its gate's clock pin, which the leaf tree balances with the
+registers, so the macros are among the sinks of these figures.
 
 Port timing
 -----------
@@ -308,7 +302,10 @@ Every signal port is registered next to its pin. The chip's side of each
 path must fit in the budget below, counted from the mean clock arrival at
 the block's registers. The minimum delay of every input is 0. The slack is
 the worst of the interface in mode ``func``, from the views' timing reports:
-setup at ``SS_EOL`` and hold at ``FF``.
+setup at ``SS_EOL`` and hold at ``FF``. The slack columns below were read
+from the views of release 1.2 and were not read again for B0, whose views
+carry their own timing reports (``timing_*.rpt``); the budgets are
+unchanged.
 
 .. list-table:: 900 MHz grade
    :header-rows: 1
@@ -429,17 +426,23 @@ an estimate. The static drop is measured from those pins.
      - Drop on VDD
      - Drop on VSS
    * - 900 MHz
-     - 145.3 mW
-     - 106.7 mW
+     - 111.9 mW
+     - 73.7 mW
      - 4 mW a 64x256, 2 mW a 128x64
-     - 1.31% (9.2 mV)
-     - 1.58% (11.1 mV)
+     - 1.01% (7.05 mV)
+     - 0.91% (6.38 mV)
    * - 1 GHz
-     - 162.4 mW
-     - 118.5 mW
+     - 123.7 mW
+     - 81.7 mW
      - 4.45 mW a 64x256, 2.23 mW a 128x64
-     - 1.29% (9.0 mV)
-     - 1.37% (9.6 mV)
+     - 1.23% (8.59 mV)
+     - 1.26% (8.81 mV)
+
+These are the ``--record`` runs of B0 on 75356a6. Release 1.3 drew 145.3 mW
+and 162.4 mW on the same workload: the macro clock gates saved 33.0 mW and
+36.8 mW of the macros' clock-pin power, the register clock gates about
+1.4 mW, and the rest moved by a few tenths of a mW each way (README,
+section Power).
 
 The drops of the levels add, so the chip's grid must deliver the supply to
 the block's M9 pins within its own share of the 2% budget, and the sum must
@@ -449,7 +452,7 @@ Scan
 ----
 
 The block has full scan with 24 chains, ``scan_in[23:0]`` to
-``scan_out[23:0]``. Chains 0 to 22 are on ``core_clk`` with 840 to 844
+``scan_out[23:0]``. Chains 0 to 22 are on ``core_clk`` with 824 to 835
 flip-flops each, and chain 23 is on ``pclk`` with 167. Every scan flip-flop
 has only an inverted output, so each chain inverts at every stage. In scan
 shift ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz.
@@ -483,9 +486,9 @@ views, so those slacks are estimates.
 Spare cells
 -----------
 
-The base layout of both grades carries 129 clusters of spare cells, so that
-a functional fix after the base layers are fixed can be made in metal and
-vias alone. Each cluster is one run of eleven LVT cells in a row: a tie-low
+The base layout of stepping B0 carries 125 clusters of spare cells at
+900 MHz and 120 at 1 GHz, so that a functional fix after the base layers
+are fixed can be made in metal and vias alone. Each cluster is one run of eleven LVT cells in a row: a tie-low
 cell, NAND2, NOR2, two inverters, a buffer, AOI22, OAI22, XOR2, AO22 and a
 flip-flop without scan or reset. The plan and its derivation are in *RXB
 fabric specification*, section Spare cells. Every standard cell lies within
@@ -519,110 +522,45 @@ A fix is made as follows:
    spares in its frozen layout's exceptions.
 
 The spares are ``dont_touch`` and their tie nets too, so no repair or
-timing optimization in the flow changes them. They add 167.4 um2 to the
-cell area (0.21% of the L) and a small leakage, which the power figures
-include.
+timing optimization in the flow changes them. They add 162.2 um2 (900 MHz)
+and 155.7 um2 (1 GHz) to the cell area (about 0.2% of the L) and a small
+leakage, which the power figures include.
 
-Changes in release 1.3
+Changes in stepping B0
 ----------------------
 
-Release 1.3 changes one register behaviour and keeps the ports, pins,
-outline, clocks, resets, port budgets and neighbour rules of release 1.2.
-ERROR_CLEAR (CMD bit 1) now also clears the counters PROTOCOL_ERRORS and
-ORDER_ERRORS, in the core cycle in which it clears PROTOCOL_ERROR and
-ORDER_ERROR in STATUS. ARRIVED, DISPATCHED, RECIRCULATED and EGRESSED are
-still cleared only by a core reset. *RXB fabric interface*, section
-Registers, gives the outcome for an error in the clear's own cycle and for a
-counter read that meets the clear. Software that keeps error totals across a
-clear must read both counters before it writes ERROR_CLEAR, and errors that
-fall between that read and the clear are lost to the totals.
+Stepping B0 (release 2.0) is a new base layout of both grades. Its ports,
+pins, pin order, outline, clocks, resets, port budgets, registers and
+neighbour rules are those of release 1.3, and so is its function, in which
+ERROR_CLEAR (CMD bit 1) also clears PROTOCOL_ERRORS and ORDER_ERRORS in the
+core cycle in which it clears PROTOCOL_ERROR and ORDER_ERROR in STATUS
+(*RXB fabric interface*, section Registers). Software that keeps error
+totals across a clear must read both counters before it writes
+ERROR_CLEAR. Every mask differs from release 1.3's, since cells moved and
+the clock tree was built again.
 
-The change is made in metal on the base layers of release 1.2, in both
-grades, with spare cells beside the counters (*RXB fabric specification*,
-section Registers and counters). No cell is added, removed, moved or
-resized, and the ports, pins, pin order, outline and clock tree are those
-of release 1.2. The new and changed wires reach from M1 (the enclosures of
-new V1 vias at the spare cells' pins) to M7, so these masks change in both
-grades:
+What B0 changes is inside the block and lowers its power:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
+- Each macro clock pin (``clk`` of the twelve 64x256 buffers, ``rclk`` and
+  ``wclk`` of the four 128x64 banks) is driven through a clock gate of its
+  own, enabled only in the cycles in which that port reads or writes. The
+  gate is an ``ICGx8DC`` fixed beside the pin. In scan shift the gates are
+  open and no macro is written (*RXB fabric specification*, section Scan
+  and clock gating).
+- Some register groups that were clocked in every cycle got clock gates:
+  the allocator's grant and request registers, each dispatch port's data
+  register, each return lane's free mask and the counter snapshot.
+- Each arrival lane's head queue ring holds 58 entries instead of 63, the
+  most that an input can fill.
+- The clock tree's two taps serve regions of their nearest sinks, and the
+  spare clusters are placed after the placement repairs.
 
-   * - Masks
-     - Release 1.3 against release 1.2
-   * - M1 to M7, V1 to V6
-     - changed (new and rerouted wires and vias)
-   * - V7, M8, V8, M9
-     - unchanged (supply grid only)
-   * - every base layer (wells, fins, gates, active, LIG, LISD, V0, implants
-       and threshold layers)
-     - unchanged, the same cells in the same places
-
-The comparison is that of ``make signoff``, layer by layer between the
-base's GDS and the ECO's (``build/eco1/reports/masks.txt``, and
-``build/eco1_1ghz`` for the 1 GHz grade). Unless a figure names release
-1.3, the timing, power, clock and view figures in these notes are those of
-the release 1.2 layouts; the section Release 1.3 figures gives those that
-the change moved.
-
-Release 1.3 figures
--------------------
-
-These are the figures that the change of release 1.3 moved, from the
-release runs of 1.3 on 31fb4a9 and, for release 1.2, from sign-off's slack
-check alone on the 1.2 layout that the same checkout rebuilt byte for byte.
-WNS is the worse of the register and output checks of mode ``func``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 16 16 17 17
-
-   * - Figure
-     - 900 MHz, 1.2
-     - 900 MHz, 1.3
-     - 1 GHz, 1.2
-     - 1 GHz, 1.3
-   * - setup WNS at ``SS_EOL``
-     - +130.8 ps
-     - +129.9 ps
-     - +22.6 ps
-     - +22.7 ps
-   * - hold WNS at ``SS_EOL``
-     - +31.3 ps
-     - +31.3 ps
-     - +23.4 ps
-     - +24.1 ps
-   * - setup WNS at ``FF``
-     - +311.5 ps
-     - +312.6 ps
-     - +249.1 ps
-     - +248.7 ps
-   * - hold WNS at ``FF``
-     - +8.2 ps
-     - +8.2 ps
-     - +2.7 ps
-     - +2.3 ps
-   * - least margin of the timing models over the routed block
-     - +0.97 ps
-     - +0.97 ps
-     - +1.26 ps
-     - +1.26 ps
-
-The worst setup path at ``SS_EOL`` runs from ``u_counters.order_err_reg``
-to a bit of ORDER_ERRORS in both grades, before and after. The new paths
-of the clear, by the ECO stage's own timer, have at least +318.7 ps of
-setup and +48.6 ps of hold at 900 MHz, and +352.0 ps and +62.6 ps at
-1 GHz. The 1 GHz grade's hold at ``FF`` lost 0.4 ps on the input path from
-``ret_valid[6]`` to a clock gate of return lane 6, which the ECO does not
-touch: the port budgets follow the earliest port register, whose clock
-moved 0.3 ps with the load that an ECO wire added beside the clock root.
-A top level that reads hold at the return ports from the 1.2 models should
-read it again from those of 1.3.
-
-Power (145.3 mW and 162.4 mW), the static drop, the clock tree's insertion
-and skew, the port registers' skew, the clock slew and the utilization are
-those of release 1.2 to the digits given in these notes. The spare list of
-each view set marks the spares that the ECO used: 9 at 900 MHz (clusters
-44, 45, 53 and 54) and 11 at 1 GHz (clusters 43, 44, 52, 53 and 120); the
-rest stay free for a later change.
+The block's clock pins, their capacitance and the way the chip's tree meets
+them are unchanged. Inside the block a macro's clock now arrives one gate
+delay after the clock pin of its gate, and the gate's clock pin is a sink
+of the leaf tree like a register's, so the block's insertion delay and skew
+(section Clocks) include the macro pins behind their gates. The timing
+models carry the gates as part of the block: the macros' paths are timed
+inside the block, and no gated clock reaches a port, so a top level sees no
+new clock, arc or pin, and reads the models as before (section Timing
+models). The macros' paths rest on their typical-only views, as before.

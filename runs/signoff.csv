@@ -99,3 +99,23 @@ rxb_eco1,setup_slack_ns,0.129927
 rxb_eco1,synth_cells,65318
 rxb_eco1,timed_endpoints,90581
 rxb_eco1,wire_length_um,1.12028e+06
+rxb_1ghz_b0,bench_dispatch_rate,0.9384
+rxb_1ghz_b0,bench_egress0_busy,0.94
+rxb_1ghz_b0,bench_egress1_busy,0.9408
+rxb_1ghz_b0,bench_recirculated_share,0.5005
+rxb_1ghz_b0,bench_uncontended_recirc_cycles,9
+rxb_1ghz_b0,bench_window_end_ns,7282.5
+rxb_1ghz_b0,bench_window_start_ns,2283.5
+rxb_1ghz_b0,cell_area_um2,16520.9
+rxb_1ghz_b0,core_area_um2,97081.8
+rxb_1ghz_b0,die_area_um2,97081.8
+rxb_1ghz_b0,excepted_endpoints,5112
+rxb_1ghz_b0,exceptions,20
+rxb_1ghz_b0,hold_slack_ns,0.006562
+rxb_1ghz_b0,max_delays_ns,11
+rxb_1ghz_b0,period_ns,1
+rxb_1ghz_b0,power_mw,123.736
+rxb_1ghz_b0,setup_slack_ns,0.096058
+rxb_1ghz_b0,synth_cells,64807
+rxb_1ghz_b0,timed_endpoints,89986
+rxb_1ghz_b0,wire_length_um,1.12735e+06
