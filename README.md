@@ -291,12 +291,11 @@ The project needs the `signoff` command and the four tools described in
 `tools/README.rst` (synthesis, place and route, simulation, equivalence),
 with OpenROAD, Yosys, Verilator, KLayout and the ORFS asap7 platform.
 
-    make test                    # CI: lock, bench, coverage, mutants and the reset-path proof; lock, design and bench at 1 GHz; each grade placed, with equivalence, early sign-off and floorplan check
+    make test                    # CI: lock, bench, coverage and mutants at 900 MHz; lock, design and bench at 1 GHz; each grade placed, with equivalence, early sign-off and floorplan check
     make signoff [GRADE=1ghz]    # from a clean checkout, the layout to GDS, the sign-off command and the project's checks
     make views [GRADE=1ghz]      # every hand-off view, each read back, with the timing reports and the spare list
     make project-benches         # the project's own benches (head queue at its bound, scan shift, dispatch data between dispatches)
     make macro-duty [GRADE=1ghz] # each macro clock pin's duty on the workload run
-    make reset-paths             # proof behind the false path from core_rst_n to the outputs, and reset-paths-bad, which must fail
     make check-floorplan-bad     # the floorplan check on six bad placed DEFs, each of which must fail
     make check-final-bad         # the routed floorplan check with a spare connected, which must fail
 
