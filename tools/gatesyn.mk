@@ -9,7 +9,7 @@ MACRO_LIBS = $(KIT_LIB_DIR)/fakeram7_64x256.lib $(KIT_LIB_DIR)/fakeregfile_128x6
 CELL_LIBS = $(sort $(wildcard $(EOL_LIB_DIR)/*_LVT_*.lib)) $(sort $(wildcard $(EOL_LIB_DIR)/*_RVT_*.lib)) \
             $(sort $(wildcard $(EOL_LIB_DIR)/*_SLVT_*.lib))
 
-.PHONY: eol-lib synth eqcheck equiv-place equiv-final
+.PHONY: eol-lib synth eqcheck equiv-place equiv-final equiv-final-bad
 
 # end-of-life liberty
 eol-lib: $(EOL_LIB_DIR)/derived.txt
@@ -84,13 +84,32 @@ equiv-place: $(PLACE_EQ_DIR)/ref.v $(PLACE_EQ_DIR)/rxb.v $(PLACE_EQ_DIR)/job.yam
 # equivalence of the routed netlist with the rtl
 # as for the placed netlist, once the clock tree's clock-gate copies are
 # merged back into their originals, each copy shown first to take the same
-# clock, enable and test enable through buffers and inverters alone. with
-# the copies left in, eqcheck found no partner for them and gave no answer
-# in three runs of 1,200 s, the second with cloned_gates: allow and the
-# third with clock_gates: as_enables as well
+# clock, enable and test enable through buffers and inverters alone. where
+# the repair rebuilt a copy's enable on its own cells, the two enables are
+# proved the same function, with the cell functions read from the kit's
+# liberty. with the copies left in, eqcheck found no partner for them and
+# gave no answer in three runs of 1,200 s, the second with cloned_gates:
+# allow and the third with clock_gates: as_enables as well
 FINAL_EQ_DIR ?= $(RESULTS_DIR)/eq_final
+MERGE_LIBS = $(foreach vt,LVT RVT SLVT,$(wildcard $(KIT_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)) $(MACRO_LIBS)
+MERGE = python3 scripts/merge_gate_copies.py --top rxb $(addprefix --lib ,$(MERGE_LIBS))
 
 equiv-final:
 	mkdir -p $(FINAL_EQ_DIR)
-	python3 scripts/merge_gate_copies.py $(RESULTS_DIR)/11_final.v --top rxb --out $(FINAL_EQ_DIR)/11_final_merged.v
+	$(MERGE) $(RESULTS_DIR)/11_final.v --out $(FINAL_EQ_DIR)/11_final_merged.v
 	$(MAKE) equiv-place PLACE_NETLIST=$(FINAL_EQ_DIR)/11_final_merged.v PLACE_EQ_DIR=$(FINAL_EQ_DIR)
+
+# bad input, which must fail: the routed netlist with the AND2 that drives
+# the first enable proved equal as a function swapped for an OR2
+FINAL_EQ_BAD = $(FINAL_EQ_DIR)/bad
+
+equiv-final-bad:
+	rm -rf $(FINAL_EQ_BAD)
+	mkdir -p $(FINAL_EQ_BAD)
+	$(MERGE) $(RESULTS_DIR)/11_final.v --out $(FINAL_EQ_BAD)/good.v > $(FINAL_EQ_BAD)/good.log
+	net=$$(sed -n 's/^merge_gate_copies: \([^ ]*\) equals .*/\1/p' $(FINAL_EQ_BAD)/good.log | head -n 1); \
+	test -n "$$net" && echo "AND2 driving $$net swapped for OR2" && \
+	NET="$$net" perl -0777 -pe 's/\bAND2(x\d+_ASAP7_75t_\w+\s[^;]*\.Y\(\Q$$ENV{NET}\E\))/OR2$$1/ or die "no AND2 drives $$ENV{NET}\n"' \
+	  $(RESULTS_DIR)/11_final.v > $(FINAL_EQ_BAD)/swapped.v && \
+	! $(MERGE) $(FINAL_EQ_BAD)/swapped.v --out $(FINAL_EQ_BAD)/swapped_merged.v > $(FINAL_EQ_BAD)/swapped.log 2>&1 && \
+	grep -H "FAIL, $$net and .* differ at" $(FINAL_EQ_BAD)/swapped.log
