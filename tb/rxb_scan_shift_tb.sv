@@ -1,5 +1,48 @@
 `timescale 1ns / 1ps
 
+package rxb_alloc_gate_pkg;
+  int     grant_gates = 0;
+  int     upto_gates = 0;
+  longint grant_edges = 0;
+  longint upto_edges = 0;
+endpackage
+
+// bound to the cell rather than to rxb_clock_gate, so that it also reaches a flat netlist, where the allocator's
+// gates keep their path only as one escaped name (\u_alloc.u_grant_gate.u_cell )
+module rxb_alloc_gate_probe (
+  input logic gclk
+);
+
+  import rxb_alloc_gate_pkg::*;
+
+  function automatic bit path_has(string path, string part);
+    for (int i = 0; i + part.len() <= path.len(); i++) begin
+      if (path.substr(i, i + part.len() - 1) == part) return 1;
+    end
+    return 0;
+  endfunction
+
+  bit grant = 0;
+  bit upto = 0;
+
+  initial begin
+    string path;
+    path = $sformatf("%m");
+    grant = path_has(path, "u_alloc.u_grant_gate.u_cell");
+    upto = path_has(path, "u_alloc.u_upto_gate.u_cell");
+    if (grant) grant_gates++;
+    if (upto) upto_gates++;
+  end
+
+  always @(posedge gclk) begin
+    if (grant) grant_edges++;
+    if (upto) upto_edges++;
+  end
+
+endmodule
+
+bind ICGx1_ASAP7_75t_R rxb_alloc_gate_probe u_alloc_gate_probe (.gclk(GCLK));
+
 module rxb_scan_shift_tb;
 
   localparam int PROCS = 8;
@@ -104,6 +147,7 @@ module rxb_scan_shift_tb;
   always @(posedge core_clk) cycle <= cycle + 1;
 
   task automatic finish_run();
+    check_alloc_gate_run();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -123,6 +167,87 @@ module rxb_scan_shift_tb;
     finish_run();
   end
 
+
+  // allocator grant and upto clocks
+  // the grant gate is enabled while cycle[0] is 0 and the upto gate while it is 1, so outside scan shift exactly
+  // one of them pulses at each edge. the synchronized reset holds cycle at 0 from the third edge that samples
+  // core_rst_n low, so the grant clock may pulse at consecutive edges only up to three edges after such a sample.
+  // pulses are counted at the falling edge, when those of the rising edge have settled.
+  localparam int SHOWN_GATE_ERRORS = 10;
+
+  bit     shift_edge = 0;
+  int     since_first_low = -1;
+  int     since_low = -1;
+  longint grant_counted = 0;
+  longint upto_counted = 0;
+  bit     grant_before = 0;
+  bit     edge_before_checked = 0;
+  int     gate_errors = 0;
+  int     gate_edges = 0;
+  int     gate_turns = 0;
+  int     grant_pulses = 0;
+  int     upto_pulses = 0;
+
+  function automatic void gate_fail(string message);
+    gate_errors++;
+    if (gate_errors <= SHOWN_GATE_ERRORS) fail(message);
+  endfunction
+
+  always @(posedge core_clk) begin
+    shift_edge = scan_en !== 1'b0;
+    if (core_rst_n === 1'b0) begin
+      since_low = 0;
+    end else if (since_low >= 0) begin
+      since_low++;
+    end
+    if (since_first_low >= 0 || core_rst_n === 1'b0) since_first_low++;
+  end
+
+  always @(negedge core_clk) begin
+    longint grant_now;
+    longint upto_now;
+    bit     checked;
+    grant_now = rxb_alloc_gate_pkg::grant_edges - grant_counted;
+    upto_now = rxb_alloc_gate_pkg::upto_edges - upto_counted;
+    grant_counted = rxb_alloc_gate_pkg::grant_edges;
+    upto_counted = rxb_alloc_gate_pkg::upto_edges;
+    checked = since_first_low >= 3 && !shift_edge;
+
+    if (checked) begin
+      gate_edges++;
+      grant_pulses += int'(grant_now);
+      upto_pulses += int'(upto_now);
+      if (grant_now > 1 || upto_now > 1) begin
+        gate_fail($sformatf("allocator grant and upto clocks pulse %0d and %0d times at one edge", grant_now, upto_now));
+      end else if (grant_now == 1 && upto_now == 1) begin
+        gate_fail("allocator grant and upto clocks both pulse at one edge outside scan shift");
+      end else if (grant_now == 0 && upto_now == 0) begin
+        gate_fail("neither the allocator grant clock nor its upto clock pulses at an edge outside scan shift");
+      end else begin
+        if (edge_before_checked && since_low > 3) begin
+          gate_turns++;
+          if (grant_now == 1 && grant_before) gate_fail("allocator grant clock pulses at two edges in a row outside reset");
+          if (upto_now == 1 && !grant_before) gate_fail("allocator upto clock pulses at two edges in a row outside reset");
+        end
+      end
+    end
+    grant_before = grant_now == 1 && upto_now == 0;
+    edge_before_checked = checked && grant_now + upto_now == 1;
+  end
+
+  function automatic void check_alloc_gate_run();
+    if (rxb_alloc_gate_pkg::grant_gates != 1 || rxb_alloc_gate_pkg::upto_gates != 1) begin
+      fail($sformatf("%0d allocator grant gates and %0d upto gates found among the clock gate cells, expected one each",
+                     rxb_alloc_gate_pkg::grant_gates, rxb_alloc_gate_pkg::upto_gates));
+    end
+    if (grant_pulses == 0 || upto_pulses == 0 || gate_turns == 0) begin
+      fail($sformatf("allocator clock check incomplete: %0d grant and %0d upto pulses, %0d edges judged in turn",
+                     grant_pulses, upto_pulses, gate_turns));
+    end
+    if (gate_errors > SHOWN_GATE_ERRORS) fail($sformatf("%0d more allocator clock errors", gate_errors - SHOWN_GATE_ERRORS));
+    $display("run scan_shift: allocator grant and upto clocks checked at %0d edges (%0d and %0d pulses), %0d in turn",
+             gate_edges, grant_pulses, upto_pulses, gate_turns);
+  endfunction
 
   // contexts
   // Each port sends one flow, done and at phase 0, so every context goes to egress and the flow's order is the
