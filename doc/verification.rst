@@ -600,6 +600,19 @@ table sweep, in which every bank writes. It then applies a clean core reset
 and checks 40 contexts on each port, in order and with every bit, and the
 counters.
 
+The same bench watches the allocator's grant and upto clock gates
+(*RXB fabric specification*, section Register clock gates). A probe bound to
+the clock gate cell counts the pulses of each gated clock, and it finds the
+two gates by instance path, which also matches the escaped names of a flat
+netlist. Outside scan shift exactly one of the two clocks must pulse at each
+core edge. The two must also take turns, except up to three edges after an
+edge that samples ``core_rst_n`` low, because the synchronized reset holds
+the cycle counter at 0 and the grant clock then pulses at every edge. The
+run fails unless each gate is found once, both clocks pulse and some edges
+are judged in turn (1,079 edges, 1,047 of them in turn, with seed 1). The
+grant gate's registers are read only with their valid bits, so a grant gate
+enabled in every cycle changes no output and is seen by this check alone.
+
 The bench ``rxb_dispatch_idle_tb`` checks that ``dsp_data`` is 0 between
 dispatches (*RXB fabric interface*, section Stepping B0). Both arrival ports
 send contexts of flows of their own, none done at arrival, and egress is
