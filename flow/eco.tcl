@@ -3,6 +3,7 @@ set ::clock_tree_built 1
 source flow/load.tcl
 read_db [stage_db 9_route]
 read_constraints
+source flow/port_hold.tcl
 
 set block [ord::get_db_block]
 

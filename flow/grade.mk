@@ -8,7 +8,11 @@
 # slack of release 1.3 at sign-off (+129.9 ps at 900 MHz, +22.7 ps at 1 GHz,
 # where +50 is the aim), and at 900 MHz a hold margin that keeps its +8.2 ps
 # at FF; without them the repairs stopped at +88 ps on port paths whose
-# registers the tree clocks 40 ps ahead of the mean
+# registers the tree clocks 40 ps ahead of the mean. the routed repair also
+# lowers the core ports' min input delay by PORT_HOLD_GUARD, because this
+# flow reads port hold at FF up to 9.4 ps better than sign-off does. at
+# 900 MHz, where 1.3's +8.2 ps has to be kept, 8 ps with the 12 ps margin
+# leaves about 10 ps at sign-off; the 1 GHz grade meets its +2.3 ps without
 GRADE ?= 900mhz
 ifeq ($(GRADE),900mhz)
 export RXB_PERIOD_PS = 1111
@@ -17,6 +21,7 @@ export RXB_ARRIVAL_PS = 555
 export RXB_EGRESS_PS = 500
 export SETUP_SLACK_MARGIN = 145
 export HOLD_SLACK_MARGIN = 12
+export PORT_HOLD_GUARD = 8
 GRADE_SUFFIX =
 else ifeq ($(GRADE),1ghz)
 export RXB_PERIOD_PS = 1000
@@ -25,6 +30,7 @@ export RXB_ARRIVAL_PS = 500
 export RXB_EGRESS_PS = 450
 export SETUP_SLACK_MARGIN = 60
 export HOLD_SLACK_MARGIN = 5
+export PORT_HOLD_GUARD = 0
 GRADE_SUFFIX = _1ghz
 else
 $(error GRADE is 900mhz or 1ghz, not '$(GRADE)')
