@@ -28,7 +28,7 @@ SETTINGS = $(GRADE_SETTINGS) $(foreach name,DESIGN_NAME SYNTH_NETLIST_FILES SDC_
 
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(SETTINGS)'; } | sha256sum > $@.new
+	@{ sha256sum $(1); echo '$(SETTINGS)$(if $(2), $(2))'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -54,7 +54,7 @@ $(FLOW)/8_global_route.hash: $(FLOW)/7_cts.hash FORCE
 $(FLOW)/9_route.hash: $(FLOW)/8_global_route.hash FORCE
 	$(call content_stamp,$(COMMON_INPUTS) $< flow/detail_route.tcl)
 $(FLOW)/10_eco.hash: $(FLOW)/9_route.hash FORCE
-	$(call content_stamp,$(COMMON_INPUTS) $< flow/eco.tcl flow/port_buffers.tcl flow/supply.tcl $(SDC_FILE))
+	$(call content_stamp,$(COMMON_INPUTS) $< flow/eco.tcl flow/port_hold.tcl flow/port_buffers.tcl flow/supply.tcl $(SDC_FILE),PORT_HOLD_GUARD=$(PORT_HOLD_GUARD))
 $(FLOW)/11_final.hash: $(FLOW)/10_eco.hash FORCE
 	$(call content_stamp,$(COMMON_INPUTS) $< flow/finish.tcl flow/supply.tcl $(SDC_FILE))
 
@@ -336,7 +336,7 @@ test-grade-%:
 
 # sign-off of the routed layout, with the project's own checks beside it
 # each check runs even when another fails, and any failure fails the target
-SIGNOFF_PARTS = signoff-run fourstate scan-shift clock-layers clock-tree vt-final check-final check-final-bad equiv-final
+SIGNOFF_PARTS = signoff-run fourstate scan-shift clock-layers clock-tree vt-final check-final check-final-bad equiv-final equiv-final-bad
 SIGNOFF_TIMES = $(REPORTS_DIR)/signoff_times.txt
 
 # $(call signoff_parts,SETTINGS,TIMES[,PARTS]): every part with the given settings
