@@ -367,7 +367,11 @@ to stages 6, 7, 9 and 11. Each stage has a stamp of its inputs' content, so a
 stage is redone only when a script, setting or input it reads has changed,
 and every later stage then follows. From the clock tree on, every stage
 times the ``SS_EOL`` and ``FF`` views together, and repair fixes setup at the
-first and hold at the second with a hold margin of 5 ps.
+first and hold at the second. The margins follow the grade: 145 ps of setup
+and 12 ps of hold at 900 MHz, 60 ps and 5 ps at 1 GHz. At 900 MHz the ECO
+stage's repair also takes the core clock's data inputs with a min input
+delay 8 ps lower than the constraints give, because the flow reads hold on
+those ports up to 9.4 ps better than sign-off does.
 
 .. list-table::
    :header-rows: 1
