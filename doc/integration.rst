@@ -127,8 +127,8 @@ late clock to output and late input to output in the models of each mode
 with the routed block's, taken at the block's pin, at every corner. It
 fails on a model that is optimistic by more than 0.5 ps. Every figure lies
 on the safe side. The least margin of each mode, grade and corner, from
-``make views`` on the layouts of B0 at 75356a6 (final DEF sha256
-``577cd375...`` at 900 MHz and ``1307076b...`` at 1 GHz):
+``make views`` on the layouts of release 2.0 at 2dba658 (final DEF sha256
+``598a996d...`` at 900 MHz and ``1307076b...`` at 1 GHz):
 
 .. list-table::
    :header-rows: 1
@@ -164,9 +164,9 @@ The least margin lies on ``scan_in[15]`` (setup) at every corner at
 gated clocks end at the macros inside the block.
 
 The timing reports are the router's, on the flow's own extraction. Their
-register-to-register slack differs from sign-off's (for example +20.0 ps
-against +22.6 ps at ``SS_EOL`` in the 1 GHz grade), and sign-off's figures
-are the ones signed off.
+slack differs from sign-off's (for example the worst setup of the arrival
+inputs at ``SS_EOL`` at 900 MHz, +177.7 ps here against +188.0 ps in
+sign-off), and sign-off's figures are the ones signed off.
 
 Neighbours
 ----------
@@ -249,7 +249,8 @@ neighbours' registers.
 
 Insertion and skew of ``core_clk`` over its registers and macro clock pins,
 from ``make clock-tree`` on the final DEF with the flow's SPEF and the 5%
-late derate, in each grade's ``--record`` run of B0 on 75356a6:
+late derate, in each grade's release run of 2dba658 (the same figures as in
+the ``--record`` runs of 75356a6):
 
 .. list-table::
    :header-rows: 1
@@ -301,11 +302,12 @@ Port timing
 Every signal port is registered next to its pin. The chip's side of each
 path must fit in the budget below, counted from the mean clock arrival at
 the block's registers. The minimum delay of every input is 0. The slack is
-the worst of the interface in mode ``func``, from the views' timing reports:
-setup at ``SS_EOL`` and hold at ``FF``. The slack columns below were read
-from the views of release 1.2 and were not read again for B0, whose views
-carry their own timing reports (``timing_*.rpt``); the budgets are
-unchanged.
+the worst of the interface in mode ``func``, from the timing reports of the
+views of release 2.0 (``timing_func_setup_SS_EOL.rpt`` and
+``timing_func_hold_FF.rpt``), which time the block on the router's own
+extraction. Sign-off's extraction reads hold on the input ports lower: in
+the release runs its worst hold at ``FF`` was +10.4 ps at 900 MHz, on the
+return links, against 17.1 ps below.
 
 .. list-table:: 900 MHz grade
    :header-rows: 1
@@ -318,34 +320,34 @@ unchanged.
      - Output hold
    * - ``arr*`` (arrival ports)
      - 555 ps
-     - 147.8 ps
-     - 20.9 ps
-     - 175.7 ps
-     - 46.4 ps
+     - 177.7 ps
+     - 26.0 ps
+     - 234.4 ps
+     - 69.8 ps
    * - ``dsp_*`` (dispatch links)
      - 445 ps
-     - 205.6 ps
-     - 24.9 ps
-     - 162.9 ps
-     - 23.1 ps
+     - 227.6 ps
+     - 33.5 ps
+     - 234.4 ps
+     - 36.2 ps
    * - ``ret_*`` (return links)
      - 445 ps
-     - 304.1 ps
-     - 20.1 ps
-     - 190.7 ps
-     - 42.9 ps
+     - 270.9 ps
+     - 17.1 ps
+     - 231.8 ps
+     - 46.4 ps
    * - ``egr*`` (egress ports)
      - 500 ps
-     - 156.5 ps
-     - 23.6 ps
-     - 184.5 ps
-     - 14.8 ps
+     - 185.4 ps
+     - 24.5 ps
+     - 233.9 ps
+     - 22.0 ps
    * - ``apb_*``
      - 5 ns
-     - 3,943.0 ps
-     - 41.7 ps
-     - 4,268.5 ps
-     - 76.6 ps
+     - 3,772.9 ps
+     - 38.0 ps
+     - 4,413.5 ps
+     - 84.6 ps
 
 .. list-table:: 1 GHz grade
    :header-rows: 1
@@ -358,38 +360,38 @@ unchanged.
      - Output hold
    * - ``arr*`` (arrival ports)
      - 500 ps
-     - 52.9 ps
-     - 21.8 ps
-     - 116.4 ps
-     - 46.7 ps
+     - 126.4 ps
+     - 10.8 ps
+     - 87.5 ps
+     - 74.9 ps
    * - ``dsp_*`` (dispatch links)
      - 400 ps
-     - 114.7 ps
-     - 32.1 ps
-     - 102.7 ps
-     - 25.6 ps
+     - 192.0 ps
+     - 19.8 ps
+     - 125.2 ps
+     - 25.2 ps
    * - ``ret_*`` (return links)
      - 400 ps
-     - 216.2 ps
-     - 15.2 ps
-     - 89.2 ps
-     - 42.5 ps
+     - 251.3 ps
+     - 9.9 ps
+     - 101.2 ps
+     - 41.0 ps
    * - ``egr*`` (egress ports)
      - 450 ps
-     - 24.1 ps
-     - 24.5 ps
-     - 83.5 ps
-     - 15.8 ps
+     - 128.1 ps
+     - 15.1 ps
+     - 129.7 ps
+     - 18.7 ps
    * - ``apb_*``
      - 5 ns
-     - 3,608.9 ps
-     - 39.2 ps
-     - 4,414.6 ps
-     - 73.5 ps
+     - 3,676.6 ps
+     - 37.8 ps
+     - 4,392.1 ps
+     - 81.4 ps
 
 The scan ports in ``func`` take the arrival budget of the grade. The reset
-inputs are timed to their synchronizers' first stage with 729.9 ps (900 MHz)
-and 581.3 ps (1 GHz) of setup slack. In mode ``shift`` every port has a
+inputs are timed to their synchronizers' first stage with 721.4 ps (900 MHz)
+and 446.0 ps (1 GHz) of setup slack. In mode ``shift`` every port has a
 budget of half the 10 ns period in both grades.
 
 Resets
@@ -426,11 +428,11 @@ an estimate. The static drop is measured from those pins.
      - Drop on VDD
      - Drop on VSS
    * - 900 MHz
-     - 111.9 mW
+     - 112.0 mW
      - 73.7 mW
      - 4 mW a 64x256, 2 mW a 128x64
-     - 1.01% (7.05 mV)
-     - 0.91% (6.38 mV)
+     - 1.01% (7.06 mV)
+     - 1.12% (7.83 mV)
    * - 1 GHz
      - 123.7 mW
      - 81.7 mW
@@ -438,7 +440,7 @@ an estimate. The static drop is measured from those pins.
      - 1.23% (8.59 mV)
      - 1.26% (8.81 mV)
 
-These are the ``--record`` runs of B0 on 75356a6. Release 1.3 drew 145.3 mW
+These are the release runs of 2.0 on 2dba658. Release 1.3 drew 145.3 mW
 and 162.4 mW on the same workload: the macro clock gates saved 33.0 mW and
 36.8 mW of the macros' clock-pin power, the register clock gates about
 1.4 mW, and the rest moved by a few tenths of a mW each way (README,

@@ -758,10 +758,18 @@ the coverage was 100% of lines and branches. The survivors over all modules
 are 16 and 28, those of release 1.3 under new numbers. The control survivor
 is number 90, ``u_alloc.u_upto_gate.en`` stuck at 0 in the term
 ``!grant_next`` of the grant gate's enable (``rtl/rxb_alloc.sv`` line 862),
-a mutant of the register clock gating of B0. No better test for it is
-written yet, and it stands in ``tb/pending``. The draw differs from that of
-the run described above, made before the reset synchronizer's change, which
-caught 20 of 20 in control logic.
+a mutant of the register clock gating of B0. It changes no output, since
+the registers behind the grant gate are read only with their valid bits,
+and the scan shift bench's check of the allocator's clocks (section Macro
+clock gates and head queue) is the better test that catches it. The draw
+differs from that of the run described above, made before the reset
+synchronizer's change, which caught 20 of 20 in control logic.
+
+The release run of the 900 MHz configuration on ``2dba658``, in which the
+locked bench alone counts, caught 28 of 30 over all modules, with one more
+proved equivalent, and 20 of 20 in control logic: sign-off set mutant 90
+aside by its rule for mutants that change only loads that nothing reads,
+and drew another in its place. Survivors 16 and 28 stand as above.
 
 On the RTL and testbench of release 1.3 (the patches applied), the whole
 ``--record`` run of the 900 MHz ECO configuration on commit ``a5c47f8``
