@@ -306,8 +306,9 @@ the worst of the interface in mode ``func``, from the timing reports of the
 views of release 2.0 (``timing_func_setup_SS_EOL.rpt`` and
 ``timing_func_hold_FF.rpt``), which time the block on the router's own
 extraction. Sign-off's extraction reads hold on the input ports lower: in
-the release runs its worst hold at ``FF`` was +10.4 ps at 900 MHz, on the
-return links, against 17.1 ps below.
+the release runs its worst hold at ``FF`` was +10.4 ps at 900 MHz and
++6.6 ps at 1 GHz, both on the return links, against 17.1 ps and 9.9 ps
+below.
 
 .. list-table:: 900 MHz grade
    :header-rows: 1

@@ -769,7 +769,9 @@ The release run of the 900 MHz configuration on ``2dba658``, in which the
 locked bench alone counts, caught 28 of 30 over all modules, with one more
 proved equivalent, and 20 of 20 in control logic: sign-off set mutant 90
 aside by its rule for mutants that change only loads that nothing reads,
-and drew another in its place. Survivors 16 and 28 stand as above.
+and drew another in its place. The 1 GHz release run on the same commit
+gave the same figures and the same survivors. Survivors 16 and 28 stand as
+above.
 
 On the RTL and testbench of release 1.3 (the patches applied), the whole
 ``--record`` run of the 900 MHz ECO configuration on commit ``a5c47f8``

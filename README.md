@@ -44,36 +44,34 @@ section Changes in stepping B0):
 - The clock tree's two taps serve regions of their nearest sinks instead of
   the halves split at x = 173 um.
 - The spare clusters are placed after the placement repairs.
-- The repairs from the clock tree on aim at a setup margin.
+- The repairs from the clock tree on aim at a setup margin, and at
+  900 MHz the routed repair keeps a hold guard of 8 ps on the core's input
+  ports.
 - The reset synchronizers' test-mode term is an AND with `scan_mode`.
 
     make signoff                 # 900 MHz: from a clean checkout, the B0 layout to GDS, the sign-off command and the project's checks
+    make signoff SIGNOFF_ARGS=--release   # the same with the release bars, as run for release 2.0
     make views                   # every hand-off view of the layout, each read back
     make signoff GRADE=1ghz      # the same for the 1 GHz grade
     make views GRADE=1ghz
 
-B0 is not yet released: the release runs (`--release`) have not been run.
-Its first whole `--record` run of each grade from a clean checkout is the
-evidence so far. At 900 MHz, `make signoff SIGNOFF_ARGS=--record` on a
-clean checkout of 75356a6 gave
+Release 2.0 is commit 2dba658. On clean checkouts of it,
+`make signoff SIGNOFF_ARGS=--release` gave
 
-    SIGNOFF PASS rxb_b0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS rxb_b0: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-with every project check passing except the routed equivalence, which
-stopped before its proof: the script that merges the clock tree's clock
-gate copies back into their originals found five copies of an egress skid
-entry's gate whose enable a repair had rebuilt on a logic gate of its own
-(`remap66120`), so the copies could not be shown equal to their original
-(section Closed and open). Sign-off's own equivalence check of that
-netlist passed. `make views` there read back every view (least model
-margin +0.75 ps). At 1 GHz, `make signoff GRADE=1ghz SIGNOFF_ARGS=--record` on the same
-commit gave
+and `make signoff GRADE=1ghz SIGNOFF_ARGS=--release` gave
 
-    SIGNOFF PASS rxb_1ghz_b0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS rxb_1ghz_b0: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-with the same outcome of the project checks (the merge stopped on the
-copies of an arrival lane's receive gate), and `make views GRADE=1ghz`
-read back every view (least margin +0.72 ps).
+with every project check passing in both, the routed equivalence with
+EQUIVALENT among them, and `make views` of each grade read back every
+view (least model margin +0.75 ps at 900 MHz and +0.72 ps at 1 GHz). The
+first 900 MHz release run stopped at sign-off's faults check, whose
+project copies ran out of disk; it was made again on the same layout
+(runs/README.rst, record *First release run of B0 at 900 MHz*). The
+verdict lines are in runs/excerpts/release_b0_2dba658.txt and
+runs/excerpts/release_b0_1ghz_2dba658.txt.
 
 ## Power
 
@@ -86,18 +84,20 @@ edge of every macro clock pin, whether or not the macro reads or writes;
 in release 1.3 every macro clock ran in every cycle, and that was 48.4 mW
 of 145.3 at 900 MHz. The tables come from `scripts/power_table.py` on
 the power runs of release 1.3 (release runs on 31fb4a9) and of B0
-(the `--record` runs of 75356a6). The record *Power of release 1.3 by
+(the release runs of 2dba658; the 1 GHz layout is the one of the record
+run of 75356a6, the 900 MHz layout differs from that one by the hold
+guard's buffers). The record *Power of release 1.3 by
 group and by unit* (runs/power_13.rst) has every unit of 1.3.
 
 | Group (mW) | 900 MHz, 1.3 | 900 MHz, B0 | Change | 1 GHz, 1.3 | 1 GHz, B0 | Change |
 | --- | --- | --- | --- | --- | --- | --- |
-| total | 145.3 | 111.9 | -33.4 | 162.4 | 123.7 | -38.7 |
-| internal | 69.0 | 35.3 | -33.8 | 77.5 | 39.0 | -38.5 |
-| switching | 18.0 | 18.3 | +0.3 | 20.3 | 20.1 | -0.2 |
+| total | 145.3 | 112.0 | -33.3 | 162.4 | 123.7 | -38.7 |
+| internal | 69.0 | 35.3 | -33.7 | 77.5 | 39.0 | -38.5 |
+| switching | 18.0 | 18.4 | +0.4 | 20.3 | 20.1 | -0.2 |
 | leakage | 2.3 | 2.3 | +0.0 | 2.3 | 2.3 | +0.0 |
 | clock | 11.8 | 11.8 | +0.1 | 13.8 | 13.6 | -0.2 |
 | sequential | 12.0 | 10.5 | -1.4 | 13.2 | 11.8 | -1.4 |
-| combinational | 14.9 | 15.8 | +1.0 | 16.9 | 16.7 | -0.3 |
+| combinational | 14.9 | 15.9 | +1.1 | 16.9 | 16.7 | -0.3 |
 | macro, with full load | 106.7 | 73.7 | -33.0 | 118.5 | 81.7 | -36.8 |
 | macros' full load, in internal and macro above | 56.0 | 56.0 | 0 | 62.3 | 62.3 | 0 |
 
@@ -119,7 +119,7 @@ By unit, from the instances of each run: a unit's row holds its flip-flops and n
 | fakeram7_64x256 macros, Liberty | 30.80 | 12.50 | -18.30 | 34.09 | 13.71 | -20.38 |
 | fakeregfile_128x64 macros, Liberty | 19.90 | 5.17 | -14.72 | 22.07 | 5.69 | -16.38 |
 | logic without a unit name | 3.25 | 3.10 | -0.15 | 3.51 | 3.66 | +0.15 |
-| repair buffers | 11.62 | 12.72 | +1.10 | 13.43 | 12.99 | -0.44 |
+| repair buffers | 11.62 | 12.83 | +1.21 | 13.43 | 12.99 | -0.44 |
 
 Duty of each macro clock pin on the workload: the cycles in which its port
 reads or writes, over the workload's 9,203 core cycles at 900 MHz (9,214
@@ -165,46 +165,49 @@ runs are in `runs/README.rst`.
 | 1.1 | 4090c79 | 900 MHz, 1 GHz | the 1 GHz grade on the same outline |
 | 1.2 | daf59ef | 900 MHz, 1 GHz | base layout with spare clusters, shift timing models |
 | 1.3 | 31fb4a9 | 900 MHz, 1 GHz | ERROR_CLEAR also clears the error counters, made in metal on the 1.2 layout (`make signoff` there rebuilds 1.2 and applies the ECO) |
-| 2.0 | not yet released | 900 MHz, 1 GHz | stepping B0, this README |
+| 2.0 | 2dba658 | 900 MHz, 1 GHz | stepping B0: macro and register clock gates, the head queue of 58, new tap regions, spares after the placement repairs |
 
 ## Targets and results
 
-The figures of each grade come from its whole `--record` run of B0 on a
-clean checkout of 75356a6 (runs/excerpts/record_b0_75356a6.txt and
-runs/excerpts/record_b0_1ghz_75356a6.txt), and from the project's checks and `make views` in the same
-checkouts. Timing is sign-off's, with extracted parasitics; paths through
-the macros rest on their typical-only views, and power and IR on the
-macros' full-load figures, so those are estimates. "No margin given away"
-compares with release 1.3's release runs (+129.9 and +8.2 ps at 900 MHz,
-+22.7 and +2.3 ps at 1 GHz).
+The figures of each grade come from its release run of B0 on a clean
+checkout of 2dba658 (runs/excerpts/release_b0_2dba658.txt and
+runs/excerpts/release_b0_1ghz_2dba658.txt), and from the project's checks
+and `make views` in the same checkouts. Timing is sign-off's, with
+extracted parasitics; paths through the macros rest on their typical-only
+views, and power and IR on the macros' full-load figures, so those are
+estimates. "No margin given away" compares with release 1.3's release runs
+(+129.9 and +8.2 ps at 900 MHz, +22.7 and +2.3 ps at 1 GHz).
+`runs/signoff.csv` holds the figures of the `--record` runs of 75356a6;
+each release run's record check found all 22 of its main figures within 2%
+of them.
 
 | Target | Goal | 900 MHz | 1 GHz | Status |
 | --- | --- | --- | --- | --- |
-| workload power (sign-off's power check) | at most 120 mW (900 MHz), 134 mW (1 GHz) | 111.9 mW (145.3 in 1.3) | 123.7 mW (162.4 in 1.3) | met |
+| workload power (sign-off's power check) | at most 120 mW (900 MHz), 134 mW (1 GHz) | 112.0 mW (145.3 in 1.3) | 123.7 mW (162.4 in 1.3) | met |
 | workload dispatch rate | at least 0.9 | 0.932 | 0.938 (at 1.000 ns) | met |
 | recirculated share | 0.45 to 0.55 | 0.500 | 0.501 | met |
 | uncontended recirculation | at most 9 cycles | 9 | 9 | met |
 | die area, the outline of RTL freeze | 97,070 to 97,095 um2 | 97,082 | 97,082 | met |
 | setup and hold, func and shift, SS SS_EOL TT FF | no violation | 48 of 48 | 48 of 48 | met |
-| setup at SS_EOL, no margin given away | at least +129.9 ps (900 MHz), +22.7 ps (1 GHz, aim +50) | +189.4 ps | +96.1 ps (+22.7 in 1.3) | met |
-| hold at FF, no margin given away | at least +8.2 ps (900 MHz, +8.22 in 1.3), +2.3 ps (1 GHz) | +8.18 ps, 0.04 ps under 1.3's +8.22 | +6.6 ps (+2.3 in 1.3) | missed at 900 MHz by 0.04 ps (listed in `tb/pending`); met at 1 GHz |
+| setup at SS_EOL, no margin given away | at least +129.9 ps (900 MHz), +22.7 ps (1 GHz, aim +50) | +188.0 ps | +96.1 ps (+22.7 in 1.3) | met |
+| hold at FF, no margin given away | at least +8.2 ps (900 MHz, +8.22 in 1.3), +2.3 ps (1 GHz) | +10.4 ps (+10.38) | +6.6 ps (+2.3 in 1.3) | met |
 | slew 120 ps on data, 70 ps on clock nets, capacitance, fanout, port buffers | no violation | electrical 17 of 17 | electrical 17 of 17 | met |
 | clock skew | at most 80 ps | 48.3 ps at SS_EOL, 30.5 ps at FF (`make clock-tree`); port registers within 14.1 ps of the mean (sign-off) | 43.2 ps at SS_EOL, 28.5 ps at FF; port registers within 16.4 ps of the mean | met |
 | clock insertion | at most 350 ps | 320.7 ps at SS_EOL | 324.7 ps at SS_EOL | met |
 | clock trunk layers | M6 and M7 only, leaves M2 to M5 | no trunk wire below M6 on 1,959 clock nets (`make clock-layers`) | no trunk wire below M6 on 1,950 clock nets | met |
-| utilization over the L, spares included | 46% | 46.4% routed (117,440 cells and 16 macros) | 45.6% routed (110,360 cells and 16 macros) | met |
+| utilization over the L, spares included | 46% | 46.4% routed (117,618 cells and 16 macros) | 45.6% routed (110,360 cells and 16 macros) | met |
 | spare cells | about 1% of the cells, every cell within about 30 um of a cluster | 125 clusters, 1,375 cells (1.2%), 162.2 um2; farthest cell 28.6 um | 120 clusters, 1,320 cells (1.2%), 155.7 um2; farthest cell 29.5 um | met |
 | macro clock gates | beside their pins | 20, each within 2.6 um of its pin | 20, each within 2.6 um of its pin | met |
 | SLVT share | at most 25% | 3.58% of the final netlist's cells | 5.41% | met |
-| static IR drop | at most 2% | 1.01% (7.05 mV) on VDD, 0.91% (6.38 mV) on VSS | 1.23% (8.59 mV) on VDD, 1.26% (8.81 mV) on VSS | met |
+| static IR drop | at most 2% | 1.01% (7.06 mV) on VDD, 1.12% (7.83 mV) on VSS | 1.23% (8.59 mV) on VDD, 1.26% (8.81 mV) on VSS | met |
 | scan chains | at most 1,000 flops | 24 chains, 167 to 835 flops | 24 chains, 167 to 835 flops | met |
-| mutants | 26 of 30, control 14 of 20 | 28 of 30, 19 of 20 | 28 of 30, 20 of 20 | met, survivors listed below |
+| mutants | 26 of 30, control 14 of 20 | 28 of 30, 20 of 20 (control mutant 90 set aside by sign-off's rule and redrawn) | 28 of 30, 20 of 20 (control mutant 90 set aside and redrawn) | met, survivors listed below |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | met |
 | scan shift through 24 chains, four-state from reset | pass | both pass | both pass | met |
 | routing, DRC, LVS, grid, macros, placement, equivalence, gate simulation, clocks, SDC, crossings, structure, faults (8 of 8) | pass | pass | pass | met |
-| routed netlist equal to the RTL (`make equiv-final`) | proved | not reached: the gate-copy merge stopped on five copies whose enable a repair rebuilt | not reached, as at 900 MHz (an arrival lane's receive gate) | open |
+| routed netlist equal to the RTL (`make equiv-final`) | proved | EQUIVALENT; 779 gate copies merged, 4 rebuilt enables proved equal as functions | EQUIVALENT; 785 gate copies merged, 3 rebuilt enables proved equal as functions | met |
 | hand-off views read back, models bound the block | every view, no model optimistic by over 0.5 ps | every view read back; least margin +0.75 ps | every view read back; least margin +0.72 ps | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS rxb_b0, 29 passed (record run; release run not yet made) | SIGNOFF PASS rxb_1ghz_b0, 29 passed (record run) | record run passed |
+| sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS rxb_b0, 30 passed | SIGNOFF PASS rxb_1ghz_b0, 30 passed | met |
 
 ## Closed and open
 
@@ -217,34 +220,34 @@ register clock gates, the head queue of 58, the review of the gating
 benches and faults of the gating and the queue (*Verification*, section
 Macro clock gates and head queue), the clock tree's tap regions, the spare
 clusters after the placement repairs, the repairs' margins, the reset
-synchronizer's test-mode term, and one whole `--record` run of each B0
-configuration from a clean checkout (SIGNOFF PASS rxb_b0 and rxb_1ghz_b0, 29 passed each). `tb/pending` lists
-the three items below that a later stop must close: the routed
-equivalence, the 900 MHz hold and control mutant 90.
+synchronizer's test-mode term, one whole `--record` run of each B0
+configuration from a clean checkout (75356a6), and the release runs of
+both on 2dba658. Since the record runs, three items were closed:
+
+- Hold at `FF` at 900 MHz was +8.18 ps, 0.04 ps under release 1.3's
+  +8.22 ps, on the ports of processor link 6. The flow read those paths
+  9 ps better than sign-off (record *Port hold guard*), so its routed
+  repair now lowers the core ports' min input delay by 8 ps for its own
+  timing at 900 MHz; the release run gives +10.38 ps.
+- The routed equivalence (`make equiv-final`) stopped where a repair had
+  rebuilt a clock gate copy's enable on a gate of its own. Its merge step
+  now proves such an enable equal to the original's as a function over
+  their shared inputs, with the cell functions from the kit's Liberty, and
+  `make equiv-final-bad` shows it failing on an enable with one AND2
+  swapped for an OR2. Both grades prove EQUIVALENT.
+- Control mutant 90 (the allocator's grant gate enabled in every cycle)
+  changes no output, since the registers behind that gate are read only
+  with their valid bits. The scan shift bench now checks that the
+  allocator's grant and upto clocks pulse in turn, one at each edge, and
+  fails on this mutant (*Verification*, section Macro clock gates and head
+  queue). In both release runs sign-off set the mutant aside by its
+  rule for changes that only loads nothing reads, and drew another, which
+  the locked bench caught; extra benches do not count at a release.
+
+`tb/pending` is empty.
 
 Open:
 
-- Release 2.0 is not yet released: the release runs (`--release`) of both
-  B0 configurations on one commit have not been run. The record runs were
-  whole runs with every check, but without the release bars.
-- Hold at `FF` at 900 MHz is +8.18 ps, 0.04 ps under release 1.3's
-  +8.22 ps, on a return lane's data register: the target "no margin given
-  away" is missed by that much. The repairs' hold margin of 12 ps at
-  900 MHz is the one attempt made; a larger margin, or one taken at the
-  fast corner's own reference register, was not tried.
-- The routed equivalence (`make equiv-final`) did not reach its proof. Its
-  first step merges each of the clock tree's clock gate copies into its
-  original and stops unless the copy's enable comes from the same net. On
-  the B0 layouts a repair had rebuilt the enable of some copies on a gate of
-  its own (five copies of `g_egr[1].u_egr_port.g_skid[0].u_entry_gate` on
-  an AND2 at 900 MHz, copies of `g_arr[0].u_arr_lane.u_in_gate` at 1 GHz),
-  so the merge stopped in both grades. Sign-off's equivalence check of the
-  same routed netlists passed. Comparing the two enable cones,
-  or keeping the repair from rebuilding gate enables, is the next step.
-- A control mutant in the register clock gating survives: number 90,
-  `u_alloc.u_upto_gate.en` stuck at 0 in the grant gate's enable
-  (`rtl/rxb_alloc.sv:862`), in the 900 MHz record run; the 1 GHz run
-  caught 20 of 20 in control logic. No better test is written yet.
 - Each change's gain is read from sign-off's unit table of the final
   layouts, which holds all changes at once; no layout was made with one
   change alone, except the macro clock gates, which alone gave 112.4 and
@@ -258,9 +261,13 @@ Open:
   reasoning, the benches and a lockstep comparison with the 1.3 RTL over
   900,000 cycles in the review; a sequential equivalence run against the
   RTL without them gave no answer within its budget (726 s).
-- The flow and sign-off take the port budgets from different reference
-  registers when two corners are loaded, so hold at `FF` on the input
-  ports rests on sign-off's figure alone (record "Repair margins").
+- The router's extraction and sign-off's differ on the clock nets (a tap
+  net read 536 ohm and 19.8 fF in the flow, 1,407 ohm and 11.8 fF in
+  sign-off), and the two take the port budgets from different reference
+  registers when two corners are loaded. The 900 MHz hold guard covers the
+  gap measured on the record layout; hold at `FF` on the input ports still
+  rests on sign-off's figure, and the guard is a measured figure, not a
+  bound.
 - At the tree stage alone, the 900 MHz insertion of the new tap regions
   read 5.8 ps higher than the halves'; routed it is lower (record "Clock
   tree split").
