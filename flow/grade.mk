@@ -6,13 +6,13 @@
 # links 40%, arrival 50%, egress 45%.
 # the repairs from the clock tree on aim at a setup margin that keeps the
 # slack of release 1.3 at sign-off (+129.9 ps at 900 MHz, +22.7 ps at 1 GHz,
-# where +50 is the aim), and at 900 MHz a hold margin that keeps its +8.2 ps
-# at FF; without them the repairs stopped at +88 ps on port paths whose
-# registers the tree clocks 40 ps ahead of the mean. the routed repair also
-# lowers the core ports' min input delay by PORT_HOLD_GUARD, because this
-# flow reads port hold at FF up to 9.4 ps better than sign-off does. at
-# 900 MHz, where 1.3's +8.2 ps has to be kept, 8 ps with the 12 ps margin
-# leaves about 10 ps at sign-off; the 1 GHz grade meets its +2.3 ps without
+# where +50 is the aim), and hold at a margin of 12 and 5 ps; without the
+# setup margin the repairs stopped at +88 ps on port paths whose registers
+# the tree clocks 40 ps ahead of the mean. the routed repair also lowers the
+# core ports' min input delay by PORT_HOLD_GUARD, because this flow reads
+# port hold at FF up to 9.4 ps better than sign-off does. at 900 MHz, where
+# 1.3's +8.2 ps has to be kept, 8 ps with the 12 ps margin leaves about
+# 10 ps at sign-off; the 1 GHz grade meets its +2.3 ps without the guard
 GRADE ?= 900mhz
 ifeq ($(GRADE),900mhz)
 export RXB_PERIOD_PS = 1111
