@@ -71,7 +71,9 @@ first 900 MHz release run stopped at sign-off's faults check, whose
 project copies ran out of disk; it was made again on the same layout
 (runs/README.rst, record *First release run of B0 at 900 MHz*). The
 verdict lines are in runs/excerpts/release_b0_2dba658.txt and
-runs/excerpts/release_b0_1ghz_2dba658.txt.
+runs/excerpts/release_b0_1ghz_2dba658.txt. A later commit (6d28402) shortened
+the hold guard's script only; rebuilt from it, both grades give the
+release layouts again (final DEF sha256 598a996d... and 1307076b...).
 
 ## Power
 
