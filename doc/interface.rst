@@ -203,6 +203,10 @@ taken out of its input storage. A credit pulse while the count is 0 is a
 protocol error and is ignored. After a core reset the count is 0, because the
 processors share ``core_rst_n`` with the fabric.
 
+``dsp_data`` is 0 while ``dsp_valid`` is 0, except from the first cycle of a
+core reset to the second cycle after it ends, when it can still show beats of
+dispatches that the reset cut off.
+
 A dispatch is counted at its grant, five cycles before its beat 0, and a
 credit pulse in cycle n is counted from cycle n + 2. So a dispatch with beat 0
 in cycle m is made only if the dispatches with beat 0 before m, less the
@@ -383,6 +387,11 @@ address not listed, and a write to a read-only register, completes with
      - ordering errors of the flow-order table since the last core reset
        or ERROR_CLEAR
 
+Bits outside a register's fields are ignored on a write and read 0. This
+covers CTRL bits 31:1, PHASE_OFFSET bits 31:24 and CREDIT_LIMIT bits 31:6, and
+a CMD write with only bits above 1 set completes with ``apb_pslverr`` = 0 and
+does nothing.
+
 HASH_SEED, PHASE_OFFSET and CREDIT_LIMIT are the configuration. A write to
 them is accepted only while ENABLE is 0 and DRAINED is 1, otherwise it
 completes with ``apb_pslverr`` = 1 and changes nothing. The core takes a copy
@@ -432,7 +441,9 @@ PROTOCOL_ERRORS and ORDER_ERRORS, in the core cycle in which it clears
 PROTOCOL_ERROR and ORDER_ERROR. ARRIVED, DISPATCHED, RECIRCULATED and
 EGRESSED are cleared only by a core reset. A read of any counter takes one
 snapshot of all six in one core cycle and holds ``apb_pready`` low until it
-arrives, at most 12 APB cycles later. While CORE_READY is 0 a counter read
+arrives. ``apb_pready`` is 1 at most 12 APB cycles after the rising ``pclk``
+edge that ends the setup phase, also for a read that follows another counter
+read. While CORE_READY is 0 a counter read
 completes at once with ``apb_pslverr`` = 1 and read data 0.
 
 The read asks for the snapshot at the rising ``pclk`` edge that ends its
@@ -465,7 +476,7 @@ its S can come up to two APB cycles later.
      - S - 1
    * - ORDER_ERRORS
      - last beat, accepted on egress, of the context whose decrement fails
-     - S - 4, later while the table bank is busy
+     - S - 4, or up to five cycles later while the table bank is busy
 
 Protocol errors of different ports in one cycle are each counted, and so are
 ordering errors of different buckets. PROTOCOL_ERROR and ORDER_ERROR in STATUS
@@ -490,7 +501,7 @@ Where an access meets the core's own events, the outcome is as follows.
      - refused until DRAINED reads 1 after the drain, because DRAINED falls within two APB cycles of the write of ENABLE. A run always uses the configuration as it stood when ENABLE was set.
    * - a configuration write while enabled or draining
      - completes with ``apb_pslverr`` = 1 and changes nothing
-   * - a CMD write while CMD_BUSY is 1, including the access right after an accepted one
+   * - a CMD write with TABLE_CLEAR or ERROR_CLEAR set while CMD_BUSY is 1, including the access right after an accepted one
      - refused
    * - ENABLE set while a TABLE_CLEAR runs on a stopped core
      - the core starts and RUNNING reads 1, but ``tready`` stays 0 and no arrival context is granted until the clear has ended
@@ -551,7 +562,8 @@ Resets
 
 Both resets are asynchronous inputs. Each is synchronized in its own clock
 domain by two flip-flops, and takes effect in the logic behind it two edges
-after it is sampled. The ready and valid outputs of a domain (``arr*_tready``,
+after it is sampled. A reset acts only if a rising edge of its clock samples
+it low, so a shorter pulse has no effect. The ready and valid outputs of a domain (``arr*_tready``,
 ``dsp_valid``, ``egr*_tvalid``, ``ret_credit``, ``apb_pready``) are forced to 0
 from the first cycle in which the synchronized reset is asserted, so no port
 accepts or offers a transfer while the logic behind it is in reset.
@@ -633,5 +645,5 @@ Stepping B0
 Stepping B0 keeps every port, address, field, reset value and timing relation
 of release 1.3. Its changes are inside the block: a shorter head queue in each
 arrival lane and clock gates for the macros and for some registers. The
-outputs are the same in every cycle, including ``dsp_data``, which is 0
-between dispatches as before.
+outputs are the same in every cycle, ``dsp_data`` included (section Dispatch
+links).

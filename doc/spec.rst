@@ -174,7 +174,8 @@ written. A discarded context is never published, and its slot returns to the
 free list. The head queue shows the oldest published context that the
 allocator has not taken, and it can be taken every cycle. After a grant the
 slot returns to the free list once word 1 has been read. ``empty`` is 1 when
-no slot is allocated, including a context still being received. ``tready`` is
+no slot holds a buffered context. A context still being received does not
+count. ``tready`` is
 gated with the inverted reset after its register, so it is 0 from the first
 cycle of a reset.
 
