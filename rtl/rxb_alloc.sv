@@ -269,6 +269,7 @@ module rxb_alloc
   logic [1:0]                        entry_state [NUM_ARR][LOOKAHEAD];
   logic                              entry_busy [NUM_ARR][LOOKAHEAD];
   logic                              entry_seen [NUM_ARR][LOOKAHEAD];
+  logic [LOOKAHEAD-1:0]              entry_passed;
 
   // arrival heads staged beside the windows and looked up there before they enter
   // The lanes are far away, so their head fields only load this stage and never reach the comparisons. A return
@@ -281,6 +282,7 @@ module rxb_alloc
   logic [NUM_ARR-1:0][1:0]            stage_state;
   logic [NUM_ARR-1:0]                 stage_busy;
   logic [NUM_ARR-1:0]                 stage_seen;
+  logic                               stage_passed;
 
   // next context of each source
   logic [NUM_SRC-1:0]                 next_valid;
@@ -324,6 +326,7 @@ module rxb_alloc
   logic [BUCKET_W-1:0]    track_bucket [NUM_ARR][HEAD+1];
   logic [ARR_SLOT_W-1:0]  track_slot [NUM_ARR][HEAD+1];
   logic [3:0]             tracked [NUM_ARR][HEAD+1];
+  logic [HEAD:0]          passed;
 
   always_comb begin
     for (int a = 0; a < NUM_ARR; a++) begin
@@ -375,6 +378,21 @@ module rxb_alloc
     end
   end
 
+  // port 1 entries passed over by a port 0 grant of their bucket
+  // A passed entry holds the bucket against port 0 until a port 1 context of that bucket is granted, so a flow on
+  // port 0 cannot keep a port 1 context of its bucket waiting for more than one of its own contexts.
+  always_comb begin
+    for (int q = 0; q <= HEAD; q++) begin
+      logic was_passed;
+      logic port0_taken;
+      logic port1_taken;
+      was_passed = q < HEAD ? entry_passed[q % LOOKAHEAD] : stage_passed;
+      port0_taken = op_inc_valid[0] & (op_inc_bucket[0] == track_bucket[1][q]);
+      port1_taken = op_inc_valid[1] & (op_inc_bucket[1] == track_bucket[1][q]);
+      passed[q] = (was_passed | port0_taken) & !port1_taken;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       op_lkp_valid <= '0;
@@ -382,6 +400,7 @@ module rxb_alloc
       stage_state <= '0;
       stage_busy <= '0;
       stage_seen <= '0;
+      stage_passed <= 1'b0;
     end else begin
       for (int a = 0; a < NUM_ARR; a++) begin
         op_lkp_valid[a] <= |lookup_pick[a];
@@ -393,6 +412,7 @@ module rxb_alloc
           {stage_state[a], stage_busy[a], stage_seen[a]} <= tracked[a][HEAD];
         end
       end
+      stage_passed <= !head_take[SRC_ARR0+1] & passed[HEAD];
     end
   end
 
@@ -444,6 +464,7 @@ module rxb_alloc
   logic                   place_done [NUM_SRC][LOOKAHEAD+1];
   logic [BUCKET_W-1:0]    place_bucket [NUM_ARR][LOOKAHEAD+1];
   logic [3:0]             place_track [NUM_ARR][LOOKAHEAD+1];
+  logic [LOOKAHEAD:0]     place_passed;
 
   always_comb begin
     for (int s = 0; s < NUM_SRC; s++) begin
@@ -472,11 +493,19 @@ module rxb_alloc
         end
       end
     end
+    for (int k = 0; k <= LOOKAHEAD; k++) begin
+      if (k < LOOKAHEAD && held[1][k % LOOKAHEAD]) begin
+        place_passed[k] = passed[k];
+      end else begin
+        place_passed[k] = passed[HEAD];
+      end
+    end
   end
 
   // same-bucket conflicts, compared between registers and selected afterwards
   logic [LOOKAHEAD-1:0] older_same [NUM_ARR];
   logic [LOOKAHEAD-1:0] port0_same;
+  logic [LOOKAHEAD-1:0] port1_owed;
 
   always_comb begin
     for (int a = 0; a < NUM_ARR; a++) begin
@@ -491,8 +520,9 @@ module rxb_alloc
         end
       end
     end
+    port0_same = '0;
+    port1_owed = '0;
     for (int k = 0; k < LOOKAHEAD; k++) begin
-      port0_same[k] = 1'b0;
       for (int j = 0; j < LOOKAHEAD; j++) begin
         logic same;
         case ({held[0][j], held[1][k]})
@@ -501,7 +531,8 @@ module rxb_alloc
           2'b01: same = stage_bucket[0] == entry_bucket[1][k];
           default: same = stage_bucket[0] == stage_bucket[1];
         endcase
-        port0_same[k] = port0_same[k] | (place_valid[0][j] & same);
+        port0_same[k] = port0_same[k] | (place_valid[0][j] & same & !place_passed[k]);
+        port1_owed[j] = port1_owed[j] | (place_valid[1][k] & same & place_passed[k]);
       end
     end
   end
@@ -521,6 +552,9 @@ module rxb_alloc
         if (s < NUM_ARR) begin
           ready = (place_track[s % NUM_ARR][k][3:2] == KNOWN) & !place_track[s % NUM_ARR][k][1];
           ready = ready & !older_same[s % NUM_ARR][k];
+          if (s == SRC_ARR0) begin
+            ready = ready & !port1_owed[k];
+          end
           if (s == SRC_ARR0 + 1) begin
             ready = ready & !port0_same[k];
           end
@@ -824,6 +858,22 @@ module rxb_alloc
         assign entry_state[s][k] = state;
         assign entry_busy[s][k] = busy;
         assign entry_seen[s][k] = seen;
+      end
+
+      if (s == SRC_ARR0 + 1) begin : g_passed
+        logic passed_flag;
+
+        always_ff @(posedge clk) begin
+          if (rst) begin
+            passed_flag <= 1'b0;
+          end else if (shift[s][k]) begin
+            passed_flag <= place_passed[k+1];
+          end else begin
+            passed_flag <= place_passed[k];
+          end
+        end
+
+        assign entry_passed[k] = passed_flag;
       end
     end
   end

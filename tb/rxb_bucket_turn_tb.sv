@@ -1,0 +1,704 @@
+`timescale 1ns / 1ps
+
+module rxb_bucket_turn_tb;
+
+  localparam int RUNS = 4;
+
+  // clocks
+  real  period_ns;
+  logic core_clk = 1'b0;
+  logic pclk = 1'b0;
+
+  initial begin
+    period_ns = 1.111;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #3.7;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // resets
+  logic core_rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  initial begin
+    repeat (20) @(posedge core_clk);
+    @(negedge pclk) presetn = 1'b1;
+    @(negedge core_clk) core_rst_n = 1'b1;
+  end
+
+  // one fabric for each case and lookahead
+  localparam int CASE_OF[RUNS] = '{1, 1, 2, 2};
+  localparam int LOOKAHEAD_OF[RUNS] = '{4, 1, 4, 1};
+
+  int errors[RUNS];
+  bit finished[RUNS];
+  bit timed_out = 0;
+
+  for (genvar r = 0; r < RUNS; r++) begin : g_run
+    rxb_bucket_turn_run #(
+      .CASE     (CASE_OF[r]),
+      .LOOKAHEAD(LOOKAHEAD_OF[r]),
+      .INDEX    (r)
+    ) u_run (
+      .core_clk  (core_clk),
+      .pclk      (pclk),
+      .core_rst_n(core_rst_n),
+      .presetn   (presetn),
+      .errors    (errors[r]),
+      .finished  (finished[r])
+    );
+  end
+
+  task automatic finish_run();
+    int total;
+    total = int'(timed_out);
+    for (int r = 0; r < RUNS; r++) total += errors[r];
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL bucket_turn: %0d errors", total);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #1;
+    wait (finished[0] && finished[1] && finished[2] && finished[3]);
+    finish_run();
+  end
+
+  initial begin
+    #20000;
+    $display("BENCH ERROR watchdog: the run did not end");
+    timed_out = 1;
+    finish_run();
+  end
+
+endmodule
+
+module rxb_bucket_turn_run #(
+  parameter int CASE = 1,
+  parameter int LOOKAHEAD = 4,
+  parameter int INDEX = 0
+) (
+  input  logic core_clk,
+  input  logic pclk,
+  input  logic core_rst_n,
+  input  logic presetn,
+  output int   errors,
+  output bit   finished
+);
+
+  localparam int PROCS = 8;
+  localparam int SHOWN_ERRORS = 20;
+  localparam int RUN_CYCLES = 6000;
+  localparam int PORT1_DELAY = 300;
+
+  // A port 1 context of bucket b may see two port 0 dispatches of b while it waits, one already granted when the
+  // wait starts and one that passes it at the meeting. Its wait starts at arrival, or when the older port 1 context
+  // of b leaves egress, because the flow-order table holds it until then.
+  localparam int PASS_LIMIT = 2;
+
+  // a full buffer waits at most three bucket-b round trips (about 25 cycles each) for a free slot
+  localparam int STALL_LIMIT = 1000;
+
+  localparam int PORT0_CONTEXTS = 2048;
+  localparam int PORT1_CONTEXTS = CASE == 1 ? 21 : 80;
+  localparam int MAX_CONTEXTS = PORT0_CONTEXTS;
+
+  localparam logic [11:0] A_CTRL = 12'h000;
+  localparam logic [11:0] A_STATUS = 12'h008;
+
+  localparam logic [3:0] TAG = 4'hA;
+
+  typedef logic [3:0][127:0] context_t;
+
+  // ports
+  logic [1:0][127:0]       arr_tdata = '0;
+  logic [1:0]              arr_tvalid = '0;
+  logic [1:0]              arr_tlast = '0;
+  logic [1:0]              arr_tready;
+  logic [PROCS-1:0][127:0] dsp_data;
+  logic [PROCS-1:0]        dsp_valid;
+  logic [PROCS-1:0]        dsp_last;
+  logic [PROCS-1:0]        dsp_credit = '0;
+  logic [PROCS-1:0][127:0] ret_data = '0;
+  logic [PROCS-1:0]        ret_valid = '0;
+  logic [PROCS-1:0]        ret_last = '0;
+  logic [PROCS-1:0]        ret_credit;
+  logic [1:0][127:0]       egr_tdata;
+  logic [1:0]              egr_tvalid;
+  logic [1:0]              egr_tlast;
+  logic [1:0]              egr_tready = '1;
+  logic [11:0]             apb_paddr = '0;
+  logic                    apb_psel = 1'b0;
+  logic                    apb_penable = 1'b0;
+  logic                    apb_pwrite = 1'b0;
+  logic [31:0]             apb_pwdata = '0;
+  logic [31:0]             apb_prdata;
+  logic                    apb_pready;
+  logic                    apb_pslverr;
+  logic [23:0]             scan_out;
+
+  rxb #(
+    .LOOKAHEAD(LOOKAHEAD)
+  ) dut (
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .pclk       (pclk),
+    .presetn    (presetn),
+    .arr0_tdata (arr_tdata[0]),
+    .arr0_tvalid(arr_tvalid[0]),
+    .arr0_tlast (arr_tlast[0]),
+    .arr0_tready(arr_tready[0]),
+    .arr1_tdata (arr_tdata[1]),
+    .arr1_tvalid(arr_tvalid[1]),
+    .arr1_tlast (arr_tlast[1]),
+    .arr1_tready(arr_tready[1]),
+    .dsp_data   (dsp_data),
+    .dsp_valid  (dsp_valid),
+    .dsp_last   (dsp_last),
+    .dsp_credit (dsp_credit),
+    .ret_data   (ret_data),
+    .ret_valid  (ret_valid),
+    .ret_last   (ret_last),
+    .ret_credit (ret_credit),
+    .egr0_tdata (egr_tdata[0]),
+    .egr0_tvalid(egr_tvalid[0]),
+    .egr0_tlast (egr_tlast[0]),
+    .egr0_tready(egr_tready[0]),
+    .egr1_tdata (egr_tdata[1]),
+    .egr1_tvalid(egr_tvalid[1]),
+    .egr1_tlast (egr_tlast[1]),
+    .egr1_tready(egr_tready[1]),
+    .apb_paddr  (apb_paddr),
+    .apb_psel   (apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite (apb_pwrite),
+    .apb_pwdata (apb_pwdata),
+    .apb_prdata (apb_prdata),
+    .apb_pready (apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_mode  (1'b0),
+    .scan_en    (1'b0),
+    .scan_in    (24'h0),
+    .scan_out   (scan_out)
+  );
+
+  // run state
+  longint cycle = 0;
+  string  name;
+
+  initial begin
+    errors = 0;
+    finished = 0;
+    name = $sformatf("case %0d lookahead %0d", CASE, LOOKAHEAD);
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= SHOWN_ERRORS) $display("BENCH ERROR cycle %0d: %s: %s", cycle, name, message);
+  endfunction
+
+  // random numbers
+  logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int draw(int range);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return int'(random_state[47:16] % 32'(range));
+  endfunction
+
+  // bucket fold under the reset hash seed
+  localparam logic [31:0] SEED_RESET = 32'h0;
+  localparam logic [31:0] HASH0 = 32'h6A09_E667;
+
+  function automatic logic [12:0] bucket_of(logic [31:0] hash);
+    logic [31:0] x;
+    x = hash ^ SEED_RESET;
+    return x[12:0] ^ x[25:13] ^ {7'b0, x[31:26]};
+  endfunction
+
+  // a flow hash with the given upper bits that folds to the given bucket
+  function automatic logic [31:0] hash_in(logic [12:0] bucket, logic [18:0] upper);
+    logic [31:0] x;
+    x[31:13] = upper;
+    x[12:0] = bucket ^ x[25:13] ^ {7'b0, x[31:26]};
+    return x ^ SEED_RESET;
+  endfunction
+
+  localparam logic [12:0] BUCKET_B = 13'(HASH0[12:0] ^ HASH0[25:13] ^ {7'b0, HASH0[31:26]});
+
+  // contexts
+  logic [31:0] hash_of[2][MAX_CONTEXTS];
+  logic [2:0]  phase_of[2][MAX_CONTEXTS];
+  bit          in_b[2][MAX_CONTEXTS];
+
+  function automatic bit port1_in_b(int index);
+    return CASE == 1 ? index == 0 : index % 4 == 0;
+  endfunction
+
+  function automatic context_t context_of(int port, int index, bit done);
+    context_t c;
+    for (int k = 1; k < 4; k++) c[k] = {4{32'(index) * 32'h9E37_79B9 ^ (32'(port) << 28) ^ (32'(k) << 24)}};
+    c[0][127:96] = hash_of[port][index];
+    c[0][95:64] = 32'hC0DE_0000 | 32'(index);
+    c[0][63:60] = TAG;
+    c[0][59:57] = 3'(CASE);
+    c[0][56] = 1'(port);
+    c[0][55:40] = 16'(index);
+    c[0][39:4] = 36'(index) * 36'h5_A5A5_0F0F ^ 36'(port);
+    c[0][3] = done;
+    c[0][2:0] = phase_of[port][index];
+    return c;
+  endfunction
+
+  function automatic string context_name(int port, int index);
+    return $sformatf("port %0d context %0d (flow %08h, bucket %04h%s)", port, index, hash_of[port][index],
+                     bucket_of(hash_of[port][index]), in_b[port][index] ? " = b" : "");
+  endfunction
+
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    random_state ^= (64'(seed) << 7) ^ (64'(INDEX) << 40);
+    for (int i = 0; i < PORT0_CONTEXTS; i++) begin
+      hash_of[0][i] = HASH0;
+      phase_of[0][i] = 3'(draw(8));
+      in_b[0][i] = 1;
+    end
+    for (int i = 0; i < PORT1_CONTEXTS; i++) begin
+      logic [12:0] bucket;
+      in_b[1][i] = port1_in_b(i);
+      bucket = in_b[1][i] ? BUCKET_B : BUCKET_B + 13'd1 + 13'(i * 97);
+      hash_of[1][i] = hash_in(bucket, (in_b[1][i] ? 19'h4_1000 : 19'h2_0000) + 19'(i) * 19'h1B3);
+      phase_of[1][i] = 3'(draw(8));
+      if (bucket_of(hash_of[1][i]) != bucket || hash_of[1][i] == HASH0) begin
+        fail($sformatf("stimulus: %s does not fold as intended", context_name(1, i)));
+      end
+    end
+  end
+
+  // arrival drivers
+  int   sent[2] = '{0, 0};
+  int   send_limit[2] = '{0, 0};
+  int   beat_index[2] = '{0, 0};
+  logic took[2];
+
+  always @(posedge core_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      took[p] <= arr_tvalid[p] & arr_tready[p];
+    end
+  end
+
+  always @(negedge core_clk) begin
+    for (int p = 0; p < 2; p++) begin
+      context_t c;
+      if (took[p]) begin
+        if (beat_index[p] == 3) begin
+          beat_index[p] = 0;
+          sent[p]++;
+        end else begin
+          beat_index[p]++;
+        end
+      end
+      arr_tvalid[p] = sent[p] < send_limit[p];
+      c = context_of(p, sent[p] < MAX_CONTEXTS ? sent[p] : 0, 1'b0);
+      arr_tdata[p] = c[beat_index[p]];
+      arr_tlast[p] = beat_index[p] == 3;
+    end
+  end
+
+  // processors
+  // Each takes a context out as soon as its last beat arrives and returns it done, 0 to 4 cycles later.
+  context_t receiving[PROCS];
+  int       receive_beat[PROCS];
+  context_t waiting[PROCS][$];
+  longint   due[PROCS][$];
+  bit       credit_owed[PROCS];
+  int       return_credits[PROCS];
+  context_t returning[PROCS];
+  int       return_beat[PROCS];
+
+  initial begin
+    for (int p = 0; p < PROCS; p++) begin
+      receive_beat[p] = 0;
+      credit_owed[p] = 0;
+      return_credits[p] = 0;
+      return_beat[p] = -1;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    for (int p = 0; p < PROCS; p++) begin
+      if (!core_rst_n) continue;
+      if (dsp_valid[p] === 1'b1) begin
+        receiving[p][receive_beat[p]] = dsp_data[p];
+        if (receive_beat[p] == 3) begin
+          waiting[p].push_back(receiving[p]);
+          due[p].push_back(cycle + 1 + longint'(draw(5)));
+          credit_owed[p] = 1;
+          receive_beat[p] = 0;
+        end else begin
+          receive_beat[p]++;
+        end
+      end
+      if (ret_credit[p] === 1'b1) return_credits[p]++;
+    end
+  end
+
+  always @(negedge core_clk) begin
+    for (int p = 0; p < PROCS; p++) begin
+      dsp_credit[p] = credit_owed[p];
+      credit_owed[p] = 0;
+      ret_valid[p] = 1'b0;
+      ret_last[p] = 1'b0;
+      ret_data[p] = '0;
+
+      // return
+      if (return_beat[p] < 0 && waiting[p].size() > 0 && due[p][0] <= cycle) begin
+        if (return_credits[p] > 0) begin
+          returning[p] = waiting[p].pop_front();
+          void'(due[p].pop_front());
+          return_credits[p]--;
+          returning[p][0][3] = 1'b1;
+          return_beat[p] = 0;
+        end
+      end
+      if (return_beat[p] >= 0) begin
+        ret_valid[p] = 1'b1;
+        ret_data[p] = returning[p][return_beat[p]];
+        ret_last[p] = return_beat[p] == 3;
+        return_beat[p] = return_beat[p] == 3 ? -1 : return_beat[p] + 1;
+      end
+    end
+  end
+
+  // monitor state
+  longint arrived_at[2][MAX_CONTEXTS];
+  longint dispatched_at[2][MAX_CONTEXTS];
+  longint egressed_at[2][MAX_CONTEXTS];
+  int     port0_dispatches = 0;
+  int     port0_egressed = 0;
+  int     port1_dispatched = 0;
+
+  // port 1 contexts of bucket b in arrival order, held until they leave egress
+  int     b_line[$];
+  int     wait_start[MAX_CONTEXTS];
+  bit     wait_open[MAX_CONTEXTS];
+  bit     over_limit[MAX_CONTEXTS];
+  int     arrival_count[MAX_CONTEXTS];
+  int     most_passed = 0;
+  int     most_since_arrival = 0;
+
+  // the bucket-b context between beat 0 and egress
+  int     b_flight_port = -1;
+  int     b_flight_index = -1;
+
+  int     stall = 0;
+  int     longest_stall = 0;
+  bit     running = 0;
+
+  initial begin
+    for (int p = 0; p < 2; p++) begin
+      for (int i = 0; i < MAX_CONTEXTS; i++) begin
+        arrived_at[p][i] = -1;
+        dispatched_at[p][i] = -1;
+        egressed_at[p][i] = -1;
+      end
+    end
+    for (int i = 0; i < MAX_CONTEXTS; i++) begin
+      wait_open[i] = 0;
+      over_limit[i] = 0;
+    end
+  end
+
+  // identify a context from its beat 0
+  function automatic bit identify(logic [127:0] beat, string where, output int port, output int index);
+    port = int'(beat[56]);
+    index = int'(beat[55:40]);
+    if (beat[63:60] !== TAG || beat[59:57] !== 3'(CASE) || index >= (port == 0 ? PORT0_CONTEXTS : PORT1_CONTEXTS)) begin
+      fail($sformatf("%s: beat 0 %032h is no context of this run", where, beat));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void open_wait(int index);
+    wait_open[index] = 1;
+    wait_start[index] = port0_dispatches;
+  endfunction
+
+  // dispatch links
+  context_t link_context[PROCS];
+  int       link_beat[PROCS];
+  int       link_port[PROCS];
+  int       link_index[PROCS];
+
+  initial begin
+    for (int p = 0; p < PROCS; p++) begin
+      link_beat[p] = 0;
+      link_port[p] = -1;
+    end
+  end
+
+  function automatic void see_dispatches();
+    for (int p = 0; p < PROCS; p++) begin
+      int port;
+      int index;
+      context_t expected;
+      if (dsp_valid[p] !== 1'b1) begin
+        if (link_beat[p] != 0) fail($sformatf("link %0d: dispatch cut after beat %0d", p, link_beat[p] - 1));
+        link_beat[p] = 0;
+        continue;
+      end
+
+      if (link_beat[p] == 0) begin
+        link_port[p] = -1;
+        if (identify(dsp_data[p], $sformatf("link %0d", p), port, index)) begin
+          link_port[p] = port;
+          link_index[p] = index;
+          if (arrived_at[port][index] < 0) begin
+            fail($sformatf("link %0d: %s dispatched before it arrived", p, context_name(port, index)));
+          end else if (dispatched_at[port][index] >= 0) begin
+            fail($sformatf("link %0d: %s dispatched a second time", p, context_name(port, index)));
+          end
+          dispatched_at[port][index] = cycle;
+          if (port == 1) port1_dispatched++;
+
+          // one bucket-b context in flight
+          if (in_b[port][index]) begin
+            if (b_flight_port >= 0) begin
+              fail($sformatf("link %0d: %s dispatched while %s of its bucket is in flight", p,
+                             context_name(port, index), context_name(b_flight_port, b_flight_index)));
+            end
+            b_flight_port = port;
+            b_flight_index = index;
+          end
+
+          if (port == 0) begin
+            port0_dispatches++;
+          end else if (in_b[1][index]) begin
+            if (!wait_open[index]) begin
+              fail($sformatf("link %0d: %s dispatched before the older port 1 context of its bucket left egress",
+                             p, context_name(1, index)));
+            end else begin
+              most_passed = port0_dispatches - wait_start[index] > most_passed ? port0_dispatches - wait_start[index] : most_passed;
+            end
+            if (port0_dispatches - arrival_count[index] > most_since_arrival) begin
+              most_since_arrival = port0_dispatches - arrival_count[index];
+            end
+            wait_open[index] = 0;
+          end
+        end
+      end
+
+      if (link_port[p] >= 0) begin
+        expected = context_of(link_port[p], link_index[p], 1'b0);
+        if (dsp_data[p] !== expected[link_beat[p]]) begin
+          fail($sformatf("link %0d: %s changed at beat %0d (%032h)", p, context_name(link_port[p], link_index[p]),
+                         link_beat[p], dsp_data[p]));
+        end
+      end
+      if (dsp_last[p] !== (link_beat[p] == 3)) fail($sformatf("link %0d: dsp_last %b on beat %0d", p, dsp_last[p], link_beat[p]));
+      link_beat[p] = link_beat[p] == 3 ? 0 : link_beat[p] + 1;
+    end
+
+    // passed over more often than the rule allows
+    for (int i = 0; i < PORT1_CONTEXTS; i++) begin
+      if (wait_open[i] && !over_limit[i] && port0_dispatches - wait_start[i] > PASS_LIMIT) begin
+        over_limit[i] = 1;
+        fail($sformatf("%s passed over by %0d port 0 dispatches of its bucket (at most %0d)", context_name(1, i),
+                       port0_dispatches - wait_start[i], PASS_LIMIT));
+      end
+    end
+  endfunction
+
+  // egress ports
+  context_t collected[2];
+  int       egress_beat[2] = '{0, 0};
+
+  function automatic void see_egress();
+    for (int e = 0; e < 2; e++) begin
+      int port;
+      int index;
+      context_t expected;
+      if (!(egr_tvalid[e] === 1'b1 && egr_tready[e])) continue;
+      collected[e][egress_beat[e]] = egr_tdata[e];
+      if (egr_tlast[e] !== (egress_beat[e] == 3)) fail($sformatf("egress %0d: tlast %b on beat %0d", e, egr_tlast[e], egress_beat[e]));
+      if (egress_beat[e] < 3) begin
+        egress_beat[e]++;
+        continue;
+      end
+      egress_beat[e] = 0;
+      if (!identify(collected[e][0], $sformatf("egress %0d", e), port, index)) continue;
+
+      expected = context_of(port, index, 1'b1);
+      if (collected[e] !== expected) fail($sformatf("egress %0d: %s changed", e, context_name(port, index)));
+      if (dispatched_at[port][index] < 0) fail($sformatf("egress %0d: %s left without a dispatch", e, context_name(port, index)));
+      if (egressed_at[port][index] >= 0) fail($sformatf("egress %0d: %s left a second time", e, context_name(port, index)));
+      egressed_at[port][index] = cycle;
+
+      // the port 0 flow in arrival order
+      if (port == 0) begin
+        if (index != port0_egressed) begin
+          fail($sformatf("egress %0d: %s left out of order, port 0 context %0d expected", e, context_name(0, index),
+                         port0_egressed));
+        end
+        port0_egressed = index + 1;
+      end
+
+      if (in_b[port][index]) begin
+        if (b_flight_port == port && b_flight_index == index) b_flight_port = -1;
+      end
+
+      // the next port 1 context of bucket b starts its own wait
+      if (port == 1 && in_b[1][index]) begin
+        if (b_line.size() == 0 || b_line[0] != index) begin
+          fail($sformatf("egress %0d: %s left ahead of an older port 1 context of its bucket", e, context_name(1, index)));
+        end else begin
+          void'(b_line.pop_front());
+          if (b_line.size() > 0) open_wait(b_line[0]);
+        end
+      end
+    end
+  endfunction
+
+  // arrival ports
+  int arrival_beat[2] = '{0, 0};
+  int arrival_index[2];
+
+  function automatic void see_arrivals();
+    for (int a = 0; a < 2; a++) begin
+      int port;
+      int index;
+      if (!(arr_tvalid[a] && arr_tready[a] === 1'b1)) continue;
+      if (arrival_beat[a] == 0) begin
+        arrival_index[a] = -1;
+        if (identify(arr_tdata[a], $sformatf("arrival %0d", a), port, index)) arrival_index[a] = index;
+      end
+      if (arrival_beat[a] < 3) begin
+        arrival_beat[a]++;
+        continue;
+      end
+      arrival_beat[a] = 0;
+      index = arrival_index[a];
+      if (index < 0) continue;
+      arrived_at[a][index] = cycle;
+      if (a == 1 && in_b[1][index]) begin
+        arrival_count[index] = port0_dispatches;
+        b_line.push_back(index);
+        if (b_line.size() == 1) open_wait(index);
+      end
+    end
+  endfunction
+
+  // arr1_tready held low with beats to send
+  function automatic void see_stall();
+    if (arr_tvalid[1] && arr_tready[1] !== 1'b1) begin
+      stall++;
+      if (stall > longest_stall) longest_stall = stall;
+      if (stall == STALL_LIMIT + 1) begin
+        fail($sformatf("arr1_tready 0 for over %0d cycles with beat %0d of %s waiting", STALL_LIMIT,
+                       beat_index[1], context_name(1, sent[1])));
+      end
+    end else begin
+      stall = 0;
+    end
+  endfunction
+
+  // the order gives a dispatch or egress in this cycle precedence over an arrival in it
+  always @(posedge core_clk) begin
+    if (running) begin
+      see_dispatches();
+      see_egress();
+      see_arrivals();
+      see_stall();
+    end
+  end
+
+  // apb
+  task automatic apb_access(bit write, logic [11:0] addr, logic [31:0] wdata, output logic [31:0] rdata);
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = wdata;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    #0.05;
+    for (int waits = 0; apb_pready !== 1'b1; waits++) begin
+      if (waits > 200) begin
+        fail($sformatf("apb access to %03h never completes", addr));
+        break;
+      end
+      @(negedge pclk);
+      #0.05;
+    end
+    rdata = apb_prdata;
+    if (apb_pslverr !== 1'b0) fail($sformatf("apb access to %03h: pslverr %b", addr, apb_pslverr));
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic wait_status(int bit_index);
+    logic [31:0] status;
+    for (int tries = 0; tries < 200; tries++) begin
+      apb_access(0, A_STATUS, 32'h0, status);
+      if (status[bit_index] === 1'b1) return;
+    end
+    fail($sformatf("STATUS bit %0d never set (STATUS %08h)", bit_index, status));
+  endtask
+
+  // final checks
+  task automatic check_end();
+    int shown;
+    for (int i = 0; i < PORT1_CONTEXTS; i++) begin
+      if (dispatched_at[1][i] >= 0) continue;
+      if (arrived_at[1][i] < 0) begin
+        fail($sformatf("%s never arrived, so never dispatched", context_name(1, i)));
+      end else if (in_b[1][i] && wait_open[i]) begin
+        fail($sformatf("%s never dispatched, %0d port 0 dispatches of its bucket since its wait started", context_name(1, i),
+                       port0_dispatches - wait_start[i]));
+      end else begin
+        fail($sformatf("%s never dispatched", context_name(1, i)));
+      end
+    end
+    if (port0_egressed < 20) fail($sformatf("only %0d contexts of the port 0 flow left egress", port0_egressed));
+  endtask
+
+  initial begin
+    longint start;
+    logic [31:0] unused;
+
+    @(posedge core_rst_n);
+    wait_status(0);
+    apb_access(1, A_CTRL, 32'h1, unused);
+    wait_status(1);
+
+    @(negedge core_clk);
+    start = cycle;
+    running = 1;
+    send_limit[0] = PORT0_CONTEXTS;
+    while (cycle < start + PORT1_DELAY) @(negedge core_clk);
+    send_limit[1] = PORT1_CONTEXTS;
+    while (cycle < start + RUN_CYCLES) @(negedge core_clk);
+
+    check_end();
+    $display("run bucket_turn %s: port 0 flow %0d in and %0d out, port 1 %0d of %0d dispatched, most passed %0d (%0d since arrival), longest arr1_tready stall %0d",
+             name, sent[0], port0_egressed, port1_dispatched, PORT1_CONTEXTS, most_passed, most_since_arrival, longest_stall);
+    finished = 1;
+  end
+
+endmodule
