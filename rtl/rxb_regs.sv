@@ -41,7 +41,7 @@ module rxb_regs
   localparam logic [NUM_PROC-1:0][2:0] PHASE_RESET = 24'hFAC688;
   localparam logic [LIMIT_W-1:0] LIMIT_RESET = LIMIT_W'(8);
 
-  localparam int STATUS_W = 10;
+  localparam int STATUS_W = 11;
 
   typedef enum logic [1:0] {
     STOPPED,
@@ -67,6 +67,9 @@ module rxb_regs
   logic [1:0]                       settle;
   logic                             pready_reg;
   logic                             write_accept;
+  logic [31:0]                      hash_seed_held;
+  logic [NUM_PROC-1:0][2:0]         phase_offset_held;
+  logic [NUM_PROC-1:0][LIMIT_W-1:0] credit_limit_held;
 
   // core state
   run_state_t                       run_state;
@@ -105,12 +108,13 @@ module rxb_regs
   logic                 proto_err_sync;
   logic                 order_err_sync;
   logic                 core_busy_sync;
+  logic                 enable_echo;
 
   rxb_sync #(
     .WIDTH(STATUS_W)
   ) u_apb_sync (
     .clk(pclk),
-    .d  ({core_status, core_ready, error_clear_ack, table_clear_ack, snapshot_ack}),
+    .d  ({enable_sync, core_status, core_ready, error_clear_ack, table_clear_ack, snapshot_ack}),
     .q  (status_sync)
   );
 
@@ -124,6 +128,7 @@ module rxb_regs
   assign proto_err_sync = status_sync[7];
   assign order_err_sync = status_sync[8];
   assign core_busy_sync = status_sync[9];
+  assign enable_echo = status_sync[10];
 
   // address decode
   logic [9:0] word;
@@ -266,6 +271,18 @@ module rxb_regs
     end
   end
 
+  // configuration held for the core
+  // The core copies this bus without a synchronizer, so it follows the registers only while ENABLE is 0 and the
+  // core's synchronized ENABLE, sent back here, also reads 0. An APB reset then cannot change it while the core can
+  // still load it. The copy has no reset for the same reason.
+  always_ff @(posedge pclk) begin
+    if (!enable && !enable_echo) begin
+      hash_seed_held <= hash_seed_reg;
+      phase_offset_held <= phase_offset_reg;
+      credit_limit_held <= credit_limit_reg;
+    end
+  end
+
   // apb handshake requests
   always_ff @(posedge pclk) begin
     if (apb_rst || !ready_sync) begin
@@ -342,18 +359,19 @@ module rxb_regs
   end
 
   // configuration copy
-  // The APB registers are sampled here without a synchronizer. They are
-  // stable when the copy is taken, because configuration writes are refused
-  // while ENABLE is 1.
+  // The held configuration is sampled here without a synchronizer. It is
+  // steady whenever load can be 1, because it stops following the registers
+  // when ENABLE is set and follows them again only after the core's
+  // synchronized ENABLE has fallen and been seen back on the APB side.
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       hash_seed <= SEED_RESET;
       phase_offset <= PHASE_RESET;
       credit_limit <= {NUM_PROC{LIMIT_RESET}};
     end else if (load) begin
-      hash_seed <= hash_seed_reg;
-      phase_offset <= phase_offset_reg;
-      credit_limit <= credit_limit_reg;
+      hash_seed <= hash_seed_held;
+      phase_offset <= phase_offset_held;
+      credit_limit <= credit_limit_held;
     end
   end
 

@@ -65,14 +65,14 @@ reason = "the enable level and the request handshakes of the APB registers, each
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.core_status", "u_regs.core_ready", "u_regs.error_clear_ack", "u_regs.snapshot_ack", "u_regs.table_clear_ack"]
-reason = "status levels and handshake acknowledges of the core, each on a two-flop synchronizer into the APB domain"
+from = ["u_regs.core_status", "u_regs.core_ready", "u_regs.error_clear_ack", "u_regs.snapshot_ack", "u_regs.table_clear_ack", "u_regs.u_core_sync.q[0]"]
+reason = "status levels, handshake acknowledges and the core's synchronized enable, each on a two-flop synchronizer into the APB domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.hash_seed_reg", "u_regs.phase_offset_reg", "u_regs.credit_limit_reg"]
+from = ["u_regs.hash_seed_held", "u_regs.phase_offset_held", "u_regs.credit_limit_held"]
 gated_by = ["u_regs.u_core_sync.q[0]"]
-reason = "configuration held on the APB side; the core loads it only while the synchronized enable is 1 and writes are refused until the core has drained"
+reason = "held copy of the configuration on the APB side; the core loads it only while the synchronized enable is 1, and the copy follows the registers only while ENABLE and the core's synchronized enable, sent back through a two-flop synchronizer, both read 0, so neither a write nor an APB reset changes it while the core can load it"
 
 [[crossing]]
 scheme = "qualified"
