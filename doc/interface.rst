@@ -293,6 +293,8 @@ Where requests meet on one resource the outcome is fixed as follows.
      - the older is granted first, and the younger waits until the older has left egress
    * - contexts of one bucket at the heads of both arrival buffers in one cycle
      - port 0 is granted, port 1 waits until that context has left egress, even while the context of port 0 waits for its own slot
+   * - a context of port 1 that waited at the head of its buffer while port 0 was granted a context of its bucket, and later contexts of that bucket on port 0
+     - once the passing context has left egress, the port 1 context is granted before any of them, even while it waits for its own slot, so port 1 waits for at most one context of port 0 at each meeting. A grant to port 1 in the bucket ends its turn, and the next context of the bucket on port 1 meets port 0 afresh
    * - several contexts that request one dispatch link or egress port, from the arrival ports or the return links
      - one is granted, and the order between them is free
    * - a context that can go to several dispatch links or either egress port
@@ -589,6 +591,10 @@ never run later, since the reset clears the table and the error bits itself.
 
 An APB reset alone returns every register to its reset value, ENABLE
 included. The core then drains as if ENABLE had been cleared, and stops. The
+core sees ENABLE fall two or three core cycles after the reset acts, so a
+start due in those cycles (a drain or the sweep after a core reset ending with ENABLE at 1)
+still takes place. That run uses the configuration as it stood when ENABLE was
+set, accepts arrivals for at most two cycles, and then drains. The
 counters and the core's error bits survive an APB reset. A command whose write
 has completed is carried out in full, so a table clear is never cut short, and
 CMD_BUSY reads 1 after the reset until the clear has ended. An access that is

@@ -235,11 +235,19 @@ An entry that is done requests an egress port that is not busy and has room
 for four beats. An arrival entry may request only while arrival grants are
 enabled, its lookup answer is known, its tracked count is 0 and no older entry
 of its own window has the same bucket. An arrival entry of port 1 is also
-masked while the window of port 0 holds an entry of the same bucket. That
-priority is computed from the window contents, never from the same cycle's
-grants, so two entries of one bucket are never granted together. The message
-model holds the port 1 entry only while the port 0 entry is eligible, which
-allows every grant that this rule allows.
+masked while the window of port 0 holds an entry of the same bucket, unless
+the entry has been passed over. An entry of port 1 (in its window or its
+stage) is marked passed over when a grant to port 0 of its bucket is
+registered, and the mark is cleared when a grant to port 1 of that bucket is
+registered. While a passed-over entry of port 1 holds a bucket, every entry
+of port 0 with that bucket is masked instead. Port 0 therefore wins a fresh
+meeting, and port 1 waits for at most one context of port 0 at each meeting,
+so a flow on port 0 cannot keep a context of port 1 waiting without bound.
+These priorities are computed from the window contents and the grant
+registers, never from the same cycle's grants, so two entries of one bucket
+are never granted together. The message model holds each masked entry only
+while the entry that masks it is eligible, which allows every grant that
+these rules allow.
 
 Matching gives at most one grant per source and per destination in a cycle,
 with rotating priority. The order among requesters of one resource is free.
@@ -528,9 +536,17 @@ Clocks, resets and modes
 
 The two clocks are asynchronous. Every crossing goes through ``rxb_sync``.
 ENABLE crosses into the core as a level on its own synchronizer. The
-configuration crosses as a held bus that the core samples only while the
-synchronized ENABLE is 1 and it is stopped, which the APB side guarantees by
-refusing configuration writes unless ENABLE is 0 and DRAINED is 1. Commands
+configuration crosses as a held copy of the three registers on the APB side,
+which the core samples only while the synchronized ENABLE is 1 and it is
+stopped. The held copy follows the registers only while ENABLE is 0 and the
+core's synchronized ENABLE, sent back through a two-flop synchronizer (the
+echo), also reads 0. It is therefore steady from the write that sets ENABLE until the
+core can no longer load it, through configuration writes (refused unless
+ENABLE is 0 and DRAINED is 1) and through an APB reset, which returns the
+registers and ENABLE to their reset values at one ``pclk`` edge. Where an
+APB reset follows the write of ENABLE before the echo has risen, the copy can
+follow again one APB cycle after ENABLE falls. The core sees the fall within
+three core cycles, so it can no longer load by then. Commands
 and counter snapshots use four-phase level handshakes. The snapshot is six
 32-bit registers in the core domain, captured in one cycle at the request and
 read on the APB side only while the synchronized acknowledge is 1. STATUS

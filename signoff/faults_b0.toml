@@ -1,4 +1,4 @@
-# benches and faults of the macro clock gates and the head queue
+# the project's own benches, and faults that only they show
 
 # the head queue filled to its bound and drained, scan shift in mid-traffic and through a core reset, and
 # dsp_data between dispatches through core resets of one and two cycles
@@ -17,6 +17,20 @@ plusargs = ["+seed=1"]
 [[extra_bench]]
 top = "rxb_dispatch_idle_tb"
 files = ["tb/models/fakeram7_64x256.sv", "tb/models/fakeregfile_128x64.sv", "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/rxb_dispatch_idle_tb.sv"]
+defines = ["MACRO_CLOCK_CHECK"]
+plusargs = ["+seed=1"]
+
+# a port 1 context against a port 0 flow of its bucket, at LOOKAHEAD 4 and 1
+[[extra_bench]]
+top = "rxb_bucket_turn_tb"
+files = ["tb/models/fakeram7_64x256.sv", "tb/models/fakeregfile_128x64.sv", "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/rxb_bucket_turn_tb.sv"]
+defines = ["MACRO_CLOCK_CHECK"]
+plusargs = ["+seed=1"]
+
+# an APB reset that acts just before the core starts
+[[extra_bench]]
+top = "rxb_config_copy_tb"
+files = ["tb/models/fakeram7_64x256.sv", "tb/models/fakeregfile_128x64.sv", "tb/models/ICGx1_ASAP7_75t_R.sv", "tb/rxb_config_copy_tb.sv"]
 defines = ["MACRO_CLOCK_CHECK"]
 plusargs = ["+seed=1"]
 
@@ -60,3 +74,14 @@ says = "while dsp_valid is 0"
 patch = "tests/faults/dispatch_reset_tail_one.patch"
 command = "make project-benches"
 says = "while dsp_valid is 0"
+
+# same-bucket turn of port 1 and the held configuration copy, each shown only by its own bench
+[[fault]]
+patch = "tests/faults/bucket_turn_never.patch"
+command = "make project-benches"
+says = "BENCH FAIL bucket_turn"
+
+[[fault]]
+patch = "tests/faults/config_copy_unheld.patch"
+command = "make project-benches"
+says = "BENCH FAIL config_copy"
