@@ -36,6 +36,108 @@ proc net_state {net} {
   return [lsort $state]
 }
 
+# nets of the clock network, which keep their routes
+proc clock_network {} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  set queue [lmap clock {core_clk pclk} {[$block findBTerm $clock] getNet}]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net]
+    if {[dict exists $found [$net getName]]} {
+      continue
+    }
+    dict set found [$net getName] 1
+    foreach term [$net getITerms] {
+      set master [[$term getInst] getMaster]
+      if {![$term isInputSignal] || [$master isBlock] || [regexp {^(DFF|SDF)} [$master getName]]} {
+        continue
+      }
+      foreach output [[$term getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# wires of the given nets and of every signal net within 3 um of their
+# places are removed and planned again, clock nets on M6 and M7
+proc unroute_near {places label} {
+  set block [ord::get_db_block]
+  set reach [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
+  set clocks [clock_network]
+  set nets [dict create]
+  foreach place $places {
+    lassign $place net box
+    dict set nets [$net getName] $net
+    lassign $box x0 y0 x1 y1
+    foreach other [$block getNets] {
+      set wire [$other getWire]
+      if {[$other isSpecial] || $wire eq "NULL" || [dict exists $clocks [$other getName]]} {
+        continue
+      }
+      set bounds [$wire getBBox]
+      if {[$bounds xMin] < $x1 + $reach && [$bounds xMax] > $x0 - $reach &&
+          [$bounds yMin] < $y1 + $reach && [$bounds yMax] > $y0 - $reach} {
+        dict set nets [$other getName] $other
+      }
+    }
+  }
+  global_route -start_incremental
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "$label: [llength $places] places, [dict size $nets] nets routed again"
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
+  global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/10_eco.congestion.rpt
+}
+
+# detailed route of the changed nets
+# a call can end with a marker that further calls of the router keep (an M6
+# spacing between a trunk via and a tap wire that the first routing left
+# unflagged, on the 900 MHz layout of the mended allocator). the nets of
+# each marker and their neighbours are then routed again, and the stage
+# stops if markers remain after three calls
+proc route_changed {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set report $::env(RESULTS_DIR)/10_eco.drc.rpt
+  for {set call 1} {$call <= 3} {incr call} {
+    detailed_route -output_drc $report \
+      -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    set places {}
+    set names {}
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+      if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+        set names [regexp -all -inline {net:(\S+)} $sources]
+      } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+        set box [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
+        foreach {match name} $names {
+          set net [$block findNet $name]
+          if {$net eq "NULL"} {
+            error "eco: marker on unknown net $name"
+          }
+          lappend places [list $net $box]
+        }
+        set names {}
+      }
+    }
+    close $file
+    if {[llength $places] == 0} {
+      return
+    }
+    if {$call == 3} {
+      error "eco: [llength $places] routing marker nets left after three detailed route calls"
+    }
+    unroute_near $places "eco markers after detailed route call $call"
+  }
+}
+
 # one round: repair on extracted parasitics, then route again only the nets
 # whose pins changed or moved. with the standing cells locked, legalizing
 # sent new slew buffers far from their loads where rows were full, and the
@@ -71,8 +173,7 @@ proc eco_round {round} {
   }
   puts "eco round $round: $changed nets routed again"
   global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/10_eco.congestion.rpt
-  detailed_route -output_drc $::env(RESULTS_DIR)/10_eco.drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  route_changed
   extract_both
   report_worst_slack -max
   report_worst_slack -min
@@ -128,62 +229,9 @@ proc trunk_detours {} {
   return $detours
 }
 
-# nets of the clock network, which keep their routes
-proc clock_network {} {
-  set block [ord::get_db_block]
-  set found [dict create]
-  set queue [lmap clock {core_clk pclk} {[$block findBTerm $clock] getNet}]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue net]
-    if {[dict exists $found [$net getName]]} {
-      continue
-    }
-    dict set found [$net getName] 1
-    foreach term [$net getITerms] {
-      set master [[$term getInst] getMaster]
-      if {![$term isInputSignal] || [$master isBlock] || [regexp {^(DFF|SDF)} [$master getName]]} {
-        continue
-      }
-      foreach output [[$term getInst] getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend queue [$output getNet]
-        }
-      }
-    }
-  }
-  return $found
-}
-
 proc route_detours {detours} {
-  set block [ord::get_db_block]
-  set reach [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
-  set clocks [clock_network]
-  set nets [dict create]
-  foreach detour $detours {
-    lassign $detour net box
-    dict set nets [$net getName] $net
-    lassign $box x0 y0 x1 y1
-    foreach other [$block getNets] {
-      set wire [$other getWire]
-      if {[$other isSpecial] || $wire eq "NULL" || [dict exists $clocks [$other getName]]} {
-        continue
-      }
-      set bounds [$wire getBBox]
-      if {[$bounds xMin] < $x1 + $reach && [$bounds xMax] > $x0 - $reach &&
-          [$bounds yMin] < $y1 + $reach && [$bounds yMax] > $y0 - $reach} {
-        dict set nets [$other getName] $other
-      }
-    }
-  }
-  global_route -start_incremental
-  dict for {name net} $nets {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "trunk layers: [llength $detours] detours, [dict size $nets] nets routed again"
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
-  global_route -end_incremental -congestion_report_file $::env(RESULTS_DIR)/10_eco.congestion.rpt
-  detailed_route -output_drc $::env(RESULTS_DIR)/10_eco.drc.rpt \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+  unroute_near $detours "trunk layers"
+  route_changed
 }
 
 # up to three rounds, since the router's repair passes may move another
