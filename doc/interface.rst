@@ -3,8 +3,8 @@ RXB fabric interface
 
 The RXB fabric (top module ``rxb``) connects the parser, eight match-action
 processors and the traffic manager of one switch pipeline. This document gives
-what is seen at its ports and registers in release 1.3, fully enough to verify
-the block from. Times are in core clock cycles unless a unit is given. A cycle
+what is seen at its ports and registers, fully enough to verify the block
+from. Times are in core clock cycles unless a unit is given. A cycle
 is named by the rising edge of ``core_clk`` that ends it, so a signal "in
 cycle n" is sampled at that edge.
 
@@ -590,11 +590,14 @@ A command that the core has not carried out when the reset hits is dropped and
 never run later, since the reset clears the table and the error bits itself.
 
 An APB reset alone returns every register to its reset value, ENABLE
-included. The core then drains as if ENABLE had been cleared, and stops. The
-core sees ENABLE fall two or three core cycles after the reset acts, so a
-start due in those cycles (a drain or the sweep after a core reset ending with ENABLE at 1)
-still takes place. That run uses the configuration as it stood when ENABLE was
-set, accepts arrivals for at most two cycles, and then drains. The
+included. The core then drains as if ENABLE had been cleared, and stops. Let
+cycle P + n end at the nth rising edge of ``core_clk`` after the ``pclk``
+edge at which the reset acts. The core sees ENABLE fall two or three core
+cycles after that edge, so a start due in those cycles (a drain or the sweep
+after a core reset ending with ENABLE at 1) still takes place, with the
+configuration as it stood when ENABLE was set. Whether the core started then
+or earlier, ``arr*_tready`` is 0 from cycle P + 5 on, or from P + 6 when the
+synchronizer resolves a cycle late. The
 counters and the core's error bits survive an APB reset. A command whose write
 has completed is carried out in full, so a table clear is never cut short, and
 CMD_BUSY reads 1 after the reset until the clear has ended. An access that is

@@ -4,7 +4,8 @@ module rxb_config_copy_tb;
 
   localparam int PROCS = 8;
   localparam int LAST_K = 10;
-  localparam int LATE_READY = 2;
+  localparam int READY_OFF = 5;
+  localparam int QUIET_CYCLES = 20;
   localparam int SWEEP_CYCLES = 128;
   localparam int SHOWN_ERRORS = 20;
 
@@ -290,18 +291,28 @@ module rxb_config_copy_tb;
   end
 
   // arrival ready after P
-  // ready_at_p holds tready in the cycle that P falls in, which was set before P
+  // P is the pclk edge at which the APB reset acts, and ready_from counts the core edges before it. cycle P + n
+  // ends at the nth rising core edge after P, so the first core edge after P ends cycle P + 1, and a block at
+  // that edge sees rises + 1 == ready_from + 1. ready_at_p holds tready in cycle P + 1, which was set before P.
   longint ready_from = -1;
   int     ready_cycles[2] = '{0, 0};
   longint first_ready[2] = '{-1, -1};
   logic   ready_at_p[2] = '{0, 0};
+  int     late_cycles[2] = '{0, 0};
+  longint first_late[2] = '{-1, -1};
 
   always @(posedge core_clk) begin
     for (int a = 0; a < 2; a++) begin
-      if (ready_from >= 0 && rises + 1 == ready_from + 1) ready_at_p[a] = arr_tready[a];
-      if (ready_from >= 0 && rises + 1 > ready_from && arr_tready[a] === 1'b1) begin
+      longint n;
+      n = rises + 1 - ready_from;
+      if (ready_from >= 0 && n == 1) ready_at_p[a] = arr_tready[a];
+      if (ready_from >= 0 && n >= 1 && arr_tready[a] === 1'b1) begin
         ready_cycles[a]++;
-        if (first_ready[a] < 0) first_ready[a] = rises + 1 - ready_from;
+        if (first_ready[a] < 0) first_ready[a] = n;
+      end
+      if (ready_from >= 0 && n >= READY_OFF && arr_tready[a] !== 1'b0) begin
+        late_cycles[a]++;
+        if (first_late[a] < 0) first_late[a] = n;
       end
     end
   end
@@ -310,19 +321,26 @@ module rxb_config_copy_tb;
     ready_cycles = '{0, 0};
     first_ready = '{-1, -1};
     ready_at_p = '{0, 0};
+    late_cycles = '{0, 0};
+    first_late = '{-1, -1};
     ready_from = reset_edge;
   endtask
 
-  // a run that starts after P accepts arrivals for at most two cycles
+  // arrivals closed from P + 5 to the end of the run
+  // silicon may take until P + 6 when the ENABLE synchronizer resolves a cycle late. simulation has no late
+  // resolution, so P + 5 is the bound here.
   task automatic check_ready(string name, int k, output bit rose_after);
+    longint watched;
+    watched = rises - ready_from;
+    if (watched < QUIET_CYCLES) begin
+      fail($sformatf("case %s k %0d: arrival ready watched for %0d cycles after P, not the %0d needed", name, k, watched, QUIET_CYCLES));
+    end
     rose_after = 0;
     for (int a = 0; a < 2; a++) begin
-      if (ready_at_p[a] === 1'b0 && ready_cycles[a] > 0) begin
-        rose_after = 1;
-        if (ready_cycles[a] > LATE_READY) begin
-          fail($sformatf("case %s k %0d: arr%0d_tready rose after the APB reset acted (first in cycle P+%0d) and was 1 in %0d cycles, a run that starts after the reset accepts arrivals for at most %0d cycles",
-                         name, k, a, first_ready[a], ready_cycles[a], LATE_READY));
-        end
+      if (ready_at_p[a] === 1'b0 && ready_cycles[a] > 0) rose_after = 1;
+      if (late_cycles[a] > 0) begin
+        fail($sformatf("case %s k %0d: arr%0d_tready not 0 in cycle P+%0d (cycles not 0 from P+%0d to P+%0d: %0d), arrivals must be closed from cycle P+%0d after an APB reset",
+                       name, k, a, first_late[a], READY_OFF, watched, late_cycles[a], READY_OFF));
       end
     end
     ready_from = -1;
@@ -484,7 +502,7 @@ module rxb_config_copy_tb;
   endtask
 
   // one run of the sweep
-  task automatic run_case(bit shifted, int k, output bit taken_after);
+  task automatic run_case(bit shifted, int k, output bit taken_after, output bit rose_after);
     int          start_egressed;
     int          held_before;
     logic [31:0] status;
@@ -492,7 +510,6 @@ module rxb_config_copy_tb;
     realtime     reset_acts;
     longint      reset_edge;
     realtime     egress_at;
-    bit          rose_after;
 
     start_with_x(shifted);
 
@@ -538,7 +555,7 @@ module rxb_config_copy_tb;
     if (status[1] !== 1'b0 || status[3] !== 1'b0) fail($sformatf("core not draining after CTRL 0 and 1 (STATUS %08h)", status));
 
     // offer the held beat now, while tready is 0
-    // the core may run for only a cycle or two after P, so the beat must already be waiting to show which
+    // the core may run for only a few cycles after P, so the beat must already be waiting to show which
     // configuration that run loaded
     held_taken_at = -1.0;
     hold_last[1] = 0;
@@ -585,10 +602,10 @@ module rxb_config_copy_tb;
     late_dispatches = 0;
   endtask
 
-  // core reset with ENABLE left at 1
-  // a fresh context waits on each arrival port through the sweep. the run after it is the second start path.
-  task automatic core_reset_with_waiting_contexts();
-    core_rst_n = 1'b0;
+  // fresh contexts waiting through the sweep
+  // they are offered only at the release, because the running core still takes beats in the first cycles of the
+  // reset and the rest would then arrive as a runt
+  task automatic offer_after_core_reset();
     egress_allow = '{-1, -1};
     for (int a = 0; a < 2; a++) to_send[a].push_back(make_context(PROCS + 3 + a, 32'(PROCS + 3 + a), 1'b0, 3'(2 + 3 * a)));
   endtask
@@ -602,10 +619,11 @@ module rxb_config_copy_tb;
     start_with_x(1);
     start_egressed = egressed;
     @(negedge core_clk);
-    core_reset_with_waiting_contexts();
+    core_rst_n = 1'b0;
     repeat (4) @(negedge core_clk);
     core_rst_n = 1'b1;
     release_edge = rises + 1;
+    offer_after_core_reset();
 
     ready_edge = -1;
     for (int t = 0; t < 1000 && ready_edge < 0; t++) begin
@@ -631,6 +649,9 @@ module rxb_config_copy_tb;
   endtask
 
   // one run of the sweep with the start after a core reset
+  // a start after P leaves arrivals ready for three cycles at most, too few for a whole context, so this case
+  // checks the ready rule, the registers and STATUS but cannot show at the ports which configuration the start
+  // copied
   task automatic run_sweep_case(int k, int start_delay, output bit rose_after);
     realtime     earliest;
     realtime     reset_drive;
@@ -645,7 +666,7 @@ module rxb_config_copy_tb;
     @(negedge pclk);
     earliest = $realtime + (start_delay + 40) * core_period;
     reset_drive = $realtime;
-    while (1) begin
+    forever begin
       realtime offset;
       reset_drive += 10.0;
       reset_acts = reset_drive + 25.0;
@@ -658,9 +679,10 @@ module rxb_config_copy_tb;
     // core reset of four cycles, released so that arrivals would be ready in cycle P + 1 + k
     release_edge = reset_edge + 1 + k - start_delay;
     do @(negedge core_clk); while (rises < release_edge - 5);
-    core_reset_with_waiting_contexts();
+    core_rst_n = 1'b0;
     while (rises < release_edge - 1) @(negedge core_clk);
     core_rst_n = 1'b1;
+    offer_after_core_reset();
     if (rises + 1 != release_edge) fail($sformatf("case C k %0d: core reset released before edge %0d, not %0d", k, rises + 1, release_edge));
 
     while ($realtime < reset_drive - 0.01) @(negedge pclk);
@@ -693,12 +715,16 @@ module rxb_config_copy_tb;
     for (int shifted = 1; shifted >= 0; shifted--) begin
       int taken_after_reset;
       taken_after_reset = 0;
+      rose_after_reset = 0;
       for (int k = 0; k <= LAST_K; k++) begin
         bit taken_after;
-        run_case(shifted, k, taken_after);
+        bit rose_after;
+        run_case(shifted, k, taken_after, rose_after);
         taken_after_reset += int'(taken_after);
+        rose_after_reset += int'(rose_after);
       end
       if (taken_after_reset == 0) fail($sformatf("case %s: no k has the held context taken after the APB reset acts", shifted ? "A" : "B"));
+      if (rose_after_reset == 0) fail($sformatf("case %s: no k has arrivals ready rising after the APB reset acts", shifted ? "A" : "B"));
     end
 
     sweep_reference(start_delay);
