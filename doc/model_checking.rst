@@ -42,9 +42,9 @@ Each rule is one message step:
        room.
    * - dispatch arrival
      - An eligible arrival entry that is not done goes to processor ``p``.
-       The entry is eligible when its count is 0 and no older entry of its
-       window has its bucket. An entry of port 1 is also held while port 0's
-       window has an entry of its bucket. The dispatch needs ``slot[p]``
+       The entry is eligible when its count is 0, no older entry of its
+       window has its bucket and the other port does not hold the bucket
+       (see the arbitration below). The dispatch needs ``slot[p]``
        equal to the phase, ``outstanding[p]`` below the credit limit and at
        least ``RESERVE`` + 1 free unreserved slots in return lane ``p``. It
        sets the count, reserves one slot and sends one ``ret_credit``.
@@ -84,6 +84,34 @@ records how many contexts of its flow are alive, and each departure from
 egress lowers that number in the younger ones. A context that reaches egress
 with a nonzero number has overtaken an older one of its own flow.
 
+The two arrival ports contend for a bucket when both windows hold an entry
+of it. Port 0 goes first unless the bucket is marked as passed over, so a
+port 1 entry is normally held while port 0's window has an entry of its
+bucket. A grant of the bucket to port 0 while port 1's window holds an entry
+of it sets the mark, and a grant of the bucket to port 1 clears it. While
+the mark is set, port 1's oldest entry of the bucket is no longer held by
+port 0, and every port 0 entry of the bucket is held instead. Once the mark
+is cleared, port 0 goes first again. ``PASSED_TURN`` = false gives the fixed
+port 0 priority of the counterexample below.
+
+The design keeps the mark in each port 1 window entry and in the staging
+register, and sets or clears the marks of one bucket together. The model
+keeps one mark per bucket. A new entry arrives with its mark clear and
+entries of a bucket are granted oldest first, so a younger entry is marked
+only if the oldest entry of its bucket is, and only the oldest entry's mark
+takes part in a grant. The mark per bucket equals that entry's mark, which
+gives the same grants with fewer states.
+
+Each port 1 entry counts the port 0 grants of its bucket made while it is
+the oldest port 1 entry of that bucket (``waited``). The first such grant
+marks the bucket, and port 0 is then held until port 1 takes the bucket,
+which only this entry can do. The bound is therefore one grant. A port 0
+context already granted when the entry arrives is not counted, so a port 1
+context waits for that context and at most one more of port 0. Over its
+whole stay in the window, an entry with ``k`` older port 1 entries of its
+bucket ahead of it waits for at most ``k`` + 1 port 0 grants, one in the
+turn of each older entry and one in its own.
+
 The model is run in two configurations:
 
 .. list-table::
@@ -109,10 +137,10 @@ The model is run in two configurations:
      -
 
 The order configuration has the size that the specification gives for the
-message model. It covers both ports, two
-flows per bucket and the port 0 priority. At this size the counts alone
-allow at most two contexts in flight, one per bucket, and the four return
-slots can never all be taken, so the reserve cannot be tested there. The
+message model. It covers both ports, two flows per bucket and the
+arbitration between the ports. At this size the counts alone allow at most
+two contexts in flight, one per bucket, and the four return slots can never
+all be taken, so the reserve cannot be tested there. The
 reserve configuration has four buckets, enough to fill both lanes, and one
 arrival port to keep the state space within the time limit.
 
@@ -126,6 +154,8 @@ The checks are:
 * A processor never returns without a return credit or into a lane without a
   reserved slot, and its return credits equal the contexts it holds.
 * No dispatch is made beyond the limit or without a free slot.
+* While a port 1 entry is the oldest port 1 entry of its bucket, port 0 is
+  granted that bucket at most once.
 * Deadlock is checked by rumur. In every reachable state some rule must lead
   to a different state.
 
@@ -134,7 +164,12 @@ the crossbar and the flow hash. Credit limits are fixed (1 and 2), because a
 change is accepted only while the fabric is drained, when every outstanding
 count is 0, and reloading the limits on enable doubled the state space
 beyond the time limit. Processors return their contexts in any order.
-Starvation and fairness are not checked.
+The staging register is not modelled apart from the window, and the mark is
+set in the step of the grant, where the design sets it from the grant's
+increment operation together with the busy bits of the window entries. The
+wait bound counts grants, not cycles. The wait of port 0 behind a marked
+bucket and the waits for a processor, a return slot or an egress port are
+not bounded by any check.
 
 Table model
 -----------
@@ -197,8 +232,8 @@ a word.
 Results
 -------
 
-Every configuration was run by ``bash model/murphi/run.sh`` on the project
-machine with four threads. The times are the verifier's own.
+Every configuration was run by ``make model`` on the project machine with
+four threads. The times are the verifier's own.
 
 .. list-table::
    :header-rows: 1
@@ -210,26 +245,26 @@ machine with four threads. The times are the verifier's own.
      - Rules fired
      - Time
    * - messages (order)
-     - ``RESERVE`` = 1
-     - 4,855,480
-     - 25,438,399
-     - 67 s
+     - ``RESERVE`` = 1, ``PASSED_TURN`` = true
+     - 8,946,844
+     - 45,948,757
+     - 131 s
    * - messages (reserve)
      - ``RESERVE`` = 1
      - 415,404
      - 2,075,403
-     - 7 s
+     - 6 s
    * - table
      - ``DEPTH`` = 6, ``LOOKUP_ROOM`` = 6
      - 1,362,466
      - 10,892,030
-     - 89 s
+     - 92 s
 
 No property is violated and no deadlock is found in these configurations.
-The script also runs six configurations with a known flaw and passes only if
+The script also runs seven configurations with a known flaw and passes only if
 each reports the expected violation. They are the counterexamples below other
 than the two of the larger reserve and of two buckets, so every check that
-the models make is seen to fail once. The whole script takes about 3.5
+the models make is seen to fail once. The whole script takes about 4.7
 minutes.
 
 Reserve at full size
@@ -324,9 +359,14 @@ The models fix these points, and the RTL must follow them:
   has been read.
 * An arrival dispatch needs ``RESERVE`` + 1 free unreserved slots in the lane
   of its processor, a recirculation needs one, and ``RESERVE`` = 1.
-* A port 1 entry is held while port 0's window has an eligible entry of the
-  same bucket. The priority is computed from the window contents, not from
-  the grants of the cycle.
+* When both arrival windows hold an entry of a bucket, port 0 goes first
+  unless the bucket is marked as passed over. A grant to port 0 marks the
+  bucket while port 1's window or staging register holds an entry of it, and
+  a grant to port 1 clears the mark. While the mark is set, port 0's entries
+  of the bucket are held. A flow on port 0 can then pass a port 1 context of
+  its bucket only once while that context is the oldest of the bucket on
+  port 1, and never starve it. The priority is computed from the window
+  contents and the marks, not from the grants of the cycle.
 * A count is set at the first grant of an arrival context (dispatch, or
   egress when it is done at arrival) and cleared at its last beat on egress.
 * ``outstanding[p]`` counts dispatches less ``dsp_credit`` pulses, and the
@@ -363,7 +403,7 @@ never dispatched and the window fills behind it (a deadlock after 3 steps).
 This gave the bound that the reserve stays below the lane size.
 
 **Reserve untested at two buckets.** The order configuration passes with
-``RESERVE`` = 0 (4,855,480 states, 64 s), because two counts allow only two
+``RESERVE`` = 0 (8,946,844 states, 127 s), because two counts allow only two
 contexts in flight. This
 gave the reserve configuration with four buckets.
 
@@ -396,6 +436,14 @@ bucket in the same window, a younger context that is done at arrival leaves
 egress ahead of the older one of its flow, and the order check fails. This
 confirms the check against older entries of the same window.
 
+**Fixed port 0 priority.** With ``PASSED_TURN`` = false the bound on port 1's
+wait fails after 6 steps. Port 0 receives two contexts of one bucket, the
+first done at arrival, and port 1 receives one context of that bucket. The
+first port 0 context goes to egress and leaves, and the second is dispatched
+while the port 1 context is still held by port 0. Each further port 0
+context of the bucket would pass it again. This confirms the passed-over
+mark.
+
 Directed cases for the testbench
 --------------------------------
 
@@ -422,3 +470,7 @@ Each counterexample above is a case that the testbench must cover:
    cycles, and check that both counts are 1.
 #. Send two contexts of one flow back to back on one port, the younger done
    at arrival, and check that the younger leaves egress after the older.
+#. Keep port 0 supplying contexts of one bucket while a single port 1
+   context of that bucket waits, and check that at most one port 0 context
+   of the bucket is granted while it waits, besides one already granted when
+   it arrived.

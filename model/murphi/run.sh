@@ -90,6 +90,8 @@ expect messages_reserve0 "deadlock" rxb_messages.m \
   's/^  RESERVE: .*;/  RESERVE: 0;/'
 expect messages_no_window_order "context left egress ahead of an older context of its flow" rxb_messages.m \
   's/^  WINDOW_ORDER: .*;/  WINDOW_ORDER: false;/'
+expect messages_no_passed_turn "invariant \"port 1 entry passed over at most once at the head of its bucket\" failed" \
+  rxb_messages.m 's/^  PASSED_TURN: .*;/  PASSED_TURN: false;/'
 
 # table pipeline model
 check table rxb_table.m

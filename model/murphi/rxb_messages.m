@@ -10,6 +10,7 @@ const
   EGRESS_PORTS: 2;
   PHASES: 2;
   WINDOW_ORDER: true;
+  PASSED_TURN: true;
 
 type
   port_t: 0..PORTS-1;
@@ -19,14 +20,17 @@ type
   phase_t: 0..PHASES-1;
   epoch_t: 0..PHASES-1;
   older_t: 0..3;
+  waited_t: 0..2;
 
-  -- flow is (port, bucket), older counts earlier contexts of the flow still alive
+  -- flow is (port, bucket), older counts earlier contexts of the flow still alive,
+  -- waited counts port 0 grants of the bucket while at the head of it on port 1
   context_t: record
     port: port_t;
     bucket: bucket_t;
     phase: phase_t;
     done: boolean;
     older: older_t;
+    waited: waited_t;
   end;
 
   window_t: record
@@ -51,6 +55,9 @@ var
   enabled: boolean;
   arrival: array[port_t] of window_t;
   count: array[bucket_t] of 0..1;
+  -- port 1 entries of a bucket are passed over and served together and only the
+  -- oldest can be granted, so one flag per bucket stands for their flags
+  passed: array[bucket_t] of boolean;
   outstanding: array[proc_t] of 0..CREDIT_MAX;
   processor: array[proc_t] of processor_t;
   lane: array[proc_t] of lane_t;
@@ -118,19 +125,27 @@ begin
   return n;
 end;
 
--- count zero, oldest of its bucket in the window, port 0 first
+function first_of_bucket(port: port_t; i: 0..WINDOW-1): boolean;
+begin
+  for j: 0..WINDOW-1 do
+    if j < i & arrival[port].entry[j].bucket = arrival[port].entry[i].bucket then return false; end;
+  end;
+  return true;
+end;
+
+-- count zero, oldest of its bucket in the window, then port 0 first unless
+-- a port 1 entry of the bucket has been passed over
 function eligible(port: port_t; i: 0..WINDOW-1): boolean;
 var b: bucket_t;
 begin
   if i >= arrival[port].size then return false; end;
   b := arrival[port].entry[i].bucket;
   if count[b] != 0 then return false; end;
-  if WINDOW_ORDER then
-    for j: 0..WINDOW-1 do
-      if j < i & arrival[port].entry[j].bucket = b then return false; end;
-    end;
+  if WINDOW_ORDER & !first_of_bucket(port, i) then return false; end;
+  if port = 0 & PASSED_TURN then
+    return !passed[b];
   end;
-  if port = 1 then
+  if port = 1 & !(PASSED_TURN & passed[b]) then
     for j: 0..WINDOW-1 do
       if j < arrival[0].size & arrival[0].entry[j].bucket = b then return false; end;
     end;
@@ -200,13 +215,27 @@ begin
   processor[p].entry[h] := c;
   undefine processor[p].entry[h].phase;
   undefine processor[p].entry[h].done;
+  undefine processor[p].entry[h].waited;
   processor[p].held := h + 1;
 end;
 
-procedure take_count(b: bucket_t);
+procedure take_count(port: port_t; b: bucket_t);
 begin
   if count[b] != 0 then error "increment of a nonzero count"; end;
   count[b] := 1;
+
+  -- port 1 entries of the bucket passed over or served
+  for q: port_t do
+    for j: 0..WINDOW-1 do
+      if q = 1 & j < arrival[q].size & arrival[q].entry[j].bucket = b then
+        if port = 0 & first_of_bucket(q, j) & arrival[q].entry[j].waited < 2 then
+          arrival[q].entry[j].waited := arrival[q].entry[j].waited + 1;
+        end;
+        if PASSED_TURN & port = 0 then passed[b] := true; end;
+      end;
+    end;
+  end;
+  if PASSED_TURN & port = 1 then passed[b] := false; end;
 end;
 
 procedure to_egress(g: egress_t; c: context_t);
@@ -214,6 +243,7 @@ begin
   egress_busy[g] := true;
   egress[g] := c;
   undefine egress[g].phase;
+  undefine egress[g].waited;
 end;
 
 procedure retire_older(port: port_t; b: bucket_t);
@@ -253,6 +283,7 @@ begin
   end;
   for b: bucket_t do
     count[b] := 0;
+    if PASSED_TURN then passed[b] := false; else undefine passed[b]; end;
   end;
   for p: proc_t do
     outstanding[p] := 0;
@@ -285,6 +316,7 @@ ruleset port: port_t; b: bucket_t; ph: phase_t; d: boolean do
     c.done := d;
     if d then undefine c.phase; else c.phase := ph; end;
     c.older := n;
+    if port = 1 then c.waited := 0; else undefine c.waited; end;
     arrival[port].entry[arrival[port].size] := c;
     arrival[port].size := arrival[port].size + 1;
   end;
@@ -301,8 +333,8 @@ ruleset port: port_t; i: 0..WINDOW-1; p: proc_t; e: epoch_t do
   var c: context_t;
   begin
     c := arrival[port].entry[i];
-    take_count(c.bucket);
     pop_arrival(port, i);
+    take_count(port, c.bucket);
     dispatch(p, c);
   end;
 end;
@@ -314,8 +346,8 @@ ruleset port: port_t; i: 0..WINDOW-1; g: egress_t do
   var c: context_t;
   begin
     c := arrival[port].entry[i];
-    take_count(c.bucket);
     pop_arrival(port, i);
+    take_count(port, c.bucket);
     to_egress(g, c);
   end;
 end;
@@ -424,4 +456,11 @@ invariant "outstanding equals held plus credits in flight"
 invariant "every held context has a return credit and a reserved slot"
   forall p: proc_t do
     processor[p].ret_credit = processor[p].held & lane[p].reserved = processor[p].held
+  end;
+
+invariant "port 1 entry passed over at most once at the head of its bucket"
+  forall q: port_t do
+    forall i: 0..WINDOW-1 do
+      (q = 1 & i < arrival[q].size) -> arrival[q].entry[i].waited <= 1
+    end
   end;
