@@ -543,10 +543,14 @@ core's synchronized ENABLE, sent back through a two-flop synchronizer (the
 echo), also reads 0. It is therefore steady from the write that sets ENABLE until the
 core can no longer load it, through configuration writes (refused unless
 ENABLE is 0 and DRAINED is 1) and through an APB reset, which returns the
-registers and ENABLE to their reset values at one ``pclk`` edge. Where an
-APB reset follows the write of ENABLE before the echo has risen, the copy can
-follow again one APB cycle after ENABLE falls. The core sees the fall within
-three core cycles, so it can no longer load by then. Commands
+registers and ENABLE to their reset values at one ``pclk`` edge. The copy
+also follows the registers in the two APB cycles after an APB reset, in which
+the echo can still read 1. Without that, a CTRL write completing in those
+cycles would freeze the configuration of before the reset. Where an APB
+reset follows the write of ENABLE before the echo has risen, or acts on a
+running core, the copy can thus change one APB cycle after ENABLE falls. The
+core sees the fall within three core cycles, so it can no longer load by
+then. Commands
 and counter snapshots use four-phase level handshakes. The snapshot is six
 32-bit registers in the core domain, captured in one cycle at the request and
 read on the APB side only while the synchronized acknowledge is 1. STATUS

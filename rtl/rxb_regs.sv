@@ -274,9 +274,11 @@ module rxb_regs
   // configuration held for the core
   // The core copies this bus without a synchronizer, so it follows the registers only while ENABLE is 0 and the
   // core's synchronized ENABLE, sent back here, also reads 0. An APB reset then cannot change it while the core can
-  // still load it. The copy has no reset for the same reason.
+  // still load it, and the copy has no reset for the same reason. It also follows them in the two cycles after an
+  // APB reset, whose echo can still be 1: the core sees ENABLE fall within three core cycles of the reset, long
+  // before the next pclk edge, and a CTRL write in those cycles would otherwise freeze the copy it had before.
   always_ff @(posedge pclk) begin
-    if (!enable && !enable_echo) begin
+    if (!enable && (!enable_echo || !settled)) begin
       hash_seed_held <= hash_seed_reg;
       phase_offset_held <= phase_offset_reg;
       credit_limit_held <= credit_limit_reg;

@@ -72,7 +72,7 @@ reason = "status levels, handshake acknowledges and the core's synchronized enab
 scheme = "qualified"
 from = ["u_regs.hash_seed_held", "u_regs.phase_offset_held", "u_regs.credit_limit_held"]
 gated_by = ["u_regs.u_core_sync.q[0]"]
-reason = "held copy of the configuration on the APB side; the core loads it only while the synchronized enable is 1, and the copy follows the registers only while ENABLE and the core's synchronized enable, sent back through a two-flop synchronizer, both read 0, so neither a write nor an APB reset changes it while the core can load it"
+reason = "held copy of the configuration on the APB side; the core loads it only while the synchronized enable is 1, and the copy follows the registers only while ENABLE is 0 and either the core's synchronized enable, sent back through a two-flop synchronizer, reads 0 or an APB reset ended less than two APB cycles before, which is later than the core can still load after that reset, so neither a write nor an APB reset changes it while the core can load it"
 
 [[crossing]]
 scheme = "qualified"

@@ -426,6 +426,13 @@ module rxb_config_copy_tb;
     apb_pwrite = 1'b0;
   endtask
 
+  // completion edge of the last access
+  realtime access_end = -1.0;
+
+  always @(posedge pclk) begin
+    if (apb_psel && apb_penable && apb_pready === 1'b1) access_end = $realtime;
+  end
+
   task automatic apb_write(logic [11:0] addr, logic [31:0] wdata);
     logic [31:0] unused;
     apb_access(1, addr, wdata, unused);
@@ -494,11 +501,15 @@ module rxb_config_copy_tb;
     end
   endtask
 
-  task automatic expect_reset_values();
-    expect_register(A_CTRL, 32'h0);
+  task automatic expect_reset_configuration();
     expect_register(A_HASH_SEED, SEED_RESET);
     expect_register(A_PHASE_OFFSET, 32'(PHASE_RESET));
     for (int p = 0; p < PROCS; p++) expect_register(A_CREDIT_LIMIT + 12'(4 * p), LIMIT_RESET);
+  endtask
+
+  task automatic expect_reset_values();
+    expect_register(A_CTRL, 32'h0);
+    expect_reset_configuration();
   endtask
 
   // one run of the sweep
@@ -708,9 +719,124 @@ module rxb_config_copy_tb;
              k, reset_acts, reset_edge + 1 - release_edge, total_dispatched(), ready_note());
   endtask
 
+  // one context through a run that must use the reset configuration
+  // any dispatch is checked against PHASE_OFFSET and the limit as set when ENABLE was written, and the ports
+  // must stay known, since a copy loaded from unknown bits shows only as X
+  task automatic expect_one_through(string name, int tag, logic [2:0] phase);
+    int start_egressed;
+    bit unknown_seen;
+
+    start_egressed = egressed;
+    unknown_seen = 0;
+    egress_allow = '{-1, -1};
+    to_send[0].push_back(make_context(tag, 32'(tag) * 32'h0F1E_2D3B, 1'b0, phase));
+    for (int t = 0; t < 2000 && !(total_dispatched() == 1 && egressed == start_egressed + 1); t++) begin
+      @(posedge core_clk);
+      if (!unknown_seen && $isunknown({arr_tready, dsp_valid, egr_tvalid, ret_credit})) begin
+        unknown_seen = 1;
+        fail($sformatf("case %s: unknown port output (arr_tready %b, dsp_valid %b, egr_tvalid %b, ret_credit %b) in the run after ENABLE",
+                       name, arr_tready, dsp_valid, egr_tvalid, ret_credit));
+      end
+    end
+    if (total_dispatched() != 1) begin
+      fail($sformatf("case %s: %0d dispatches of the context sent after ENABLE, not 1; the run must use the configuration as it stood when ENABLE was set (reset values, CREDIT_LIMIT %0d)",
+                     name, total_dispatched(), LIMIT_RESET));
+    end
+    if (egressed != start_egressed + 1) begin
+      fail($sformatf("case %s: %0d contexts out of egress after the dispatch, not 1", name, egressed - start_egressed));
+    end
+  endtask
+
+  // write of ENABLE across an APB reset
+  // presetn falls one pclk cycle before the write's setup phase and stays low for low_edges rising edges, so the
+  // reset acts while the write waits and the write completes just after it
+  task automatic enable_across_reset(int low_edges, output realtime reset_acts);
+    @(negedge pclk);
+    reset_acts = $realtime + 25.0 + 10.0 * (low_edges - 1);
+    presetn = 1'b0;
+    fork
+      apb_write(A_CTRL, 32'h1);
+      begin
+        repeat (low_edges) @(negedge pclk);
+        presetn = 1'b1;
+      end
+    join
+  endtask
+
+  // case D, a run started under the write of ENABLE that completes just after an APB reset
+  // x' has every CREDIT_LIMIT at 0, so a start that copied x' again would never dispatch
+  task automatic run_stale_case(int low_edges);
+    string       name;
+    realtime     first_acts;
+    realtime     last_acts;
+    int          write_edge;
+    logic [31:0] ctrl;
+
+    name = $sformatf("D %0d edge%s", low_edges, low_edges == 1 ? "" : "s");
+    offsets_x = PHASE_RESET;
+    reset_both();
+    apb_write(A_HASH_SEED, SEED_X);
+    apb_write(A_PHASE_OFFSET, 32'(shifted_offsets()));
+    for (int p = 0; p < PROCS; p++) apb_write(A_CREDIT_LIMIT + 12'(4 * p), 32'h0);
+    apb_write(A_CTRL, 32'h1);
+    wait_status(1);
+    repeat (20) @(negedge pclk);
+
+    enable_across_reset(low_edges, last_acts);
+    first_acts = last_acts - 10.0 * (low_edges - 1);
+    write_edge = int'((access_end - first_acts) / 10.0);
+    if (access_end <= last_acts) begin
+      fail($sformatf("case %s: the write of ENABLE completed %0.3f ns, not after the APB reset acted at %0.3f ns",
+                     name, access_end, last_acts));
+    end
+
+    // reset values with ENABLE written again
+    apb_access(0, A_CTRL, 32'h0, ctrl);
+    if (ctrl !== 32'h1) fail($sformatf("case %s: CTRL reads %08h after the write of ENABLE, not 00000001", name, ctrl));
+    expect_reset_configuration();
+    wait_status(1);
+
+    expect_one_through(name, 3 * PROCS + low_edges, 3'd6);
+    $display("case %s: APB reset acted at %0.3f ns, ENABLE write completed at pclk edge %0d after it, %0d dispatches, %0d out of egress",
+             name, first_acts, write_edge, total_dispatched(), egressed);
+  endtask
+
+  // case E, ENABLE written in the first access after power-up
+  // it must run at time 0, before every other case, because only then are the registers that an APB reset leaves
+  // alone still unknown. presetn is low from time 0 and released after the first rising pclk edge.
+  task automatic run_powerup_case();
+    realtime reset_acts;
+    int      write_edge;
+
+    offsets_x = PHASE_RESET;
+    @(posedge pclk);
+    reset_acts = $realtime + 20.0;
+    @(negedge pclk);
+    presetn = 1'b1;
+    fork
+      apb_write(A_CTRL, 32'h1);
+      begin
+        repeat (20) @(posedge core_clk);
+        @(negedge core_clk) core_rst_n = 1'b1;
+      end
+    join
+    write_edge = int'((access_end - reset_acts) / 10.0);
+    if (access_end <= reset_acts) begin
+      fail($sformatf("case E: the write of ENABLE completed %0.3f ns, not after the APB reset acted at %0.3f ns", access_end, reset_acts));
+    end
+    wait_status(1);
+
+    expect_one_through("E", 3 * PROCS, 3'd3);
+    expect_reset_configuration();
+    $display("case E: APB reset acted at %0.3f ns, ENABLE write completed at pclk edge %0d after it, %0d dispatches, %0d out of egress",
+             reset_acts, write_edge, total_dispatched(), egressed);
+  endtask
+
   initial begin
     int start_delay;
     int rose_after_reset;
+
+    run_powerup_case();
 
     for (int shifted = 1; shifted >= 0; shifted--) begin
       int taken_after_reset;
@@ -735,6 +861,9 @@ module rxb_config_copy_tb;
       rose_after_reset += int'(rose_after);
     end
     if (rose_after_reset == 0) fail("case C: no k has arrivals ready rising after the APB reset acts");
+
+    run_stale_case(1);
+    run_stale_case(2);
     finish_run();
   end
 
