@@ -281,7 +281,9 @@ is an ordering error. It is counted in ORDER_ERRORS, sets ORDER_ERROR in
 STATUS, and leaves the count at its bound. A count left at 1 by a changed
 flow hash stalls its bucket until a table clear.
 
-Where requests meet on one resource the outcome is fixed as follows.
+Where requests meet on one resource the outcome is fixed as follows. The head
+of an arrival buffer is its ``LOOKAHEAD`` oldest contexts that have not been
+granted, four in this design.
 
 .. list-table::
    :header-rows: 1
@@ -294,7 +296,7 @@ Where requests meet on one resource the outcome is fixed as follows.
    * - contexts of one bucket at the heads of both arrival buffers in one cycle
      - port 0 is granted, port 1 waits until that context has left egress, even while the context of port 0 waits for its own slot
    * - a context of port 1 that waited at the head of its buffer while port 0 was granted a context of its bucket, and later contexts of that bucket on port 0
-     - once the passing context has left egress, the port 1 context is granted before any of them, even while it waits for its own slot, so port 1 waits for at most one context of port 0 at each meeting. A grant to port 1 in the bucket ends its turn, and the next context of the bucket on port 1 meets port 0 afresh
+     - once the passing context has left egress, the port 1 context is granted before any of them, even while it waits for its own slot or a credit, so port 1 waits for at most one context of port 0 at each meeting. A grant to port 1 in the bucket ends its turn, and the next context of the bucket on port 1 meets port 0 afresh
    * - several contexts that request one dispatch link or egress port, from the arrival ports or the return links
      - one is granted, and the order between them is free
    * - a context that can go to several dispatch links or either egress port

@@ -282,7 +282,6 @@ module rxb_alloc
   logic [NUM_ARR-1:0][1:0]            stage_state;
   logic [NUM_ARR-1:0]                 stage_busy;
   logic [NUM_ARR-1:0]                 stage_seen;
-  logic                               stage_passed;
 
   // next context of each source
   logic [NUM_SRC-1:0]                 next_valid;
@@ -380,13 +379,14 @@ module rxb_alloc
 
   // port 1 entries passed over by a port 0 grant of their bucket
   // A passed entry holds the bucket against port 0 until a port 1 context of that bucket is granted, so a flow on
-  // port 0 cannot keep a port 1 context of its bucket waiting for more than one of its own contexts.
+  // port 0 cannot keep a port 1 context of its bucket waiting for more than one of its own contexts. The stage keeps
+  // no mark, because its entry has met no port 0 entry yet; it is marked only as it lands in the window.
   always_comb begin
     for (int q = 0; q <= HEAD; q++) begin
       logic was_passed;
       logic port0_taken;
       logic port1_taken;
-      was_passed = q < HEAD ? entry_passed[q % LOOKAHEAD] : stage_passed;
+      was_passed = q < HEAD ? entry_passed[q % LOOKAHEAD] : 1'b0;
       port0_taken = op_inc_valid[0] & (op_inc_bucket[0] == track_bucket[1][q]);
       port1_taken = op_inc_valid[1] & (op_inc_bucket[1] == track_bucket[1][q]);
       passed[q] = (was_passed | port0_taken) & !port1_taken;
@@ -400,7 +400,6 @@ module rxb_alloc
       stage_state <= '0;
       stage_busy <= '0;
       stage_seen <= '0;
-      stage_passed <= 1'b0;
     end else begin
       for (int a = 0; a < NUM_ARR; a++) begin
         op_lkp_valid[a] <= |lookup_pick[a];
@@ -412,7 +411,6 @@ module rxb_alloc
           {stage_state[a], stage_busy[a], stage_seen[a]} <= tracked[a][HEAD];
         end
       end
-      stage_passed <= !head_take[SRC_ARR0+1] & passed[HEAD];
     end
   end
 
