@@ -7,11 +7,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# scan shift
-# the tester holds scan_mode and scan_en at 1 for the whole shift, so every
-# flop loads its scan input and every clock gate stays open.
+# scan test
+# the tester holds scan_mode at 1 for the whole test. scan_en is left free,
+# because it switches between shift and capture within the test's 10 ns
+# period, so its paths to every scan enable and clock gate test enable are
+# timed from the tester's input delay below.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

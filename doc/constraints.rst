@@ -180,10 +180,12 @@ Every exception has its reason in a comment right above it in the SDC.
    * - ``set_case_analysis 0`` on ``scan_en``
      - ``func``
      - ``scan_en`` is 0 in functional operation.
-   * - ``set_case_analysis 1`` on ``scan_mode`` and ``scan_en``
+   * - ``set_case_analysis 1`` on ``scan_mode``
      - ``shift``
-     - The tester holds both at 1 during the shift, so every flop loads its
-       scan input and every clock gate is open.
+     - The tester holds ``scan_mode`` at 1 for the whole scan test.
+       ``scan_en`` is left free, because it switches between shift and
+       capture within the 10 ns period, so its paths to every scan enable and
+       clock gate test enable are timed from the tester's input delay.
    * - ``set_max_delay -ignore_clock_latency`` from ``core_rst_n`` (one core
        period) and ``presetn`` (10000 ps), with ``set_false_path -hold``
      - ``func``
@@ -214,8 +216,8 @@ paths. Sign-off reads the file without it.
 With ``scan_free`` set, the setup of paths from ``scan_en`` is not timed
 (``set_false_path -setup -from scan_en``). The flow's view then holds no
 path that operation can exercise: in ``func`` the port is 0, which sign-off
-applies by case analysis, and in ``shift`` it is timed by sign-off at the
-10 ns shift period. Without the exception these paths were timed from the
+applies by case analysis, and in ``shift`` sign-off times it at the 10 ns
+period from the tester's input delay of 5 ns. Without the exception these paths were timed from the
 core clock's mean arrival plus the arrival budget, through the whole enable
 tree to the ``pclk`` flops under the crossing bound and to the test enables
 of clock gates near the root. At 1 GHz they stood at -42.6 ps in the flow's

@@ -110,9 +110,12 @@ timing.
 The chip times its scan chains through the block with the models of the
 mode ``shift``, ``rxb_shift_CORNER_early.lib`` and
 ``rxb_shift_CORNER_late.lib``. They are written from ``shift.sdc`` (scan
-shift at 100 MHz, ``scan_mode`` and ``scan_en`` at 1) and are read as a
+test at 100 MHz, ``scan_mode`` at 1, ``scan_en`` free) and are read as a
 pair in the same way, with the top level's shift constraints, which must
-hold ``scan_mode`` and ``scan_en`` at 1 by case analysis. The models of
+hold ``scan_mode`` at 1 by case analysis and leave ``scan_en`` free. The
+models carry its setup and hold to ``core_clk`` and ``pclk``, so the top
+level times the change of ``scan_en`` between shift and capture at the shift
+period. The models of
 both modes name their cell ``rxb``, so a top level loads one mode's pair at
 a time. In
 ``shift`` the resets bypass their synchronizers, and 21 outputs have an
@@ -459,6 +462,8 @@ The block has full scan with 24 chains, ``scan_in[23:0]`` to
 flip-flops each, and chain 23 is on ``pclk`` with 167. Every scan flip-flop
 has only an inverted output, so each chain inverts at every stage. In scan
 shift ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz.
+``scan_en`` falls for capture and rises again within that period, and mode
+``shift`` times it.
 ``scan_mode`` also takes both resets straight from their pins, so the tester
 controls them. In functional mode both are 0. ``make scan-shift`` shifts a
 pattern through every chain of the routed netlist. The chain order is in
