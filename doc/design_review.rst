@@ -663,3 +663,136 @@ the cases that were worked and hold.
        in one cycle at 58 cannot occur for the same reason.
      - the ring assertion in ``+test=workload``, ``+test=capacity`` and
        ``+test=deadlock``; lockstep comparison (both rings at 58)
+
+Release 2.1: port 1 turn and held configuration
+-----------------------------------------------
+
+The two changes of release 2.1 that alter the architecture were each read by
+a reader who had no part in them: the passed-over mark of the allocator,
+which gives a port 1 context its turn in a bucket, and the held copy of the
+configuration on the APB side. Each reader had the change's RTL, the
+sections of the specification and the interface that it touches, and the
+task of breaking it with concrete cases. The turn was worked by hand cycle
+by cycle, then in a random stress bench of the allocator with the real flow
+table (240 runs at ``LOOKAHEAD`` 1 to 4, with credit limits of 0, egress
+stalls, grant pauses, table clears and core resets, checking exclusion,
+order, the wait bound and that every context is granted), and in directed
+benches at the ports. The held copy was worked edge by edge in both clock
+domains at 1.111 and 1.000 ns, and in a bench that moves a one-edge and a
+two-edge APB reset across a CTRL write, a drain end and the end of the
+sweep after a core reset, with the synchronizer forced to resolve a cycle
+late in some runs. Neither reader examined synthesis, timing or the gate
+netlist, and nothing was proved formally.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 34 20
+
+   * - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - A port 1 context in the allocator's stage, one deeper than the head,
+       while its window is full of contexts of another bucket. Each grant of
+       its bucket to port 0 marked the staged entry, which met no port 0
+       entry there. Once in the window it took the bucket ahead of a port 0
+       context that had waited at port 0's head for over 150 cycles. One
+       context deeper, the mark was not set and the outcome reversed.
+     - medium
+     - The stage keeps no mark. An entry is marked only if it was in the
+       window in the grant's cycle, and the interface defines the head of an
+       arrival buffer as its ``LOOKAHEAD`` oldest contexts not yet granted.
+     - ``rxb_bucket_turn_tb`` case 3, at ``LOOKAHEAD`` 4 and 1
+   * - With the stage mark removed, a port 1 grant that takes the last
+       window entry and a port 0 grant of bucket b in the same cycle. The
+       staged port 1 context of bucket b lands in the window at the end of
+       that cycle and was marked from the registered port 0 grant in the
+       next, so it later took the bucket ahead of a port 0 context that met
+       it fresh (3 of 34 timings, at ``LOOKAHEAD`` 4 and 1). Found while
+       writing the covering test of the row above.
+     - medium
+     - Each window entry of port 1 carries a flag that it landed from the
+       stage at the end of the last cycle, and a registered port 0 grant
+       does not mark such an entry.
+     - ``rxb_bucket_turn_tb`` case 4, 34 timings at ``LOOKAHEAD`` 4 and 1
+   * - Every CREDIT_LIMIT at 0 with a port 1 context of bucket b marked.
+       The port 1 context can't be dispatched, so port 0's later contexts
+       of bucket b, done at arrival, are never granted either, where release
+       2.0 sent them to egress.
+     - low
+     - None in the RTL. The turn holds the bucket while its context waits
+       for a slot or a credit, as the interface's turn row now says. A drain
+       does not end in either release while the port 1 context can't leave.
+     - the interface's flow-order table; no bench
+   * - The turn bench counted a port 1 context's wait from its arrival. With
+       a backlog of port 1 contexts of the bucket, every design that compares
+       only the head fails that bound.
+     - low
+     - The bench counts the wait from the time the context is at the head
+       of its buffer, and prints the count from arrival beside it.
+     - ``rxb_bucket_turn_tb``
+   * - An APB reset sampled low at one ``pclk`` edge during a CTRL write of
+       1, which then completes at the second edge after the reset acts. The
+       echo still read 1 there, so the held copy never followed the reset
+       registers. The next run used the configuration of before the reset
+       (a HASH_SEED of 0xDEADBEEF and a CREDIT_LIMIT of 0) while the
+       registers read their reset values.
+     - medium
+     - The held copy also follows the registers in the two APB cycles after
+       an APB reset. The core sees ENABLE fall within three core cycles of
+       the reset, so it can't load in those cycles.
+     - ``rxb_config_copy_tb`` case D, with one and two reset edges
+   * - Power-up with ``presetn`` sampled low at one edge and ENABLE written
+       in the first access. The held copy had never been loaded, and the
+       core copied unknown values.
+     - medium
+     - The same fix.
+     - ``rxb_config_copy_tb`` case E
+   * - The interface said that a start after an APB reset accepts arrivals
+       for at most two cycles. With the synchronizer resolving a cycle late,
+       it accepts them for three.
+     - low
+     - The interface gives ``arr*_tready`` at 0 from cycle P + 5 after the
+       reset on, or P + 6 with a late synchronizer.
+     - ``rxb_config_copy_tb`` checks P + 5 in every case; the late
+       synchronizer is not simulated
+   * - The ``pclk`` scan chain grows by the 104 flip-flops of the held copy
+       and the two of the echo, and the integration notes still gave 167.
+     - low
+     - The notes give the chains of the new stitch.
+     - ``make scan-shift`` on the routed netlist
+   * - Two entries of one bucket granted together, one by each port,
+       when a mark is set as an entry lands, shifts or lands from either
+       stage.
+     - none
+     - Holds. Both masks use the same comparison, ``place_valid`` and
+       ``place_passed``, and ``op_inc_valid`` is 0 in the even cycles in
+       which the windows shift.
+     - stress bench; ``rxb_bucket_turn_tb``
+   * - A grant to port 1 while a younger port 1 context of the bucket
+       waits, a new head taken into the stage, ``LOOKAHEAD`` 1 to 4, a
+       drain, a table clear and a core reset with a mark set.
+     - none
+     - Holds. A port 1 grant clears every mark of the bucket, a new head
+       starts unmarked, marks survive a table clear and the marked entry
+       goes first after it, and a core reset clears them. The oldest port 1
+       entry of a bucket always carries the mark, so the owed mask never
+       waits on a masked entry, and every stress run drained.
+     - stress bench
+   * - An APB reset one ``pclk`` edge after the write of ENABLE, before the
+       echo has risen, and an APB reset on a running core.
+     - none
+     - Holds. The copy changes one APB cycle after ENABLE falls, and the
+       core's synchronized ENABLE fell about 7.8 ns earlier at 900 MHz (8.2
+       ns at 1 GHz), so about 5.6 ns remain with the crossing's bound of one
+       core period.
+     - worked by hand; ``rxb_config_copy_tb`` cases A and B
+   * - ENABLE written 1, 0 and 1 in consecutive accesses, a configuration
+       write in the access after the write of ENABLE, and the echo falling
+       while a configuration write is accepted.
+     - none
+     - Holds. The copy does not follow while either ENABLE or the echo is
+       1, the write after ENABLE is refused, and DRAINED rises only after
+       the echo has fallen, so the copy has followed before the next write
+       of ENABLE can land.
+     - worked by hand

@@ -236,9 +236,10 @@ for four beats. An arrival entry may request only while arrival grants are
 enabled, its lookup answer is known, its tracked count is 0 and no older entry
 of its own window has the same bucket. An arrival entry of port 1 is also
 masked while the window of port 0 holds an entry of the same bucket, unless
-the entry has been passed over. An entry of port 1 in its window, or
-landing in it in that cycle, is marked passed over when a grant to port 0 of
-its bucket is registered, and the mark is cleared when a grant to port 1 of that bucket is
+the entry has been passed over. An entry of port 1 that was in its window
+in the cycle of a grant to port 0 of its bucket is marked passed over when
+that grant is registered (an entry that lands from the stage at the end of
+that cycle is not), and the mark is cleared when a grant to port 1 of that bucket is
 registered. While a passed-over entry of port 1 holds a bucket, every entry
 of port 0 with that bucket is masked instead. Port 0 therefore wins a fresh
 meeting, and port 1 waits for at most one context of port 0 at each meeting,

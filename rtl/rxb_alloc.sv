@@ -270,6 +270,7 @@ module rxb_alloc
   logic                              entry_busy [NUM_ARR][LOOKAHEAD];
   logic                              entry_seen [NUM_ARR][LOOKAHEAD];
   logic [LOOKAHEAD-1:0]              entry_passed;
+  logic [LOOKAHEAD-1:0]              entry_landed;
 
   // arrival heads staged beside the windows and looked up there before they enter
   // The lanes are far away, so their head fields only load this stage and never reach the comparisons. A return
@@ -379,17 +380,17 @@ module rxb_alloc
 
   // port 1 entries passed over by a port 0 grant of their bucket
   // A passed entry holds the bucket against port 0 until a port 1 context of that bucket is granted, so a flow on
-  // port 0 cannot keep a port 1 context of its bucket waiting for more than one of its own contexts. The stage keeps
-  // no mark, because its entry has met no port 0 entry yet; it is marked only as it lands in the window.
+  // port 0 cannot keep a port 1 context of its bucket waiting for more than one of its own contexts. Only entries
+  // that were in the window in the grant cycle are marked: the stage, and an entry that landed from it at the end
+  // of that cycle, had met no port 0 entry there.
   always_comb begin
-    for (int q = 0; q <= HEAD; q++) begin
-      logic was_passed;
+    passed[HEAD] = 1'b0;
+    for (int q = 0; q < HEAD; q++) begin
       logic port0_taken;
       logic port1_taken;
-      was_passed = q < HEAD ? entry_passed[q % LOOKAHEAD] : 1'b0;
-      port0_taken = op_inc_valid[0] & (op_inc_bucket[0] == track_bucket[1][q]);
+      port0_taken = op_inc_valid[0] & (op_inc_bucket[0] == track_bucket[1][q]) & !entry_landed[q % LOOKAHEAD];
       port1_taken = op_inc_valid[1] & (op_inc_bucket[1] == track_bucket[1][q]);
-      passed[q] = (was_passed | port0_taken) & !port1_taken;
+      passed[q] = (entry_passed[q % LOOKAHEAD] | port0_taken) & !port1_taken;
     end
   end
 
@@ -860,18 +861,23 @@ module rxb_alloc
 
       if (s == SRC_ARR0 + 1) begin : g_passed
         logic passed_flag;
+        logic landed_flag;
 
         always_ff @(posedge clk) begin
           if (rst) begin
             passed_flag <= 1'b0;
+            landed_flag <= 1'b0;
           end else if (shift[s][k]) begin
             passed_flag <= place_passed[k+1];
+            landed_flag <= k + 1 == LOOKAHEAD || !held[s][(k + 1) % LOOKAHEAD];
           end else begin
             passed_flag <= place_passed[k];
+            landed_flag <= !held[s][k];
           end
         end
 
         assign entry_passed[k] = passed_flag;
+        assign entry_landed[k] = landed_flag;
       end
     end
   end

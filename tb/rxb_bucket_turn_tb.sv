@@ -2,7 +2,7 @@
 
 module rxb_bucket_turn_tb;
 
-  localparam int RUNS = 4;
+  localparam int RUNS = 6;
 
   // clocks
   real  period_ns;
@@ -31,8 +31,8 @@ module rxb_bucket_turn_tb;
   end
 
   // one fabric for each case and lookahead
-  localparam int CASE_OF[RUNS] = '{1, 1, 2, 2};
-  localparam int LOOKAHEAD_OF[RUNS] = '{4, 1, 4, 1};
+  localparam int CASE_OF[RUNS] = '{1, 1, 2, 2, 3, 3};
+  localparam int LOOKAHEAD_OF[RUNS] = '{4, 1, 4, 1, 4, 1};
 
   int errors[RUNS];
   bit finished[RUNS];
@@ -67,7 +67,7 @@ module rxb_bucket_turn_tb;
 
   initial begin
     #1;
-    wait (finished[0] && finished[1] && finished[2] && finished[3]);
+    for (int r = 0; r < RUNS; r++) wait (finished[r]);
     finish_run();
   end
 
@@ -95,20 +95,37 @@ module rxb_bucket_turn_run #(
 
   localparam int PROCS = 8;
   localparam int SHOWN_ERRORS = 20;
-  localparam int RUN_CYCLES = 6000;
-  localparam int PORT1_DELAY = 300;
+  localparam int RUN_CYCLES = CASE == 3 ? 2000 : 6000;
+  localparam int PORT1_DELAY = CASE == 3 ? 40 : 300;
 
-  // A port 1 context of bucket b may see two port 0 dispatches of b while it waits, one already granted when the
-  // wait starts and one that passes it at the meeting. Its wait starts at arrival, or when the older port 1 context
-  // of b leaves egress, because the flow-order table holds it until then.
-  localparam int PASS_LIMIT = 2;
+  // A port 1 context of bucket b may see one port 0 grant of b while it waits at the head of its buffer. Its wait
+  // starts when it is among the LOOKAHEAD oldest port 1 contexts not yet granted, and not before the older port 1
+  // context of b has left egress, because a port 1 grant of b ends the turn.
+  localparam int PASS_LIMIT = 1;
+
+  // Every context arrives not done, so its grant is the cycle five before its beat 0 on a dispatch link. The
+  // interface gives no time from the last beat of an arrival to the head of its buffer. For the bound, and for a
+  // port 0 context that a port 1 context must not pass, an arrival is taken to reach the head SEEN_DELAY cycles
+  // after its last beat. A port 1 context counts as passed, and so free to take the bucket, if a port 0 grant of
+  // its bucket came at any time from the cycle after its last beat.
+  localparam int GRANT_TO_BEAT0 = 5;
+  localparam int SEEN_DELAY = 4;
+  localparam int BUFFER_CONTEXTS = 64;
+  localparam longint NEVER = 64'h1_0000_0000;
+
+  // case 3: port 1 sends LOOKAHEAD contexts of bucket c, then one of b that waits one below the head while port 0
+  // contexts of b are granted. Port 0 context 0 (bucket c) and context B_HELD are held long at their processors.
+  localparam int C_HOLD = 500;
+  localparam int B_HOLD = 700;
+  localparam int B_HELD = 4;
+  localparam int B_LATE = 5;
 
   // a full buffer waits at most three bucket-b round trips (about 25 cycles each) for a free slot
   localparam int STALL_LIMIT = 1000;
 
-  localparam int PORT0_CONTEXTS = 2048;
-  localparam int PORT1_CONTEXTS = CASE == 1 ? 21 : 80;
-  localparam int MAX_CONTEXTS = PORT0_CONTEXTS;
+  localparam int PORT0_CONTEXTS = CASE == 3 ? 6 : 2048;
+  localparam int PORT1_CONTEXTS = CASE == 1 ? 21 : CASE == 2 ? 80 : LOOKAHEAD + 1;
+  localparam int MAX_CONTEXTS = PORT0_CONTEXTS > PORT1_CONTEXTS ? PORT0_CONTEXTS : PORT1_CONTEXTS;
 
   localparam logic [11:0] A_CTRL = 12'h000;
   localparam logic [11:0] A_STATUS = 12'h008;
@@ -235,6 +252,7 @@ module rxb_bucket_turn_run #(
   endfunction
 
   localparam logic [12:0] BUCKET_B = 13'(HASH0[12:0] ^ HASH0[25:13] ^ {7'b0, HASH0[31:26]});
+  localparam logic [12:0] BUCKET_C = 13'h1555;
 
   // contexts
   logic [31:0] hash_of[2][MAX_CONTEXTS];
@@ -242,7 +260,16 @@ module rxb_bucket_turn_run #(
   bit          in_b[2][MAX_CONTEXTS];
 
   function automatic bit port1_in_b(int index);
-    return CASE == 1 ? index == 0 : index % 4 == 0;
+    case (CASE)
+      1: return index == 0;
+      2: return index % 4 == 0;
+      default: return index == LOOKAHEAD;
+    endcase
+  endfunction
+
+  function automatic int hold_of(int port, int index);
+    if (CASE != 3 || port != 0) return 0;
+    return index == 0 ? C_HOLD : index == B_HELD ? B_HOLD : 0;
   endfunction
 
   function automatic context_t context_of(int port, int index, bit done);
@@ -271,19 +298,26 @@ module rxb_bucket_turn_run #(
     void'($value$plusargs("seed=%d", seed));
     random_state ^= (64'(seed) << 7) ^ (64'(INDEX) << 40);
     for (int i = 0; i < PORT0_CONTEXTS; i++) begin
-      hash_of[0][i] = HASH0;
+      in_b[0][i] = CASE != 3 || i != 0;
+      hash_of[0][i] = in_b[0][i] ? HASH0 : hash_in(BUCKET_C, 19'h3_0000);
       phase_of[0][i] = 3'(draw(8));
-      in_b[0][i] = 1;
     end
     for (int i = 0; i < PORT1_CONTEXTS; i++) begin
       logic [12:0] bucket;
       in_b[1][i] = port1_in_b(i);
-      bucket = in_b[1][i] ? BUCKET_B : BUCKET_B + 13'd1 + 13'(i * 97);
+      if (in_b[1][i]) begin
+        bucket = BUCKET_B;
+      end else begin
+        bucket = CASE == 3 ? BUCKET_C : BUCKET_B + 13'd1 + 13'(i * 97);
+      end
       hash_of[1][i] = hash_in(bucket, (in_b[1][i] ? 19'h4_1000 : 19'h2_0000) + 19'(i) * 19'h1B3);
       phase_of[1][i] = 3'(draw(8));
       if (bucket_of(hash_of[1][i]) != bucket || hash_of[1][i] == HASH0) begin
         fail($sformatf("stimulus: %s does not fold as intended", context_name(1, i)));
       end
+    end
+    if (CASE == 3 && bucket_of(hash_of[0][0]) != BUCKET_C) begin
+      fail($sformatf("stimulus: %s does not fold as intended", context_name(0, 0)));
     end
   end
 
@@ -318,7 +352,8 @@ module rxb_bucket_turn_run #(
   end
 
   // processors
-  // Each takes a context out as soon as its last beat arrives and returns it done, 0 to 4 cycles later.
+  // Each takes a context out as soon as its last beat arrives and returns it done, 0 to 4 cycles later, or later
+  // by hold_of.
   context_t receiving[PROCS];
   int       receive_beat[PROCS];
   context_t waiting[PROCS][$];
@@ -344,7 +379,8 @@ module rxb_bucket_turn_run #(
         receiving[p][receive_beat[p]] = dsp_data[p];
         if (receive_beat[p] == 3) begin
           waiting[p].push_back(receiving[p]);
-          due[p].push_back(cycle + 1 + longint'(draw(5)));
+          due[p].push_back(cycle + 1 + longint'(draw(5)) +
+                           longint'(hold_of(int'(receiving[p][0][56]), int'(receiving[p][0][55:40]))));
           credit_owed[p] = 1;
           receive_beat[p] = 0;
         end else begin
@@ -357,6 +393,7 @@ module rxb_bucket_turn_run #(
 
   always @(negedge core_clk) begin
     for (int p = 0; p < PROCS; p++) begin
+      int next_return;
       dsp_credit[p] = credit_owed[p];
       credit_owed[p] = 0;
       ret_valid[p] = 1'b0;
@@ -364,10 +401,16 @@ module rxb_bucket_turn_run #(
       ret_data[p] = '0;
 
       // return
-      if (return_beat[p] < 0 && waiting[p].size() > 0 && due[p][0] <= cycle) begin
+      // in case 3 a held context must not hold back the returns behind it
+      next_return = 0;
+      if (CASE == 3) begin
+        foreach (due[p][k]) if (due[p][k] < due[p][next_return]) next_return = k;
+      end
+      if (return_beat[p] < 0 && waiting[p].size() > 0 && due[p][next_return] <= cycle) begin
         if (return_credits[p] > 0) begin
-          returning[p] = waiting[p].pop_front();
-          void'(due[p].pop_front());
+          returning[p] = waiting[p][next_return];
+          waiting[p].delete(next_return);
+          due[p].delete(next_return);
           return_credits[p]--;
           returning[p][0][3] = 1'b1;
           return_beat[p] = 0;
@@ -384,15 +427,21 @@ module rxb_bucket_turn_run #(
 
   // monitor state
   longint arrived_at[2][MAX_CONTEXTS];
+  longint granted_at[2][MAX_CONTEXTS];
   longint dispatched_at[2][MAX_CONTEXTS];
   longint egressed_at[2][MAX_CONTEXTS];
   int     port0_dispatches = 0;
-  int     port0_egressed = 0;
+  int     port0_flow_in = 0;
+  int     port0_flow_out = 0;
+  int     port0_next = 0;
   int     port1_dispatched = 0;
+
+  // grant cycles of the port 0 contexts of bucket b
+  longint b_grants[$];
 
   // port 1 contexts of bucket b in arrival order, held until they leave egress
   int     b_line[$];
-  int     wait_start[MAX_CONTEXTS];
+  longint line_from[MAX_CONTEXTS];
   bit     wait_open[MAX_CONTEXTS];
   bit     over_limit[MAX_CONTEXTS];
   int     arrival_count[MAX_CONTEXTS];
@@ -411,6 +460,7 @@ module rxb_bucket_turn_run #(
     for (int p = 0; p < 2; p++) begin
       for (int i = 0; i < MAX_CONTEXTS; i++) begin
         arrived_at[p][i] = -1;
+        granted_at[p][i] = -1;
         dispatched_at[p][i] = -1;
         egressed_at[p][i] = -1;
       end
@@ -434,7 +484,67 @@ module rxb_bucket_turn_run #(
 
   function automatic void open_wait(int index);
     wait_open[index] = 1;
-    wait_start[index] = port0_dispatches;
+    line_from[index] = cycle;
+  endfunction
+
+  function automatic longint later(longint a, longint b);
+    return a > b ? a : b;
+  endfunction
+
+  // first cycle of a context at the head of its buffer, counting the grants made before cycle upto
+  // A context is at the head once fewer than LOOKAHEAD older contexts of its port are left without a grant, from
+  // the cycle after the grant that leaves LOOKAHEAD - 1 of them.
+  function automatic longint head_from(int port, int index, longint upto, int arrival_delay);
+    longint latest[LOOKAHEAD];
+    longint entry;
+    if (arrived_at[port][index] < 0) return NEVER;
+    entry = arrived_at[port][index] + arrival_delay;
+    if (index < LOOKAHEAD) return entry;
+    for (int k = 0; k < LOOKAHEAD; k++) latest[k] = -1;
+    for (int j = index - 1; j >= 0 && j >= index - 2 * BUFFER_CONTEXTS; j--) begin
+      longint g;
+      g = granted_at[port][j] >= 0 && granted_at[port][j] < upto ? granted_at[port][j] : NEVER;
+      for (int k = 0; k < LOOKAHEAD; k++) begin
+        if (g > latest[k]) begin
+          longint t;
+          t = latest[k];
+          latest[k] = g;
+          g = t;
+        end
+      end
+    end
+    return latest[LOOKAHEAD-1] == NEVER ? NEVER : later(entry, latest[LOOKAHEAD-1] + 1);
+  endfunction
+
+  function automatic int b_grants_within(longint from, longint upto);
+    int n;
+    n = 0;
+    foreach (b_grants[k]) n += int'(b_grants[k] >= from && b_grants[k] < upto);
+    return n;
+  endfunction
+
+  // port 0 grants of bucket b while a port 1 context of b waited at the head, before cycle upto
+  function automatic int passed_at_head(int index, longint upto, int arrival_delay);
+    longint from;
+    from = later(head_from(1, index, upto, arrival_delay), line_from[index]);
+    return from >= upto ? 0 : b_grants_within(from, upto);
+  endfunction
+
+  // A port 1 context granted at a fresh meeting must not go ahead of a port 0 context of its bucket that was at
+  // the head of port 0 in an earlier cycle.
+  function automatic void check_fresh_meeting(int index, longint grant);
+    if (passed_at_head(index, grant, 1) != 0) return;
+    for (int i = 0; i < PORT0_CONTEXTS && arrived_at[0][i] >= 0; i++) begin
+      longint from;
+      if (!in_b[0][i] || (granted_at[0][i] >= 0 && granted_at[0][i] < grant)) continue;
+      from = head_from(0, i, grant, SEEN_DELAY);
+      if (from < grant) begin
+        fail($sformatf("%s granted in cycle %0d ahead of %s, at the head of port 0 from cycle %0d, with no port 0 grant of its bucket since it reached the head of port 1 in cycle %0d",
+                       context_name(1, index), grant, context_name(0, i), from,
+                       later(head_from(1, index, grant, 1), line_from[index])));
+        return;
+      end
+    end
   endfunction
 
   // dispatch links
@@ -472,6 +582,7 @@ module rxb_bucket_turn_run #(
             fail($sformatf("link %0d: %s dispatched a second time", p, context_name(port, index)));
           end
           dispatched_at[port][index] = cycle;
+          granted_at[port][index] = cycle - GRANT_TO_BEAT0;
           if (port == 1) port1_dispatched++;
 
           // one bucket-b context in flight
@@ -484,14 +595,23 @@ module rxb_bucket_turn_run #(
             b_flight_index = index;
           end
 
-          if (port == 0) begin
+          if (port == 0 && in_b[0][index]) begin
             port0_dispatches++;
-          end else if (in_b[1][index]) begin
+            b_grants.push_back(granted_at[0][index]);
+          end else if (port == 1 && in_b[1][index]) begin
             if (!wait_open[index]) begin
               fail($sformatf("link %0d: %s dispatched before the older port 1 context of its bucket left egress",
                              p, context_name(1, index)));
             end else begin
-              most_passed = port0_dispatches - wait_start[index] > most_passed ? port0_dispatches - wait_start[index] : most_passed;
+              int passed;
+              passed = passed_at_head(index, granted_at[1][index], SEEN_DELAY);
+              if (passed > most_passed) most_passed = passed;
+              if (passed > PASS_LIMIT && !over_limit[index]) begin
+                over_limit[index] = 1;
+                fail($sformatf("%s granted after %0d port 0 grants of its bucket while it waited at the head (at most %0d)",
+                               context_name(1, index), passed, PASS_LIMIT));
+              end
+              check_fresh_meeting(index, granted_at[1][index]);
             end
             if (port0_dispatches - arrival_count[index] > most_since_arrival) begin
               most_since_arrival = port0_dispatches - arrival_count[index];
@@ -512,12 +632,15 @@ module rxb_bucket_turn_run #(
       link_beat[p] = link_beat[p] == 3 ? 0 : link_beat[p] + 1;
     end
 
-    // passed over more often than the rule allows
+    // passed over more often than the rule allows, with grants seen up to five cycles ago
     for (int i = 0; i < PORT1_CONTEXTS; i++) begin
-      if (wait_open[i] && !over_limit[i] && port0_dispatches - wait_start[i] > PASS_LIMIT) begin
+      int passed;
+      if (!wait_open[i] || over_limit[i]) continue;
+      passed = passed_at_head(i, cycle - GRANT_TO_BEAT0 + 1, SEEN_DELAY);
+      if (passed > PASS_LIMIT) begin
         over_limit[i] = 1;
-        fail($sformatf("%s passed over by %0d port 0 dispatches of its bucket (at most %0d)", context_name(1, i),
-                       port0_dispatches - wait_start[i], PASS_LIMIT));
+        fail($sformatf("%s passed over by %0d port 0 grants of its bucket while it waited at the head (at most %0d)",
+                       context_name(1, i), passed, PASS_LIMIT));
       end
     end
   endfunction
@@ -548,12 +671,14 @@ module rxb_bucket_turn_run #(
       egressed_at[port][index] = cycle;
 
       // the port 0 flow in arrival order
-      if (port == 0) begin
-        if (index != port0_egressed) begin
+      if (port == 0 && in_b[0][index]) begin
+        while (port0_next < PORT0_CONTEXTS && !in_b[0][port0_next]) port0_next++;
+        if (index != port0_next) begin
           fail($sformatf("egress %0d: %s left out of order, port 0 context %0d expected", e, context_name(0, index),
-                         port0_egressed));
+                         port0_next));
         end
-        port0_egressed = index + 1;
+        port0_next = index + 1;
+        port0_flow_out++;
       end
 
       if (in_b[port][index]) begin
@@ -593,6 +718,7 @@ module rxb_bucket_turn_run #(
       index = arrival_index[a];
       if (index < 0) continue;
       arrived_at[a][index] = cycle;
+      if (a == 0 && in_b[0][index]) port0_flow_in++;
       if (a == 1 && in_b[1][index]) begin
         arrival_count[index] = port0_dispatches;
         b_line.push_back(index);
@@ -663,19 +789,50 @@ module rxb_bucket_turn_run #(
 
   // final checks
   task automatic check_end();
-    int shown;
+    bit staged;
     for (int i = 0; i < PORT1_CONTEXTS; i++) begin
       if (dispatched_at[1][i] >= 0) continue;
       if (arrived_at[1][i] < 0) begin
         fail($sformatf("%s never arrived, so never dispatched", context_name(1, i)));
       end else if (in_b[1][i] && wait_open[i]) begin
-        fail($sformatf("%s never dispatched, %0d port 0 dispatches of its bucket since its wait started", context_name(1, i),
-                       port0_dispatches - wait_start[i]));
+        fail($sformatf("%s never dispatched, %0d port 0 grants of its bucket while it waited at the head", context_name(1, i),
+                       passed_at_head(i, NEVER, SEEN_DELAY)));
       end else begin
         fail($sformatf("%s never dispatched", context_name(1, i)));
       end
     end
-    if (port0_egressed < 20) fail($sformatf("only %0d contexts of the port 0 flow left egress", port0_egressed));
+
+    if (CASE != 3) begin
+      if (port0_flow_out < 20) fail($sformatf("only %0d contexts of the port 0 flow left egress", port0_flow_out));
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        for (int i = 0; i < (p == 0 ? PORT0_CONTEXTS : PORT1_CONTEXTS); i++) begin
+          if (dispatched_at[p][i] >= 0 && egressed_at[p][i] < 0) fail($sformatf("%s never left egress", context_name(p, i)));
+        end
+      end
+
+      // the port 1 context of b reaches the head only after port 0 context B_LATE waited at the head of port 0
+      staged = 1;
+      if (b_grants_within(arrived_at[1][LOOKAHEAD] + SEEN_DELAY, head_from(1, LOOKAHEAD, NEVER, 1)) == 0) begin
+        fail($sformatf("stimulus: no port 0 grant of bucket b while %s waited below the head", context_name(1, LOOKAHEAD)));
+        staged = 0;
+      end
+      if (granted_at[0][B_HELD] < 0 || granted_at[0][B_HELD] >= head_from(1, LOOKAHEAD, NEVER, 1)) begin
+        fail($sformatf("stimulus: %s not granted before %s reached the head of port 1", context_name(0, B_HELD),
+                       context_name(1, LOOKAHEAD)));
+        staged = 0;
+      end
+      if (head_from(0, B_LATE, NEVER, SEEN_DELAY) >= head_from(1, LOOKAHEAD, NEVER, 1)) begin
+        fail($sformatf("stimulus: %s reached the head of port 0 only after %s reached the head of port 1",
+                       context_name(0, B_LATE), context_name(1, LOOKAHEAD)));
+        staged = 0;
+      end
+      if (staged && dispatched_at[1][LOOKAHEAD] >= 0 &&
+          (dispatched_at[0][B_LATE] < 0 || dispatched_at[0][B_LATE] > dispatched_at[1][LOOKAHEAD])) begin
+        fail($sformatf("%s dispatched in cycle %0d ahead of %s (cycle %0d), which was at the head of port 0 before it reached the head of port 1",
+                       context_name(1, LOOKAHEAD), dispatched_at[1][LOOKAHEAD], context_name(0, B_LATE), dispatched_at[0][B_LATE]));
+      end
+    end
   endtask
 
   initial begin
@@ -696,8 +853,8 @@ module rxb_bucket_turn_run #(
     while (cycle < start + RUN_CYCLES) @(negedge core_clk);
 
     check_end();
-    $display("run bucket_turn %s: port 0 flow %0d in and %0d out, port 1 %0d of %0d dispatched, most passed %0d (%0d since arrival), longest arr1_tready stall %0d",
-             name, sent[0], port0_egressed, port1_dispatched, PORT1_CONTEXTS, most_passed, most_since_arrival, longest_stall);
+    $display("run bucket_turn %s: port 0 flow %0d in and %0d out, port 1 %0d of %0d dispatched, most passed %0d at the head (%0d since arrival), longest arr1_tready stall %0d",
+             name, port0_flow_in, port0_flow_out, port1_dispatched, PORT1_CONTEXTS, most_passed, most_since_arrival, longest_stall);
     finished = 1;
   end
 
