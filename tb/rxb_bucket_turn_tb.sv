@@ -2,7 +2,7 @@
 
 module rxb_bucket_turn_tb;
 
-  localparam int RUNS = 6;
+  localparam int RUNS = 8;
 
   // clocks
   real  period_ns;
@@ -31,8 +31,8 @@ module rxb_bucket_turn_tb;
   end
 
   // one fabric for each case and lookahead
-  localparam int CASE_OF[RUNS] = '{1, 1, 2, 2, 3, 3};
-  localparam int LOOKAHEAD_OF[RUNS] = '{4, 1, 4, 1, 4, 1};
+  localparam int CASE_OF[RUNS] = '{1, 1, 2, 2, 3, 3, 4, 4};
+  localparam int LOOKAHEAD_OF[RUNS] = '{4, 1, 4, 1, 4, 1, 4, 1};
 
   int errors[RUNS];
   bit finished[RUNS];
@@ -96,7 +96,7 @@ module rxb_bucket_turn_run #(
   localparam int PROCS = 8;
   localparam int SHOWN_ERRORS = 20;
   localparam int RUN_CYCLES = CASE == 3 ? 2000 : 6000;
-  localparam int PORT1_DELAY = CASE == 3 ? 40 : 300;
+  localparam int PORT1_DELAY = CASE >= 3 ? 40 : 300;
 
   // A port 1 context of bucket b may see one port 0 grant of b while it waits at the head of its buffer. Its wait
   // starts when it is among the LOOKAHEAD oldest port 1 contexts not yet granted, and not before the older port 1
@@ -120,11 +120,25 @@ module rxb_bucket_turn_run #(
   localparam int B_HELD = 4;
   localparam int B_LATE = 5;
 
+  // case 4: port 0 sends context 0 of bucket c and contexts 1 to 7 of b, and port 1 sends LOOKAHEAD contexts of c,
+  // then one of b. Context 0 is held TURN_HOLD cycles, and context 1 DELTA cycles longer less the cycles by which
+  // it reaches its processor later. One timing is run for each DELTA from -8 to 8, one after another on an idle
+  // fabric and at the same point of the schedule, so that the port 1 grant of c that moves b to the head of port
+  // 1 falls before, in and after the cycle of the port 0 grant of context 2.
+  localparam int TURN_HOLD = 120;
+  localparam int CONTEXT_CYCLES = 4;
+  localparam int DELTAS = 17;
+  localparam int FIRST_DELTA = -8;
+  localparam int SCHEDULE_CYCLES = 32;
+  localparam int TIMING_CYCLES = 1000;
+  localparam int PORT0_TIMING = 8;
+  localparam int PORT1_TIMING = LOOKAHEAD + 1;
+
   // a full buffer waits at most three bucket-b round trips (about 25 cycles each) for a free slot
   localparam int STALL_LIMIT = 1000;
 
-  localparam int PORT0_CONTEXTS = CASE == 3 ? 6 : 2048;
-  localparam int PORT1_CONTEXTS = CASE == 1 ? 21 : CASE == 2 ? 80 : LOOKAHEAD + 1;
+  localparam int PORT0_CONTEXTS = CASE == 3 ? 6 : CASE == 4 ? DELTAS * PORT0_TIMING : 2048;
+  localparam int PORT1_CONTEXTS = CASE == 1 ? 21 : CASE == 2 ? 80 : CASE == 3 ? LOOKAHEAD + 1 : DELTAS * PORT1_TIMING;
   localparam int MAX_CONTEXTS = PORT0_CONTEXTS > PORT1_CONTEXTS ? PORT0_CONTEXTS : PORT1_CONTEXTS;
 
   localparam logic [11:0] A_CTRL = 12'h000;
@@ -224,7 +238,9 @@ module rxb_bucket_turn_run #(
   endfunction
 
   // random numbers
+  // In case 4 every timing starts from timing_state, so that its processors draw the same delays.
   logic [63:0] random_state = 64'h9E37_79B9_7F4A_7C15;
+  logic [63:0] timing_state;
 
   function automatic int draw(int range);
     random_state ^= random_state << 13;
@@ -263,12 +279,24 @@ module rxb_bucket_turn_run #(
     case (CASE)
       1: return index == 0;
       2: return index % 4 == 0;
-      default: return index == LOOKAHEAD;
+      3: return index == LOOKAHEAD;
+      default: return index % PORT1_TIMING == LOOKAHEAD;
     endcase
   endfunction
 
+  function automatic int delta_of(int port, int index);
+    return FIRST_DELTA + index / (port == 0 ? PORT0_TIMING : PORT1_TIMING);
+  endfunction
+
   function automatic int hold_of(int port, int index);
-    if (CASE != 3 || port != 0) return 0;
+    if (CASE < 3 || port != 0) return 0;
+    if (CASE == 4) begin
+      case (index % PORT0_TIMING)
+        0: return TURN_HOLD;
+        1: return TURN_HOLD + delta_of(0, index) - CONTEXT_CYCLES;
+        default: return 0;
+      endcase
+    end
     return index == 0 ? C_HOLD : index == B_HELD ? B_HOLD : 0;
   endfunction
 
@@ -288,7 +316,8 @@ module rxb_bucket_turn_run #(
   endfunction
 
   function automatic string context_name(int port, int index);
-    return $sformatf("port %0d context %0d (flow %08h, bucket %04h%s)", port, index, hash_of[port][index],
+    return $sformatf("port %0d context %0d (%sflow %08h, bucket %04h%s)", port, index,
+                     CASE == 4 ? $sformatf("delta %0d, ", delta_of(port, index)) : "", hash_of[port][index],
                      bucket_of(hash_of[port][index]), in_b[port][index] ? " = b" : "");
   endfunction
 
@@ -298,9 +327,9 @@ module rxb_bucket_turn_run #(
     void'($value$plusargs("seed=%d", seed));
     random_state ^= (64'(seed) << 7) ^ (64'(INDEX) << 40);
     for (int i = 0; i < PORT0_CONTEXTS; i++) begin
-      in_b[0][i] = CASE != 3 || i != 0;
+      in_b[0][i] = CASE < 3 || (CASE == 3 ? i : i % PORT0_TIMING) != 0;
       hash_of[0][i] = in_b[0][i] ? HASH0 : hash_in(BUCKET_C, 19'h3_0000);
-      phase_of[0][i] = 3'(draw(8));
+      phase_of[0][i] = CASE == 4 && i >= PORT0_TIMING ? phase_of[0][i % PORT0_TIMING] : 3'(draw(8));
     end
     for (int i = 0; i < PORT1_CONTEXTS; i++) begin
       logic [12:0] bucket;
@@ -308,17 +337,31 @@ module rxb_bucket_turn_run #(
       if (in_b[1][i]) begin
         bucket = BUCKET_B;
       end else begin
-        bucket = CASE == 3 ? BUCKET_C : BUCKET_B + 13'd1 + 13'(i * 97);
+        bucket = CASE >= 3 ? BUCKET_C : BUCKET_B + 13'd1 + 13'(i * 97);
       end
       hash_of[1][i] = hash_in(bucket, (in_b[1][i] ? 19'h4_1000 : 19'h2_0000) + 19'(i) * 19'h1B3);
-      phase_of[1][i] = 3'(draw(8));
+      phase_of[1][i] = CASE == 4 && i >= PORT1_TIMING ? phase_of[1][i % PORT1_TIMING] : 3'(draw(8));
       if (bucket_of(hash_of[1][i]) != bucket || hash_of[1][i] == HASH0) begin
         fail($sformatf("stimulus: %s does not fold as intended", context_name(1, i)));
       end
     end
-    if (CASE == 3 && bucket_of(hash_of[0][0]) != BUCKET_C) begin
+
+    // Port 0 context 1 takes the phase of context 0, so that the two are dispatched to different processors and
+    // return independently. Port 1 context 0 takes a phase other than that of port 0 context 2, so that the two
+    // can be granted in one cycle.
+    if (CASE == 4) begin
+      for (int k = 0; k < DELTAS; k++) begin
+        phase_of[0][k * PORT0_TIMING + 1] = phase_of[0][k * PORT0_TIMING];
+        if (phase_of[1][k * PORT1_TIMING] == phase_of[0][k * PORT0_TIMING + 2]) begin
+          phase_of[1][k * PORT1_TIMING] = phase_of[0][k * PORT0_TIMING + 2] + 3'd1;
+        end
+      end
+    end
+
+    if (CASE >= 3 && bucket_of(hash_of[0][0]) != BUCKET_C) begin
       fail($sformatf("stimulus: %s does not fold as intended", context_name(0, 0)));
     end
+    timing_state = random_state;
   end
 
   // arrival drivers
@@ -401,10 +444,10 @@ module rxb_bucket_turn_run #(
       ret_data[p] = '0;
 
       // return
-      // in case 3 a held context must not hold back the returns behind it
+      // in cases 3 and 4 a held context must not hold back the returns behind it
       next_return = 0;
-      if (CASE == 3) begin
-        foreach (due[p][k]) if (due[p][k] < due[p][next_return]) next_return = k;
+      if (CASE >= 3) begin
+        for (int k = 1; k < due[p].size(); k++) if (due[p][k] < due[p][next_return]) next_return = k;
       end
       if (return_beat[p] < 0 && waiting[p].size() > 0 && due[p][next_return] <= cycle) begin
         if (return_credits[p] > 0) begin
@@ -787,6 +830,78 @@ module rxb_bucket_turn_run #(
     fail($sformatf("STATUS bit %0d never set (STATUS %08h)", bit_index, status));
   endtask
 
+  // case 4 order
+  // The port 1 context of b reaches the head of port 1 the cycle after the grant of port 1 context 0. If that is
+  // no later than the grant of port 0 context 2, context 2 passes it and it goes next. Otherwise it meets port 0
+  // context 3 fresh, and context 3 goes first.
+  int    meetings = 0;
+  string landings = "";
+
+  function automatic void check_timings();
+    for (int k = 0; k < DELTAS; k++) begin
+      int     c0;
+      int     b1;
+      int     b;
+      longint landing;
+      bit     port1_first;
+      c0 = k * PORT0_TIMING;
+      b1 = k * PORT1_TIMING;
+      b = b1 + LOOKAHEAD;
+      landing = granted_at[1][b1];
+      if (landing < 0 || granted_at[0][c0 + 1] < 0 || granted_at[0][c0 + 2] < 0 || granted_at[0][c0 + 3] < 0 ||
+          granted_at[1][b] < 0) begin
+        landings = {landings, " -"};
+        continue;
+      end
+      landings = {landings, $sformatf(" %0d", landing - granted_at[0][c0 + 2])};
+      meetings += int'(landing == granted_at[0][c0 + 2]);
+      if (granted_at[0][c0 + 1] >= landing || arrived_at[1][b] + SEEN_DELAY >= landing ||
+          arrived_at[0][c0 + 3] + SEEN_DELAY >= granted_at[0][c0 + 2]) begin
+        fail($sformatf("stimulus: %s granted in cycle %0d, %s arrived in cycle %0d and %s in cycle %0d, with %s granted in cycle %0d and %s in cycle %0d",
+                       context_name(0, c0 + 1), granted_at[0][c0 + 1], context_name(1, b), arrived_at[1][b],
+                       context_name(0, c0 + 3), arrived_at[0][c0 + 3], context_name(1, b1), landing,
+                       context_name(0, c0 + 2), granted_at[0][c0 + 2]));
+        continue;
+      end
+      port1_first = landing < granted_at[0][c0 + 2];
+      if (port1_first != (granted_at[1][b] < granted_at[0][c0 + 3])) begin
+        fail($sformatf("%s granted in cycle %0d and %s in cycle %0d, with %s granted in cycle %0d and %s in cycle %0d, so %s must go first",
+                       context_name(1, b), granted_at[1][b], context_name(0, c0 + 3), granted_at[0][c0 + 3],
+                       context_name(1, b1), landing, context_name(0, c0 + 2), granted_at[0][c0 + 2],
+                       port1_first ? "the port 1 context" : "the port 0 context"));
+      end
+    end
+    if (meetings == 0) begin
+      fail("stimulus: in no timing did the port 1 grant that moves b to the head fall in the cycle of a port 0 grant of b");
+    end
+  endfunction
+
+  function automatic bit timing_left(int k);
+    for (int i = k * PORT0_TIMING; i < (k + 1) * PORT0_TIMING; i++) if (egressed_at[0][i] < 0) return 0;
+    for (int i = k * PORT1_TIMING; i < (k + 1) * PORT1_TIMING; i++) if (egressed_at[1][i] < 0) return 0;
+    return 1;
+  endfunction
+
+  // case 4 timings
+  task automatic run_timings(longint first);
+    for (int k = 0; k < DELTAS; k++) begin
+      longint from;
+      while ((cycle - first) % SCHEDULE_CYCLES != 0) @(negedge core_clk);
+      from = cycle;
+      random_state = timing_state;
+      send_limit[0] += PORT0_TIMING;
+      while (cycle < from + PORT1_DELAY) @(negedge core_clk);
+      send_limit[1] += PORT1_TIMING;
+      while (!timing_left(k) && cycle < from + TIMING_CYCLES) @(negedge core_clk);
+      if (!timing_left(k)) begin
+        fail($sformatf("timing of delta %0d: not every context left egress within %0d cycles", FIRST_DELTA + k,
+                       TIMING_CYCLES));
+        break;
+      end
+    end
+    repeat (SCHEDULE_CYCLES) @(negedge core_clk);
+  endtask
+
   // final checks
   task automatic check_end();
     bit staged;
@@ -802,15 +917,26 @@ module rxb_bucket_turn_run #(
       end
     end
 
-    if (CASE != 3) begin
+    if (CASE < 3) begin
       if (port0_flow_out < 20) fail($sformatf("only %0d contexts of the port 0 flow left egress", port0_flow_out));
     end else begin
+      for (int i = 0; i < PORT0_CONTEXTS; i++) begin
+        if (arrived_at[0][i] < 0) begin
+          fail($sformatf("%s never arrived, so never dispatched", context_name(0, i)));
+        end else if (dispatched_at[0][i] < 0) begin
+          fail($sformatf("%s never dispatched", context_name(0, i)));
+        end
+      end
       for (int p = 0; p < 2; p++) begin
         for (int i = 0; i < (p == 0 ? PORT0_CONTEXTS : PORT1_CONTEXTS); i++) begin
           if (dispatched_at[p][i] >= 0 && egressed_at[p][i] < 0) fail($sformatf("%s never left egress", context_name(p, i)));
         end
       end
+    end
 
+    if (CASE == 4) check_timings();
+
+    if (CASE == 3) begin
       // the port 1 context of b reaches the head only after port 0 context B_LATE waited at the head of port 0
       staged = 1;
       if (b_grants_within(arrived_at[1][LOOKAHEAD] + SEEN_DELAY, head_from(1, LOOKAHEAD, NEVER, 1)) == 0) begin
@@ -847,14 +973,22 @@ module rxb_bucket_turn_run #(
     @(negedge core_clk);
     start = cycle;
     running = 1;
-    send_limit[0] = PORT0_CONTEXTS;
-    while (cycle < start + PORT1_DELAY) @(negedge core_clk);
-    send_limit[1] = PORT1_CONTEXTS;
-    while (cycle < start + RUN_CYCLES) @(negedge core_clk);
+    if (CASE == 4) begin
+      run_timings(start);
+    end else begin
+      send_limit[0] = PORT0_CONTEXTS;
+      while (cycle < start + PORT1_DELAY) @(negedge core_clk);
+      send_limit[1] = PORT1_CONTEXTS;
+      while (cycle < start + RUN_CYCLES) @(negedge core_clk);
+    end
 
     check_end();
     $display("run bucket_turn %s: port 0 flow %0d in and %0d out, port 1 %0d of %0d dispatched, most passed %0d at the head (%0d since arrival), longest arr1_tready stall %0d",
              name, port0_flow_in, port0_flow_out, port1_dispatched, PORT1_CONTEXTS, most_passed, most_since_arrival, longest_stall);
+    if (CASE == 4) begin
+      $display("run bucket_turn %s: port 1 context 0 granted this many cycles after port 0 context 2, delta %0d to %0d:%s (%0d in one cycle)",
+               name, FIRST_DELTA, FIRST_DELTA + DELTAS - 1, landings, meetings);
+    end
     finished = 1;
   end
 
