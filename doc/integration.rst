@@ -458,14 +458,16 @@ Scan
 ----
 
 The block has full scan with 24 chains, ``scan_in[23:0]`` to
-``scan_out[23:0]``. Chains 0 to 22 are on ``core_clk`` with 824 to 835
-flip-flops each, and chain 23 is on ``pclk`` with 167. Every scan flip-flop
+``scan_out[23:0]``. Chains 0 to 22 are on ``core_clk`` with 832 to 835
+flip-flops each, and chain 23 is on ``pclk`` with 273. Every scan flip-flop
 has only an inverted output, so each chain inverts at every stage. In scan
 shift ``scan_mode`` and ``scan_en`` are 1 and both clocks run at 100 MHz.
 ``scan_en`` falls for capture and rises again within that period, and mode
 ``shift`` times it.
 ``scan_mode`` also takes both resets straight from their pins, so the tester
-controls them. In functional mode both are 0. ``make scan-shift`` shifts a
+controls them. The tester must change ``core_rst_n`` and ``presetn`` only
+while both clocks are stopped, because mode ``shift`` bounds their paths at
+the 10 ns period without a hold check and no synchronizer stands in them. In functional mode both are 0. ``make scan-shift`` shifts a
 pattern through every chain of the routed netlist. The chain order is in
 ``rxb_scan_chains.txt``.
 
@@ -572,3 +574,30 @@ models carry the gates as part of the block: the macros' paths are timed
 inside the block, and no gated clock reaches a port, so a top level sees no
 new clock, arc or pin, and reads the models as before (section Timing
 models). The macros' paths rest on their typical-only views, as before.
+
+Changes in release 2.1
+----------------------
+
+Release 2.1 is a new layout of both grades with three mends of release 2.0.
+Its ports, pins, pin order, outline, clocks, port budgets, registers and
+neighbour rules are those of release 2.0, and every mask differs from
+release 2.0's.
+
+- A context of arrival port 1 that waited at the head of its buffer while
+  port 0 was granted a context of its bucket is granted before any later
+  context of that bucket on port 0 (*RXB fabric interface*, section Flow
+  order). In release 2.0 a flow on port 0 could keep such a context waiting
+  without bound and stop port 1. Only the order between flows changes, which
+  the interface leaves free.
+- A start of the core that is due when an APB reset acts (a drain or the
+  table sweep after a core reset ending with ENABLE at 1) uses the
+  configuration as it stood when ENABLE was set, and ``arr*_tready`` is 0
+  from the fifth core cycle after the reset (section Resets). In release 2.0
+  such a start could copy the registers' reset values, or a mix of old and
+  new bits. The configuration crosses as a held copy on the APB side, so
+  chain 23 on ``pclk`` has 273 flip-flops instead of 167.
+- Mode ``shift`` leaves ``scan_en`` free and times it at the 10 ns period
+  from the tester's input delay, so the shift models carry its arcs to
+  ``core_clk`` and ``pclk``. The top level's shift constraints hold
+  ``scan_mode`` at 1 and leave ``scan_en`` free (section Timing models).
+

@@ -393,6 +393,11 @@ protocol* asks of the testbench is in one of the runs.
    * - Two contexts of one flow, the younger done at arrival
      - flow_order
      - 24 pairs with the younger done, order at egress
+   * - Port 0 supplying contexts of one bucket while a port 1 context of
+       that bucket waits
+     - ``rxb_bucket_turn_tb``
+     - at most two port 0 dispatches of the bucket between the port 1
+       context's last beat and its own beat 0, at ``LOOKAHEAD`` 4 and 1
 
 Results
 -------
@@ -747,6 +752,114 @@ of order or changed at beat 0", while the bench of two rounds passes. The
 same mutant at entries 0, 13, 30 and 57 fails in the round that fills the
 ring at that entry.
 
+
+Port 1 turn and configuration copy
+----------------------------------
+
+Two benches check outcomes that the twelve runs never meet: a flow on
+arrival port 0 against a context of its bucket on port 1 (*RXB fabric
+interface*, section Flow order), and an APB reset that acts just before the
+core starts (section Resets). Both are ``[[extra_bench]]`` entries of
+``signoff/faults_b0.toml`` and run in ``make project-benches``.
+
+The bench ``rxb_bucket_turn_tb`` drives ``rxb`` at ``LOOKAHEAD`` 4 and 1.
+The processors return every context done 0 to 4 cycles after its last beat
+and pulse ``dsp_credit`` at once, and both egress ports are always ready.
+In cases 1 and 2, port 0 sends one flow of bucket b back to back from the
+start, and from cycle 300 port 1 sends one context of another flow of bucket
+b and 20 of other buckets (case 1), or 80 contexts of which every fourth is
+of bucket b, each of its own flow (case 2), for 6,000 cycles. Case 3 puts a
+port 1 context of bucket b one deeper than the head of its buffer, behind
+contexts of another bucket held long at their processors, while port 0 is
+granted contexts of bucket b. Case 4 sweeps the grant of port 1 that brings
+that context to the head against a grant of bucket b to port 0, over 17
+offsets, so that in some of them both grants fall in one cycle.
+
+A grant is seen as beat 0 on ``dsp_data`` five cycles later. A port 1
+context of bucket b may see at most one grant of the bucket to port 0 while
+it is at the head of its buffer, and a port 1 context that was never passed
+over there must not be granted ahead of a port 0 context of the bucket that
+was at port 0's head before it. Case 4 also checks at each offset which of
+the two goes first. Every port 1 context must be dispatched, ``arr1_tready``
+must never stay 0 for 1,000 cycles while port 1 has a beat, and every
+context must leave intact and in the order of its flow. With seed 1 the most
+passed at the head is 1 in every case (2, 14 and 3 when counted from
+arrival, as the contexts of bucket b on port 1 wait their turn). A context
+counts as at the head four cycles after its last beat, a delay that the
+interface does not give.
+
+The bench ``rxb_config_copy_tb`` sets configuration X (a nonzero HASH_SEED,
+offsets (p + 4) mod 8 in case A and the reset offsets in case B, every
+CREDIT_LIMIT at 1), sends each processor one context that is returned but
+never credited, holds the last beat of an egress context and three beats of
+an arrival context, and writes CTRL 0 and then 1. An APB reset then acts at
+the ``pclk`` edge P, with the last egress beat accepted k = 0 to 10 core
+cycles before it, so that the drain ends around P. Case C instead starts the
+core by a core reset with ENABLE at 1 and places P k cycles before the sweep
+ends. Under X no dispatch is allowed after the setup, and every beat 0 must
+also fit X's slot. In every run ``arr*_tready`` must be 0 from cycle P + 5 on,
+the registers must read their reset values, and in each case some k must
+start the core after P. Case C can't show which configuration a start after
+P copied, because a core reset restarts the arrival framing and that start
+leaves arrivals ready for at most three cycles, too few for a context.
+
+Two more cases use an APB reset that one ``pclk`` edge samples low. Case D
+sets every CREDIT_LIMIT to 0, so that no dispatch is allowed, and places the
+reset during a CTRL write of 1 that completes at the second edge after the
+reset acts, and again with a reset of two edges. The run that follows must
+use the reset configuration, so one context sent then must be dispatched at
+a slot of the reset offsets and leave egress. Case E runs first, from time
+0: the reset is sampled at one edge, ENABLE is written in the first access,
+and one context must be dispatched under the reset configuration with no
+unknown ready or valid output. Case E relies on the simulator starting
+every register unknown, which is its default.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - Bench
+     - Fault
+     - Result with seed 1, both periods
+   * - ``rxb_bucket_turn_tb``
+     - ``bucket_turn_never``: a port 0 grant never marks the port 1 entry as
+       passed over, which is the fixed priority of release 2.0
+     - passes on the RTL, and fails on the RTL of release 2.0 with 227
+       errors, first "case 2 lookahead 4: port 1 context 0 (flow 82000612,
+       bucket 1632 = b) passed over by 2 port 0 grants of its bucket while
+       it waited at the head (at most 1)"; port 1 is then never dispatched,
+       and ``arr1_tready`` stays 0 for over 5,400 cycles in case 2
+   * - ``rxb_bucket_turn_tb`` cases 3 and 4
+     - the RTL with the mark on the stage entry, and the RTL without the
+       landed flag
+     - fail with 4 errors (case 3) and 8 errors (case 4, only at the
+       offsets where both grants fall in one cycle), first "case 4
+       lookahead 1: port 1 context 11 ... granted in cycle 2182 ahead of
+       port 0 context 43 ..., with no port 0 grant of its bucket since it
+       reached the head of port 1 in cycle 2159"
+   * - ``rxb_config_copy_tb``
+     - ``config_copy_unheld``: the core copies the registers instead of
+       their held copy, as in release 2.0
+     - passes on the RTL, and fails before the mend with 18 errors at k = 2
+       and 3 of cases A and B, first "link 3: beat 0 in cycle 847, grant
+       cycle 842 has slot 1 under PHASE_OFFSET 688fac set before ENABLE,
+       context phase 5" and a dispatch with 1 outstanding at CREDIT_LIMIT 1
+   * - ``rxb_config_copy_tb`` cases D and E
+     - the RTL whose held copy follows only while the echo reads 0
+     - fails with 4 errors, first "case E: 0 dispatches of the context sent
+       after ENABLE, not 1; the run must use the configuration as it stood
+       when ENABLE was set (reset values, CREDIT_LIMIT 8)" and the same in
+       case D with one reset edge
+
+These results come from each bench run in the four-state simulator on the
+RTL of the head and on a copy of the RTL of release 2.0, at 1.111 and
+1.000 ns. The bucket turn bench also passed seeds 1 to 20 at both periods. Its
+``arr1_tready`` check has been seen to fire only on the RTL of release 2.0,
+because port 1's buffer never fills on the mended RTL, and case 4 runs its
+offsets one after another on one fabric, not each from a reset. The
+configuration copy bench closes ``arr*_tready`` at P + 5 in the simulator,
+with no margin and without the extra cycle that a late synchronizer can
+take. Only seed 1 of it was run.
 
 Mutants
 -------

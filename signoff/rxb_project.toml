@@ -58,6 +58,14 @@ from = ["core_rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each on a two-flop synchronizer in its own clock domain"
 
+# scan test: scan_mode passes each reset straight to the registers of its
+# domain, and shift.sdc leaves scan_en free, so its capture paths reach them
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "presetn"]
+modes = ["shift"]
+reason = "in scan test scan_mode takes each reset straight from its pin to the registers of its own domain, so that the tester controls it; the tester changes a reset only while both clocks are stopped, and shift.sdc bounds the path at the 10 ns period without a hold check"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.enable", "u_regs.snapshot_req", "u_regs.table_clear_req", "u_regs.error_clear_req"]
