@@ -39,6 +39,26 @@ rxb_1ghz,setup_slack_ns,0.022625
 rxb_1ghz,synth_cells,65137
 rxb_1ghz,timed_endpoints,90587
 rxb_1ghz,wire_length_um,1.13034e+06
+rxb_1ghz_b0,bench_dispatch_rate,0.927
+rxb_1ghz_b0,bench_egress0_busy,0.9216
+rxb_1ghz_b0,bench_egress1_busy,0.9316
+rxb_1ghz_b0,bench_recirculated_share,0.5
+rxb_1ghz_b0,bench_uncontended_recirc_cycles,9
+rxb_1ghz_b0,bench_window_end_ns,7282.5
+rxb_1ghz_b0,bench_window_start_ns,2283.5
+rxb_1ghz_b0,cell_area_um2,16585.7
+rxb_1ghz_b0,core_area_um2,97081.8
+rxb_1ghz_b0,die_area_um2,97081.8
+rxb_1ghz_b0,excepted_endpoints,5670
+rxb_1ghz_b0,exceptions,19
+rxb_1ghz_b0,hold_slack_ns,0.007647
+rxb_1ghz_b0,max_delays_ns,11
+rxb_1ghz_b0,period_ns,1
+rxb_1ghz_b0,power_mw,123.598
+rxb_1ghz_b0,setup_slack_ns,0.092951
+rxb_1ghz_b0,synth_cells,66276
+rxb_1ghz_b0,timed_endpoints,111289
+rxb_1ghz_b0,wire_length_um,1.12568e+06
 rxb_1ghz_eco1,bench_dispatch_rate,0.9384
 rxb_1ghz_eco1,bench_egress0_busy,0.94
 rxb_1ghz_eco1,bench_egress1_busy,0.9408
@@ -59,26 +79,26 @@ rxb_1ghz_eco1,setup_slack_ns,0.022683
 rxb_1ghz_eco1,synth_cells,65118
 rxb_1ghz_eco1,timed_endpoints,90587
 rxb_1ghz_eco1,wire_length_um,1.13066e+06
-rxb_b0,bench_dispatch_rate,0.9316
-rxb_b0,bench_egress0_busy,0.9296
-rxb_b0,bench_egress1_busy,0.9342
-rxb_b0,bench_recirculated_share,0.5001
+rxb_b0,bench_dispatch_rate,0.9336
+rxb_b0,bench_egress0_busy,0.9324
+rxb_b0,bench_egress1_busy,0.9362
+rxb_b0,bench_recirculated_share,0.4995
 rxb_b0,bench_uncontended_recirc_cycles,9
 rxb_b0,bench_window_end_ns,7983.6
 rxb_b0,bench_window_start_ns,2424.7
-rxb_b0,cell_area_um2,17136.7
+rxb_b0,cell_area_um2,16945.5
 rxb_b0,core_area_um2,97081.8
 rxb_b0,die_area_um2,97081.8
-rxb_b0,excepted_endpoints,5114
-rxb_b0,exceptions,20
-rxb_b0,hold_slack_ns,0.008183
+rxb_b0,excepted_endpoints,5684
+rxb_b0,exceptions,19
+rxb_b0,hold_slack_ns,0.01162
 rxb_b0,max_delays_ns,11.111
 rxb_b0,period_ns,1.111
-rxb_b0,power_mw,111.885
-rxb_b0,setup_slack_ns,0.189447
-rxb_b0,synth_cells,64568
-rxb_b0,timed_endpoints,89972
-rxb_b0,wire_length_um,1.14578e+06
+rxb_b0,power_mw,112.611
+rxb_b0,setup_slack_ns,0.195859
+rxb_b0,synth_cells,64983
+rxb_b0,timed_endpoints,111322
+rxb_b0,wire_length_um,1.13807e+06
 rxb_eco1,bench_dispatch_rate,0.9316
 rxb_eco1,bench_egress0_busy,0.9296
 rxb_eco1,bench_egress1_busy,0.9342
@@ -99,23 +119,3 @@ rxb_eco1,setup_slack_ns,0.129927
 rxb_eco1,synth_cells,65318
 rxb_eco1,timed_endpoints,90581
 rxb_eco1,wire_length_um,1.12028e+06
-rxb_1ghz_b0,bench_dispatch_rate,0.9384
-rxb_1ghz_b0,bench_egress0_busy,0.94
-rxb_1ghz_b0,bench_egress1_busy,0.9408
-rxb_1ghz_b0,bench_recirculated_share,0.5005
-rxb_1ghz_b0,bench_uncontended_recirc_cycles,9
-rxb_1ghz_b0,bench_window_end_ns,7282.5
-rxb_1ghz_b0,bench_window_start_ns,2283.5
-rxb_1ghz_b0,cell_area_um2,16520.9
-rxb_1ghz_b0,core_area_um2,97081.8
-rxb_1ghz_b0,die_area_um2,97081.8
-rxb_1ghz_b0,excepted_endpoints,5112
-rxb_1ghz_b0,exceptions,20
-rxb_1ghz_b0,hold_slack_ns,0.006562
-rxb_1ghz_b0,max_delays_ns,11
-rxb_1ghz_b0,period_ns,1
-rxb_1ghz_b0,power_mw,123.736
-rxb_1ghz_b0,setup_slack_ns,0.096058
-rxb_1ghz_b0,synth_cells,64807
-rxb_1ghz_b0,timed_endpoints,89986
-rxb_1ghz_b0,wire_length_um,1.12735e+06
