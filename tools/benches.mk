@@ -1,6 +1,7 @@
 # simulator of the project's own benches, which appends the bench's file list,
-# its top and its plusargs
-BENCH_SIMULATOR = poppy sim --threads 2 --timescale 1ns/1ps -DMACRO_CLOCK_CHECK
+# its top and its plusargs. RXB_LOOKAHEAD_SWEEP adds the bucket turn bench's
+# runs at LOOKAHEAD 1, which a netlist without parameters can't take
+BENCH_SIMULATOR = poppy sim --threads 2 --timescale 1ns/1ps -DMACRO_CLOCK_CHECK -DRXB_LOOKAHEAD_SWEEP
 PROJECT_BENCHES ?= rxb_head_queue_tb rxb_scan_shift_tb rxb_dispatch_idle_tb rxb_bucket_turn_tb rxb_config_copy_tb
 PROJECT_BENCH_DIR = build/benches$(GRADE_SUFFIX)
 PROJECT_BENCH_ARGS = +seed=1 +period_ns=$(shell awk 'BEGIN { printf "%.3f", $(RXB_PERIOD_PS) / 1000 }')
