@@ -2,7 +2,20 @@
 
 module rxb_bucket_turn_tb;
 
+  // one fabric for each case and lookahead
+  // Without RXB_LOOKAHEAD_SWEEP only the runs at the default LOOKAHEAD of 4 are built, so that the bench also
+  // elaborates against a netlist of rxb, which has no parameters. Each run keeps its index, and so its stimulus.
+`ifdef RXB_LOOKAHEAD_SWEEP
   localparam int RUNS = 8;
+  localparam int CASE_OF[RUNS] = '{1, 1, 2, 2, 3, 3, 4, 4};
+  localparam int LOOKAHEAD_OF[RUNS] = '{4, 1, 4, 1, 4, 1, 4, 1};
+  localparam int INDEX_OF[RUNS] = '{0, 1, 2, 3, 4, 5, 6, 7};
+`else
+  localparam int RUNS = 4;
+  localparam int CASE_OF[RUNS] = '{1, 2, 3, 4};
+  localparam int LOOKAHEAD_OF[RUNS] = '{4, 4, 4, 4};
+  localparam int INDEX_OF[RUNS] = '{0, 2, 4, 6};
+`endif
 
   // clocks
   real  period_ns;
@@ -30,10 +43,6 @@ module rxb_bucket_turn_tb;
     @(negedge core_clk) core_rst_n = 1'b1;
   end
 
-  // one fabric for each case and lookahead
-  localparam int CASE_OF[RUNS] = '{1, 1, 2, 2, 3, 3, 4, 4};
-  localparam int LOOKAHEAD_OF[RUNS] = '{4, 1, 4, 1, 4, 1, 4, 1};
-
   int errors[RUNS];
   bit finished[RUNS];
   bit timed_out = 0;
@@ -42,7 +51,7 @@ module rxb_bucket_turn_tb;
     rxb_bucket_turn_run #(
       .CASE     (CASE_OF[r]),
       .LOOKAHEAD(LOOKAHEAD_OF[r]),
-      .INDEX    (r)
+      .INDEX    (INDEX_OF[r])
     ) u_run (
       .core_clk  (core_clk),
       .pclk      (pclk),
@@ -57,6 +66,9 @@ module rxb_bucket_turn_tb;
     int total;
     total = int'(timed_out);
     for (int r = 0; r < RUNS; r++) total += errors[r];
+`ifndef RXB_LOOKAHEAD_SWEEP
+    $display("run bucket_turn: the LOOKAHEAD 1 runs were left out (RXB_LOOKAHEAD_SWEEP not defined)");
+`endif
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -175,50 +187,65 @@ module rxb_bucket_turn_run #(
   logic                    apb_pslverr;
   logic [23:0]             scan_out;
 
-  rxb #(
-    .LOOKAHEAD(LOOKAHEAD)
-  ) dut (
-    .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
-    .pclk       (pclk),
-    .presetn    (presetn),
-    .arr0_tdata (arr_tdata[0]),
-    .arr0_tvalid(arr_tvalid[0]),
-    .arr0_tlast (arr_tlast[0]),
-    .arr0_tready(arr_tready[0]),
-    .arr1_tdata (arr_tdata[1]),
-    .arr1_tvalid(arr_tvalid[1]),
-    .arr1_tlast (arr_tlast[1]),
-    .arr1_tready(arr_tready[1]),
-    .dsp_data   (dsp_data),
-    .dsp_valid  (dsp_valid),
-    .dsp_last   (dsp_last),
-    .dsp_credit (dsp_credit),
-    .ret_data   (ret_data),
-    .ret_valid  (ret_valid),
-    .ret_last   (ret_last),
-    .ret_credit (ret_credit),
-    .egr0_tdata (egr_tdata[0]),
-    .egr0_tvalid(egr_tvalid[0]),
-    .egr0_tlast (egr_tlast[0]),
-    .egr0_tready(egr_tready[0]),
-    .egr1_tdata (egr_tdata[1]),
-    .egr1_tvalid(egr_tvalid[1]),
-    .egr1_tlast (egr_tlast[1]),
-    .egr1_tready(egr_tready[1]),
-    .apb_paddr  (apb_paddr),
-    .apb_psel   (apb_psel),
-    .apb_penable(apb_penable),
-    .apb_pwrite (apb_pwrite),
-    .apb_pwdata (apb_pwdata),
-    .apb_prdata (apb_prdata),
-    .apb_pready (apb_pready),
-    .apb_pslverr(apb_pslverr),
-    .scan_mode  (1'b0),
-    .scan_en    (1'b0),
-    .scan_in    (24'h0),
+  // fabric
+  // A run at the default LOOKAHEAD instantiates rxb without an override. The other runs exist only with
+  // RXB_LOOKAHEAD_SWEEP, and one reaching here without it stops the bench.
+`define RXB_BUCKET_TURN_CONNECTIONS \
+    .core_clk   (core_clk),      \
+    .core_rst_n (core_rst_n),    \
+    .pclk       (pclk),          \
+    .presetn    (presetn),       \
+    .arr0_tdata (arr_tdata[0]),  \
+    .arr0_tvalid(arr_tvalid[0]), \
+    .arr0_tlast (arr_tlast[0]),  \
+    .arr0_tready(arr_tready[0]), \
+    .arr1_tdata (arr_tdata[1]),  \
+    .arr1_tvalid(arr_tvalid[1]), \
+    .arr1_tlast (arr_tlast[1]),  \
+    .arr1_tready(arr_tready[1]), \
+    .dsp_data   (dsp_data),      \
+    .dsp_valid  (dsp_valid),     \
+    .dsp_last   (dsp_last),      \
+    .dsp_credit (dsp_credit),    \
+    .ret_data   (ret_data),      \
+    .ret_valid  (ret_valid),     \
+    .ret_last   (ret_last),      \
+    .ret_credit (ret_credit),    \
+    .egr0_tdata (egr_tdata[0]),  \
+    .egr0_tvalid(egr_tvalid[0]), \
+    .egr0_tlast (egr_tlast[0]),  \
+    .egr0_tready(egr_tready[0]), \
+    .egr1_tdata (egr_tdata[1]),  \
+    .egr1_tvalid(egr_tvalid[1]), \
+    .egr1_tlast (egr_tlast[1]),  \
+    .egr1_tready(egr_tready[1]), \
+    .apb_paddr  (apb_paddr),     \
+    .apb_psel   (apb_psel),      \
+    .apb_penable(apb_penable),   \
+    .apb_pwrite (apb_pwrite),    \
+    .apb_pwdata (apb_pwdata),    \
+    .apb_prdata (apb_prdata),    \
+    .apb_pready (apb_pready),    \
+    .apb_pslverr(apb_pslverr),   \
+    .scan_mode  (1'b0),          \
+    .scan_en    (1'b0),          \
+    .scan_in    (24'h0),         \
     .scan_out   (scan_out)
-  );
+
+  if (LOOKAHEAD == 4) begin : g_default
+    rxb dut (`RXB_BUCKET_TURN_CONNECTIONS);
+  end
+`ifdef RXB_LOOKAHEAD_SWEEP
+  else begin : g_sweep
+    rxb #(.LOOKAHEAD(LOOKAHEAD)) dut (`RXB_BUCKET_TURN_CONNECTIONS);
+  end
+`else
+  else begin : g_missing
+    initial $fatal(1, "BENCH ERROR: a run at LOOKAHEAD %0d needs RXB_LOOKAHEAD_SWEEP", LOOKAHEAD);
+  end
+`endif
+
+`undef RXB_BUCKET_TURN_CONNECTIONS
 
   // run state
   longint cycle = 0;

@@ -747,6 +747,29 @@ module rxb_config_copy_tb;
     end
   endtask
 
+  // resets released beside a write of ENABLE
+  // These processes take the place of fork and join in the tasks below, because Verilator's coverage build
+  // emits C++ that does not compile for a fork inside an automatic task.
+  int presetn_release_edges = 1;
+  int presetn_release_requests = 0;
+  int presetn_releases = 0;
+  int core_release_requests = 0;
+  int core_releases = 0;
+
+  always begin
+    wait (presetn_release_requests != presetn_releases);
+    repeat (presetn_release_edges) @(negedge pclk);
+    presetn = 1'b1;
+    presetn_releases++;
+  end
+
+  always begin
+    wait (core_release_requests != core_releases);
+    repeat (20) @(posedge core_clk);
+    @(negedge core_clk) core_rst_n = 1'b1;
+    core_releases++;
+  end
+
   // write of ENABLE across an APB reset
   // presetn falls one pclk cycle before the write's setup phase and stays low for low_edges rising edges, so the
   // reset acts while the write waits and the write completes just after it
@@ -754,13 +777,10 @@ module rxb_config_copy_tb;
     @(negedge pclk);
     reset_acts = $realtime + 25.0 + 10.0 * (low_edges - 1);
     presetn = 1'b0;
-    fork
-      apb_write(A_CTRL, 32'h1);
-      begin
-        repeat (low_edges) @(negedge pclk);
-        presetn = 1'b1;
-      end
-    join
+    presetn_release_edges = low_edges;
+    presetn_release_requests++;
+    apb_write(A_CTRL, 32'h1);
+    wait (presetn_releases == presetn_release_requests);
   endtask
 
   // case D, a run started under the write of ENABLE that completes just after an APB reset
@@ -813,13 +833,9 @@ module rxb_config_copy_tb;
     reset_acts = $realtime + 20.0;
     @(negedge pclk);
     presetn = 1'b1;
-    fork
-      apb_write(A_CTRL, 32'h1);
-      begin
-        repeat (20) @(posedge core_clk);
-        @(negedge core_clk) core_rst_n = 1'b1;
-      end
-    join
+    core_release_requests++;
+    apb_write(A_CTRL, 32'h1);
+    wait (core_releases == core_release_requests);
     write_edge = int'((access_end - reset_acts) / 10.0);
     if (access_end <= reset_acts) begin
       fail($sformatf("case E: the write of ENABLE completed %0.3f ns, not after the APB reset acted at %0.3f ns", access_end, reset_acts));
