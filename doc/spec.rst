@@ -1229,8 +1229,10 @@ and their counterexamples.
    * - message model, order configuration (two ports, two buckets, two
        processors, lanes of two slots)
      - order within a flow, counts equal to the contexts in flight, credits,
-       return slots, deadlock
-     - no violation, no deadlock
+       return slots, deadlock, a port 1 entry passed over at most once while
+       it heads its bucket
+     - no violation, no deadlock; with the fixed port 0 priority the bound
+       fails
    * - message model, reserve configuration (one port, four buckets)
      - the same, with enough buckets to fill every lane
      - no violation, no deadlock at a reserve of 1, a deadlock at 0
@@ -1240,8 +1242,8 @@ and their counterexamples.
      - no violation at a depth of 6, an overflow with a queue of four
 
 The models fixed these points of the design, which are stated in the
-sections above: the reserve and its slot counting, the port 0 priority, the
-cycles at which a count is set and cleared, the order of the operations of
+sections above: the reserve and its slot counting, the port 0 priority with the
+turn of a passed-over port 1 entry, the cycles at which a count is set and cleared, the order of the operations of
 one cycle, forwarding between consecutive operations on one count with masked
 writes, the watch of every update after the lookup, answers in queue order,
 and the queue depth with its lookup rule.
@@ -1254,7 +1256,9 @@ allows an enable only once every outstanding count is 0. In the design a
 limit can be written while a processor's ``dsp_credit`` still lags its
 return, because DRAINED does not include the outstanding counts. The count is
 kept across the reload, so the new limit still bounds the contexts held, and
-this case is left to the testbench. Starvation and fairness are not checked.
+this case is left to the testbench. The wait of port 1 behind port 0 in one
+bucket is bounded by the message model. No other starvation or fairness is
+checked, and neither is the wait of port 0 behind a port 1 entry's turn.
 
 The self-checking testbench and its reference model are written from *RXB
 fabric interface*, as *Verification* describes. Its monitor checks every run
