@@ -99,17 +99,21 @@ equiv-final:
 	$(MERGE) $(RESULTS_DIR)/11_final.v --out $(FINAL_EQ_DIR)/11_final_merged.v
 	$(MAKE) equiv-place PLACE_NETLIST=$(FINAL_EQ_DIR)/11_final_merged.v PLACE_EQ_DIR=$(FINAL_EQ_DIR)
 
-# bad input, which must fail: the routed netlist with the AND2 that drives
-# the first enable proved equal as a function swapped for an OR2
+# bad input, which must fail: the routed netlist with an AND2 behind the
+# first enable proved equal as a function, through its buffers, swapped for
+# an OR2 (the first enable whose cone starts with an AND2)
 FINAL_EQ_BAD = $(FINAL_EQ_DIR)/bad
 
 equiv-final-bad:
 	rm -rf $(FINAL_EQ_BAD)
 	mkdir -p $(FINAL_EQ_BAD)
 	$(MERGE) $(RESULTS_DIR)/11_final.v --out $(FINAL_EQ_BAD)/good.v > $(FINAL_EQ_BAD)/good.log
-	net=$$(sed -n 's/^merge_gate_copies: \([^ ]*\) equals .*/\1/p' $(FINAL_EQ_BAD)/good.log | head -n 1); \
-	test -n "$$net" && echo "AND2 driving $$net swapped for OR2" && \
-	NET="$$net" perl -0777 -pe 's/\bAND2(x\d+_ASAP7_75t_\w+\s[^;]*\.Y\(\Q$$ENV{NET}\E\))/OR2$$1/ or die "no AND2 drives $$ENV{NET}\n"' \
-	  $(RESULTS_DIR)/11_final.v > $(FINAL_EQ_BAD)/swapped.v && \
+	swapped=; \
+	for net in $$(sed -n 's/^merge_gate_copies: \([^ ]*\) equals .*/\1/p' $(FINAL_EQ_BAD)/good.log); do \
+	  if python3 scripts/swap_enable_gate.py $(RESULTS_DIR)/11_final.v --net $$net --out $(FINAL_EQ_BAD)/swapped.v; then \
+	    swapped=$$net; break; \
+	  fi; \
+	done; \
+	test -n "$$swapped" && \
 	! $(MERGE) $(FINAL_EQ_BAD)/swapped.v --out $(FINAL_EQ_BAD)/swapped_merged.v > $(FINAL_EQ_BAD)/swapped.log 2>&1 && \
-	grep -H "FAIL, $$net and .* differ at" $(FINAL_EQ_BAD)/swapped.log
+	grep -H "FAIL, $$swapped and .* differ at" $(FINAL_EQ_BAD)/swapped.log
