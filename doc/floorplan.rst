@@ -337,9 +337,9 @@ the macro's edge, and legalization then left it wherever a row had room.
    * - gate to pin, centre to pin, after legalization by the tree stage
      - 2.5 to 3.4 um, not fixed
      - up to 4.0 um, not fixed
-   * - gate to pin, fixed by the placement stage
-     - at most 2.7 um
-     - at most 2.7 um
+   * - gate to pin, fixed by the placement stage (layouts of release 2.1)
+     - at most 2.6 um
+     - at most 2.6 um
 
 Spare cells
 -----------

@@ -17,9 +17,9 @@ its own, in ``build/flow`` and ``build/flow_1ghz``. Stepping B0, release
 2.0, is a new base layout of both grades with the function of release 1.3
 and lower power (section Changes in stepping B0).
 
-The figures below come from the sign-off runs of stepping B0 named in each
+The figures below come from the sign-off runs of release 2.1 named in each
 section, and from ``make views`` on the same layouts. The layouts of
-releases 1.0 to 1.3 are not those of B0; each rebuilds from its own commit.
+releases 1.0 to 2.0 are not those of 2.1; each rebuilds from its own commit.
 
 Hand-off views
 --------------
@@ -40,7 +40,7 @@ and on a timing report whose summary disagrees with its path.
    * - File
      - Contents, and how it is read back
    * - ``rxb.gds``
-     - routed layout with the standard cells' layouts merged, about 155 MB
+     - routed layout with the standard cells' layouts merged, about 159 MB
        in each grade. The ``fakeram7_64x256`` and ``fakeregfile_128x64``
        cells are empty,
        because the kit has no layout for them. KLayout reads it and finds
@@ -130,8 +130,8 @@ late clock to output and late input to output in the models of each mode
 with the routed block's, taken at the block's pin, at every corner. It
 fails on a model that is optimistic by more than 0.5 ps. Every figure lies
 on the safe side. The least margin of each mode, grade and corner, from
-``make views`` on the layouts of release 2.0 at 2dba658 (final DEF sha256
-``598a996d...`` at 900 MHz and ``1307076b...`` at 1 GHz):
+``make views`` on the layouts of release 2.1 at ec8955d (final DEF sha256
+``d193d430...`` at 900 MHz and ``519294ce...`` at 1 GHz):
 
 .. list-table::
    :header-rows: 1
@@ -142,33 +142,34 @@ on the safe side. The least margin of each mode, grade and corner, from
      - 1 GHz ``func``
      - 1 GHz ``shift``
    * - ``SS_EOL``
-     - +0.85 ps
-     - +0.85 ps
-     - +0.72 ps
-     - +0.72 ps
+     - +1.02 ps
+     - +1.02 ps
+     - +1.24 ps
+     - +1.24 ps
    * - ``SS``
-     - +0.92 ps
-     - +0.92 ps
-     - +0.75 ps
-     - +0.75 ps
+     - +1.07 ps
+     - +1.07 ps
+     - +1.27 ps
+     - +1.27 ps
    * - ``TT``
-     - +0.75 ps
-     - +0.75 ps
-     - +0.80 ps
-     - +0.80 ps
+     - +1.35 ps
+     - +1.35 ps
+     - +1.54 ps
+     - +1.54 ps
    * - ``FF``
-     - +0.86 ps
-     - +0.86 ps
-     - +1.07 ps
-     - +1.07 ps
+     - +1.49 ps
+     - +1.49 ps
+     - +1.55 ps
+     - +1.55 ps
 
-The least margin lies on ``scan_in[15]`` (setup) at every corner at
-900 MHz. The macro clock gates add no arc, pin or clock to the models: the
-gated clocks end at the macros inside the block.
+At 900 MHz the least margin lies on ``scan_in[9]`` (setup) at ``SS_EOL``,
+``SS`` and ``TT``, and on ``apb_pwdata[20]`` (setup) at ``FF``. The macro
+clock gates add no arc, pin or clock to the models: the gated clocks end at
+the macros inside the block.
 
 The timing reports are the router's, on the flow's own extraction. Their
-slack differs from sign-off's (for example the worst setup of the arrival
-inputs at ``SS_EOL`` at 900 MHz, +177.7 ps here against +188.0 ps in
+slack differs from sign-off's (for example the worst setup of the egress
+inputs at ``SS_EOL`` at 900 MHz, +190.5 ps here against +195.9 ps in
 sign-off), and sign-off's figures are the ones signed off.
 
 Neighbours
@@ -244,16 +245,17 @@ Clocks
 ``core_clk`` runs at 900 MHz or 1 GHz, after the grade, and ``pclk`` at
 100 MHz, asynchronous to each other. In scan shift both run at 100 MHz. Each
 clock pin drives one root buffer. The pin capacitance in the ``SS_EOL``
-model is 2.84 fF on ``core_clk`` and 2.40 fF on ``pclk``. The block's
-insertion delay from its clock pin is at most 350 ps, with a skew of at
-most 80 ps, in both grades. The chip's clock tree must reach the pin early
-by the insertion delay, so that the block's registers are balanced with the
-neighbours' registers.
+model is 2.73 fF on ``core_clk`` and 2.54 fF on ``pclk`` at 900 MHz, and
+2.63 fF and 2.40 fF at 1 GHz. The block's insertion delay from its clock
+pin is at most 350 ps, with a skew of at most 80 ps, in both grades. The
+chip's clock tree must reach the pin early by the insertion delay, so that
+the block's registers are balanced with the neighbours' registers.
 
 Insertion and skew of ``core_clk`` over its registers and macro clock pins,
 from ``make clock-tree`` on the final DEF with the flow's SPEF and the 5%
-late derate, in each grade's release run of 2dba658 (the same figures as in
-the ``--record`` runs of 75356a6):
+late derate, in the release run of ec8955d at 900 MHz. The 1 GHz figures
+are still those of the release run of 2.0 on 2dba658, on the layout of
+release 2.0:
 
 .. list-table::
    :header-rows: 1
@@ -266,38 +268,39 @@ the ``--record`` runs of 75356a6):
      - 1 GHz latest
      - 1 GHz skew
    * - ``SS_EOL``
-     - 272.4 ps
-     - 320.7 ps
-     - 48.3 ps
+     - 277.7 ps
+     - 327.8 ps
+     - 50.2 ps
      - 281.5 ps
      - 324.7 ps
      - 43.2 ps
    * - ``SS``
-     - 263.3 ps
-     - 309.7 ps
-     - 46.4 ps
+     - 268.4 ps
+     - 316.9 ps
+     - 48.5 ps
      - 272.2 ps
      - 313.8 ps
      - 41.6 ps
    * - ``TT``
-     - 200.2 ps
-     - 235.1 ps
-     - 34.9 ps
+     - 203.2 ps
+     - 241.8 ps
+     - 38.5 ps
      - 206.3 ps
      - 238.1 ps
      - 31.7 ps
    * - ``FF``
-     - 166.4 ps
-     - 196.9 ps
-     - 30.5 ps
+     - 168.2 ps
+     - 201.9 ps
+     - 33.7 ps
      - 171.1 ps
      - 199.6 ps
      - 28.5 ps
 
-In the sign-off runs the port registers of ``core_clk`` lie within 14.1 ps
-(900 MHz) and 16.4 ps (1 GHz) of their mean arrival. A macro clock pin arrives one
-gate delay after its gate's clock pin, which the leaf tree balances with the
-registers, so the macros are among the sinks of these figures.
+In the record runs of c7c65b1 the port registers of ``core_clk`` lie within
+22.2 ps (900 MHz) and 13.9 ps (1 GHz) of their mean arrival. A macro clock
+pin arrives one gate delay after its gate's clock pin, which the leaf tree
+balances with the registers, so the macros are among the sinks of these
+figures.
 
 Port timing
 -----------
@@ -306,11 +309,11 @@ Every signal port is registered next to its pin. The chip's side of each
 path must fit in the budget below, counted from the mean clock arrival at
 the block's registers. The minimum delay of every input is 0. The slack is
 the worst of the interface in mode ``func``, from the timing reports of the
-views of release 2.0 (``timing_func_setup_SS_EOL.rpt`` and
+views of release 2.1 (``timing_func_setup_SS_EOL.rpt`` and
 ``timing_func_hold_FF.rpt``), which time the block on the router's own
 extraction. Sign-off's extraction reads hold on the input ports lower: in
-the release runs its worst hold at ``FF`` was +10.4 ps at 900 MHz and
-+6.6 ps at 1 GHz, both on the return links, against 17.1 ps and 9.9 ps
+the record runs of c7c65b1 its worst hold of the return links at ``FF`` was
++19.7 ps at 900 MHz and +11.8 ps at 1 GHz, against 21.8 ps and 13.4 ps
 below.
 
 .. list-table:: 900 MHz grade
@@ -324,34 +327,34 @@ below.
      - Output hold
    * - ``arr*`` (arrival ports)
      - 555 ps
-     - 177.7 ps
-     - 26.0 ps
-     - 234.4 ps
-     - 69.8 ps
+     - 201.4 ps
+     - 24.3 ps
+     - 236.2 ps
+     - 62.9 ps
    * - ``dsp_*`` (dispatch links)
      - 445 ps
-     - 227.6 ps
-     - 33.5 ps
-     - 234.4 ps
-     - 36.2 ps
+     - 268.9 ps
+     - 34.5 ps
+     - 240.7 ps
+     - 33.8 ps
    * - ``ret_*`` (return links)
      - 445 ps
-     - 270.9 ps
-     - 17.1 ps
-     - 231.8 ps
-     - 46.4 ps
+     - 234.3 ps
+     - 21.8 ps
+     - 237.5 ps
+     - 31.9 ps
    * - ``egr*`` (egress ports)
      - 500 ps
-     - 185.4 ps
-     - 24.5 ps
-     - 233.9 ps
-     - 22.0 ps
+     - 190.5 ps
+     - 32.9 ps
+     - 250.1 ps
+     - 19.8 ps
    * - ``apb_*``
      - 5 ns
-     - 3,772.9 ps
-     - 38.0 ps
-     - 4,413.5 ps
-     - 84.6 ps
+     - 3,781.2 ps
+     - 39.5 ps
+     - 4,308.0 ps
+     - 77.2 ps
 
 .. list-table:: 1 GHz grade
    :header-rows: 1
@@ -364,38 +367,38 @@ below.
      - Output hold
    * - ``arr*`` (arrival ports)
      - 500 ps
-     - 126.4 ps
-     - 10.8 ps
-     - 87.5 ps
-     - 74.9 ps
+     - 95.9 ps
+     - 20.1 ps
+     - 142.6 ps
+     - 86.1 ps
    * - ``dsp_*`` (dispatch links)
      - 400 ps
-     - 192.0 ps
-     - 19.8 ps
-     - 125.2 ps
-     - 25.2 ps
+     - 188.1 ps
+     - 30.8 ps
+     - 117.3 ps
+     - 33.2 ps
    * - ``ret_*`` (return links)
      - 400 ps
-     - 251.3 ps
-     - 9.9 ps
-     - 101.2 ps
-     - 41.0 ps
+     - 195.1 ps
+     - 13.4 ps
+     - 125.8 ps
+     - 51.4 ps
    * - ``egr*`` (egress ports)
      - 450 ps
-     - 128.1 ps
-     - 15.1 ps
-     - 129.7 ps
-     - 18.7 ps
+     - 96.3 ps
+     - 24.3 ps
+     - 140.3 ps
+     - 19.3 ps
    * - ``apb_*``
      - 5 ns
-     - 3,676.6 ps
-     - 37.8 ps
-     - 4,392.1 ps
-     - 81.4 ps
+     - 3,738.8 ps
+     - 35.1 ps
+     - 4,485.3 ps
+     - 79.0 ps
 
 The scan ports in ``func`` take the arrival budget of the grade. The reset
-inputs are timed to their synchronizers' first stage with 721.4 ps (900 MHz)
-and 446.0 ps (1 GHz) of setup slack. In mode ``shift`` every port has a
+inputs are timed to their synchronizers' first stage with 729.4 ps (900 MHz)
+and 474.6 ps (1 GHz) of setup slack. In mode ``shift`` every port has a
 budget of half the 10 ns period in both grades.
 
 Resets
@@ -432,23 +435,25 @@ an estimate. The static drop is measured from those pins.
      - Drop on VDD
      - Drop on VSS
    * - 900 MHz
-     - 112.0 mW
-     - 73.7 mW
+     - 112.6 mW
+     - 73.8 mW
      - 4 mW a 64x256, 2 mW a 128x64
-     - 1.01% (7.06 mV)
-     - 1.12% (7.83 mV)
+     - 1.45% (10.1 mV)
+     - 1.54% (10.8 mV)
    * - 1 GHz
-     - 123.7 mW
+     - 123.6 mW
      - 81.7 mW
      - 4.45 mW a 64x256, 2.23 mW a 128x64
      - 1.23% (8.59 mV)
      - 1.26% (8.81 mV)
 
-These are the release runs of 2.0 on 2dba658. Release 1.3 drew 145.3 mW
-and 162.4 mW on the same workload: the macro clock gates saved 33.0 mW and
-36.8 mW of the macros' clock-pin power, the register clock gates about
-1.4 mW, and the rest moved by a few tenths of a mW each way (README,
-section Power).
+The power comes from the record runs of c7c65b1 on the same layouts, and
+the drop at 900 MHz from the release run of ec8955d. The drop at 1 GHz is
+still that of the release run of 2.0 on 2dba658, on the layout of release
+2.0. Release 2.0 drew 112.0 mW and 123.7 mW on the same workload. At
+900 MHz the clock buffers now draw 0.6 mW more and the repair buffers
+0.4 mW less, and the rest moved by less than 0.3 mW each way. At 1 GHz no
+unit moved by more than 0.2 mW.
 
 The drops of the levels add, so the chip's grid must deliver the supply to
 the block's M9 pins within its own share of the 2% budget, and the sum must
@@ -496,8 +501,8 @@ views, so those slacks are estimates.
 Spare cells
 -----------
 
-The base layout of stepping B0 carries 125 clusters of spare cells at
-900 MHz and 120 at 1 GHz, so that a functional fix after the base layers
+The layout of release 2.1 carries 125 clusters of spare cells at
+900 MHz and 126 at 1 GHz, so that a functional fix after the base layers
 are fixed can be made in metal and vias alone. Each cluster is one run of eleven LVT cells in a row: a tie-low
 cell, NAND2, NOR2, two inverters, a buffer, AOI22, OAI22, XOR2, AO22 and a
 flip-flop without scan or reset. The plan and its derivation are in *RXB
@@ -533,7 +538,7 @@ A fix is made as follows:
 
 The spares are ``dont_touch`` and their tie nets too, so no repair or
 timing optimization in the flow changes them. They add 162.2 um2 (900 MHz)
-and 155.7 um2 (1 GHz) to the cell area (about 0.2% of the L) and a small
+and 163.5 um2 (1 GHz) to the cell area (about 0.2% of the L) and a small
 leakage, which the power figures include.
 
 Changes in stepping B0
