@@ -11,7 +11,7 @@ and registers `doc/interface.rst`, the constraints `doc/constraints.rst`,
 the floorplan and flow `doc/floorplan.rst`, and the hand-off notes
 `doc/integration.rst`.
 
-![routed layout of stepping B0, 1 GHz grade, at the 440.64 um outline, with the macro clock gates beside the macros, the spare clusters and the clock trunk on M6 and M7](doc/layout.png)
+![routed layout of release 2.1, 1 GHz grade, at the 440.64 um outline, with the macro clock gates beside the macros, the spare clusters and the clock trunk on M6 and M7](doc/layout.png)
 
 ## Speed grades
 
@@ -27,6 +27,62 @@ testbench, the floorplan and the flow scripts.
 | --- | --- | --- | --- | --- | --- |
 | 900 MHz | 1.111 ns | 445 ps | 555 ps | 500 ps | 5 ns |
 | 1 GHz | 1.000 ns | 400 ps | 500 ps | 450 ps | 5 ns |
+
+## Release 2.1
+
+Release 2.1 mends three faults of release 2.0 and is a new layout of both
+grades with the flow of B0. Its ports, pins, outline, registers and
+budgets are those of release 2.0 (*Integration notes*, section Changes in
+release 2.1).
+
+- A flow on arrival port 0 could keep a context of its bucket on port 1
+  waiting without bound, and stop port 1. A port 1 context that waited at
+  the head of its buffer while port 0 was granted its bucket now takes the
+  bucket next (*RXB fabric interface*, section Flow order).
+- An APB reset that acted in the core cycles before a start (a drain or the
+  sweep after a core reset ending with ENABLE at 1) let the start copy the
+  registers' reset values. The core now copies a held copy of the
+  configuration that an APB reset can't change while the core can still
+  load it (section Resets).
+- `scan_en` was timed in no mode. Mode `shift` now leaves it free and times
+  its paths at the 10 ns period from the tester's input delay.
+
+    make signoff                 # 900 MHz: from a clean checkout, the layout to GDS, the sign-off command and the project's checks
+    make signoff SIGNOFF_ARGS=--release   # the same with the release bars, as run for release 2.1
+    make views                   # every hand-off view of the layout, each read back
+    make signoff GRADE=1ghz      # the same for the 1 GHz grade
+    make views GRADE=1ghz
+
+Release 2.1 is commit ec8955d at 900 MHz and 686aade at 1 GHz. The two
+differ only in the routed equivalence's bad input (`make equiv-final-bad`)
+and in documents. On a clean checkout of ec8955d,
+`make signoff SIGNOFF_ARGS=--release` gave
+
+    SIGNOFF PASS rxb_b0: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+with every project check passing but `make equiv-final-bad`, whose bad
+input found no AND2 driving the first proved enable of this layout (a slew
+buffer drives it). At 686aade that bad input follows the enable back
+through its buffers; the nine project checks run again on the same layout
+and clone all passed, and sign-off's lock check, which found no locked
+copies from the clone's location in the release run, passed 3 of 3 there.
+On a clean checkout of 686aade, `make signoff GRADE=1ghz
+SIGNOFF_ARGS=--release` gave
+
+    SIGNOFF PASS rxb_1ghz_b0: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with every project check passing, the routed equivalence with EQUIVALENT
+and its bad input among them. CI passed on clean checkouts of ec8955d
+(599 s) and 4430e63 (765 s). `make views` of each grade read back every view (least
+model margin +1.02 ps at 900 MHz and +1.24 ps at 1 GHz). The verdict lines
+are in runs/excerpts/release_21_ec8955d.txt and
+runs/excerpts/release_21_1ghz_686aade.txt, and the runs in runs/README.rst,
+record *Release runs of 2.1*.
+
+`eco/` keeps the metal-only ECO of release 1.3, its script and its RTL,
+bench and model patches. They run at commit 31fb4a9, where `make signoff`
+rebuilds the 1.2 layout and applies them, and no target here builds or
+runs them.
 
 ## Stepping B0, release 2.0
 
@@ -49,31 +105,9 @@ section Changes in stepping B0):
   ports.
 - The reset synchronizers' test-mode term is an AND with `scan_mode`.
 
-    make signoff                 # 900 MHz: from a clean checkout, the B0 layout to GDS, the sign-off command and the project's checks
-    make signoff SIGNOFF_ARGS=--release   # the same with the release bars, as run for release 2.0
-    make views                   # every hand-off view of the layout, each read back
-    make signoff GRADE=1ghz      # the same for the 1 GHz grade
-    make views GRADE=1ghz
-
-Release 2.0 is commit 2dba658. On clean checkouts of it,
-`make signoff SIGNOFF_ARGS=--release` gave
-
-    SIGNOFF PASS rxb_b0: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-
-and `make signoff GRADE=1ghz SIGNOFF_ARGS=--release` gave
-
-    SIGNOFF PASS rxb_1ghz_b0: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-
-with every project check passing in both, the routed equivalence with
-EQUIVALENT among them, and `make views` of each grade read back every
-view (least model margin +0.75 ps at 900 MHz and +0.72 ps at 1 GHz). The
-first 900 MHz release run stopped at sign-off's faults check, whose
-project copies ran out of disk; it was made again on the same layout
-(runs/README.rst, record *First release run of B0 at 900 MHz*). The
-verdict lines are in runs/excerpts/release_b0_2dba658.txt and
-runs/excerpts/release_b0_1ghz_2dba658.txt. A later commit (6d28402) shortened
-the hold guard's script only; rebuilt from it, both grades give the
-release layouts again (final DEF sha256 598a996d... and 1307076b...).
+Release 2.0 is commit 2dba658, signed off with the release bars in both
+grades (runs/excerpts/release_b0_2dba658.txt and
+runs/excerpts/release_b0_1ghz_2dba658.txt).
 
 ## Power
 
@@ -89,7 +123,10 @@ the power runs of release 1.3 (release runs on 31fb4a9) and of B0
 (the release runs of 2dba658; the 1 GHz layout is the one of the record
 run of 75356a6, the 900 MHz layout differs from that one by the hold
 guard's buffers). The record *Power of release 1.3 by
-group and by unit* (runs/power_13.rst) has every unit of 1.3.
+group and by unit* (runs/power_13.rst) has every unit of 1.3. Release 2.1
+draws 112.6 mW at 900 MHz and 123.6 mW at 1 GHz (its release runs, *Targets
+and results*); its groups and units are in *Integration notes*, section
+Power, and lie within 0.6 mW of the B0 columns below.
 
 | Group (mW) | 900 MHz, 1.3 | 900 MHz, B0 | Change | 1 GHz, 1.3 | 1 GHz, B0 | Change |
 | --- | --- | --- | --- | --- | --- | --- |
@@ -168,131 +205,111 @@ runs are in `runs/README.rst`.
 | 1.2 | daf59ef | 900 MHz, 1 GHz | base layout with spare clusters, shift timing models |
 | 1.3 | 31fb4a9 | 900 MHz, 1 GHz | ERROR_CLEAR also clears the error counters, made in metal on the 1.2 layout (`make signoff` there rebuilds 1.2 and applies the ECO) |
 | 2.0 | 2dba658 | 900 MHz, 1 GHz | stepping B0: macro and register clock gates, the head queue of 58, new tap regions, spares after the placement repairs |
+| 2.1 | ec8955d (900 MHz), 686aade (1 GHz) | 900 MHz, 1 GHz | port 1's turn in a bucket, the held configuration copy, `scan_en` timed in mode `shift`; a new layout of both grades |
 
 ## Targets and results
 
-The figures of each grade come from its release run of B0 on a clean
-checkout of 2dba658 (runs/excerpts/release_b0_2dba658.txt and
-runs/excerpts/release_b0_1ghz_2dba658.txt), and from the project's checks
-and `make views` in the same checkouts. Timing is sign-off's, with
+The figures of each grade come from its release run of 2.1 on a clean
+checkout (ec8955d at 900 MHz, 686aade at 1 GHz; runs/excerpts/release_21_ec8955d.txt
+and runs/excerpts/release_21_1ghz_686aade.txt), and from the project's
+checks and `make views` in the same checkouts. Timing is sign-off's, with
 extracted parasitics; paths through the macros rest on their typical-only
 views, and power and IR on the macros' full-load figures, so those are
 estimates. "No margin given away" compares with release 1.3's release runs
-(+129.9 and +8.2 ps at 900 MHz, +22.7 and +2.3 ps at 1 GHz).
-`runs/signoff.csv` holds the figures of the `--record` runs of 75356a6;
-each release run's record check found all 22 of its main figures within 2%
-of them.
+(+129.9 and +8.2 ps at 900 MHz, +22.7 and +2.3 ps at 1 GHz), as release 2.0
+did. `runs/signoff.csv` holds the figures of the `--record` runs of the
+same layouts (c7c65b1), and each release run's record check found all 22
+of its main figures within 2% of them.
 
 | Target | Goal | 900 MHz | 1 GHz | Status |
 | --- | --- | --- | --- | --- |
-| workload power (sign-off's power check) | at most 120 mW (900 MHz), 134 mW (1 GHz) | 112.0 mW (145.3 in 1.3) | 123.7 mW (162.4 in 1.3) | met |
-| workload dispatch rate | at least 0.9 | 0.932 | 0.938 (at 1.000 ns) | met |
-| recirculated share | 0.45 to 0.55 | 0.500 | 0.501 | met |
+| workload power (sign-off's power check) | at most 120 mW (900 MHz), 134 mW (1 GHz) | 112.6 mW (112.0 in 2.0) | 123.6 mW (123.7 in 2.0) | met |
+| workload dispatch rate | at least 0.9 | 0.934 | 0.927 (at 1.000 ns) | met |
+| recirculated share | 0.45 to 0.55 | 0.500 | 0.500 | met |
 | uncontended recirculation | at most 9 cycles | 9 | 9 | met |
 | die area, the outline of RTL freeze | 97,070 to 97,095 um2 | 97,082 | 97,082 | met |
-| setup and hold, func and shift, SS SS_EOL TT FF | no violation | 48 of 48 | 48 of 48 | met |
-| setup at SS_EOL, no margin given away | at least +129.9 ps (900 MHz), +22.7 ps (1 GHz, aim +50) | +188.0 ps | +96.1 ps (+22.7 in 1.3) | met |
-| hold at FF, no margin given away | at least +8.2 ps (900 MHz, +8.22 in 1.3), +2.3 ps (1 GHz) | +10.4 ps (+10.38) | +6.6 ps (+2.3 in 1.3) | met |
+| setup and hold, func and shift (`scan_en` timed), SS SS_EOL TT FF | no violation | 48 of 48 | 48 of 48 | met |
+| setup at SS_EOL, no margin given away | at least +129.9 ps (900 MHz), +22.7 ps (1 GHz, aim +50) | +195.9 ps | +93.0 ps | met |
+| hold at FF, no margin given away | at least +8.2 ps (900 MHz), +2.3 ps (1 GHz) | +11.6 ps | +7.6 ps | met |
 | slew 120 ps on data, 70 ps on clock nets, capacitance, fanout, port buffers | no violation | electrical 17 of 17 | electrical 17 of 17 | met |
-| clock skew | at most 80 ps | 48.3 ps at SS_EOL, 30.5 ps at FF (`make clock-tree`); port registers within 14.1 ps of the mean (sign-off) | 43.2 ps at SS_EOL, 28.5 ps at FF; port registers within 16.4 ps of the mean | met |
-| clock insertion | at most 350 ps | 320.7 ps at SS_EOL | 324.7 ps at SS_EOL | met |
-| clock trunk layers | M6 and M7 only, leaves M2 to M5 | no trunk wire below M6 on 1,959 clock nets (`make clock-layers`) | no trunk wire below M6 on 1,950 clock nets | met |
-| utilization over the L, spares included | 46% | 46.4% routed (117,618 cells and 16 macros) | 45.6% routed (110,360 cells and 16 macros) | met |
-| spare cells | about 1% of the cells, every cell within about 30 um of a cluster | 125 clusters, 1,375 cells (1.2%), 162.2 um2; farthest cell 28.6 um | 120 clusters, 1,320 cells (1.2%), 155.7 um2; farthest cell 29.5 um | met |
+| clock skew | at most 80 ps | 50.2 ps at SS_EOL, 33.7 ps at FF (`make clock-tree`); port registers within 22.2 ps of the mean (sign-off) | 40.9 ps at SS_EOL, 28.5 ps at FF; port registers within 14.2 ps of the mean | met |
+| clock insertion | at most 350 ps | 327.8 ps at SS_EOL | 324.5 ps at SS_EOL | met |
+| clock trunk layers | M6 and M7 only, leaves M2 to M5 | no trunk wire below M6 on 1,904 clock nets (`make clock-layers`) | no trunk wire below M6 on 1,865 clock nets | met |
+| utilization over the L, spares included | 46% | 46.1% routed (115,477 cells and 16 macros) | 45.7% routed (112,246 cells and 16 macros) | met |
+| spare cells | about 1% of the cells, every cell within about 30 um of a cluster | 125 clusters, 1,375 cells (1.2%), 162.2 um2; farthest cell 29.1 um | 126 clusters, 1,386 cells (1.2%), 163.5 um2; farthest cell 28.0 um | met |
 | macro clock gates | beside their pins | 20, each within 2.6 um of its pin | 20, each within 2.6 um of its pin | met |
-| SLVT share | at most 25% | 3.58% of the final netlist's cells | 5.41% | met |
-| static IR drop | at most 2% | 1.01% (7.06 mV) on VDD, 1.12% (7.83 mV) on VSS | 1.23% (8.59 mV) on VDD, 1.26% (8.81 mV) on VSS | met |
-| scan chains | at most 1,000 flops | 24 chains, 167 to 835 flops | 24 chains, 167 to 835 flops | met |
-| mutants | 26 of 30, control 14 of 20 | 28 of 30, 20 of 20 (control mutant 90 set aside by sign-off's rule and redrawn) | 28 of 30, 20 of 20 (control mutant 90 set aside and redrawn) | met, survivors listed below |
+| SLVT share | at most 25% | 6.25% of the final netlist's cells | 4.72% | met |
+| static IR drop | at most 2% | 1.45% (10.1 mV) on VDD, 1.54% (10.8 mV) on VSS | 1.22% (8.56 mV) on VDD, 1.42% (9.95 mV) on VSS | met |
+| scan chains | at most 1,000 flops | 24 chains, 273 to 835 flops | 24 chains, 273 to 835 flops | met |
+| mutants | 26 of 30, control 14 of 20 | 28 of 30, 20 of 20 (control mutant 90 set aside by sign-off's rule and redrawn) | 28 of 30, 20 of 20 (mutant 90 set aside and redrawn) | met, survivors listed below |
 | coverage | 90% of lines and branches | 100% and 100% | 100% and 100% | met |
 | scan shift through 24 chains, four-state from reset | pass | both pass | both pass | met |
-| routing, DRC, LVS, grid, macros, placement, equivalence, gate simulation, clocks, SDC, crossings, structure, faults (8 of 8) | pass | pass | pass | met |
-| routed netlist equal to the RTL (`make equiv-final`) | proved | EQUIVALENT; 779 gate copies merged, 4 rebuilt enables proved equal as functions | EQUIVALENT; 785 gate copies merged, 3 rebuilt enables proved equal as functions | met |
-| hand-off views read back, models bound the block | every view, no model optimistic by over 0.5 ps | every view read back; least margin +0.75 ps | every view read back; least margin +0.72 ps | met |
-| sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS rxb_b0, 30 passed | SIGNOFF PASS rxb_1ghz_b0, 30 passed | met |
+| routing, DRC, LVS, grid, macros, placement, equivalence, gate simulation, clocks, SDC, crossings, structure, faults (10 of 10) | pass | pass | pass | met |
+| routed netlist equal to the RTL (`make equiv-final`) | proved | EQUIVALENT; 796 gate copies merged, 2 rebuilt enables proved equal as functions | EQUIVALENT; 784 gate copies merged, 1 rebuilt enable proved equal as a function | met |
+| hand-off views read back, models bound the block | every view, no model optimistic by over 0.5 ps | every view read back; least margin +1.02 ps | every view read back; least margin +1.24 ps | met |
+| sign-off, release bars | SIGNOFF PASS | SIGNOFF PASS rxb_b0, 29 passed (lock 3 of 3 in the same clone, see above) | SIGNOFF PASS rxb_1ghz_b0, 30 passed | met |
 
 ## Closed and open
 
-Closed in B0: the folding of release 1.3 into the sources (tb/ equals the
-locked bench), the power breakdown of 1.3 by group and unit with each macro
-clock pin's duty (record *Power of release 1.3 by group and by unit*), the
-macro clock gates with their enables from the access strobes, the
-register clock gates, the head queue of 58, the review of the gating
-(*Design review*, section Stepping B0) with both findings covered, the
-benches and faults of the gating and the queue (*Verification*, section
-Macro clock gates and head queue), the clock tree's tap regions, the spare
-clusters after the placement repairs, the repairs' margins, the reset
-synchronizer's test-mode term, one whole `--record` run of each B0
-configuration from a clean checkout (75356a6), and the release runs of
-both on 2dba658. Since the record runs, three items were closed:
+Closed in release 2.1, each with a test that fails on release 2.0 and
+passes now, and with its fault in sign-off's faults check:
 
-- Hold at `FF` at 900 MHz was +8.18 ps, 0.04 ps under release 1.3's
-  +8.22 ps, on the ports of processor link 6. The flow read those paths
-  9 ps better than sign-off (record *Port hold guard*), so its routed
-  repair now lowers the core ports' min input delay by 8 ps for its own
-  timing at 900 MHz; the release run gives +10.38 ps.
-- The routed equivalence (`make equiv-final`) stopped where a repair had
-  rebuilt a clock gate copy's enable on a gate of its own. Its merge step
-  now proves such an enable equal to the original's as a function over
-  their shared inputs, with the cell functions from the kit's Liberty, and
-  `make equiv-final-bad` shows it failing on an enable with one AND2
-  swapped for an OR2. Both grades prove EQUIVALENT.
-- Control mutant 90 (the allocator's grant gate enabled in every cycle)
-  changes no output, since the registers behind that gate are read only
-  with their valid bits. The scan shift bench now checks that the
-  allocator's grant and upto clocks pulse in turn, one at each edge, and
-  fails on this mutant (*Verification*, section Macro clock gates and head
-  queue). In both release runs sign-off set the mutant aside by its
-  rule for changes that only loads nothing reads, and drew another, which
-  the locked bench caught; extra benches do not count at a release.
+- The turn of a port 1 context in a bucket that port 0 keeps busy: the
+  allocator's passed-over mark, the bench `rxb_bucket_turn_tb` (four cases,
+  `LOOKAHEAD` 4 and 1), the message model's wait bound with a configuration
+  of the old rule that must fail, and two readings of the change that found
+  two faults in it, both mended (*Design review*, section Release 2.1).
+- The configuration that a start copies across an APB reset: the held copy
+  on the APB side with the echo of the core's ENABLE, the bench
+  `rxb_config_copy_tb` (five cases, the APB reset moved over 11 core cycles
+  and sampled at one or two edges), and a reading of the change that found
+  two faults in it, both mended.
+- `scan_en` timed in mode `shift` from the tester's input delay, with a
+  crossing entry of that mode for the resets that `scan_mode` passes to the
+  registers.
+- The interface's open cases: bits outside the fields, `dsp_data` in a core
+  reset, the CMD row, a reset pulse that no edge samples, the bounds on a
+  counter read and on ORDER_ERRORS, and the arrival lane's `empty` flag.
+- The ECO stage's router now clears a marker that its calls keep.
 
 `tb/pending` is empty.
 
 Open:
 
-- Each change's gain is read from sign-off's unit table of the final
-  layouts, which holds all changes at once; no layout was made with one
-  change alone, except the macro clock gates, which alone gave 112.4 and
-  124.7 mW on the flow of 1.3 (record "Macro clock gates on the flow of
-  1.3").
-- The crossbar's destination registers (1,300 flip-flops, about 2.0 mW)
-  stay ungated: their enable, the OR of the source selects, arrives with
-  the data. The counters, the configuration copy and the arrival free lists
-  (about 0.35 mW together) stay ungated, each under 0.2 mW.
-- That the register clock gates change no output in any cycle rests on
-  reasoning, the benches and a lockstep comparison with the 1.3 RTL over
-  900,000 cycles in the review; a sequential equivalence run against the
-  RTL without them gave no answer within its budget (726 s).
-- The router's extraction and sign-off's differ on the clock nets (a tap
-  net read 536 ohm and 19.8 fF in the flow, 1,407 ohm and 11.8 fF in
-  sign-off), and the two take the port budgets from different reference
-  registers when two corners are loaded. The 900 MHz hold guard covers the
-  gap measured on the record layout; hold at `FF` on the input ports still
-  rests on sign-off's figure, and the guard is a measured figure, not a
-  bound.
-- At the tree stage alone, the 900 MHz insertion of the new tap regions
-  read 5.8 ps higher than the halves'; routed it is lower (record "Clock
-  tree split").
-- Mutant survivors 16 (`u_alloc.favour[91]` stuck at 1) and 28 (a constant
-  bit of one bank's `first_in`), those of release 1.3 renumbered, stand
-  with written reasons (*Verification*, section Mutants). The head queue mutant that loads ring
-  entry 49 when it is full is no longer drawn; the head queue bench catches
-  it by hand. Extra benches count for coverage and mutants but not at a
-  release, where the locked bench alone binds.
-- The twelve runs of the locked bench do not check `dsp_data` between
-  dispatches; the project's dispatch idle bench does.
-- The duty count sees two or three clock edges more than access cycles on
-  each macro pin, all before the gate checks start, two core edges after
-  the first reset.
-- The plan places each crossbar destination's multiplexer next to its
-  destination; the layout keeps this only in part (*RXB fabric
-  specification*, section Crossbar, dispatch ports and egress ports).
-- The timing models carry a guard band of 2 ps; the early input-to-output
-  arcs of the shift models are scaled by 0.90 and not compared.
-- The ports can make ordering errors in at most two table banks in one
-  cycle, so the errors run covers the four banks as two pairs.
-- A spare flip-flop has no scan and no reset, by the plan.
-- Sign-off's drc ran on its own sample of the die's windows.
+- The turn bench counts a context at the head of its buffer four cycles
+  after its last beat, a delay that the interface does not give, and its
+  `arr1_tready` check has fired only on the RTL of release 2.0. Its runs at
+  `LOOKAHEAD` 1 take a parameter that sign-off's netlists lack, so they run
+  in `make project-benches` and not in sign-off's coverage and mutant
+  checks.
+- The configuration copy bench can't show which configuration a start after
+  a core reset copied, since that start leaves arrivals ready for at most
+  three cycles. It closes `arr*_tready` at cycle P + 5 with no margin, and
+  a synchronizer that resolves late is not simulated.
+- The held copy relies on the APB clock's period (10 ns) being longer than
+  three core cycles and the crossing's bound, as the specification derives.
+- Every CREDIT_LIMIT at 0 with a port 1 context's turn set keeps port 0's
+  later contexts of that bucket waiting, as the interface's turn row allows.
+  Only port 1's wait is bounded by the model; port 0's wait behind a turn
+  was seen at one context in the review's stress runs, and is not proved.
+- The table model still grants port 0 first on a meeting and does not model
+  the turn; the message model does.
+- The five project benches repeat their port declarations, `rxb`
+  instance, APB tasks and run scaffolding, partly like the locked bench
+  (`duplicates --change` lists 14 pairs); no shared include was made.
+- Release 2.0's open items stand: the crossbar's destination registers
+  (about 2.0 mW) stay ungated; the register gates' sequential equivalence
+  gave no answer; the 900 MHz hold guard is a measured figure, not a bound;
+  only the macro clock gates were measured alone; the crossbar multiplexers
+  sit next to their destinations only in part; the timing models carry a
+  guard band of 2 ps and the early input-to-output arcs of the shift models
+  are scaled by 0.90 and not compared; the errors run covers the four table
+  banks as two pairs; a spare flip-flop has no scan and no reset; sign-off's
+  drc ran on its own sample of the die's windows.
+- Mutant survivors 16 and 29, those of release 2.0 with the second
+  renumbered, stand with written reasons (*Verification*, section
+  Mutants). Extra benches count for coverage and mutants in CI, but at a
+  release the locked bench alone binds.
 
 ## Tools and commands
 
