@@ -253,9 +253,8 @@ the block's registers are balanced with the neighbours' registers.
 
 Insertion and skew of ``core_clk`` over its registers and macro clock pins,
 from ``make clock-tree`` on the final DEF with the flow's SPEF and the 5%
-late derate, in the release run of ec8955d at 900 MHz. The 1 GHz figures
-are still those of the release run of 2.0 on 2dba658, on the layout of
-release 2.0:
+late derate, in the release runs of 2.1 (ec8955d at 900 MHz, 686aade at
+1 GHz):
 
 .. list-table::
    :header-rows: 1
@@ -271,29 +270,29 @@ release 2.0:
      - 277.7 ps
      - 327.8 ps
      - 50.2 ps
-     - 281.5 ps
-     - 324.7 ps
-     - 43.2 ps
+     - 283.7 ps
+     - 324.5 ps
+     - 40.9 ps
    * - ``SS``
      - 268.4 ps
      - 316.9 ps
      - 48.5 ps
-     - 272.2 ps
+     - 274.3 ps
      - 313.8 ps
-     - 41.6 ps
+     - 39.6 ps
    * - ``TT``
      - 203.2 ps
      - 241.8 ps
      - 38.5 ps
-     - 206.3 ps
-     - 238.1 ps
-     - 31.7 ps
+     - 207.9 ps
+     - 239.4 ps
+     - 31.5 ps
    * - ``FF``
      - 168.2 ps
      - 201.9 ps
      - 33.7 ps
-     - 171.1 ps
-     - 199.6 ps
+     - 172.6 ps
+     - 201.1 ps
      - 28.5 ps
 
 In the record runs of c7c65b1 the port registers of ``core_clk`` lie within
@@ -444,13 +443,12 @@ an estimate. The static drop is measured from those pins.
      - 123.6 mW
      - 81.7 mW
      - 4.45 mW a 64x256, 2.23 mW a 128x64
-     - 1.23% (8.59 mV)
-     - 1.26% (8.81 mV)
+     - 1.22% (8.56 mV)
+     - 1.42% (9.95 mV)
 
 The power comes from the record runs of c7c65b1 on the same layouts, and
-the drop at 900 MHz from the release run of ec8955d. The drop at 1 GHz is
-still that of the release run of 2.0 on 2dba658, on the layout of release
-2.0. Release 2.0 drew 112.0 mW and 123.7 mW on the same workload. At
+the drop from the release runs of ec8955d (900 MHz) and 686aade (1 GHz).
+Release 2.0 drew 112.0 mW and 123.7 mW on the same workload. At
 900 MHz the clock buffers now draw 0.6 mW more and the repair buffers
 0.4 mW less, and the rest moved by less than 0.3 mW each way. At 1 GHz no
 unit moved by more than 0.2 mW.
