@@ -294,6 +294,9 @@ Open:
   was seen at one context in the review's stress runs, and is not proved.
 - The table model still grants port 0 first on a meeting and does not model
   the turn; the message model does.
+- The ECO stage reroutes the markers of its router report that name nets;
+  a marker that names none would end its loop as if the route were clean,
+  and only sign-off's routing check would then find it.
 - The five project benches repeat their port declarations, `rxb`
   instance, APB tasks and run scaffolding, partly like the locked bench
   (`duplicates --change` lists 14 pairs); no shared include was made.
