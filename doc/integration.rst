@@ -586,11 +586,10 @@ Its ports, pins, pin order, outline, clocks, port budgets, registers and
 neighbour rules are those of release 2.0, and every mask differs from
 release 2.0's.
 
-- A context of arrival port 1 that waited at the head of its buffer while
-  port 0 was granted a context of its bucket is granted before any later
-  context of that bucket on port 0 (*RXB fabric interface*, section Flow
-  order). In release 2.0 a flow on port 0 could keep such a context waiting
-  without bound and stop port 1. Only the order between flows changes, which
+- A context of arrival port 1 takes a turn in its bucket after a grant of
+  the bucket to port 0, on the terms of the flow-order table (*RXB fabric
+  interface*, section Flow order). In release 2.0 a flow on port 0 could
+  keep such a context waiting without bound and stop port 1. Only the order between flows changes, which
   the interface leaves free.
 - A start of the core that is due when an APB reset acts (a drain or the
   table sweep after a core reset ending with ENABLE at 1) uses the

@@ -282,8 +282,8 @@ STATUS, and leaves the count at its bound. A count left at 1 by a changed
 flow hash stalls its bucket until a table clear.
 
 Where requests meet on one resource the outcome is fixed as follows. The head
-of an arrival buffer is its ``LOOKAHEAD`` oldest contexts that have not been
-granted, four in this design.
+of an arrival buffer in a cycle is its ``LOOKAHEAD`` oldest contexts that were
+not granted in an earlier cycle, four in this design.
 
 .. list-table::
    :header-rows: 1
@@ -295,8 +295,8 @@ granted, four in this design.
      - the older is granted first, and the younger waits until the older has left egress
    * - contexts of one bucket at the heads of both arrival buffers in one cycle
      - port 0 is granted, port 1 waits until that context has left egress, even while the context of port 0 waits for its own slot
-   * - a context of port 1 that waited at the head of its buffer while port 0 was granted a context of its bucket, and later contexts of that bucket on port 0
-     - once the passing context has left egress, the port 1 context is granted before any of them, even while it waits for its own slot or a credit, so port 1 waits for at most one context of port 0 at each meeting. A grant to port 1 in the bucket ends its turn, and the next context of the bucket on port 1 meets port 0 afresh
+   * - a context of port 1 that was at the head of its buffer in the cycle g of a grant to port 0 of its bucket, with its last beat accepted in cycle g - 5 or earlier, and later contexts of that bucket on port 0
+     - once the passing context has left egress, the port 1 context is granted before any of them, even while it waits for its own slot or a credit. A grant to port 1 in the bucket ends its turn, and the next context of the bucket on port 1 meets port 0 afresh. While a port 1 context is at the head and is the oldest context of its bucket on port 1 not yet granted, port 0 is therefore granted at most two contexts of that bucket, and two only if the first is granted in the four cycles after the port 1 context's last beat
    * - several contexts that request one dispatch link or egress port, from the arrival ports or the return links
      - one is granted, and the order between them is free
    * - a context that can go to several dispatch links or either egress port

@@ -785,8 +785,16 @@ must never stay 0 for 1,000 cycles while port 1 has a beat, and every
 context must leave intact and in the order of its flow. With seed 1 the most
 passed at the head is 1 in every case (2, 14 and 3 when counted from
 arrival, as the contexts of bucket b on port 1 wait their turn). A context
-counts as at the head four cycles after its last beat, a delay that the
-interface does not give.
+counts as at the head four cycles after its last beat. The interface's turn
+needs a grant to port 0 five or more cycles after it, so a grant of the
+bucket to port 0 exactly four cycles after a port 1 context's last beat
+would count as the one pass allowed, and the second port 0 context that the
+interface then lets through would fail the bench on a correct design. A
+copy of the bench that printed every port 0 grant of the bucket within
+eight cycles of the last beat of a waiting port 1 context of that bucket,
+run with seed 1 on the RTL of release 2.1 at both ``LOOKAHEAD`` values,
+printed five (cases 2 and 3), each one or three cycles after the beat, so
+neither edge is exercised.
 
 The bench ``rxb_config_copy_tb`` sets configuration X (a nonzero HASH_SEED,
 offsets (p + 4) mod 8 in case A and the reset offsets in case B, every

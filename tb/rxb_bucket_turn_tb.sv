@@ -115,11 +115,12 @@ module rxb_bucket_turn_run #(
   // context of b has left egress, because a port 1 grant of b ends the turn.
   localparam int PASS_LIMIT = 1;
 
-  // Every context arrives not done, so its grant is the cycle five before its beat 0 on a dispatch link. The
-  // interface gives no time from the last beat of an arrival to the head of its buffer. For the bound, and for a
-  // port 0 context that a port 1 context must not pass, an arrival is taken to reach the head SEEN_DELAY cycles
-  // after its last beat. A port 1 context counts as passed, and so free to take the bucket, if a port 0 grant of
-  // its bucket came at any time from the cycle after its last beat.
+  // Every context arrives not done, so its grant is the cycle five before its beat 0 on a dispatch link. For the
+  // bound, and for a port 0 context that a port 1 context must not pass, an arrival is taken to reach the head
+  // SEEN_DELAY cycles after its last beat. The interface gives a port 1 context its turn only for a port 0 grant
+  // five or more cycles after its last beat, so a port 0 grant exactly SEEN_DELAY cycles after it would be
+  // counted here as a pass that the interface does not give. A port 1 context counts as passed, and so free to
+  // take the bucket, if a port 0 grant of its bucket came at any time from the cycle after its last beat.
   localparam int GRANT_TO_BEAT0 = 5;
   localparam int SEEN_DELAY = 4;
   localparam int BUFFER_CONTEXTS = 64;

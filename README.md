@@ -36,9 +36,9 @@ budgets are those of release 2.0 (*Integration notes*, section Changes in
 release 2.1).
 
 - A flow on arrival port 0 could keep a context of its bucket on port 1
-  waiting without bound, and stop port 1. A port 1 context that waited at
-  the head of its buffer while port 0 was granted its bucket now takes the
-  bucket next (*RXB fabric interface*, section Flow order).
+  waiting without bound, and stop port 1. A port 1 context now takes a turn
+  in its bucket after a grant of the bucket to port 0, on the terms of the
+  flow-order table (*RXB fabric interface*, section Flow order).
 - An APB reset that acted in the core cycles before a start (a drain or the
   sweep after a core reset ending with ENABLE at 1) let the start copy the
   registers' reset values. The core now copies a held copy of the
@@ -276,12 +276,15 @@ passes now, and with its fault in sign-off's faults check:
 
 Open:
 
-- The turn bench counts a context at the head of its buffer four cycles
-  after its last beat, a delay that the interface does not give, and its
-  `arr1_tready` check has fired only on the RTL of release 2.0. Its runs at
-  `LOOKAHEAD` 1 take a parameter that sign-off's netlists lack, so they run
-  in `make project-benches` and not in sign-off's coverage and mutant
-  checks.
+- The turn bench counts a port 1 context as at the head four cycles after
+  its last beat, one cycle before the interface's turn starts, so a port 0
+  grant of the bucket exactly four cycles after that beat, followed by a
+  second, would fail the bench on a correct design. Its runs exercise
+  neither edge (*Verification*, section Port 1 turn and configuration
+  copy). Its `arr1_tready` check has fired only on the RTL of release 2.0.
+  Its runs at `LOOKAHEAD` 1 take a parameter that sign-off's netlists lack,
+  so they run in `make project-benches` and not in sign-off's coverage and
+  mutant checks.
 - The configuration copy bench can't show which configuration a start after
   a core reset copied, since that start leaves arrivals ready for at most
   three cycles. It closes `arr*_tready` at cycle P + 5 with no margin, and
