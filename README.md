@@ -76,8 +76,8 @@ and its bad input among them. CI passed on clean checkouts of ec8955d
 (599 s), 4430e63 (765 s), 5180d8c (677 s) and ae7f961 (664 s). Since
 686aade the commits change documents, run records, excerpts and one bench
 comment, none of the design, constraints or flow. `make views` of each
-grade read back every view (least model margin +1.02 ps at 900 MHz and
-+1.24 ps at 1 GHz). The verdict lines
+grade read back every view, with a least model margin of +1.02 ps at
+900 MHz and +1.24 ps at 1 GHz. The verdict lines
 are in runs/excerpts/release_21_ec8955d.txt and
 runs/excerpts/release_21_1ghz_686aade.txt, and the runs in runs/README.rst,
 record *Release runs of 2.1*.
