@@ -303,6 +303,9 @@ Open:
 - The ECO stage reroutes the markers of its router report that name nets;
   a marker that names none would end its loop as if the route were clean,
   and only sign-off's routing check would then find it.
+- The 900 MHz static IR drop rose from 1.01% on VDD and 1.12% on VSS in
+  release 2.0 to 1.45% and 1.54% in the release run of ec8955d, still under
+  the 2% target; the cause of the rise was not examined.
 - The five project benches repeat their port declarations, `rxb`
   instance, APB tasks and run scaffolding, partly like the locked bench
   (`duplicates --change` lists 14 pairs); no shared include was made.
